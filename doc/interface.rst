@@ -1,0 +1,550 @@
+Interface
+=========
+
+This chapter gives what is seen at the ports and registers of ``dsb_top`` and
+``dsb_partition``. Every number that a test needs is stated here once. The
+data path arithmetic that produces the values is in :doc:`specification`.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - clock
+     - meaning
+   * - ``clk_core``
+     - 1
+     - in
+     -
+     - core clock, 128 MHz
+   * - ``clk_fe``
+     - 1
+     - in
+     -
+     - front-end clock, 102.4 MHz
+   * - ``clk_mac``
+     - 1
+     - in
+     -
+     - MAC link clock, 50 MHz
+   * - ``rst_core_n``, ``rst_fe_n``, ``rst_mac_n``
+     - 1 each
+     - in
+     - async
+     - active-low resets of the three domains
+   * - ``scan_en``
+     - 1
+     - in
+     - shift
+     - scan shift enable, also the test enable of every clock gate
+   * - ``test_mode``
+     - 1
+     - in
+     - static
+     - bypasses the reset synchronizers, 0 in functional use
+   * - ``scan_in``, ``scan_out``
+     - 20 each
+     - in, out
+     - shift
+     - scan chains 0 to 19
+   * - ``feN_valid``, ``feN_ready``
+     - 1 each
+     - in, out
+     - ``clk_fe``
+     - front-end group N (0 to 3) handshake
+   * - ``feN_data``
+     - 24
+     - in
+     - ``clk_fe``
+     - complex chip, I in bits 23:12 and Q in bits 11:0, two's complement
+   * - ``feN_chan``
+     - 2
+     - in
+     - ``clk_fe``
+     - channel within group N, global channel 4N + ``feN_chan``
+   * - ``feN_first``
+     - 1
+     - in
+     - ``clk_fe``
+     - first chip of a spreading interval
+   * - ``dm_valid``, ``dm_ready``
+     - 1 each
+     - out, in
+     - ``clk_core``
+     - symbol stream handshake
+   * - ``dm_data``
+     - 48
+     - out
+     - ``clk_core``
+     - symbol word
+   * - ``mac_in_valid``, ``mac_in_ready``
+     - 1 each
+     - in, out
+     - ``clk_mac``
+     - MAC link to the block
+   * - ``mac_in_data``
+     - 32
+     - in
+     - ``clk_mac``
+     - packet word to the block
+   * - ``mac_out_valid``, ``mac_out_ready``
+     - 1 each
+     - out, in
+     - ``clk_mac``
+     - MAC link from the block
+   * - ``mac_out_data``
+     - 32
+     - out
+     - ``clk_mac``
+     - packet word from the block
+
+Every stream uses the usual valid/ready rule: a word is transferred on a
+rising edge of its clock where both valid and ready are high. Once valid is
+high it stays high with stable data until the transfer. Ready may change at
+any time.
+
+Front-end streams
+-----------------
+
+Group N feeds partition ``u_partN``, which serves global channels 4N to 4N+3.
+The words of the four channels of a group are interleaved in any order. Each
+channel delivers spreading intervals of exactly 128 chips, the first with
+``feN_first`` high. A channel may run at any chip rate up to 5.12 Mchip/s,
+with at most one chip of a channel in any 20 consecutive ``clk_fe`` cycles,
+and a channel may be idle.
+
+``feN_ready`` is low only while ``rst_fe_n`` or ``rst_core_n`` holds the
+front-end crossing in reset, and for at most a few cycles after. A chip that
+arrives while its channel has no free buffer slot, or while the channel's
+equalizer input is full, is accepted and dropped, and the channel's drop
+counter advances. After a drop, the channel writes again only from its next
+``feN_first``. The interval in which the drop happened gives no results and
+no tracker update, and counts as skipped.
+
+An interval with more than 128 chips before the next ``feN_first`` counts the
+extra chips as dropped, and is skipped.
+
+Symbol word
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 47:39
+     - modem
+     - modem number, 0 to 511
+   * - 38:33
+     - interval
+     - interval within the frame, 0 to ``FRAME_LEN`` - 1
+   * - 32:26
+     - position
+     - logical code less the first code of the modem's grant
+   * - 25:13
+     - I
+     - in-phase part of the tracked symbol, two's complement
+   * - 12:0
+     - Q
+     - quadrature part of the tracked symbol, two's complement
+
+Each despread code that falls in a grant gives exactly one word. Words of one
+modem leave in the order of interval, then position. Words of different
+modems are interleaved in an order that is free. Codes that no grant covers
+give no word.
+
+MAC link
+--------
+
+Both directions carry packets of 32-bit words. The first word of a packet is
+its header, and bits 27:24 of the header give the number of words that
+follow it.
+
+.. list-table:: Packets to the block
+   :header-rows: 1
+
+   * - type (header 31:28)
+     - packet
+     - header bits
+     - words after the header
+   * - 1
+     - grant
+     - 27:24 = 1, 23:16 frame number, 15:12 channel, 8:0 modem
+     - one word: 14:8 last code, 6:0 first code
+   * - 2
+     - configuration write
+     - 27:24 = 1, 15:0 address
+     - one word: data
+   * - 3
+     - configuration read
+     - 27:24 = 0, 15:0 address
+     - none
+
+Bits of a header or word that the table does not name are zero. A header with
+any other type, or with the wrong length for its type, is discarded together
+with the number of words that its length field gives, and the top counter
+``BAD_PACKETS`` advances.
+
+.. list-table:: Packets from the block
+   :header-rows: 1
+
+   * - type (header 31:28)
+     - packet
+     - header bits
+     - words after the header
+   * - 3
+     - read-back
+     - 27:24 = 2, 15:0 address
+     - data, then a status word
+
+The status word is 0 for a complete read-back. A read-back that a reset of
+``rst_core_n`` cuts after its header has left is completed by the ``clk_mac``
+side of the link with a data word of 0 and a status word of 1 (aborted). A
+read-back is answered for every configuration read, in the order of the
+reads.
+
+The link has no framing signal. Both ends keep packet boundaries by counting
+words. ``rst_mac_n`` resets the link state of both ends: the block and the
+scheduler both abandon any partial packet, and the first word each way after
+``rst_mac_n`` is released is a header. After ``rst_core_n`` alone, the
+``clk_mac`` side of the link discards the rest of a packet that the reset cut,
+and takes the next word after it as a header.
+
+Addresses
+~~~~~~~~~
+
+Bits 15:12 of a configuration address select the target: 0 to 3 select
+partition ``u_part0`` to ``u_part3``, and 4 selects the top registers. Bits
+11:0 are the register address within the target. A read of an unused address
+returns 0, and a write to one is ignored. Targets 5 to 15 are unused.
+
+Grants
+~~~~~~
+
+A grant gives modem M the logical codes first to last (inclusive) of global
+channel C for frame F. The grants of one channel's frame are sent in
+increasing code order and do not overlap. A grant whose first code is greater
+than its last, or that does not lie above the last grant of the same list,
+is dropped and ``GRANT_ERRORS`` advances.
+
+Each modem has one table slot for each frame parity (F mod 2), and each
+(channel, parity) pair has one list of slots in code order. A grant is
+written into parity F mod 2. The parser holds a grant, with ``mac_in_ready``
+low, while either of these is true:
+
+- the list of (C, F mod 2) still belongs to another frame number, whose
+  results have not all left the reassembler,
+- modem M's slot of that parity was last written for another channel, and
+  that channel's list of the same parity is in use.
+
+A list is released when the marker of the last interval of its frame leaves
+the reassembler, or when a grant has been
+held for ``HOLD_TIMEOUT`` core cycles, in which case ``HOLD_TIMEOUTS``
+advances and the list is released without waiting. A released list is empty,
+and the first grant with a new frame number starts it afresh.
+
+The MAC may send the grants of frame F+2 on a channel from the start of frame
+F. The last of them must be accepted before the first chip of frame F+2 on
+that channel enters the block. A grant that joins a list while its frame is
+already being reassembled takes effect from an interval that is not
+specified.
+
+Configuration map of the top
+----------------------------
+
+Addresses are target 4. Counters are 16 bits, saturate, and clear when
+written with any value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - meaning
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x0D5B0100
+     - block identifier
+   * - 0x001
+     - ``HOLD_TIMEOUT``
+     - RW
+     - 0x020000
+     - bits 23:0, longest hold of a grant in core cycles
+   * - 0x010
+     - ``GRANTS``
+     - counter
+     - 0
+     - grants written into the table
+   * - 0x011
+     - ``GRANT_ERRORS``
+     - counter
+     - 0
+     - grants dropped for their code range
+   * - 0x012
+     - ``HOLD_TIMEOUTS``
+     - counter
+     - 0
+     - lists released by the time-out
+   * - 0x013
+     - ``BAD_PACKETS``
+     - counter
+     - 0
+     - packets discarded for their header
+   * - 0x014
+     - ``SYMBOLS``
+     - counter
+     - 0
+     - symbol words sent on ``dm_``
+   * - 0x015
+     - ``UNGRANTED``
+     - counter
+     - 0
+     - results that no grant covered
+
+Configuration map of a partition
+--------------------------------
+
+Addresses are those of one partition (targets 0 to 3). Register ``r`` of local
+channel ``c`` (0 to 3) is at ``0x010 * c + r``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - meaning
+   * - c*16 + 0
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 channel enable, bit 1 equalizer adapts, bit 2 pilot decision (else slicer)
+   * - c*16 + 1
+     - ``REF_CODE``
+     - RW
+     - 0
+     - bits 6:0, logical reference code of the equalizer
+   * - c*16 + 2
+     - ``PILOT``
+     - RW
+     - 0
+     - equalizer pilot decision, I in bits 31:16 and Q in bits 15:0, two's complement
+   * - c*16 + 3
+     - ``EQ_STEP``
+     - RW
+     - 24
+     - bits 5:0, equalizer step shift
+   * - c*16 + 4
+     - ``EQ_AMP``
+     - RW
+     - 0
+     - bits 15:0, equalizer slicer amplitude
+   * - c*16 + 5
+     - ``FRAME_LEN``
+     - RW
+     - 2
+     - bits 6:0, intervals per frame, even, 2 to 64
+   * - c*16 + 6
+     - ``HOP_STEP``
+     - RW
+     - 1
+     - bits 6:0, hop offset increment per interval
+   * - c*16 + 7
+     - ``ALIGN``
+     - RW
+     - 0
+     - write: load at the next ``fe_first`` with hop offset bits 30:24, frame bits 15:8 and interval bits 5:0. Read: bit 31 aligned, bit 30 load pending, hop offset 22:16, frame 15:8, interval 5:0 of the interval being written
+   * - c*16 + 8
+     - ``DROPS``
+     - counter
+     - 0
+     - chips dropped
+   * - c*16 + 9
+     - ``SKIPS``
+     - counter
+     - 0
+     - intervals skipped
+   * - c*16 + 10
+     - ``INTERVALS``
+     - counter
+     - 0
+     - intervals despread
+   * - 0x080 + 8*c + k
+     - ``TAP``
+     - RW
+     - k = 0: 0x40000000, else 0
+     - equalizer tap k (0 to 7) of channel c, real in bits 31:16 and imaginary in bits 15:0
+   * - 0x0C0
+     - ``TRK_STEP``
+     - RW
+     - 20
+     - bits 5:0, tracker step shift
+   * - 0x0C1
+     - ``TRK_INIT``
+     - RW
+     - 0x40000000
+     - tracker starting coefficient, real in bits 31:16 and imaginary in bits 15:0
+   * - 0x0C2
+     - ``TRK_AMP``
+     - RW
+     - 0
+     - bits 22:0, tracker slicer amplitude
+   * - 0x0C3
+     - ``OUT_SHIFT``
+     - RW
+     - 8
+     - bits 3:0, right shift from the tracked value to the 13-bit symbol
+   * - 0x800 + 128*c + q
+     - ``COEF``
+     - RW
+     -
+     - tracker coefficient of logical code q of channel c in ``trk``, real in bits 31:16 and imaginary in bits 15:0
+
+A channel is aligned once a load written to ``ALIGN`` has taken effect at an
+``fe_first``. Each later ``fe_first`` of the channel advances the interval
+by one, wrapping at ``FRAME_LEN`` and then advancing the frame (mod 256), and
+adds ``HOP_STEP`` to the hop offset (mod 128). A reset of either domain
+clears the alignment. A channel that is disabled or not aligned writes no
+chips, gives no results and no markers, and its equalizer does not adapt.
+Writes to ``FRAME_LEN``, ``HOP_STEP``, ``REF_CODE``, ``PILOT``, ``EQ_STEP``,
+``EQ_AMP`` and the taps take effect at once and should be made while the
+channel is disabled.
+
+The configuration bus of a partition
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - meaning
+   * - ``cfg_req_valid``, ``cfg_req_ready``
+     - 1 each
+     - request handshake
+   * - ``cfg_req_write``
+     - 1
+     - 1 for a write
+   * - ``cfg_req_addr``
+     - 12
+     - register address
+   * - ``cfg_req_wdata``
+     - 32
+     - write data
+   * - ``cfg_rsp_valid``
+     - 1
+     - one-cycle pulse, once for every request, read or write
+   * - ``cfg_rsp_rdata``
+     - 32
+     - read data while ``cfg_rsp_valid`` is high, 0 for a write
+
+The master issues a request only after the response of the previous one.
+A response comes at most 16 cycles after its request was accepted.
+
+The result stream of a partition
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of ``res_data``
+     - field
+     - meaning
+   * - 50
+     - marker
+     - 1 for an interval-end marker, 0 for a result
+   * - 49
+     - skipped
+     - in a marker, 1 if the interval gave no results
+   * - 48:47
+     - channel
+     - local channel
+   * - 46:40
+     - code
+     - logical code. In a marker, bit 40 is 1 for the last interval of the frame and bits 46:41 are 0
+   * - 39:34
+     - interval
+     - interval within the frame
+   * - 33:26
+     - frame
+     - frame number, mod 256
+   * - 25:13
+     - I
+     - symbol I, 0 in a marker
+   * - 12:0
+     - Q
+     - symbol Q, 0 in a marker
+
+For each interval of an aligned, enabled channel that began with an
+``fe_first``, the partition sends the results of codes 0 to 127 in code
+order and then a marker, or only a marker with skipped set. Intervals leave
+in the order in which they completed. A partition sends at most one word
+every two cycles.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+   * - ``rst_fe_n``
+     - 200 ns
+     - the top's front-end slices, every front-end crossing (both sides), the alignment of every channel, and the interval being written
+   * - ``rst_core_n``
+     - 200 ns
+     - all ``clk_core`` logic: every crossing's core side and, through it, its other side, configuration registers, counters, equalizer taps, list states, the partitions' read and result pipelines
+   * - ``rst_mac_n``
+     - 200 ns
+     - both MAC link crossings (both sides) and the parser's packet state
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in every clock domain that it reaches. The minimum length covers
+ten cycles of the slowest clock, ``clk_mac``, which is more than any
+synchronizer or crossing handshake needs. A crossing leaves reset only when
+both of its sides have left it, so no port accepts a transfer while the logic
+behind it is in reset, and each ready or valid output of a crossing is low
+until then. Memory contents (the chip buffers, ``trk``, ``cs0`` and ``cs1``)
+are not cleared. The code-state lists are empty after ``rst_core_n``, and the
+tracker takes ``TRK_INIT`` at the first interval of each frame, so no stale
+content is used.
+
+A reset of ``rst_fe_n`` alone loses the chips in flight. Every channel must
+then be aligned again before it gives results. A reset of ``rst_core_n``
+alone also clears the partitions' configuration, so the MAC must configure
+and align the channels again. A reset of ``rst_mac_n`` alone abandons the
+packet in progress in each direction, and no read-back is sent for a read
+that was accepted before the reset.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - requests
+     - outcome
+   * - chip-buffer pair
+     - a chip-pair write and a despread read in one cycle
+     - the write takes the port, the read of that cycle is deferred by one cycle, and its chips still reach the lanes four cycles after the address is issued. A slot that is being read is never written, because a channel writes only into a free slot.
+   * - ``trk``
+     - a configuration access and a tracker access in one cycle
+     - the configuration access takes the port and the tracker waits one cycle. A configuration write to the coefficient of a code that the tracker is updating is kept or overwritten by the update, in an order that is free. Write coefficients while the channel is disabled.
+   * - ``cs0``, ``cs1``
+     - a reassembly read and a parser read or write in one cycle
+     - the reassembly read takes the port and the parser waits one cycle. A grant for a list that is in use only appends to it, so an access that meets a read of the same slot gives either the old or the new link, in an order that is free.
+   * - a held grant
+     - a grant for a list still in use
+     - the parser stops with ``mac_in_ready`` low until the list is released, and every later packet waits behind it

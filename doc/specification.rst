@@ -1,0 +1,285 @@
+Specification
+=============
+
+Vanuatu-DSB despreads the 16 S-CDMA upstream channels of a cable headend
+burst receiver. Each channel carries up to 5.12 Mchip/s in spreading
+intervals of 128 chips, with 128 codes per interval, hopped every interval.
+The block equalizes each channel, despreads every code, tracks gain and phase
+per code, and hands the symbols, tagged by modem, to the burst demodulator.
+The core clock of 128 MHz is 25 times the chip rate, so one interval at full
+rate lasts 3,200 core cycles.
+
+The block is four identical hardened partitions, ``u_part0`` to ``u_part3``,
+of four channels each, and a top level with the shared logic. Partition
+``u_partN`` serves front-end group N and global channels 4N to 4N+3. The
+ports, packets and registers are given in :doc:`interface`, the clocks and
+resets in :doc:`clocking`, and the floorplan in :doc:`floorplan`.
+
+Notation
+--------
+
+All values are two's complement integers. ``a >>> k`` is an arithmetic right
+shift (rounding toward minus infinity). ``satN(a)`` clamps ``a`` to the range
+of an N-bit signed value. Products and sums are exact unless a step names a
+shift or a saturation. A complex value has a real part (I) and an imaginary
+part (Q), and ``conj(a)`` negates the imaginary part.
+
+Codes
+-----
+
+The base sequence ``s`` has 127 bits. ``s[0]`` to ``s[6]`` are 1, and
+``s[n+7] = s[n+1] xor s[n]`` for n from 0 to 119 (the polynomial x^7 + x + 1).
+
+Bit n (0 to 127) of physical code p (0 to 127) is
+
+- 1 for n = 127, the appended 128th chip,
+- 1 for p = 0,
+- ``s[(n + p - 1) mod 127]`` otherwise.
+
+A bit of 1 stands for +1 and a bit of 0 for -1. In an interval with hop offset
+h, logical code q is physical code ``(q + h) mod 128``. The hop offset of each
+interval is given by the channel's alignment (see :doc:`interface`).
+
+Equalizer
+---------
+
+Each channel has an 8-tap complex FIR filter. Its input x[n] is the channel's
+chips in the order they were accepted, 12-bit I and Q. Chips before the
+alignment load took effect count as 0, and the delay line is cleared when a
+load takes effect. The output is
+
+.. code-block:: none
+
+   acc[n] = sum over k = 0..7 of w[k] * x[n-k]
+   y[n]   = sat16(re(acc[n]) >>> 10) + j sat16(im(acc[n]) >>> 10)
+
+with taps w[k] of 16-bit I and Q, where 16384 stands for 1.0. The default
+taps (w[0] = 16384, the others 0) give y = 16 x.
+
+While the channel is aligned, enabled and adapting (``CTRL`` bits 0 and 1),
+the equalizer correlates over the chips n = 0 to 127 of each interval,
+counted from its ``fe_first``. With c[n] the ±1 chips of the physical
+reference code (``REF_CODE`` through the interval's hop):
+
+.. code-block:: none
+
+   z    = sum over n of c[n] * y[n]                  (despread output)
+   r[k] = sum over n of c[n] * x[n-k], k = 0..7      (tap correlation)
+
+Once the 128th chip of the interval has been filtered, the equalizer takes
+the decision d, the error e and the new taps:
+
+.. code-block:: none
+
+   d    = PILOT * 128                           if CTRL bit 2 (pilot)
+   d    = (±EQ_AMP ± j EQ_AMP) * 128            else, signs of re(z) and im(z), + for 0
+   e    = d - z
+   w[k] = sat16(w[k] + ((e * conj(r[k])) >>> EQ_STEP)), each part
+
+The shift applies to the real and imaginary part of the product separately.
+The new taps filter the chip that follows the 128th chip. An interval with
+fewer than 128 chips before the next ``fe_first``, or with more, changes no
+tap. A chip-level error is not used, because a chip is the sum of 128 codes,
+close to Gaussian, and carries almost no information about the channel.
+
+The equalizer has 25 core cycles per chip. Its input queue holds four chips,
+which covers the cycles of the tap update.
+
+Chip buffer
+-----------
+
+The equalized chips ``{I[15:0], Q[15:0]}`` go to four 512x32 macros in two
+pairs, ``cb0`` and ``cb1`` (pair 0) and ``cb2`` and ``cb3`` (pair 1). In a
+pair the even chips of an interval are in the first macro and the odd chips
+in the second, at the same address, so that one read gives two chips. The
+address is ``{slot bit, channel[1:0], chip pair[5:0]}``.
+
+Each channel has four slots, two in each pair, and takes them in the order
+pair 0 slot 0, pair 1 slot 0, pair 0 slot 1, pair 1 slot 1. At an
+``fe_first`` the channel starts writing into its next slot if that slot is
+free. Otherwise the interval's chips are dropped and the interval is
+skipped. The writer joins an even and an odd chip and writes both macros of
+the pair in one cycle. A write takes the pair's port in a cycle where the
+read side does not use it, and the read side yields a cycle to a waiting
+write. Writes take at most one cycle in 12.5 cycles.
+
+An interval becomes ready when its 128th chip is written, and the read side
+takes ready intervals in the order in which they became ready. An interval
+that is cut by a drop, by an early ``fe_first`` or by a reset is skipped. It
+gives a marker with the skipped bit, in its place in that order, and no
+results and no tracker update. A slot is free again once its interval has
+been read.
+
+Despreading
+-----------
+
+The read side despreads one interval of one channel at a time, in passes.
+A pass reads the 64 chip pairs of the interval and covers ``LANES``
+consecutive logical codes. Each lane accumulates one code over two chips per
+cycle. The despread value of logical code q is
+
+.. code-block:: none
+
+   X[q] = sum over n = 0..127 of b(p, n) * y[n],   p = (q + h) mod 128
+
+in 23-bit I and Q, exactly. The passes of an interval cover the codes from 0
+upward, ``ceil(128 / LANES)`` of them, and the last may be partly empty.
+A partition finishes an interval of its four channels in
+256 x ``ceil(128 / LANES)`` cycles when no write, no configuration access and
+no back-pressure intervenes: 1,024 cycles at 32 lanes.
+
+The read pipeline has the stages below. A read and its chips travel with a
+valid bit, so a read that yields a cycle still reaches the lanes exactly four
+cycles after its address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - 0
+     - read address register drives the pair's address pins
+   * - 1
+     - the macro samples the address, data out about 6.5 ns later at the slow corner
+   * - 2
+     - read data registers, 2 x 32 bits for each pair, beside its data pins
+   * - 3
+     - pair select, sum and difference of the two chips per rail, code-bit window
+   * - 4
+     - lane accumulators, 2 x 23 bits
+
+A lane adds plus or minus the sum or the difference, as its two code bits
+choose, so its loop is one mux, one conditional negation and one adder. The
+code bits of the lanes for one chip pair are a window of ``LANES`` + 1
+adjacent bits of the 127-bit base ring, which rotates two places per cycle.
+Lanes that follow physical code 0 in a pass take window bits (j-1, j) in
+place of (j, j+1). That select is set once per pass and registered at stage
+3. Code 0 and chip 127 are forced to +1.
+
+At the end of a pass each lane moves its sums into a hold register, and the
+tracker drains the hold registers in code order. The read side issues the
+last chip-pair address of a pass only when the hold registers are free, so
+back-pressure from ``res_ready`` pauses the pass and never overwrites a
+result.
+
+Code tracker
+------------
+
+The tracker keeps a complex coefficient g of 16-bit I and Q (16384 stands
+for 1.0) for each logical code of each channel, 512 in ``trk`` at address
+``{channel[1:0], code[6:0]}``. For each code of a despread interval it
+computes
+
+.. code-block:: none
+
+   g    = TRK_INIT                  in the first interval of a frame (interval 0)
+   g    = coefficient in trk        otherwise
+   v    = sat24((X * g) >>> 14), each part
+   sym  = sat13(v >>> OUT_SHIFT), each part
+   d    = ±TRK_AMP ± j TRK_AMP, signs of re(v) and im(v), + for 0
+   e    = d - v
+   g'   = sat16(g + ((e * conj(X)) >>> TRK_STEP)), each part
+
+and writes g' back to ``trk``. The symbol goes to the result stream. Read
+and write of ``trk`` take alternate cycles, so the tracker handles one code
+per two cycles. That keeps pace with a 64-cycle pass up to 32 lanes. A
+configuration access to ``trk`` takes the port first, and the tracker waits.
+
+Results
+-------
+
+For each interval, the partition sends the symbols of codes 0 to 127 in
+order and then a marker (see :doc:`interface`). A skipped interval gives only
+its marker. The tracker's results and markers leave through ``res_``, which
+the top may stall.
+
+Top
+---
+
+The MAC link crosses into ``clk_core`` in one crossing FIFO each way. The
+``clk_mac`` half of each direction keeps the remaining length of the packet
+in progress, so that packet boundaries survive a reset of either side. The
+parser takes one packet at a time. A configuration write or read goes to its
+partition over the ``cfg_`` bus, with one request outstanding, or to the top
+registers, and a read is answered with a read-back on ``mac_out``.
+
+A grant is checked, held while its list is in use (see :doc:`interface`),
+and written into the code-state table. The table has a 64-bit entry for each
+of 512 modems, bits 31:0 in ``cs0`` (the slot of parity 0) and bits 63:32 in
+``cs1`` (parity 1), at the modem's address. A slot holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31
+     - valid
+   * - 30:27
+     - global channel
+   * - 26:20
+     - first code
+   * - 19:13
+     - last code
+   * - 12
+     - has a next modem
+   * - 11:3
+     - next modem
+   * - 2:0
+     - 0
+
+For each of the 32 lists (16 channels, two parities) the top keeps in
+registers whether it is in use, its frame number, its head and tail modem
+and its last code. A grant that starts a list sets the head. A grant that
+joins a list writes its own slot and then sets the link of the tail's slot,
+using the macro's bit mask.
+
+The reassembler takes results from the four partitions. It keeps one list
+cursor for each partition. At the first result of an interval it looks up
+the list of that channel and the parity of the result's frame. The list is
+used only if it is in use for that frame number. The cursor reads the
+head's slot, and reads the next modem's slot as soon as a result enters a
+modem, so the table read is hidden behind that modem's codes. A result whose
+code lies in the current modem's range gives a symbol word. The
+reassembler merges the four streams word by word on ``dm_``, keeping code
+order within each modem. Because one partition gives at most one result per
+two cycles, the merged stream can reach the 0.64 words per cycle that full
+load needs.
+
+When the marker of the last interval of a frame leaves the reassembler, the
+list of that channel and parity is released.
+
+Throughput figure
+-----------------
+
+The bench measures, for each partition and each interval of its four
+channels, the core cycles from the first to the last symbol word of that
+interval on ``dm_``. The figure ``interval_cycles`` is the largest over the
+sustained workload, and must not exceed 3,200.
+
+Latency rules
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - array
+     - macros
+     - read latency
+   * - chip buffer, pair 0
+     - ``cb0``, ``cb1``
+     - data registered at the edge after the address edge, 1 cycle
+   * - chip buffer, pair 1
+     - ``cb2``, ``cb3``
+     - 1 cycle
+   * - code tracking
+     - ``trk``
+     - 1 cycle
+   * - code-state table
+     - ``cs0``, ``cs1``
+     - 1 cycle
+
+Depth, addressing and read latency of every array are those of the earlier
+plan's 512x64 arrays. From a chip-buffer read address to its chips in every
+lane's accumulator takes exactly 4 cycles, and the lane accumulate is a
+one-cycle loop.
