@@ -40,6 +40,12 @@ module dsb_async_fifo #(
     .rst_out_n (rd_side_rst_n)
   );
 
+  // pointers
+  logic [ADDR_WIDTH:0]   rd_ptr_bin;
+  logic [ADDR_WIDTH:0]   rd_ptr_gray;
+  logic [ADDR_WIDTH:0]   wr_ptr_gray_rd;
+  logic [ADDR_WIDTH:0]   rd_ptr_bin_next;
+
   // write side
   logic [ADDR_WIDTH:0]   wr_ptr_bin;
   logic [ADDR_WIDTH:0]   wr_ptr_gray;
@@ -85,10 +91,6 @@ module dsb_async_fifo #(
   );
 
   // read side
-  logic [ADDR_WIDTH:0]   rd_ptr_bin;
-  logic [ADDR_WIDTH:0]   rd_ptr_gray;
-  logic [ADDR_WIDTH:0]   wr_ptr_gray_rd;
-  logic [ADDR_WIDTH:0]   rd_ptr_bin_next;
 
   assign rd_valid        = (rd_ptr_gray != wr_ptr_gray_rd);
   assign rd_data         = storage[rd_ptr_bin[ADDR_WIDTH-1:0]];
