@@ -125,8 +125,13 @@ counter advances. After a drop, the channel writes again only from its next
 ``feN_first``. The interval in which the drop happened gives no results and
 no tracker update, and counts as skipped.
 
-An interval with more than 128 chips before the next ``feN_first`` counts the
-extra chips as dropped, and is skipped.
+An interval is ready to despread at its 128th chip. Chips that follow it
+before the next ``feN_first`` are dropped and counted, and the interval is
+still despread. A chip that arrives while its channel is disabled cuts the
+interval in progress, which is then skipped. If a channel finds no free slot
+for more than four intervals in a row, the markers of the later skipped
+intervals may be lost, and the hold time-out at the top releases their
+lists.
 
 Symbol word
 -----------
@@ -516,9 +521,12 @@ synchronizer or crossing handshake needs. A crossing leaves reset only when
 both of its sides have left it, so no port accepts a transfer while the logic
 behind it is in reset, and each ready or valid output of a crossing is low
 until then. Memory contents (the chip buffers, ``trk``, ``cs0`` and ``cs1``)
-are not cleared. The code-state lists are empty after ``rst_core_n``, and the
-tracker takes ``TRK_INIT`` at the first interval of each frame, so no stale
-content is used.
+are not cleared, with one exception: for 512 core cycles after
+``rst_core_n`` the top clears the valid bit of every slot in ``cs0`` and
+``cs1``, and grants wait until that is done, because the second hold
+condition reads a slot's channel. The code-state lists are empty after
+``rst_core_n``, and the tracker takes ``TRK_INIT`` at the first interval of
+each frame, so no stale content is used.
 
 A reset of ``rst_fe_n`` alone loses the chips in flight. Every channel must
 then be aligned again before it gives results. A reset of ``rst_core_n``

@@ -78,8 +78,8 @@ the decision d, the error e and the new taps:
 
 The shift applies to the real and imaginary part of the product separately.
 The new taps filter the chip that follows the 128th chip. An interval with
-fewer than 128 chips before the next ``fe_first``, or with more, changes no
-tap. A chip-level error is not used, because a chip is the sum of 128 codes,
+fewer than 128 chips before the next ``fe_first`` changes no tap, and chips
+after the 128th are filtered but take no part in any update. A chip-level error is not used, because a chip is the sum of 128 codes,
 close to Gaussian, and carries almost no information about the channel.
 
 The equalizer has 25 core cycles per chip. Its input queue holds four chips,

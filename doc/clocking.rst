@@ -1,0 +1,127 @@
+Clocks and resets
+=================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode func
+     - mode shift
+     - logic
+   * - ``clk_core``
+     - 128 MHz, 7.8125 ns
+     - 25 MHz, 40 ns
+     - equalizers, chip buffers, lanes, tracker, all top logic
+   * - ``clk_fe``
+     - 102.4 MHz, 9.765625 ns
+     - 25 MHz, 40 ns
+     - front-end slices at the top, write side of each partition's front-end crossing
+   * - ``clk_mac``
+     - 50 MHz, 20 ns
+     - 25 MHz, 40 ns
+     - MAC link up to its two crossings
+
+The three functional clocks are asynchronous to one another. In shift mode
+the tester drives all three clock ports in phase at 25 MHz, so the shift
+constraints time them as one synchronous group, and a scan chain may change
+clock through a lockup latch. Setup uncertainty is 3% of each period
+(0.234, 0.293 and 0.6 ns in func, 1.2 ns in shift) and hold uncertainty is
+50 ps.
+
+Setup is timed at the slow corner (1.08 V, 125 C) and hold at the slow and
+fast corners, with 5% on-chip variation on cells and nets, early and late.
+
+Clock gates
+-----------
+
+Every clock gate is ``sg13g2_slgcp_1`` behind one wrapper, with its test
+enable on ``scan_en``. Gates stop the lanes between passes, the equalizer
+taps between updates, the tracker while it is idle, and the configuration
+registers between writes.
+
+Macro clocks
+------------
+
+The read from a chip-buffer macro binds the core clock. Clock to data out is
+6.45 ns at the slow corner, 6.77 ns with 5% derate, against 7.58 ns after
+uncertainty, which leaves about 0.8 ns for wire and the read data register's
+setup. The macros also need up to 0.92 ns of hold on their inputs at the slow
+corner and 0.36 ns at the fast one. Every macro clock pin is therefore taken
+from an earlier point of the tree, about 0.4 to 0.6 ns ahead of the
+registers around it, which adds that much to the read path's setup margin and
+covers most of the input hold. The read data registers sit beside the data
+pins and feed only stage 3.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - from
+     - to
+     - scheme
+   * - front-end FIFO, one per partition
+     - ``clk_fe``
+     - ``clk_core``
+     - Gray-coded pointers through two-stage synchronizers, words held in registers until read
+   * - MAC receive FIFO
+     - ``clk_mac``
+     - ``clk_core``
+     - as above
+   * - MAC transmit FIFO
+     - ``clk_core``
+     - ``clk_mac``
+     - as above
+   * - reset of each domain into the other side of each FIFO
+     - any
+     - any
+     - asynchronous assertion, release through a two-stage synchronizer
+
+Every crossing and every asynchronous input is bounded by a maximum delay
+of one core period, 7.8125 ns, measured without clock latency, and has no
+hold check.
+
+Resets
+------
+
+Each domain has an active-low reset, asserted asynchronously and released
+through a two-stage synchronizer in each level and each domain that it
+reaches. A partition receives the raw resets and synchronizes them itself.
+In ``test_mode`` the synchronizers are bypassed, so scan controls every
+reset. What each reset clears, and its minimum length of 200 ns, are given
+in :doc:`interface`.
+
+Port budgets
+------------
+
+The top's input and output delays count from the mean clock arrival at the
+registers behind the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - external delay
+     - left inside the block
+   * - ``fe*``
+     - ``clk_fe``
+     - 4.4 ns
+     - 9.77 - 4.4 - 0.29 = 5.07 ns to one register slice behind the pins
+   * - ``dm_*``
+     - ``clk_core``
+     - 3.1 ns
+     - 7.81 - 3.1 - 0.23 = 4.48 ns, registers beside the pins
+   * - ``mac_*``
+     - ``clk_mac``
+     - 11 ns
+     - 20 - 11 - 0.6 = 8.4 ns
+   * - ``scan_*`` (shift)
+     - all
+     - 25% of 40 ns
+     - 28.8 ns

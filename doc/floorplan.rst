@@ -1,0 +1,82 @@
+Floorplan
+=========
+
+The die is a rectangle of about 3,780 x 1,760 um (6.65 mm2, 2.15:1), with the
+long edge to the south. The four partitions stand in one row, ``u_part3`` to
+``u_part0`` from west to east, above a strip of top logic along the south
+edge.
+
+Sizes
+-----
+
+A macro is 416.64 x 191.34 um. With a 10 um halo it takes 436.64 x 211.34 um
+(0.0923 mm2). A chip-buffer pair with a 40 um gap at its centre for the write
+and result buses is 2 x 416.64 + 40 + 2 x 10 = 893.3 um wide, which sets the
+partition width at about 910 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size
+     - content
+   * - die
+     - about 3,780 x 1,760 um
+     - four partitions, the strip
+   * - partition
+     - about 910 x 1,460 um (1.33 mm2)
+     - five macros, lanes, equalizers, tracker, crossings
+   * - channel between partitions
+     - 40 um
+     - plain, no cells
+   * - strip
+     - about 3,780 x 250 um (0.95 mm2)
+     - top logic, ``cs0`` and ``cs1``
+
+The partition's placeable area is its core less the five macros and their
+halos, 1.33 - 5 x 0.0923 = 0.87 mm2. At the starting utilization of 62%
+that holds 0.54 mm2 of cells, which matches the planned 29,000 cells of
+about 18 um2 each. The whole block stays within 7 mm2.
+
+Partition
+---------
+
+The pair ``cb0``, ``cb1`` lies along the north edge in R0, with its pins
+facing south. The pair ``cb2``, ``cb3`` lies below the lane region in MX, so
+that its pins face north. The lanes, the code-hop ring and the distribution
+registers lie between the two pairs, so the whole read path stays on one side
+of every macro. Each pair's read data registers lie within about 50 um of
+that pair's data pins. The equalizers, the front-end crossing, the
+configuration registers and the tracker with ``trk`` lie south of the lower
+pair, beside the partition's pins on its south edge.
+
+Top strip
+---------
+
+The partitions stand in the order of the front-end groups on the pins, so
+the four streams run north from their pins into their partitions without
+crossing. The strip's regions are assigned by area. The front-end register
+slices sit behind their pins in the west. ``cs0``, ``cs1``, the reassembler's
+inputs and the configuration master sit at the centre, where the partitions'
+results meet. The MAC crossings, the parser and the ``dm_`` registers sit in
+the east, behind their pins.
+
+Pins
+----
+
+All three interfaces sit on the south edge in the neighbours' order. From west
+to east it carries front-end groups 3, 2, 1 and 0, then the demodulator's
+bits, then the MAC link. Clocks, resets, ``test_mode`` and scan are on the
+west edge. The flow writes the order it placed to ``doc/pin_order.txt``.
+
+Layers and grid
+---------------
+
+Partition signals use Metal1 to Metal5. The partition's grid has Metal1
+rails, Metal5 horizontal straps that also cross the macros' Metal4 supply
+pins, and TopMetal1 vertical straps, which are the partition's supply pins.
+The top's TopMetal1 straps lie on the partitions' straps, and top signals may
+use TopMetal1. TopMetal2 is left to the chip.
+
+The static drop limit of 3% per rail is shared as 1.5% to the top and 1.5%
+to each partition, since the drops of the two levels add.
