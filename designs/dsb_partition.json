@@ -1,0 +1,95 @@
+{
+  "top": "dsb_partition",
+  "files": [
+    "rtl/common/dsb_pkg.sv",
+    "rtl/common/dsb_async_fifo.sv",
+    "rtl/common/dsb_clock_gate.sv",
+    "rtl/common/dsb_reset_sync.sv",
+    "rtl/common/dsb_sram_512x32.sv",
+    "rtl/common/dsb_sync.sv",
+    "rtl/partition/dsb_fe_input.sv",
+    "rtl/partition/dsb_equalizer.sv",
+    "rtl/partition/dsb_part_config.sv",
+    "rtl/partition/dsb_writer_channel.sv",
+    "rtl/partition/dsb_descriptor_queue.sv",
+    "rtl/partition/dsb_chip_writer.sv",
+    "rtl/partition/dsb_read_sequencer.sv",
+    "rtl/partition/dsb_code_window.sv",
+    "rtl/partition/dsb_lane.sv",
+    "rtl/partition/dsb_lane_group.sv",
+    "rtl/partition/dsb_read_side.sv",
+    "rtl/partition/dsb_tracker.sv",
+    "rtl/partition/dsb_partition.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 7.8125,
+      "target_ns": 7.8125
+    },
+    {
+      "port": "clk_fe",
+      "period_ns": 9.765625,
+      "target_ns": 9.765625
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_fe_n",
+      "active": "low"
+    }
+  ],
+  "bench": {
+    "top": "dsb_tb",
+    "files": [
+      "rtl/top/dsb_mac_rx.sv",
+      "rtl/top/dsb_mac_tx.sv",
+      "rtl/top/dsb_mac_link.sv",
+      "rtl/top/dsb_event_counter.sv",
+      "rtl/top/dsb_top_regs.sv",
+      "rtl/top/dsb_parser.sv",
+      "rtl/top/dsb_round_robin.sv",
+      "rtl/top/dsb_skid_buffer.sv",
+      "rtl/top/dsb_fe_slice.sv",
+      "rtl/top/dsb_code_table.sv",
+      "rtl/top/dsb_list_cursor.sv",
+      "rtl/top/dsb_reassembler.sv",
+      "rtl/top/dsb_top.sv",
+      "tb/dsb_model_pkg.sv",
+      "tb/dsb_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "instance": "dut.u_part0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/dsb_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/settings/dsb_partition.tcl",
+    "sdc": [
+      "constraints/dsb_partition.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_interval_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
