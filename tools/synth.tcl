@@ -1,0 +1,61 @@
+set design $::env(DESIGN)
+set kit $::env(KIT_DIR)
+source $::env(SETTINGS)
+
+set_thread_count $::env(SYNTH_THREADS)
+
+# slow corner first, since the first library sets the units
+read_liberty -dont_use $dont_use_cells $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/lib/${memory_master}_slow_1p08V_125C.lib
+foreach view $::env(BLOCK_VIEWS) {
+  read_liberty ${view}_slow.lib
+}
+
+# without the technology LEF the wires come from the library's wire load model
+read_lef -tech $kit/lef/sg13g2_tech.lef
+read_lef $kit/lef/sg13g2_stdcell.lef
+read_lef $kit/lef/$memory_master.lef
+foreach view $::env(BLOCK_VIEWS) {
+  read_lef $view.lef
+}
+
+# registers keep their names and polarity for the equivalence check and sign-off
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+set sources {}
+set includes {}
+set handle [open $::env(FILE_LIST)]
+foreach line [split [read $handle] "\n"] {
+  set line [string trim $line]
+  if {$line eq "" || [string match "//*" $line] || [string match "#*" $line]} {
+    continue
+  }
+  if {[regexp {^\+incdir\+(.*)$} $line -> folder]} {
+    lappend includes -include $folder
+    continue
+  }
+  lappend sources $line
+}
+close $handle
+
+# hardened partitions are cells of their own timing views
+foreach view $::env(BLOCK_VIEWS) {
+  read_rtl -blackbox [file tail $view]
+}
+read_rtl -top $design {*}$includes {*}$sources
+link_design $design
+
+read_sdc -read_dir /opt/signoff $::env(SDC)
+
+# instantiated clock gates stay, the always-enabled ones too
+set gates [get_cells -hierarchical -filter "ref_name == $clock_gate_cell"]
+if {[llength $gates] > 0} {
+  set_dont_touch $gates
+}
+
+synthesize
+report_results
+report_cell_usage > $::env(OUTPUT_DIR)/synth_cells.rpt
+write_netlist $::env(OUTPUT_DIR)/synth.v
