@@ -1,0 +1,56 @@
+create_clock -name clk_core -period 40 [get_ports clk_core]
+create_clock -name clk_fe -period 40 [get_ports clk_fe]
+create_clock -name clk_mac -period 40 [get_ports clk_mac]
+
+set_clock_uncertainty -setup 1.2 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# the tester drives every reset directly while shifting, past the synchronizers
+set_case_analysis 1 [get_ports test_mode]
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_load 0.025 [get_ports {mac_in_ready mac_out_valid mac_out_data[*]}]
+
+source /opt/signoff/sdc.tcl
+
+# front end, groups 0 to 3
+set outside [at_mean_arrival clk_fe]
+set fe_inputs [get_ports {fe*_valid fe*_data[*] fe*_chan[*] fe*_first}]
+set fe_outputs [get_ports {fe*_ready}]
+set_input_delay {*}$outside -max 4.4 $fe_inputs
+set_input_delay {*}$outside -min 0.0 $fe_inputs
+set_output_delay {*}$outside -max 4.4 $fe_outputs
+set_output_delay {*}$outside -min 0.0 $fe_outputs
+
+# burst demodulator
+set outside [at_mean_arrival clk_core]
+set_input_delay {*}$outside -max 3.1 [get_ports dm_ready]
+set_input_delay {*}$outside -min 0.0 [get_ports dm_ready]
+set_output_delay {*}$outside -max 3.1 [get_ports {dm_valid dm_data[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {dm_valid dm_data[*]}]
+
+# scan ports, a quarter of the shift period
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -max 10.0 $scan_inputs
+set_input_delay {*}$outside -min 0.0 $scan_inputs
+set_output_delay {*}$outside -max 10.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+
+# mac scheduler
+set outside [at_mean_arrival clk_mac]
+set mac_inputs [get_ports {mac_in_valid mac_in_data[*] mac_out_ready}]
+set mac_outputs [get_ports {mac_in_ready mac_out_valid mac_out_data[*]}]
+set_input_delay {*}$outside -max 11.0 $mac_inputs
+set_input_delay {*}$outside -min 0.0 $mac_inputs
+set_output_delay {*}$outside -max 11.0 $mac_outputs
+set_output_delay {*}$outside -min 0.0 $mac_outputs
+
+# resets change with no clock, and one core period bounds their spread
+set asynchronous [get_ports {rst_core_n rst_fe_n rst_mac_n}]
+set_max_delay 7.8125 -ignore_clock_latency -from $asynchronous
+set_false_path -hold -from $asynchronous

@@ -1,0 +1,44 @@
+source flow/common.tcl
+
+read_db $out/place.odb
+read_libraries
+read_sdc $out/view.sdc
+
+set_wire_rc -signal -layer Metal3
+set_wire_rc -clock -layer Metal4
+estimate_parasitics -placement
+
+# one corner a session, so that each view keeps its own clock-to-output times
+write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+
+# the LEF abstract, once
+if {$corner eq "slow"} {
+  write_abstract_lef $out/$design.lef
+
+  # above the top signal layer the partition holds only its supply straps, which the LEF
+  # has as pins, so the obstruction drawn across them is dropped and the top's straps may
+  # lie on the pins and its signals pass between them
+  set top_level [[[ord::get_db_tech] findLayer $top_signal_layer] getRoutingLevel]
+  set handle [open $out/$design.lef]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set kept {}
+  set in_obstruction 0
+  set dropping 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obstruction 1
+    } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+      set in_obstruction 0
+      set dropping 0
+    } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+      set dropping [expr {[[[ord::get_db_tech] findLayer $name] getRoutingLevel] > $top_level}]
+    }
+    if {!$dropping} {
+      lappend kept $line
+    }
+  }
+  set handle [open $out/$design.lef w]
+  puts -nonewline $handle [join $kept "\n"]
+  close $handle
+}

@@ -1,0 +1,17 @@
+set kit $::env(KIT_DIR)
+set out $::env(OUTPUT_DIR)
+source $::env(SETTINGS)
+
+read_lef $kit/lef/sg13g2_tech.lef
+read_lef $kit/lef/sg13g2_stdcell.lef
+read_lef $kit/lef/$memory_master.lef
+foreach view $::env(BLOCK_VIEWS) {
+  read_lef $view.lef
+}
+read_def $out/place.def
+
+# the whole level, then its south edge with the pins
+save_image -width 1000 $out/place.png
+
+lassign $die_area x1 y1 x2 y2
+save_image -area [list $x1 $y1 [expr {min($x2, $x1 + 1000)}] [expr {$y1 + 300}]] -width 1500 $out/place_south.png

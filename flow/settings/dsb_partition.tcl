@@ -1,0 +1,73 @@
+# library use
+set site CoreSite
+set memory_master RM_IHPSG13_1P_512x32_c2_bm_bist
+set clock_gate_cell sg13g2_slgcp_1
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*}
+
+# floorplan
+set die_area {0 0 1100.16 2105.46}
+set core_area {4.8 3.78 1095.36 2101.68}
+set tracks {
+  Metal1    {0.0 0.48 0.0 0.42}
+  Metal2    {0.0 0.48 0.0 0.42}
+  Metal3    {0.0 0.48 0.0 0.42}
+  Metal4    {0.0 0.48 0.0 0.42}
+  Metal5    {0.0 0.48 0.0 0.42}
+  TopMetal1 {1.64 2.28 1.64 2.28}
+  TopMetal2 {2.0 4.0 2.0 4.0}
+}
+set signal_layers Metal2-Metal5
+set top_signal_layer Metal5
+
+# macros
+# pair 0 along the north edge with its pins facing south, pair 1 mirrored below the
+# lanes with its pins facing north, and trk by the tracker above the pin band
+set macro_halo 10
+set macros {
+  cb0 {pattern *u_cb0* location {113.28 1893.78} orientation R0}
+  cb1 {pattern *u_cb1* location {570.24 1893.78} orientation R0}
+  cb2 {pattern *u_cb2* location {113.28 1232.28} orientation MX}
+  cb3 {pattern *u_cb3* location {570.24 1232.28} orientation MX}
+  trk {pattern *u_trk* location {570.24 60.48} orientation MX}
+}
+set macro_orientations {R0 MX}
+set row_min_width 10
+
+# pins, west to east along the south edge
+set pin_groups {
+  south {
+    edge south
+    layer Metal4
+    span {20 1080}
+    ports {
+      clk_fe rst_fe_n clk_core rst_core_n scan_en test_mode scan_in[0:3] scan_out[0:3]
+      fe_valid fe_ready fe_data[0:23] fe_chan[0:1] fe_first
+      cfg_req_valid cfg_req_ready cfg_req_write cfg_req_addr[0:11] cfg_req_wdata[0:31]
+      cfg_rsp_valid cfg_rsp_rdata[0:31]
+      res_valid res_ready res_data[0:50]
+    }
+  }
+}
+
+# power grid
+# the TopMetal1 straps are the supply pins, at a pitch that repeats across the top's
+# partition row, so the top's straps land on them
+set rail_width 0.44
+set metal5_straps {width 1.8 spacing 17.1 pitch 37.8 offset 9.45}
+set topmetal1_straps {width 4.0 spacing 43.52 pitch 95.04 offset 20.0}
+set supply_pin_layer TopMetal1
+set memory_supply_layer Metal4
+
+# scan
+set scan_enable_port scan_en
+set scan_swap {
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+# placement
+set place_density 0.70
+set utilization_target 0.62
+set utilization_tolerance 0.05

@@ -1,0 +1,109 @@
+# library use
+set site CoreSite
+set memory_master RM_IHPSG13_1P_512x32_c2_bm_bist
+set partition_master dsb_partition
+set clock_gate_cell sg13g2_slgcp_1
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*}
+
+# floorplan
+set die_area {0 0 4540.8 2400.3}
+set core_area {4.8 3.78 4536.0 2396.52}
+set tracks {
+  Metal1    {0.0 0.48 0.0 0.42}
+  Metal2    {0.0 0.48 0.0 0.42}
+  Metal3    {0.0 0.48 0.0 0.42}
+  Metal4    {0.0 0.48 0.0 0.42}
+  Metal5    {0.0 0.48 0.0 0.42}
+  TopMetal1 {1.64 2.28 1.64 2.28}
+  TopMetal2 {2.0 4.0 2.0 4.0}
+}
+set signal_layers Metal2-TopMetal1
+set top_signal_layer TopMetal1
+
+# macros
+# the partitions stand in one row in the order of the front-end groups on the pins, with
+# 40 um channels; cs0 and cs1 sit at the centre of the strip, where the results meet,
+# their pins facing north and a band below them for the pins to escape
+set macro_halo 10
+set macros {
+  part3 {master dsb_partition pattern u_part3 location {9.6 283.5} orientation R0}
+  part2 {master dsb_partition pattern u_part2 location {1150.08 283.5} orientation R0}
+  part1 {master dsb_partition pattern u_part1 location {2290.56 283.5} orientation R0}
+  part0 {master dsb_partition pattern u_part0 location {3431.04 283.5} orientation R0}
+  cs0   {pattern *u_cs0* location {1833.6 41.58} orientation MX}
+  cs1   {pattern *u_cs1* location {2290.56 41.58} orientation MX}
+}
+set macro_orientations {R0 MX}
+set row_min_width 10
+
+# pins
+# the south edge keeps the neighbours' order: front-end groups 3 to 0 across the west
+# half, then the demodulator and the mac link across the east half
+set pin_groups {
+  frontend {
+    edge south
+    layer Metal4
+    span {40 2230}
+    ports {
+      fe3_valid fe3_ready fe3_data[0:23] fe3_chan[0:1] fe3_first
+      fe2_valid fe2_ready fe2_data[0:23] fe2_chan[0:1] fe2_first
+      fe1_valid fe1_ready fe1_data[0:23] fe1_chan[0:1] fe1_first
+      fe0_valid fe0_ready fe0_data[0:23] fe0_chan[0:1] fe0_first
+    }
+  }
+  backend {
+    edge south
+    layer Metal4
+    span {2310 4500}
+    ports {
+      dm_valid dm_ready dm_data[0:47]
+      mac_in_valid mac_in_ready mac_in_data[0:31]
+      mac_out_valid mac_out_ready mac_out_data[0:31]
+    }
+  }
+  control {
+    edge west
+    layer Metal3
+    span {20 260}
+    ports {
+      clk_core clk_fe clk_mac rst_core_n rst_fe_n rst_mac_n scan_en test_mode
+      scan_in[0:19] scan_out[0:19]
+    }
+  }
+}
+
+# power grid
+# the TopMetal1 straps repeat every 95.04 um, a tenth of the partitions' spacing, and lie
+# on the partitions' own straps, the first at the partition origin (9.6 um) plus the
+# partition's core margin (4.8 um) and strap offset (20 um), less the core margin here
+set rail_width 0.44
+set metal5_straps {width 1.8 spacing 17.1 pitch 37.8 offset 9.45}
+set topmetal1_straps {width 4.0 spacing 43.52 pitch 95.04 offset 29.6}
+set supply_pin_layer TopMetal1
+set memory_supply_layer Metal4
+
+# scan
+set scan_enable_port scan_en
+set scan_swap {
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+# placement
+set place_density 0.70
+
+# regions of the strip by area: front-end slices behind their pins in the west, the
+# memories with the reassembler's inputs and the configuration master at the centre, the
+# mac link, parser and dm_ registers in the east. The placer closes a fenced region to
+# every cell outside its group, and synthesis leaves most gates unnamed, so only the
+# slices are fenced, in a band behind their pins. The floorplan check holds each region
+# to its share of cells and its named modules to their region.
+set regions {
+  west   {box {4.8 3.78 2230 60} fence 1 patterns {u_fe_slice*}}
+  centre {box {1700 3.78 2900 273.5} fence 0 patterns {u_code_table.* u_reassembler.g_cursor*}}
+  east   {box {2900 3.78 4536.0 273.5} fence 0 patterns {u_mac.* u_parser.* u_reassembler.u_dm_out.*}}
+}
+set region_utilization_max 0.70
+set region_members_min 0.90
