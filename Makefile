@@ -134,3 +134,34 @@ check-floorplan-case: $(KIT)/manifest
 	  DEF=tests/cases/floorplan_bad_partition.def LIMITS=signoff/dsb_partition.limits.toml \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_case.log 2>&1; \
 	  test $$? -eq 1 && grep FAIL $(BUILD)/check_floorplan_case.log
+
+# netlists and layouts of every level, held against the withdrawn macro, and the check's
+# own bad case, which must fail
+check-withdrawn: place-partition place-top
+	$(PYTHON_EXE) scripts/check_withdrawn.py $(foreach level,partition top,$($(level)_DIR)/synth.v $($(level)_DIR)/place.def)
+	! $(PYTHON_EXE) scripts/check_withdrawn.py tests/cases/withdrawn/old_chip_buffer.v > $(BUILD)/check_withdrawn_case.log
+
+# sign-off: each partial run has a folder of its own, since a run empties its folder
+PYTHON_EXE ?= python3
+SIGNOFF_CORES := 8
+SIGNOFF_FUNCTION := lock,design,bench
+
+signoff-function-partition signoff-function-top: signoff-function-%:
+	signoff run signoff/$($*_DESIGN).toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$($*_DESIGN).function
+
+signoff-early-partition signoff-early-top: signoff-early-%: place-%
+	signoff run signoff/$($*_DESIGN).toml --early $(BUILD)/$($*_DESIGN)/place.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$($*_DESIGN).early
+
+unit:
+	bash scripts/unit.sh
+
+# what CI runs on every landing
+ci: kit
+	$(MAKE) signoff-function-partition signoff-function-top
+	$(MAKE) unit
+	$(MAKE) all
+	$(MAKE) signoff-early-partition signoff-early-top
+	$(MAKE) check-floorplan check-floorplan-case
+	$(MAKE) check-withdrawn
+
+.PHONY: check-withdrawn unit ci signoff-function-partition signoff-function-top signoff-early-partition signoff-early-top

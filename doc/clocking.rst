@@ -125,3 +125,27 @@ registers behind the ports.
      - all
      - 25% of 40 ns
      - 28.8 ns
+
+The partition's own ports are budgeted from the paths that the top gives
+them. The external delay below is the part of the period spent outside the
+partition, a register's clock to output of about 0.45 ns at the slow corner
+plus the repeated wire across the strip, with margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition ports
+     - clock
+     - outside path
+     - external delay
+     - left inside the partition
+   * - ``fe_*``
+     - ``clk_fe``
+     - front-end slice at the top, then about 1.7 mm of strip wire (1.0 ns)
+     - 5.0 ns
+     - 9.77 - 5.0 - 0.29 = 4.48 ns
+   * - ``cfg_*``, ``res_*``
+     - ``clk_core``
+     - top register at the strip's centre, then up to 2.0 mm of wire (1.0 ns)
+     - 3.0 ns
+     - 7.81 - 3.0 - 0.23 = 4.58 ns

@@ -178,9 +178,14 @@ if {[info exists regions]} {
     set utilization [expr {$room > 0 ? $used / $room : 1e9}]
     report "region $name" [expr {$utilization <= $region_utilization_max}] \
       [format "%.3f of %.3f mm2, at most %.2f" $utilization [expr {$room / 1e12}] $region_utilization_max]
+    # only a fence holds its cells, so an open region's members are reported, not judged
     set share [expr {$members ? double($inside) / $members : 0.0}]
-    report "region $name members" [expr {$share >= $region_members_min}] \
-      [format "%d of %d cells of {%s} inside, at least %.2f" $inside $members [dict get $spec patterns] $region_members_min]
+    if {[dict get $spec fence]} {
+      report "region $name members" [expr {$share >= $region_members_min}] \
+        [format "%d of %d cells of {%s} inside, at least %.2f" $inside $members [dict get $spec patterns] $region_members_min]
+    } else {
+      puts [format "note  region %s members: %d of %d named cells of {%s} inside, not fenced" $name $inside $members [dict get $spec patterns]]
+    }
   }
 }
 

@@ -16,3 +16,46 @@ sdc = ["constraints/dsb_partition.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/dsb_partition.shift.sdc"]
+
+[platform]
+lef = ["build/kit/lef/sg13g2_tech.lef", "build/kit/lef/sg13g2_stdcell.lef"]
+gds = ["build/kit/gds/sg13g2_stdcell.gds"]
+
+# budgets of the partition's ports, derived in the floorplan chapter of the documents
+[[timing.port]]
+name = "fe_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "res_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_pct = [0, 25]
+output_pct = [0, 25]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+driver = "sg13g2_buf_4"
+load_ff = 10

@@ -23,3 +23,7 @@ sdc = ["constraints/dsb_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/dsb_top.shift.sdc"]
+
+[platform]
+lef = ["build/kit/lef/sg13g2_tech.lef", "build/kit/lef/sg13g2_stdcell.lef"]
+gds = ["build/kit/gds/sg13g2_stdcell.gds"]
