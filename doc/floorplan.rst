@@ -1,18 +1,21 @@
 Floorplan
 =========
 
-The die is a rectangle of about 3,780 x 1,760 um (6.65 mm2, 2.15:1), with the
+The die is a rectangle of 4,540.8 x 2,400.3 um (10.9 mm2, 1.89:1), with the
 long edge to the south. The four partitions stand in one row, ``u_part3`` to
 ``u_part0`` from west to east, above a strip of top logic along the south
-edge.
+edge. The plan's outline of about 3,780 x 1,760 um was sized for 0.52 mm2 of
+cells a partition. Trial synthesis gave 0.998 mm2 at 12 lanes, and 1.145 mm2
+with scan, so the outline is sized from that measured area (see the runs'
+records). It is larger than the 7 mm2 that the requirements allow, which is
+an open item.
 
 Sizes
 -----
 
 A macro is 416.64 x 191.34 um. With a 10 um halo it takes 436.64 x 211.34 um
 (0.0923 mm2). A chip-buffer pair with a 40 um gap at its centre for the write
-and result buses is 2 x 416.64 + 40 + 2 x 10 = 893.3 um wide, which sets the
-partition width at about 910 um.
+and result buses is 2 x 416.64 + 40 + 2 x 10 = 893.3 um wide.
 
 .. list-table::
    :header-rows: 1
@@ -21,28 +24,29 @@ partition width at about 910 um.
      - size
      - content
    * - die
-     - about 3,780 x 1,760 um
+     - 4,540.8 x 2,400.3 um
      - four partitions, the strip
    * - partition
-     - about 910 x 1,460 um (1.33 mm2)
+     - 1,100.16 x 2,105.46 um (2.316 mm2)
      - five macros, lanes, equalizers, tracker, crossings
    * - channel between partitions
-     - 40 um
+     - 40.32 um
      - plain, no cells
    * - strip
-     - about 3,780 x 250 um (0.95 mm2)
+     - 4,540.8 x 283.5 um below the partitions
      - top logic, ``cs0`` and ``cs1``
 
-The partition's placeable area is its core less the five macros and their
-halos, 1.33 - 5 x 0.0923 = 0.87 mm2. At the starting utilization of 62%
-that holds 0.54 mm2 of cells, which matches the planned 29,000 cells of
-about 18 um2 each. The whole block stays within 7 mm2.
+A partition holds 1.145 mm2 of cells with scan. At the starting utilization of
+62% that needs 1.85 mm2 of placeable area, and with the five macros and their
+halos (0.461 mm2) 2.31 mm2. The width of 1,100.16 um makes the partitions
+repeat every 1,140.48 um, twelve pitches of the TopMetal1 straps, so the top's
+straps land on the partitions' supply pins. The height follows from the area.
 
 Partition
 ---------
 
-The pair ``cb0``, ``cb1`` lies along the north edge in R0, with its pins
-facing south. The pair ``cb2``, ``cb3`` lies below the lane region in MX, so
+The pair ``cb0``, ``cb1`` lies along the north edge in R0, centred in the
+partition's width, with its pins facing south. The pair ``cb2``, ``cb3`` lies below the lane region in MX, so
 that its pins face north. The lanes, the code-hop ring and the distribution
 registers lie between the two pairs, so the whole read path stays on one side
 of every macro. Each pair's read data registers lie within about 50 um of
@@ -57,9 +61,11 @@ The partitions stand in the order of the front-end groups on the pins, so
 the four streams run north from their pins into their partitions without
 crossing. The strip's regions are assigned by area. The front-end register
 slices sit behind their pins in the west. ``cs0``, ``cs1``, the reassembler's
-inputs and the configuration master sit at the centre, where the partitions'
-results meet. The MAC crossings, the parser and the ``dm_`` registers sit in
-the east, behind their pins.
+inputs sit at the centre, where the partitions' results meet. The MAC crossings,
+the parser with the configuration master, and the ``dm_`` registers sit in
+the east, behind their pins. Only the front-end slices are fenced, because
+synthesis leaves most gates unnamed and a fence would shut them out; the
+placer puts the other regions' logic by its connections.
 
 Pins
 ----
@@ -67,7 +73,8 @@ Pins
 All three interfaces sit on the south edge in the neighbours' order. From west
 to east it carries front-end groups 3, 2, 1 and 0, then the demodulator's
 bits, then the MAC link. Clocks, resets, ``test_mode`` and scan are on the
-west edge. The flow writes the order it placed to ``doc/pin_order.txt``.
+west edge. The flow writes the order it placed to ``doc/dsb_top_pins.txt`` and
+``doc/dsb_partition_pins.txt`` (``make pin-order``).
 
 Layers and grid
 ---------------

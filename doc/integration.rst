@@ -32,7 +32,7 @@ Views
      - SDC for modes func and shift
 
 None of these views is committed. The pin order that the flow placed is in
-``doc/pin_order.txt``.
+``doc/dsb_top_pins.txt``.
 
 Power
 -----

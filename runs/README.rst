@@ -1,0 +1,69 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Figures are at
+the slow corner unless a column says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area
+   * - :doc:`trial_synthesis` (32 lanes)
+     - ``442f8a9``
+     - partition
+     - synthesis
+     - +0.19 ns
+     - 0
+     -
+     -
+     -
+     - 1.161 mm2 of cells
+   * - :doc:`trial_synthesis` (12 lanes)
+     - ``442f8a9``
+     - partition
+     - synthesis
+     - +0.18 ns
+     - 0
+     -
+     -
+     -
+     - 0.989 mm2 of cells
+   * - :doc:`trial_placement`, plan outline
+     - before ``34ae3c8``
+     - partition
+     - failed in global placement (134% utilization)
+     -
+     -
+     -
+     -
+     -
+     - 1.33 mm2 outline
+   * - :doc:`trial_placement`, resized outline
+     - ``34ae3c8``
+     - partition
+     - placement
+     - +0.35 ns
+     - 0
+     - -0.57 ns (no repair)
+     -
+     -
+     - 2.316 mm2 outline, 61.7%
+   * - :doc:`trial_placement`, resized outline
+     - ``34ae3c8``
+     - top
+     - placement
+     - +0.50 ns
+     - 0
+     - -0.20 ns (no repair)
+     -
+     -
+     - 10.90 mm2 die
