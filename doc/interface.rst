@@ -208,8 +208,12 @@ with the number of words that its length field gives, and the top counter
      - data, then a status word
 
 The status word is 0 for a complete read-back. A read-back that a reset of
-``rst_core_n`` cuts after its header has left is completed by the ``clk_mac``
-side of the link with a data word of 0 and a status word of 1 (aborted). A
+``rst_core_n`` cuts after its header has been offered on ``mac_out`` is
+completed by the ``clk_mac`` side of the link. A word that was already offered
+(``mac_out_valid`` high) when the reset was asserted keeps its value, as the
+stream rule requires. Each word not yet offered is replaced: the data word by
+0 and the status word by 1 (aborted). A read-back whose words had all been
+offered is therefore complete, with status 0. A
 read-back is answered for every configuration read, in the order of the
 reads.
 

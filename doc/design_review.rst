@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. Rows R1 to R12 come from that review, and
+rows S1 to S6 from a second review of the plan and the requirements. Every
+row held for the plan, and the specification now carries each fix. The last
+column names the bench run (``+test=NAME`` of the top-level testbench), the
+unit bench or the layout run that shows the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Each modem's symbols left as one contiguous run on ``dm_``. One
+       partition gives at most one result per two cycles, so 2,048 symbols
+       needed more than the 3,200 cycles of an interval and the backlog grew.
+     - serious
+     - The reassembler merges the four partitions word by word, keeping code
+       order within each modem, and every word carries modem, interval,
+       position, I and Q. The next modem's slot is read as soon as a result
+       enters a modem.
+     - ``workload`` (16 whole-channel modems, ``interval_cycles`` at most
+       3,200), ``small_grants`` (512 grants)
+   * - R2
+     - One pair swap for all four channels waited for the slowest channel, so
+       a late, slow or idle channel lost intervals of the others.
+     - serious
+     - Each channel ping-pongs over its own four slots, intervals are read in
+       the order they complete, and writes take the port in read pauses
+       with a valid bit keeping the 4-cycle latency.
+     - ``phases`` (offset phases, mixed rates, one idle channel)
+   * - R3
+     - With hop offset 100 and 32 lanes, physical code 0 fell in lane 28 and
+       the lanes after it despread the wrong codes.
+     - serious
+     - Lanes after code 0 in a pass take window bits (j-1, j), with the select
+       set once per pass and registered at stage 3.
+     - ``hops`` (all 128 offsets); unit benches ``read_side_12``, ``_32``,
+       ``_43`` and the case ``read_side_12.window_fault``
+   * - R4
+     - At 32 lanes three cycles of low ``res_ready`` let the next pass
+       overwrite lanes 29 to 31 with no error count.
+     - serious
+     - The last chip-pair address of a pass is issued only when the hold
+       registers are free.
+     - ``backpressure``; unit benches at 12, 32 and 43 lanes with random
+       release delays
+   * - R5
+     - A chip-level slicer error carried almost no channel information, so
+       the shared taps drifted.
+     - serious
+     - Code-domain LMS on a configured reference code, with taps moved once
+       an interval.
+     - ``equalizer`` (known echo, bit-exact taps, falling reference error)
+   * - R6
+     - A grant for frame F+2 overwrote the slots that frame F's remaining
+       results still used.
+     - serious
+     - A grant carries its frame number and is held, with the link stopped,
+       until the list of the same parity is released.
+     - ``grant_window``
+   * - R7
+     - A reset of one side of the MAC link between a header and its data left
+       the parser out of step, and a core reset left a read-back with no
+       tail.
+     - serious
+     - The ``clk_mac`` side keeps the remaining length of the packet, a cut
+       packet is discarded, and a cut read-back is completed with aborted
+       words.
+     - ``mac_cuts``
+   * - R8
+     - After an overrun or a reset in mid-interval, a partly written slot was
+       despread as valid.
+     - serious
+     - A channel writes again only from its next ``fe_first``, and a partial
+       interval gives only a skipped marker.
+     - ``overrun``, ``resets``
+   * - R9
+     - ``LANES`` was to be set from the synthesis count, but the target counts
+       placed cells, which scan makes larger.
+     - serious
+     - Cells are counted at synthesis and on the first placed database with
+       scan, and ``LANES`` is set from the placed count.
+     - runs record *Trial synthesis and the choice of LANES* and *Trial
+       placement of both levels*
+   * - R10
+     - The east half of the strip was given both table macros and nearly all
+       top logic, 104% full.
+     - serious
+     - Strip regions are assigned by area, with ``cs0``, ``cs1`` and the
+       reassembler's inputs at the centre.
+     - floorplan check of region utilization on the placed top
+   * - R11
+     - One set of read data registers could not sit near both pairs' pins,
+       and the far pair would drive about 100 fF.
+     - minor
+     - Each pair has its own read data registers beside its pins, with the
+       pair select at stage 3.
+     - not yet covered: needs the routed partition's timing and capacitance
+       report
+   * - R12
+     - A pair with its gap and halos was wider than the planned partition.
+     - minor
+     - Partitions widened. They are now 1,100.16 um wide, sized from the
+       measured area.
+     - floorplan check of macro spacing and outline
+   * - S1
+     - A skipped interval or a stopped channel never delivered the last result
+       of its frame, so a held grant stopped the MAC link for good.
+     - serious
+     - Every interval, skipped or not, gives an in-order marker, and a held
+       grant is released after ``HOLD_TIMEOUT`` cycles.
+     - ``hold_timeout``, ``overrun``
+   * - S2
+     - A front-end reset lost an ``fe_first``, so the interval count and with
+       it the hop offset and frame parity stayed one interval off for good.
+     - serious
+     - A reset of either domain clears the channel's alignment, and the
+       channel gives no result until ``ALIGN`` is loaded at an ``fe_first``.
+     - ``resets``, ``reset_all``
+   * - S3
+     - Moving a modem to another channel overwrote its slot while the old
+       channel's frame still used it.
+     - serious
+     - Each slot holds its channel, and the grant is held while that
+       channel's list of the same parity is in use.
+     - ``grant_window``
+   * - S4
+     - A code's tracking coefficient was carried over from one modem to the
+       next, and unused codes drifted.
+     - serious
+     - The tracker takes ``TRK_INIT`` in the first interval of each frame.
+     - ``workload``, ``small_grants`` (several frames, bit-exact symbols)
+   * - S5
+     - The 48-bit word had no room for the interval within the frame, so a
+       missing interval could not be told from the others.
+     - serious
+     - I and Q are 13 bits each, and 6 bits carry the interval in the frame
+       (frames of up to 64 intervals).
+     - every bench run checks the interval field of every word
+   * - S6
+     - A MAC reset alone could leave the scheduler finishing a packet that
+       the block took as a new header.
+     - serious
+     - ``rst_mac_n`` resets the link state of both ends, and the first word
+       each way after it is a header.
+     - ``mac_cuts``
