@@ -129,8 +129,9 @@ unit bench or the layout run that shows the fix.
      - Moving a modem to another channel overwrote its slot while the old
        channel's frame still used it.
      - serious
-     - Each slot holds its channel, and the grant is held while that
-       channel's list of the same parity is in use.
+     - Each slot holds its channel and frame bits 3:1, and the grant is held
+       while that channel's list of the same parity is in use for that
+       frame.
      - ``grant_window``
    * - S4
      - A code's tracking coefficient was carried over from one modem to the

@@ -243,13 +243,16 @@ is dropped and ``GRANT_ERRORS`` advances.
 
 Each modem has one table slot for each frame parity (F mod 2), and each
 (channel, parity) pair has one list of slots in code order. A grant is
-written into parity F mod 2. The parser holds a grant, with ``mac_in_ready``
-low, while either of these is true:
+written into parity F mod 2. The parser holds a grant, and with it every
+later packet, while either of these is true (``mac_in_ready`` falls once the
+link's receive FIFO of 8 words behind the held grant is full, so up to four
+later grant packets may still be accepted on ``mac_in``):
 
 - the list of (C, F mod 2) still belongs to another frame number, whose
   results have not all left the reassembler,
-- modem M's slot of that parity was last written for another channel, and
-  that channel's list of the same parity is in use.
+- modem M's slot of that parity was last written for another channel, whose
+  list of the same parity is still in use for the frame of that slot (frame
+  bits 3:1 kept in the slot are compared).
 
 A list is released when the marker of the last interval of its frame leaves
 the reassembler, or when a grant has been
@@ -559,4 +562,4 @@ Where requests meet
      - the reassembly read takes the port and the parser waits one cycle. A grant for a list that is in use only appends to it, so an access that meets a read of the same slot gives either the old or the new link, in an order that is free.
    * - a held grant
      - a grant for a list still in use
-     - the parser stops with ``mac_in_ready`` low until the list is released, and every later packet waits behind it
+     - the parser stops until the list is released, every later packet waits behind it, and ``mac_in_ready`` falls once the receive FIFO is full

@@ -226,7 +226,7 @@ of 512 modems, bits 31:0 in ``cs0`` (the slot of parity 0) and bits 63:32 in
    * - 11:3
      - next modem
    * - 2:0
-     - 0
+     - frame bits 3:1 of the grant
 
 For each of the 32 lists (16 channels, two parities) the top keeps in
 registers whether it is in use, its frame number, its head and tail modem

@@ -150,8 +150,11 @@ module dsb_code_table (
   logic [31:27]     slot;
   logic             slot_valid_q;
   logic [3:0]       slot_channel_q;
+  logic [2:0]       slot_frame_q;
   logic             slot_valid;
   logic [3:0]       slot_channel;
+  logic [2:0]       slot_frame;
+  logic [2:0]       other_frame;
   logic [4:0]       other_index;
   logic             frame_busy;
   logic             other_busy;
@@ -184,11 +187,15 @@ module dsb_code_table (
   assign slot         = read_slot[selected_parity][31:27];
   assign slot_valid   = (state == CHECK) ? slot[31] : slot_valid_q;
   assign slot_channel = (state == CHECK) ? slot[30:27] : slot_channel_q;
+  assign slot_frame   = (state == CHECK) ? read_slot[selected_parity][2:0] : slot_frame_q;
   assign other_index  = {slot_channel, selected_parity};
+  assign other_frame  = list_frame[other_index][3:1];
 
   // hold conditions and code order
   assign frame_busy = selected_in_use & (selected_frame != grant_frame);
-  assign other_busy = slot_valid & (slot_channel != grant_chan) & list_in_use[other_index];
+  // a slot keeps frame bits 3:1 of its grant, so a modem is held only while it still stands
+  // in the other channel's live list and not once that list has restarted for a later frame
+  assign other_busy = slot_valid & (slot_channel != grant_chan) & list_in_use[other_index] & (slot_frame == other_frame);
   assign holding    = frame_busy | other_busy;
   assign range_bad  = grant_first > grant_last;
   assign order_bad  = selected_in_use & (grant_first <= selected_last);
@@ -218,7 +225,7 @@ module dsb_code_table (
       WRITE_SLOT: begin
         table_request[access_parity] = grant_valid;
         table_write                  = 1'b1;
-        table_wdata                  = {1'b1, grant_chan, grant_first, grant_last, 1'b0, 9'd0, 3'd0};
+        table_wdata                  = {1'b1, grant_chan, grant_first, grant_last, 1'b0, 9'd0, grant_frame[3:1]};
       end
       WRITE_LINK: begin
         table_request[access_parity] = grant_valid;
@@ -330,6 +337,7 @@ module dsb_code_table (
       sweep_addr         <= '0;
       slot_valid_q       <= 1'b0;
       slot_channel_q     <= '0;
+      slot_frame_q       <= '0;
       hold_count         <= '0;
       timed_out_q        <= 1'b0;
       timeout_release_q  <= '0;
@@ -344,6 +352,7 @@ module dsb_code_table (
       if (state == CHECK) begin
         slot_valid_q   <= slot[31];
         slot_channel_q <= slot[30:27];
+        slot_frame_q   <= read_slot[selected_parity][2:0];
       end
       if (timed_out_q || (state != HOLD)) begin
         hold_count <= '0;
