@@ -155,13 +155,21 @@ signoff-early-partition signoff-early-top: signoff-early-%: place-%
 unit:
 	bash scripts/unit.sh
 
-# what CI runs on every landing
-ci: kit
-	$(MAKE) signoff-function-partition signoff-function-top
-	$(MAKE) unit
-	$(MAKE) all
-	$(MAKE) signoff-early-partition signoff-early-top
-	$(MAKE) check-floorplan check-floorplan-case
-	$(MAKE) check-withdrawn
+# what CI runs on every landing; .ci/run calls it with -k, so one failure does not hide another
+ci: ci-function ci-unit ci-flow ci-early ci-floorplan ci-withdrawn
 
-.PHONY: check-withdrawn unit ci signoff-function-partition signoff-function-top signoff-early-partition signoff-early-top
+ci-function: kit
+	$(MAKE) signoff-function-partition
+	$(MAKE) signoff-function-top
+
+ci-unit: unit
+
+ci-flow: all
+
+ci-early: signoff-early-partition signoff-early-top
+
+ci-floorplan: check-floorplan check-floorplan-case
+
+ci-withdrawn: check-withdrawn
+
+.PHONY: check-withdrawn unit ci ci-function ci-unit ci-flow ci-early ci-floorplan ci-withdrawn signoff-function-partition signoff-function-top signoff-early-partition signoff-early-top
