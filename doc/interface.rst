@@ -129,9 +129,8 @@ An interval is ready to despread at its 128th chip. Chips that follow it
 before the next ``feN_first`` are dropped and counted, and the interval is
 still despread. A chip that arrives while its channel is disabled cuts the
 interval in progress, which is then skipped. If a channel finds no free slot
-for more than four intervals in a row, the markers of the later skipped
-intervals may be lost, and the hold time-out at the top releases their
-lists.
+for two intervals or more in a row, the markers of the later skipped intervals
+may be lost, and the hold time-out at the top then releases their lists.
 
 Symbol word
 -----------

@@ -201,13 +201,19 @@ module dsb_writer_channel #(
   end
 
   // counter events
+  logic refused;
+
+  // a refusal is counted one cycle late, because the fe_first that is
+  // refused may also cut the interval in progress, and both are skipped.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      refused    <= 1'b0;
       drop_event <= 1'b0;
       skip_event <= 1'b0;
     end else begin
+      refused    <= refuse;
       drop_event <= live_chip & ~store;
-      skip_event <= cut | refuse;
+      skip_event <= cut | refused;
     end
   end
 
