@@ -71,13 +71,25 @@
     "top": "dsb_tb",
     "files": [
       "tb/dsb_model_pkg.sv",
+      "tb/dsb_bench_pkg.sv",
       "tb/dsb_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=small_grants +seed=1",
+      "+test=backpressure +seed=1",
+      "+test=phases +seed=1",
+      "+test=hops +seed=1",
+      "+test=equalizer +seed=1",
+      "+test=grant_window +seed=1",
+      "+test=mac_cuts +seed=1",
+      "+test=overrun +seed=1",
+      "+test=resets +seed=1",
+      "+test=reset_all +seed=1",
+      "+test=hold_timeout +seed=1"
     ]
   },
   "spec": "doc/specification.rst",
