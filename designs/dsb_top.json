@@ -80,16 +80,13 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=small_grants +seed=1",
-      "+test=backpressure +seed=1",
       "+test=phases +seed=1",
-      "+test=hops +seed=1",
       "+test=equalizer +seed=1",
       "+test=grant_window +seed=1",
       "+test=mac_cuts +seed=1",
       "+test=overrun +seed=1",
       "+test=resets +seed=1",
-      "+test=reset_all +seed=1",
-      "+test=hold_timeout +seed=1"
+      "+test=reset_all +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

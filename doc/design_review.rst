@@ -42,16 +42,17 @@ unit bench or the layout run that shows the fix.
      - serious
      - Lanes after code 0 in a pass take window bits (j-1, j), with the select
        set once per pass and registered at stage 3.
-     - ``hops`` (all 128 offsets); unit benches ``read_side_12``, ``_32``,
-       ``_43`` and the case ``read_side_12.window_fault``
+     - ``equalizer`` (the hop steps through all 128 offsets); unit benches
+       ``read_side_12``, ``_32``, ``_43`` and the case
+       ``read_side_12.window_fault``
    * - R4
      - At 32 lanes three cycles of low ``res_ready`` let the next pass
        overwrite lanes 29 to 31 with no error count.
      - serious
      - The last chip-pair address of a pass is issued only when the hold
        registers are free.
-     - ``backpressure``; unit benches at 12, 32 and 43 lanes with random
-       release delays
+     - ``grant_window`` (``dm_ready`` high 55% of cycles, with long bursts);
+       unit benches at 12, 32 and 43 lanes with random release delays
    * - R5
      - A chip-level slicer error carried almost no channel information, so
        the shared taps drifted.
@@ -117,7 +118,7 @@ unit bench or the layout run that shows the fix.
      - serious
      - Every interval, skipped or not, gives an in-order marker, and a held
        grant is released after ``HOLD_TIMEOUT`` cycles.
-     - ``hold_timeout``, ``overrun``
+     - ``phases`` (a list that stays in use until the time-out), ``overrun``
    * - S2
      - A front-end reset lost an ``fe_first``, so the interval count and with
        it the hop offset and frame parity stayed one interval off for good.
@@ -132,7 +133,7 @@ unit bench or the layout run that shows the fix.
      - Each slot holds its channel and frame bits 3:1, and the grant is held
        while that channel's list of the same parity is in use for that
        frame.
-     - ``grant_window``
+     - ``small_grants`` (real holds of moved modems), ``grant_window``
    * - S4
      - A code's tracking coefficient was carried over from one modem to the
        next, and unused codes drifted.
@@ -152,4 +153,4 @@ unit bench or the layout run that shows the fix.
      - serious
      - ``rst_mac_n`` resets the link state of both ends, and the first word
        each way after it is a header.
-     - ``mac_cuts``
+     - ``mac_cuts``, ``resets`` (the link alone, with a read outstanding)
