@@ -92,6 +92,12 @@ $(foreach level,partition top,$(eval $(call stage_rules,$(level),pdn,$$($(level)
 $(foreach level,partition top,$(eval $(call stage_rules,$(level),scan,$$($(level)_DIR)/pdn.odb)))
 $(foreach level,partition top,$(eval $(call stage_rules,$(level),place,$$($(level)_DIR)/scan.odb)))
 
+# clock tree and global route of the partition, outside all and ci until they are settled
+$(eval $(call stage_rules,partition,cts,$$(partition_DIR)/place.odb))
+$(eval $(call stage_rules,partition,groute,$$(partition_DIR)/cts.odb))
+
+.PHONY: cts-partition groute-partition
+
 # the partition's views for the top: a LEF abstract and one Liberty model a corner, each
 # written in a session of its own from constraints without drivers
 abstract-partition: $(partition_DIR)/dsb_partition.lef

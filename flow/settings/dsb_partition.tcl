@@ -71,3 +71,23 @@ set scan_swap {
 set place_density 0.70
 set utilization_target 0.62
 set utilization_tolerance 0.05
+
+# clock tree
+# macro clock pins are tapped about half a nanosecond ahead of the registers within the
+# radius, from a tree net no further away than the reach
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set macro_clock_pin A_CLK
+set macro_clock_lead 0.5
+set macro_clock_radius 150
+set macro_clock_reach 600
+set macro_clock_tries 8
+
+# setup reads about 0.6 ns worse on global routes than on the placement, and the macros'
+# inputs need hold margin beyond the library's own
+set setup_margin 0.4
+set hold_margin 0.1
+
+# global route
+set clock_layers Metal3-Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
