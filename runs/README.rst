@@ -67,3 +67,13 @@ the slow corner unless a column says otherwise.
      -
      -
      - 10.90 mm2 die
+   * - :doc:`partition_cts_groute`
+     - this record's commit
+     - partition
+     - global route
+     - +0.579 ns
+     - 0
+     - +0.281 ns (slow)
+     - 3,324 tracks over adjusted capacity, none over raw
+     -
+     - 1.599 mm2 of cells, 70%

@@ -1071,7 +1071,8 @@ package dsb_bench_pkg;
       else if (grant_mode == "half")
         half_grants(channel, frame);
       else if (grant_mode == "narrow")
-        send_grant(channel, channel, frame, 16 * (channel % 8), 16 * (channel % 8) + 15);
+        // a modem of its own for each frame, because whole intervals may be missing and words carry no frame
+        send_grant(channel + 16 * ((frame - first_frame[channel]) % 8), channel, frame, 16 * (channel % 8), 16 * (channel % 8) + 15);
       else if (grant_mode == "small")
         small_grants(channel, frame);
       else if (grant_mode == "window")
