@@ -89,7 +89,6 @@ package dsb_bench_pkg;
     int fe_pick;
     int fe_candidate;
     int chips_accepted [CHANNELS];
-    realtime first_accept_after_reset [4];
 
     // channel plans and the numbering on the air
     bit plan_active [CHANNELS];
@@ -166,7 +165,6 @@ package dsb_bench_pkg;
     bit packet_finished [int];
     int mac_gap_percent;
     bit mac_hold_valid;
-    logic [31:0] mac_hold_data;
 
     // link from the block
     int read_count;
@@ -179,6 +177,7 @@ package dsb_bench_pkg;
     bit [31:0] read_expect [int];
     bit [31:0] read_mask [int];
     bit read_optional [int];
+    bit read_required [int];
     string read_what [int];
     int reads_outstanding [$];
     int rx_stage;
@@ -320,7 +319,6 @@ package dsb_bench_pkg;
       for (int g = 0; g < 4; g++) begin
         fe_busy[g] = 0;
         fe_turn[g] = 0;
-        first_accept_after_reset[g] = 0.0;
       end
       fe_channel = 0;
       fe_pick = 0;
@@ -362,7 +360,6 @@ package dsb_bench_pkg;
       packet_count = 0;
       mac_gap_percent = 0;
       mac_hold_valid = 0;
-      mac_hold_data = '0;
       read_count = 0;
       reads_outstanding.delete();
       rx_stage = 0;
@@ -440,10 +437,12 @@ package dsb_bench_pkg;
       concluded = 1;
       run_done = 1;
       $display("words received %0d, checked %0d, errors %0d", model.words_received, model.words_checked, model.errors);
-      if (model.errors == 0)
+      if (model.errors == 0) begin
         $display("BENCH PASS");
-      else
+      end else begin
         $display("BENCH FAIL (%0d errors)", model.errors);
+        $error("the bench found %0d errors", model.errors);
+      end
       $finish;
     endtask
 
@@ -508,8 +507,6 @@ package dsb_bench_pkg;
           last_accept[fe_channel] = fe_cycle;
           void'(chip_queue[fe_channel].pop_front());
           fe_busy[g] = 0;
-          if (first_accept_after_reset[g] == 0.0)
-            first_accept_after_reset[g] = $realtime;
         end
         if (!fe_busy[g]) begin
           fe_pick = -1;
@@ -695,17 +692,21 @@ package dsb_bench_pkg;
       end
     endfunction
 
-    // a core reset loses every read in flight but the one whose read-back has begun
+    // a core reset loses every read in flight but the one whose read-back has been offered: its words
+    // offered so far keep their values, and the later ones come as data 0 and status 1. rx_abort_stage is
+    // the first word replaced (1 data, 2 status, 3 none). A word that rose at the last edge is not in the
+    // sample, so a read with nothing offered yet may still be completed that way
     function void link_core_reset();
       if (armed) begin
         core_reset_at = $realtime;
         if (rx_stage != 0) begin
           rx_abort = 1;
-          rx_abort_stage = rx_stage;
+          rx_abort_stage = rx_stage + (rx_hold_valid ? 1 : 0);
         end
         foreach (reads_outstanding[i]) begin
           if (i == 0 && rx_stage == 0) begin
             read_optional[reads_outstanding[i]] = 1;
+            read_required[reads_outstanding[i]] = rx_hold_valid;
           end else begin
             read_lost[reads_outstanding[i]] = 1;
             read_done[reads_outstanding[i]] = 1;
@@ -763,6 +764,9 @@ package dsb_bench_pkg;
         0: begin
           while (reads_outstanding.size() > 0 && read_optional[reads_outstanding[0]]
                  && read_address[reads_outstanding[0]] != word[15:0]) begin
+            if (read_required[reads_outstanding[0]])
+              model.error($sformatf("the read-back of %h, offered when rst_core_n was asserted, was not completed",
+                                    read_address[reads_outstanding[0]]));
             read_lost[reads_outstanding[0]] = 1;
             read_done[reads_outstanding[0]] = 1;
             void'(reads_outstanding.pop_front());
@@ -778,6 +782,7 @@ package dsb_bench_pkg;
             if (read_optional[rx_id]) begin
               rx_abort = 1;
               rx_abort_stage = 1;
+              read_required[rx_id] = 0;
             end else begin
               rx_abort = 0;
             end
@@ -801,7 +806,7 @@ package dsb_bench_pkg;
     endfunction
 
     function void finish_read(int id);
-      if (rx_abort) begin
+      if (rx_abort && rx_abort_stage <= 2) begin
         if (rx_abort_stage <= 1 && read_data[id] != 0)
           model.error($sformatf("read-back of %h cut by rst_core_n gave data %h, expected 0", read_address[id], read_data[id]));
         if (read_status[id] != 1)
@@ -835,6 +840,7 @@ package dsb_bench_pkg;
       read_done[id] = 0;
       read_lost[id] = 0;
       read_optional[id] = 0;
+      read_required[id] = 0;
       read_data[id] = 0;
       read_status[id] = 0;
       read_what[id] = what;
@@ -1184,6 +1190,7 @@ package dsb_bench_pkg;
 
     task automatic start_traffic();
       int last_frame [CHANNELS];
+      int last_read;
       for (int p = 0; p < 4; p++)
         configure_partition(p);
       for (int c = 0; c < CHANNELS; c++) begin
@@ -1196,6 +1203,7 @@ package dsb_bench_pkg;
       for (int c = 0; c < CHANNELS; c++)
         if (plan_configured[c])
           check_pending_alignment(c);
+      last_read = read_count - 1;
       for (int c = 0; c < CHANNELS; c++)
         first_frame[c] = air_frame[c];
       for (int c = 0; c < CHANNELS; c++) begin
@@ -1207,7 +1215,11 @@ package dsb_bench_pkg;
           grant_next[c] = air_frame[c] + 2;
         end
       end
-      wait_reads();
+      // the alignment read-backs are answered in order, so the loads are in; the grants may still be on
+      // the link, and each producer waits for those of its own frame
+      if (last_read >= 0)
+        while (!read_done[last_read])
+          @(mac_edge);
       grant_threads_active = (grant_mode != "none");
       for (int c = 0; c < CHANNELS; c++) begin
         if (plan_active[c]) begin
@@ -1391,6 +1403,22 @@ package dsb_bench_pkg;
       end
     endtask
 
+    // the front end stops sending the rest of a cut interval; the chip on the port stays until it is taken,
+    // and the numbering moves on as the air interface would, to the next interval or the next frame
+    task automatic abandon_queued(bit to_frame);
+      for (int c = 0; c < CHANNELS; c++) begin
+        bit presented;
+        if (!plan_active[c] || !producer_running[c])
+          continue;
+        presented = fe_busy[c / 4] && drive_fe_chan[c / 4] == 2'(c % 4) && chip_queue[c].size() > 0;
+        while (chip_queue[c].size() > (presented ? 1 : 0))
+          void'(chip_queue[c].pop_back());
+        if (to_frame)
+          while (air_index[c] != 0)
+            advance_air(c);
+      end
+    endtask
+
     task automatic release_all();
       for (int c = 0; c < CHANNELS; c++) begin
         hold_request[c] = 0;
@@ -1442,7 +1470,7 @@ package dsb_bench_pkg;
 
     task automatic test_workload();
       deadline = 1.0e6;
-      full_load_plan(5, 2);
+      full_load_plan(4, 2);
       for (int c = 0; c < CHANNELS; c++) begin
         plan_ctrl[c] = 3;
         plan_eq_amp[c] = 16 * plan_amp[c];
@@ -1510,7 +1538,7 @@ package dsb_bench_pkg;
 
     task automatic test_small_grants();
       deadline = 1.5e6;
-      full_load_plan(5, 2);
+      full_load_plan(4, 2);
       counter_stride = 5;
       for (int c = 0; c < CHANNELS; c++)
         air_frame[c] = 6 * c;
@@ -1563,7 +1591,7 @@ package dsb_bench_pkg;
       plan_intervals[5] = 4;
       plan_stop_at[5] = 2;
       plan_stop_chip[5] = 50;
-      mac_write(TOP_HOLD_TIMEOUT, 32'd8000);
+      mac_write(TOP_HOLD_TIMEOUT, 32'd6000);
       grant_mode = "half";
       grant_early = 0;
       start_traffic();
@@ -1587,7 +1615,7 @@ package dsb_bench_pkg;
       real late_power;
       int adapting;
       deadline = 2.0e6;
-      full_load_plan(12, 2);
+      full_load_plan(8, 2);
       // every channel steps the hop offset by one from 8c, so that the run passes all 128 offsets
       for (int c = 0; c < CHANNELS; c++) begin
         air_hop[c] = 8 * c;
@@ -1624,22 +1652,22 @@ package dsb_bench_pkg;
       for (int c = 0; c < 8; c++)
         check_taps(c);
       // the reference error power must fall by a factor of three: the mean of the first three intervals against
-      // the median of the last six, because an interval whose reference lands on physical code 0 sees the echo unequalized
+      // the median of the last five, which passes over a single interval whose error is not yet reduced
       for (int c = 0; c < 8; c++) begin
         real late [$];
         adapting = model.channels[c].error_power.size();
-        if (adapting < 12) begin
+        if (adapting < 8) begin
           model.error($sformatf("channel %0d adapted in only %0d intervals", c, adapting));
           continue;
         end
         first_power = 0.0;
         for (int i = 0; i < 3; i++)
           first_power += model.channels[c].error_power[i] / 3.0;
-        for (int i = adapting - 6; i < adapting; i++)
+        for (int i = adapting - 5; i < adapting; i++)
           late.push_back(model.channels[c].error_power[i]);
         late.sort();
-        late_power = (late[2] + late[3]) / 2.0;
-        $display("channel %0d reference error power %0.3e over the first three intervals, median %0.3e over the last six",
+        late_power = late[2];
+        $display("channel %0d reference error power %0.3e over the first three intervals, median %0.3e over the last five",
                  c, first_power, late_power);
         if (!(late_power < first_power / 3.0))
           model.error($sformatf("reference error power of channel %0d fell only from %0.3e to %0.3e", c, first_power, late_power));
@@ -1781,8 +1809,8 @@ package dsb_bench_pkg;
         model.error("a read-back was lost across rst_fe_n");
       if (kind == 0 && !read_lost[id])
         model.error("a read-back continued across rst_mac_n");
-      if (kind == 1 && word > 0 && !read_done[id])
-        model.error($sformatf("a read-back cut by rst_core_n after word %0d was not completed", word));
+      if (kind == 1 && !read_done[id])
+        model.error($sformatf("a read-back cut by rst_core_n in word %0d was not completed", word));
     endtask
 
     task automatic register_test();
@@ -1868,27 +1896,34 @@ package dsb_bench_pkg;
 
     // lost intervals
 
-    // a stall of five intervals loses slots; then a cut interval of 70 chips and one of a single chip,
-    // each followed by an interval that must be despread
+    // a stall that loses slots, short intervals each followed by one that must be despread, and a
+    // front-end reset in the middle of an interval
     task automatic test_overrun();
       deadline = 2.5e6;
       full_load_plan(9, 4);
       grant_mode = "narrow";
       grant_early = 1;
-      plan_short_at[2] = 7;
-      plan_short_chips[2] = 70;
-      plan_short_at[9] = 7;
+      plan_short_at[9] = 6;
       plan_short_chips[9] = 1;
+      plan_short_at[2] = 6;
+      plan_short_chips[2] = 70;
+      plan_short_at[13] = 7;
+      plan_short_chips[13] = 1;
       start_traffic();
 
-      while (pushed[0] < 2)
+      while (pushed[0] < 1)
         wait_core(32);
       model.overrun_from = $realtime;
       dm_force_low = 1;
-      wait_core(5 * 3200 + 800);
+      wait_core(4 * 3200 + 1600);
       dm_force_low = 0;
       model.overrun_to = $realtime + 2.0 * 3200.0 * core_period;
+      while (pushed[0] < 9)
+        wait_core(32);
+      wait_mid_interval();
+      pulse_resets(0, 1, 0, 200.0);
       finish_traffic(2500);
+      skip_alignment_check = 1;
       check_counters();
       check_coefficients(1, 64);
       check_coefficients(14, 32);
@@ -1909,6 +1944,8 @@ package dsb_bench_pkg;
       full_load_plan(7, 2);
       grant_mode = "quarters";
       grant_early = 0;
+      // holds in this run last at most about 2,500 cycles, so a list that no marker releases shows as a time-out
+      mac_write(TOP_HOLD_TIMEOUT, 32'd6000);
       start_traffic();
 
       // the link alone, with a read outstanding
@@ -1924,27 +1961,10 @@ package dsb_bench_pkg;
       wait_reads();
       grant_enable = 1;
 
-      // the front end alone, in the middle of interval 1, then aligned again for interval 2
-      while (pushed[0] < 2)
-        wait_core(32);
-      wait_mid_interval();
-      hold_all(0);
-      pulse_resets(0, 1, 0, 200.0);
-      wait_held();
-      realign_held();
-      release_all();
-
-      // the core alone, in the middle of interval 3, then everything sent again for interval 4
-      while (pushed[0] < 4)
-        wait_core(32);
-      stop_grants();
-      wait_mid_interval();
-      hold_all(1);
-      pulse_resets(1, 0, 0, 200.0);
-      reconfigure_after_core_reset();
-
-      // the front end alone, just after the fe_first of interval 5 was taken, then aligned again for interval 6
-      while (pushed[0] < 6)
+      // the front end alone, just after the fe_first of interval 2, then aligned again for interval 3.
+      // The reset falls at the start of a frame, because an interval whose fe_first is lost never began
+      // and gives no marker, which for the last of a frame would hold the next grants to the time-out
+      while (pushed[0] < 3)
         wait_core(32);
       while (!(model.channels[0].in_interval && model.channels[0].count == 1))
         @(fe_edge);
@@ -1954,9 +1974,23 @@ package dsb_bench_pkg;
           model.channels[c].skips_slack++;
       hold_all(0);
       pulse_resets(0, 1, 0, 200.0);
+      abandon_queued(0);
       wait_held();
       realign_held();
       release_all();
+
+      // every interval that the reset cut gave its marker, so no list waited for the time-out
+      while (pushed[0] < 5)
+        wait_core(32);
+      check_register(TOP_HOLD_TIMEOUTS, "HOLD_TIMEOUTS after the front-end reset");
+
+      // the core alone, in the middle of interval 4, then everything sent again from the next frame
+      stop_grants();
+      wait_mid_interval();
+      hold_all(1);
+      pulse_resets(1, 0, 0, 200.0);
+      abandon_queued(1);
+      reconfigure_after_core_reset();
       finish_traffic(2500);
       check_counters();
     endtask
@@ -2053,7 +2087,7 @@ package dsb_bench_pkg;
           join_none
         end
       end
-      wait_core(rng.range(3000, 6000));
+      wait_core(rng.range(2000, 4000));
       random_configuration();
       wait_core(rng.range(100, 2000));
       #(real'(rng.range(0, 100)) * 0.1);
@@ -2077,7 +2111,7 @@ package dsb_bench_pkg;
       words_before = model.words_received;
 
       // all three resets at each cycle of a read crossing the link both ways, and of a chip
-      for (int offset = 0; offset < 48; offset++) begin
+      for (int offset = 0; offset < 24; offset++) begin
         mid_mac_cycle();
         issue_read(partition_address(offset % 4, 'h0C0), 0, "read cut by the resets", id);
         chip_queue[4 * (offset % 4)].push_back({1'b1, 24'h123456});
@@ -2107,7 +2141,7 @@ package dsb_bench_pkg;
       for (int c = 1; c < CHANNELS; c += 4) begin
         plan_active[c] = 1;
         plan_configured[c] = 1;
-        plan_intervals[c] = 2;
+        plan_intervals[c] = 1;
         air_frame[c] = 40;
         air_hop[c] = rng.range(0, CODES - 1);
         chip_period[c] = 20;

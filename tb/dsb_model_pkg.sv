@@ -330,10 +330,8 @@ package dsb_model_pkg;
     int errors;
     int reported;
     int report_limit;
-    int unchecked;
     int words_received;
     int words_checked;
-    bit front_end_loss_ok;
     bit tracking;
     realtime overrun_from;
     realtime overrun_to;
@@ -344,13 +342,11 @@ package dsb_model_pkg;
       errors = 0;
       reported = 0;
       report_limit = 40;
-      unchecked = 0;
       words_received = 0;
       words_checked = 0;
       overrun_from = -1.0;
       overrun_to = -1.0;
       tracking = 1;
-      front_end_loss_ok = 0;
       reset_core();
     endfunction
 
@@ -664,6 +660,10 @@ package dsb_model_pkg;
           end
         end
       end
+      if (ch.in_interval && !ch.ctrl[0]) begin
+        ch.cut_intervals++;
+        ch.in_interval = 0;
+      end
       ch.equalizer.filter(x_re, x_im, y_re, y_im);
       if (ch.in_interval) begin
         ch.chip_re[ch.count] = x_re;
@@ -704,7 +704,7 @@ package dsb_model_pkg;
       r.last_of_frame = (ch.interval_index == ch.frame_len - 1);
       r.completed_at = now;
       r.counted = 1;
-      r.may_absent = front_end_loss_ok;
+      r.may_absent = 0;
       r.overrun_window = (overrun_from >= 0.0 && now >= overrun_from && (overrun_to < 0.0 || now <= overrun_to));
       if (r.overrun_window)
         r.may_absent = 1;
@@ -914,7 +914,6 @@ package dsb_model_pkg;
     function void check_value(dsb_entry e);
       bit [47:0] expected;
       if (!e.source.symbol_known[e.code]) begin
-        unchecked++;
         error($sformatf("word %h of %s arrived at %0.3f ns, but the tracker state it rests on is unknown",
                         e.word, describe(e), e.arrived));
         return;
@@ -980,15 +979,11 @@ package dsb_model_pkg;
         if (channels_seen.exists(e.source.channel))
           continue;
         channels_seen[e.source.channel] = 1;
+        resolve(e.source.channel, 0);
         at = strict_candidate(modem, i, index, position);
         if (at < 0)
           continue;
-        if (found == null) begin
-          found = pending[modem][at];
-          found_at = at;
-        end else if (!(found.source.resolved && found.source.symbol_known[found.code] && found.expected_word() == word)
-                     && pending[modem][at].source.resolved && pending[modem][at].source.symbol_known[pending[modem][at].code]
-                     && pending[modem][at].expected_word() == word) begin
+        if (found == null || candidate_rank(pending[modem][at], word) > candidate_rank(found, word)) begin
           found = pending[modem][at];
           found_at = at;
         end
@@ -1040,6 +1035,13 @@ package dsb_model_pkg;
       resolve(found.source.channel, 0);
       trim(modem);
       return found;
+    endfunction
+
+    // 2 when the expected value is known and equal, 1 while it is not known yet, 0 when it differs
+    function int candidate_rank(dsb_entry e, bit [47:0] word);
+      if (!e.source.resolved || !e.source.symbol_known[e.code])
+        return 1;
+      return (e.expected_word() == word) ? 2 : 0;
     endfunction
 
     function int strict_candidate(int modem, int start, int index, int position);
@@ -1133,25 +1135,6 @@ package dsb_model_pkg;
           if (!pending[m][i].matched && !pending[m][i].absent && !pending[m][i].closed)
             count++;
       return count;
-    endfunction
-
-    // whether every expected word of a channel's frame has arrived
-    function bit frame_delivered(int channel, int frame);
-      dsb_channel ch;
-      bit seen_last;
-      ch = channels[channel];
-      seen_last = 0;
-      foreach (ch.records[i]) begin
-        dsb_interval r;
-        r = ch.records[i];
-        if (r.frame != frame % 256)
-          continue;
-        if (r.words_seen < r.entries.size() && !(r.resolved && !r.present))
-          return 0;
-        if (r.last_of_frame)
-          seen_last = 1;
-      end
-      return seen_last;
     endfunction
   endclass
 
