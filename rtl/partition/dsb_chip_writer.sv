@@ -7,6 +7,7 @@ module dsb_chip_writer (
   input  logic [3:0]                    eq_first,
   input  logic [3:0]                    eq_live,
   input  dsb_pkg::interval_info_t [3:0] eq_info,
+  input  logic [3:0]                    eq_cut,
 
   output logic [1:0]                    wr_request,
   input  logic [1:0]                    wr_grant,
@@ -40,7 +41,7 @@ module dsb_chip_writer (
   logic [3:0][2:0]                     push_slot;
   logic [3:0]                          push_skip;
   logic [3:0]                          skip_popped;
-  dsb_pkg::interval_info_t [3:0][4:0]  slot_info;
+  dsb_pkg::interval_info_t [3:0][5:0]  slot_info;
 
   logic       head_valid;
   logic [1:0] head_chan;
@@ -60,6 +61,7 @@ module dsb_chip_writer (
       .chip_first    (eq_first[c]),
       .chip_live     (eq_live[c]),
       .chip_info     (eq_info[c]),
+      .chip_cut      (eq_cut[c]),
       .pending_valid (pending_valid[c]),
       .pending_pair  (pending_pair[c]),
       .pending_addr  (pending_addr[c]),
@@ -108,9 +110,9 @@ module dsb_chip_writer (
     end
   end
 
-  // ready order
+  // ready order, with room for the four slots and two spare markers of each channel
   dsb_descriptor_queue #(
-    .DEPTH (20)
+    .DEPTH (24)
   ) u_queue (
     .clk        (clk),
     .rst_n      (rst_n),

@@ -9,6 +9,7 @@ module dsb_equalizer (
   input  logic                    chip_live,
   input  dsb_pkg::interval_info_t chip_info,
   input  logic                    align_taken,
+  input  logic                    fe_reset,
 
   input  logic                    adapt,
   input  logic                    pilot_mode,
@@ -27,6 +28,7 @@ module dsb_equalizer (
   output logic                    eq_first,
   output logic                    eq_live,
   output dsb_pkg::interval_info_t eq_info,
+  output logic                    eq_cut,
   output logic                    overflow
 );
 
@@ -92,6 +94,25 @@ module dsb_equalizer (
       end
     end
   end
+
+  // a front-end reset cuts the interval being written once the chips
+  // accepted before it have left the filter. A chip pushed after the reset
+  // cuts it in order by itself, since it is either not live or a first.
+  logic flushing;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flushing <= 1'b0;
+    end else if (push) begin
+      flushing <= 1'b0;
+    end else if (fe_reset) begin
+      flushing <= 1'b1;
+    end else if (occupancy == 3'd0) begin
+      flushing <= 1'b0;
+    end
+  end
+
+  assign eq_cut = flushing & (occupancy == 3'd0);
 
   for (genvar i = 0; i < 4; i++) begin : g_entry
     logic                    gclk;

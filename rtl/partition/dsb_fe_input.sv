@@ -27,7 +27,8 @@ module dsb_fe_input (
   output logic [3:0]                    chip_first,
   output logic [3:0]                    chip_live,
   output dsb_pkg::interval_info_t [3:0] chip_info,
-  output logic [3:0]                    align_taken
+  output logic [3:0]                    align_taken,
+  output logic                          crossing_rst_n
 );
 
   // crossing
@@ -56,6 +57,8 @@ module dsb_fe_input (
     .rd_data       (word),
     .rd_side_rst_n (rst_n)
   );
+
+  assign crossing_rst_n = rst_n;
 
   assign word_first = word[26];
   assign word_chan  = word[25:24];

@@ -58,6 +58,8 @@ module dsb_partition #(parameter int LANES = 12) (
   logic [3:0]                    chip_live;
   dsb_pkg::interval_info_t [3:0] chip_info;
   logic [3:0]                    align_taken;
+  logic                          crossing_rst_n;
+  logic                          fe_reset;
 
   // equalized chips
   logic [3:0]                    eq_valid;
@@ -65,6 +67,7 @@ module dsb_partition #(parameter int LANES = 12) (
   logic [3:0]                    eq_first;
   logic [3:0]                    eq_live;
   dsb_pkg::interval_info_t [3:0] eq_info;
+  logic [3:0]                    eq_cut;
   logic [3:0]                    eq_overflow;
 
   // chip buffer writes and ready intervals
@@ -147,7 +150,16 @@ module dsb_partition #(parameter int LANES = 12) (
     .chip_first     (chip_first),
     .chip_live      (chip_live),
     .chip_info      (chip_info),
-    .align_taken    (align_taken)
+    .align_taken    (align_taken),
+    .crossing_rst_n (crossing_rst_n)
+  );
+
+  // front-end reset, as data in the core domain
+  dsb_sync u_fe_reset_sync (
+    .clk   (clk_core),
+    .rst_n (rst_n),
+    .in    (~crossing_rst_n),
+    .out   (fe_reset)
   );
 
   // equalizers
@@ -161,6 +173,7 @@ module dsb_partition #(parameter int LANES = 12) (
     .chip_live   (chip_live[0]),
     .chip_info   (chip_info[0]),
     .align_taken (align_taken[0]),
+    .fe_reset    (fe_reset),
     .adapt       (adapt[0]),
     .pilot_mode  (pilot_mode[0]),
     .ref_code    (ref_code[0]),
@@ -176,6 +189,7 @@ module dsb_partition #(parameter int LANES = 12) (
     .eq_first    (eq_first[0]),
     .eq_live     (eq_live[0]),
     .eq_info     (eq_info[0]),
+    .eq_cut      (eq_cut[0]),
     .overflow    (eq_overflow[0])
   );
 
@@ -189,6 +203,7 @@ module dsb_partition #(parameter int LANES = 12) (
     .chip_live   (chip_live[1]),
     .chip_info   (chip_info[1]),
     .align_taken (align_taken[1]),
+    .fe_reset    (fe_reset),
     .adapt       (adapt[1]),
     .pilot_mode  (pilot_mode[1]),
     .ref_code    (ref_code[1]),
@@ -204,6 +219,7 @@ module dsb_partition #(parameter int LANES = 12) (
     .eq_first    (eq_first[1]),
     .eq_live     (eq_live[1]),
     .eq_info     (eq_info[1]),
+    .eq_cut      (eq_cut[1]),
     .overflow    (eq_overflow[1])
   );
 
@@ -217,6 +233,7 @@ module dsb_partition #(parameter int LANES = 12) (
     .chip_live   (chip_live[2]),
     .chip_info   (chip_info[2]),
     .align_taken (align_taken[2]),
+    .fe_reset    (fe_reset),
     .adapt       (adapt[2]),
     .pilot_mode  (pilot_mode[2]),
     .ref_code    (ref_code[2]),
@@ -232,6 +249,7 @@ module dsb_partition #(parameter int LANES = 12) (
     .eq_first    (eq_first[2]),
     .eq_live     (eq_live[2]),
     .eq_info     (eq_info[2]),
+    .eq_cut      (eq_cut[2]),
     .overflow    (eq_overflow[2])
   );
 
@@ -245,6 +263,7 @@ module dsb_partition #(parameter int LANES = 12) (
     .chip_live   (chip_live[3]),
     .chip_info   (chip_info[3]),
     .align_taken (align_taken[3]),
+    .fe_reset    (fe_reset),
     .adapt       (adapt[3]),
     .pilot_mode  (pilot_mode[3]),
     .ref_code    (ref_code[3]),
@@ -260,6 +279,7 @@ module dsb_partition #(parameter int LANES = 12) (
     .eq_first    (eq_first[3]),
     .eq_live     (eq_live[3]),
     .eq_info     (eq_info[3]),
+    .eq_cut      (eq_cut[3]),
     .overflow    (eq_overflow[3])
   );
 
@@ -319,6 +339,7 @@ module dsb_partition #(parameter int LANES = 12) (
     .eq_first     (eq_first),
     .eq_live      (eq_live),
     .eq_info      (eq_info),
+    .eq_cut       (eq_cut),
     .wr_request   (wr_request),
     .wr_grant     (wr_grant),
     .wr_addr      (wr_addr),
