@@ -97,8 +97,10 @@ address is ``{slot bit, channel[1:0], chip pair[5:0]}``.
 Each channel has four slots, two in each pair, and takes them in the order
 pair 0 slot 0, pair 1 slot 0, pair 0 slot 1, pair 1 slot 1. At an
 ``fe_first`` the channel starts writing into its next slot if that slot is
-free. Otherwise the interval's chips are dropped and the interval is
-skipped. The writer joins an even and an odd chip and writes both macros of
+free. If the ``fe_first`` cuts an interval that was still being written and
+the next slot is busy, the new interval takes the cut interval's slot, since
+the cut interval's chips will never be read. Otherwise the interval's chips
+are dropped and the interval is skipped. The writer joins an even and an odd chip and writes both macros of
 the pair in one cycle. A write takes the pair's port in a cycle where the
 read side does not use it, and the read side yields a cycle to a waiting
 write. Writes take at most one cycle in 12.5 cycles.
@@ -108,7 +110,10 @@ takes ready intervals in the order in which they became ready. An interval
 that is cut by a drop, by an early ``fe_first`` or by a reset is skipped. It
 gives a marker with the skipped bit, in its place in that order, and no
 results and no tracker update. A slot is free again once its interval has
-been read.
+been read. The marker of a skipped interval that holds no slot waits in one
+of two spare entries of its channel. A front-end reset cuts the interval
+being written once the chips accepted before the reset have left the
+equalizer, so that its marker comes without waiting for further chips.
 
 Despreading
 -----------
