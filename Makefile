@@ -77,7 +77,7 @@ $$($(1)_DIR)/$(2).sum: flow/$(2).tcl $$($(1)_COMMON) $(3) FORCE
 
 $$($(1)_DIR)/$(2).odb: $$($(1)_DIR)/$(2).sum
 	@mkdir -p $$(@D)/logs
-	$$(call level_env,$(1)) $$(PNR_RUN) flow/$(2).tcl > $$(@D)/logs/$(2).log 2>&1 || (tail -30 $$(@D)/logs/$(2).log; exit 1)
+	$$(call level_env,$(1)) $$(PNR_RUN$(if $(filter route,$(2)),_WIDE)) flow/$(2).tcl > $$(@D)/logs/$(2).log 2>&1 || (tail -30 $$(@D)/logs/$(2).log; exit 1)
 
 $(2)-$(1): $$($(1)_DIR)/$(2).odb
 endef
@@ -92,17 +92,67 @@ $(foreach level,partition top,$(eval $(call stage_rules,$(level),pdn,$$($(level)
 $(foreach level,partition top,$(eval $(call stage_rules,$(level),scan,$$($(level)_DIR)/pdn.odb)))
 $(foreach level,partition top,$(eval $(call stage_rules,$(level),place,$$($(level)_DIR)/scan.odb)))
 
-# clock tree and global route of the partition, outside all and ci until they are settled
-$(eval $(call stage_rules,partition,cts,$$(partition_DIR)/place.odb))
-$(eval $(call stage_rules,partition,groute,$$(partition_DIR)/cts.odb))
+$(foreach level,partition top,$(eval $(call stage_rules,$(level),stitch,$$($(level)_DIR)/place.odb)))
+$(foreach level,partition top,$(eval $(call stage_rules,$(level),cts,$$($(level)_DIR)/stitch.odb)))
+$(foreach level,partition top,$(eval $(call stage_rules,$(level),groute,$$($(level)_DIR)/cts.odb)))
+$(foreach level,partition top,$(eval $(call stage_rules,$(level),route,$$($(level)_DIR)/groute.odb)))
 
-.PHONY: cts-partition groute-partition
+# detailed routing takes most of the run, so it gets more threads (PNR_RUN_WIDE)
+
+# the routed repair writes the final database, netlist, parasitics and constraints
+define final_rules
+$$($(1)_DIR)/eco.sum: flow/eco.tcl $$($(1)_COMMON) $$($(1)_DIR)/route.odb FORCE
+	$$(stamp)
+
+$$($(1)_DIR)/final.odb: $$($(1)_DIR)/eco.sum
+	@mkdir -p $$(@D)/logs
+	$$(call level_env,$(1)) $$(PNR_RUN) flow/eco.tcl > $$(@D)/logs/eco.log 2>&1 || (tail -30 $$(@D)/logs/eco.log; exit 1)
+
+eco-$(1): $$($(1)_DIR)/final.odb
+endef
+
+$(foreach level,partition top,$(eval $(call final_rules,$(level))))
+
+.PHONY: $(foreach level,partition top,$(foreach stage,stitch cts groute route eco,$(stage)-$(level)))
+
+# GDS of each level: the final DEF with the layouts of its cells, macros and partitions
+KIT_LEFS := $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+KIT_GDS := $(KIT)/gds/sg13g2_stdcell.gds $(KIT)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
+partition_GDS := $(KIT_GDS)
+top_GDS := $(KIT_GDS) $(BUILD)/dsb_partition/final.gds
+
+define gds_rules
+$$($(1)_DIR)/gds.sum: flow/gds.py $$($(1)_DIR)/final.odb $(KIT)/manifest \
+  $(foreach view,$($(1)_VIEWS),$(view).lef) $($(1)_GDS) FORCE
+	$$(stamp)
+
+$$($(1)_DIR)/final.gds: $$($(1)_DIR)/gds.sum
+	@mkdir -p $$(@D)/logs
+	klayout -zz -r flow/gds.py -rd design=$($(1)_DESIGN) -rd def_file=$$($(1)_DIR)/final.def \
+	  -rd "lef_files=$(KIT_LEFS) $(foreach view,$($(1)_VIEWS),$(view).lef)" -rd "gds_files=$($(1)_GDS)" \
+	  -rd output=$$@ > $$(@D)/logs/gds.log 2>&1 || (tail -30 $$(@D)/logs/gds.log; exit 1)
+	@tail -7 $$(@D)/logs/gds.log
+
+gds-$(1): $$($(1)_DIR)/final.gds
+endef
+
+$(foreach level,partition top,$(eval $(call gds_rules,$(level))))
+
+# the GDS stage's own bad case: the SRAM's layout is left out, and the stage must name it
+check-gds-case: $(KIT)/manifest
+	@mkdir -p $(BUILD)
+	! klayout -zz -r flow/gds.py -rd design=gds_missing_sram -rd def_file=tests/cases/gds_missing_sram.def \
+	  -rd "lef_files=$(KIT_LEFS)" -rd gds_files=$(KIT)/gds/sg13g2_stdcell.gds \
+	  -rd output=$(BUILD)/gds_missing_sram.gds > $(BUILD)/check_gds_case.log 2>&1
+	grep "no layout in the GDS files for RM_IHPSG13_1P_512x32_c2_bm_bist" $(BUILD)/check_gds_case.log
+
+.PHONY: gds-partition gds-top check-gds-case
 
 # the partition's views for the top: a LEF abstract and one Liberty model a corner, each
 # written in a session of its own from constraints without drivers
 abstract-partition: $(partition_DIR)/dsb_partition.lef
 
-$(partition_DIR)/abstract.sum: flow/abstract.tcl $(partition_COMMON) $(partition_DIR)/place.odb FORCE
+$(partition_DIR)/abstract.sum: flow/abstract.tcl $(partition_COMMON) $(partition_DIR)/final.odb FORCE
 	$(stamp)
 
 $(partition_DIR)/dsb_partition.lef: $(partition_DIR)/abstract.sum
@@ -143,9 +193,13 @@ check-floorplan-case: $(KIT)/manifest
 
 # netlists and layouts of every level, held against the withdrawn macro, and the check's
 # own bad case, which must fail
-check-withdrawn: place-partition place-top
-	$(PYTHON_EXE) scripts/check_withdrawn.py $(foreach level,partition top,$($(level)_DIR)/synth.v $($(level)_DIR)/place.def)
+check-withdrawn: gds-partition gds-top
+	$(PYTHON_EXE) scripts/check_withdrawn.py $(foreach level,partition top,$($(level)_DIR)/synth.v \
+	  $($(level)_DIR)/final.v $($(level)_DIR)/final.def $($(level)_DIR)/final.gds)
 	! $(PYTHON_EXE) scripts/check_withdrawn.py tests/cases/withdrawn/old_chip_buffer.v > $(BUILD)/check_withdrawn_case.log
+	grep RM_IHPSG13_1P_512x64_c2_bm_bist $(BUILD)/check_withdrawn_case.log
+	! $(PYTHON_EXE) scripts/check_withdrawn.py tests/cases/withdrawn/old_chip_buffer.gds > $(BUILD)/check_withdrawn_gds_case.log
+	grep "holds cell RM_IHPSG13_1P_512x64_c2_bm_bist" $(BUILD)/check_withdrawn_gds_case.log
 
 # sign-off: each partial run has a folder of its own, since a run empties its folder
 PYTHON_EXE ?= python3
@@ -160,6 +214,37 @@ signoff-early-partition signoff-early-top: signoff-early-%: place-%
 
 unit:
 	bash scripts/unit.sh
+
+# gate-level checks of each level's final netlist: every scan chain shifts its own length,
+# and no control output is unknown after reset
+netlist-checks-partition netlist-checks-top: netlist-checks-%: $(BUILD)/$$(%_DESIGN)/final.odb $(KIT)/manifest
+	NETLIST=$(BUILD)/$($*_DESIGN)/final.v bash scripts/scan_shift.sh $*
+	NETLIST=$(BUILD)/$($*_DESIGN)/final.v bash scripts/reset_state.sh $*
+
+netlist-checks-top: $(partition_DIR)/final.odb
+
+# whole sign-off of each level; the top reads the partition's report from its folder
+signoff-partition: gds-partition abstract-partition
+	signoff run signoff/dsb_partition.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/dsb_partition
+
+signoff-top: gds-top signoff-partition
+	signoff run signoff/dsb_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/dsb_top
+
+# the layout checks of sign-off alone, for CI
+SIGNOFF_LAYOUT := lock,placement,macros,grid,routing,antenna,slack,electrical,constrained,exceptions
+
+signoff-layout-partition: gds-partition
+signoff-layout-top: gds-top
+signoff-layout-partition signoff-layout-top: signoff-layout-%:
+	signoff run signoff/$($*_DESIGN).toml --only $(SIGNOFF_LAYOUT) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$($*_DESIGN).layout
+
+# every level rebuilt to GDS, the project's own checks, then sign-off level by level
+signoff: netlist-checks-partition netlist-checks-top check-withdrawn
+	$(MAKE) signoff-partition
+	$(MAKE) signoff-top
+
+.PHONY: netlist-checks-partition netlist-checks-top signoff-partition signoff-top signoff-layout-partition \
+  signoff-layout-top signoff
 
 # what CI runs on every landing; .ci/run calls it with -k, so one failure does not hide another
 ci: ci-function ci-unit ci-flow ci-early ci-floorplan ci-withdrawn

@@ -1,12 +1,11 @@
 source flow/common.tcl
 
-read_db $out/place.odb
+read_db $out/final.odb
 read_libraries
+set ::clock_tree_built 1
 read_sdc $out/view.sdc
-
-set_wire_rc -signal -layer Metal3
-set_wire_rc -clock -layer Metal4
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+extract_parasitics -for_timing -ext_model_file $rc_rules
 
 # one corner a session, so that each view keeps its own clock-to-output times
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib

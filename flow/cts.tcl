@@ -1,18 +1,12 @@
 source flow/common.tcl
 
-read_db $out/place.odb
+read_db $out/stitch.odb
 
-# slow and fast in one session, so that repair sees setup and hold at both
-define_corners slow fast
-foreach scene {slow fast} {
-  read_liberty -corner $scene $kit/lib/sg13g2_stdcell_[dict get $cell_corners $scene].lib
-  read_liberty -corner $scene $kit/lib/${memory_master}_[dict get $memory_corners $scene].lib
-}
-read_sdc $::env(SDC)
+read_corners
+read_constraints
 set block [ord::get_db_block]
 
-set_wire_rc -signal -layer Metal3
-set_wire_rc -clock -layer Metal4
+set_extraction_rules_file $rc_rules
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 
@@ -40,7 +34,7 @@ proc pin_location {iterm} {
 # because the tree builder balances them with the registers
 set macro_clocks {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] getName] ne $memory_master} {
     continue
   }
   set iterm [$inst findITerm $macro_clock_pin]
@@ -166,7 +160,7 @@ estimate_parasitics -placement
 
 # port budgets from the built tree
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_constraints
 set_propagated_clock [all_clocks]
 
 # repair at both corners

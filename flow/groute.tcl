@@ -1,25 +1,36 @@
 source flow/common.tcl
 
 read_db $out/cts.odb
-read_libraries
+read_corners
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_constraints
 set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
 
-set_wire_rc -signal -layer Metal3
-set_wire_rc -clock -layer Metal4
+set_extraction_rules_file $rc_rules
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# capacity held back per layer
-# Metal2 loses most, since the cells' pins crowd it
-foreach {layer share} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $share
-}
-global_route -guide_file $out/groute.guide -congestion_report_file $out/groute_congestion.rpt -verbose
+set_route_capacity
+global_route -congestion_report_file $out/groute_congestion_first.rpt -verbose
 
-# slow corner on the routed estimate
+# repair on the routed estimates; cells that move or come in are routed again
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $groute_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $out/groute_congestion.rpt
+
 estimate_parasitics -global_routing
 report_clock_skew -setup -digits 3
+foreach scene {slow fast} {
+  puts "setup at $scene"
+  report_check_types -scenes $scene -max_delay -digits 3
+  puts "hold at $scene"
+  report_check_types -scenes $scene -min_delay -digits 3
+}
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -max -digits 3

@@ -5,8 +5,7 @@ read_libraries
 read_sdc $::env(SDC)
 set block [ord::get_db_block]
 
-set_wire_rc -signal -layer Metal3
-set_wire_rc -clock -layer Metal4
+set_extraction_rules_file $rc_rules
 set_routing_layers -signal $signal_layers
 
 # fenced regions hold their named cells, and the placer closes them to all others

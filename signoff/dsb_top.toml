@@ -27,3 +27,16 @@ sdc = ["constraints/dsb_top.shift.sdc"]
 [platform]
 lef = ["build/kit/lef/sg13g2_tech.lef", "build/kit/lef/sg13g2_stdcell.lef"]
 gds = ["build/kit/gds/sg13g2_stdcell.gds"]
+
+# the scan chains are stitched after placement: the RTL ties scan_out low and leaves
+# scan_in unread, so sign-off compares the layout with the RTL with scan_en held low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the layout, after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock to the next"

@@ -21,13 +21,15 @@ set top_signal_layer Metal5
 
 # macros
 # pair 0 along the north edge with its pins facing south, pair 1 mirrored below the
-# lanes with its pins facing north, and trk by the tracker above the pin band
+# lanes with its pins facing north, and trk by the tracker above the pin band; pair 1
+# stands against the side edges, since every vertical wire between the pins and the
+# upper half passes it
 set macro_halo 10
 set macros {
   cb0 {pattern *u_cb0* location {113.28 1893.78} orientation R0}
   cb1 {pattern *u_cb1* location {570.24 1893.78} orientation R0}
-  cb2 {pattern *u_cb2* location {113.28 1232.28} orientation MX}
-  cb3 {pattern *u_cb3* location {570.24 1232.28} orientation MX}
+  cb2 {pattern *u_cb2* location {4.8 1232.28} orientation MX}
+  cb3 {pattern *u_cb3* location {678.72 903.42} orientation MX}
   trk {pattern *u_trk* location {570.24 60.48} orientation MX}
 }
 set macro_orientations {R0 MX}
@@ -67,6 +69,21 @@ set scan_swap {
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 
+# scan chains
+# clk_fe's flops open the first chain, and a lockup latch follows them; a chain never
+# ends on a synchronizer's first stage, whose output must feed only the second
+set scan_clocks {clk_fe clk_core}
+set scan_ports {
+  {scan_in[0] scan_out[0]}
+  {scan_in[1] scan_out[1]}
+  {scan_in[2] scan_out[2]}
+  {scan_in[3] scan_out[3]}
+}
+set scan_band 40
+set scan_never_last *stage1*
+set lockup_cell sg13g2_dllrq_1
+set tie_high_cell sg13g2_tiehi
+
 # placement
 set place_density 0.70
 set utilization_target 0.62
@@ -89,5 +106,16 @@ set setup_margin 0.4
 set hold_margin 0.1
 
 # global route
+# repair on routed estimates keeps a margin for what extraction adds to long nets
+set groute_setup_margin 0.2
 set clock_layers Metal3-Metal5
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# wires turning round the macros' corners overflowed Metal2 at a share of 0.65 (386
+# tracks over the adjusted capacity, none over the raw), and 0.45 leaves 9
+set layer_adjustments {Metal2 0.45 Metal3 0.4 Metal4 0.1 Metal5 0.1}
+
+# detailed route
+# fill cells only, since decap cells break the Metal1 spacing rule beside some cells
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# routed repair
+set eco_hold_margin 0.03

@@ -22,23 +22,27 @@ set top_signal_layer TopMetal1
 
 # macros
 # the partitions stand in one row in the order of the front-end groups on the pins, with
-# 40 um channels; cs0 and cs1 sit at the centre of the strip, where the results meet,
-# their pins facing north and a band below them for the pins to escape
+# 40 um channels. cs0 and cs1 stand at the east end of the strip on its south edge, pins
+# facing north. At the centre they split the reassembler from the code table, and the
+# 640 nets that cross the centre overflowed the bands beside them by 9,680 tracks; at the
+# east end only part0's buses and the mac link pass them, over Metal5 and a 67 um band.
+# Their halos overlap, since a channel between them too narrow for a TopMetal1 strap
+# leaves the rails there cut off from the grid
 set macro_halo 10
 set macros {
   part3 {master dsb_partition pattern u_part3 location {9.6 283.5} orientation R0}
   part2 {master dsb_partition pattern u_part2 location {1150.08 283.5} orientation R0}
   part1 {master dsb_partition pattern u_part1 location {2290.56 283.5} orientation R0}
   part0 {master dsb_partition pattern u_part0 location {3431.04 283.5} orientation R0}
-  cs0   {pattern *u_cs0* location {1833.6 41.58} orientation MX}
-  cs1   {pattern *u_cs1* location {2290.56 41.58} orientation MX}
+  cs0   {pattern *u_cs0* location {3683.04 15.12} orientation MX}
+  cs1   {pattern *u_cs1* location {4119.36 15.12} orientation MX}
 }
 set macro_orientations {R0 MX}
 set row_min_width 10
 
 # pins
 # the south edge keeps the neighbours' order: front-end groups 3 to 0 across the west
-# half, then the demodulator and the mac link across the east half
+# half, then the demodulator and the mac link west of the macros
 set pin_groups {
   frontend {
     edge south
@@ -54,7 +58,7 @@ set pin_groups {
   backend {
     edge south
     layer Metal4
-    span {2310 4500}
+    span {2310 3600}
     ports {
       dm_valid dm_ready dm_data[0:47]
       mac_in_valid mac_in_ready mac_in_data[0:31]
@@ -91,6 +95,21 @@ set scan_swap {
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 
+# scan chains
+# the top's own flops form chains 16 to 19, clk_mac's first, then clk_fe's and clk_core's,
+# with a lockup latch wherever a chain changes clock
+set scan_clocks {clk_mac clk_fe clk_core}
+set scan_ports {
+  {scan_in[16] scan_out[16]}
+  {scan_in[17] scan_out[17]}
+  {scan_in[18] scan_out[18]}
+  {scan_in[19] scan_out[19]}
+}
+set scan_band 20
+set scan_never_last *stage1*
+set lockup_cell sg13g2_dllrq_1
+set tie_high_cell sg13g2_tiehi
+
 # placement
 set place_density 0.70
 
@@ -107,3 +126,28 @@ set regions {
 }
 set region_utilization_max 0.70
 set region_members_min 0.90
+
+# clock tree
+# the partitions' clock pins are sinks whose insertion delay comes from their timing views
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set macro_clock_pin A_CLK
+set macro_clock_lead 0.5
+set macro_clock_radius 150
+set macro_clock_reach 600
+set macro_clock_tries 8
+set setup_margin 0.3
+set hold_margin 0.1
+
+# global route
+# repair on routed estimates keeps a margin for what extraction adds to long nets
+set groute_setup_margin 0.2
+set clock_layers Metal3-Metal5
+set layer_adjustments {Metal2 0.45 Metal3 0.4 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+
+# detailed route
+# fill cells only, since decap cells break the Metal1 spacing rule beside some cells
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# routed repair
+set eco_hold_margin 0.03
