@@ -23,10 +23,10 @@ top_VIEWS := $(BUILD)/dsb_partition/dsb_partition
   $(foreach level,partition top,synth-$(level) $(foreach stage,$(STAGES),$(stage)-$(level)) \
   image-$(level) check-floorplan-$(level))
 
-all: place-partition abstract-partition place-top
+all: gds-partition abstract-partition gds-top
 
-partition: place-partition abstract-partition
-top: place-top
+partition: gds-partition abstract-partition
+top: gds-top
 
 # a .sum file is rewritten only when the content of its inputs changes, so the step
 # behind it reruns on content, not on dates
@@ -165,7 +165,7 @@ $(partition_DIR)/dsb_partition.lef: $(partition_DIR)/abstract.sum
 $(BUILD)/dsb_partition/dsb_partition_slow.lib: $(partition_DIR)/dsb_partition.lef
 
 # pictures of the placed levels
-image-partition image-top: image-%: $(BUILD)/$$(%_DESIGN)/place.odb
+image-partition image-top: image-%: $(BUILD)/$$(%_DESIGN)/final.odb
 	QT_QPA_PLATFORM=offscreen $(call level_env,$*) openroad -no_init -no_splash -exit flow/image.tcl \
 	  > $(BUILD)/$($*_DESIGN)/logs/image.log 2>&1 || (tail -30 $(BUILD)/$($*_DESIGN)/logs/image.log; exit 1)
 
@@ -246,8 +246,10 @@ signoff: netlist-checks-partition netlist-checks-top check-withdrawn
 .PHONY: netlist-checks-partition netlist-checks-top signoff-partition signoff-top signoff-layout-partition \
   signoff-layout-top signoff
 
-# what CI runs on every landing; .ci/run calls it with -k, so one failure does not hide another
-ci: ci-function ci-unit ci-flow ci-early ci-floorplan ci-withdrawn
+# what CI runs on every landing; .ci/run calls it with -k, so one failure does not hide another.
+# The flow runs at full size through detailed routing and GDS at both levels, and the layout
+# checks of sign-off judge it against signoff/pending
+ci: ci-function ci-unit ci-flow ci-layout ci-netlist ci-floorplan ci-withdrawn ci-gds
 
 ci-function: kit
 	$(MAKE) signoff-function-partition
@@ -255,12 +257,42 @@ ci-function: kit
 
 ci-unit: unit
 
-ci-flow: all
+ci-flow: gds-partition abstract-partition gds-top
 
-ci-early: signoff-early-partition signoff-early-top
+ci-layout: ci-flow
+	$(MAKE) signoff-layout-partition
+	$(MAKE) signoff-layout-top
+
+ci-netlist: netlist-checks-partition netlist-checks-top
 
 ci-floorplan: check-floorplan check-floorplan-case
 
 ci-withdrawn: check-withdrawn
 
-.PHONY: check-withdrawn unit ci ci-function ci-unit ci-flow ci-early ci-floorplan ci-withdrawn signoff-function-partition signoff-function-top signoff-early-partition signoff-early-top
+ci-gds: check-gds-case
+
+.PHONY: check-withdrawn unit ci ci-function ci-unit ci-flow ci-layout ci-netlist ci-floorplan ci-withdrawn ci-gds signoff-function-partition signoff-function-top signoff-early-partition signoff-early-top
+
+# equivalence of each level's last netlist with its RTL, and the check's own bad cases, which
+# must fail: a gate swapped in the top's synthesized netlist and one in the partition's last
+EQUIV_STAGE ?= final
+EQUIV_DIR := $(BUILD)/equiv
+equiv_env = $(call level_env,$(1)) SCAN_ENABLE=scan_en SCAN_OUTPUTS=scan_out
+
+equiv-partition equiv-top: equiv-%:
+	$(call equiv_env,$*) NETLIST=$(BUILD)/$($*_DESIGN)/$(EQUIV_STAGE).v WORK=$(EQUIV_DIR)/$($*_DESIGN) $(EQUIV_RUN)
+
+equiv: equiv-partition equiv-top
+
+equiv-case:
+	@mkdir -p $(EQUIV_DIR)
+	tclsh tests/cases/equiv_swapped_gate.tcl $(top_DIR)/synth.v $(EQUIV_DIR)/cases/top_synth.v
+	$(call equiv_env,top) SYNTH_NETLIST=$(EQUIV_DIR)/cases/top_synth.v NETLIST=$(EQUIV_DIR)/cases/top_synth.v \
+	  WORK=$(EQUIV_DIR)/case_top $(EQUIV_RUN) > $(EQUIV_DIR)/case_top.log 2>&1; \
+	  test $$? -eq 1 && grep 'RTL against top_synth.v: differs' $(EQUIV_DIR)/case_top.log
+	tclsh tests/cases/equiv_swapped_gate.tcl $(partition_DIR)/$(EQUIV_STAGE).v $(EQUIV_DIR)/cases/partition_$(EQUIV_STAGE).v
+	$(call equiv_env,partition) NETLIST=$(EQUIV_DIR)/cases/partition_$(EQUIV_STAGE).v \
+	  WORK=$(EQUIV_DIR)/case_partition $(EQUIV_RUN) > $(EQUIV_DIR)/case_partition.log 2>&1; \
+	  test $$? -eq 1 && grep 'against partition_$(EQUIV_STAGE).v: differs' $(EQUIV_DIR)/case_partition.log
+
+.PHONY: equiv equiv-partition equiv-top equiv-case

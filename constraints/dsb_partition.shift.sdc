@@ -11,6 +11,10 @@ set_timing_derate -late 1.05
 # the tester drives every reset directly while shifting, past the synchronizers
 set_case_analysis 1 [get_ports test_mode]
 
+# every flop takes its scan input while shifting, so functional paths, crossings among
+# them, are not timed in this mode
+set_case_analysis 1 [get_ports scan_en]
+
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
@@ -40,7 +44,9 @@ set_input_delay {*}$outside -min 0.0 $scan_inputs
 set_output_delay {*}$outside -max 10.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
-# resets change with no clock, and one core period bounds their spread
+# resets change with no clock
 set asynchronous [get_ports {rst_core_n rst_fe_n}]
+# one core period bounds the spread of a reset release across its registers
 set_max_delay 7.8125 -ignore_clock_latency -from $asynchronous
+# a reset release keeps no hold relation to any clock edge
 set_false_path -hold -from $asynchronous

@@ -11,9 +11,11 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# scan shifting is off in functional operation, and the chains' ports are idle
+# scan shifting is off in functional operation, the chains' ports are idle and the
+# resets pass their synchronizers
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports {scan_in[*]}]
+set_case_analysis 0 [get_ports test_mode]
 
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
@@ -37,6 +39,11 @@ set_input_delay {*}$outside -min 0.0 [get_ports dm_ready]
 set_output_delay {*}$outside -max 3.1 [get_ports {dm_valid dm_data[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {dm_valid dm_data[*]}]
 
+# the chains' outputs show their last flops, all on clk_core, and keep the demodulator's
+# budget
+set_output_delay {*}$outside -max 3.1 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+
 # mac scheduler
 set outside [at_mean_arrival clk_mac]
 set mac_inputs [get_ports {mac_in_valid mac_in_data[*] mac_out_ready}]
@@ -46,14 +53,20 @@ set_input_delay {*}$outside -min 0.0 $mac_inputs
 set_output_delay {*}$outside -max 11.0 $mac_outputs
 set_output_delay {*}$outside -min 0.0 $mac_outputs
 
-# resets and test_mode change with no clock, and one core period bounds their spread
-set asynchronous [get_ports {rst_core_n rst_fe_n rst_mac_n test_mode}]
+# resets change with no clock
+set asynchronous [get_ports {rst_core_n rst_fe_n rst_mac_n}]
+# one core period bounds the spread of a reset release across its registers
 set_max_delay 7.8125 -ignore_clock_latency -from $asynchronous
+# a reset release keeps no hold relation to any clock edge
 set_false_path -hold -from $asynchronous
 
-# the mac link crosses into clk_core and back through the fifos' gray-coded pointers and
-# synchronizers, and one core period bounds the skew between the bits of a word
+# the mac link crosses into clk_core and back through the fifos' gray-coded pointers
+# and synchronizers
+# one core period bounds the skew between the bits of a pointer
 set_max_delay 7.8125 -ignore_clock_latency -from [get_clocks clk_mac] -to [get_clocks clk_core]
+# the synchronizers take an arrival at any time, so no hold relation applies
 set_false_path -hold -from [get_clocks clk_mac] -to [get_clocks clk_core]
+# the way back into clk_mac has the same bound
 set_max_delay 7.8125 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_mac]
+# and no hold relation either
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_mac]

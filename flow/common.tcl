@@ -59,4 +59,12 @@ proc read_constraints {} {
   read_sdc $::env(SDC)
   unset_case_analysis [get_ports $scan_enable_port]
   unset_case_analysis [get_ports {scan_in[*]}]
+
+  # a lockup latch passes scan data to another clock only while shifting, where the shift
+  # mode times it at one period for every clock; between functional clocks of other
+  # periods the path is false
+  set lockups [get_cells -quiet scan_lockup_*]
+  if {[llength $lockups] > 0} {
+    set_false_path -from $lockups
+  }
 }

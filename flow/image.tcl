@@ -8,10 +8,10 @@ read_lef $kit/lef/$memory_master.lef
 foreach view $::env(BLOCK_VIEWS) {
   read_lef $view.lef
 }
-read_def $out/place.def
+read_def $out/final.def
 
 # the whole level, then its south edge with the pins
-save_image -width 1000 $out/place.png
+save_image -width 1000 $out/final.png
 
 lassign $die_area x1 y1 x2 y2
-save_image -area [list $x1 $y1 [expr {min($x2, $x1 + 1000)}] [expr {$y1 + 300}]] -width 1500 $out/place_south.png
+save_image -area [list $x1 $y1 [expr {min($x2, $x1 + 1000)}] [expr {$y1 + 300}]] -width 1500 $out/final_south.png

@@ -35,6 +35,9 @@ if {[info exists regions]} {
   }
 }
 
+# every port meets a buffer of its own, which the placer puts beside the pin
+buffer_ports
+
 global_placement -density $place_density -timing_driven -routability_driven
 detailed_placement
 check_placement

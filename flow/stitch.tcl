@@ -118,6 +118,21 @@ proc lockup {block inst} {
   return $net
 }
 
+# each scan port meets a buffer of its own beside its pin, as the other ports do
+set port_buffer_master [$db findMaster $port_buffer_cell]
+proc port_buffer {block bterm input output} {
+  global port_buffer_master
+  set buffer [odb::dbInst_create $block $port_buffer_master [$bterm getName]_buffer]
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+}
+
 # stitching
 set report [open $out/scan_chains.txt w]
 puts $report "# written by flow/stitch.tcl: chain, port in, port out, length, lockup latches, then the cells from scan in to scan out"
@@ -127,7 +142,9 @@ foreach port $scan_ports end $ends {
   set chain [lrange $order $start $end]
   set start [expr {$end + 1}]
 
-  set previous [port_net $block $in_name]
+  set in_net [port_net $block $in_name]
+  set previous [odb::dbNet_create $block ${in_name}_buffered]
+  port_buffer $block [$block findBTerm $in_name] $in_net $previous
   set last_inst ""
   set last_clock ""
   set cells {}
@@ -146,21 +163,25 @@ foreach port $scan_ports end $ends {
     lappend cells [$inst getName]
   }
 
-  # the output port leaves its tie for the last flop
+  # the output port leaves its tie, and the buffers behind it, for the last flop
   set bterm [$block findBTerm $out_name]
   set old [$bterm getNet]
   $bterm disconnect
-  if {$old ne "NULL"} {
-    foreach iterm [$old getITerms] {
-      set driver [$iterm getInst]
-      if {[$iterm getIoType] eq "OUTPUT" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $old
-        break
+  while {$old ne "NULL" && [llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 1} {
+    set driver [[lindex [$old getITerms] 0] getInst]
+    set input NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        set input [$iterm getNet]
       }
     }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old
+    set old $input
   }
-  $bterm connect $previous
+  set out_net [odb::dbNet_create $block ${out_name}_buffered]
+  $bterm connect $out_net
+  port_buffer $block $bterm $previous $out_net
 
   puts $report "$in_name $out_name [llength $chain] $chain_lockups"
   puts $report [join $cells \n]

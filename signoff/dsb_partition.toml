@@ -72,3 +72,26 @@ reason = "scan chains are stitched in the layout, after placement"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock to the next"
+
+# crossings of the front-end FIFO between clk_fe and clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fe.u_fifo.wr_ptr_gray", "u_fe.u_fifo.rd_ptr_gray", "u_fe.u_fifo.rd_alive"]
+reason = "Gray-coded pointers, one bit changing at a time, and the read side's alive flag, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fe.u_fifo.storage"]
+reason = "FIFO words, read only at addresses behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fe_n"]
+modes = ["func"]
+reason = "each reset is synchronized in each domain it clears, and either clears both sides of the FIFO"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_fe_n"]
+modes = ["shift"]
+reason = "in test mode the tester drives the resets directly, past the synchronizers, and holds them while shifting"

@@ -40,3 +40,27 @@ reason = "scan chains are stitched in the layout, after placement"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock to the next"
+
+# crossings of the mac link's FIFOs between clk_mac and clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mac.u_rx_fifo.wr_ptr_gray", "u_mac.u_rx_fifo.rd_ptr_gray", "u_mac.u_rx_fifo.rd_alive",
+        "u_mac.u_tx_fifo.wr_ptr_gray", "u_mac.u_tx_fifo.rd_ptr_gray", "u_mac.u_tx_fifo.rd_alive"]
+reason = "Gray-coded pointers, one bit changing at a time, and each read side's alive flag, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mac.u_rx_fifo.storage", "u_mac.u_tx_fifo.storage"]
+reason = "FIFO words, read only at addresses behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fe_n", "rst_mac_n"]
+modes = ["func"]
+reason = "each reset is synchronized in each domain it clears, and either side's reset clears both sides of a FIFO"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_fe_n", "rst_mac_n"]
+modes = ["shift"]
+reason = "in test mode the tester drives the resets directly, past the synchronizers, and holds them while shifting"

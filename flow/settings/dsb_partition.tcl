@@ -83,6 +83,7 @@ set scan_band 40
 set scan_never_last *stage1*
 set lockup_cell sg13g2_dllrq_1
 set tie_high_cell sg13g2_tiehi
+set port_buffer_cell sg13g2_buf_2
 
 # placement
 set place_density 0.70
@@ -110,8 +111,8 @@ set hold_margin 0.1
 set groute_setup_margin 0.2
 set clock_layers Metal3-Metal5
 # wires turning round the macros' corners overflowed Metal2 at a share of 0.65 (386
-# tracks over the adjusted capacity, none over the raw), and 0.45 leaves 9
-set layer_adjustments {Metal2 0.45 Metal3 0.4 Metal4 0.1 Metal5 0.1}
+# tracks over the adjusted capacity, none over the raw), and 0.45 left 3 after repair
+set layer_adjustments {Metal2 0.4 Metal3 0.4 Metal4 0.1 Metal5 0.1}
 
 # detailed route
 # fill cells only, since decap cells break the Metal1 spacing rule beside some cells

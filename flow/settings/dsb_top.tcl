@@ -109,6 +109,7 @@ set scan_band 20
 set scan_never_last *stage1*
 set lockup_cell sg13g2_dllrq_1
 set tie_high_cell sg13g2_tiehi
+set port_buffer_cell sg13g2_buf_2
 
 # placement
 set place_density 0.70
@@ -143,7 +144,9 @@ set hold_margin 0.1
 # repair on routed estimates keeps a margin for what extraction adds to long nets
 set groute_setup_margin 0.2
 set clock_layers Metal3-Metal5
-set layer_adjustments {Metal2 0.45 Metal3 0.4 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+# as in the partition; 0.45 left 34 tracks over the adjusted capacity after repair,
+# below the partitions' pins
+set layer_adjustments {Metal2 0.4 Metal3 0.4 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
 
 # detailed route
 # fill cells only, since decap cells break the Metal1 spacing rule beside some cells
