@@ -55,7 +55,8 @@ if {[llength $gates] > 0} {
   set_dont_touch $gates
 }
 
-synthesize
+# the inner stages guide the equivalence check and leave the netlist as it is
+synthesize -stages $::env(OUTPUT_DIR)/synth_stages
 report_results
 report_cell_usage > $::env(OUTPUT_DIR)/synth_cells.rpt
 write_netlist $::env(OUTPUT_DIR)/synth.v
