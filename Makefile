@@ -249,7 +249,7 @@ signoff: netlist-checks-partition netlist-checks-top check-withdrawn
 # what CI runs on every landing; .ci/run calls it with -k, so one failure does not hide another.
 # The flow runs at full size through detailed routing and GDS at both levels, and the layout
 # checks of sign-off judge it against signoff/pending
-ci: ci-function ci-unit ci-flow ci-layout ci-netlist ci-floorplan ci-withdrawn ci-gds
+ci: ci-function ci-unit ci-flow ci-layout ci-netlist ci-floorplan ci-withdrawn ci-gds ci-equiv
 
 ci-function: kit
 	$(MAKE) signoff-function-partition
@@ -271,7 +271,11 @@ ci-withdrawn: check-withdrawn
 
 ci-gds: check-gds-case
 
-.PHONY: check-withdrawn unit ci ci-function ci-unit ci-flow ci-layout ci-netlist ci-floorplan ci-withdrawn ci-gds signoff-function-partition signoff-function-top signoff-early-partition signoff-early-top
+ci-equiv: ci-flow
+	$(MAKE) equiv
+	$(MAKE) equiv-case
+
+.PHONY: check-withdrawn unit ci ci-function ci-unit ci-flow ci-layout ci-netlist ci-floorplan ci-withdrawn ci-gds ci-equiv signoff-function-partition signoff-function-top signoff-early-partition signoff-early-top
 
 # equivalence of each level's last netlist with its RTL, and the check's own bad cases, which
 # must fail: a gate swapped in the top's synthesized netlist and one in the partition's last

@@ -46,9 +46,17 @@ proc band_order {insts band} {
   lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}
 }
 
+# the last flop of a clock feeds a lockup latch or a scan output directly, so it is
+# never a synchronizer's first stage
 set order {}
 foreach clock $scan_clocks {
-  lappend order {*}[band_order [dict get $domains $clock] $scan_band]
+  set members [band_order [dict get $domains $clock] $scan_band]
+  set last [expr {[llength $members] - 1}]
+  set index $last
+  while {$index > 0 && [string match $scan_never_last [[lindex $members $index] getName]]} {
+    incr index -1
+  }
+  lappend order {*}[lreplace $members $index $index] [lindex $members $index]
 }
 
 # equal chains; a boundary that would end a chain on a synchronizer's first stage moves
