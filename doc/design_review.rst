@@ -95,17 +95,20 @@ unit bench or the layout run that shows the fix.
      - The east half of the strip was given both table macros and nearly all
        top logic, 104% full.
      - serious
-     - Strip regions are assigned by area, with ``cs0``, ``cs1`` and the
-       reassembler's inputs at the centre.
-     - floorplan check of region utilization on the placed top
+     - Strip regions are assigned by area, with the reassembler's inputs
+       and the code table at the centre. ``cs0`` and ``cs1`` were first
+       placed at the centre too, and moved to the east end after global
+       route, where the strip's centre overflowed beside them.
+     - floorplan check of region utilization on the placed top; runs record
+       *Both levels to GDS, first pass*
    * - R11
      - One set of read data registers could not sit near both pairs' pins,
        and the far pair would drive about 100 fF.
      - minor
      - Each pair has its own read data registers beside its pins, with the
        pair select at stage 3.
-     - not yet covered: needs the routed partition's timing and capacitance
-       report
+     - the partition's sign-off timing (slack and electrical checks) on its
+       routed, extracted layout
    * - R12
      - A pair with its gap and halos was wider than the planned partition.
      - minor

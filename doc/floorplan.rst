@@ -45,34 +45,67 @@ straps land on the partitions' supply pins. The height follows from the area.
 Partition
 ---------
 
-The pair ``cb0``, ``cb1`` lies along the north edge in R0, centred in the
-partition's width, with its pins facing south. The pair ``cb2``, ``cb3`` lies below the lane region in MX, so
-that its pins face north. The lanes, the code-hop ring and the distribution
-registers lie between the two pairs, so the whole read path stays on one side
-of every macro. Each pair's read data registers lie within about 50 um of
-that pair's data pins. The equalizers, the front-end crossing, the
-configuration registers and the tracker with ``trk`` lie south of the lower
-pair, beside the partition's pins on its south edge.
+The pair ``cb0``, ``cb1`` lies along the north edge in R0 with its pins
+facing south. The pair ``cb2``, ``cb3`` is mirrored (MX), so that its pins
+face north, and is split: ``cb2`` stands against the west edge and ``cb3``
+against the east edge, 329 um lower. The macros block Metal1 to Metal4, so
+every vertical wire between the pins on the south edge and the upper half of
+the partition passes the lower pair. Side by side at the centre, with a 40 um
+gap, they left 3,324 tracks of overflow at global route; split and staggered,
+each leaves a 673 um wide column of free vertical tracks beside it (see the
+runs' records). The lanes, the code-hop ring and the distribution registers
+lie between the two pairs, so the read path stays on one side of every
+macro. The equalizers, the front-end crossing, the configuration registers
+and the tracker with ``trk`` lie south of the lower pair, beside the
+partition's pins on its south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - origin (um)
+     - orientation
+   * - ``cb0``
+     - 113.28, 1,893.78
+     - R0
+   * - ``cb1``
+     - 570.24, 1,893.78
+     - R0
+   * - ``cb2``
+     - 4.8, 1,232.28
+     - MX
+   * - ``cb3``
+     - 678.72, 903.42
+     - MX
+   * - ``trk``
+     - 570.24, 60.48
+     - MX
 
 Top strip
 ---------
 
 The partitions stand in the order of the front-end groups on the pins, so
 the four streams run north from their pins into their partitions without
-crossing. The strip's regions are assigned by area. The front-end register
-slices sit behind their pins in the west. ``cs0``, ``cs1``, the reassembler's
-inputs sit at the centre, where the partitions' results meet. The MAC crossings,
-the parser with the configuration master, and the ``dm_`` registers sit in
-the east, behind their pins. Only the front-end slices are fenced, because
-synthesis leaves most gates unnamed and a fence would shut them out; the
-placer puts the other regions' logic by its connections.
+crossing. The front-end register slices sit behind their pins in the west and
+are fenced there. The reassembler's inputs and the code table take the
+centre, where the partitions' results meet, and the MAC crossings, the parser
+with the configuration master and the ``dm_`` registers sit east of them.
+``cs0`` and ``cs1`` stand at the east end of the strip on its south edge,
+pins facing north, with their halos touching. At the centre they split the
+reassembler from the code table, and the 640 nets that cross the centre of
+the strip overflowed the bands beside them by 9,680 tracks. At the east end
+only ``u_part0``'s buses pass them, over Metal5 and through the 67 um band
+above them. The demodulator and MAC pins therefore end west of the macros.
+Only the front-end slices are fenced, because synthesis leaves most gates
+unnamed and a fence would shut them out. The placer puts the other logic by
+its connections, at a density of 0.5, since the strip is about a third full.
 
 Pins
 ----
 
 All three interfaces sit on the south edge in the neighbours' order. From west
-to east it carries front-end groups 3, 2, 1 and 0, then the demodulator's
-bits, then the MAC link. Clocks, resets, ``test_mode`` and scan are on the
+to east it carries front-end groups 3, 2, 1 and 0 (40 to 2,230 um), then the
+demodulator's bits and the MAC link (2,310 to 3,600 um). Clocks, resets, ``test_mode`` and scan are on the
 west edge. The flow writes the order it placed to ``doc/dsb_top_pins.txt`` and
 ``doc/dsb_partition_pins.txt`` (``make pin-order``).
 

@@ -89,7 +89,46 @@ Own checks on the layout
    * - ``make check-withdrawn``
      - no netlist, DEF or GDS of any level names the withdrawn 512x64 macro
      - ``tests/cases/withdrawn/old_chip_buffer.v``
+   * - ``make flat-timing-top``
+     - setup and hold in both modes at the slow, typical and fast corners, with
+       every partition's routed netlist and parasitics under its instance; no
+       unconstrained endpoint, and parasitics on every loaded net
+     - ``tests/cases/flat_timing_bad.py``
+   * - ``make layout-figures-partition``, ``make layout-figures-top``
+     - utilization, channels between macros and to the core edge, and clock
+       latency, skew and memory clock lead at the slow and fast corners, against
+       ``doc/layout_bounds.csv``
+     - ``tests/cases/layout_figures_bad.py``
+   * - ``make ir-sum``
+     - the static drop of the partition and the top added for each rail, at
+       most 3% of 1.2 V (36 mV)
+     - ``tests/cases/ir_sum_bad/``
+
+Flat timing reads the top's final netlist and parasitics, then each
+partition's final netlist linked under ``u_part0`` to ``u_part3`` with its
+parasitics read once for each instance (``read_spef -path``), so paths that
+cross a partition's edge are timed on both sides at once. The partition's
+timing views are not used. ``make flat-timing-partition`` runs the same
+script with the partition as the top level. Each mode is a session of its
+own with that mode's constraints on the built tree, and the worst paths of
+each corner are written to ``build/checks/NAME/flat_timing.MODE.rpt``.
+
+Utilization is the cell area without fill, decap and tap cells, over the
+core less the macros and their halos. A channel is the narrowest gap of a
+macro to another macro, and to the core edge. Clock latency runs from the
+clock port to every register clock pin, midway between early and late
+arrival. Macro clock pins are left out of the skew, because the memories are
+tapped early on purpose. Each memory's clock pin is held instead to its lead
+over the mean latency of the registers within 150 um, as the clock tree
+stage measures it. Every bound in ``doc/layout_bounds.csv`` names its
+source. A bound that matches no figure of its level fails, which catches a
+misspelt row.
+
+The drop of each rail is read from the voltage of every cell pin that the
+sign-off command writes for that rail (``ir/NET.voltage.csv``). A run whose
+DEF has changed since is refused.
 
 Not yet run: gate-level simulation, coverage, mutants, equivalence, the scan
-shift simulation, the four-state reset simulation, flat timing and the IR
-check of both levels together. They follow the first routed layout.
+shift simulation, the four-state reset simulation, flat timing of the top,
+the top's layout figures and the IR check of both levels together. They
+follow the first routed layout.
