@@ -238,10 +238,75 @@ signoff-layout-top: gds-top
 signoff-layout-partition signoff-layout-top: signoff-layout-%:
 	signoff run signoff/$($*_DESIGN).toml --only $(SIGNOFF_LAYOUT) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$($*_DESIGN).layout
 
+# the project's own checks of the layouts: flat timing across the hierarchy, layout figures
+# against doc/layout_bounds.csv, and the static drop of both levels added per rail
+CHECKS := $(BUILD)/checks
+partition_FLAT_BLOCKS :=
+top_FLAT_BLOCKS := dsb_partition $(partition_DIR)/final.v $(partition_DIR)/final.spef
+partition_BLOCK_SDC :=
+top_BLOCK_SDC := constraints/dsb_partition.$$mode.sdc
+
+flat-timing-partition: $(partition_DIR)/final.odb
+flat-timing-top: $(top_DIR)/final.odb $(partition_DIR)/final.odb
+flat-timing-partition flat-timing-top: flat-timing-%: $(KIT)/manifest
+	@mkdir -p $(CHECKS)
+	status=0; for mode in func shift; do \
+	  DESIGN=$($*_DESIGN) KIT_DIR=$(KIT) SETTINGS=flow/settings/$($*_DESIGN).tcl OUTPUT_DIR=$(CHECKS)/$($*_DESIGN) \
+	    MODE=$$mode SDC=constraints/$($*_DESIGN).$$mode.sdc NETLIST=$($*_DIR)/final.v SPEF=$($*_DIR)/final.spef \
+	    BLOCKS="$($*_FLAT_BLOCKS)" BLOCK_SDC="$($*_BLOCK_SDC)" $(PNR_RUN) scripts/flat_timing.tcl \
+	    > $(CHECKS)/flat_timing_$($*_DESIGN).$$mode.log 2>&1 || status=1; \
+	  grep -E '^(pass|FAIL|note|mode|func|shift|flat) |^      ' $(CHECKS)/flat_timing_$($*_DESIGN).$$mode.log; \
+	done; exit $$status
+
+flat-timing-case: $(KIT)/manifest
+	$(PYTHON_EXE) tests/cases/flat_timing_bad.py $(CHECKS)/flat_timing_case
+	DESIGN=case_top KIT_DIR=$(KIT) SETTINGS=flow/settings/dsb_partition.tcl OUTPUT_DIR=$(CHECKS)/flat_timing_case \
+	  MODE=func SDC=$(CHECKS)/flat_timing_case/case.sdc NETLIST=$(CHECKS)/flat_timing_case/top.v \
+	  SPEF=$(CHECKS)/flat_timing_case/top.spef \
+	  BLOCKS="case_block $(CHECKS)/flat_timing_case/block.v $(CHECKS)/flat_timing_case/block.spef" \
+	  $(PNR_RUN) scripts/flat_timing.tcl > $(CHECKS)/flat_timing_case.log 2>&1; test $$? -eq 1
+	grep "FAIL  setup func at slow" $(CHECKS)/flat_timing_case.log
+	grep -A1 "FAIL  constrained" $(CHECKS)/flat_timing_case.log
+
+layout-figures-partition: $(partition_DIR)/final.odb
+layout-figures-top: $(top_DIR)/final.odb
+layout-figures-partition layout-figures-top: layout-figures-%: $(KIT)/manifest
+	@mkdir -p $(CHECKS)
+	$(call level_env,$*) OUTPUT_DIR=$(CHECKS)/$($*_DESIGN) DEF=$($*_DIR)/final.def SPEF=$($*_DIR)/final.spef \
+	  BOUNDS=doc/layout_bounds.csv $(PNR_RUN) scripts/layout_figures.tcl \
+	  > $(CHECKS)/layout_figures_$($*_DESIGN).log 2>&1; \
+	  status=$$?; grep -E '^(pass|FAIL|cells|layout) |^      ' $(CHECKS)/layout_figures_$($*_DESIGN).log; exit $$status
+
+layout-figures-case: $(KIT)/manifest
+	$(PYTHON_EXE) tests/cases/layout_figures_bad.py $(CHECKS)/layout_figures_case
+	DESIGN=dsb_partition KIT_DIR=$(KIT) SETTINGS=flow/settings/dsb_partition.tcl BLOCK_VIEWS= \
+	  OUTPUT_DIR=$(CHECKS)/layout_figures_case DEF=$(CHECKS)/layout_figures_case/layout.def \
+	  SPEF=$(CHECKS)/layout_figures_case/layout.spef SDC=$(CHECKS)/layout_figures_case/clocks.sdc \
+	  BOUNDS=doc/layout_bounds.csv $(PNR_RUN) scripts/layout_figures.tcl > $(CHECKS)/layout_figures_case.log 2>&1; \
+	  test $$? -eq 1
+	grep "FAIL  macro_gap_um" $(CHECKS)/layout_figures_case.log
+	grep "FAIL  skew_ns" $(CHECKS)/layout_figures_case.log
+
+ir-sum:
+	$(PYTHON_EXE) scripts/ir_sum.py $(BUILD)/signoff/dsb_partition $(BUILD)/signoff/dsb_top
+
+ir-sum-case:
+	@mkdir -p $(CHECKS)
+	$(PYTHON_EXE) scripts/ir_sum.py tests/cases/ir_sum_bad/partition tests/cases/ir_sum_bad/top \
+	  > $(CHECKS)/ir_sum_case.log 2>&1; test $$? -eq 1
+	grep "^VDD .*FAIL$$" $(CHECKS)/ir_sum_case.log
+
+layout-checks: flat-timing-partition flat-timing-top layout-figures-partition layout-figures-top
+layout-checks-cases: flat-timing-case layout-figures-case ir-sum-case
+
+.PHONY: flat-timing-partition flat-timing-top flat-timing-case layout-figures-partition layout-figures-top \
+  layout-figures-case ir-sum ir-sum-case layout-checks layout-checks-cases
+
 # every level rebuilt to GDS, the project's own checks, then sign-off level by level
-signoff: netlist-checks-partition netlist-checks-top check-withdrawn
+signoff: netlist-checks-partition netlist-checks-top check-withdrawn layout-checks
 	$(MAKE) signoff-partition
 	$(MAKE) signoff-top
+	$(MAKE) ir-sum
 
 .PHONY: netlist-checks-partition netlist-checks-top signoff-partition signoff-top signoff-layout-partition \
   signoff-layout-top signoff
@@ -249,7 +314,7 @@ signoff: netlist-checks-partition netlist-checks-top check-withdrawn
 # what CI runs on every landing; .ci/run calls it with -k, so one failure does not hide another.
 # The flow runs at full size through detailed routing and GDS at both levels, and the layout
 # checks of sign-off judge it against signoff/pending
-ci: ci-function ci-unit ci-flow ci-layout ci-netlist ci-floorplan ci-withdrawn ci-gds ci-equiv
+ci: ci-function ci-unit ci-flow ci-layout ci-netlist ci-floorplan ci-withdrawn ci-gds ci-equiv ci-checks
 
 ci-function: kit
 	$(MAKE) signoff-function-partition
@@ -271,11 +336,13 @@ ci-withdrawn: check-withdrawn
 
 ci-gds: check-gds-case
 
+ci-checks: layout-checks layout-checks-cases
+
 ci-equiv: ci-flow
 	$(MAKE) equiv
 	$(MAKE) equiv-case
 
-.PHONY: check-withdrawn unit ci ci-function ci-unit ci-flow ci-layout ci-netlist ci-floorplan ci-withdrawn ci-gds ci-equiv signoff-function-partition signoff-function-top signoff-early-partition signoff-early-top
+.PHONY: check-withdrawn unit ci ci-function ci-unit ci-flow ci-layout ci-netlist ci-floorplan ci-withdrawn ci-gds ci-equiv ci-checks signoff-function-partition signoff-function-top signoff-early-partition signoff-early-top
 
 # equivalence of each level's last netlist with its RTL, and the check's own bad cases, which
 # must fail: a gate swapped in the top's synthesized netlist and one in the partition's last

@@ -15,6 +15,11 @@ set_case_analysis 1 [get_ports test_mode]
 # them, are not timed in this mode
 set_case_analysis 1 [get_ports scan_en]
 
+# the scan flops' data inputs keep their hold checks whatever scan_en holds, and the
+# synchronizers' first stages take data from another clock only in functional operation,
+# where the crossing has no hold relation
+set_false_path -hold -to [get_pins -hierarchical {*_sync.stage1*/D}]
+
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 

@@ -112,7 +112,7 @@ unit bench or the layout run that shows the fix.
    * - R12
      - A pair with its gap and halos was wider than the planned partition.
      - minor
-     - Partitions widened. They are now 1,100.16 um wide, sized from the
+     - Partitions widened. They are now 1,100.64 um wide, sized from the
        measured area.
      - floorplan check of macro spacing and outline
    * - S1

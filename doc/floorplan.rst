@@ -27,10 +27,10 @@ and result buses is 2 x 416.64 + 40 + 2 x 10 = 893.3 um wide.
      - 4,540.8 x 2,400.3 um
      - four partitions, the strip
    * - partition
-     - 1,100.16 x 2,105.46 um (2.316 mm2)
+     - 1,100.64 x 2,105.46 um (2.317 mm2)
      - five macros, lanes, equalizers, tracker, crossings
    * - channel between partitions
-     - 40.32 um
+     - 39.84 um
      - plain, no cells
    * - strip
      - 4,540.8 x 283.5 um below the partitions
@@ -38,9 +38,11 @@ and result buses is 2 x 416.64 + 40 + 2 x 10 = 893.3 um wide.
 
 A partition holds 1.145 mm2 of cells with scan. At the starting utilization of
 62% that needs 1.85 mm2 of placeable area, and with the five macros and their
-halos (0.461 mm2) 2.31 mm2. The width of 1,100.16 um makes the partitions
+halos (0.461 mm2) 2.31 mm2. The width of 1,100.64 um makes the partitions
 repeat every 1,140.48 um, twelve pitches of the TopMetal1 straps, so the top's
-straps land on the partitions' supply pins. The height follows from the area.
+straps land on the partitions' supply pins, and leaves channels of 39.84 um,
+within the 40 um that the requirements allow. The height follows from the
+area.
 
 Partition
 ---------

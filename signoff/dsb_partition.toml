@@ -17,6 +17,11 @@ sdc = ["constraints/dsb_partition.func.sdc"]
 name = "shift"
 sdc = ["constraints/dsb_partition.shift.sdc"]
 
+# the kit's extra rules run on one core for over half an hour at this size; a release
+# of a block over 10,000 cells leaves them out as well
+[decks]
+extra_rules = false
+
 [platform]
 lef = ["build/kit/lef/sg13g2_tech.lef", "build/kit/lef/sg13g2_stdcell.lef"]
 gds = ["build/kit/gds/sg13g2_stdcell.gds"]

@@ -112,7 +112,9 @@ set tie_high_cell sg13g2_tiehi
 set port_buffer_cell sg13g2_buf_2
 
 # placement
-set place_density 0.70
+# the strip is a third full, and at a density of 0.70 the code table, parser and mac link
+# packed beside the macros left 37 tracks of overflow there
+set place_density 0.50
 
 # regions of the strip by area: front-end slices behind their pins in the west, the
 # memories with the reassembler's inputs and the configuration master at the centre, the
