@@ -207,10 +207,10 @@ SIGNOFF_CORES := 8
 SIGNOFF_FUNCTION := lock,design,bench
 
 signoff-function-partition signoff-function-top: signoff-function-%:
-	signoff run signoff/$($*_DESIGN).toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$($*_DESIGN).function
+	signoff run signoff/$($*_DESIGN).toml -D build=$(BUILD) --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$($*_DESIGN).function
 
 signoff-early-partition signoff-early-top: signoff-early-%: place-%
-	signoff run signoff/$($*_DESIGN).toml --early $(BUILD)/$($*_DESIGN)/place.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$($*_DESIGN).early
+	signoff run signoff/$($*_DESIGN).toml -D build=$(BUILD) --early $(BUILD)/$($*_DESIGN)/place.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$($*_DESIGN).early
 
 unit:
 	bash scripts/unit.sh
@@ -225,10 +225,10 @@ netlist-checks-top: $(partition_DIR)/final.odb
 
 # whole sign-off of each level; the top reads the partition's report from its folder
 signoff-partition: gds-partition abstract-partition
-	signoff run signoff/dsb_partition.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/dsb_partition
+	signoff run signoff/dsb_partition.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/dsb_partition
 
 signoff-top: gds-top signoff-partition
-	signoff run signoff/dsb_top.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/dsb_top
+	signoff run signoff/dsb_top.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/dsb_top
 
 # the layout checks of sign-off alone, for CI
 SIGNOFF_LAYOUT := lock,placement,macros,grid,routing,antenna,slack,electrical,constrained,exceptions
@@ -236,7 +236,7 @@ SIGNOFF_LAYOUT := lock,placement,macros,grid,routing,antenna,slack,electrical,co
 signoff-layout-partition: gds-partition
 signoff-layout-top: gds-top
 signoff-layout-partition signoff-layout-top: signoff-layout-%:
-	signoff run signoff/$($*_DESIGN).toml --only $(SIGNOFF_LAYOUT) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$($*_DESIGN).layout
+	signoff run signoff/$($*_DESIGN).toml -D build=$(BUILD) --only $(SIGNOFF_LAYOUT) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$($*_DESIGN).layout
 
 # the project's own checks of the layouts: flat timing across the hierarchy, layout figures
 # against doc/layout_bounds.csv, and the static drop of both levels added per rail

@@ -1,10 +1,14 @@
 include = "signoff/dsb_partition.limits.toml"
 design = "designs/dsb_partition.json"
 
+# the build folder, which a run may name with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/dsb_partition/synth.v"
-def = "build/dsb_partition/final.def"
-gds = "build/dsb_partition/final.gds"
+synth = "$build/dsb_partition/synth.v"
+def = "$build/dsb_partition/final.def"
+gds = "$build/dsb_partition/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"

@@ -1,20 +1,24 @@
 include = "signoff/dsb_top.limits.toml"
 design = "designs/dsb_top.json"
 
+# the build folder, which a run may name with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/dsb_top/synth.v"
-def = "build/dsb_top/final.def"
-gds = "build/dsb_top/final.gds"
+synth = "$build/dsb_top/synth.v"
+def = "$build/dsb_top/final.def"
+gds = "$build/dsb_top/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "dsb_partition"
-lef = "build/dsb_partition/dsb_partition.lef"
-gds = "build/dsb_partition/final.gds"
-lib = { slow = "build/dsb_partition/dsb_partition_slow.lib", typical = "build/dsb_partition/dsb_partition_typ.lib", fast = "build/dsb_partition/dsb_partition_fast.lib" }
-report = "build/signoff/dsb_partition/report.json"
+lef = "$build/dsb_partition/dsb_partition.lef"
+gds = "$build/dsb_partition/final.gds"
+lib = { slow = "$build/dsb_partition/dsb_partition_slow.lib", typical = "$build/dsb_partition/dsb_partition_typ.lib", fast = "$build/dsb_partition/dsb_partition_fast.lib" }
+report = "$build/signoff/dsb_partition/report.json"
 
 [[mode]]
 name = "func"
