@@ -204,7 +204,7 @@ check-withdrawn: gds-partition gds-top
 # sign-off: each partial run has a folder of its own, since a run empties its folder
 PYTHON_EXE ?= python3
 SIGNOFF_CORES := 8
-SIGNOFF_FUNCTION := lock,design,bench
+SIGNOFF_FUNCTION := lock,design,bench,coverage
 
 signoff-function-partition signoff-function-top: signoff-function-%:
 	signoff run signoff/$($*_DESIGN).toml -D build=$(BUILD) --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$($*_DESIGN).function

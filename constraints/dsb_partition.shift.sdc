@@ -8,17 +8,20 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# the tester drives every reset directly while shifting, past the synchronizers
+# the tester drives every reset directly in test mode, past the synchronizers, and
+# holds them inactive while shifting
 set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports {rst_core_n rst_fe_n}]
 
-# every flop takes its scan input while shifting, so functional paths, crossings among
-# them, are not timed in this mode
+# every flop and clock gate takes its scan input while shifting
 set_case_analysis 1 [get_ports scan_en]
 
-# the scan flops' data inputs keep their hold checks whatever scan_en holds, and the
-# synchronizers' first stages take data from another clock only in functional operation,
-# where the crossing has no hold relation
-set_false_path -hold -to [get_pins -hierarchical {*_sync.stage1*/D}]
+# the scan flops' data inputs keep their hold checks whatever scan_en holds, and data that
+# crosses between the functional clocks reaches them only in functional operation, where
+# the crossing has no hold relation; scan data crosses through the lockup latches
+set_false_path -hold -from [get_clocks clk_fe] -through [get_pins -hierarchical */D] -to [get_clocks clk_core]
+# and the same on the way back
+set_false_path -hold -from [get_clocks clk_core] -through [get_pins -hierarchical */D] -to [get_clocks clk_fe]
 
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
@@ -48,10 +51,3 @@ set_input_delay {*}$outside -max 10.0 $scan_inputs
 set_input_delay {*}$outside -min 0.0 $scan_inputs
 set_output_delay {*}$outside -max 10.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
-
-# resets change with no clock
-set asynchronous [get_ports {rst_core_n rst_fe_n}]
-# one core period bounds the spread of a reset release across its registers
-set_max_delay 7.8125 -ignore_clock_latency -from $asynchronous
-# a reset release keeps no hold relation to any clock edge
-set_false_path -hold -from $asynchronous

@@ -60,6 +60,10 @@ proc read_constraints {} {
   unset_case_analysis [get_ports $scan_enable_port]
   unset_case_analysis [get_ports {scan_in[*]}]
 
+  # the scan inputs change with the core clock at the tester, as in the shift mode, so the
+  # first flop of each chain gets its hold repair
+  set_input_delay {*}[at_mean_arrival clk_core] 0.0 [get_ports {scan_in[*]}]
+
   # a lockup latch passes scan data to another clock only while shifting, where the shift
   # mode times it at one period for every clock; between functional clocks of other
   # periods the path is false

@@ -16,7 +16,7 @@ global_route -congestion_report_file $out/groute_congestion_first.rpt -verbose
 # repair on the routed estimates; cells that move or come in are routed again
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $groute_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -126,11 +126,17 @@ proc lockup {block inst} {
   return $net
 }
 
+# names of new cells and nets leave out the brackets of bus bits, which the netlist,
+# DEF and SPEF writers escape apart
+proc plain_name {name} {
+  string map {[ _ ] {}} $name
+}
+
 # each scan port meets a buffer of its own beside its pin, as the other ports do
 set port_buffer_master [$db findMaster $port_buffer_cell]
 proc port_buffer {block bterm input output} {
   global port_buffer_master
-  set buffer [odb::dbInst_create $block $port_buffer_master [$bterm getName]_buffer]
+  set buffer [odb::dbInst_create $block $port_buffer_master [plain_name [$bterm getName]]_buffer]
   set pin [$bterm getBBox]
   set core [$block getCoreArea]
   set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax])}]
@@ -151,7 +157,7 @@ foreach port $scan_ports end $ends {
   set start [expr {$end + 1}]
 
   set in_net [port_net $block $in_name]
-  set previous [odb::dbNet_create $block ${in_name}_buffered]
+  set previous [odb::dbNet_create $block [plain_name $in_name]_buffered]
   port_buffer $block [$block findBTerm $in_name] $in_net $previous
   set last_inst ""
   set last_clock ""
@@ -187,7 +193,7 @@ foreach port $scan_ports end $ends {
     odb::dbNet_destroy $old
     set old $input
   }
-  set out_net [odb::dbNet_create $block ${out_name}_buffered]
+  set out_net [odb::dbNet_create $block [plain_name $out_name]_buffered]
   $bterm connect $out_net
   port_buffer $block $bterm $previous $out_net
 

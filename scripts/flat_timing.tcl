@@ -182,6 +182,31 @@ foreach line [split $text "\n"] {
     exit 1
   }
 }
+# an endpoint reached only from an input without a delay counts as unconstrained here even
+# where a set_max_delay bounds it, so each one is looked up again
+dict for {kind names} $found {
+  if {![string match "*unconstrained*" $kind]} {
+    continue
+  }
+  set open {}
+  foreach name $names {
+    set object [get_pins -quiet $name]
+    if {$object eq ""} {
+      set object [get_ports -quiet $name]
+    }
+    set text [captured {report_checks -to $object -path_delay max -digits 3}]
+    if {![regexp {max_delay} $text] || ![regexp {slack \((MET|VIOLATED)\)} $text]} {
+      lappend open $name
+    } else {
+      puts "note  $name is bounded by a maximum delay only"
+    }
+  }
+  if {[llength $open]} {
+    dict set found $kind $open
+  } else {
+    dict unset found $kind
+  }
+}
 judge [expr {![dict size $found]}] "constrained: mode $mode"
 dict for {kind names} $found {
   puts "      [llength $names] $kind[first_names $names]"

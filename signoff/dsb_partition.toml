@@ -93,14 +93,17 @@ scheme = "qualified"
 from = ["u_fe.u_fifo.storage"]
 reason = "FIFO words, read only at addresses behind the synchronized write pointer"
 
+# resets are held inactive in the shift mode
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_fe_n"]
 modes = ["func"]
 reason = "each reset is synchronized in each domain it clears, and either clears both sides of the FIFO"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_fe_n"]
-modes = ["shift"]
-reason = "in test mode the tester drives the resets directly, past the synchronizers, and holds them while shifting"
+# in functional operation the chains' outputs show their last flops, on clk_core
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 10

@@ -107,8 +107,11 @@ set setup_margin 0.4
 set hold_margin 0.1
 
 # global route
-# repair on routed estimates keeps a margin for what extraction adds to long nets
+# repair on routed estimates keeps a margin for what extraction adds to long nets, and
+# sign-off's slow corner reads the wires' capacitance 12% above the extraction rules
 set groute_setup_margin 0.2
+set repair_slew_margin 20
+set repair_cap_margin 20
 set clock_layers Metal3-Metal5
 # wires turning round the macros' corners overflowed Metal2 at a share of 0.65 (386
 # tracks over the adjusted capacity, none over the raw), and 0.45 left 3 after repair
