@@ -275,11 +275,11 @@ layout-figures-partition layout-figures-top: layout-figures-%: $(KIT)/manifest
 	$(call level_env,$*) OUTPUT_DIR=$(CHECKS)/$($*_DESIGN) DEF=$($*_DIR)/final.def SPEF=$($*_DIR)/final.spef \
 	  BOUNDS=doc/layout_bounds.csv $(PNR_RUN) scripts/layout_figures.tcl \
 	  > $(CHECKS)/layout_figures_$($*_DESIGN).log 2>&1; \
-	  status=$$?; grep -E '^(pass|FAIL|cells|layout) |^      ' $(CHECKS)/layout_figures_$($*_DESIGN).log; exit $$status
+	  status=$$?; grep -E '^(pass|FAIL|MISS|cells|layout) |^      ' $(CHECKS)/layout_figures_$($*_DESIGN).log; exit $$status
 
 layout-figures-case: $(KIT)/manifest
 	$(PYTHON_EXE) tests/cases/layout_figures_bad.py $(CHECKS)/layout_figures_case
-	DESIGN=dsb_partition KIT_DIR=$(KIT) SETTINGS=flow/settings/dsb_partition.tcl BLOCK_VIEWS= \
+	PENDING=/dev/null DESIGN=dsb_partition KIT_DIR=$(KIT) SETTINGS=flow/settings/dsb_partition.tcl BLOCK_VIEWS= \
 	  OUTPUT_DIR=$(CHECKS)/layout_figures_case DEF=$(CHECKS)/layout_figures_case/layout.def \
 	  SPEF=$(CHECKS)/layout_figures_case/layout.spef SDC=$(CHECKS)/layout_figures_case/clocks.sdc \
 	  BOUNDS=doc/layout_bounds.csv $(PNR_RUN) scripts/layout_figures.tcl > $(CHECKS)/layout_figures_case.log 2>&1; \

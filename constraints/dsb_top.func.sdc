@@ -17,6 +17,13 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports {scan_in[*]}]
 set_case_analysis 0 [get_ports test_mode]
 
+# the lockup latches pass scan data between clocks, which the flops take only while
+# shifting, yet their scan inputs keep their timing checks whatever scan_en holds; one
+# core period bounds these paths as it does the crossings
+set_max_delay 7.8125 -ignore_clock_latency -from [get_cells scan_lockup_*]
+# and the latches keep no hold relation to the functional clocks
+set_false_path -hold -from [get_cells scan_lockup_*]
+
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_load 0.025 [get_ports {mac_in_ready mac_out_valid mac_out_data[*]}]

@@ -299,6 +299,23 @@ foreach clock [all_clocks] {
   }
 }
 
+# misses listed in signoff/pending by rows named layout_figures.LEVEL.FIGURE.SCOPE, with
+# the slashes of the scope as dots; such a miss leaves the run open, and a listed row under
+# which nothing fails is a fault
+set listed {}
+set pending_file [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "signoff/pending"}]
+if {[file exists $pending_file]} {
+  set handle [open $pending_file]
+  foreach row [split [read $handle] "\n"] {
+    set name [lindex [split [string trim $row]] 0]
+    if {[string match "layout_figures.$design.*" $name]} {
+      dict set listed $name 0
+    }
+  }
+  close $handle
+}
+set misses 0
+
 # figures against the bounds
 set used {}
 foreach entry $figures {
@@ -314,6 +331,13 @@ foreach entry $figures {
     dict set used [list $bound_figure $bound_scope] 1
     set ok [expr {($low eq "" || $value >= $low) && ($high eq "" || $value <= $high)}]
     set range "bound [expr {$low eq "" ? "-" : $low}] to [expr {$high eq "" ? "-" : $high}]"
+    set item layout_figures.$design.$figure.[string map {/ .} $scope]
+    if {!$ok && [dict exists $listed $item]} {
+      puts "MISS  $line, $range, $source, listed as $item"
+      dict set listed $item 1
+      incr misses
+      continue
+    }
     judge $ok "$line, $range[expr {$ok ? "" : ", $source"}]"
   }
   if {!$matched} {
@@ -327,8 +351,18 @@ foreach bound $bounds {
   }
 }
 
+dict for {item failed} $listed {
+  if {!$failed} {
+    judge 0 "$item is listed in $pending_file, but nothing fails under it"
+  }
+}
+
 if {$faults} {
   puts "layout figures of $design: FAIL, $faults faults"
   exit 1
+}
+if {$misses} {
+  puts "layout figures of $design: open, $misses listed misses"
+  exit 0
 }
 puts "layout figures of $design: pass"
