@@ -11,7 +11,7 @@ foreach view $::env(BLOCK_VIEWS) {
 read_def $out/final.def
 
 # the whole level, then its south edge with the pins
-save_image -width 1000 $out/final.png
+save_image -width $image_width $out/final.png
 
 lassign $die_area x1 y1 x2 y2
 save_image -area [list $x1 $y1 [expr {min($x2, $x1 + 1000)}] [expr {$y1 + 300}]] -width 1500 $out/final_south.png

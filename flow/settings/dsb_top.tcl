@@ -159,3 +159,6 @@ set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # routed repair
 set eco_hold_margin 0.03
+
+# picture
+set image_width 1000
