@@ -88,7 +88,23 @@ Own checks on the layout
      - ``tests/cases/floorplan_bad_partition.*``
    * - ``make check-withdrawn``
      - no netlist, DEF or GDS of any level names the withdrawn 512x64 macro
-     - ``tests/cases/withdrawn/old_chip_buffer.v``
+     - ``tests/cases/withdrawn/old_chip_buffer.v`` and ``.gds``
+   * - ``make netlist-checks-partition``, ``make netlist-checks-top``
+     - every scan chain returns a 128-bit pattern after exactly its length
+       (``scan_chains.txt`` of the stitching stage), and after reset no
+       control output is unknown in a four-state simulation from an unknown
+       start
+     - ``tests/cases/scan_shift.*.bypass.tcl``,
+       ``tests/cases/reset_state.partition.busy.tcl``,
+       ``tests/cases/reset_state.top.abort.tcl``
+   * - ``make equiv``
+     - each level's last netlist equal to its RTL, in two proofs through the
+       synthesized netlist, with ``scan_en`` held low
+     - ``make equiv-case``, a gate swapped by
+       ``tests/cases/equiv_swapped_gate.tcl``
+   * - ``check-gds-case``
+     - the GDS stage names every cell that has no layout
+     - ``tests/cases/gds_missing_sram.def``
    * - ``make flat-timing-top``
      - setup and hold in both modes at the slow, typical and fast corners, with
        every partition's routed netlist and parasitics under its instance; no
@@ -128,7 +144,12 @@ The drop of each rail is read from the voltage of every cell pin that the
 sign-off command writes for that rail (``ir/NET.voltage.csv``). A run whose
 DEF has changed since is refused.
 
-Not yet run: gate-level simulation, coverage, mutants, equivalence, the scan
-shift simulation, the four-state reset simulation, flat timing of the top,
-the top's layout figures and the IR check of both levels together. They
-follow the first routed layout.
+The scan shift simulation holds ``test_mode`` and ``scan_en`` high and runs
+all clocks in phase at 40 ns. The reset-state simulation runs the clocks at
+their functional rates, holds every reset low for 200 ns, and samples each
+control output on every falling edge of its clock for 6 us after release.
+Both run the kit's cell models without their specify blocks, on the level's
+final netlist, with the partition's final netlist under each instance at the
+top. A listed miss of the layout figures is a row named
+``layout_figures.LEVEL.FIGURE.SCOPE`` in ``signoff/pending``. It leaves the run
+open, and a listed row under which nothing fails is a fault.

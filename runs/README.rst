@@ -77,3 +77,53 @@ the slow corner unless a column says otherwise.
      - 3,324 tracks over adjusted capacity, none over raw
      -
      - 1.599 mm2 of cells, 70%
+   * - :doc:`first_layout`
+     - ``b003a42``
+     - partition
+     - GDS
+     - +0.443 ns
+     - 0
+     - +0.063 ns (fast)
+     - 3 tracks over adjusted capacity, none over raw
+     - 0
+     - 1.237 mm2 of cells
+   * - :doc:`first_layout`
+     - ``b003a42``, ``dd2a921``
+     - top
+     - GDS
+     - +0.755 ns
+     - 0
+     - +0.070 ns (fast)
+     - 38 tracks over adjusted capacity, none over raw
+     - 0
+     - 0.309 mm2 of cells
+   * - :doc:`equivalence_first`
+     - ``b003a42``
+     - both
+     - equivalence of the routed netlists
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`final_build`
+     - ``be1fa49``
+     - partition
+     - GDS
+     - +0.636 ns
+     - 0
+     - +0.077 ns (fast)
+     - 2 tracks over adjusted capacity, none over raw
+     - 0
+     - 1.241 mm2 of cells
+   * - :doc:`final_build`
+     - ``78d1a54``
+     - top
+     - GDS
+     - +1.016 ns
+     - 0
+     - +0.081 ns (fast)
+     - 29 tracks over adjusted capacity, none over raw
+     - 0
+     - 0.311 mm2 of cells
