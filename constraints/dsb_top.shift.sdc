@@ -19,11 +19,11 @@ set_case_analysis 1 [get_ports scan_en]
 
 # the scan flops' data inputs and the clock gates' enables keep their hold checks whatever
 # scan_en holds, and data that crosses between the functional clocks reaches them only in
-# functional operation, where the crossing has no hold relation; scan data crosses
-# through the lockup latches
-set_false_path -hold -from [get_clocks clk_mac] -through [get_pins -hierarchical {*/D */GATE}] -to [get_clocks clk_core]
+# functional operation, where the crossing has no hold relation; the paths start at the
+# edge-triggered registers, so the lockup latches that carry scan data keep their checks
+set_false_path -hold -from [all_registers -clock clk_mac -edge_triggered] -to [get_clocks clk_core]
 # and the same on the way back
-set_false_path -hold -from [get_clocks clk_core] -through [get_pins -hierarchical {*/D */GATE}] -to [get_clocks clk_mac]
+set_false_path -hold -from [all_registers -clock clk_core -edge_triggered] -to [get_clocks clk_mac]
 
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
