@@ -158,7 +158,7 @@ if {[info exists ::env(BLOCK_SDC)] && $::env(BLOCK_SDC) ne ""} {
   set handle [open $::env(BLOCK_SDC)]
   set taken 0
   foreach line [split [read $handle] "\n"] {
-    if {[regexp {^set_(max_delay|false_path) .*-from \[get_clocks \S+\] .*-to \[get_clocks \S+\]$} $line]} {
+    if {[regexp {^set_(max_delay|false_path) .*-from \[(get_clocks|all_registers -clock) \S+( -edge_triggered)?\] .*-to \[get_clocks \S+\]$} $line]} {
       eval $line
       incr taken
     }
