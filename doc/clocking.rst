@@ -96,6 +96,30 @@ In ``test_mode`` the synchronizers are bypassed, so scan controls every
 reset. What each reset clears, and its minimum length of 200 ns, are given
 in :doc:`interface`.
 
+Modes and scan
+--------------
+
+In mode func, ``scan_en``, ``scan_in`` and ``test_mode`` are held low, so
+the resets pass their synchronizers. In mode shift, ``test_mode`` and
+``scan_en`` are held high and the resets inactive, and all clocks run in
+phase at 40 ns. The kit's scan flops keep the hold checks of their data
+inputs whatever ``scan_en`` holds, so in shift mode hold is not checked on
+paths that start at one functional clock's registers and end at another
+clock. At the top, the scan inputs keep their checks whatever ``scan_en``
+holds, so in func mode the lockup latches' paths are bounded by one core
+period, like the crossings, and have no hold check.
+
+Each partition has four scan chains and the top four more (16 to 19), with
+top chain 4N + k being chain k of ``u_partN``. The flow stitches them after
+placement in bands across the core, one clock after the other, and puts a
+lockup latch (``sg13g2_dllrq_1``, open while the earlier clock is low) where a
+chain changes clock. No clock's last flop in a chain is a synchronizer's
+first stage. ``scan_en`` drives one cell at each level, behind which repair
+builds a buffer tree.
+
+The flow itself times mode func with ``scan_en`` and ``scan_in`` free, so
+that shift paths get hold repair, and with the lockup latches' paths false.
+
 Port budgets
 ------------
 
