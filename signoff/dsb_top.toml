@@ -62,6 +62,16 @@ scheme = "qualified"
 from = ["u_mac.u_rx_fifo.storage", "u_mac.u_tx_fifo.storage"]
 reason = "FIFO words, read only at addresses behind the synchronized write pointer"
 
+# each partition takes the raw resets at its pins and synchronizes them itself, in each
+# domain that they clear, which the partition's own sign-off checks
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_fe_n"]
+to = ["u_part0.rst_core_n", "u_part1.rst_core_n", "u_part2.rst_core_n", "u_part3.rst_core_n",
+      "u_part0.rst_fe_n", "u_part1.rst_fe_n", "u_part2.rst_fe_n", "u_part3.rst_fe_n"]
+modes = ["func"]
+reason = "raw resets into the partitions, which synchronize them in each of their domains"
+
 # resets are held inactive in the shift mode
 [[crossing]]
 scheme = "reset"
