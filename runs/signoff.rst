@@ -67,4 +67,71 @@ is in *Both levels to GDS, final build*.
 Top
 ---
 
-TOP_RESULTS
+Run: ``signoff run signoff/dsb_top.toml -D build=build/b3 -j 12 --record``
+with the constraints of commit ``a693505`` and the partition's views and GDS
+of the final build, 20 minutes. Verdict: SIGNOFF FAIL on three checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, size, structure, bench, coverage, mutants
+     - pass; mutants caught 90.0% of all and 75.0% of the control mutants
+   * - gatesim, equiv, rtl
+     - pass
+   * - crossings
+     - fail: the raw resets reach the partitions' reset pins, which the
+       reset scheme wants to be flip-flops. The partitions synchronize the
+       resets themselves, so the configuration now lists these eight
+       crossings as scheme ``other`` with that reason; a run of
+       ``--only crossings`` on the same layout then passed, 6 of 6
+   * - placement, macros, grid, routing, antenna, drc, lvs
+     - pass
+   * - corners, parasitics, slack, clocks, constrained, exceptions, sdc
+     - pass; setup +1.028 ns, hold +0.119 ns, clock latency 2.87 ns, skew
+       0.149 ns
+   * - electrical
+     - fail: ``port_buffers``, nine ports meet logic with no buffer:
+       ``mac_out_ready`` and eight of the scan inputs that feed the
+       partitions (listed)
+   * - power, ir
+     - pass; 219.8 mW, 1.239 mV (0.10%) static drop
+   * - levels
+     - fail: the partition's report says FAIL, from its ``port_buffers``
+       item, which was listed only after that run
+   * - goals
+     - pass
+
+The scan inputs into the partitions are held by case analysis in mode func,
+and the placement's port buffering leaves such inputs out. Why
+``mac_out_ready`` has no buffer was not read. Both are for the next layout
+run, with the partition's ``scan_in[0]``.
+
+The two levels' static drop, added per rail by ``make ir-sum``: VDD 1.123 mV
+(0.09%), VSS 1.894 mV (0.16%), against 36 mV (3%).
+
+Mutant survivors at the top, each a test to add: ``head_chan == c`` stuck
+at 0 in ``skip_popped`` (``dsb_chip_writer.sv``), the reset bypass's
+``test_mode`` inverted (``dsb_reset_sync.sv``), ``~write`` stuck at 1 on a
+chip buffer's ``A_REN`` (``dsb_sram_512x32.sv``), bit 7 of
+``advanced_frame`` stuck at 0 (``dsb_fe_input.sv``), ``spare_available``
+stuck at 1 and ``pair_done`` inverted (``dsb_writer_channel.sv``),
+``reg_write`` stuck at 1 in ``channel_write`` (``dsb_part_config.sv``), and
+``chosen[3]`` stuck at 1 in ``pending_taken`` (``dsb_chip_writer.sv``).
+
+Excerpt of the top's verdict::
+
+   SIGNOFF FAIL dsb_top (not signed off): 27 passed; failed: crossings,
+   electrical, levels; not applicable: frozen, rebuilt, faults, record
+   figures: bench_interval_cycles=2765 synth_cells=11590 die_area_um2=1.0899e+07
+   cell_area_um2=3.1088e+05 power_mw=219.77 setup_slack_ns=1.0284
+   hold_slack_ns=0.11871
+
+Excerpt of the partition's verdict::
+
+   SIGNOFF FAIL dsb_partition (not signed off): 28 passed; failed: electrical;
+   not applicable: frozen, rebuilt, levels, faults, record
+   figures: bench_interval_cycles=2765 synth_cells=63053 die_area_um2=2.3174e+06
+   cell_area_um2=1.2414e+06 power_mw=51.019 setup_slack_ns=0.78059
+   hold_slack_ns=0.071361

@@ -1,0 +1,29 @@
+name,figure,value
+dsb_partition,bench_interval_cycles,2765
+dsb_partition,cell_area_um2,1.24137e+06
+dsb_partition,core_area_um2,2.28889e+06
+dsb_partition,die_area_um2,2.31735e+06
+dsb_partition,excepted_endpoints,437
+dsb_partition,exceptions,14
+dsb_partition,hold_slack_ns,0.071361
+dsb_partition,max_delays_ns,7.8125
+dsb_partition,period_ns,7.8125
+dsb_partition,power_mw,51.019
+dsb_partition,setup_slack_ns,0.780591
+dsb_partition,synth_cells,63053
+dsb_partition,timed_endpoints,51150
+dsb_partition,wire_length_um,3.66694e+06
+dsb_top,bench_interval_cycles,2765
+dsb_top,cell_area_um2,310881
+dsb_top,core_area_um2,1.0842e+07
+dsb_top,die_area_um2,1.08993e+07
+dsb_top,excepted_endpoints,545
+dsb_top,exceptions,16
+dsb_top,hold_slack_ns,0.118711
+dsb_top,max_delays_ns,7.8125
+dsb_top,period_ns,7.8125
+dsb_top,power_mw,219.768
+dsb_top,setup_slack_ns,1.0284
+dsb_top,synth_cells,11590
+dsb_top,timed_endpoints,15627
+dsb_top,wire_length_um,1.99791e+06
