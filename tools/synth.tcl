@@ -40,6 +40,11 @@ foreach line [split [read $handle] "\n"] {
 }
 close $handle
 
+# a breakdown by unit keeps every module, for its area; the hand-off netlist is flat
+if {[info exists ::env(KEEP_HIERARCHY)] && $::env(KEEP_HIERARCHY)} {
+  set_keep_hierarchy -all
+}
+
 # hardened partitions are cells of their own timing views
 foreach view $::env(BLOCK_VIEWS) {
   read_rtl -blackbox [file tail $view]
