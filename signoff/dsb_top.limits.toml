@@ -77,3 +77,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_interval_cycles"
 max = 3200
+
+# the whole block stays within 7 mm2
+[[goal]]
+figure = "die_area_um2"
+max = 7000000

@@ -87,9 +87,8 @@ output_ns = [0.0, 3.1]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# the outline at RTL freeze, 4,540.8 x 2,400.3 um, which the partitions' starting
-# utilization set (runs, Both levels to GDS, first pass); it stays over the 7 mm2 of the
-# requirements, which signoff/pending lists
+# the outline of the requirements, as in the locked limits; the present die misses it,
+# which signoff/pending lists
 [[goal]]
 figure = "die_area_um2"
-max = 10899300
+max = 7000000
