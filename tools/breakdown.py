@@ -31,11 +31,11 @@ for line in open(report):
         continue
     if current is None:
         continue
-    m = re.match(r'^\s+(\d+)\s+([\d.]+)\s+(sg13g2_\S+|RM_\S+)\s*$', line)
+    m = re.match(r'^\s+(\d+)\s+([\d.]+)\s+(sg13g2_\S+|RM_\S+|dsb_partition)\s*$', line)
     if m and not in_sub:
         count, area, cell = int(m.group(1)), float(m.group(2)), m.group(3)
-        if cell.startswith('RM_'):
-            continue  # macros stand apart from the cell area
+        if cell.startswith('RM_') or cell == 'dsb_partition':
+            continue  # macros and hardened partitions stand apart from the cell area
         current['cells'] += count
         current['area'] += area
         if cell in swap:
@@ -86,3 +86,30 @@ for name, n, t in sorted(rows, key=lambda r: -r[1] * (r[2]['area'] + r[2]['scan_
           f"{100 * s / (whole['area'] + whole['scan_extra']):5.1f}%")
 print(f"{'total':32s} {'':3s} {whole['cells']:8d} {whole['flops']:7d} {whole['area']:11.0f} "
       f"{whole['area'] + whole['scan_extra']:11.0f}")
+
+# register groups of each module, from the hierarchy-kept netlist beside the report
+netlist = report.replace('synth_cells.rpt', 'synth.v')
+groups = {}
+module = None
+for line in open(netlist):
+    m = re.match(r'\s*module\s+\\?([^\s(]+)', line)
+    if m:
+        module = m.group(1)
+        continue
+    m = re.match(r'\s*(\S+)\s+\\?(\S+)\s*\(', line)
+    if m and m.group(1) in swap and module:
+        name = re.sub(r'\[\d+\]', '', m.group(2))
+        name = re.sub(r'\$.*', '', re.sub(r'_reg.*', '', name))
+        name = re.sub(r'\.\d+$', '', name)
+        groups.setdefault(module, {}).setdefault(name, 0)
+        groups[module][name] += 1
+print()
+print('register groups of each module (flops, largest first)')
+seen = set()
+for module, count in sorted(groups.items()):
+    base = re.sub(r'(\$\d+|__[0-9a-f]+)$', '', module)
+    if base in seen:
+        continue
+    seen.add(base)
+    top_groups = sorted(count.items(), key=lambda g: -g[1])[:6]
+    print(f"{base:28s} {sum(count.values()):5d}  " + ', '.join(f'{n} {c}' for n, c in top_groups))
