@@ -120,8 +120,8 @@ and a channel may be idle.
 ``feN_ready`` is low only while ``rst_fe_n`` or ``rst_core_n`` holds the
 front-end crossing in reset, and for at most a few cycles after. A chip that
 arrives while its channel has no free buffer slot, or while the channel's
-equalizer input is full, is accepted and dropped, and the channel's drop
-counter advances. After a drop, the channel writes again only from its next
+equalizer input is full (see the section Equalizer of the specification), is
+accepted and dropped, and the channel's drop counter advances. After a drop, the channel writes again only from its next
 ``feN_first``. The interval in which the drop happened gives no results and
 no tracker update, and counts as skipped.
 

@@ -82,8 +82,22 @@ fewer than 128 chips before the next ``fe_first`` changes no tap, and chips
 after the 128th are filtered but take no part in any update. A chip-level error is not used, because a chip is the sum of 128 codes,
 close to Gaussian, and carries almost no information about the channel.
 
-The equalizer has 25 core cycles per chip. Its input queue holds four chips,
-which covers the cycles of the tap update.
+The four channels of a partition share one filter datapath, and only their
+state is kept per channel (taps, delay line, tap correlations, despread sum and
+interval counters). The datapath takes the channels in turn, round robin, and
+filters one chip in 4 core cycles, two taps a cycle. A tap update takes 10
+cycles of the datapath, which starts it once the channel's 128th chip has left
+the filter. The channel's next chip waits until the update is done. Four
+channels at full rate use 16 of every 25 cycles for chips, so the four updates
+of an interval are absorbed within a few chip periods.
+
+Each channel has its own input queue of three chips between the front-end
+crossing and the datapath. A chip leaves the queue when its last filter cycle
+starts. The interval information of a chip (hop offset, frame and interval) is
+kept once per interval, for at most two intervals of a channel in the
+equalizer, from the queue to the filter output. The channel's equalizer input
+is full when its queue holds three chips, and also, for a chip with
+``fe_first``, when two intervals of the channel are already in the equalizer.
 
 Chip buffer
 -----------
