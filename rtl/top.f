@@ -5,6 +5,7 @@ rtl/common/dsb_reset_sync.sv
 rtl/common/dsb_sram_512x32.sv
 rtl/common/dsb_sync.sv
 rtl/partition/dsb_fe_input.sv
+rtl/partition/dsb_eq_channel.sv
 rtl/partition/dsb_equalizer.sv
 rtl/partition/dsb_part_config.sv
 rtl/partition/dsb_writer_channel.sv

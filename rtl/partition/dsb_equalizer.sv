@@ -1,629 +1,520 @@
 module dsb_equalizer (
-  input  logic                    clk,
-  input  logic                    rst_n,
-  input  logic                    scan_en,
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          scan_en,
 
-  input  logic                    chip_valid,
-  input  logic [23:0]             chip_data,
-  input  logic                    chip_first,
-  input  logic                    chip_live,
-  input  dsb_pkg::interval_info_t chip_info,
-  input  logic                    align_taken,
-  input  logic                    fe_reset,
+  input  logic [3:0]                    chip_valid,
+  input  logic [23:0]                   chip_data,
+  input  logic                          chip_first,
+  input  logic                          chip_live,
+  input  dsb_pkg::interval_info_t [3:0] chip_info,
+  input  logic [3:0]                    align_taken,
+  input  logic                          fe_reset,
 
-  input  logic                    adapt,
-  input  logic                    pilot_mode,
-  input  logic [6:0]              ref_code,
-  input  logic [31:0]             pilot,
-  input  logic [5:0]              step,
-  input  logic [15:0]             amp,
+  input  logic [3:0]                    adapt,
+  input  logic [3:0]                    pilot_mode,
+  input  logic [3:0][6:0]               ref_code,
+  input  logic [3:0][31:0]              pilot,
+  input  logic [3:0][5:0]               step,
+  input  logic [3:0][15:0]              amp,
 
-  input  logic                    tap_write,
-  input  logic [2:0]              tap_index,
-  input  logic [31:0]             tap_wdata,
-  output logic [7:0][31:0]        taps,
+  input  logic [3:0]                    tap_write,
+  input  logic [2:0]                    tap_index,
+  input  logic [31:0]                   tap_wdata,
+  output logic [3:0][7:0][31:0]         taps,
 
-  output logic                    eq_valid,
-  output logic [31:0]             eq_chip,
-  output logic                    eq_first,
-  output logic                    eq_live,
-  output dsb_pkg::interval_info_t eq_info,
-  output logic                    eq_cut,
-  output logic                    overflow
+  output logic [3:0]                    eq_valid,
+  output logic [3:0][31:0]              eq_chip,
+  output logic [3:0]                    eq_first,
+  output logic [3:0]                    eq_live,
+  output dsb_pkg::interval_info_t [3:0] eq_info,
+  output logic [3:0]                    eq_cut,
+  output logic [3:0]                    overflow
 );
 
-  // base sequence of x^7 + x + 1, s[n] in bit n
-  function automatic logic [126:0] base_sequence();
-    logic [126:0] bits;
-    bits[6:0] = '1;
-    for (int n = 0; n < 120; n++) begin
-      bits[n + 7] = bits[n + 1] ^ bits[n];
-    end
-    return bits;
-  endfunction
+  // word widths
+  localparam int CORR_WIDTH = 20;
+  localparam int SUM_WIDTH  = 25;
+  localparam int ACC_WIDTH  = 46;
+  localparam int COEF_WIDTH = (CORR_WIDTH > 16) ? CORR_WIDTH : 16;
+  localparam int DATA_WIDTH = 13;
+  localparam int PIECE      = DATA_WIDTH - 1;
+  localparam int DEPTH      = 3;
 
-  // bit 127 is read only at the first chip of physical code 0, which is +1
-  localparam logic [127:0] CODE_BITS = {1'b1, base_sequence()};
-
-  function automatic logic [15:0] sat16(input logic signed [47:0] value);
-    if (value > 48'sd32767) begin
+  function automatic logic [15:0] sat16(input logic signed [ACC_WIDTH+1:0] value);
+    if (value > 32767) begin
       return 16'h7fff;
     end
-    if (value < -48'sd32768) begin
+    if (value < -32768) begin
       return 16'h8000;
     end
     return value[15:0];
   endfunction
 
   // clamping the shifted term to 18 bits leaves sat16 of the tap sum unchanged
-  function automatic logic [17:0] sat18(input logic signed [45:0] value);
-    if (value > 46'sd131071) begin
+  function automatic logic [17:0] sat18(input logic signed [ACC_WIDTH-1:0] value);
+    if (value > 131071) begin
       return 18'h1ffff;
     end
-    if (value < -46'sd131072) begin
+    if (value < -131072) begin
       return 18'h20000;
     end
     return value[17:0];
   endfunction
 
-  // input queue; an entry is freed when its chip leaves the filter, so the four entries include chips in flight
-  logic [2:0]                    write_ptr;
-  logic [2:0]                    issue_ptr;
-  logic [2:0]                    retire_ptr;
-  logic [2:0]                    occupancy;
-  logic                          queue_full;
-  logic                          push;
-  logic [3:0][23:0]              entry_data;
-  logic [3:0]                    entry_first;
-  logic [3:0]                    entry_live;
-  logic [3:0]                    entry_taken;
-  dsb_pkg::interval_info_t [3:0] entry_info;
+  // channel state
+  logic [3:0]                              chip_ready;
+  logic [3:0]                              update_ready;
+  logic [3:0]                              start_chip;
+  logic [3:0]                              start_update;
+  logic [3:0]                              chip_done;
+  logic [3:0]                              chip_out;
+  logic [3:0][23:0]                        head_data;
+  logic [3:0]                              head_first;
+  logic [3:0]                              head_live;
+  logic [3:0]                              head_taken;
+  logic [3:0]                              head_code;
+  logic [3:0]                              delay_turn;
+  logic [1:0][23:0]                        delay_in;
+  logic [3:0][1:0][23:0]                   delay_out;
+  logic [3:0]                              corr_turn;
+  logic [1:0][2*CORR_WIDTH-1:0]            corr_in;
+  logic [3:0][1:0][2*CORR_WIDTH-1:0]       corr_out;
+  logic [3:0]                              sum_write;
+  logic [2*SUM_WIDTH-1:0]                  sum_in;
+  logic [3:0][2*SUM_WIDTH-1:0]             sum;
+  logic [3:0]                              update_write;
+  logic [2:0]                              update_tap;
+  logic [31:0]                             update_word;
 
-  assign occupancy  = write_ptr - retire_ptr;
-  assign queue_full = occupancy[2];
-  assign push       = chip_valid & ~queue_full;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_ptr <= '0;
-      overflow  <= 1'b0;
-    end else begin
-      overflow <= chip_valid & queue_full;
-      if (push) begin
-        write_ptr <= write_ptr + 3'd1;
-      end
-    end
-  end
-
-  // a front-end reset cuts the interval being written once the chips
-  // accepted before it have left the filter. A chip pushed after the reset
-  // cuts it in order by itself, since it is either not live or a first.
-  logic flushing;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      flushing <= 1'b0;
-    end else if (push) begin
-      flushing <= 1'b0;
-    end else if (fe_reset) begin
-      flushing <= 1'b1;
-    end else if (occupancy == 3'd0) begin
-      flushing <= 1'b0;
-    end
-  end
-
-  assign eq_cut = flushing & (occupancy == 3'd0);
-
-  for (genvar i = 0; i < 4; i++) begin : g_entry
-    logic                    gclk;
-    logic [23:0]             data;
-    logic                    first;
-    logic                    live;
-    logic                    taken;
-    dsb_pkg::interval_info_t info;
-
-    dsb_clock_gate u_gate (
-      .clk     (clk),
-      .enable  (push && write_ptr[1:0] == i),
-      .scan_en (scan_en),
-      .gclk    (gclk)
+  for (genvar c = 0; c < 4; c++) begin : g_channel
+    dsb_eq_channel #(
+      .DEPTH      (DEPTH),
+      .CORR_WIDTH (CORR_WIDTH),
+      .SUM_WIDTH  (SUM_WIDTH)
+    ) u_channel (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .scan_en      (scan_en),
+      .chip_valid   (chip_valid[c]),
+      .chip_data    (chip_data),
+      .chip_first   (chip_first),
+      .chip_live    (chip_live),
+      .chip_info    (chip_info[c]),
+      .align_taken  (align_taken[c]),
+      .fe_reset     (fe_reset),
+      .overflow     (overflow[c]),
+      .adapt        (adapt[c]),
+      .ref_code     (ref_code[c]),
+      .chip_ready   (chip_ready[c]),
+      .update_ready (update_ready[c]),
+      .start_chip   (start_chip[c]),
+      .start_update (start_update[c]),
+      .chip_done    (chip_done[c]),
+      .chip_out     (chip_out[c]),
+      .head_data    (head_data[c]),
+      .head_first   (head_first[c]),
+      .head_live    (head_live[c]),
+      .head_taken   (head_taken[c]),
+      .head_code    (head_code[c]),
+      .out_info     (eq_info[c]),
+      .cut          (eq_cut[c]),
+      .delay_turn   (delay_turn[c]),
+      .delay_in     (delay_in),
+      .delay_out    (delay_out[c]),
+      .corr_turn    (corr_turn[c]),
+      .corr_in      (corr_in),
+      .corr_out     (corr_out[c]),
+      .sum_write    (sum_write[c]),
+      .sum_in       (sum_in),
+      .sum          (sum[c]),
+      .tap_write    (tap_write[c]),
+      .tap_index    (tap_index),
+      .tap_wdata    (tap_wdata),
+      .update_write (update_write[c]),
+      .update_tap   (update_tap),
+      .update_word  (update_word),
+      .taps         (taps[c])
     );
-
-    always_ff @(posedge gclk or negedge rst_n) begin
-      if (!rst_n) begin
-        data  <= '0;
-        first <= 1'b0;
-        live  <= 1'b0;
-        taken <= 1'b0;
-        info  <= '0;
-      end else begin
-        data  <= chip_data;
-        first <= chip_first;
-        live  <= chip_live;
-        taken <= align_taken;
-        info  <= chip_info;
-      end
-    end
-
-    assign entry_data[i]  = data;
-    assign entry_first[i] = first;
-    assign entry_live[i]  = live;
-    assign entry_taken[i] = taken;
-    assign entry_info[i]  = info;
   end
 
-  logic                    head_ready;
-  logic [23:0]             head_data;
-  logic                    head_first;
-  logic                    head_live;
-  logic                    head_taken;
-  logic [6:0]              head_hop;
+  // job sequencing: a chip takes steps 0 to 3; an update takes the error at
+  // step 0, one tap a step from 1 to 8 and the last tap write at step 9
+  logic       job_busy;
+  logic       job_update;
+  logic [1:0] job_chan;
+  logic [3:0] job_step;
+  logic       job_code;
+  logic       job_first;
+  logic       job_live;
+  logic       job_taken;
+  logic       job_last;
+  logic [1:0] last_chan;
+  logic [3:0] eligible;
+  logic       pick_valid;
+  logic [1:0] pick_chan;
+  logic       start;
+  logic       pick_update;
 
-  assign head_ready = (issue_ptr != write_ptr);
-  assign head_data  = entry_data[issue_ptr[1:0]];
-  assign head_first = entry_first[issue_ptr[1:0]];
-  assign head_live  = entry_live[issue_ptr[1:0]];
-  assign head_taken = entry_taken[issue_ptr[1:0]];
-  assign head_hop   = entry_info[issue_ptr[1:0]].hop;
-
-  // sequencing
-  logic       fir_busy;
-  logic [3:0] fir_step;
-  logic       issue_code;
-  logic       issue_first;
-  logic       update_due;
-  logic       update_busy;
-  logic       update_error;
-  logic       update_issue;
-  logic [4:0] update_index;
-  logic [7:0] interval_count;
-  logic       interval_live;
-  logic       code_zero;
-  logic [6:0] code_index;
-  logic       pipe_empty;
-  logic       pop;
-  logic       start_update;
-  logic       last_update_write;
-
-  logic       s0_valid;
-  logic       s1_valid;
-  logic       s2_valid;
-
-  // the update starts once the 128th chip has left the filter, and later chips wait for the new taps
-  assign pipe_empty   = ~s0_valid & ~s1_valid & ~s2_valid & ~eq_valid;
-  assign pop          = head_ready & ~update_due & ~update_busy & (~fir_busy | (fir_step == 4'd15));
-  assign start_update = update_due & ~update_busy & ~fir_busy & pipe_empty;
-
-  // reference code chip of the popped chip
-  logic [6:0] physical_code;
-  logic       next_code;
-
-  assign physical_code = ref_code + head_hop;
+  assign job_last = job_busy & (job_step == (job_update ? 4'd9 : 4'd3));
 
   always_comb begin
-    if (head_first) begin
-      next_code = CODE_BITS[physical_code - 7'd1];
-    end else begin
-      next_code = code_zero | (interval_count == 8'd127) | CODE_BITS[code_index];
+    for (int c = 0; c < 4; c++) begin
+      eligible[c] = (chip_ready[c] | update_ready[c]) & ~(job_busy & (job_chan == c));
     end
   end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      issue_ptr      <= '0;
-      fir_busy       <= 1'b0;
-      fir_step       <= '0;
-      issue_code     <= 1'b0;
-      issue_first    <= 1'b0;
-      update_due     <= 1'b0;
-      interval_count <= '0;
-      interval_live  <= 1'b0;
-      code_zero      <= 1'b0;
-      code_index     <= '0;
-    end else begin
-      if (pop) begin
-        issue_ptr   <= issue_ptr + 3'd1;
-        fir_busy    <= 1'b1;
-        fir_step    <= '0;
-        issue_code  <= next_code;
-        issue_first <= head_first;
-        if (head_first) begin
-          interval_count <= 8'd1;
-          interval_live  <= head_live;
-          code_zero      <= (physical_code == 7'd0);
-          code_index     <= (physical_code == 7'd127) ? 7'd0 : physical_code;
-        end else begin
-          if (interval_count != 8'd128) begin
-            interval_count <= interval_count + 8'd1;
-          end
-          interval_live <= interval_live & head_live;
-          update_due    <= (interval_count == 8'd127) & interval_live & head_live & adapt;
-          code_index    <= (code_index == 7'd126) ? 7'd0 : code_index + 7'd1;
-        end
-      end else if (fir_busy) begin
-        fir_step <= fir_step + 4'd1;
-        if (fir_step == 4'd15) begin
-          fir_busy <= 1'b0;
-        end
-      end
-      if (start_update) begin
-        update_due <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      update_busy  <= 1'b0;
-      update_error <= 1'b0;
-      update_issue <= 1'b0;
-      update_index <= '0;
-    end else begin
-      update_error <= start_update;
-      if (start_update) begin
-        update_busy <= 1'b1;
-      end
-      if (update_error) begin
-        update_issue <= 1'b1;
-        update_index <= '0;
-      end else if (update_issue) begin
-        update_index <= update_index + 5'd1;
-        if (update_index == 5'd31) begin
-          update_issue <= 1'b0;
-        end
-      end
-      if (last_update_write) begin
-        update_busy <= 1'b0;
-      end
-    end
-  end
-
-  // delay line, x[n - k] in delay[k]
-  logic             delay_gclk;
-  logic [7:0][23:0] delay;
-
-  dsb_clock_gate u_delay_gate (
-    .clk     (clk),
-    .enable  (pop),
-    .scan_en (scan_en),
-    .gclk    (delay_gclk)
-  );
-
-  always_ff @(posedge delay_gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      delay <= '0;
-    end else begin
-      delay[0] <= head_data;
-      for (int k = 1; k < 8; k++) begin
-        delay[k] <= head_taken ? 24'd0 : delay[k - 1];
-      end
-    end
-  end
-
-  // despread output z, which turns into the error e = d - z for the update
-  logic               sum_gclk;
-  logic signed [24:0] sum_re;
-  logic signed [24:0] sum_im;
-  logic signed [24:0] amp_scaled;
-  logic signed [24:0] decision_re;
-  logic signed [24:0] decision_im;
-  logic signed [24:0] y_re;
-  logic signed [24:0] y_im;
-  logic               out_code;
-  logic [1:0]         retire_slot;
-
-  assign amp_scaled = {2'b00, amp, 7'd0};
 
   always_comb begin
-    if (pilot_mode) begin
-      decision_re = {{2{pilot[31]}}, pilot[31:16], 7'd0};
-      decision_im = {{2{pilot[15]}}, pilot[15:0], 7'd0};
-    end else begin
-      decision_re = sum_re[24] ? -amp_scaled : amp_scaled;
-      decision_im = sum_im[24] ? -amp_scaled : amp_scaled;
-    end
-  end
-
-  assign retire_slot = retire_ptr[1:0];
-  assign y_re        = 25'(signed'(eq_chip[31:16]));
-  assign y_im        = 25'(signed'(eq_chip[15:0]));
-
-  dsb_clock_gate u_sum_gate (
-    .clk     (clk),
-    .enable  (eq_valid | update_error),
-    .scan_en (scan_en),
-    .gclk    (sum_gclk)
-  );
-
-  always_ff @(posedge sum_gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      sum_re <= '0;
-      sum_im <= '0;
-    end else if (update_error) begin
-      sum_re <= decision_re - sum_re;
-      sum_im <= decision_im - sum_im;
-    end else begin
-      sum_re <= (entry_first[retire_slot] ? 25'sd0 : sum_re) + (out_code ? y_re : -y_re);
-      sum_im <= (entry_first[retire_slot] ? 25'sd0 : sum_im) + (out_code ? y_im : -y_im);
-    end
-  end
-
-  // tap correlations r[k], a ring that turns once per chip and once per update
-  logic             ring_gclk;
-  logic             ring_turn;
-  logic [7:0][39:0] ring;
-  logic [39:0]      ring_in;
-
-  dsb_clock_gate u_ring_gate (
-    .clk     (clk),
-    .enable  (ring_turn),
-    .scan_en (scan_en),
-    .gclk    (ring_gclk)
-  );
-
-  always_ff @(posedge ring_gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      ring <= '0;
-    end else begin
-      for (int k = 0; k < 7; k++) begin
-        ring[k] <= ring[k + 1];
+    pick_valid = 1'b0;
+    pick_chan  = '0;
+    for (int i = 1; i <= 4; i++) begin
+      if (!pick_valid && eligible[2'(last_chan + i)]) begin
+        pick_valid = 1'b1;
+        pick_chan  = 2'(last_chan + i);
       end
-      ring[7] <= ring_in;
     end
   end
 
-  // operand select; the tap read also serves the update's write stage
-  logic [2:0]         write_tap;
-  logic [2:0]         read_tap;
-  logic [31:0]        tap_read;
-  logic [1:0]         update_phase;
-  logic signed [11:0] tap_x_re;
-  logic signed [11:0] tap_x_im;
-  logic signed [24:0] error_part;
-  logic [19:0]        ring_part;
+  assign start       = pick_valid & (~job_busy | job_last);
+  assign pick_update = update_ready[pick_chan];
 
-  assign read_tap     = fir_busy ? fir_step[3:1] : write_tap;
-  assign tap_read     = taps[read_tap];
-  assign update_phase = update_index[1:0];
-  assign tap_x_re     = delay[fir_step[3:1]][23:12];
-  assign tap_x_im     = delay[fir_step[3:1]][11:0];
-  assign error_part   = (update_phase == 2'd1 || update_phase == 2'd2) ? sum_im : sum_re;
-  assign ring_part    = update_phase[0] ? ring[0][19:0] : ring[0][39:20];
-
-  logic signed [24:0] s0_a_coef;
-  logic signed [11:0] s0_a_data;
-  logic signed [24:0] s0_b_coef;
-  logic signed [11:0] s0_b_data;
-  logic               s0_update;
-  logic [1:0]         s0_phase;
-  logic [2:0]         s0_tap;
-  logic               s0_clear;
-  logic               s0_last;
-  logic               s0_code;
-  logic               s0_first;
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      start_chip[c]   = start & ~pick_update & (pick_chan == c);
+      start_update[c] = start & pick_update & (pick_chan == c);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s0_valid  <= 1'b0;
-      s0_a_coef <= '0;
-      s0_a_data <= '0;
-      s0_b_coef <= '0;
-      s0_b_data <= '0;
-      s0_update <= 1'b0;
-      s0_phase  <= '0;
-      s0_tap    <= '0;
-      s0_clear  <= 1'b0;
-      s0_last   <= 1'b0;
-      s0_code   <= 1'b0;
-      s0_first  <= 1'b0;
+      job_busy   <= 1'b0;
+      job_update <= 1'b0;
+      job_chan   <= '0;
+      job_step   <= '0;
+      job_code   <= 1'b0;
+      job_first  <= 1'b0;
+      job_live   <= 1'b0;
+      job_taken  <= 1'b0;
+      last_chan  <= '0;
+    end else if (start) begin
+      job_busy   <= 1'b1;
+      job_update <= pick_update;
+      job_chan   <= pick_chan;
+      job_step   <= '0;
+      job_code   <= head_code[pick_chan];
+      job_first  <= head_first[pick_chan];
+      job_live   <= head_live[pick_chan];
+      job_taken  <= head_taken[pick_chan];
+      last_chan  <= pick_chan;
+    end else if (job_last) begin
+      job_busy <= 1'b0;
+    end else if (job_busy) begin
+      job_step <= job_step + 4'd1;
+    end
+  end
+
+  logic filter_issue;
+  logic update_issue;
+  logic error_load;
+  logic tap_update;
+  logic last_step;
+
+  assign filter_issue = job_busy & ~job_update;
+  assign error_load   = job_busy & job_update & (job_step == 4'd0);
+  assign update_issue = job_busy & job_update & (job_step >= 4'd1) & (job_step <= 4'd8);
+  assign tap_update   = job_busy & job_update & (job_step >= 4'd2);
+  assign last_step    = filter_issue & (job_step == 4'd3);
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      chip_done[c]  = last_step & (job_chan == c);
+      delay_turn[c] = filter_issue & (job_chan == c);
+      corr_turn[c]  = (filter_issue | (update_issue & ~job_step[0])) & (job_chan == c);
+    end
+  end
+
+  // operands of the running channel, at fixed places of its rings
+  logic [1:0][23:0]          line;
+  logic [1:0][2*CORR_WIDTH-1:0] corr_head;
+  logic [7:0][31:0]          job_taps;
+  logic [1:0]                pair;
+  logic [31:0]               tap_odd;
+  logic [31:0]               tap_even;
+  logic [23:0]               x_odd;
+  logic [23:0]               x_even;
+  logic [2*CORR_WIDTH-1:0]   corr_sel;
+
+  assign line      = delay_out[job_chan];
+  assign corr_head = corr_out[job_chan];
+  assign job_taps  = taps[job_chan];
+  assign pair      = job_update ? 2'((job_step - 4'd2) >> 1) : job_step[1:0];
+  assign tap_odd   = job_taps[3'd7 - {pair, 1'b0}];
+  assign tap_even  = job_taps[3'd6 - {pair, 1'b0}];
+
+  // chips before a taken alignment load count as zero
+  assign x_odd    = job_taken ? 24'd0 : line[0];
+  assign x_even   = (job_step == 4'd3) ? head_data[job_chan] : (job_taken ? 24'd0 : line[1]);
+  assign corr_sel = job_step[0] ? corr_head[0] : corr_head[1];
+
+  // the error, split into pieces that fit the data port
+  logic signed [SUM_WIDTH-1:0] error_re;
+  logic signed [SUM_WIDTH-1:0] error_im;
+  logic signed [DATA_WIDTH-1:0] error_re_low;
+  logic signed [DATA_WIDTH-1:0] error_re_high;
+  logic signed [DATA_WIDTH-1:0] error_im_low;
+  logic signed [DATA_WIDTH-1:0] error_im_high;
+
+  assign error_re_low  = signed'({1'b0, error_re[PIECE-1:0]});
+  assign error_re_high = DATA_WIDTH'(error_re >>> PIECE);
+  assign error_im_low  = signed'({1'b0, error_im[PIECE-1:0]});
+  assign error_im_high = DATA_WIDTH'(error_im >>> PIECE);
+
+  // coefficient and data operands of the eight multipliers
+  logic signed [COEF_WIDTH-1:0] coef_odd_re;
+  logic signed [COEF_WIDTH-1:0] coef_odd_im;
+  logic signed [COEF_WIDTH-1:0] coef_even_re;
+  logic signed [COEF_WIDTH-1:0] coef_even_im;
+  logic signed [11:0]           xo_re;
+  logic signed [11:0]           xo_im;
+  logic signed [11:0]           xe_re;
+  logic signed [11:0]           xe_im;
+  logic signed [DATA_WIDTH-1:0] data [8];
+  logic signed [COEF_WIDTH+DATA_WIDTH-1:0] product [8];
+
+  assign xo_re = x_odd[23:12];
+  assign xo_im = x_odd[11:0];
+  assign xe_re = x_even[23:12];
+  assign xe_im = x_even[11:0];
+
+  always_comb begin
+    if (job_update) begin
+      coef_odd_re  = COEF_WIDTH'(signed'(corr_sel[2*CORR_WIDTH-1:CORR_WIDTH]));
+      coef_even_re = COEF_WIDTH'(signed'(corr_sel[2*CORR_WIDTH-1:CORR_WIDTH]));
+      coef_odd_im  = COEF_WIDTH'(signed'(corr_sel[CORR_WIDTH-1:0]));
+      coef_even_im = COEF_WIDTH'(signed'(corr_sel[CORR_WIDTH-1:0]));
+      data[0]      = error_re_low;
+      data[1]      = error_im_low;
+      data[2]      = error_re_high;
+      data[3]      = error_im_high;
+      data[4]      = error_im_low;
+      data[5]      = -error_re_low;
+      data[6]      = error_im_high;
+      data[7]      = -error_re_high;
     end else begin
-      s0_valid  <= fir_busy | update_issue;
-      s0_update <= ~fir_busy;
-      s0_code   <= issue_code;
-      s0_first  <= issue_first;
-      if (fir_busy) begin
-        s0_a_coef <= 25'(signed'(tap_read[31:16]));
-        s0_b_coef <= 25'(signed'(tap_read[15:0]));
-        s0_a_data <= fir_step[0] ? tap_x_im : tap_x_re;
-        s0_b_data <= fir_step[0] ? tap_x_re : tap_x_im;
-        s0_phase  <= {1'b0, fir_step[0]};
-        s0_tap    <= fir_step[3:1];
-        s0_clear  <= (fir_step[3:1] == 3'd0);
-        s0_last   <= (fir_step == 4'd15);
+      coef_odd_re  = COEF_WIDTH'(signed'(tap_odd[31:16]));
+      coef_even_re = COEF_WIDTH'(signed'(tap_even[31:16]));
+      coef_odd_im  = COEF_WIDTH'(signed'(tap_odd[15:0]));
+      coef_even_im = COEF_WIDTH'(signed'(tap_even[15:0]));
+      data[0]      = DATA_WIDTH'(xo_re);
+      data[1]      = -DATA_WIDTH'(xo_im);
+      data[2]      = DATA_WIDTH'(xe_re);
+      data[3]      = -DATA_WIDTH'(xe_im);
+      data[4]      = DATA_WIDTH'(xo_im);
+      data[5]      = DATA_WIDTH'(xo_re);
+      data[6]      = DATA_WIDTH'(xe_im);
+      data[7]      = DATA_WIDTH'(xe_re);
+    end
+  end
+
+  assign product[0] = coef_odd_re * data[0];
+  assign product[1] = coef_odd_im * data[1];
+  assign product[2] = coef_even_re * data[2];
+  assign product[3] = coef_even_im * data[3];
+  assign product[4] = coef_odd_re * data[4];
+  assign product[5] = coef_odd_im * data[5];
+  assign product[6] = coef_even_re * data[6];
+  assign product[7] = coef_even_im * data[7];
+
+  // filter: re and im of two taps; update: e * conj(r[k]) with the high pieces shifted up
+  logic signed [ACC_WIDTH-1:0] high_re;
+  logic signed [ACC_WIDTH-1:0] high_im;
+  logic signed [ACC_WIDTH-1:0] tree_re;
+  logic signed [ACC_WIDTH-1:0] tree_im;
+
+  assign high_re = ACC_WIDTH'(product[2]) + ACC_WIDTH'(product[3]);
+  assign high_im = ACC_WIDTH'(product[6]) + ACC_WIDTH'(product[7]);
+  assign tree_re = ACC_WIDTH'(product[0]) + ACC_WIDTH'(product[1]) + (job_update ? high_re <<< PIECE : high_re);
+  assign tree_im = ACC_WIDTH'(product[4]) + ACC_WIDTH'(product[5]) + (job_update ? high_im <<< PIECE : high_im);
+
+  // tap correlations r[k] += c[n] * x[n - k]; an update turns the ring unchanged
+  logic signed [CORR_WIDTH-1:0] corr_base [4];
+  logic signed [CORR_WIDTH-1:0] corr_term [4];
+  logic signed [11:0]           corr_x [4];
+
+  assign corr_x[0] = xo_re;
+  assign corr_x[1] = xo_im;
+  assign corr_x[2] = xe_re;
+  assign corr_x[3] = xe_im;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      corr_base[i] = (filter_issue && job_first) ? '0 : signed'(corr_head[i / 2][(1 - i % 2) * CORR_WIDTH +: CORR_WIDTH]);
+      if (job_update) begin
+        corr_term[i] = '0;
+      end else if (job_code) begin
+        corr_term[i] = CORR_WIDTH'(corr_x[i]);
       end else begin
-        s0_a_coef <= error_part;
-        s0_b_coef <= error_part;
-        s0_a_data <= {1'b0, ring_part[10:0]};
-        s0_b_data <= 12'(signed'(ring_part[19:11]));
-        s0_phase  <= update_phase;
-        s0_tap    <= update_index[4:2];
-        s0_clear  <= ~update_phase[0];
-        s0_last   <= (update_index == 5'd31);
+        corr_term[i] = -CORR_WIDTH'(corr_x[i]);
       end
     end
   end
 
-  // the ring takes x[n - k] from the phase 0 operands, which hold re in a and im in b
-  logic signed [19:0] corr_base_re;
-  logic signed [19:0] corr_base_im;
-  logic signed [19:0] corr_x_re;
-  logic signed [19:0] corr_x_im;
-  logic               corr_add;
+  assign corr_in[0] = {corr_base[0] + corr_term[0], corr_base[1] + corr_term[1]};
+  assign corr_in[1] = {corr_base[2] + corr_term[2], corr_base[3] + corr_term[3]};
+  assign delay_in   = {x_even, x_odd};
 
-  assign corr_add     = s0_valid & ~s0_update & ~s0_phase[0];
-  assign corr_base_re = s0_first ? 20'sd0 : signed'(ring[0][39:20]);
-  assign corr_base_im = s0_first ? 20'sd0 : signed'(ring[0][19:0]);
-  assign corr_x_re    = s0_code ? 20'(s0_a_data) : -20'(s0_a_data);
-  assign corr_x_im    = s0_code ? 20'(s0_b_data) : -20'(s0_b_data);
-  assign ring_turn    = corr_add | (update_issue & (update_phase == 2'd3));
-  assign ring_in      = corr_add ? {corr_base_re + corr_x_re, corr_base_im + corr_x_im} : ring[0];
+  // accumulator: the filter sums over four steps, an update takes one tap a step
+  logic                        acc_gclk;
+  logic                        acc_clear;
+  logic signed [ACC_WIDTH-1:0] acc_re;
+  logic signed [ACC_WIDTH-1:0] acc_im;
 
-  // products
-  logic signed [36:0] s1_a;
-  logic signed [36:0] s1_b;
-  logic               s1_update;
-  logic [1:0]         s1_phase;
-  logic [2:0]         s1_tap;
-  logic               s1_clear;
-  logic               s1_last;
-  logic               s1_code;
+  assign acc_clear = job_update | (job_step == 4'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  dsb_clock_gate u_acc_gate (
+    .clk     (clk),
+    .enable  (filter_issue | update_issue),
+    .scan_en (scan_en),
+    .gclk    (acc_gclk)
+  );
+
+  always_ff @(posedge acc_gclk or negedge rst_n) begin
     if (!rst_n) begin
-      s1_valid  <= 1'b0;
-      s1_a      <= '0;
-      s1_b      <= '0;
-      s1_update <= 1'b0;
-      s1_phase  <= '0;
-      s1_tap    <= '0;
-      s1_clear  <= 1'b0;
-      s1_last   <= 1'b0;
-      s1_code   <= 1'b0;
+      acc_re <= '0;
+      acc_im <= '0;
     end else begin
-      s1_valid  <= s0_valid;
-      s1_a      <= s0_a_coef * s0_a_data;
-      s1_b      <= s0_b_coef * s0_b_data;
-      s1_update <= s0_update;
-      s1_phase  <= s0_phase;
-      s1_tap    <= s0_tap;
-      s1_clear  <= s0_clear;
-      s1_last   <= s0_last;
-      s1_code   <= s0_code;
+      acc_re <= (acc_clear ? '0 : acc_re) + tree_re;
+      acc_im <= (acc_clear ? '0 : acc_im) + tree_im;
     end
   end
 
-  // accumulate: filter re = a - b and im = a + b over the taps, update products a + b * 2^11
-  logic signed [45:0] acc_main;
-  logic signed [31:0] acc_im;
-  logic signed [45:0] acc_base;
-  logic signed [45:0] term_a;
-  logic signed [45:0] term_b;
-  logic signed [45:0] acc_sum;
-  logic               to_im;
-  logic               negate_a;
-  logic               negate_b;
-  logic               s2_update;
-  logic [1:0]         s2_phase;
-  logic [2:0]         s2_tap;
-  logic               s2_last;
-
-  assign to_im    = ~s1_update & s1_phase[0];
-  assign negate_a = s1_update & (s1_phase == 2'd3);
-  assign negate_b = s1_update ? (s1_phase == 2'd3) : ~s1_phase[0];
-  assign acc_base = s1_clear ? 46'sd0 : (to_im ? 46'(acc_im) : acc_main);
-  assign term_a   = negate_a ? -46'(s1_a) : 46'(s1_a);
-  assign term_b   = (negate_b ? -46'(s1_b) : 46'(s1_b)) <<< (s1_update ? 11 : 0);
-  assign acc_sum  = acc_base + term_a + term_b;
+  // filter output, shown for one cycle before the next job overwrites the accumulator
+  logic        out_valid;
+  logic [1:0]  out_chan;
+  logic        out_code;
+  logic        out_first;
+  logic        out_live;
+  logic [31:0] y;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s2_valid  <= 1'b0;
-      acc_main  <= '0;
-      acc_im    <= '0;
-      s2_update <= 1'b0;
-      s2_phase  <= '0;
-      s2_tap    <= '0;
-      s2_last   <= 1'b0;
+      out_valid <= 1'b0;
+      out_chan  <= '0;
       out_code  <= 1'b0;
+      out_first <= 1'b0;
+      out_live  <= 1'b0;
     end else begin
-      s2_valid  <= s1_valid;
-      s2_update <= s1_update;
-      s2_phase  <= s1_phase;
-      s2_tap    <= s1_tap;
-      s2_last   <= s1_last;
-      if (s1_valid && to_im) begin
-        acc_im <= acc_sum[31:0];
-      end
-      if (s1_valid && !to_im) begin
-        acc_main <= acc_sum;
-      end
-      if (s1_valid && !s1_update && s1_last) begin
-        out_code <= s1_code;
+      out_valid <= last_step;
+      if (last_step) begin
+        out_chan  <= job_chan;
+        out_code  <= job_code;
+        out_first <= job_first;
+        out_live  <= job_live;
       end
     end
   end
 
-  // filter output, shown for one cycle before the next chip overwrites acc_main
-  assign eq_chip  = {sat16(48'(acc_main >>> 10)), sat16(48'(acc_im >>> 10))};
-  assign eq_first = eq_valid & entry_first[retire_slot];
-  assign eq_live  = eq_valid & entry_live[retire_slot];
-  assign eq_info  = entry_info[retire_slot];
+  assign y = {sat16((ACC_WIDTH+2)'(acc_re >>> 10)), sat16((ACC_WIDTH+2)'(acc_im >>> 10))};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      chip_out[c] = out_valid & (out_chan == c);
+      eq_valid[c] = chip_out[c];
+      eq_chip[c]  = y;
+      eq_first[c] = chip_out[c] & out_first;
+      eq_live[c]  = chip_out[c] & out_live;
+    end
+  end
+
+  // despread sum z of the leaving chip
+  logic [2*SUM_WIDTH-1:0]      out_sum;
+  logic signed [SUM_WIDTH-1:0] out_sum_re;
+  logic signed [SUM_WIDTH-1:0] out_sum_im;
+  logic signed [SUM_WIDTH-1:0] y_re;
+  logic signed [SUM_WIDTH-1:0] y_im;
+
+  assign out_sum    = sum[out_chan];
+  assign out_sum_re = out_first ? '0 : signed'(out_sum[2*SUM_WIDTH-1:SUM_WIDTH]);
+  assign out_sum_im = out_first ? '0 : signed'(out_sum[SUM_WIDTH-1:0]);
+  assign y_re       = SUM_WIDTH'(signed'(y[31:16]));
+  assign y_im       = SUM_WIDTH'(signed'(y[15:0]));
+  assign sum_in     = {out_sum_re + (out_code ? y_re : -y_re), out_sum_im + (out_code ? y_im : -y_im)};
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      sum_write[c] = chip_out[c];
+    end
+  end
+
+  // decision d and error e = d - z of the updating channel
+  logic                        error_gclk;
+  logic [2*SUM_WIDTH-1:0]      job_sum;
+  logic signed [SUM_WIDTH-1:0] z_re;
+  logic signed [SUM_WIDTH-1:0] z_im;
+  logic signed [SUM_WIDTH-1:0] amp_scaled;
+  logic signed [SUM_WIDTH-1:0] decision_re;
+  logic signed [SUM_WIDTH-1:0] decision_im;
+  logic [31:0]                 job_pilot;
+
+  assign job_sum    = sum[job_chan];
+  assign z_re       = job_sum[2*SUM_WIDTH-1:SUM_WIDTH];
+  assign z_im       = job_sum[SUM_WIDTH-1:0];
+  assign amp_scaled = SUM_WIDTH'({amp[job_chan], 7'd0});
+  assign job_pilot  = pilot[job_chan];
+
+  always_comb begin
+    if (pilot_mode[job_chan]) begin
+      decision_re = SUM_WIDTH'(signed'(job_pilot[31:16])) <<< 7;
+      decision_im = SUM_WIDTH'(signed'(job_pilot[15:0])) <<< 7;
+    end else begin
+      decision_re = z_re[SUM_WIDTH-1] ? -amp_scaled : amp_scaled;
+      decision_im = z_im[SUM_WIDTH-1] ? -amp_scaled : amp_scaled;
+    end
+  end
+
+  dsb_clock_gate u_error_gate (
+    .clk     (clk),
+    .enable  (error_load),
+    .scan_en (scan_en),
+    .gclk    (error_gclk)
+  );
+
+  always_ff @(posedge error_gclk or negedge rst_n) begin
     if (!rst_n) begin
-      eq_valid   <= 1'b0;
-      retire_ptr <= '0;
+      error_re <= '0;
+      error_im <= '0;
     end else begin
-      eq_valid <= s1_valid & ~s1_update & s1_last;
-      if (eq_valid) begin
-        retire_ptr <= retire_ptr + 3'd1;
-      end
+      error_re <= decision_re - z_re;
+      error_im <= decision_im - z_im;
     end
   end
 
-  // tap update: w[k] = sat16(w[k] + (acc >>> step)), real part then imaginary part
-  logic        update_write;
-  logic        update_imag;
-  logic [17:0] shifted;
-  logic [15:0] tap_sum;
+  // tap update w[k] = sat16(w[k] + (acc >>> step)), both parts of one tap a cycle
+  logic [3:0]  write_index;
+  logic [31:0] tap_old;
+  logic [5:0]  job_shift;
+  logic [17:0] shifted_re;
+  logic [17:0] shifted_im;
 
-  assign update_write      = s2_valid & s2_update & s2_phase[0];
-  assign update_imag       = s2_phase[1];
-  assign write_tap         = s2_tap;
-  assign last_update_write = update_write & s2_last;
-  assign shifted           = sat18(acc_main >>> step);
-  assign tap_sum           = sat16(48'(signed'(update_imag ? tap_read[15:0] : tap_read[31:16])) + 48'(signed'(shifted)));
+  assign write_index = 4'd9 - job_step;
+  assign tap_old     = write_index[0] ? tap_odd : tap_even;
+  assign job_shift   = step[job_chan];
+  assign shifted_re  = sat18(acc_re >>> job_shift);
+  assign shifted_im  = sat18(acc_im >>> job_shift);
+  assign update_tap  = write_index[2:0];
+  assign update_word = {sat16((ACC_WIDTH+2)'(signed'(tap_old[31:16])) + (ACC_WIDTH+2)'(signed'(shifted_re))),
+                        sat16((ACC_WIDTH+2)'(signed'(tap_old[15:0])) + (ACC_WIDTH+2)'(signed'(shifted_im)))};
 
-  // taps, one gate for each half of each tap
-  for (genvar k = 0; k < 8; k++) begin : g_tap
-    logic        config_hit;
-    logic        update_hit;
-    logic [1:0]  gclk;
-    logic [15:0] tap_re;
-    logic [15:0] tap_im;
-
-    assign config_hit = tap_write & (tap_index == k);
-    assign update_hit = update_write & (write_tap == k);
-
-    dsb_clock_gate u_gate_re (
-      .clk     (clk),
-      .enable  (config_hit | (update_hit & ~update_imag)),
-      .scan_en (scan_en),
-      .gclk    (gclk[1])
-    );
-
-    dsb_clock_gate u_gate_im (
-      .clk     (clk),
-      .enable  (config_hit | (update_hit & update_imag)),
-      .scan_en (scan_en),
-      .gclk    (gclk[0])
-    );
-
-    always_ff @(posedge gclk[1] or negedge rst_n) begin
-      if (!rst_n) begin
-        tap_re <= (k == 0) ? 16'h4000 : 16'h0000;
-      end else begin
-        tap_re <= config_hit ? tap_wdata[31:16] : tap_sum;
-      end
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      update_write[c] = tap_update & (job_chan == c);
     end
-
-    always_ff @(posedge gclk[0] or negedge rst_n) begin
-      if (!rst_n) begin
-        tap_im <= '0;
-      end else begin
-        tap_im <= config_hit ? tap_wdata[15:0] : tap_sum;
-      end
-    end
-
-    assign taps[k] = {tap_re, tap_im};
   end
 
   // invariants
-  assert property (@(posedge clk) disable iff (!rst_n) occupancy <= 3'd4);
-  assert property (@(posedge clk) disable iff (!rst_n) eq_valid |-> occupancy != 3'd0);
-  assert property (@(posedge clk) disable iff (!rst_n) !(fir_busy && update_busy));
-  assert property (@(posedge clk) disable iff (!rst_n) pop |-> !update_busy && !update_due);
-  assert property (@(posedge clk) disable iff (!rst_n) (update_write || update_issue) |-> update_busy);
-  assert property (@(posedge clk) disable iff (!rst_n) start_update |-> pipe_empty);
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(start_chip | start_update));
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(chip_out));
+  assert property (@(posedge clk) disable iff (!rst_n) start |-> !job_busy || job_last);
+  assert property (@(posedge clk) disable iff (!rst_n) (filter_issue || job_update) |-> job_step <= (job_update ? 4'd9 : 4'd3));
 
 endmodule

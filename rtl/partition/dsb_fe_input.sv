@@ -23,9 +23,9 @@ module dsb_fe_input (
   output dsb_pkg::interval_info_t [3:0] current_info,
 
   output logic [3:0]                    chip_valid,
-  output logic [3:0][23:0]              chip_data,
-  output logic [3:0]                    chip_first,
-  output logic [3:0]                    chip_live,
+  output logic [23:0]                   chip_data,
+  output logic                          chip_first,
+  output logic                          chip_live,
   output dsb_pkg::interval_info_t [3:0] chip_info,
   output logic [3:0]                    align_taken,
   output logic                          crossing_rst_n
@@ -64,29 +64,12 @@ module dsb_fe_input (
   assign word_chan  = word[25:24];
   assign word_data  = word[23:0];
 
-  // chip, shared by the four channel streams
-  logic [3:0]  take;
-  logic [23:0] data_q;
-  logic        first_q;
-  logic        live_q;
-  logic [3:0]  valid_q;
+  // the chip goes straight from the crossing into its channel queue
+  logic [3:0] take;
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
-    if (!rst_n) begin
-      data_q  <= '0;
-      first_q <= 1'b0;
-      live_q  <= 1'b0;
-      valid_q <= '0;
-    end else begin
-      valid_q <= '0;
-      if (word_valid) begin
-        data_q             <= word_data;
-        first_q            <= word_first;
-        live_q             <= chan_enable[word_chan] & (aligned[word_chan] | take[word_chan]);
-        valid_q[word_chan] <= 1'b1;
-      end
-    end
-  end
+  assign chip_data  = word_data;
+  assign chip_first = word_first;
+  assign chip_live  = chan_enable[word_chan] & (aligned[word_chan] | take[word_chan]);
 
   for (genvar c = 0; c < 4; c++) begin : g_chan
     logic       hit_first;
@@ -111,14 +94,29 @@ module dsb_fe_input (
     assign new_interval      = take[c] ? align_interval[c] : advanced_interval;
     assign wrap_next         = ({1'b0, new_interval} + 7'd1 >= frame_len[c]) | (new_interval == 6'd63);
 
+    // info of the interval that this cycle's chip belongs to
+    always_comb begin
+      chip_info[c] = current_info[c];
+      if (take[c]) begin
+        chip_info[c].hop        = align_hop[c];
+        chip_info[c].frame      = align_frame[c];
+        chip_info[c].interval   = align_interval[c];
+        chip_info[c].frame_last = wrap_next;
+      end else if (hit_first && aligned[c]) begin
+        chip_info[c].hop        = advanced_hop;
+        chip_info[c].frame      = advanced_frame;
+        chip_info[c].interval   = advanced_interval;
+        chip_info[c].frame_last = wrap_next;
+      end
+    end
+
     always_ff @(posedge clk_core or negedge rst_n) begin
       if (!rst_n) begin
         aligned[c]       <= 1'b0;
         align_pending[c] <= 1'b0;
-        align_taken[c]   <= 1'b0;
         current_info[c]  <= '0;
       end else begin
-        align_taken[c] <= take[c];
+        current_info[c] <= chip_info[c];
         if (take[c]) begin
           aligned[c]       <= 1'b1;
           align_pending[c] <= 1'b0;
@@ -126,29 +124,15 @@ module dsb_fe_input (
         if (align_load[c]) begin
           align_pending[c] <= 1'b1;
         end
-        if (take[c]) begin
-          current_info[c].hop        <= align_hop[c];
-          current_info[c].frame      <= align_frame[c];
-          current_info[c].interval   <= align_interval[c];
-          current_info[c].frame_last <= wrap_next;
-        end else if (hit_first && aligned[c]) begin
-          current_info[c].hop        <= advanced_hop;
-          current_info[c].frame      <= advanced_frame;
-          current_info[c].interval   <= advanced_interval;
-          current_info[c].frame_last <= wrap_next;
-        end
       end
     end
 
-    assign chip_valid[c] = valid_q[c];
-    assign chip_data[c]  = data_q;
-    assign chip_first[c] = valid_q[c] & first_q;
-    assign chip_live[c]  = valid_q[c] & live_q;
-    assign chip_info[c]  = current_info[c];
+    assign chip_valid[c]  = word_valid & (word_chan == c);
+    assign align_taken[c] = take[c];
   end
 
   // invariants
-  assert property (@(posedge clk_core) disable iff (!rst_n) $onehot0(valid_q));
-  assert property (@(posedge clk_core) disable iff (!rst_n) (align_taken & ~(chip_valid & chip_first)) == 4'b0);
+  assert property (@(posedge clk_core) disable iff (!rst_n) $onehot0(chip_valid));
+  assert property (@(posedge clk_core) disable iff (!rst_n) (align_taken & ~(chip_valid & {4{chip_first}})) == 4'b0);
 
 endmodule

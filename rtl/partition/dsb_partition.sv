@@ -51,11 +51,11 @@ module dsb_partition #(parameter int LANES = 12) (
   logic [31:0]                   tap_wdata;
   logic [3:0][7:0][31:0]         taps;
 
-  // chips into the equalizers
+  // chips into the equalizer
   logic [3:0]                    chip_valid;
-  logic [3:0][23:0]              chip_data;
-  logic [3:0]                    chip_first;
-  logic [3:0]                    chip_live;
+  logic [23:0]                   chip_data;
+  logic                          chip_first;
+  logic                          chip_live;
   dsb_pkg::interval_info_t [3:0] chip_info;
   logic [3:0]                    align_taken;
   logic                          crossing_rst_n;
@@ -162,125 +162,35 @@ module dsb_partition #(parameter int LANES = 12) (
     .out   (fe_reset)
   );
 
-  // equalizers
-  dsb_equalizer u_eq0 (
+  // equalizer shared by the four channels
+  dsb_equalizer u_eq (
     .clk         (clk_core),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
-    .chip_valid  (chip_valid[0]),
-    .chip_data   (chip_data[0]),
-    .chip_first  (chip_first[0]),
-    .chip_live   (chip_live[0]),
-    .chip_info   (chip_info[0]),
-    .align_taken (align_taken[0]),
+    .chip_valid  (chip_valid),
+    .chip_data   (chip_data),
+    .chip_first  (chip_first),
+    .chip_live   (chip_live),
+    .chip_info   (chip_info),
+    .align_taken (align_taken),
     .fe_reset    (fe_reset),
-    .adapt       (adapt[0]),
-    .pilot_mode  (pilot_mode[0]),
-    .ref_code    (ref_code[0]),
-    .pilot       (pilot[0]),
-    .step        (eq_step[0]),
-    .amp         (eq_amp[0]),
-    .tap_write   (tap_write[0]),
+    .adapt       (adapt),
+    .pilot_mode  (pilot_mode),
+    .ref_code    (ref_code),
+    .pilot       (pilot),
+    .step        (eq_step),
+    .amp         (eq_amp),
+    .tap_write   (tap_write),
     .tap_index   (tap_index),
     .tap_wdata   (tap_wdata),
-    .taps        (taps[0]),
-    .eq_valid    (eq_valid[0]),
-    .eq_chip     (eq_chip[0]),
-    .eq_first    (eq_first[0]),
-    .eq_live     (eq_live[0]),
-    .eq_info     (eq_info[0]),
-    .eq_cut      (eq_cut[0]),
-    .overflow    (eq_overflow[0])
-  );
-
-  dsb_equalizer u_eq1 (
-    .clk         (clk_core),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .chip_valid  (chip_valid[1]),
-    .chip_data   (chip_data[1]),
-    .chip_first  (chip_first[1]),
-    .chip_live   (chip_live[1]),
-    .chip_info   (chip_info[1]),
-    .align_taken (align_taken[1]),
-    .fe_reset    (fe_reset),
-    .adapt       (adapt[1]),
-    .pilot_mode  (pilot_mode[1]),
-    .ref_code    (ref_code[1]),
-    .pilot       (pilot[1]),
-    .step        (eq_step[1]),
-    .amp         (eq_amp[1]),
-    .tap_write   (tap_write[1]),
-    .tap_index   (tap_index),
-    .tap_wdata   (tap_wdata),
-    .taps        (taps[1]),
-    .eq_valid    (eq_valid[1]),
-    .eq_chip     (eq_chip[1]),
-    .eq_first    (eq_first[1]),
-    .eq_live     (eq_live[1]),
-    .eq_info     (eq_info[1]),
-    .eq_cut      (eq_cut[1]),
-    .overflow    (eq_overflow[1])
-  );
-
-  dsb_equalizer u_eq2 (
-    .clk         (clk_core),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .chip_valid  (chip_valid[2]),
-    .chip_data   (chip_data[2]),
-    .chip_first  (chip_first[2]),
-    .chip_live   (chip_live[2]),
-    .chip_info   (chip_info[2]),
-    .align_taken (align_taken[2]),
-    .fe_reset    (fe_reset),
-    .adapt       (adapt[2]),
-    .pilot_mode  (pilot_mode[2]),
-    .ref_code    (ref_code[2]),
-    .pilot       (pilot[2]),
-    .step        (eq_step[2]),
-    .amp         (eq_amp[2]),
-    .tap_write   (tap_write[2]),
-    .tap_index   (tap_index),
-    .tap_wdata   (tap_wdata),
-    .taps        (taps[2]),
-    .eq_valid    (eq_valid[2]),
-    .eq_chip     (eq_chip[2]),
-    .eq_first    (eq_first[2]),
-    .eq_live     (eq_live[2]),
-    .eq_info     (eq_info[2]),
-    .eq_cut      (eq_cut[2]),
-    .overflow    (eq_overflow[2])
-  );
-
-  dsb_equalizer u_eq3 (
-    .clk         (clk_core),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .chip_valid  (chip_valid[3]),
-    .chip_data   (chip_data[3]),
-    .chip_first  (chip_first[3]),
-    .chip_live   (chip_live[3]),
-    .chip_info   (chip_info[3]),
-    .align_taken (align_taken[3]),
-    .fe_reset    (fe_reset),
-    .adapt       (adapt[3]),
-    .pilot_mode  (pilot_mode[3]),
-    .ref_code    (ref_code[3]),
-    .pilot       (pilot[3]),
-    .step        (eq_step[3]),
-    .amp         (eq_amp[3]),
-    .tap_write   (tap_write[3]),
-    .tap_index   (tap_index),
-    .tap_wdata   (tap_wdata),
-    .taps        (taps[3]),
-    .eq_valid    (eq_valid[3]),
-    .eq_chip     (eq_chip[3]),
-    .eq_first    (eq_first[3]),
-    .eq_live     (eq_live[3]),
-    .eq_info     (eq_info[3]),
-    .eq_cut      (eq_cut[3]),
-    .overflow    (eq_overflow[3])
+    .taps        (taps),
+    .eq_valid    (eq_valid),
+    .eq_chip     (eq_chip),
+    .eq_first    (eq_first),
+    .eq_live     (eq_live),
+    .eq_info     (eq_info),
+    .eq_cut      (eq_cut),
+    .overflow    (eq_overflow)
   );
 
   // configuration registers and counters
