@@ -106,7 +106,11 @@ module dsb_eq_channel #(
   end
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic gclk;
+    logic        gclk;
+    logic [23:0] data;
+    logic        first;
+    logic        live;
+    logic        taken;
 
     dsb_clock_gate u_gate (
       .clk     (clk),
@@ -117,17 +121,22 @@ module dsb_eq_channel #(
 
     always_ff @(posedge gclk or negedge rst_n) begin
       if (!rst_n) begin
-        entry_data[i]  <= '0;
-        entry_first[i] <= 1'b0;
-        entry_live[i]  <= 1'b0;
-        entry_taken[i] <= 1'b0;
+        data  <= '0;
+        first <= 1'b0;
+        live  <= 1'b0;
+        taken <= 1'b0;
       end else begin
-        entry_data[i]  <= chip_data;
-        entry_first[i] <= chip_first;
-        entry_live[i]  <= chip_live;
-        entry_taken[i] <= align_taken;
+        data  <= chip_data;
+        first <= chip_first;
+        live  <= chip_live;
+        taken <= align_taken;
       end
     end
+
+    assign entry_data[i]  = data;
+    assign entry_first[i] = first;
+    assign entry_live[i]  = live;
+    assign entry_taken[i] = taken;
   end
 
   assign head_data  = entry_data[read_slot];
@@ -136,10 +145,10 @@ module dsb_eq_channel #(
   assign head_taken = entry_taken[read_slot];
 
   // interval information, written at a first chip and read when it starts and when it leaves
-  logic                       info_write_slot;
-  logic                       info_start_slot;
-  logic                       info_out_slot;
-  logic                       out_first;
+  logic                          info_write_slot;
+  logic                          info_start_slot;
+  logic                          info_out_slot;
+  logic                          out_first;
   dsb_pkg::interval_info_t [1:0] info;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -167,7 +176,8 @@ module dsb_eq_channel #(
   end
 
   for (genvar i = 0; i < 2; i++) begin : g_info
-    logic gclk;
+    logic                    gclk;
+    dsb_pkg::interval_info_t held;
 
     dsb_clock_gate u_gate (
       .clk     (clk),
@@ -178,11 +188,13 @@ module dsb_eq_channel #(
 
     always_ff @(posedge gclk or negedge rst_n) begin
       if (!rst_n) begin
-        info[i] <= '0;
+        held <= '0;
       end else begin
-        info[i] <= chip_info;
+        held <= chip_info;
       end
     end
+
+    assign info[i] = held;
   end
 
   assign out_info = info[info_out_slot];
@@ -252,8 +264,9 @@ module dsb_eq_channel #(
     end
   end
 
-  // the update waits until the 128th chip has reached the despread sum
-  assign chip_ready   = (count != '0) & ~update_due;
+  // a chip waits until the one before it has left the filter, and the update
+  // until the 128th chip has reached the despread sum
+  assign chip_ready   = (count != '0) & ~update_due & (flight == 2'd0);
   assign update_ready = update_due & (flight == 2'd0);
 
   // delay line, turned by two places each filter cycle

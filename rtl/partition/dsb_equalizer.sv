@@ -35,13 +35,15 @@ module dsb_equalizer (
   // word widths
   localparam int CORR_WIDTH = 20;
   localparam int SUM_WIDTH  = 25;
-  localparam int ACC_WIDTH  = 46;
+  localparam int ACC_WIDTH  = 32;
+  localparam int TERM_WIDTH = 46;
   localparam int COEF_WIDTH = (CORR_WIDTH > 16) ? CORR_WIDTH : 16;
   localparam int DATA_WIDTH = 13;
+  localparam int PAIR_WIDTH = COEF_WIDTH + DATA_WIDTH + 1;
   localparam int PIECE      = DATA_WIDTH - 1;
   localparam int DEPTH      = 3;
 
-  function automatic logic [15:0] sat16(input logic signed [ACC_WIDTH+1:0] value);
+  function automatic logic [15:0] sat16(input logic signed [TERM_WIDTH+1:0] value);
     if (value > 32767) begin
       return 16'h7fff;
     end
@@ -52,7 +54,7 @@ module dsb_equalizer (
   endfunction
 
   // clamping the shifted term to 18 bits leaves sat16 of the tap sum unchanged
-  function automatic logic [17:0] sat18(input logic signed [ACC_WIDTH-1:0] value);
+  function automatic logic [17:0] sat18(input logic signed [TERM_WIDTH-1:0] value);
     if (value > 131071) begin
       return 18'h1ffff;
     end
@@ -213,6 +215,25 @@ module dsb_equalizer (
     end
   end
 
+  // tap pair and head select of the next step, decoded a cycle early for timing
+  logic [3:0] next_step;
+  logic       next_update;
+  logic [1:0] pair;
+  logic       head_step;
+
+  assign next_step   = start ? 4'd0 : job_step + 4'd1;
+  assign next_update = start ? pick_update : job_update;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair      <= '0;
+      head_step <= 1'b0;
+    end else if (start || (job_busy && !job_last)) begin
+      pair      <= next_update ? 2'((next_step - 4'd2) >> 1) : next_step[1:0];
+      head_step <= ~next_update & (next_step == 4'd3);
+    end
+  end
+
   logic filter_issue;
   logic update_issue;
   logic error_load;
@@ -237,7 +258,6 @@ module dsb_equalizer (
   logic [1:0][23:0]          line;
   logic [1:0][2*CORR_WIDTH-1:0] corr_head;
   logic [7:0][31:0]          job_taps;
-  logic [1:0]                pair;
   logic [31:0]               tap_odd;
   logic [31:0]               tap_even;
   logic [23:0]               x_odd;
@@ -247,13 +267,12 @@ module dsb_equalizer (
   assign line      = delay_out[job_chan];
   assign corr_head = corr_out[job_chan];
   assign job_taps  = taps[job_chan];
-  assign pair      = job_update ? 2'((job_step - 4'd2) >> 1) : job_step[1:0];
   assign tap_odd   = job_taps[3'd7 - {pair, 1'b0}];
   assign tap_even  = job_taps[3'd6 - {pair, 1'b0}];
 
   // chips before a taken alignment load count as zero
   assign x_odd    = job_taken ? 24'd0 : line[0];
-  assign x_even   = (job_step == 4'd3) ? head_data[job_chan] : (job_taken ? 24'd0 : line[1]);
+  assign x_even   = head_step ? head_data[job_chan] : (job_taken ? 24'd0 : line[1]);
   assign corr_sel = job_step[0] ? corr_head[0] : corr_head[1];
 
   // the error, split into pieces that fit the data port
@@ -325,16 +344,62 @@ module dsb_equalizer (
   assign product[6] = coef_even_re * data[6];
   assign product[7] = coef_even_im * data[7];
 
-  // filter: re and im of two taps; update: e * conj(r[k]) with the high pieces shifted up
-  logic signed [ACC_WIDTH-1:0] high_re;
-  logic signed [ACC_WIDTH-1:0] high_im;
-  logic signed [ACC_WIDTH-1:0] tree_re;
-  logic signed [ACC_WIDTH-1:0] tree_im;
+  // pair sums, registered for timing; an update shifts the high pieces up later
+  logic                         term_gclk;
+  logic signed [PAIR_WIDTH-1:0] term_low_re;
+  logic signed [PAIR_WIDTH-1:0] term_high_re;
+  logic signed [PAIR_WIDTH-1:0] term_low_im;
+  logic signed [PAIR_WIDTH-1:0] term_high_im;
+  logic                         term_filter;
+  logic                         term_clear;
+  logic                         term_last;
+  logic [1:0]                   term_chan;
+  logic                         term_code;
+  logic                         term_first;
+  logic                         term_live;
 
-  assign high_re = ACC_WIDTH'(product[2]) + ACC_WIDTH'(product[3]);
-  assign high_im = ACC_WIDTH'(product[6]) + ACC_WIDTH'(product[7]);
-  assign tree_re = ACC_WIDTH'(product[0]) + ACC_WIDTH'(product[1]) + (job_update ? high_re <<< PIECE : high_re);
-  assign tree_im = ACC_WIDTH'(product[4]) + ACC_WIDTH'(product[5]) + (job_update ? high_im <<< PIECE : high_im);
+  dsb_clock_gate u_term_gate (
+    .clk     (clk),
+    .enable  (filter_issue | update_issue),
+    .scan_en (scan_en),
+    .gclk    (term_gclk)
+  );
+
+  always_ff @(posedge term_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      term_low_re  <= '0;
+      term_high_re <= '0;
+      term_low_im  <= '0;
+      term_high_im <= '0;
+    end else begin
+      term_low_re  <= PAIR_WIDTH'(product[0]) + PAIR_WIDTH'(product[1]);
+      term_high_re <= PAIR_WIDTH'(product[2]) + PAIR_WIDTH'(product[3]);
+      term_low_im  <= PAIR_WIDTH'(product[4]) + PAIR_WIDTH'(product[5]);
+      term_high_im <= PAIR_WIDTH'(product[6]) + PAIR_WIDTH'(product[7]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      term_filter <= 1'b0;
+      term_clear  <= 1'b0;
+      term_last   <= 1'b0;
+      term_chan   <= '0;
+      term_code   <= 1'b0;
+      term_first  <= 1'b0;
+      term_live   <= 1'b0;
+    end else begin
+      term_filter <= filter_issue;
+      term_clear  <= (job_step == 4'd0);
+      term_last   <= last_step;
+      if (last_step) begin
+        term_chan  <= job_chan;
+        term_code  <= job_code;
+        term_first <= job_first;
+        term_live  <= job_live;
+      end
+    end
+  end
 
   // tap correlations r[k] += c[n] * x[n - k]; an update turns the ring unchanged
   logic signed [CORR_WIDTH-1:0] corr_base [4];
@@ -363,17 +428,14 @@ module dsb_equalizer (
   assign corr_in[1] = {corr_base[2] + corr_term[2], corr_base[3] + corr_term[3]};
   assign delay_in   = {x_even, x_odd};
 
-  // accumulator: the filter sums over four steps, an update takes one tap a step
+  // filter accumulator over the four steps of a chip
   logic                        acc_gclk;
-  logic                        acc_clear;
   logic signed [ACC_WIDTH-1:0] acc_re;
   logic signed [ACC_WIDTH-1:0] acc_im;
 
-  assign acc_clear = job_update | (job_step == 4'd0);
-
   dsb_clock_gate u_acc_gate (
     .clk     (clk),
-    .enable  (filter_issue | update_issue),
+    .enable  (term_filter),
     .scan_en (scan_en),
     .gclk    (acc_gclk)
   );
@@ -383,12 +445,12 @@ module dsb_equalizer (
       acc_re <= '0;
       acc_im <= '0;
     end else begin
-      acc_re <= (acc_clear ? '0 : acc_re) + tree_re;
-      acc_im <= (acc_clear ? '0 : acc_im) + tree_im;
+      acc_re <= (term_clear ? '0 : acc_re) + ACC_WIDTH'(term_low_re) + ACC_WIDTH'(term_high_re);
+      acc_im <= (term_clear ? '0 : acc_im) + ACC_WIDTH'(term_low_im) + ACC_WIDTH'(term_high_im);
     end
   end
 
-  // filter output, shown for one cycle before the next job overwrites the accumulator
+  // filter output, shown for one cycle before the next chip overwrites the accumulator
   logic        out_valid;
   logic [1:0]  out_chan;
   logic        out_code;
@@ -404,17 +466,17 @@ module dsb_equalizer (
       out_first <= 1'b0;
       out_live  <= 1'b0;
     end else begin
-      out_valid <= last_step;
-      if (last_step) begin
-        out_chan  <= job_chan;
-        out_code  <= job_code;
-        out_first <= job_first;
-        out_live  <= job_live;
+      out_valid <= term_last;
+      if (term_last) begin
+        out_chan  <= term_chan;
+        out_code  <= term_code;
+        out_first <= term_first;
+        out_live  <= term_live;
       end
     end
   end
 
-  assign y = {sat16((ACC_WIDTH+2)'(acc_re >>> 10)), sat16((ACC_WIDTH+2)'(acc_im >>> 10))};
+  assign y = {sat16((TERM_WIDTH+2)'(acc_re >>> 10)), sat16((TERM_WIDTH+2)'(acc_im >>> 10))};
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
@@ -489,21 +551,25 @@ module dsb_equalizer (
     end
   end
 
-  // tap update w[k] = sat16(w[k] + (acc >>> step)), both parts of one tap a cycle
+  // tap update w[k] = sat16(w[k] + (e * conj(r[k]) >>> step)), both parts of one tap a cycle
   logic [3:0]  write_index;
   logic [31:0] tap_old;
   logic [5:0]  job_shift;
+  logic signed [TERM_WIDTH-1:0] term_re;
+  logic signed [TERM_WIDTH-1:0] term_im;
   logic [17:0] shifted_re;
   logic [17:0] shifted_im;
 
   assign write_index = 4'd9 - job_step;
   assign tap_old     = write_index[0] ? tap_odd : tap_even;
   assign job_shift   = step[job_chan];
-  assign shifted_re  = sat18(acc_re >>> job_shift);
-  assign shifted_im  = sat18(acc_im >>> job_shift);
+  assign term_re     = TERM_WIDTH'(term_low_re) + (TERM_WIDTH'(term_high_re) <<< PIECE);
+  assign term_im     = TERM_WIDTH'(term_low_im) + (TERM_WIDTH'(term_high_im) <<< PIECE);
+  assign shifted_re  = sat18(term_re >>> job_shift);
+  assign shifted_im  = sat18(term_im >>> job_shift);
   assign update_tap  = write_index[2:0];
-  assign update_word = {sat16((ACC_WIDTH+2)'(signed'(tap_old[31:16])) + (ACC_WIDTH+2)'(signed'(shifted_re))),
-                        sat16((ACC_WIDTH+2)'(signed'(tap_old[15:0])) + (ACC_WIDTH+2)'(signed'(shifted_im)))};
+  assign update_word = {sat16((TERM_WIDTH+2)'(signed'(tap_old[31:16])) + (TERM_WIDTH+2)'(signed'(shifted_re))),
+                        sat16((TERM_WIDTH+2)'(signed'(tap_old[15:0])) + (TERM_WIDTH+2)'(signed'(shifted_im)))};
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
