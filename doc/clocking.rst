@@ -14,7 +14,7 @@ Clocks
    * - ``clk_core``
      - 128 MHz, 7.8125 ns
      - 25 MHz, 40 ns
-     - equalizers, chip buffers, lanes, tracker, all top logic
+     - equalizer, chip buffers, lanes, tracker, all top logic
    * - ``clk_fe``
      - 102.4 MHz, 9.765625 ns
      - 25 MHz, 40 ns

@@ -28,7 +28,7 @@ and result buses is 2 x 416.64 + 40 + 2 x 10 = 893.3 um wide.
      - four partitions, the strip
    * - partition
      - 1,100.64 x 2,105.46 um (2.317 mm2)
-     - five macros, lanes, equalizers, tracker, crossings
+     - five macros, lanes, equalizer, tracker, crossings
    * - channel between partitions
      - 39.84 um
      - plain, no cells
@@ -57,7 +57,7 @@ gap, they left 3,324 tracks of overflow at global route; split and staggered,
 each leaves a 673 um wide column of free vertical tracks beside it (see the
 runs' records). The lanes, the code-hop ring and the distribution registers
 lie between the two pairs, so the read path stays on one side of every
-macro. The equalizers, the front-end crossing, the configuration registers
+macro. The equalizer, the front-end crossing, the configuration registers
 and the tracker with ``trk`` lie south of the lower pair, beside the
 partition's pins on its south edge.
 

@@ -92,8 +92,8 @@ channels at full rate use 16 of every 25 cycles for chips, so the four updates
 of an interval are absorbed within a few chip periods.
 
 Each channel has its own input queue of three chips between the front-end
-crossing and the datapath. A chip leaves the queue when its last filter cycle
-starts. The interval information of a chip (hop offset, frame and interval) is
+crossing and the datapath. A chip leaves the queue at the end of its last
+filter cycle. The interval information of a chip (hop offset, frame and interval) is
 kept once per interval, for at most two intervals of a channel in the
 equalizer, from the queue to the filter output. The channel's equalizer input
 is full when its queue holds three chips, and also, for a chip with
