@@ -264,15 +264,37 @@ module dsb_equalizer (
   logic [23:0]               x_even;
   logic [2*CORR_WIDTH-1:0]   corr_sel;
 
-  assign line      = delay_out[job_chan];
-  assign corr_head = corr_out[job_chan];
-  assign job_taps  = taps[job_chan];
+  // one-hot channel select, so each operand is an and-or of four sources
+  logic [3:0]       job_select;
+  logic [23:0]      job_head;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_select <= '0;
+    end else if (start) begin
+      job_select <= 4'b0001 << pick_chan;
+    end
+  end
+
+  always_comb begin
+    line      = '0;
+    corr_head = '0;
+    job_taps  = '0;
+    job_head  = '0;
+    for (int c = 0; c < 4; c++) begin
+      line      = line | (delay_out[c] & {$bits(line){job_select[c]}});
+      corr_head = corr_head | (corr_out[c] & {$bits(corr_head){job_select[c]}});
+      job_taps  = job_taps | (taps[c] & {$bits(job_taps){job_select[c]}});
+      job_head  = job_head | (head_data[c] & {24{job_select[c]}});
+    end
+  end
+
   assign tap_odd   = job_taps[3'd7 - {pair, 1'b0}];
   assign tap_even  = job_taps[3'd6 - {pair, 1'b0}];
 
   // chips before a taken alignment load count as zero
   assign x_odd    = job_taken ? 24'd0 : line[0];
-  assign x_even   = head_step ? head_data[job_chan] : (job_taken ? 24'd0 : line[1]);
+  assign x_even   = head_step ? job_head : (job_taken ? 24'd0 : line[1]);
   assign corr_sel = job_step[0] ? corr_head[0] : corr_head[1];
 
   // the error, split into pieces that fit the data port
