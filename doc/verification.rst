@@ -65,13 +65,21 @@ masked writes and idle cycles. The read-side bench runs ``dsb_read_side`` at
 of the specification, checks at the macro pins that every read's sums reach
 the hold entry on the cycle that a 4-cycle pipeline gives, and holds random
 release delays against lost or overwritten results. Each bench has a
-bad-model case in ``tests/cases`` that must fail.
+bad-model case in ``tests/cases`` that must fail. Assertions in the RTL are
+evaluated in every unit bench, and a bench whose assertion fails exits
+non-zero and fails.
 
 The ports of ``dsb_read_side`` cannot separate a 4-cycle pipeline into the
 accumulators from a 3-cycle pipeline followed by one more register, so the
-exact bound rests on the RTL's own assertion on the valid bit. Verilator runs
-without ``--assert``, so that assertion is checked only in simulators that
-evaluate it.
+exact bound rests on the RTL's own assertion on the valid bit
+(``a_read_to_lanes``). The case ``read_side_32.late_accumulate`` binds
+``tests/cases/late_accumulate.sv`` into every lane group and forces its
+accumulate valid one edge late. It passes only when the bench exits non-zero
+with a report of that assertion. Verilator evaluates concurrent assertions
+without ``--assert`` (version 5.046, which the sign-off command runs), so the
+assertion is also live in every run of the top-level testbench, where a
+failure stops the run. The same case built in Verilator stopped on
+``a_read_to_lanes`` in group 0.
 
 Own checks on the layout
 ------------------------

@@ -42,7 +42,7 @@ run_bench() {
   fi
 }
 
-# a case holds a bad model and passes only if the check that it names fails
+# a case holds a bad model or a broken design, and passes only if the check that it names fails
 run_case() {
   local file=$1
   local name
@@ -62,11 +62,23 @@ run_case() {
   mismatches=$(grep -c '^MISMATCH' "$log")
   local named
   named=$(grep '^MISMATCH' "$log" | grep -c -F -- "${expect:-MISMATCH}")
+
+  # a case that names an RTL assertion passes only if that assertion failed
+  local assertion
+  assertion=$(sed -n 's/^# assertion //p' "$file")
+  if [ -n "$assertion" ]; then
+    named=$(grep -c -F -- ".$assertion" "$log")
+  fi
+
   if [ "$status" -ne 0 ] && [ "$named" -gt 0 ]; then
-    echo "pass  $name (fails as it must: $mismatches mismatches)"
+    if [ -n "$assertion" ]; then
+      echo "pass  $name (fails as it must: $named reports of $assertion)"
+    else
+      echo "pass  $name (fails as it must: $mismatches mismatches)"
+    fi
     passed=$((passed + 1))
   else
-    echo "FAIL  $name: a bad model was not caught (exit $status, $mismatches mismatches), log $log"
+    echo "FAIL  $name: the bad case was not caught (exit $status, $mismatches mismatches), log $log"
     failed=$((failed + 1))
   fi
 }
