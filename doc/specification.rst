@@ -105,13 +105,20 @@ the pair in one cycle. A write takes the pair's port in a cycle where the
 read side does not use it, and the read side yields a cycle to a waiting
 write. Writes take at most one cycle in 12.5 cycles.
 
-An interval becomes ready when its 128th chip is written, and the read side
+Each channel holds one chip pair for writing. Where several channels have a
+pair for the same macro pair in one cycle, the lowest channel writes first,
+so a pair waits at most three cycles. The next chip of a channel replaces its
+pair, so the equalizer must give the chips of one channel at least four core
+cycles apart.
+
+An interval becomes ready when its last chip pair is written, and the read side
 takes ready intervals in the order in which they became ready. An interval
 that is cut by a drop, by an early ``fe_first`` or by a reset is skipped. It
 gives a marker with the skipped bit, in its place in that order, and no
 results and no tracker update. A slot is free again once its interval has
 been read. The marker of a skipped interval that holds no slot waits in one
-of two spare entries of its channel. A front-end reset cuts the interval
+of two spare entries of its channel. A spare entry holds the marker's frame,
+interval and last-interval bit, and no hop offset. A front-end reset cuts the interval
 being written once the chips accepted before the reset have left the
 equalizer, so that its marker comes without waiting for further chips.
 
