@@ -1,26 +1,23 @@
 module dsb_descriptor_queue #(
-  parameter int DEPTH = 20
+  parameter int DEPTH = 24
 ) (
-  input  logic            clk,
-  input  logic            rst_n,
+  input  logic       clk,
+  input  logic       rst_n,
 
-  input  logic [3:0]      push_valid,
-  input  logic [3:0][2:0] push_slot,
-  input  logic [3:0]      push_skip,
+  input  logic [3:0] push_valid,
+  input  logic [3:0] push_spare,
 
-  output logic            head_valid,
-  output logic [1:0]      head_chan,
-  output logic [2:0]      head_slot,
-  output logic            head_skip,
-  input  logic            pop
+  output logic       head_valid,
+  output logic [1:0] head_chan,
+  output logic       head_spare,
+  input  logic       pop
 );
 
   localparam int POINTER_WIDTH = $clog2(DEPTH);
 
   typedef struct packed {
     logic [1:0] chan;
-    logic [2:0] slot;
-    logic       skip;
+    logic       spare;
   } entry_t;
 
   entry_t [DEPTH-1:0]       entries;
@@ -35,8 +32,8 @@ module dsb_descriptor_queue #(
     return index[POINTER_WIDTH-1:0];
   endfunction
 
-  // channels that complete in one cycle take consecutive entries in channel
-  // order, so the queue keeps completion order across channels.
+  // channels that push in one cycle take consecutive entries in channel
+  // order, so the queue keeps the ready order across channels.
   logic [3:0][POINTER_WIDTH-1:0] place;
   logic [2:0]                    push_count;
 
@@ -54,7 +51,7 @@ module dsb_descriptor_queue #(
     end else begin
       for (int c = 0; c < 4; c++) begin
         if (push_valid[c]) begin
-          entries[place[c]] <= '{chan: 2'(c), slot: push_slot[c], skip: push_skip[c]};
+          entries[place[c]] <= '{chan: 2'(c), spare: push_spare[c]};
         end
       end
     end
@@ -74,8 +71,7 @@ module dsb_descriptor_queue #(
 
   assign head_valid = (count != '0);
   assign head_chan  = entries[read_pointer].chan;
-  assign head_slot  = entries[read_pointer].slot;
-  assign head_skip  = entries[read_pointer].skip;
+  assign head_spare = entries[read_pointer].spare;
 
   a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
     (count + (POINTER_WIDTH + 1)'(push_count) - (POINTER_WIDTH + 1)'(pop)) <= (POINTER_WIDTH + 1)'(DEPTH));

@@ -334,6 +334,7 @@ module dsb_partition #(parameter int LANES = 12) (
   dsb_chip_writer u_writer (
     .clk          (clk_core),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .eq_valid     (eq_valid),
     .eq_chip      (eq_chip),
     .eq_first     (eq_first),
