@@ -105,9 +105,9 @@ the pair in one cycle. A write takes the pair's port in a cycle where the
 read side does not use it, and the read side yields a cycle to a waiting
 write. Writes take at most one cycle in 12.5 cycles.
 
-Each channel holds one chip pair for writing. Where several channels have a
-pair for the same macro pair in one cycle, the lowest channel writes first,
-so a pair waits at most three cycles. The next chip of a channel replaces its
+Each channel holds one chip pair for writing. The writer writes one pair a
+cycle, to either macro pair, and the lowest channel goes first, so a pair
+waits at most three cycles. The next chip of a channel replaces its
 pair, so the equalizer must give the chips of one channel at least four core
 cycles apart.
 
