@@ -85,33 +85,41 @@ module dsb_chip_writer (
     );
   end
 
-  // writes, lowest channel first
-  logic [1:0][3:0] chosen;
+  // one write a cycle, lowest channel first
+  logic [3:0]  chosen;
+  logic        write_valid;
+  logic        write_bank;
+  logic [8:0]  write_addr;
+  logic [31:0] write_even;
+  logic [31:0] write_odd;
 
   always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      chosen[p]     = '0;
-      wr_request[p] = 1'b0;
-      wr_addr[p]    = '0;
-      wr_even[p]    = '0;
-      wr_odd[p]     = '0;
-      for (int c = 0; c < 4; c++) begin
-        if (pair_valid[c] && (pair_bank[c] == 1'(p)) && !wr_request[p]) begin
-          chosen[p][c]  = 1'b1;
-          wr_request[p] = 1'b1;
-          wr_addr[p]    = pair_addr[c];
-          wr_even[p]    = pair_even[c];
-          wr_odd[p]     = pair_odd[c];
-        end
+    chosen      = '0;
+    write_valid = 1'b0;
+    write_bank  = 1'b0;
+    write_addr  = '0;
+    write_even  = '0;
+    write_odd   = '0;
+    for (int c = 0; c < 4; c++) begin
+      if (pair_valid[c] && !write_valid) begin
+        chosen[c]   = 1'b1;
+        write_valid = 1'b1;
+        write_bank  = pair_bank[c];
+        write_addr  = pair_addr[c];
+        write_even  = pair_even[c];
+        write_odd   = pair_odd[c];
       end
     end
   end
 
-  always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      pair_taken[c] = (chosen[0][c] & wr_grant[0]) | (chosen[1][c] & wr_grant[1]);
-    end
+  for (genvar p = 0; p < 2; p++) begin : g_port
+    assign wr_request[p] = write_valid & (write_bank == 1'(p));
+    assign wr_addr[p]    = write_addr;
+    assign wr_even[p]    = write_even;
+    assign wr_odd[p]     = write_odd;
   end
+
+  assign pair_taken = chosen & {4{wr_grant[write_bank]}};
 
   // ready order, with room for the four slots and two spare entries of each channel
   dsb_descriptor_queue #(
