@@ -69,7 +69,7 @@ module dsb_part_config (
   logic        execute;
   logic        request_write;
   logic [11:0] request_addr;
-  logic [31:0] request_wdata;
+  logic [31:0] request_data;
   logic        respond;
   logic [31:0] read_value;
 
@@ -86,13 +86,34 @@ module dsb_part_config (
     if (!rst_n) begin
       request_write <= 1'b0;
       request_addr  <= '0;
-      request_wdata <= '0;
     end else begin
       request_write <= cfg_req_write;
       request_addr  <= cfg_req_addr;
-      request_wdata <= cfg_req_wdata;
     end
   end
+
+  // one register holds the write data until the request is done and then the
+  // response data, which the bus reads only while cfg_rsp_valid is high
+  logic data_gclk;
+
+  dsb_clock_gate u_data_gate (
+    .clk     (clk),
+    .enable  (accept | respond),
+    .scan_en (scan_en),
+    .gclk    (data_gclk)
+  );
+
+  always_ff @(posedge data_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_data <= '0;
+    end else if (accept) begin
+      request_data <= cfg_req_wdata;
+    end else begin
+      request_data <= request_write ? 32'd0 : read_value;
+    end
+  end
+
+  assign cfg_rsp_rdata = request_data;
 
   // address decode
   logic       channel_space;
@@ -121,7 +142,6 @@ module dsb_part_config (
       execute       <= 1'b0;
       trk_req       <= 1'b0;
       cfg_rsp_valid <= 1'b0;
-      cfg_rsp_rdata <= '0;
     end else begin
       execute       <= accept;
       cfg_rsp_valid <= respond;
@@ -139,7 +159,6 @@ module dsb_part_config (
       if (respond) begin
         busy          <= 1'b0;
         cfg_req_ready <= 1'b1;
-        cfg_rsp_rdata <= request_write ? 32'd0 : read_value;
       end
     end
   end
@@ -147,7 +166,7 @@ module dsb_part_config (
   assign respond   = (execute & ~coef_space) | (trk_req & trk_ack);
   assign trk_write = request_write;
   assign trk_addr  = request_addr[8:0];
-  assign trk_wdata = request_wdata;
+  assign trk_wdata = request_data;
 
   // channel registers, one gate each
   logic [3:0][7:0] channel_write;
@@ -179,7 +198,7 @@ module dsb_part_config (
       if (!rst_n) begin
         ctrl_q <= '0;
       end else begin
-        ctrl_q <= request_wdata[2:0];
+        ctrl_q <= request_data[2:0];
       end
     end
 
@@ -187,7 +206,7 @@ module dsb_part_config (
       if (!rst_n) begin
         ref_code_q <= '0;
       end else begin
-        ref_code_q <= request_wdata[6:0];
+        ref_code_q <= request_data[6:0];
       end
     end
 
@@ -195,7 +214,7 @@ module dsb_part_config (
       if (!rst_n) begin
         pilot_q <= '0;
       end else begin
-        pilot_q <= request_wdata;
+        pilot_q <= request_data;
       end
     end
 
@@ -203,7 +222,7 @@ module dsb_part_config (
       if (!rst_n) begin
         eq_step_q <= 6'd24;
       end else begin
-        eq_step_q <= request_wdata[5:0];
+        eq_step_q <= request_data[5:0];
       end
     end
 
@@ -211,7 +230,7 @@ module dsb_part_config (
       if (!rst_n) begin
         eq_amp_q <= '0;
       end else begin
-        eq_amp_q <= request_wdata[15:0];
+        eq_amp_q <= request_data[15:0];
       end
     end
 
@@ -219,7 +238,7 @@ module dsb_part_config (
       if (!rst_n) begin
         frame_len_q <= 7'd2;
       end else begin
-        frame_len_q <= request_wdata[6:0];
+        frame_len_q <= request_data[6:0];
       end
     end
 
@@ -227,7 +246,7 @@ module dsb_part_config (
       if (!rst_n) begin
         hop_step_q <= 7'd1;
       end else begin
-        hop_step_q <= request_wdata[6:0];
+        hop_step_q <= request_data[6:0];
       end
     end
 
@@ -235,7 +254,7 @@ module dsb_part_config (
       if (!rst_n) begin
         align_q <= '0;
       end else begin
-        align_q <= {request_wdata[30:24], request_wdata[15:8], request_wdata[5:0]};
+        align_q <= {request_data[30:24], request_data[15:8], request_data[5:0]};
       end
     end
 
@@ -271,7 +290,7 @@ module dsb_part_config (
   end
 
   assign tap_index = request_addr[2:0];
-  assign tap_wdata = request_wdata;
+  assign tap_wdata = request_data;
 
   // tracker registers
   logic [3:0] tracker_write;
@@ -292,7 +311,7 @@ module dsb_part_config (
     if (!rst_n) begin
       trk_step <= 6'd20;
     end else begin
-      trk_step <= request_wdata[5:0];
+      trk_step <= request_data[5:0];
     end
   end
 
@@ -300,7 +319,7 @@ module dsb_part_config (
     if (!rst_n) begin
       trk_init <= 32'h4000_0000;
     end else begin
-      trk_init <= request_wdata;
+      trk_init <= request_data;
     end
   end
 
@@ -308,7 +327,7 @@ module dsb_part_config (
     if (!rst_n) begin
       trk_amp <= '0;
     end else begin
-      trk_amp <= request_wdata[22:0];
+      trk_amp <= request_data[22:0];
     end
   end
 
@@ -316,7 +335,7 @@ module dsb_part_config (
     if (!rst_n) begin
       out_shift <= 4'd8;
     end else begin
-      out_shift <= request_wdata[3:0];
+      out_shift <= request_data[3:0];
     end
   end
 
