@@ -499,7 +499,7 @@ For each interval of an aligned, enabled channel that began with an
 ``fe_first``, the partition sends the results of codes 0 to 127 in code
 order and then a marker, or only a marker with skipped set. Intervals leave
 in the order in which they completed. A partition sends at most one word
-every two cycles.
+every four cycles.
 
 Resets
 ------

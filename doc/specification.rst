@@ -131,7 +131,9 @@ in 23-bit I and Q, exactly. The passes of an interval cover the codes from 0
 upward, ``ceil(128 / LANES)`` of them, and the last may be partly empty.
 A partition finishes an interval of its four channels in
 256 x ``ceil(128 / LANES)`` cycles when no write, no configuration access and
-no back-pressure intervenes: 1,024 cycles at 32 lanes.
+no back-pressure intervenes, as long as the tracker keeps pace with the
+passes (see Code tracker). That is 2,816 cycles at the 12 lanes that the
+partition is built with.
 
 The read pipeline has the stages below. A read and its chips travel with a
 valid bit, so a read that yields a cycle still reaches the lanes exactly four
@@ -185,10 +187,24 @@ computes
    e    = d - v
    g'   = sat16(g + ((e * conj(X)) >>> TRK_STEP)), each part
 
-and writes g' back to ``trk``. The symbol goes to the result stream. Read
-and write of ``trk`` take alternate cycles, so the tracker handles one code
-per two cycles. That keeps pace with a 64-cycle pass up to 32 lanes. A
-configuration access to ``trk`` takes the port first, and the tracker waits.
+and writes g' back to ``trk``. The symbol goes to the result stream.
+
+The tracker takes a new code every four cycles, and a code passes three
+stages of four cycles each. One multiplier forms the four products of
+``X * g`` and a second one the four products of ``e * conj(X)``, one product
+per cycle, so each multiplier serves one code at a time. The coefficient is
+read in the first cycle of a code and g' is written back in the twelfth, so
+``trk`` is busy in two cycles of every four. The despread value of a code is
+taken from the hold registers in its second cycle, and the hold registers are
+released in the cycle after that of the last code of the pass.
+
+A pass of ``LANES`` codes is released about 4 x ``LANES`` + 2 cycles after
+its hold entry appears, while the read side needs the hold registers again 60
+cycles after that. The tracker therefore keeps pace with a 64-cycle pass up
+to 14 lanes. With more lanes the tracker sets the pace, at about
+4 x ``LANES`` + 8 cycles a pass, and an interval of the four channels still
+takes no more than about 2,400 cycles. A configuration access to ``trk``
+takes the port first, and the tracker waits.
 
 Results
 -------
@@ -247,8 +263,8 @@ head's slot, and reads the next modem's slot as soon as a result enters a
 modem, so the table read is hidden behind that modem's codes. A result whose
 code lies in the current modem's range gives a symbol word. The
 reassembler merges the four streams word by word on ``dm_``, keeping code
-order within each modem. Because one partition gives at most one result per
-two cycles, the merged stream can reach the 0.64 words per cycle that full
+order within each modem. Because each partition can give one result every
+four cycles, the merged stream can reach the 0.64 words per cycle that full
 load needs.
 
 When the marker of the last interval of a frame leaves the reassembler, the
