@@ -75,12 +75,16 @@ module dsb_tracker #(
     end
   endfunction
 
-  // every code takes two cycles: the read of trk in phase 0 and the
-  // write-back of an older code in phase 1
-  logic        phase;
+  // A code passes three stages of four beats each. Stage 0 reads trk in
+  // beat 0 and starts X * g, stage 1 ends it, sends the symbol and starts
+  // e * conj(X), and stage 2 ends that and writes g' back in beat 3. One
+  // multiplier serves each product, so the tracker takes a new code every
+  // four cycles.
+  logic [1:0]  beat;
   logic        busy;
   logic        advance;
   logic        pipe_run;
+  logic        take;
   logic        push;
   logic        out_block;
   logic        cfg_take;
@@ -89,6 +93,7 @@ module dsb_tracker #(
   logic        track_read;
   logic        track_write;
   logic        read_done;
+  logic        init_load;
 
   logic        mem_enable;
   logic        mem_write;
@@ -97,81 +102,14 @@ module dsb_tracker #(
   logic [31:0] mem_rdata;
 
   logic        pipe_clk;
-  logic        read_cycle_clk;
-  logic        write_cycle_clk;
+  logic        take_clk;
+  logic        beat0_clk;
+  logic        beat1_clk;
+  logic        beat2_clk;
+  logic        update_clk;
   logic        coef_clk;
   logic        cfg_clk;
   logic        result_clk;
-
-  logic                    lane_taken_last;
-  logic                    entry_marker_only;
-  logic                    last_lane;
-  logic [5:0]              lane;
-  logic                    marker_pending;
-  logic signed [22:0]      lane_i;
-  logic signed [22:0]      lane_q;
-
-  typedef struct packed {
-    logic               skipped;
-    logic [1:0]         chan;
-    logic [6:0]         code;
-    logic [5:0]         interval;
-    logic [7:0]         frame;
-    logic               frame_last;
-    logic signed [22:0] i;
-    logic signed [22:0] q;
-  } item_t;
-
-  // code items: 0 reads trk, 3 leaves as a result, 5 writes trk back
-  logic                    item0_valid;
-  logic                    item0_marker;
-  logic                    item0_first;
-  item_t                   item0;
-  logic                    item1_valid;
-  logic                    item1_marker;
-  logic                    item1_first;
-  item_t                   item1;
-  logic                    item2_valid;
-  logic                    item2_marker;
-  item_t                   item2;
-  logic                    item3_valid;
-  logic                    item3_marker;
-  item_t                   item3;
-
-  logic                    item4_valid;
-  logic [8:0]              item4_addr;
-  logic                    item5_valid;
-  logic [8:0]              item5_addr;
-
-  // coefficient, despread value and update
-  logic [31:0]             coef_raw;
-  logic [31:0]             coef_sel;
-  logic [31:0]             coef1;
-  logic [31:0]             coef2;
-  logic [31:0]             coef3;
-  logic [31:0]             coef4;
-  logic signed [15:0]      coef_a;
-  logic signed [15:0]      coef_b;
-  logic signed [38:0]      prod_a;
-  logic signed [38:0]      prod_b;
-  logic signed [39:0]      xg_full;
-  logic signed [25:0]      xg_sum;
-  logic signed [23:0]      value;
-  logic signed [24:0]      decision;
-  logic signed [12:0]      sym;
-  logic signed [12:0]      sym_prev;
-  logic signed [24:0]      err;
-  logic signed [24:0]      err_prev;
-  logic signed [24:0]      err_prev2;
-  logic signed [24:0]      err_b;
-  logic signed [47:0]      corr_a;
-  logic signed [47:0]      corr_b;
-  logic signed [48:0]      corr_sum;
-  logic signed [17:0]      step_term;
-  logic signed [15:0]      coef_part;
-  logic signed [15:0]      coef_next;
-  logic signed [15:0]      coef_new;
-  logic [31:0]             write_data;
 
   // port arbitration, configuration first
   assign cfg_take = trk_req & ~cfg_issued & ~trk_ack;
@@ -203,15 +141,42 @@ module dsb_tracker #(
     end
   end
 
-  // pipeline clocks, all stopped by a stall or when idle; registers that
-  // hold one code for two cycles load on the read or the write cycle alone
-  assign busy = hold_valid | marker_pending | item0_valid | item1_valid | item2_valid
-              | item3_valid | item4_valid | item5_valid;
+  // stage registers
+  logic               s0_valid;
+  logic               s0_marker;
+  logic               s0_first;
+  logic               s0_last;
+  logic               s0_skipped;
+  logic [1:0]         s0_chan;
+  logic [6:0]         s0_code;
+  logic [5:0]         s0_interval;
+  logic [7:0]         s0_frame;
+  logic               s0_frame_last;
+  logic [5:0]         s0_lane;
 
-  assign out_block = ~phase & item3_valid & res_valid;
+  logic               s1_valid;
+  logic               s1_marker;
+  logic               s1_skipped;
+  logic [1:0]         s1_chan;
+  logic [6:0]         s1_code;
+  logic [5:0]         s1_interval;
+  logic [7:0]         s1_frame;
+  logic               s1_frame_last;
+
+  logic               s2_valid;
+  logic [8:0]         s2_addr;
+
+  logic               entry_taken;
+  logic               marker_pending;
+  logic [5:0]         lane;
+
+  // pipeline clocks, all stopped by a stall or when idle
+  assign busy      = hold_valid | marker_pending | s0_valid | s1_valid | s2_valid;
+  assign out_block = (beat == 2'd2) & s1_valid & res_valid;
   assign advance   = ~cfg_take & ~out_block;
   assign pipe_run  = busy & advance;
-  assign push      = pipe_run & ~phase & item3_valid;
+  assign take      = pipe_run & (beat == 2'd3);
+  assign push      = pipe_run & (beat == 2'd2) & s1_valid;
 
   dsb_clock_gate u_pipe_gate (
     .clk     (clk),
@@ -220,36 +185,160 @@ module dsb_tracker #(
     .gclk    (pipe_clk)
   );
 
-  dsb_clock_gate u_read_cycle_gate (
+  dsb_clock_gate u_take_gate (
     .clk     (clk),
-    .enable  (pipe_run & ~phase),
+    .enable  (take),
     .scan_en (scan_en),
-    .gclk    (read_cycle_clk)
+    .gclk    (take_clk)
   );
 
-  dsb_clock_gate u_write_cycle_gate (
+  dsb_clock_gate u_beat0_gate (
     .clk     (clk),
-    .enable  (pipe_run & phase),
+    .enable  (pipe_run & (beat == 2'd0)),
     .scan_en (scan_en),
-    .gclk    (write_cycle_clk)
+    .gclk    (beat0_clk)
+  );
+
+  dsb_clock_gate u_beat1_gate (
+    .clk     (clk),
+    .enable  (pipe_run & (beat == 2'd1)),
+    .scan_en (scan_en),
+    .gclk    (beat1_clk)
+  );
+
+  dsb_clock_gate u_beat2_gate (
+    .clk     (clk),
+    .enable  (pipe_run & (beat == 2'd2)),
+    .scan_en (scan_en),
+    .gclk    (beat2_clk)
+  );
+
+  dsb_clock_gate u_update_gate (
+    .clk     (clk),
+    .enable  (pipe_run & ~beat[0]),
+    .scan_en (scan_en),
+    .gclk    (update_clk)
   );
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase <= 1'b0;
+      beat <= '0;
     end else begin
-      phase <= ~phase;
+      beat <= beat + 2'd1;
     end
   end
 
-  // trk port
-  assign track_read  = pipe_run & ~phase & item0_valid & ~item0_marker & ~item0_first;
-  assign track_write = pipe_run & phase & item5_valid;
+  // drain of the hold entry, one item per code
+  logic entry_marker_only;
+  logic last_lane;
+  logic release_codes;
+  logic release_marker;
+
+  assign entry_marker_only = hold_skip | (hold_code_count == 6'd0);
+  assign last_lane         = (lane == hold_code_count - 6'd1);
+  assign release_marker    = take & ~marker_pending & hold_valid & ~entry_taken & entry_marker_only;
+  assign release_codes     = pipe_run & (beat == 2'd1) & s0_valid & ~s0_marker & s0_last;
+
+  always_ff @(posedge take_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane           <= '0;
+      marker_pending <= 1'b0;
+      s0_valid       <= 1'b0;
+      s0_marker      <= 1'b0;
+      s0_last        <= 1'b0;
+    end else if (marker_pending) begin
+      marker_pending <= 1'b0;
+      s0_valid       <= 1'b1;
+      s0_marker      <= 1'b1;
+      s0_last        <= 1'b0;
+    end else if (hold_valid && !entry_taken && entry_marker_only) begin
+      s0_valid       <= hold_skip | hold_interval_end;
+      s0_marker      <= 1'b1;
+      s0_last        <= 1'b0;
+    end else if (hold_valid && !entry_taken) begin
+      s0_valid       <= 1'b1;
+      s0_marker      <= 1'b0;
+      s0_last        <= last_lane;
+      if (last_lane) begin
+        lane           <= '0;
+        marker_pending <= hold_interval_end;
+      end else begin
+        lane <= lane + 6'd1;
+      end
+    end else begin
+      s0_valid <= 1'b0;
+      s0_last  <= 1'b0;
+    end
+  end
+
+  // an entry stays taken from its last item until its release
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_taken <= 1'b0;
+    end else if (take && !marker_pending && hold_valid && !entry_taken
+                 && (entry_marker_only || last_lane)) begin
+      entry_taken <= 1'b1;
+    end else if (hold_release) begin
+      entry_taken <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_release <= 1'b0;
+    end else begin
+      hold_release <= release_codes | release_marker;
+    end
+  end
+
+  // a pending marker keeps the channel and interval of the last code
+  always_ff @(posedge take_clk) begin
+    s0_skipped <= ~marker_pending & hold_skip;
+    if (!marker_pending) begin
+      s0_chan       <= hold_chan;
+      s0_code       <= hold_code_base + {1'b0, lane};
+      s0_interval   <= hold_info.interval;
+      s0_frame      <= hold_info.frame;
+      s0_frame_last <= hold_info.frame_last;
+      s0_first      <= hold_info.interval == 6'd0;
+      s0_lane       <= lane;
+    end
+  end
+
+  always_ff @(posedge take_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_valid  <= 1'b0;
+      s1_marker <= 1'b0;
+      s2_valid  <= 1'b0;
+    end else begin
+      s1_valid  <= s0_valid;
+      s1_marker <= s0_marker;
+      s2_valid  <= s1_valid & ~s1_marker;
+    end
+  end
+
+  always_ff @(posedge take_clk) begin
+    s1_skipped    <= s0_skipped;
+    s1_chan       <= s0_chan;
+    s1_code       <= s0_code;
+    s1_interval   <= s0_interval;
+    s1_frame      <= s0_frame;
+    s1_frame_last <= s0_frame_last;
+    s2_addr       <= {s1_chan, s1_code};
+  end
+
+  // trk port, reads in beat 0 and writes in beat 3
+  assign track_read  = pipe_run & (beat == 2'd0) & s0_valid & ~s0_marker & ~s0_first;
+  assign track_write = pipe_run & (beat == 2'd3) & s2_valid;
+  assign init_load   = pipe_run & (beat == 2'd1) & s0_valid & ~s0_marker & s0_first;
+
+  logic [15:0] update;
+  logic [15:0] update_re;
 
   assign mem_enable = cfg_take | track_read | track_write;
   assign mem_write  = cfg_take ? trk_write : track_write;
-  assign mem_addr   = cfg_take ? trk_addr : (phase ? item5_addr : {item0.chan, item0.code});
-  assign mem_wdata  = cfg_take ? trk_wdata : write_data;
+  assign mem_addr   = cfg_take ? trk_addr : (beat[0] ? s2_addr : {s0_chan, s0_code});
+  assign mem_wdata  = cfg_take ? trk_wdata : {update_re, update};
 
   dsb_sram_512x32 u_trk (
     .clk    (clk),
@@ -273,166 +362,142 @@ module dsb_tracker #(
 
   dsb_clock_gate u_coef_gate (
     .clk     (clk),
-    .enable  (read_done),
+    .enable  (read_done | init_load),
     .scan_en (scan_en),
     .gclk    (coef_clk)
   );
 
+  // coefficient of the code in stage 0, TRK_INIT in the first interval of a frame
+  logic [31:0] coef_read;
+  logic [31:0] coef_multiply;
+  logic [15:0] coef_imag_late;
+
   always_ff @(posedge coef_clk) begin
-    coef_raw <= mem_rdata;
+    coef_read <= read_done ? mem_rdata : trk_init;
   end
 
-  // lane select
+  always_ff @(posedge beat0_clk) begin
+    coef_multiply  <= coef_read;
+    coef_imag_late <= coef_multiply[15:0];
+  end
+
+  // despread value of the code in stage 0, taken in beat 1 and moved on
+  // for e * conj(X) in the next beat 1
+  logic signed [22:0] lane_i;
+  logic signed [22:0] lane_q;
+
   always_comb begin
     lane_i = '0;
     lane_q = '0;
     for (int j = 0; j < LANES; j++) begin
-      if (lane == j[5:0]) begin
+      if (s0_lane == j[5:0]) begin
         lane_i = hold_i[j];
         lane_q = hold_q[j];
       end
     end
   end
 
-  // drain of the hold entry, one item per code
-  assign entry_marker_only = hold_skip | (hold_code_count == 6'd0);
-  assign last_lane         = (lane == hold_code_count - 6'd1);
-  assign lane_taken_last   = pipe_run & phase & ~marker_pending & hold_valid
-                           & (entry_marker_only | last_lane);
+  logic signed [22:0] despread_i;
+  logic signed [22:0] despread_q;
+  logic signed [22:0] x_i;
+  logic signed [22:0] x_q;
 
-  always_ff @(posedge write_cycle_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lane           <= '0;
-      marker_pending <= 1'b0;
-      item0_valid    <= 1'b0;
-      item0_marker   <= 1'b0;
-    end else if (marker_pending) begin
-      marker_pending <= 1'b0;
-      item0_valid    <= 1'b1;
-      item0_marker   <= 1'b1;
-    end else if (hold_valid && entry_marker_only) begin
-      item0_valid    <= hold_skip | hold_interval_end;
-      item0_marker   <= 1'b1;
-    end else if (hold_valid) begin
-      item0_valid    <= 1'b1;
-      item0_marker   <= 1'b0;
-      if (last_lane) begin
-        lane           <= '0;
-        marker_pending <= hold_interval_end;
-      end else begin
-        lane <= lane + 6'd1;
-      end
-    end else begin
-      item0_valid <= 1'b0;
-    end
+  always_ff @(posedge beat1_clk) begin
+    despread_i <= lane_i;
+    despread_q <= lane_q;
+    x_i        <= despread_i;
+    x_q        <= despread_q;
   end
 
-  // a pending marker keeps the channel and interval of the last code
-  always_ff @(posedge write_cycle_clk) begin
-    item0.skipped <= ~marker_pending & hold_skip;
-    if (!marker_pending) begin
-      item0.chan       <= hold_chan;
-      item0.code       <= hold_code_base + {1'b0, lane};
-      item0.interval   <= hold_info.interval;
-      item0.frame      <= hold_info.frame;
-      item0.frame_last <= hold_info.frame_last;
-      item0_first      <= hold_info.interval == 6'd0;
-      item0.i          <= lane_i;
-      item0.q          <= lane_q;
-    end
+  // X * g: re in beats 2 and 3, im in beats 0 and 1
+  logic signed [22:0] factor_x;
+  logic signed [15:0] factor_g;
+  logic signed [38:0] product_xg;
+  logic signed [39:0] xg;
+
+  assign factor_x   = beat[0] ? despread_q : despread_i;
+  assign product_xg = factor_x * factor_g;
+
+  always_comb begin
+    case (beat)
+      2'd2:    factor_g = coef_read[31:16];
+      2'd3:    factor_g = coef_read[15:0];
+      2'd0:    factor_g = coef_read[15:0];
+      default: factor_g = coef_multiply[31:16];
+    endcase
   end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      hold_release <= 1'b0;
-    end else begin
-      hold_release <= lane_taken_last;
-    end
-  end
-
-  // item stages
-  always_ff @(posedge write_cycle_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      item1_valid  <= 1'b0;
-      item1_marker <= 1'b0;
-      item2_valid  <= 1'b0;
-      item2_marker <= 1'b0;
-      item3_valid  <= 1'b0;
-      item3_marker <= 1'b0;
-      item4_valid  <= 1'b0;
-      item5_valid  <= 1'b0;
-    end else begin
-      item1_valid  <= item0_valid;
-      item1_marker <= item0_marker;
-      item2_valid  <= item1_valid;
-      item2_marker <= item1_marker;
-      item3_valid  <= item2_valid;
-      item3_marker <= item2_marker;
-      item4_valid  <= item3_valid & ~item3_marker;
-      item5_valid  <= item4_valid;
-    end
-  end
-
-  always_ff @(posedge write_cycle_clk) begin
-    item1_first <= item0_first;
-    item1       <= item0;
-    item2       <= item1;
-    item3       <= item2;
-    item4_addr  <= {item3.chan, item3.code};
-    item5_addr  <= item4_addr;
-  end
-
-  // coefficient of the code, TRK_INIT in the first interval of a frame
-  assign coef_sel = item1_first ? trk_init : coef_raw;
-
-  always_ff @(posedge read_cycle_clk) begin
-    coef1 <= coef_sel;
-    coef2 <= coef1;
-    coef3 <= coef2;
-    coef4 <= coef3;
-  end
-
-  // X * g, the real part in phase 0 and the imaginary part in phase 1
-  assign coef_a = phase ? coef1[15:0] : coef_sel[31:16];
-  assign coef_b = phase ? coef1[31:16] : coef_sel[15:0];
-
-  assign xg_full = phase ? prod_a - prod_b : prod_a + prod_b;
 
   always_ff @(posedge pipe_clk) begin
-    prod_a <= item1.i * coef_a;
-    prod_b <= item1.q * coef_b;
-    xg_sum <= xg_full[39:14];
+    case (beat)
+      2'd3:    xg <= xg - 40'(product_xg);
+      2'd1:    xg <= xg + 40'(product_xg);
+      default: xg <= 40'(product_xg);
+    endcase
   end
 
-  // symbol, decision and error
-  assign value    = clamp24(xg_sum);
-  assign decision = value[23] ? -{2'b00, trk_amp} : {2'b00, trk_amp};
+  // symbol, decision and error, re in beat 0 and im in beat 2
+  logic signed [23:0] value;
+  logic signed [24:0] decision;
+  logic signed [12:0] symbol;
+  logic signed [24:0] error;
+  logic signed [12:0] symbol_re;
+  logic signed [24:0] error_re;
+  logic signed [24:0] error_im;
 
-  always_ff @(posedge pipe_clk) begin
-    sym       <= clamp13(value >>> out_shift);
-    err       <= decision - {value[23], value};
-    sym_prev  <= sym;
-    err_prev  <= err;
-    err_prev2 <= err_prev;
+  logic               overflow;
+  logic signed [24:0] error_limit;
+  logic signed [24:0] error_inside;
+
+  assign value    = clamp24(xg[39:14]);
+  assign overflow = (xg[39:37] != 3'b000) && (xg[39:37] != 3'b111);
+  assign decision = xg[39] ? -{2'b00, trk_amp} : {2'b00, trk_amp};
+  assign symbol   = clamp13(value >>> out_shift);
+
+  // the subtraction starts from the unclamped bits, beside the overflow test
+  assign error_limit  = decision - (xg[39] ? -25'sh800000 : 25'sh7fffff);
+  assign error_inside = decision - 25'(signed'(xg[37:14]));
+  assign error        = overflow ? error_limit : error_inside;
+
+  always_ff @(posedge beat0_clk) begin
+    symbol_re <= symbol;
+    error_re  <= error;
   end
 
-  // e * conj(X), the real part in phase 0 and the imaginary part in phase 1
-  assign err_b = phase ? err_prev2 : err;
-
-  always_ff @(posedge pipe_clk) begin
-    corr_a    <= err_prev * item3.i;
-    corr_b    <= err_b * item3.q;
-    corr_sum  <= phase ? corr_a + corr_b : corr_a - corr_b;
-    step_term <= clamp18(corr_sum >>> trk_step);
+  always_ff @(posedge beat2_clk) begin
+    error_im <= error;
   end
 
-  // updated coefficient, written back in the next phase 1
-  assign coef_part = phase ? coef4[31:16] : coef4[15:0];
-  assign coef_next = clamp16({{3{coef_part[15]}}, coef_part} + {step_term[17], step_term});
+  // e * conj(X): re in beats 2 and 3, im in beats 0 and 1
+  logic signed [24:0] factor_e;
+  logic signed [22:0] factor_conj;
+  logic signed [47:0] product_ex;
+  logic signed [48:0] ex;
+
+  assign factor_e    = beat[0] ? error_im : error_re;
+  assign factor_conj = (beat[1] ^ beat[0]) ? x_i : x_q;
+  assign product_ex  = factor_e * factor_conj;
 
   always_ff @(posedge pipe_clk) begin
-    coef_new   <= coef_next;
-    write_data <= {coef_new, coef_next};
+    case (beat)
+      2'd3:    ex <= ex + 49'(product_ex);
+      2'd1:    ex <= 49'(product_ex) - ex;
+      default: ex <= 49'(product_ex);
+    endcase
+  end
+
+  // g' of re in beat 0 and of im in beat 2
+  logic signed [17:0] step_term;
+  logic signed [15:0] coef_part;
+
+  assign step_term = clamp18(ex >>> trk_step);
+  assign coef_part = beat[1] ? coef_imag_late : coef_multiply[31:16];
+
+  always_ff @(posedge update_clk) begin
+    update <= clamp16({{3{coef_part[15]}}, coef_part} + {step_term[17], step_term});
+  end
+
+  always_ff @(posedge beat2_clk) begin
+    update_re <= update;
   end
 
   // result stream
@@ -446,12 +511,12 @@ module dsb_tracker #(
   always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       res_data <= '0;
-    end else if (item3_marker) begin
-      res_data <= {1'b1, item3.skipped, item3.chan, 6'd0, item3.frame_last,
-                   item3.interval, item3.frame, 26'd0};
+    end else if (s1_marker) begin
+      res_data <= {1'b1, s1_skipped, s1_chan, 6'd0, s1_frame_last,
+                   s1_interval, s1_frame, 26'd0};
     end else begin
-      res_data <= {2'b00, item3.chan, item3.code, item3.interval, item3.frame,
-                   sym_prev, sym};
+      res_data <= {2'b00, s1_chan, s1_code, s1_interval, s1_frame,
+                   symbol_re, symbol};
     end
   end
 
@@ -461,7 +526,7 @@ module dsb_tracker #(
       interval_event <= '0;
     end else begin
       res_valid      <= push | (res_valid & ~res_ready);
-      interval_event <= (push & item3_marker & ~item3.skipped) ? (4'd1 << item3.chan) : 4'd0;
+      interval_event <= (push & s1_marker & ~s1_skipped) ? (4'd1 << s1_chan) : 4'd0;
     end
   end
 
@@ -491,16 +556,19 @@ module dsb_tracker #(
       hold_release |-> hold_valid;
   endproperty
 
+  // a code takes its lane values from the hold entry in beat 1 of stage 0
+  property lane_held;
+    @(posedge clk) disable iff (!rst_n)
+      pipe_run && beat == 2'd1 && s0_valid && !s0_marker |-> hold_valid;
+  endproperty
+
   // a code is revisited only in a later interval of its channel, so a read
   // never meets a coefficient whose write-back is still in flight
   property read_after_write_free;
     @(posedge clk) disable iff (!rst_n)
       track_read |->
-        !(item1_valid && !item1_marker && {item1.chan, item1.code} == {item0.chan, item0.code})
-        && !(item2_valid && !item2_marker && {item2.chan, item2.code} == {item0.chan, item0.code})
-        && !(item3_valid && !item3_marker && {item3.chan, item3.code} == {item0.chan, item0.code})
-        && !(item4_valid && item4_addr == {item0.chan, item0.code})
-        && !(item5_valid && item5_addr == {item0.chan, item0.code});
+        !(s1_valid && !s1_marker && {s1_chan, s1_code} == {s0_chan, s0_code})
+        && !(s2_valid && s2_addr == {s0_chan, s0_code});
   endproperty
 
   assert property (result_held);
@@ -508,6 +576,7 @@ module dsb_tracker #(
   assert property (result_not_overwritten);
   assert property (config_acknowledged);
   assert property (released_while_held);
+  assert property (lane_held);
   assert property (read_after_write_free);
 
 endmodule
