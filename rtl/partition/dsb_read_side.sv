@@ -34,7 +34,7 @@ module dsb_read_side #(
   output logic [LANES-1:0][22:0]       hold_q
 );
 
-  localparam int GROUP_LANES = 8;
+  localparam int GROUP_LANES = 16;
   localparam int GROUPS      = (LANES + GROUP_LANES - 1) / GROUP_LANES;
 
   // sequencer
