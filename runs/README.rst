@@ -127,3 +127,13 @@ the slow corner unless a column says otherwise.
      - 29 tracks over adjusted capacity, none over raw
      - 0
      - 0.311 mm2 of cells
+   * - :doc:`tracker_read_area`
+     - ``97d4418``
+     - partition
+     - synthesis
+     - -1.506 ns
+     -
+     -
+     -
+     -
+     - 1.111 mm2 of cells with scan
