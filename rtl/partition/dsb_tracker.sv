@@ -75,11 +75,8 @@ module dsb_tracker #(
     end
   endfunction
 
-  // A code passes three stages of four beats each. Stage 0 reads trk in
-  // beat 0 and starts X * g, stage 1 ends it, sends the symbol and starts
-  // e * conj(X), and stage 2 ends that and writes g' back in beat 3. One
-  // multiplier serves each product, so the tracker takes a new code every
-  // four cycles.
+  // a code spends four beats in each of three stages and each product has
+  // one multiplier, so a new code enters every four cycles
   logic [1:0]  beat;
   logic        busy;
   logic        advance;
