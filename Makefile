@@ -215,6 +215,10 @@ signoff-early-partition signoff-early-top: signoff-early-%: place-%
 unit:
 	bash scripts/unit.sh
 
+# word widths of the equalizer against the reference model, a few minutes on one core
+precision:
+	bash tests/precision/run.sh
+
 # gate-level checks of each level's final netlist: every scan chain shifts its own length,
 # and no control output is unknown after reset
 netlist-checks-partition netlist-checks-top: netlist-checks-%: $(BUILD)/$$(%_DESIGN)/final.odb $(KIT)/manifest
@@ -342,7 +346,7 @@ ci-equiv: ci-flow
 	$(MAKE) equiv
 	$(MAKE) equiv-case
 
-.PHONY: check-withdrawn unit ci ci-function ci-unit ci-flow ci-layout ci-netlist ci-floorplan ci-withdrawn ci-gds ci-equiv ci-checks signoff-function-partition signoff-function-top signoff-early-partition signoff-early-top
+.PHONY: check-withdrawn unit precision ci ci-function ci-unit ci-flow ci-layout ci-netlist ci-floorplan ci-withdrawn ci-gds ci-equiv ci-checks signoff-function-partition signoff-function-top signoff-early-partition signoff-early-top
 
 # equivalence of each level's last netlist with its RTL, and the check's own bad cases, which
 # must fail: a gate swapped in the top's synthesized netlist and one in the partition's last
