@@ -127,3 +127,6 @@ the slow corner unless a column says otherwise.
      - 29 tracks over adjusted capacity, none over raw
      - 0
      - 0.311 mm2 of cells
+
+The word widths of the equalizer were studied by simulation alone, outside
+the flow, in :doc:`equalizer_precision`.
