@@ -13,7 +13,7 @@ module tb_eq_precision;
     return value >>> bits;
   endfunction
 
-  // one channel's equalizer at chosen widths; all zeros is the specification
+  // equalizer at chosen widths
   class eq_arith;
     string name;
     int r_drop;
@@ -130,7 +130,8 @@ module tb_eq_precision;
       longint u_im;
       int shift;
 
-      // the measure takes the exact despread output of this equalizer's own chips
+      // The measure uses the exact despread sum of this equalizer's own outputs, so that
+      // a narrow word is judged by the chips it gives and not by its own rounding.
       if (pilot_mode) begin
         d_re = pilot_re * 128;
         d_im = pilot_im * 128;
@@ -140,7 +141,7 @@ module tb_eq_precision;
       end
       error_power.push_back(real'(d_re - exact_re) ** 2 + real'(d_im - exact_im) ** 2);
 
-      // error at the kept width; the decision is exact for up to 7 dropped bits
+      // error at the kept width, exact in d for up to 7 dropped bits
       if (pilot_mode) begin
         d_re = drop_bits(pilot_re * 128, z_drop, 0);
         d_im = drop_bits(pilot_im * 128, z_drop, 0);
@@ -167,7 +168,7 @@ module tb_eq_precision;
     endfunction
   endclass
 
-  // chips of one channel: every code loaded except a quiet run, multipath echo and noise
+  // chip source
   class chip_source;
     dsb_random rng;
     int amp;
@@ -265,7 +266,7 @@ module tb_eq_precision;
     scenario_echo.push_back(echo);
   endfunction
 
-  // echo text: groups of delay, I gain and Q gain, in units of 1/1024
+  // Echo text holds groups of delay, I gain and Q gain, the gains in units of 1/1024.
   function automatic void set_echo(chip_source source, string echo);
     int delay;
     int gain_re;
@@ -345,7 +346,7 @@ module tb_eq_precision;
     return code_sign((ref_code + hop) % CODES, n);
   endfunction
 
-  // bit-exactness against the model's own equalizer and adaptation
+  // comparison with the model
   task automatic check_against_model(int intervals, int seeds, string variant);
     int mismatches;
     int compared;
@@ -428,7 +429,7 @@ module tb_eq_precision;
       $error("variant %s differs from the model in %0d of %0d values", variant, mismatches, compared);
   endtask
 
-  // sweep: every variant sees the same chips as the specification's run
+  // sweep
   function automatic real steady(eq_arith v, int intervals);
     real total;
     total = 0.0;
@@ -494,7 +495,7 @@ module tb_eq_precision;
             end
           end
 
-          // levels and convergence against the specification's run of the same chips
+          // levels and convergence
           wide_level = steady(runs[0], intervals);
           spec_first += (runs[0].error_power[0] + runs[0].error_power[1] + runs[0].error_power[2]) / 3.0;
           spec_steady += wide_level;
@@ -520,7 +521,7 @@ module tb_eq_precision;
     end
   endtask
 
-  // worst loss and slowest convergence of each variant over the points
+  // worst point of each variant
   function automatic int summarize(real loss_limit, real slow_limit);
     int failures;
     failures = 0;
