@@ -137,3 +137,6 @@ the slow corner unless a column says otherwise.
      -
      -
      - 1.111 mm2 of cells with scan
+
+The word widths of the equalizer were studied by simulation alone, outside
+the flow, in :doc:`equalizer_precision`.
