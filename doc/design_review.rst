@@ -157,3 +157,72 @@ unit bench or the layout run that shows the fix.
      - ``rst_mac_n`` resets the link state of both ends, and the first word
        each way after it is a header.
      - ``mac_cuts``, ``resets`` (the link alone, with a read outstanding)
+
+Shared equalizer
+----------------
+
+The change to one equalizer datapath for the four channels of a partition
+was reviewed in the same way, with only the requirements, the specification
+before and after, and the change. Rows E1 to E6 come from that review. The
+writer and tracker changes made for area at the same time have had no such
+review yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Channels 0 to 2 reach their 128th chip at T to T+2 and take the
+       datapath until T+41, while channel 3's 128th chip waits in its queue.
+       An ``fe_first`` that takes an alignment load arrives at T+40. If the
+       delay line were cleared on acceptance, the queued 128th chip would be
+       filtered against zeros and the next interval's taps would be wrong.
+     - moderate
+     - The load bit travels with each queued chip, and the specification
+       now says that the delay line is cleared when the ``fe_first`` chip
+       that took the load enters the filter.
+     - open: no bench run aims at this case
+   * - E2
+     - A ``CTRL`` write that disables adaptation, a ``TAP`` write or a
+       front-end reset that lands between a channel's 128th chip and its
+       pending update (up to 56 cycles) has no stated outcome.
+     - moderate
+     - open: the specification must say which values commit an update and
+       whether a ``TAP`` write waits for it
+     - open
+   * - E3
+     - The 10-cycle update was not derived. With an update of 18 cycles or
+       more, four updates in a row make channel 3 wait over 75 cycles and
+       lose a chip at full rate.
+     - moderate
+     - The specification now derives the worst wait (47 cycles, at most two
+       chips queued) and the margin to a lost chip.
+     - ``workload`` (all 16 channels at full rate, every word exact)
+   * - E4
+     - "In the equalizer" was not defined for an interval whose update is
+       still pending, so whether a later ``fe_first`` overflows was open.
+     - minor
+     - Defined: from the acceptance of an interval's ``fe_first`` chip until
+       that chip leaves the filter, and a pending update counts for nothing.
+     - open: no bench run reaches the rule
+   * - E5
+     - After four queued updates, two one-chip intervals and crossing jitter
+       can make a third ``fe_first`` find two intervals in the equalizer. The
+       specification does not say whether the dropped ``fe_first`` still
+       advances interval and hop, takes a pending load, or how ``DROPS`` and
+       ``SKIPS`` count it.
+     - minor
+     - open
+     - open
+   * - E6
+     - The new overflow rule stands only in the specification, and nothing
+       states that traffic within the interface never fills the equalizer
+       input, so a bench cannot judge a ``DROPS`` count at full rate.
+     - minor
+     - open: the rule and its guarantee belong in the interface
+     - open

@@ -45,8 +45,10 @@ Equalizer
 
 Each channel has an 8-tap complex FIR filter. Its input x[n] is the channel's
 chips in the order they were accepted, 12-bit I and Q. Chips before the
-alignment load took effect count as 0, and the delay line is cleared when a
-load takes effect. The output is
+alignment load took effect count as 0. The delay line is cleared in chip
+order, when the ``fe_first`` chip that took the load enters the filter, so
+chips of the earlier interval that are still queued are filtered with their
+own history. The output is
 
 .. code-block:: none
 
@@ -89,7 +91,13 @@ filters one chip in 4 core cycles, two taps a cycle. A tap update takes 10
 cycles of the datapath, which starts it once the channel's 128th chip has left
 the filter. The channel's next chip waits until the update is done. Four
 channels at full rate use 16 of every 25 cycles for chips, so the four updates
-of an interval are absorbed within a few chip periods.
+of an interval are absorbed within a few chip periods. In the worst case all
+four channels reach their 128th chip within four cycles. The last channel's
+update then ends 56 cycles after its 128th chip was accepted, and a chip of
+that channel waits at most 47 cycles in its queue, so the queue holds at most
+two chips of 128-chip intervals at up to 5.12 Mchip/s. A chip would be lost
+only after 75 cycles (three chip periods), which an update of 18 cycles or
+more could reach.
 
 Each channel has its own input queue of three chips between the front-end
 crossing and the datapath. A chip leaves the queue at the end of its last
@@ -98,6 +106,9 @@ kept once per interval, for at most two intervals of a channel in the
 equalizer, from the queue to the filter output. The channel's equalizer input
 is full when its queue holds three chips, and also, for a chip with
 ``fe_first``, when two intervals of the channel are already in the equalizer.
+An interval counts as in the equalizer from the acceptance of its
+``fe_first`` chip until that chip leaves the filter, and a pending update
+counts for nothing.
 
 Chip buffer
 -----------
