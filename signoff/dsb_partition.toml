@@ -108,9 +108,9 @@ output_ns = [0.0, 3.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# the outline at RTL freeze, 1,100.64 x 2,105.46 um, which the partitions' starting
-# utilization set (runs, Both levels to GDS, first pass); it stays over the 7 mm2 of the
-# requirements, which signoff/pending lists
+# the outline of 1,100.64 x 1,916.46 um that the partition's starting utilization sets
+# after the area rework (runs, Area by unit); the block stays over the 7 mm2 of the
+# requirements, which signoff/pending lists under the top's goal
 [[goal]]
 figure = "die_area_um2"
-max = 2317400
+max = 2109300

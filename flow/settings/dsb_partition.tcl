@@ -5,8 +5,8 @@ set clock_gate_cell sg13g2_slgcp_1
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*}
 
 # floorplan
-set die_area {0 0 1100.64 2105.46}
-set core_area {4.8 3.78 1095.84 2101.68}
+set die_area {0 0 1100.64 1916.46}
+set core_area {4.8 3.78 1095.84 1912.68}
 set tracks {
   Metal1    {0.0 0.48 0.0 0.42}
   Metal2    {0.0 0.48 0.0 0.42}
@@ -26,10 +26,10 @@ set top_signal_layer Metal5
 # upper half passes it
 set macro_halo 10
 set macros {
-  cb0 {pattern *u_cb0* location {113.28 1893.78} orientation R0}
-  cb1 {pattern *u_cb1* location {570.24 1893.78} orientation R0}
-  cb2 {pattern *u_cb2* location {4.8 1232.28} orientation MX}
-  cb3 {pattern *u_cb3* location {679.2 903.42} orientation MX}
+  cb0 {pattern *u_cb0* location {113.28 1704.78} orientation R0}
+  cb1 {pattern *u_cb1* location {570.24 1704.78} orientation R0}
+  cb2 {pattern *u_cb2* location {4.8 1043.28} orientation MX}
+  cb3 {pattern *u_cb3* location {679.2 714.42} orientation MX}
   trk {pattern *u_trk* location {570.24 60.48} orientation MX}
 }
 set macro_orientations {R0 MX}

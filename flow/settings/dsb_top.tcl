@@ -6,8 +6,8 @@ set clock_gate_cell sg13g2_slgcp_1
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*}
 
 # floorplan
-set die_area {0 0 4540.8 2400.3}
-set core_area {4.8 3.78 4536.0 2396.52}
+set die_area {0 0 4540.8 2211.3}
+set core_area {4.8 3.78 4536.0 2207.52}
 set tracks {
   Metal1    {0.0 0.48 0.0 0.42}
   Metal2    {0.0 0.48 0.0 0.42}
