@@ -1,14 +1,16 @@
 Floorplan
 =========
 
-The die is a rectangle of 4,540.8 x 2,400.3 um (10.9 mm2, 1.89:1), with the
+The die is a rectangle of 4,540.8 x 2,211.3 um (10.04 mm2, 2.05:1), with the
 long edge to the south. The four partitions stand in one row, ``u_part3`` to
 ``u_part0`` from west to east, above a strip of top logic along the south
 edge. The plan's outline of about 3,780 x 1,760 um was sized for 0.52 mm2 of
 cells a partition. Trial synthesis gave 0.998 mm2 at 12 lanes, and 1.145 mm2
-with scan, so the outline is sized from that measured area (see the runs'
-records). It is larger than the 7 mm2 that the requirements allow, which is
-an open item.
+with scan, so the outline was sized from that measured area (see the runs'
+records). The area rework of the partition (one shared equalizer datapath,
+smaller writer and tracker) brought it to 0.952 mm2 with scan, and the
+partition to 189 um less height. The die is still larger than the 7 mm2 that
+the requirements allow, which is an open item (see Area budget below).
 
 Sizes
 -----
@@ -24,10 +26,10 @@ and result buses is 2 x 416.64 + 40 + 2 x 10 = 893.3 um wide.
      - size
      - content
    * - die
-     - 4,540.8 x 2,400.3 um
+     - 4,540.8 x 2,211.3 um
      - four partitions, the strip
    * - partition
-     - 1,100.64 x 2,105.46 um (2.317 mm2)
+     - 1,100.64 x 1,916.46 um (2.109 mm2)
      - five macros, lanes, equalizer, tracker, crossings
    * - channel between partitions
      - 39.84 um
@@ -36,13 +38,60 @@ and result buses is 2 x 416.64 + 40 + 2 x 10 = 893.3 um wide.
      - 4,540.8 x 283.5 um below the partitions
      - top logic, ``cs0`` and ``cs1``
 
-A partition holds 1.145 mm2 of cells with scan. At the starting utilization of
-62% that needs 1.85 mm2 of placeable area, and with the five macros and their
-halos (0.461 mm2) 2.31 mm2. The width of 1,100.64 um makes the partitions
+A partition holds 0.952 mm2 of cells with scan at synthesis, and about 5%
+more after repair and the clock tree. At the starting utilization of 62% that
+needs about 1.6 mm2 of placeable area, and with the five macros and their
+halos (0.461 mm2) 2.1 mm2. The height is a whole number of Metal5 strap
+pitches (37.8 um) less than the first outline's, so the macros keep their
+places relative to the straps. The width of 1,100.64 um makes the partitions
 repeat every 1,140.48 um, twelve pitches of the TopMetal1 straps, so the top's
 straps land on the partitions' supply pins, and leaves channels of 39.84 um,
 within the 40 um that the requirements allow. The height follows from the
 area.
+
+Area budget
+-----------
+
+The requirements allow a die of 7 mm2. At about 2:1 with the south edge long
+that is 3,741.7 x 1,870.8 um. The row of four partitions keeps the margins
+of today's die, 9.36 um at the east and west edges and 11.34 um between the
+partitions and the strip, and channels of 39.84 um. A partition can then be
+(3,741.7 - 2 x 9.36 - 3 x 39.84) / 4 = 900.9 um wide, which still takes a
+chip-buffer pair side by side (893.3 um). The strip keeps its height of
+283.5 um, which ``cs0`` and ``cs1`` with their halos need, so a partition is
+1,870.8 - 283.5 - 11.34 = 1,576.0 um tall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outline
+     - macros with halos
+     - placeable
+     - cells at 62%, with scan
+   * - partition
+     - 900.9 x 1,576.0 um (1.420 mm2)
+     - 5 x 0.0923 = 0.461 mm2
+     - 0.958 mm2
+     - 0.594 mm2
+   * - top strip
+     - 3,741.7 x 283.5 um (1.061 mm2)
+     - 2 x 0.0923 = 0.185 mm2
+     - 0.876 mm2
+     - 0.543 mm2
+
+The budget is therefore about 0.59 mm2 of cells with scan a partition at the
+first placement, and 0.54 mm2 at the top. Repair and the clock tree add some
+5% between synthesis and the routed database.
+
+The top, at 0.278 mm2 with scan, is within its share. The partition held
+1.174 mm2 with scan at synthesis before the area rework and 0.952 mm2 after
+it, still 1.6 times its share. The equalizer's per-channel registers (954 a
+channel, most of them taps, delay line, tap correlations and despread sum)
+alone take 0.24 mm2 with scan, and the registers of the configuration,
+writer and read side another 0.21 mm2, most of them specified registers,
+interval information and lane accumulators. The runs' records give what
+limits each unit.
 
 Partition
 ---------
@@ -68,16 +117,16 @@ partition's pins on its south edge.
      - origin (um)
      - orientation
    * - ``cb0``
-     - 113.28, 1,893.78
+     - 113.28, 1,704.78
      - R0
    * - ``cb1``
-     - 570.24, 1,893.78
+     - 570.24, 1,704.78
      - R0
    * - ``cb2``
-     - 4.8, 1,232.28
+     - 4.8, 1,043.28
      - MX
    * - ``cb3``
-     - 678.72, 903.42
+     - 679.2, 714.42
      - MX
    * - ``trk``
      - 570.24, 60.48
