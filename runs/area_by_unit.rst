@@ -153,3 +153,85 @@ The top is within the 0.35 mm2 that the outline leaves it (see the floorplan
 chapter of the documents, section Area budget). The partition, at 1.174 mm2
 with scan, is about twice its budget of 0.59 mm2, and its equalizers alone
 exceed it.
+
+Rework for area
+---------------
+
+Three changes were made side by side, each written into the specification
+before the RTL, and the partition was synthesized again in the same way
+(``build/breakdown`` of the rework's merge).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flip-flops before
+     - after
+     - with scan before (um2)
+     - after (um2)
+   * - equalizer (4, then 1 datapath and 4 channel states)
+     - 5,260
+     - 4,101
+     - 602,787
+     - 497,270
+   * - tracker
+     - 991
+     - 531
+     - 169,762
+     - 105,918
+   * - read side
+     - 1,683
+     - 1,612
+     - 159,547
+     - 158,609
+   * - writer
+     - 1,204
+     - 932
+     - 126,267
+     - 81,681
+   * - configuration
+     - 739
+     - 707
+     - 75,654
+     - 71,416
+   * - front-end input
+     - 385
+     - 351
+     - 38,539
+     - 36,316
+   * - partition
+     - 10,266
+     - 8,238
+     - 1,174,238
+     - 952,422
+
+Cells at synthesis fell from 63,821 to 52,080 with the hierarchy kept.
+
+Shared equalizer. One datapath filters a chip in four cycles, two taps a
+cycle on eight multipliers, and updates a channel's taps in ten cycles on
+the same multipliers. Each channel keeps its taps, a delay line and a
+correlation ring that turn so that the operands stand at fixed places, its
+despread sum, counters and a queue of three chips fed straight from the
+crossing. Sharing saves the pipeline, the control and the operand selects of
+three equalizers, but no multiplier work, since the function needs 32
+multiplier cycles a chip either way. What is left is mostly the 954
+registers of each channel's state (0.24 mm2 with scan for four), which the
+function needs at the specified widths.
+
+Word widths. A study of the equalizer's words against the reference model
+(:doc:`equalizer_precision`) found that the tap correlations could lose four
+bits and the despread sum four, at 0.047 dB worst loss of the reference
+error power, which saves 82 registers a channel (about 0.02 mm2 a
+partition). The change was not made, since it would change every tap value
+that the testbench checks for 2% of the partition.
+
+Writer, tracker and read side. The writer keeps one chip pair a channel and
+a three-bit queue entry, the tracker takes a code every four cycles with one
+multiplier for each product (:doc:`tracker_read_area`), and one lane group
+serves twelve lanes. The lane hold registers, the macro data registers and
+the specified registers stay.
+
+The rework leaves the partition 1.6 times its share of a 7 mm2 die (see the
+floorplan chapter of the documents, section Area budget). The outline was
+shortened by 189 um to keep the starting utilization, which gives a die of
+10.04 mm2; the miss stays listed under the top's goal.
