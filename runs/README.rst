@@ -137,6 +137,46 @@ the slow corner unless a column says otherwise.
      -
      -
      - 1.111 mm2 of cells with scan
+   * - :doc:`area_by_unit`, before the rework
+     - ``c000d03``
+     - partition
+     - synthesis, hierarchy kept
+     -
+     -
+     -
+     -
+     -
+     - 1.174 mm2 of cells with scan
+   * - :doc:`area_by_unit`, after the rework
+     - ``634ff40``
+     - partition
+     - synthesis, hierarchy kept
+     -
+     -
+     -
+     -
+     -
+     - 0.952 mm2 of cells with scan
+   * - :doc:`area_rework_build`
+     - ``c358738``
+     - partition
+     - GDS
+     - +0.058 ns
+     - 0
+     - +0.072 ns
+     - 3 tracks over adjusted capacity
+     - 0
+     - 63,774 cells, 2.109 mm2 outline
+   * - :doc:`area_rework_build`
+     - ``c358738``
+     - top
+     - GDS
+     - +0.618 ns
+     - 0
+     - +0.090 ns
+     - 42 tracks over adjusted capacity
+     - 0
+     - 15,400 cells, 10.04 mm2 die
 
 The word widths of the equalizer were studied by simulation alone, outside
 the flow, in :doc:`equalizer_precision`.
