@@ -167,6 +167,12 @@ no back-pressure intervenes, as long as the tracker keeps pace with the
 passes (see Code tracker). That is 2,816 cycles at the 12 lanes that the
 partition is built with.
 
+``LANES`` is the value of 12 to 43 that brings the block nearest to about
+133,000 cells as placed, since more lanes only add cells. At 12 lanes the
+block holds about 270,000 cells as routed (63,800 a partition and 15,400 at
+the top, fill aside), so the planned 29,000 cells a partition and 17,000 at
+the top do not hold for this design, and 12 is the value.
+
 The read pipeline has the stages below. A read and its chips travel with a
 valid bit, so a read that yields a cycle still reaches the lanes exactly four
 cycles after its address.
