@@ -53,6 +53,19 @@ synthesis reported, from ``u_eq.job_select`` through the operand select and a
 multiplier into ``term_low_im``; it is the first candidate for a pipeline
 register if later work costs margin.
 
+Sign-off's antenna check fails at the top on one net, although the router's
+own check reported none::
+
+   fail nets: 1 nets break an antenna rule: net1806 on Metal4 at
+   u_part1/cfg_req_addr[5] (ratio 299.99, at most 200.00)
+
+The partition's abstract gives each input pin its gate area on Metal5 only
+(``ANTENNAGATEAREA 0.109200 LAYER Metal5``), which is the likely reason that
+the top's router does not weigh the Metal4 wire against it; this is not yet
+confirmed. The previous layout passed the same check. The item is listed,
+and the mend (a diode beside each partition input pin, or the gate area on
+every layer of the abstract) is the next layout change.
+
 The partition's register spread fell from 0.309 to 0.162 ns with the smaller
 outline and stays listed against the 0.15 ns bound. Overflow against adjusted
 capacity is not zero at either level, as before; detailed routing is clean.
