@@ -4,8 +4,9 @@ Both levels to GDS after the area rework
 Run: ``make -k -j3 ci`` from an empty build folder on the RTL of the area
 rework (shared equalizer, smaller writer and tracker) with the shorter
 partition outline of commit ``c358738``, at four threads a stage and eight
-for detailed routing. The flow took about 15 minutes for both levels, the
-whole of ``make ci`` about 30.
+for detailed routing. The flow took about 10 minutes for both levels, the
+whole of ``make -k -j3 ci`` about 20 (the first pass of it failed only on the
+top's antenna item below, which was then listed).
 
 .. list-table::
    :header-rows: 1
