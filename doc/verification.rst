@@ -30,22 +30,29 @@ the specification, not from the RTL. It does not look inside the design.
        and gives the activity for power
    * - ``small_grants``
      - 512 small grants spread over the channels, with modems moved between
-       channels
+       channels, and a cut interval whose slot must be free for the fourth
+       interval after it
    * - ``phases``
      - channels offset in interval phase and hop, at mixed chip rates, one
-       idle, two starting mid-frame, and a list held until the time-out
+       idle, three starting mid-frame (one at interval 7 of a frame of 10),
+       and a list held until the time-out
    * - ``equalizer``
      - channels with known echoes, bit-exact taps, a falling reference error,
-       and a hop that steps through all 128 offsets
+       a hop that steps through all 128 offsets, and frame numbers that wrap
+       after 255 or lie above 127
    * - ``grant_window``
      - grants of frame F+2 sent while F drains with ``dm_ready`` high 55% of
        cycles, and configuration reads of an idle channel
    * - ``mac_cuts``
-     - packets cut by each reset in each word of a write and a read-back,
-       then a packet in the first cycle after the reset
+     - the register map, every channel register and tap read twice after
+       its writes, packets cut by each reset in each word of a write and a
+       read-back, then a packet in the first cycle after the reset
    * - ``overrun``
      - overruns and short intervals: an interval is complete and exact or
-       absent, and the counters agree
+       absent, and the counters agree; the first channel of each group is
+       last in phase, so that other channels release each slot number first.
+       Each counter is then cleared alone and must read 0 while the same
+       counter of every other channel keeps its value
    * - ``resets``
      - each reset alone in mid-traffic, then an access in the first cycle
        after it ends

@@ -1329,6 +1329,33 @@ package dsb_bench_pkg;
       end
     endtask
 
+    // clears of one counter at a time in every partition, once the counters are still: a clear zeroes its own
+    // counter and leaves the same counter of every other channel as it was
+    task automatic check_counter_clears();
+      int first_read [4];
+      bit [31:0] previous;
+      for (int part = 0; part < 4; part++) begin
+        for (int r = REG_DROPS; r <= REG_INTERVALS; r++) begin
+          for (int local_channel = 0; local_channel < 4; local_channel++)
+            issue_read(channel_address(4 * part + local_channel, r), 0, "", first_read[local_channel]);
+          wait_reads();
+          for (int local_channel = 0; local_channel < 4; local_channel++)
+            if (r == REG_INTERVALS && read_data[first_read[local_channel]] == 0)
+              model.error($sformatf("INTERVALS of channel %0d is 0 before its clear", 4 * part + local_channel));
+          for (int cleared = 0; cleared < 4; cleared++) begin
+            mac_write(channel_address(4 * part + cleared, r), rng.next());
+            for (int local_channel = 0; local_channel < 4; local_channel++) begin
+              previous = read_data[first_read[local_channel]];
+              issue_read_expect(channel_address(4 * part + local_channel, r), (local_channel <= cleared) ? 32'd0 : previous,
+                                32'hFFFFFFFF, $sformatf("register %0d of channel %0d after clearing channel %0d", r,
+                                                        4 * part + local_channel, 4 * part + cleared));
+            end
+          end
+        end
+        wait_reads();
+      end
+    endtask
+
     task automatic check_coefficients(int channel, int count);
       int id;
       for (int q = 0; q < count; q++)
@@ -1545,6 +1572,10 @@ package dsb_bench_pkg;
       grant_mode = "small";
       grant_early = 1;
       invalid_percent = 4;
+      // a cut interval of channel 14 that must free its slot, which the fourth interval after it takes
+      plan_intervals[14] = 6;
+      plan_short_at[14] = 1;
+      plan_short_chips[14] = 60;
       send_bad_packets();
       check_register(TOP_BAD_PACKETS, "BAD_PACKETS after the bad headers");
       check_register(TOP_HOLD_TIMEOUT, "HOLD_TIMEOUT after the bad headers");
@@ -1576,12 +1607,16 @@ package dsb_bench_pkg;
         plan_hop_step[c] = rng.range(0, CODES - 1);
         plan_start_ns[c] = real'(rng.range(0, 2400)) * core_period;
       end
-      // two channels start in the middle of a frame, on coefficients written beforehand
+      // three channels start in the middle of a frame, on coefficients written beforehand, one of them at
+      // interval 7 of a frame of 10
       air_index[3] = 1;
       air_index[8] = 1;
+      air_index[1] = 7;
+      plan_frame_len[1] = 10;
       for (int q = 0; q < CODES; q++) begin
         mac_write(coef_address(3, q), {16'(rng.range(8000, 20000)), 16'(rng.range(-6000, 6000))});
         mac_write(coef_address(8, q), {16'(rng.range(8000, 20000)), 16'(rng.range(-6000, 6000))});
+        mac_write(coef_address(1, q), {16'(rng.range(8000, 20000)), 16'(rng.range(-6000, 6000))});
       end
       // one channel stays idle, aligned and enabled
       plan_active[6] = 0;
@@ -1620,7 +1655,7 @@ package dsb_bench_pkg;
       for (int c = 0; c < CHANNELS; c++) begin
         air_hop[c] = 8 * c;
         plan_hop_step[c] = 1;
-        air_frame[c] = (c < 8) ? 250 + c % 3 : c;
+        air_frame[c] = (c < 8) ? 250 + c % 3 : 120 + c;
       end
       for (int c = 0; c < CHANNELS; c++) begin
         plan_noise[c] = 8;
@@ -1816,6 +1851,7 @@ package dsb_bench_pkg;
     task automatic register_test();
       bit [31:0] value;
       int part;
+      int id;
       part = rng.range(0, 3);
       check_register(TOP_ID, "ID");
       mac_write(TOP_ID, 32'h12345678);
@@ -1851,6 +1887,21 @@ package dsb_bench_pkg;
         value = rng.next();
         mac_write(coef_address(c, rng.range(0, CODES - 1)), value);
       end
+
+      // every channel of every partition: a write changes only its own register, and a read changes none
+      for (int c = 0; c < CHANNELS; c++) begin
+        for (int r = 0; r < REG_ALIGN; r++)
+          mac_write(channel_address(c, r), rng.next());
+        for (int k = 0; k < TAPS; k++)
+          mac_write(tap_address(c, k), rng.next());
+        for (int pass = 0; pass < 2; pass++) begin
+          for (int r = 0; r < REG_ALIGN; r++)
+            issue_read(channel_address(c, r), 1, $sformatf("register %0d of channel %0d, read %0d", r, c, pass), id);
+          for (int k = 0; k < TAPS; k++)
+            issue_read(tap_address(c, k), 1, $sformatf("TAP %0d of channel %0d, read %0d", k, c, pass), id);
+        end
+      end
+      wait_reads();
       for (int r = 'h0C0; r <= 'h0C3; r++) begin
         mac_write(partition_address(part, r), rng.next());
         check_register(partition_address(part, r), "tracker setting");
@@ -1901,6 +1952,10 @@ package dsb_bench_pkg;
     task automatic test_overrun();
       deadline = 2.5e6;
       full_load_plan(9, 4);
+      // the first channel of each group starts last, so that after the stall the other channels release
+      // each slot number before it
+      for (int c = 0; c < CHANNELS; c++)
+        plan_start_ns[c] = real'((c + 3) % 4) * fe_period * 5.0;
       grant_mode = "narrow";
       grant_early = 1;
       plan_short_at[9] = 6;
@@ -1927,6 +1982,7 @@ package dsb_bench_pkg;
       check_counters();
       check_coefficients(1, 64);
       check_coefficients(14, 32);
+      check_counter_clears();
     endtask
 
     task automatic stop_grants();
