@@ -127,3 +127,13 @@ the slow corner unless a column says otherwise.
      - 29 tracks over adjusted capacity, none over raw
      - 0
      - 0.311 mm2 of cells
+   * - :doc:`bench_mutants`
+     - ``0cd35cf``
+     - both
+     - RTL testbench and mutants
+     -
+     -
+     -
+     -
+     -
+     -
