@@ -141,6 +141,10 @@ the slow corner unless a column says otherwise.
      - ``c000d03``
      - partition
      - synthesis, hierarchy kept
+   * - :doc:`bench_mutants`
+     - ``0cd35cf``
+     - both
+     - RTL testbench and mutants
      -
      -
      -
@@ -180,3 +184,4 @@ the slow corner unless a column says otherwise.
 
 The word widths of the equalizer were studied by simulation alone, outside
 the flow, in :doc:`equalizer_precision`.
+     -
