@@ -5,7 +5,10 @@ The last whole sign-off runs of both levels left seven survivors at the
 partition and eight at the top. Each was worked through against the
 specification. Where a behaviour that the specification states is broken, a
 check or stimulus was added to one of the nine runs. Where none is, the reason
-is given below. Afterwards the mutants were run again on both levels:
+is given below. Afterwards the mutants were run again on both levels, on the
+RTL before the area rework (the rework's RTL has other mutants, and its
+mutant runs are still to do); the added checks pass the nine runs on the
+reworked RTL too:
 
 .. code-block:: none
 
