@@ -84,13 +84,13 @@ endef
 
 $(foreach level,partition top,$(eval $(call level_rules,$(level))))
 
-$(foreach level,partition top,$(eval $(call stage_rules,$(level),floorplan,$$($(level)_DIR)/synth.v \
+$(foreach level,partition top,$(eval $(call stage_rules,$(level),floorplan,flow/outline.tcl $$($(level)_DIR)/synth.v \
   $(foreach view,$($(level)_VIEWS),$(view).lef $(view)_slow.lib))))
-$(foreach level,partition top,$(eval $(call stage_rules,$(level),macros,$$($(level)_DIR)/floorplan.odb)))
-$(foreach level,partition top,$(eval $(call stage_rules,$(level),pins,$$($(level)_DIR)/macros.odb)))
+$(foreach level,partition top,$(eval $(call stage_rules,$(level),macros,flow/outline.tcl $$($(level)_DIR)/floorplan.odb)))
+$(foreach level,partition top,$(eval $(call stage_rules,$(level),pins,flow/outline.tcl $$($(level)_DIR)/macros.odb)))
 $(foreach level,partition top,$(eval $(call stage_rules,$(level),pdn,$$($(level)_DIR)/pins.odb)))
 $(foreach level,partition top,$(eval $(call stage_rules,$(level),scan,$$($(level)_DIR)/pdn.odb)))
-$(foreach level,partition top,$(eval $(call stage_rules,$(level),place,$$($(level)_DIR)/scan.odb)))
+$(foreach level,partition top,$(eval $(call stage_rules,$(level),place,flow/outline.tcl $$($(level)_DIR)/scan.odb)))
 
 $(foreach level,partition top,$(eval $(call stage_rules,$(level),stitch,$$($(level)_DIR)/place.odb)))
 $(foreach level,partition top,$(eval $(call stage_rules,$(level),cts,$$($(level)_DIR)/stitch.odb)))

@@ -13,5 +13,8 @@ read_def $out/final.def
 # the whole level, then its south edge with the pins
 save_image -width $image_width $out/final.png
 
-lassign $die_area x1 y1 x2 y2
+set die [[ord::get_db_block] getDieArea]
+set x1 [ord::dbu_to_microns [$die xMin]]
+set y1 [ord::dbu_to_microns [$die yMin]]
+set x2 [ord::dbu_to_microns [$die xMax]]
 save_image -area [list $x1 $y1 [expr {min($x2, $x1 + 1000)}] [expr {$y1 + 300}]] -width 1500 $out/final_south.png

@@ -21,6 +21,38 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# at the top the TopMetal1 straps start from the westmost supply pin of the partitions,
+# whose spacing is a whole number of strap pitches, so every strap lands on a partition's pin
+if {[info exists partition_master]} {
+  set layer [[ord::get_db_tech] findLayer $supply_pin_layer]
+  set first {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} {
+      continue
+    }
+    set transform [$inst getTransform]
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] eq $layer} {
+            set rect [odb::Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            $transform apply $rect
+            lappend first [$rect xMin]
+          }
+        }
+      }
+    }
+  }
+  set core_x [[$block getCoreArea] xMin]
+  set pitch [dict get $topmetal1_straps pitch]
+  set offset [expr {fmod([ord::dbu_to_microns [tcl::mathfunc::min {*}$first]] - [ord::dbu_to_microns $core_x], $pitch)}]
+  dict set topmetal1_straps offset [expr {round($offset * 1000) / 1000.0}]
+  puts "TopMetal1 straps from [dict get $topmetal1_straps offset] um past the core edge, every $pitch um"
+}
+
 # rails, Metal5 straps across the rows and TopMetal1 straps as the supply pins; the
 # rails and the Metal5 straps both run along the rows, so each joins the TopMetal1 straps
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins $supply_pin_layer

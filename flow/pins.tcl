@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/outline.tcl
 
 read_db $out/macros.odb
 set block [ord::get_db_block]
@@ -24,11 +25,31 @@ set die_top [ord::dbu_to_microns [$die yMax]]
 set die_right [ord::dbu_to_microns [$die xMax]]
 set listed {}
 
+# a span end is an anchor and an offset from it: the edge's start, end or centre, or a
+# macro, whose halo's near side counts
+proc span_point {block edge point} {
+  global macros macro_halo die_top die_right
+  lassign $point anchor offset
+  set length [expr {$edge in {south north} ? $die_right : $die_top}]
+  switch $anchor {
+    start { set at 0.0 }
+    end { set at $length }
+    centre { set at [expr {$length / 2.0}] }
+    default {
+      set box [[macro_instance $block $anchor [dict get $macros $anchor]] getBBox]
+      set near [expr {$edge in {south north} ? [$box xMin] : [$box yMin]}]
+      set at [expr {[ord::dbu_to_microns $near] - $macro_halo}]
+    }
+  }
+  expr {$at + $offset}
+}
+
 # even steps over each group's span, in the order written
 foreach {group spec} $pin_groups {
   set edge [dict get $spec edge]
   set layer [dict get $spec layer]
-  lassign [dict get $spec span] first last
+  lassign [lmap point [dict get $spec span] {span_point $block $edge $point}] first last
+  puts [format "pins %s: %s edge from %.2f to %.2f um" $group $edge $first $last]
   set names [expand_ports [dict get $spec ports]]
   set step [expr {($last - $first) / double([llength $names] - 1)}]
   set index 0

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/outline.tcl
 
 read_db $out/scan.odb
 read_libraries
@@ -15,7 +16,8 @@ if {[info exists regions]} {
       continue
     }
     set region [odb::dbRegion_create $block $name]
-    lassign [lmap value [dict get $spec box] {ord::microns_to_dbu $value}] x1 y1 x2 y2
+    set box [region_box $block $spec]
+    lassign [lmap value $box {ord::microns_to_dbu $value}] x1 y1 x2 y2
     odb::dbBox_create $region $x1 $y1 $x2 $y2
     set group [odb::dbGroup_create $region $name]
     set members 0
@@ -31,7 +33,7 @@ if {[info exists regions]} {
     if {$members == 0} {
       error "region $name: no cell matches [dict get $spec patterns]"
     }
-    puts "region $name: $members cells fenced"
+    puts [format "region %s: %d cells fenced in %.2f %.2f %.2f %.2f" $name $members {*}$box]
   }
 }
 

@@ -1,5 +1,6 @@
 set kit $::env(KIT_DIR)
 source $::env(SETTINGS)
+source flow/outline.tcl
 
 read_lef $kit/lef/sg13g2_tech.lef
 read_lef $kit/lef/sg13g2_stdcell.lef
@@ -54,8 +55,15 @@ foreach key {top_layer top_supply_layer} {
   }
 }
 
-# macros and their keep-outs
+# macros and their keep-outs, each where the rules of the settings put it in this outline
 set halo [ord::microns_to_dbu $macro_halo]
+if {[catch {macro_places $block} places]} {
+  report "macro rules" 0 $places
+  set places {}
+  foreach {key spec} $macros {
+    dict set places $key {{} -1e6 -1e6 {}}
+  }
+}
 set macro_boxes {}
 set macro_count 0
 foreach inst [$block getInsts] {
@@ -88,7 +96,7 @@ foreach inst [$block getInsts] {
   set orient [$inst getOrient]
   report "macro $entry orientation" [expr {$orient in $macro_orientations && $orient eq [dict get $spec orientation]}] \
     "$orient, settings [dict get $spec orientation], allowed $macro_orientations"
-  lassign [dict get $spec location] x y
+  lassign [lrange [dict get $places $entry] 1 2] x y
   set moved [expr {max(abs([um [$box xMin]] - $x), abs([um [$box yMin]] - $y))}]
   report "macro $entry place" [expr {$moved < 0.01 && [$inst isFixed]}] \
     "[um [$box xMin]] [um [$box yMin]] [$inst getPlacementStatus], settings $x $y"
@@ -150,7 +158,7 @@ if {[info exists utilization_target]} {
 # regions by area
 if {[info exists regions]} {
   foreach {name spec} $regions {
-    set box [lmap value [dict get $spec box] {ord::microns_to_dbu $value}]
+    set box [lmap value [region_box $block $spec] {ord::microns_to_dbu $value}]
     lassign $box x1 y1 x2 y2
     set room [expr {($x2 - $x1) * double($y2 - $y1)}]
     foreach {macro kept} $keep_outs {

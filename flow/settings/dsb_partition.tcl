@@ -5,8 +5,14 @@ set clock_gate_cell sg13g2_slgcp_1
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*}
 
 # floorplan
-set die_area {0 0 1100.64 2105.46}
-set core_area {4.8 3.78 1095.84 2101.68}
+# the core holds the synthesized cells grown by the scan swap (1.148 on the present
+# netlist) at the starting utilization, beside the five macros with their halos. Its
+# width is a whole number of TopMetal1 strap pitches less the channel between partitions
+set scan_area_factor 1.15
+set utilization_target 0.62
+set aspect 1.9
+set core_margins {4.8 3.78}
+set channel_max 40
 set tracks {
   Metal1    {0.0 0.48 0.0 0.42}
   Metal2    {0.0 0.48 0.0 0.42}
@@ -22,15 +28,16 @@ set top_signal_layer Metal5
 # macros
 # pair 0 along the north edge with its pins facing south, pair 1 mirrored below the
 # lanes with its pins facing north, and trk by the tracker above the pin band; pair 1
-# stands against the side edges, since every vertical wire between the pins and the
-# upper half passes it
+# stands against the side edges, staggered, since every vertical wire between the pins
+# and the upper half passes it. A lower macro's foot is given as a share of the core height
 set macro_halo 10
+set pair_gap 40
 set macros {
-  cb0 {pattern *u_cb0* location {113.28 1893.78} orientation R0}
-  cb1 {pattern *u_cb1* location {570.24 1893.78} orientation R0}
-  cb2 {pattern *u_cb2* location {4.8 1232.28} orientation MX}
-  cb3 {pattern *u_cb3* location {679.2 903.42} orientation MX}
-  trk {pattern *u_trk* location {570.24 60.48} orientation MX}
+  cb0 {pattern *u_cb0* x {pair west} y north orientation R0}
+  cb1 {pattern *u_cb1* x {pair east} y north orientation R0}
+  cb2 {pattern *u_cb2* x west y {share 0.5856} orientation MX}
+  cb3 {pattern *u_cb3* x east y {share 0.4288} orientation MX}
+  trk {pattern *u_trk* x {under cb1} y {above 56.7} orientation MX}
 }
 set macro_orientations {R0 MX}
 set row_min_width 10
@@ -40,7 +47,7 @@ set pin_groups {
   south {
     edge south
     layer Metal4
-    span {20 1080}
+    span {{start 20} {end -20}}
     ports {
       clk_fe rst_fe_n clk_core rst_core_n scan_en test_mode scan_in[0:3] scan_out[0:3]
       fe_valid fe_ready fe_data[0:23] fe_chan[0:1] fe_first
@@ -87,7 +94,6 @@ set port_buffer_cell sg13g2_buf_2
 
 # placement
 set place_density 0.70
-set utilization_target 0.62
 set utilization_tolerance 0.05
 
 # clock tree

@@ -6,8 +6,14 @@ set clock_gate_cell sg13g2_slgcp_1
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*}
 
 # floorplan
-set die_area {0 0 4540.8 2400.3}
-set core_area {4.8 3.78 4536.0 2396.52}
+# the partitions stand in a row a whole number of strap pitches apart, above a strip that
+# holds the top's cells at the placement density, or the memories' row and the band above
+# it where part0's buses pass them, whichever is higher
+set scan_area_factor 1.15
+set core_margins {4.8 3.78}
+set channel_max 40
+set strip_band 67
+set die_aspect_range {1.8 2.2}
 set tracks {
   Metal1    {0.0 0.48 0.0 0.42}
   Metal2    {0.0 0.48 0.0 0.42}
@@ -21,8 +27,8 @@ set signal_layers Metal2-TopMetal1
 set top_signal_layer TopMetal1
 
 # macros
-# the partitions stand in one row in the order of the front-end groups on the pins, with
-# 40 um channels. cs0 and cs1 stand at the east end of the strip on its south edge, pins
+# the partitions stand in one row in the order of the front-end groups on the pins, centred
+# on the die. cs0 and cs1 stand at the east end of the strip on its south edge, pins
 # facing north. At the centre they split the reassembler from the code table, and the
 # 640 nets that cross the centre overflowed the bands beside them by 9,680 tracks; at the
 # east end only part0's buses and the mac link pass them, over Metal5 and a 67 um band.
@@ -30,12 +36,12 @@ set top_signal_layer TopMetal1
 # leaves the rails there cut off from the grid
 set macro_halo 10
 set macros {
-  part3 {master dsb_partition pattern u_part3 location {9.6 283.5} orientation R0}
-  part2 {master dsb_partition pattern u_part2 location {1150.08 283.5} orientation R0}
-  part1 {master dsb_partition pattern u_part1 location {2290.56 283.5} orientation R0}
-  part0 {master dsb_partition pattern u_part0 location {3431.04 283.5} orientation R0}
-  cs0   {pattern *u_cs0* location {3683.04 15.12} orientation MX}
-  cs1   {pattern *u_cs1* location {4119.36 15.12} orientation MX}
+  part3 {master dsb_partition pattern u_part3 x {row 0 4} y die_north orientation R0}
+  part2 {master dsb_partition pattern u_part2 x {row 1 4} y die_north orientation R0}
+  part1 {master dsb_partition pattern u_part1 x {row 2 4} y die_north orientation R0}
+  part0 {master dsb_partition pattern u_part0 x {row 3 4} y die_north orientation R0}
+  cs1   {pattern *u_cs1* x east y south orientation MX}
+  cs0   {pattern *u_cs0* x {west_of cs1} y south orientation MX}
 }
 set macro_orientations {R0 MX}
 set row_min_width 10
@@ -47,7 +53,7 @@ set pin_groups {
   frontend {
     edge south
     layer Metal4
-    span {40 2230}
+    span {{start 40} {centre -40}}
     ports {
       fe3_valid fe3_ready fe3_data[0:23] fe3_chan[0:1] fe3_first
       fe2_valid fe2_ready fe2_data[0:23] fe2_chan[0:1] fe2_first
@@ -58,7 +64,7 @@ set pin_groups {
   backend {
     edge south
     layer Metal4
-    span {2310 3600}
+    span {{centre 40} {cs0 -73}}
     ports {
       dm_valid dm_ready dm_data[0:47]
       mac_in_valid mac_in_ready mac_in_data[0:31]
@@ -68,7 +74,7 @@ set pin_groups {
   control {
     edge west
     layer Metal3
-    span {20 260}
+    span {{start 20} {part3 -13.5}}
     ports {
       clk_core clk_fe clk_mac rst_core_n rst_fe_n rst_mac_n scan_en test_mode
       scan_in[0:19] scan_out[0:19]
@@ -77,12 +83,11 @@ set pin_groups {
 }
 
 # power grid
-# the TopMetal1 straps repeat every 95.04 um, a tenth of the partitions' spacing, and lie
-# on the partitions' own straps, the first at the partition origin (9.6 um) plus the
-# partition's core margin (4.8 um) and strap offset (20 um), less the core margin here
+# the TopMetal1 straps repeat every 95.04 um, a whole fraction of the partitions' spacing,
+# and their offset is taken from the partitions' own straps in the power grid stage
 set rail_width 0.44
 set metal5_straps {width 1.8 spacing 17.1 pitch 37.8 offset 9.45}
-set topmetal1_straps {width 4.0 spacing 43.52 pitch 95.04 offset 29.6}
+set topmetal1_straps {width 4.0 spacing 43.52 pitch 95.04}
 set supply_pin_layer TopMetal1
 set memory_supply_layer Metal4
 
@@ -121,11 +126,12 @@ set place_density 0.50
 # mac link, parser and dm_ registers in the east. The placer closes a fenced region to
 # every cell outside its group, and synthesis leaves most gates unnamed, so only the
 # slices are fenced, in a band behind their pins. The floorplan check holds each region
-# to its share of cells and its named modules to their region.
+# to its share of cells and its named modules to their region. A box is given in shares
+# of the strip's width and height.
 set regions {
-  west   {box {4.8 3.78 2230 60} fence 1 patterns {u_fe_slice*}}
-  centre {box {1700 3.78 2900 273.5} fence 0 patterns {u_code_table.* u_reassembler.g_cursor*}}
-  east   {box {2900 3.78 4536.0 273.5} fence 0 patterns {u_mac.* u_parser.* u_reassembler.u_dm_out.*}}
+  west   {box {0 0 0.491 0.208} fence 1 patterns {u_fe_slice*}}
+  centre {box {0.3741 0 0.6389 1} fence 0 patterns {u_code_table.* u_reassembler.g_cursor*}}
+  east   {box {0.6389 0 1 1} fence 0 patterns {u_mac.* u_parser.* u_reassembler.u_dm_out.*}}
 }
 set region_utilization_max 0.70
 set region_members_min 0.90
