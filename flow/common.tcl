@@ -45,6 +45,30 @@ proc set_route_capacity {} {
   }
 }
 
+# names of new cells and nets leave out the brackets of bus bits, which the netlist,
+# DEF and SPEF writers escape apart
+proc plain_name {name} {
+  string map {[ _ ] {}} $name
+}
+
+# a port's own buffer beside its pin, kept dont_touch, because the timing repair of later
+# steps removed such buffers where nothing else held them
+proc port_buffer {block bterm input output} {
+  global port_buffer_cell
+  set master [[ord::get_db] findMaster $port_buffer_cell]
+  set buffer [odb::dbInst_create $block $master [plain_name [$bterm getName]]_buffer]
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+  $buffer setDoNotTouch 1
+  return $buffer
+}
+
 proc save_stage {stage} {
   global out
   write_db $out/$stage.odb

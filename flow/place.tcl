@@ -40,6 +40,44 @@ if {[info exists regions]} {
 # every port meets a buffer of its own, which the placer puts beside the pin
 buffer_ports
 
+# buffer_ports leaves out inputs under case analysis, such as the top's scan inputs into
+# the partitions, which switch in the shift mode; these get their buffer here. Every port
+# buffer is kept dont_touch, since the timing repair within global placement took out
+# the one on the top's mac_out_ready
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set added 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {![llength $iterms]} {
+    continue
+  }
+  set inst [[lindex $iterms 0] getInst]
+  if {[llength $iterms] == 1 && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    continue
+  }
+  if {[$bterm getIoType] ne "INPUT"} {
+    error "output [$bterm getName] has no buffer of its own"
+  }
+  set buffered [odb::dbNet_create $block [plain_name [$bterm getName]]_buffered]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  port_buffer $block $bterm $net $buffered
+  incr added
+}
+puts "port buffers: $added added beside those of buffer_ports"
+
 global_placement -density $place_density -timing_driven -routability_driven
 detailed_placement
 check_placement

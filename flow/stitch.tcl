@@ -126,27 +126,6 @@ proc lockup {block inst} {
   return $net
 }
 
-# names of new cells and nets leave out the brackets of bus bits, which the netlist,
-# DEF and SPEF writers escape apart
-proc plain_name {name} {
-  string map {[ _ ] {}} $name
-}
-
-# each scan port meets a buffer of its own beside its pin, as the other ports do
-set port_buffer_master [$db findMaster $port_buffer_cell]
-proc port_buffer {block bterm input output} {
-  global port_buffer_master
-  set buffer [odb::dbInst_create $block $port_buffer_master [plain_name [$bterm getName]]_buffer]
-  set pin [$bterm getBBox]
-  set core [$block getCoreArea]
-  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax])}]
-  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax])}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm X] connect $output
-}
-
 # stitching
 set report [open $out/scan_chains.txt w]
 puts $report "# written by flow/stitch.tcl: chain, port in, port out, length, lockup latches, then the cells from scan in to scan out"
@@ -189,6 +168,7 @@ foreach port $scan_ports end $ends {
         set input [$iterm getNet]
       }
     }
+    $driver setDoNotTouch 0
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $old
     set old $input
