@@ -110,8 +110,12 @@ proc mean_arrival {pins scene} {
 }
 
 # macro clock taps
-# each macro pin goes on the net of the ungated tree, in phase and with a free load, whose
-# arrival at the pin comes closest to its aim at the slow corner
+# each macro pin is driven by a buffer of its own, hung on the net of the ungated tree, in
+# phase and with a free load, that brings the pin closest to its aim at the slow corner.
+# The buffer stands beside the net's driver and takes the long wire to the macro, which
+# on the tree net itself slowed every register below it by up to 0.1 ns
+set tap_master [[ord::get_db] findMaster $macro_clock_buffer]
+set tap_index 0
 foreach entry $macro_clocks {
   lassign $entry iterm root
   set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
@@ -122,7 +126,15 @@ foreach entry $macro_clocks {
   }
   set aim [expr {[mean_arrival $neighbours slow] - $macro_clock_lead}]
 
-  set ranked {}
+  set buffer [odb::dbInst_create $block $tap_master macro_clock_buffer_$tap_index]
+  set tap_net [odb::dbNet_create $block macro_clock_$tap_index]
+  $tap_net setSigType CLOCK
+  [$buffer findITerm X] connect $tap_net
+  $iterm connect $tap_net
+  $buffer setPlacementStatus PLACED
+  incr tap_index
+
+  set candidates {}
   dict for {net_name spec} [tree_nets $block $root] {
     lassign $spec output inverted
     set net [$block findNet $net_name]
@@ -135,26 +147,50 @@ foreach entry $macro_clocks {
       continue
     }
     set driver [get_pins [[$output getInst] getName]/[[$output getMTerm] getName]]
-    lappend ranked [list [expr {abs([clock_arrival $driver slow] - $aim)}] $net_name]
+    lappend candidates [list [clock_arrival $driver slow] $net_name [$output getInst]]
   }
-  if {![llength $ranked]} {
+  if {![llength $candidates]} {
     error "$name: no tree net within $macro_clock_reach um"
   }
 
+  # the buffer's own stage, from a first try, sets the arrival wanted at the tap
+  set stage 0.0
   set best {}
-  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$macro_clock_tries - 1}]] {
-    set net [$block findNet [lindex $candidate 1]]
-    $iterm connect $net
-    estimate_parasitics -placement
-    set miss [expr {abs([clock_arrival [get_pins $name] slow] - $aim)}]
-    puts [format "%s tried on %s: %.3f ns from its aim" $name [$net getName] $miss]
-    if {![llength $best] || $miss < [lindex $best 0]} {
-      set best [list $miss $net]
+  for {set round 0} {$round < 2} {incr round} {
+    set ranked [lsort -real -index 0 [lmap candidate $candidates {
+      list [expr {abs([lindex $candidate 0] + $stage - $aim)}] {*}[lrange $candidate 1 2]
+    }]]
+    set tries [expr {$round ? $macro_clock_tries : 1}]
+    foreach candidate [lrange $ranked 0 [expr {$tries - 1}]] {
+      lassign $candidate -> net_name driver_inst
+      set net [$block findNet $net_name]
+      lassign [$driver_inst getLocation] dx dy
+      $buffer setLocation $dx $dy
+      [$buffer findITerm A] connect $net
+      estimate_parasitics -placement
+      set arrival [clock_arrival [get_pins $name] slow]
+      set miss [expr {abs($arrival - $aim)}]
+      puts [format "%s tried on %s: %.3f ns from its aim" $name $net_name $miss]
+      if {!$round} {
+        foreach term [$driver_inst getITerms] {
+          if {[$term getIoType] eq "OUTPUT"} {
+            set driver_pin [get_pins [$driver_inst getName]/[[$term getMTerm] getName]]
+          }
+        }
+        set stage [expr {$arrival - [clock_arrival $driver_pin slow]}]
+      }
+      if {![llength $best] || $miss < [lindex $best 0]} {
+        set best [list $miss $net $driver_inst]
+      }
+      [$buffer findITerm A] disconnect
     }
-    $iterm disconnect
   }
-  $iterm connect [lindex $best 1]
-  puts "$name on [[lindex $best 1] getName], [llength $neighbours] registers within $macro_clock_radius um"
+  lassign $best miss net driver_inst
+  lassign [$driver_inst getLocation] dx dy
+  $buffer setLocation $dx $dy
+  [$buffer findITerm A] connect $net
+  puts [format "%s on %s through %s, stage %.3f ns, %d registers within %d um" $name [$net getName] \
+    [$buffer getName] $stage [llength $neighbours] $macro_clock_radius]
 }
 estimate_parasitics -placement
 

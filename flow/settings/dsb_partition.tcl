@@ -106,6 +106,7 @@ set macro_clock_lead 0.5
 set macro_clock_radius 150
 set macro_clock_reach 600
 set macro_clock_tries 8
+set macro_clock_buffer sg13g2_buf_4
 
 # setup reads about 0.6 ns worse on global routes than on the placement, and the macros'
 # inputs need hold margin beyond the library's own
