@@ -1,21 +1,76 @@
 Floorplan
 =========
 
-The die is a rectangle of 4,540.8 x 2,400.3 um (10.9 mm2, 1.89:1), with the
+The die is a rectangle of 4,541.28 x 2,441.88 um (11.09 mm2, 1.86:1), with the
 long edge to the south. The four partitions stand in one row, ``u_part3`` to
 ``u_part0`` from west to east, above a strip of top logic along the south
-edge. The plan's outline of about 3,780 x 1,760 um was sized for 0.52 mm2 of
-cells a partition. Trial synthesis gave 0.998 mm2 at 12 lanes, and 1.145 mm2
-with scan, so the outline is sized from that measured area (see the runs'
-records). It is larger than the 7 mm2 that the requirements allow, which is
-an open item.
+edge. The outline is derived by the floorplan stage from the synthesized
+netlist and the macro masters, so it follows the cell area as the RTL
+changes. It is larger than the 7 mm2 that the requirements allow, which is an
+open item until the partition's cell area falls.
 
 Sizes
 -----
 
 A macro is 416.64 x 191.34 um. With a 10 um halo it takes 436.64 x 211.34 um
 (0.0923 mm2). A chip-buffer pair with a 40 um gap at its centre for the write
-and result buses is 2 x 416.64 + 40 + 2 x 10 = 893.3 um wide.
+and result buses is 2 x 416.64 + 40.32 + 2 x 10 = 893.6 um wide, the gap
+rounded up to the 0.48 um site.
+
+The partition's core area is
+
+   A = S x f / u + 5 x 436.64 x 211.34 um2
+
+where S is the cell area of the synthesized netlist, f the scan swap factor
+(``scan_area_factor``, 1.15) and u the starting utilization
+(``utilization_target``, 0.62). The width W is a whole number n of TopMetal1
+strap pitches (95.04 um) less the channel c between partitions, the largest
+multiple of the site within 40 um (39.84 um). n is sqrt(A / a) + c over the
+pitch, rounded, with the aspect a (``aspect``, height over width) at 1.9, and
+at least enough for the north pair and its halos inside the core margins. The
+core height is A over the core width, rounded up to whole 3.78 um rows. The
+core margins are 4.8 um across and one row along.
+
+The top's partitions stand W + c apart, which is the smallest multiple of the
+strap pitch not below W, so the top's straps land on the partitions' supply
+pins. The floorplan stops if c comes out above 40 um. The die is 4 (W + c) - c
+plus twice 9.6 um wide. The strip under the partitions is the higher of two
+heights, rounded up to rows: the top's cell area with scan at the placement
+density of 0.5, plus ``cs0`` and ``cs1`` with halos, over the core width; or
+the memory row (one row of margin, a halo rounded up to rows, the macro and
+its halo) with a 67 um band above it (``strip_band``) that ``u_part0``'s
+buses pass through. The die is the strip, the partition and a halo rounded up
+to rows high, and the floorplan stops if it is outside 1.8:1 to 2.2:1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - present netlist
+     - cell area halved
+   * - S
+     - 1,009,605 um2
+     - 504,803 um2
+   * - A
+     - 2,334,051 um2
+     - 1,397,726 um2
+   * - partition
+     - 1,100.64 x 2,147.04 um, 12 pitches, 566 rows
+     - 910.56 x 1,561.14 um, 10 pitches (north pair), 411 rows
+   * - channel
+     - 39.84 um
+     - 39.84 um
+   * - strip
+     - 283.5 um (171.0 by area, 283.46 by the memory row)
+     - 283.5 um
+   * - die
+     - 4,541.28 x 2,441.88 um, 11.09 mm2, 1.86:1
+     - 3,780.96 x 1,855.98 um, 7.02 mm2, 2.04:1
+
+At the reworked partition's expected 0.55 mm2 of cells with scan, the
+partition is 910.56 x 1,504.44 um and the die 3,780.96 x 1,799.28 um
+(6.80 mm2). The earlier outline of 1,100.64 x 2,105.46 um was sized from
+1.145 mm2 of cells, so the derived one is two percent taller.
 
 .. list-table::
    :header-rows: 1
@@ -24,25 +79,17 @@ and result buses is 2 x 416.64 + 40 + 2 x 10 = 893.3 um wide.
      - size
      - content
    * - die
-     - 4,540.8 x 2,400.3 um
+     - 4,541.28 x 2,441.88 um
      - four partitions, the strip
    * - partition
-     - 1,100.64 x 2,105.46 um (2.317 mm2)
+     - 1,100.64 x 2,147.04 um (2.363 mm2)
      - five macros, lanes, equalizers, tracker, crossings
    * - channel between partitions
      - 39.84 um
      - plain, no cells
    * - strip
-     - 4,540.8 x 283.5 um below the partitions
+     - 4,541.28 x 283.5 um below the partitions
      - top logic, ``cs0`` and ``cs1``
-
-A partition holds 1.145 mm2 of cells with scan. At the starting utilization of
-62% that needs 1.85 mm2 of placeable area, and with the five macros and their
-halos (0.461 mm2) 2.31 mm2. The width of 1,100.64 um makes the partitions
-repeat every 1,140.48 um, twelve pitches of the TopMetal1 straps, so the top's
-straps land on the partitions' supply pins, and leaves channels of 39.84 um,
-within the 40 um that the requirements allow. The height follows from the
-area.
 
 Partition
 ---------
@@ -61,25 +108,30 @@ macro. The equalizers, the front-end crossing, the configuration registers
 and the tracker with ``trk`` lie south of the lower pair, beside the
 partition's pins on its south edge.
 
+Each macro is placed by a rule relative to the core, and its origin is
+snapped to the sites and rows:
+
 .. list-table::
    :header-rows: 1
 
    * - macro
-     - origin (um)
+     - rule
+     - origin today (um)
      - orientation
-   * - ``cb0``
-     - 113.28, 1,893.78
-     - R0
-   * - ``cb1``
-     - 570.24, 1,893.78
+   * - ``cb0``, ``cb1``
+     - centred pair, 40.32 um apart, a halo below the core's north edge
+     - 113.28 and 570.24, 1,939.14
      - R0
    * - ``cb2``
-     - 4.8, 1,232.28
+     - against the west core edge, foot at 0.5856 of the core height
+     - 4.8, 1,254.96
      - MX
    * - ``cb3``
-     - 678.72, 903.42
+     - against the east core edge, foot at 0.4288 of the core height
+     - 679.2, 918.54
      - MX
    * - ``trk``
+     - under ``cb1``, 56.7 um above the core's foot
      - 570.24, 60.48
      - MX
 
@@ -93,12 +145,14 @@ are fenced there. The reassembler's inputs and the code table take the
 centre, where the partitions' results meet, and the MAC crossings, the parser
 with the configuration master and the ``dm_`` registers sit east of them.
 ``cs0`` and ``cs1`` stand at the east end of the strip on its south edge,
-pins facing north, with their halos touching. At the centre they split the
+pins facing north, ``cs1`` against the east core edge and ``cs0`` 19.68 um
+west of it, so their halos overlap. At the centre they split the
 reassembler from the code table, and the 640 nets that cross the centre of
 the strip overflowed the bands beside them by 9,680 tracks. At the east end
 only ``u_part0``'s buses pass them, over Metal5 and through the 67 um band
 above them. The demodulator and MAC pins therefore end west of the macros.
-Only the front-end slices are fenced, because synthesis leaves most gates
+The regions are given as shares of the strip's width and height. Only the
+front-end slices are fenced, because synthesis leaves most gates
 unnamed and a fence would shut them out. The placer puts the other logic by
 its connections, at a density of 0.5, since the strip is about a third full.
 
@@ -106,9 +160,12 @@ Pins
 ----
 
 All three interfaces sit on the south edge in the neighbours' order. From west
-to east it carries front-end groups 3, 2, 1 and 0 (40 to 2,230 um), then the
-demodulator's bits and the MAC link (2,310 to 3,600 um). Clocks, resets, ``test_mode`` and scan are on the
-west edge. The flow writes the order it placed to ``doc/dsb_top_pins.txt`` and
+to east it carries front-end groups 3, 2, 1 and 0, from 40 um past the west
+end to 40 um short of the centre (2,230.64 um). The demodulator's bits and
+the MAC link follow, from 40 um past the centre to 73 um short of ``cs0``'s
+halo (3,600.52 um). Clocks, resets, ``test_mode`` and scan are on the west
+edge, from 20 um above the foot to 13.5 um below ``u_part3``'s halo. The
+partition's pins span its south edge less 20 um at each end. The flow writes the order it placed to ``doc/dsb_top_pins.txt`` and
 ``doc/dsb_partition_pins.txt`` (``make pin-order``).
 
 Layers and grid

@@ -99,7 +99,8 @@ if {![llength $partitions]} {
 set die_width [expr {round($die_width * 1000) / 1000.0}]
 set die_height [expr {round($die_height * 1000) / 1000.0}]
 set die_area [list 0 0 $die_width $die_height]
-set core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+set core_area [list $margin_x $margin_y [expr {round(($die_width - $margin_x) * 1000) / 1000.0}] \
+  [expr {round(($die_height - $margin_y) * 1000) / 1000.0}]]
 puts [format "outline: die %.2f x %.2f um (%.3f mm2, %.2f:1), core %s" $die_width $die_height \
   [expr {$die_width * $die_height / 1e6}] [expr {$die_width / $die_height}] $core_area]
 

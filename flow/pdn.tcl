@@ -21,8 +21,9 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# at the top the TopMetal1 straps start from the westmost supply pin of the partitions,
-# whose spacing is a whole number of strap pitches, so every strap lands on a partition's pin
+# at the top the TopMetal1 straps start on the centre line of the partitions' westmost
+# supply pin, since pdngen's offset counts to a strap's centre, and the partitions stand a
+# whole number of strap pitches apart, so every strap lands on a partition's pin
 if {[info exists partition_master]} {
   set layer [[ord::get_db_tech] findLayer $supply_pin_layer]
   set first {}
@@ -40,7 +41,7 @@ if {[info exists partition_master]} {
           if {[$box getTechLayer] eq $layer} {
             set rect [odb::Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             $transform apply $rect
-            lappend first [$rect xMin]
+            lappend first [expr {([$rect xMin] + [$rect xMax]) / 2}]
           }
         }
       }
