@@ -1,0 +1,62 @@
+Port buffers
+============
+
+Sign-off's electrical check wants a buffer of a port's own between every
+switching port and its logic. The last whole runs missed it at both levels:
+the partition's ``scan_in[0]`` met the first flop of chain 0 directly, and at
+the top ``mac_out_ready`` and eight scan inputs into the partitions
+(``scan_in[8]`` to ``scan_in[15]``) had no buffer.
+
+Causes
+------
+
+``scan_in[0]`` had its buffer from scan stitching, and the timing repair of
+the clock tree stage removed it, since nothing kept it. The top's scan inputs
+into the partitions are under case analysis in the functional SDC, and
+``buffer_ports`` leaves such inputs out. ``scan_in[0]`` to ``scan_in[7]``
+passed only because hold repair had put delay cells on them.
+
+``mac_out_ready`` did get a buffer (``input147``) from ``buffer_ports``. The
+placement step was run again with the net printed after each command, and the
+buffer was gone after ``global_placement``, whose timing-driven repair
+(GPL-0107, +10% area) took it out:
+
+::
+
+   after buffer_ports: mac_out_ready loads {input147 sg13g2_buf_1}
+   after global_placement: mac_out_ready loads {_09931_ sg13g2_nand2b_1}
+
+The same run without the fenced west region kept the buffer, so which buffer
+the repair takes depends on the placement.
+
+Fix
+---
+
+Placement puts a buffer on every input that ``buffer_ports`` left without
+one, clocks aside, and marks every port buffer dont_touch before global
+placement. The stitched scan-port buffers are dont_touch from their creation.
+The partition got 2 new buffers (``scan_en``, ``test_mode``) and the top 18
+(``scan_en``, ``test_mode`` and ``scan_in[0]`` to ``scan_in[15]``).
+
+Result
+------
+
+On both final databases every signal port now has exactly one cell of its own
+behind it, a buffer or a hold delay cell, besides antenna diodes. Sign-off's
+electrical check on the new partition was started (``--only
+placement,slack,electrical,clocks``) but had not finished when this was
+written, and the top's was not run, so the ``port_buffers`` rows stay in
+signoff/pending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ports without a buffer, before
+     - after (own count on the final database)
+   * - partition
+     - 1 (``scan_in[0]``)
+     - 0
+   * - top
+     - 9
+     - 0
