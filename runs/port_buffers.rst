@@ -42,11 +42,22 @@ Result
 ------
 
 On both final databases every signal port now has exactly one cell of its own
-behind it, a buffer or a hold delay cell, besides antenna diodes. Sign-off's
-electrical check on the new partition was started (``--only
-placement,slack,electrical,clocks``) but had not finished when this was
-written, and the top's was not run, so the ``port_buffers`` rows stay in
-signoff/pending.
+behind it, a buffer or a hold delay cell, besides antenna diodes. Sign-off on
+the new partition (``--only placement,slack,electrical,clocks``) passes
+``port_buffers``, so its pending row is removed:
+
+::
+
+   PASS  placement    3 of 3 items passed, 33 s
+   FAIL  electrical   17 of 20 items passed, 431 s
+     fail slew/func/slow_1p08V_125C: 6 pins over; worst rebuffer9963/A 2.53 ns (at most 2.507)
+     fail pending/port_buffers: nothing fails under the pending row ...: remove the row
+   PASS  slack        36 of 36 items passed, 432 s
+
+The slew miss is new on this layout. It is on net ``_015522_``, which a
+``sg13g2_nand2_1`` drives to five loads, not on a port, and it is listed
+until it is read. The top's sign-off was not run, so its ``port_buffers`` row
+stays.
 
 .. list-table::
    :header-rows: 1
