@@ -96,3 +96,44 @@ proc read_constraints {} {
     set_false_path -from $lockups
   }
 }
+
+proc block_edge_diodes {block cell} {
+  set master [[ord::get_db] findMaster $cell]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        set sinks [list $iterm]
+      } elseif {[$iterm isOutputSignal]} {
+        set sinks {}
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+            lappend sinks $load
+          }
+        }
+      } else {
+        continue
+      }
+      foreach sink $sinks {
+        lassign [$sink getAvgXY] found x y
+        if {!$found} {
+          set box [[$sink getInst] getBBox]
+          set x [$box xMin]
+          set y [$box yMin]
+        }
+        set diode [odb::dbInst_create $block $master antenna_[incr count]]
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+      }
+    }
+  }
+  puts "block edge diodes: $count"
+}

@@ -10,6 +10,16 @@ set block [ord::get_db_block]
 set_extraction_rules_file $rc_rules
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# the abstract of a hardened block states no gate area on its pins, so the router's antenna
+# check can't see a long top wire into a block's input or out of its output; a diode goes
+# beside every block input and every top gate that a block drives
+if {[info exists block_antenna_cell]} {
+  block_edge_diodes $block $block_antenna_cell
+  detailed_placement
+  check_placement
+  global_connect
+}
+
 set_route_capacity
 global_route -congestion_report_file $out/groute_congestion_first.rpt -verbose
 

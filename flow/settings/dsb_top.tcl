@@ -159,6 +159,7 @@ set clock_layers Metal3-Metal5
 # as in the partition; 0.45 left 34 tracks over the adjusted capacity after repair,
 # below the partitions' pins
 set layer_adjustments {Metal2 0.4 Metal3 0.4 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+set block_antenna_cell sg13g2_antennanp
 
 # detailed route
 # fill cells only, since decap cells break the Metal1 spacing rule beside some cells
