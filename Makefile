@@ -35,6 +35,9 @@ stamp = @mkdir -p $(@D); sha256sum $(filter-out FORCE,$^) > $@.new; \
 
 FORCE:
 
+# each stage notes the commit that it ran at, for the hand-off manifest
+record_commit = git describe --always --dirty --abbrev=12 > $(1)
+
 .SECONDEXPANSION:
 
 # sources named by a file list
@@ -66,6 +69,7 @@ $$($(1)_DIR)/synth.sum: tools/synth.tcl $$($(1)_COMMON) $($(1)_FILES) $$(call li
 $$($(1)_DIR)/synth.v: $$($(1)_DIR)/synth.sum
 	@mkdir -p $$(@D)/logs
 	$$(call level_env,$(1)) $$(SYNTH_RUN) > $$(@D)/logs/synth.log 2>&1 || (tail -30 $$(@D)/logs/synth.log; exit 1)
+	@$$(call record_commit,$$(@D)/logs/synth.commit)
 
 synth-$(1): $$($(1)_DIR)/synth.v
 endef
@@ -78,6 +82,7 @@ $$($(1)_DIR)/$(2).sum: flow/$(2).tcl $$($(1)_COMMON) $(3) FORCE
 $$($(1)_DIR)/$(2).odb: $$($(1)_DIR)/$(2).sum
 	@mkdir -p $$(@D)/logs
 	$$(call level_env,$(1)) $$(PNR_RUN$(if $(filter route,$(2)),_WIDE)) flow/$(2).tcl > $$(@D)/logs/$(2).log 2>&1 || (tail -30 $$(@D)/logs/$(2).log; exit 1)
+	@$$(call record_commit,$$(@D)/logs/$(2).commit)
 
 $(2)-$(1): $$($(1)_DIR)/$(2).odb
 endef
@@ -107,6 +112,7 @@ $$($(1)_DIR)/eco.sum: flow/eco.tcl $$($(1)_COMMON) $$($(1)_DIR)/route.odb FORCE
 $$($(1)_DIR)/final.odb: $$($(1)_DIR)/eco.sum
 	@mkdir -p $$(@D)/logs
 	$$(call level_env,$(1)) $$(PNR_RUN) flow/eco.tcl > $$(@D)/logs/eco.log 2>&1 || (tail -30 $$(@D)/logs/eco.log; exit 1)
+	@$$(call record_commit,$$(@D)/logs/eco.commit)
 
 eco-$(1): $$($(1)_DIR)/final.odb
 endef
@@ -132,6 +138,7 @@ $$($(1)_DIR)/final.gds: $$($(1)_DIR)/gds.sum
 	  -rd "lef_files=$(KIT_LEFS) $(foreach view,$($(1)_VIEWS),$(view).lef)" -rd "gds_files=$($(1)_GDS)" \
 	  -rd output=$$@ > $$(@D)/logs/gds.log 2>&1 || (tail -30 $$(@D)/logs/gds.log; exit 1)
 	@tail -7 $$(@D)/logs/gds.log
+	@$$(call record_commit,$$(@D)/logs/gds.commit)
 
 gds-$(1): $$($(1)_DIR)/final.gds
 endef
@@ -148,21 +155,44 @@ check-gds-case: $(KIT)/manifest
 
 .PHONY: gds-partition gds-top check-gds-case
 
-# the partition's views for the top: a LEF abstract and one Liberty model a corner, each
-# written in a session of its own from constraints without drivers
-abstract-partition: $(partition_DIR)/dsb_partition.lef
+# parasitics at the extraction corners: the routed repair writes the nominal ones, and the
+# slow and fast corners take max and min RC from them
+define parasitics_rules
+$$($(1)_DIR)/final_max.spef: scripts/spef_corner.py $$($(1)_DIR)/final.odb
+	$(PYTHON_EXE) scripts/spef_corner.py $$($(1)_DIR)/final.spef $$@ --factor 1.12 --corner "max RC"
+	@$$(call record_commit,$$(@D)/logs/spef.commit)
 
-$(partition_DIR)/abstract.sum: flow/abstract.tcl $(partition_COMMON) $(partition_DIR)/final.odb FORCE
-	$(stamp)
+$$($(1)_DIR)/final_min.spef: scripts/spef_corner.py $$($(1)_DIR)/final.odb
+	$(PYTHON_EXE) scripts/spef_corner.py $$($(1)_DIR)/final.spef $$@ --factor 0.88 --corner "min RC"
+endef
 
-$(partition_DIR)/dsb_partition.lef: $(partition_DIR)/abstract.sum
-	grep -v set_driving_cell constraints/dsb_partition.func.sdc > $(@D)/view.sdc
+$(foreach level,partition top,$(eval $(call parasitics_rules,$(level))))
+
+# each level's views for the level above: a LEF abstract and one Liberty model a corner,
+# each written in a session of its own from constraints without drivers and with the
+# corner's parasitics, and the netlist with supply pins
+define abstract_rules
+$$($(1)_DIR)/abstract.sum: flow/abstract.tcl $$($(1)_COMMON) $$($(1)_DIR)/final.odb $$($(1)_DIR)/final_max.spef \
+  $$($(1)_DIR)/final_min.spef $(foreach view,$($(1)_VIEWS),$(foreach corner,slow typ fast,$(view)_$(corner).lib)) FORCE
+	$$(stamp)
+
+$$($(1)_DIR)/$($(1)_DESIGN).lef: $$($(1)_DIR)/abstract.sum
+	grep -v set_driving_cell constraints/$($(1)_DESIGN).func.sdc > $$(@D)/view.sdc
 	for corner in slow typ fast; do \
-	  $(call level_env,partition) CORNER=$$corner $(PNR_RUN) flow/abstract.tcl \
-	    > $(@D)/logs/abstract_$$corner.log 2>&1 || { tail -30 $(@D)/logs/abstract_$$corner.log; exit 1; }; \
+	  $$(call level_env,$(1)) CORNER=$$$$corner $$(PNR_RUN) flow/abstract.tcl \
+	    > $$(@D)/logs/abstract_$$$$corner.log 2>&1 || { tail -30 $$(@D)/logs/abstract_$$$$corner.log; exit 1; }; \
 	done
+	@$$(call record_commit,$$(@D)/logs/abstract.commit)
 
-$(BUILD)/dsb_partition/dsb_partition_slow.lib: $(partition_DIR)/dsb_partition.lef
+$(foreach corner,slow typ fast,$$($(1)_DIR)/$($(1)_DESIGN)_$(corner).lib) $$($(1)_DIR)/final_power.v: \
+  $$($(1)_DIR)/$($(1)_DESIGN).lef
+
+abstract-$(1): $$($(1)_DIR)/$($(1)_DESIGN).lef
+endef
+
+$(foreach level,partition top,$(eval $(call abstract_rules,$(level))))
+
+.PHONY: abstract-top
 
 # pictures of the placed levels
 image-partition image-top: image-%: $(BUILD)/$$(%_DESIGN)/final.odb
@@ -182,6 +212,91 @@ check-floorplan: check-floorplan-partition check-floorplan-top
 pin-order: $(partition_DIR)/pins.odb $(top_DIR)/pins.odb
 	cp $(partition_DIR)/pin_order.txt doc/dsb_partition_pins.txt
 	cp $(top_DIR)/pin_order.txt doc/dsb_top_pins.txt
+
+# hand-off views of both levels in one folder, with a manifest, held against the withdrawn
+# macro; the GDS gets metal fill, which stays out of the macros and partitions
+HANDOFF := $(BUILD)/handoff
+MEMORY := RM_IHPSG13_1P_512x32_c2_bm_bist
+partition_KEEP_OUT := $(MEMORY)
+top_KEEP_OUT := $(MEMORY) dsb_partition
+partition_FILLED :=
+top_FILLED := $(partition_DIR)/final_fill.gds
+
+# hand-off name, then the level's build file
+handoff_views = $(1).gds:final_fill.gds $(1).lef:$(1).lef $(1)_slow.lib:$(1)_slow.lib \
+  $(1)_typ.lib:$(1)_typ.lib $(1)_fast.lib:$(1)_fast.lib $(1).v:final.v $(1)_power.v:final_power.v \
+  $(1)_max.spef:final_max.spef $(1)_nom.spef:final.spef $(1)_min.spef:final_min.spef \
+  $(1).func.sdc:final_func.sdc $(1).shift.sdc:final_shift.sdc $(1)_pins.txt:pin_order.txt
+
+define handoff_rules
+$(1)_HANDOFF := $(call handoff_views,$($(1)_DESIGN))
+$(1)_HANDOFF_SOURCES := $$(foreach view,$$($(1)_HANDOFF),$$($(1)_DIR)/$$(lastword $$(subst :, ,$$(view))))
+
+$$($(1)_DIR)/final_fill.gds: flow/fill.py $$($(1)_DIR)/final.gds $$($(1)_FILLED)
+	klayout -zz -r flow/fill.py -rd design=$($(1)_DESIGN) -rd input=$$($(1)_DIR)/final.gds -rd output=$$@ \
+	  -rd "keep_out=$$($(1)_KEEP_OUT)" -rd "replace=$$($(1)_FILLED)" > $$(@D)/logs/fill.log 2>&1 \
+	  || (tail -30 $$(@D)/logs/fill.log; exit 1)
+	@cat $$(@D)/logs/fill.log
+	@$$(call record_commit,$$(@D)/logs/fill.commit)
+
+$$($(1)_DIR)/mode_sdc.sum: flow/mode_sdc.tcl $$($(1)_COMMON) constraints/$($(1)_DESIGN).shift.sdc \
+  $$($(1)_DIR)/final.odb $$($(1)_DIR)/final_max.spef $(foreach view,$($(1)_VIEWS),$(view)_slow.lib) FORCE
+	$$(stamp)
+
+$$($(1)_DIR)/final_func.sdc: $$($(1)_DIR)/mode_sdc.sum
+	for mode in func shift; do \
+	  $$(call level_env,$(1)) CORNER=slow SDC=constraints/$($(1)_DESIGN).$$$$mode.sdc \
+	    MODE_SDC=$$(@D)/final_$$$$mode.sdc $$(PNR_RUN) flow/mode_sdc.tcl > $$(@D)/logs/mode_sdc_$$$$mode.log 2>&1 \
+	    || { tail -30 $$(@D)/logs/mode_sdc_$$$$mode.log; exit 1; }; \
+	done
+	@$$(call record_commit,$$(@D)/logs/sdc.commit)
+
+$$($(1)_DIR)/final_shift.sdc: $$($(1)_DIR)/final_func.sdc
+endef
+
+$(foreach level,partition top,$(eval $(call handoff_rules,$(level))))
+
+$(HANDOFF)/MANIFEST: scripts/handoff_manifest.py $(partition_HANDOFF_SOURCES) $(top_HANDOFF_SOURCES)
+	rm -rf $(HANDOFF)
+	$(foreach level,partition top,mkdir -p $(HANDOFF)/$($(level)_DESIGN); \
+	  $(foreach view,$($(level)_HANDOFF),cp $($(level)_DIR)/$(lastword $(subst :, ,$(view))) \
+	    $(HANDOFF)/$($(level)_DESIGN)/$(firstword $(subst :, ,$(view)));))
+	$(PYTHON_EXE) scripts/handoff_manifest.py --target "$(or $(MAKECMDGOALS),handoff)" --build $(BUILD) \
+	  --folder $(HANDOFF) $(foreach level,partition top,$($(level)_DESIGN)=$($(level)_DIR))
+
+# every hand-off netlist, abstract, layout, model, parasitics and constraint file, and
+# the DEF of each level, held against the withdrawn macro
+check-withdrawn-handoff: $(HANDOFF)/MANIFEST
+	$(PYTHON_EXE) scripts/check_withdrawn.py $(filter-out %.txt,$(wildcard $(HANDOFF)/*/*)) \
+	  $(partition_DIR)/final.def $(top_DIR)/final.def
+
+# the same check on a LEF abstract and a DEF that name the withdrawn macro, which must fail
+check-withdrawn-handoff-case:
+	@mkdir -p $(BUILD)
+	! $(PYTHON_EXE) scripts/check_withdrawn.py tests/cases/withdrawn/old_partition.lef > $(BUILD)/check_withdrawn_lef_case.log
+	grep "old_partition.lef:[0-9]* names RM_IHPSG13_1P_512x64_c2_bm_bist" $(BUILD)/check_withdrawn_lef_case.log
+	! $(PYTHON_EXE) scripts/check_withdrawn.py tests/cases/withdrawn/old_partition.def > $(BUILD)/check_withdrawn_def_case.log
+	grep "old_partition.def:[0-9]* names RM_IHPSG13_1P_512x64_c2_bm_bist" $(BUILD)/check_withdrawn_def_case.log
+
+# the pin order that the flow wrote, against the hand-off LEF and GDS and the committed copy
+check-pins: $(HANDOFF)/MANIFEST
+	status=0; for design in dsb_partition dsb_top; do \
+	  $(PYTHON_EXE) scripts/check_pins.py --design $$design --order $(HANDOFF)/$$design/$${design}_pins.txt \
+	    --lef $(HANDOFF)/$$design/$$design.lef --gds $(HANDOFF)/$$design/$$design.gds \
+	    --committed doc/$${design}_pins.txt || status=1; \
+	done; exit $$status
+
+# the check's own bad case, two ports swapped, which must fail
+check-pins-case:
+	@mkdir -p $(BUILD)
+	! $(PYTHON_EXE) scripts/check_pins.py --design pins_case --order tests/cases/pins/pins_swapped.txt \
+	  --lef tests/cases/pins/pins_case.lef --gds tests/cases/pins/pins_case.gds > $(BUILD)/check_pins_case.log
+	grep "LEF has no pin b at (10.000 0.360)" $(BUILD)/check_pins_case.log
+	grep "GDS pin shape under a at (20.000 0.360) on Metal4 carries no label a" $(BUILD)/check_pins_case.log
+
+handoff: $(HANDOFF)/MANIFEST check-withdrawn-handoff check-pins
+
+.PHONY: handoff check-withdrawn-handoff check-withdrawn-handoff-case check-pins check-pins-case
 
 # the check's own bad case, which must fail
 check-floorplan-case: $(KIT)/manifest

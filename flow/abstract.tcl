@@ -5,18 +5,21 @@ read_libraries
 set ::clock_tree_built 1
 read_sdc $out/view.sdc
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $rc_rules
+
+# the corner's own parasitics, as sign-off times them
+read_spef $out/[dict get $corner_parasitics $corner]
 
 # one corner a session, so that each view keeps its own clock-to-output times
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
 
-# the LEF abstract, once
+# the LEF abstract and the netlist with supply pins, once
 if {$corner eq "slow"} {
+  write_verilog -include_pwr_gnd $out/final_power.v
   write_abstract_lef $out/$design.lef
 
-  # above the top signal layer the partition holds only its supply straps, which the LEF
-  # has as pins, so the obstruction drawn across them is dropped and the top's straps may
-  # lie on the pins and its signals pass between them
+  # above the level's top signal layer it holds only its supply straps, which the LEF has as
+  # pins, so the obstruction drawn across them is dropped and the straps above may lie on
+  # the pins and signals pass between them
   set top_level [[[ord::get_db_tech] findLayer $top_signal_layer] getRoutingLevel]
   set handle [open $out/$design.lef]
   set lines [split [read $handle] "\n"]

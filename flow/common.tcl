@@ -12,6 +12,10 @@ if {[info exists ::env(CORNER)]} {
 # placement and repair are taken from the same rules, so that they foretell extraction
 set rc_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 
+# the rules are nominal only; the slow corner times max RC and the fast one min RC, each
+# with the capacitance 12% off nominal, as sign-off takes them
+set corner_parasitics {slow final_max.spef typ final.spef fast final_min.spef}
+
 set cell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 set memory_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 
