@@ -294,6 +294,46 @@ check-pins-case:
 	grep "LEF has no pin b at (10.000 0.360)" $(BUILD)/check_pins_case.log
 	grep "GDS pin shape under a at (20.000 0.360) on Metal4 carries no label a" $(BUILD)/check_pins_case.log
 
+# the top's Liberty model against the routed top at each corner, on the arcs of the fe, dm_
+# and mac_ ports; the record of the comparison is written to runs/
+TOP_LIBERTY := $(BUILD)/checks/top_liberty
+TOP_LIBERTY_TOLERANCE := 0.010
+top_liberty_run = $(call level_env,top) CORNER=$(2) VIEW=$(1) MODEL_LIB=$(3) \
+  WRAPPER=$(TOP_LIBERTY)/model_$(2).v SLACKS=$(4) $(PNR_RUN) scripts/top_liberty.tcl
+
+top-liberty: $(top_DIR)/dsb_top.lef
+	@mkdir -p $(TOP_LIBERTY)
+	for corner in slow typ fast; do \
+	  $(PYTHON_EXE) scripts/top_liberty.py wrapper --design dsb_top --lib $(top_DIR)/dsb_top_$$corner.lib \
+	    --output $(TOP_LIBERTY)/model_$$corner.v || exit 1; \
+	  for view in model layout; do \
+	    $(call top_liberty_run,$$view,$$corner,$(top_DIR)/dsb_top_$$corner.lib,$(TOP_LIBERTY)/$${view}_$$corner.txt) \
+	      > $(TOP_LIBERTY)/$${view}_$$corner.log 2>&1 || { tail -30 $(TOP_LIBERTY)/$${view}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	$(PYTHON_EXE) scripts/top_liberty.py compare --folder $(TOP_LIBERTY) --corners slow typ fast \
+	  --tolerance $(TOP_LIBERTY_TOLERANCE) --build $(BUILD) --report runs/top_liberty.rst
+
+# the comparison's own bad case: the slow model with the setup of fe0_data[0] moved by
+# 100 ps, against the routed top's own figures, which must fail
+top-liberty-case: $(TOP_LIBERTY)/layout_slow.txt
+	@mkdir -p $(TOP_LIBERTY)/case
+	$(PYTHON_EXE) tests/cases/top_liberty_moved_arc.py $(top_DIR)/dsb_top_slow.lib $(TOP_LIBERTY)/case/dsb_top_slow.lib
+	$(PYTHON_EXE) scripts/top_liberty.py wrapper --design dsb_top --lib $(TOP_LIBERTY)/case/dsb_top_slow.lib \
+	  --output $(TOP_LIBERTY)/model_slow.v
+	$(call top_liberty_run,model,slow,$(TOP_LIBERTY)/case/dsb_top_slow.lib,$(TOP_LIBERTY)/case/model_slow.txt) \
+	  > $(TOP_LIBERTY)/case/model_slow.log 2>&1
+	cp $(TOP_LIBERTY)/layout_slow.txt $(TOP_LIBERTY)/case/
+	! $(PYTHON_EXE) scripts/top_liberty.py compare --folder $(TOP_LIBERTY)/case --corners slow \
+	  --tolerance $(TOP_LIBERTY_TOLERANCE) --build $(BUILD) --report $(TOP_LIBERTY)/case/report.rst \
+	  > $(TOP_LIBERTY)/case.log
+	grep "FAIL slow: fe0_data\[0\] late arc" $(TOP_LIBERTY)/case.log
+
+$(TOP_LIBERTY)/layout_slow.txt:
+	$(MAKE) top-liberty
+
+.PHONY: top-liberty top-liberty-case
+
 handoff: $(HANDOFF)/MANIFEST check-withdrawn-handoff check-pins
 
 .PHONY: handoff check-withdrawn-handoff check-withdrawn-handoff-case check-pins check-pins-case
