@@ -1,62 +1,312 @@
 Integration notes
 =================
 
+The block is placed at the chip as one hard macro, ``dsb_top``, which holds
+the four ``dsb_partition`` instances and 22 RM_IHPSG13_1P_512x32_c2_bm_bist
+macros. The figures below come from the final build of both levels (top of
+commit ``78d1a54``, partitions of ``be1fa49``) and the views that
+``make handoff`` wrote from its databases at commit ``febb8cb``. Each figure
+names the report or script that gives it, so that it can be refreshed from a
+later run.
+
 Views
 -----
 
-``make handoff`` builds the views of both levels into ``build/handoff/``:
+``make handoff`` writes the views of both levels to ``build/handoff/`` with a
+generated ``MANIFEST``. The manifest gives each file's sha256, its corner or
+mode, the make target and commit of the stage that wrote it, and whether the
+build folder was built from this commit's sources.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - ``dsb_partition``
-     - ``dsb_top``
+     - files, for each level
+     - written by
    * - layout
-     - GDS
-     - GDS, with the four partitions merged in
+     - ``NAME.gds``, with metal fill on Metal1 to Metal5
+     - ``flow/gds.py``, then ``flow/fill.py``
    * - abstract
-     - LEF
-     - LEF
+     - ``NAME.lef``
+     - ``flow/abstract.tcl``
    * - timing
-     - Liberty at the slow, typical and fast corners, each written in a session of its own
-     - Liberty at the same corners
+     - ``NAME_slow.lib``, ``NAME_typ.lib``, ``NAME_fast.lib``
+     - ``flow/abstract.tcl``, one corner a session
    * - netlist
-     - Verilog
-     - Verilog, with the partitions as instances
+     - ``NAME.v``, and ``NAME_power.v`` with supply pins for LVS
+     - routed repair, ``flow/abstract.tcl``
    * - parasitics
-     - SPEF at the slow (max RC) and fast (min RC) corners
-     - SPEF at the same corners
+     - ``NAME_max.spef``, ``NAME_nom.spef``, ``NAME_min.spef``
+     - routed repair, ``scripts/spef_corner.py``
    * - constraints
-     - SDC for modes func and shift
-     - SDC for modes func and shift
+     - ``NAME.func.sdc``, ``NAME.shift.sdc``
+     - ``flow/mode_sdc.tcl``
+   * - pin order
+     - ``NAME_pins.txt``, also committed as ``doc/NAME_pins.txt``
+     - ``flow/pins.tcl``
 
-None of these views is committed. The pin order that the flow placed is in
-``doc/dsb_top_pins.txt``.
+The kit's extraction rules are nominal only. The slow corner is timed with
+max RC and the fast corner with min RC, each with every capacitance 12% off
+nominal and the resistance left nominal, which is how sign-off treats these
+rules. Each Liberty model is written from the functional SDC without its
+``set_driving_cell`` lines, so no driver of the block's own constraints is
+counted into an arc, and with that corner's parasitics.
+
+The constraints are the committed SDC of each mode as read on the routed
+level, so the port delays name the register nearest the mean clock arrival
+(``-reference_pin``) and need no script of the project.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outline (um)
+     - area (mm2)
+     - source
+   * - ``dsb_top``
+     - 4,540.8 x 2,400.3
+     - 10.90
+     - ``SIZE`` of ``dsb_top.lef``
+   * - ``dsb_partition``
+     - 1,100.64 x 2,105.46
+     - 2.32
+     - ``SIZE`` of ``dsb_partition.lef``
+
+The south edge is the long edge. The front end's four groups run from group 3
+in the west to group 0 (Metal4, 40 um to 2,230 um from the west corner), and
+the demodulator's port and then the MAC link follow east of them (Metal4,
+2,310 um to 3,600 um). Clocks, resets, ``test_mode``, ``scan_en`` and the 20
+scan chains' ports are on the west edge on Metal3, 20 um to 260 um from the
+south corner. ``doc/dsb_top_pins.txt`` gives every port's edge, layer and
+centre. ``make check-pins`` holds that order against the hand-off LEF and GDS.
+
+Signals inside the block use Metal1 to TopMetal1. TopMetal2 is free for the
+chip over the whole outline.
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS, on TopMetal1 straps. TopMetal2
-is left free for the chip's grid, which joins the straps from above. The
-static drop inside the block is held to 1.5% per rail at the top and 1.5% in
-each partition, so the chip may spend the rest of its budget above TopMetal1.
+The block has one supply pair, VDD and VSS. Their pins are the block's
+TopMetal1 straps, 4.0 um wide at a pitch of 95.04 um (``topmetal1_straps``
+in ``flow/settings/dsb_top.tcl``), 196 shapes per net in the LEF. The chip
+joins them from TopMetal2 straps that cross them, with TopVia2 at each
+crossing. The block's own grid carries the current down from there, through
+Metal5 straps to the rails and the macros' Metal4 pins.
 
-Clocks and resets
------------------
+The specification allows 3% static drop per rail for the block as a whole. It
+is shared out as 1.5% to each level (``ir_drop_pct`` in each level's limits),
+since the drops of the partition and the top add. Sign-off, fed at the
+TopMetal1 pins, measured the sum below.
 
-The three clocks are asynchronous in functional mode and need no phase
-relation. In shift mode all three clock ports must be driven in phase at
-25 MHz. Each reset may be asserted at any time and must be held low for at
-least 200 ns. The block synchronizes every release itself, so the chip needs
-no reset sequencing. ``test_mode`` must be 0 in functional use.
+.. list-table::
+   :header-rows: 1
 
-Bring-up
---------
+   * - rail
+     - partition and top added
+     - share of the 3%
+     - source
+   * - VDD
+     - 1.123 mV (0.09%)
+     - 3%
+     - ``make ir-sum``, sign-off of the final build
+   * - VSS
+     - 1.894 mV (0.16%)
+     - 5%
+     - ``make ir-sum``, sign-off of the final build
 
-After ``rst_core_n``, the MAC writes each channel's configuration (equalizer
-reference code, step, amplitude, frame length, hop step) and the tracker's
-registers, then enables the channel and writes ``ALIGN`` with the hop offset,
-frame and interval of the next interval to arrive. The channel gives results
-from that interval on. After ``rst_fe_n`` alone only the alignment (and, for
-exact equalizer state, the taps) must be written again.
+The chip's grid down to the TopMetal1 pins may therefore take 2.8% of the
+supply, as long as the block's own figure holds.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional period
+     - shift period
+     - relation
+   * - ``clk_core``
+     - 7.8125 ns (128 MHz)
+     - 40 ns
+     - asynchronous to the others in functional mode
+   * - ``clk_fe``
+     - 9.765625 ns (102.4 MHz)
+     - 40 ns
+     - asynchronous
+   * - ``clk_mac``
+     - 20 ns (50 MHz)
+     - 40 ns
+     - asynchronous
+
+In shift mode all three clock ports are driven in phase at 25 MHz. The
+insertion delays from each clock port to the registers are those of the
+timing models' clock tree arcs, for a rising edge with a zero slew at the
+port (``scripts/clock_insertion.py build/handoff``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+   * - ``clk_core``
+     - 1.957 to 2.949
+     - 1.297 to 1.945
+     - 0.918 to 1.359
+   * - ``clk_fe``
+     - 1.445 to 1.606
+     - 0.919 to 1.055
+     - 0.626 to 0.743
+   * - ``clk_mac``
+     - 0.908 to 0.949
+     - 0.593 to 0.624
+     - 0.413 to 0.439
+
+The wide range on ``clk_core`` comes from the macros, whose clock pins are
+tapped about 0.5 ns ahead of the registers. The models hold these delays, so a
+chip tree that balances against the models needs no other figure.
+
+Resets and test
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - active
+     - minimum length
+     - note
+   * - ``rst_core_n``
+     - low
+     - 200 ns
+     - asserted asynchronously, released through the block's own synchronizers
+   * - ``rst_fe_n``
+     - low
+     - 200 ns
+     - as above
+   * - ``rst_mac_n``
+     - low
+     - 200 ns
+     - as above
+   * - ``test_mode``
+     - high
+     - static
+     - 0 in functional use. At 1 the tester drives every reset past the synchronizers
+   * - ``scan_en``
+     - high
+     - static while shifting
+     - 0 in functional use
+
+The 200 ns covers ten cycles of ``clk_mac``. The chip needs no reset
+sequencing. What each reset clears is given in the interface specification,
+section Resets.
+
+The block has 20 scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to
+15 run through the partitions, four each, and chains 16 to 19 through the
+top's own flops. The lengths come from ``scan_chains.txt`` in each level's
+build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops per chain
+     - lockup latches
+   * - 0 to 15, in the partitions
+     - 2,566 or 2,567
+     - one in the first chain of each partition
+   * - 16 to 19, at the top
+     - 776 or 777
+     - two in chain 16
+
+Port budgets
+------------
+
+The views assume the budgets of the functional SDC. Each delay counts from
+the mean clock arrival at the block's registers. Every output is timed into
+the load below, and the views were written without a driving cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input and output delay, max
+     - min
+     - output load
+   * - ``fe*``
+     - ``clk_fe``
+     - 4.4 ns
+     - 0
+     - 10 fF
+   * - ``dm_*``
+     - ``clk_core``
+     - 3.1 ns
+     - 0
+     - 10 fF
+   * - ``mac_*``
+     - ``clk_mac``
+     - 11.0 ns
+     - 0
+     - 25 fF on ``mac_in_ready``, ``mac_out_valid`` and ``mac_out_data``, else 10 fF
+   * - ``scan_out*`` (functional)
+     - ``clk_core``
+     - 3.1 ns
+     - 0
+     - 10 fF
+   * - ``scan_*`` (shift)
+     - ``clk_core``
+     - 10 ns (a quarter of the shift period)
+     - 0
+     - 10 fF
+
+The models' check arcs (setup and hold at inputs) hold the specification's
+5% on-chip variation derates. Their delay arcs (clock tree and clock to
+output) do not, and the chip must derate them as it derates any cell
+(``set_timing_derate -early 0.95`` and ``-late 1.05``). With that setting the
+top's model matched the routed top within 3.4 ps on every arc of the fe, dm_
+and mac_ ports at all three corners (``make top-liberty``, recorded in
+``runs/top_liberty.rst``, tolerance 10 ps).
+
+The models leave out path exceptions with ``-through`` or ``-to``. The only
+such exceptions bound the crossings between clocks, which no port path
+passes.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - source
+   * - withdrawn macro in every hand-off netlist, LEF, GDS, Liberty, SPEF and SDC, and both DEFs
+     - none found
+     - ``make check-withdrawn-handoff``
+   * - pin order against the hand-off LEF and GDS
+     - 176 ports (partition) and 282 (top) in place and labelled
+     - ``make check-pins``
+   * - top model against the routed top, three corners
+     - 1,404 arcs within 10 ps
+     - ``make top-liberty``
+   * - timing, DRC, LVS, drop, antennas at each level
+     - passed, but for the items in ``signoff/pending``
+     - sign-off of the final build (runs, Sign-off of both levels)
+
+Not checked:
+
+- DRC and the density rules on the filled GDS. Sign-off ran DRC on the GDS
+  before fill. Activ, GatPoly and TopMetal fill are left to the chip.
+- LVS of ``NAME_power.v`` against the hand-off GDS at the chip.
+- The partition's model against the routed partition. Flat timing across the
+  hierarchy (``make flat-timing-top``) covers the partition's paths at the
+  top instead.
+- The shift mode through the models, which are written for the functional
+  mode only.

@@ -3,9 +3,12 @@ Rebanking on 512x32 macros
 
 The memory release withdraws RM_IHPSG13_1P_512x64_c2_bm_bist, around which
 the earlier plan was built. Every array planned on it is rebanked on
-RM_IHPSG13_1P_512x32_c2_bm_bist, split by width. Each pair of 512x32 macros
-takes one address and gives the two halves of the old 64-bit word in the same
-cycle, so depth, addressing and read latency are those of the earlier plan.
+RM_IHPSG13_1P_512x32_c2_bm_bist, split by width. The two 512x32 macros of a
+pair take the same address, enable and write enable in the same cycle and
+each returns one half of the old 64-bit word, so depth (512 words),
+addressing and the one-cycle read latency are those of the earlier plan. The
+unit benches check each rebanked array's read latency against the reference
+model cycle for cycle (``make unit``).
 
 .. list-table:: Arrays
    :header-rows: 1
@@ -17,7 +20,7 @@ cycle, so depth, addressing and read latency are those of the earlier plan.
    * - chip buffer, per partition
      - two 512x64
      - four 512x32, ``cb0`` to ``cb3``
-     - even chip in ``cb0``/``cb2``, odd chip in ``cb1``/``cb3``
+     - even chip in ``cb0`` and ``cb2``, odd chip in ``cb1`` and ``cb3``
    * - code tracking, per partition
      - one 512x32
      - one 512x32, ``trk``
@@ -25,32 +28,50 @@ cycle, so depth, addressing and read latency are those of the earlier plan.
    * - code-state table, top
      - one 512x64
      - two 512x32, ``cs0`` and ``cs1``
-     - bits 31:0 (parity 0 slot) and 63:32 (parity 1 slot)
+     - bits 31:0 (parity 0 slot) in ``cs0``, bits 63:32 (parity 1 slot) in ``cs1``
 
-.. list-table:: Count and area against the plan
+Count and area
+--------------
+
+The macro areas are the ``SIZE`` of each macro's LEF (0.1501 mm2 for the
+512x64 and 0.0797 mm2 for the 512x32). The block's figures are from the final
+build of both levels (runs, Both levels to GDS, final build), and will be
+refreshed from the next one.
+
+.. list-table::
    :header-rows: 1
 
    * - 
-     - earlier plan
-     - now
+     - plan
+     - built
    * - macros
      - 13 (9 of 512x64, 4 of 512x32)
      - 22 of 512x32
    * - macro area
-     - 9 x 0.1501 + 4 x 0.0797 = 1.670 mm2
-     - 22 x 0.0797 = 1.754 mm2
-   * - area with 10 um halos
-     - 9 x 0.1701 + 4 x 0.0923 = 1.900 mm2
-     - 22 x 0.0923 = 2.030 mm2
+     - 1.670 mm2
+     - 1.754 mm2 (+5%)
+   * - macro area with 10 um halos
+     - 1.900 mm2
+     - 2.030 mm2 (+7%)
+   * - standard cells
+     - about 2.4 mm2 (29,000 per partition, 17,000 at the top)
+     - 5.275 mm2 (4 x 1.241 mm2 in 72,559 cells, and 0.311 mm2 in 15,310 cells at the top)
+   * - die
+     - within 7 mm2
+     - 10.90 mm2 (4,540.8 x 2,400.3 um)
 
-The macro area grows by 5%, and with halos by 7%. The count grows from 13 to
-22, so a partition has five macro strips that block Metal1 to Metal4 instead
-of three, and the chip-buffer read fans two 32-bit chips from each of two
-pairs into the lanes. The floorplan keeps the whole read path between the two
-pairs, with each pair's read data registers at its pins, so the 4-cycle bound
-from a read address to the lane accumulators holds.
+The macros grow by 5% in area but from 13 to 22 in count, so each partition
+has five macro strips that block Metal1 to Metal4 instead of three. The
+floorplan keeps the chip-buffer read path between the two pairs, with each
+pair's read data registered at its pins, and the 4-cycle bound from a read
+address to the lane accumulators holds in the unit benches at 12, 32 and 43
+lanes.
 
-The kit set-up of the build copies the kit's views into the build folder
-without any view of the withdrawn macro, so no step can read it, and the
-project's check ``scripts/check_withdrawn.sh`` shows that no netlist, DEF or
-GDS at any level names it.
+The die is over the 7 mm2 of the requirements because the standard cells take
+twice the area that the plan estimated, not because of the rebanking, which
+adds 0.13 mm2 with halos. The item stands in ``signoff/pending``.
+
+The kit set-up of the build copies the kit's views without any view of the
+withdrawn macro, so no step can read it. ``scripts/check_withdrawn.py``
+shows that no netlist, DEF or GDS of either level, and no hand-off file,
+names it (``make check-withdrawn`` and ``make check-withdrawn-handoff``).
