@@ -469,7 +469,7 @@ signoff: netlist-checks-partition netlist-checks-top check-withdrawn layout-chec
 # what CI runs on every landing; .ci/run calls it with -k, so one failure does not hide another.
 # The flow runs at full size through detailed routing and GDS at both levels, and the layout
 # checks of sign-off judge it against signoff/pending
-ci: ci-function ci-unit ci-flow ci-layout ci-netlist ci-floorplan ci-withdrawn ci-gds ci-equiv ci-checks
+ci: ci-function ci-unit ci-flow ci-layout ci-netlist ci-floorplan ci-withdrawn ci-gds ci-equiv ci-checks ci-handoff
 
 ci-function: kit
 	$(MAKE) signoff-function-partition
@@ -493,11 +493,16 @@ ci-gds: check-gds-case
 
 ci-checks: layout-checks layout-checks-cases
 
+# the hand-off views and their checks took 7.6 minutes on both levels' final databases
+ci-handoff: ci-flow
+	$(MAKE) handoff top-liberty
+	$(MAKE) check-withdrawn-handoff-case check-pins-case top-liberty-case
+
 ci-equiv: ci-flow
 	$(MAKE) equiv
 	$(MAKE) equiv-case
 
-.PHONY: check-withdrawn unit ci ci-function ci-unit ci-flow ci-layout ci-netlist ci-floorplan ci-withdrawn ci-gds ci-equiv ci-checks signoff-function-partition signoff-function-top signoff-early-partition signoff-early-top
+.PHONY: check-withdrawn unit ci ci-handoff ci-function ci-unit ci-flow ci-layout ci-netlist ci-floorplan ci-withdrawn ci-gds ci-equiv ci-checks signoff-function-partition signoff-function-top signoff-early-partition signoff-early-top
 
 # equivalence of each level's last netlist with its RTL, and the check's own bad cases, which
 # must fail: a gate swapped in the top's synthesized netlist and one in the partition's last

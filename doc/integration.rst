@@ -4,10 +4,9 @@ Integration notes
 The block is placed at the chip as one hard macro, ``dsb_top``, which holds
 the four ``dsb_partition`` instances and 22 RM_IHPSG13_1P_512x32_c2_bm_bist
 macros. The figures below come from the final build of both levels (top of
-commit ``78d1a54``, partitions of ``be1fa49``) and the views that
-``make handoff`` wrote from its databases at commit ``febb8cb``. Each figure
-names the report or script that gives it, so that it can be refreshed from a
-later run.
+commit ``78d1a54``, partitions of ``be1fa49``) and from the views that
+``make handoff`` wrote from its databases. Each figure names the report or
+script that gives it, so that it can be refreshed from a later run.
 
 Views
 -----

@@ -111,7 +111,7 @@ def write_report(arguments, rows, failures):
         f"Run ``make top-liberty`` on build folder ``{arguments.build}`` at commit ``{commit}``.",
         "",
         "Each interface's ports were timed twice at each corner under the same plain constraints",
-        "(clocks ideal at their ports, every port delay zero, the loads of the functional SDC and no",
+        "(clocks propagated from their ports, every port delay zero, the loads of the functional SDC and no",
         "driving cell). Once through the top's Liberty model in a netlist of one cell, and once on the",
         "routed top with the corner's parasitics and the partitions by their own models. Both were",
         "timed with the 5% derates of the specification. The model's check arcs already hold them,",
