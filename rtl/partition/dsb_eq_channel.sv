@@ -75,6 +75,8 @@ module dsb_eq_channel #(
   logic [SLOT_WIDTH:0]       count;
   logic [1:0]                flight;
   logic [1:0]                info_count;
+  logic                      room;
+  logic                      discarding;
   logic                      push;
   logic                      push_first;
   logic [DEPTH-1:0][23:0]    entry_data;
@@ -82,7 +84,10 @@ module dsb_eq_channel #(
   logic [DEPTH-1:0]          entry_live;
   logic [DEPTH-1:0]          entry_taken;
 
-  assign push       = chip_valid & (count != DEPTH) & (~chip_first | (info_count != 2'd2));
+  // after a drop, chips are dropped until an fe_first is taken, because a chip that
+  // followed a dropped fe_first would otherwise join the interval before it
+  assign room       = (count != DEPTH) & (~chip_first | (info_count != 2'd2));
+  assign push       = chip_valid & room & (chip_first | ~discarding);
   assign push_first = push & chip_first;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -92,8 +97,14 @@ module dsb_eq_channel #(
       count      <= '0;
       flight     <= '0;
       overflow   <= 1'b0;
+      discarding <= 1'b0;
     end else begin
       overflow <= chip_valid & ~push;
+      if (push_first) begin
+        discarding <= 1'b0;
+      end else if (chip_valid && !push) begin
+        discarding <= 1'b1;
+      end
       if (push) begin
         write_slot <= (write_slot == DEPTH - 1) ? '0 : write_slot + 1'b1;
       end
@@ -376,5 +387,8 @@ module dsb_eq_channel #(
   assert property (@(posedge clk) disable iff (!rst_n) chip_done |-> count != '0);
   assert property (@(posedge clk) disable iff (!rst_n) chip_out |-> flight != 2'd0);
   assert property (@(posedge clk) disable iff (!rst_n) (start_chip && head_first) |-> info_count != 2'd0);
+
+  a_update_kept: assert property (@(posedge clk) disable iff (!rst_n)
+    update_due && !start_update |=> update_due);
 
 endmodule
