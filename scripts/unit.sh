@@ -12,8 +12,9 @@ declare -A bench_args=(
   [read_side_12]="-F tests/unit/read_side.f --top tb_read_side -GLANES=12"
   [read_side_32]="-F tests/unit/read_side.f --top tb_read_side -GLANES=32"
   [read_side_43]="-F tests/unit/read_side.f --top tb_read_side -GLANES=43"
+  [equalizer]="-F tests/unit/equalizer.f --top tb_equalizer"
 )
-benches="array_latency read_side_12 read_side_32 read_side_43"
+benches="array_latency read_side_12 read_side_32 read_side_43 equalizer"
 
 passed=0
 failed=0
