@@ -44,11 +44,13 @@ Equalizer
 ---------
 
 Each channel has an 8-tap complex FIR filter. Its input x[n] is the channel's
-chips in the order they were accepted, 12-bit I and Q. Chips before the
-alignment load took effect count as 0. The delay line is cleared in chip
-order, when the ``fe_first`` chip that took the load enters the filter, so
-chips of the earlier interval that are still queued are filtered with their
-own history. The output is
+chips in the order that its input queue took them, 12-bit I and Q. Chips
+before the alignment load took effect count as 0. The delay line is cleared in
+chip order, when the ``fe_first`` chip that took the load enters the filter,
+so chips of the earlier interval that are still queued are filtered with their
+own history. If that chip is dropped at the equalizer input, the delay line is
+not cleared, and the next interval is filtered with the chips taken before the
+load. The output is
 
 .. code-block:: none
 
@@ -81,8 +83,25 @@ the decision d, the error e and the new taps:
 The shift applies to the real and imaginary part of the product separately.
 The new taps filter the chip that follows the 128th chip. An interval with
 fewer than 128 chips before the next ``fe_first`` changes no tap, and chips
-after the 128th are filtered but take no part in any update. A chip-level error is not used, because a chip is the sum of 128 codes,
-close to Gaussian, and carries almost no information about the channel.
+after the 128th are filtered but take no part in any update. A chip-level
+error is not used, because a chip is the sum of 128 codes, close to Gaussian,
+and carries almost no information about the channel.
+
+Whether an interval updates the taps is decided in the cycle in which its
+128th chip enters the filter. The update is made if ``CTRL`` bit 1 is set in
+that cycle and every chip of the interval was accepted while the channel was
+aligned and enabled. Once decided, the update is always made. A ``CTRL``
+write, a ``TAP`` write or a front-end reset that comes later does not cancel
+it, and only ``rst_core_n`` does. The update reads ``CTRL`` bit 2, ``PILOT``
+and ``EQ_AMP`` in its first cycle. It then writes w[7] down to w[0], one tap a
+cycle, each from ``EQ_STEP`` and the tap's value in that cycle. A ``TAP``
+write does not wait for a pending update. If it lands before the update
+reaches its tap, the update adds its term to the written value, and if it
+lands in the same cycle or later, the written value stands. An update ends at
+most 44 cycles after its 128th chip entered the filter: the chip takes 4
+cycles, at most three jobs of other channels of up to 10 cycles each come
+next, and the update takes 10. This holds for any traffic, because the
+datapath serves each other channel at most once before the update.
 
 The four channels of a partition share one filter datapath, and only their
 state is kept per channel (taps, delay line, tap correlations, despread sum and
@@ -91,13 +110,10 @@ filters one chip in 4 core cycles, two taps a cycle. A tap update takes 10
 cycles of the datapath, which starts it once the channel's 128th chip has left
 the filter. The channel's next chip waits until the update is done. Four
 channels at full rate use 16 of every 25 cycles for chips, so the four updates
-of an interval are absorbed within a few chip periods. In the worst case all
-four channels reach their 128th chip within four cycles. The last channel's
-update then ends 56 cycles after its 128th chip was accepted, and a chip of
-that channel waits at most 47 cycles in its queue, so the queue holds at most
-two chips of 128-chip intervals at up to 5.12 Mchip/s. A chip would be lost
-only after 75 cycles (three chip periods), which an update of 18 cycles or
-more could reach.
+of an interval are absorbed within a few chip periods. The worst case, in
+which the four channels reach their 128th chip together, is worked through in
+:doc:`interface` (section Front-end streams). It sets the depth of the input
+queue.
 
 Each channel has its own input queue of three chips between the front-end
 crossing and the datapath. A chip leaves the queue at the end of its last
@@ -109,6 +125,16 @@ is full when its queue holds three chips, and also, for a chip with
 An interval counts as in the equalizer from the acceptance of its
 ``fe_first`` chip until that chip leaves the filter, and a pending update
 counts for nothing.
+
+A chip that finds its channel's input full is dropped. Every later chip of the
+channel is then dropped at the input as well, until a chip with ``fe_first``
+is taken. Without this, the chips of an interval whose ``fe_first`` was lost
+would join the interval before it and be despread under its hop offset. A
+dropped ``fe_first`` has already advanced the channel's interval and hop
+offset and taken a pending alignment load, because the front-end input
+counts intervals before the equalizer. The intervals after it are therefore
+numbered as if it had been despread, while the interval that it starts gives
+no results, no marker and no tap update.
 
 Chip buffer
 -----------
@@ -124,11 +150,13 @@ pair 0 slot 0, pair 1 slot 0, pair 0 slot 1, pair 1 slot 1. At an
 ``fe_first`` the channel starts writing into its next slot if that slot is
 free. If the ``fe_first`` cuts an interval that was still being written and
 the next slot is busy, the new interval takes the cut interval's slot, since
-the cut interval's chips will never be read. Otherwise the interval's chips
-are dropped and the interval is skipped. The writer joins an even and an odd chip and writes both macros of
-the pair in one cycle. A write takes the pair's port in a cycle where the
-read side does not use it, and the read side yields a cycle to a waiting
-write. Writes take at most one cycle in 12.5 cycles.
+the cut interval's chips will never be read. This take-over needs a free
+spare entry (see below) for the cut interval's marker. Otherwise the new
+interval's chips are dropped and the interval is skipped. The writer joins an
+even and an odd chip and writes both macros of the pair in one cycle. A write
+takes the pair's port in a cycle where the read side does not use it, and the
+read side yields a cycle to a waiting write. Writes take at most one cycle in
+12.5 cycles.
 
 Each channel holds one chip pair for writing. The writer writes one pair a
 cycle, to either macro pair, and the lowest channel goes first, so a pair
@@ -141,11 +169,20 @@ takes ready intervals in the order in which they became ready. An interval
 that is cut by a drop, by an early ``fe_first`` or by a reset is skipped. It
 gives a marker with the skipped bit, in its place in that order, and no
 results and no tracker update. A slot is free again once its interval has
-been read. The marker of a skipped interval that holds no slot waits in one
-of two spare entries of its channel. A spare entry holds the marker's frame,
-interval and last-interval bit, and no hop offset. A front-end reset cuts the interval
-being written once the chips accepted before the reset have left the
-equalizer, so that its marker comes without waiting for further chips.
+been read. A front-end reset cuts the interval being written once the chips
+accepted before the reset have left the equalizer, so that its marker comes
+without waiting for further chips.
+
+The marker of a skipped interval that holds no slot waits in one of two spare
+entries of its channel. That is an interval cut by a take-over, or one that
+was refused a slot. A spare entry holds the marker's frame, interval and
+last-interval bit, and no hop offset. When both spare entries are busy, an
+``fe_first`` that cuts an interval takes nothing over. The cut interval keeps
+its slot and gives its marker from there, and the new interval is refused and
+its marker is lost. Taking the slot over anyway would need a third entry for
+the cut interval's marker, or would lose that earlier marker instead. The
+interface allows only the later markers of a run of refused intervals to be
+lost, and the hold time-out at the top releases their lists.
 
 Despreading
 -----------
