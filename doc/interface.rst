@@ -121,9 +121,10 @@ and a channel may be idle.
 front-end crossing in reset, and for at most a few cycles after. A chip that
 arrives while its channel has no free buffer slot, or while the channel's
 equalizer input is full (see the section Equalizer of the specification), is
-accepted and dropped, and the channel's drop counter advances. After a drop, the channel writes again only from its next
-``feN_first``. The interval in which the drop happened gives no results and
-no tracker update, and counts as skipped.
+accepted and dropped, and the channel's drop counter advances. After a drop,
+the channel writes again only from its next ``feN_first``. The interval in
+which the drop happened gives no results and no tracker update, and counts as
+skipped.
 
 An interval is ready to despread at its 128th chip. Chips that follow it
 before the next ``feN_first`` are dropped and counted, and the interval is
@@ -131,6 +132,51 @@ still despread. A chip that arrives while its channel is disabled cuts the
 interval in progress, which is then skipped. If a channel finds no free slot
 for two intervals or more in a row, the markers of the later skipped intervals
 may be lost, and the hold time-out at the top then releases their lists.
+
+Within the rules of this section the equalizer input is never full, so
+``DROPS`` counts only chips that found no free buffer slot and chips after
+the 128th of an interval. The partition's four channels share one filter that
+takes a chip in 4 core cycles and a tap update in 10, serves the channels in
+turn, and starts a channel's update once its 128th chip has left the filter.
+Each channel queues up to three chips in front of the filter. The chips of one
+channel reach its queue at least 23 core cycles apart, and n + 1 chips span at
+least 25n - 2 cycles, because 20 ``clk_fe`` cycles are 25 core cycles and the
+crossing delays a chip by up to two cycles.
+
+The worst case comes when all four channels reach their 128th chip within a
+few cycles and one channel is served last:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step of the last channel
+     - core cycles after its 128th chip is accepted
+   * - the 128th chip waits behind the other three channels' chips
+     - up to 12
+   * - its own 4 filter cycles, then the other three updates and its own
+     - update ends at 56 at the latest
+   * - its next chip arrives
+     - 23 at the earliest
+   * - that chip waits behind the other channels' next chips, 3 x 4 cycles
+     - enters the filter at 68 at the latest, after a wait of at most 45
+
+A chip is dropped only if it finds three chips queued, so the first of them
+must have waited 69 cycles (three chip periods of 25, less 2 of crossing
+jitter and the 4 filter cycles after its wait). The worst wait of 45 leaves a
+margin of 24 cycles, which an update of 16 cycles instead of 10 would use up.
+An ``feN_first`` never finds two intervals of its channel in the equalizer,
+since it comes 127 chips after the one before.
+
+A drop at the equalizer input, which only traffic outside these rules can
+cause, also drops every later chip of the channel, each counted in ``DROPS``,
+until an ``feN_first`` is taken into the equalizer. If the dropped chip is an
+``feN_first``, none of its interval reaches the chip buffer. That interval
+gives no results and no marker and is not counted in ``SKIPS``. It still
+advances the interval and hop offset, and it takes a pending ``ALIGN`` load,
+so the intervals after it are numbered as if it had been despread. If the
+interval before it was still being written, the next ``feN_first`` that is
+taken cuts it, and it is skipped and counted as usual. Two drops of one channel in the same core
+cycle, one at the equalizer input and one for want of a slot, count as one.
 
 Symbol word
 -----------
@@ -430,6 +476,19 @@ Writes to ``FRAME_LEN``, ``HOP_STEP``, ``REF_CODE``, ``PILOT``, ``EQ_STEP``,
 ``EQ_AMP`` and the taps take effect at once and should be made while the
 channel is disabled.
 
+The taps also change through the equalizer's own update, once an interval
+while ``CTRL`` bit 1 is set (see the section Equalizer of the specification).
+The update is decided when the interval's 128th chip enters the filter, at
+most 12 core cycles after the chip is accepted within the rules of the
+front-end streams. Once decided, it is made even if ``CTRL``, a ``TAP``
+register or ``rst_fe_n`` changes before it runs, and it ends at most 44 core
+cycles after the decision. A ``CTRL`` write that clears bit 0 alone stops no
+update whose 128th chip was accepted before it. An update that is pending
+when ``PILOT``, ``EQ_AMP``, ``EQ_STEP`` or ``CTRL`` bit 2 is written may use
+the old or the new value. Taps and these registers written at least 44 core
+cycles after the ``CTRL`` write that cleared bit 1 (both counted on the
+partition's configuration bus) meet no pending update.
+
 The configuration bus of a partition
 ------------------------------------
 
@@ -559,6 +618,9 @@ Where requests meet
    * - ``cs0``, ``cs1``
      - a reassembly read and a parser read or write in one cycle
      - the reassembly read takes the port and the parser waits one cycle. A grant for a list that is in use only appends to it, so an access that meets a read of the same slot gives either the old or the new link, in an order that is free.
+   * - the taps of a channel
+     - a ``TAP`` write and a pending tap update
+     - the write never waits. The update writes taps 7 down to 0, one a cycle, and adds its term to the value that the tap holds in that cycle, so a write that lands before the update reaches its tap keeps the term, and one that lands in the same cycle or later stands. Which of the two happens is free while the update is pending. Clear ``CTRL`` bit 1 and wait 44 core cycles to write exact taps.
    * - a held grant
      - a grant for a list still in use
      - the parser stops until the list is released, every later packet waits behind it, and ``mac_in_ready`` falls once the receive FIFO is full
