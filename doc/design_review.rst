@@ -192,24 +192,42 @@ review yet.
        front-end reset that lands between a channel's 128th chip and its
        pending update (up to 56 cycles) has no stated outcome.
      - moderate
-     - open: the specification must say which values commit an update and
-       whether a ``TAP`` write waits for it
-     - open
+     - Stated as the RTL already behaved. The update is decided when the
+       128th chip enters the filter, by ``CTRL`` bit 1 and the chips having
+       been accepted live, and is then always made. It reads ``CTRL`` bit 2,
+       ``PILOT`` and ``EQ_AMP`` in its first cycle and ``EQ_STEP`` and each
+       tap as it writes that tap. A ``TAP`` write never waits: it keeps the
+       term if it lands before the update reaches its tap, and stands
+       otherwise. An update ends at most 44 cycles after the decision, and
+       taps written 44 cycles after clearing ``CTRL`` bit 1 are exact. The
+       assertion ``a_update_kept`` holds a decided update.
+     - unit bench ``equalizer``: the pending update of the last of four
+       bunched channels met by bit 1 cleared before and after the decision,
+       by ``TAP`` writes before, with and after the update's own write, and by
+       a front-end reset, each against an undisturbed replay; the case
+       ``equalizer.update_cancelled`` fails on ``a_update_kept``. Not covered:
+       no top-level run writes ``CTRL`` or taps while an update is pending,
+       and writes of ``PILOT``, ``EQ_AMP`` and ``EQ_STEP`` during an update,
+       whose outcome is free, are not run.
    * - E3
      - The 10-cycle update was not derived. With an update of 18 cycles or
        more, four updates in a row make channel 3 wait over 75 cycles and
        lose a chip at full rate.
      - moderate
-     - The specification now derives the worst wait (47 cycles, at most two
-       chips queued) and the margin to a lost chip.
-     - ``workload`` (all 16 channels at full rate, every word exact)
+     - The interface now derives the worst wait (45 cycles against 69 for a
+       lost chip, with two cycles of crossing jitter) and the margin, which an
+       update of 16 cycles would use up.
+     - ``workload`` (all 16 channels at full rate, every word exact); unit
+       bench ``equalizer`` (longest wait 44 cycles, see E6)
    * - E4
      - "In the equalizer" was not defined for an interval whose update is
        still pending, so whether a later ``fe_first`` overflows was open.
      - minor
      - Defined: from the acceptance of an interval's ``fe_first`` chip until
        that chip leaves the filter, and a pending update counts for nothing.
-     - open: no bench run reaches the rule
+     - unit bench ``equalizer``, which drops an ``fe_first`` that finds two
+       intervals in the equalizer (see E5); no case with a pending update
+       and no top-level run reaches the rule
    * - E5
      - After four queued updates, two one-chip intervals and crossing jitter
        can make a third ``fe_first`` find two intervals in the equalizer. The
@@ -217,12 +235,32 @@ review yet.
        advances interval and hop, takes a pending load, or how ``DROPS`` and
        ``SKIPS`` count it.
      - minor
-     - open
-     - open
+     - It still advances interval and hop and takes a pending load, as the
+       RTL did. Its interval gives no results and no marker and is not
+       counted in ``SKIPS``. The RTL let that interval's chips join the
+       one-chip interval before it, which was then despread as valid under
+       the wrong hop offset. The input queue now drops every chip of the
+       channel after a drop, each counted in ``DROPS``, until an ``fe_first``
+       is taken (one register a channel).
+     - unit bench ``equalizer`` (one-chip intervals 1 and 2, then the
+       ``fe_first`` of 3: 128 drops, 1 and 2 skipped, 4 despread); the case
+       ``equalizer.keep_after_drop`` restores the old queue and fails. The
+       nine bench runs pass on the changed RTL. Not covered: no top-level run
+       drops a chip at the equalizer input, and the delay line that a dropped
+       load leaves uncleared is not checked. The layout is not rebuilt yet.
    * - E6
      - The new overflow rule stands only in the specification, and nothing
        states that traffic within the interface never fills the equalizer
        input, so a bench cannot judge a ``DROPS`` count at full rate.
      - minor
-     - open: the rule and its guarantee belong in the interface
-     - open
+     - The interface (section Front-end streams) states the guarantee and
+       its derivation: an update ends at most 56 cycles after its 128th chip
+       is accepted, the next chip waits at most 45 cycles, and a chip is lost
+       only after 69.
+     - unit bench ``equalizer``: 40 rounds of four channels at one chip in
+       20 ``clk_fe`` cycles with crossing jitter and the 128th chips within 4,
+       8 or 20 ``clk_fe`` cycles; no drop, longest wait 44 and update end 56
+       against the bounds; the case ``equalizer.fast_chips`` (14 cycles) must
+       drop. ``workload`` reads ``DROPS`` as 0 on channels 0, 5, 10 and 15 at
+       full rate. The four channels' 128th chips come within 15 ``clk_fe``
+       cycles there, so no top-level run reaches the bunched worst case.

@@ -72,7 +72,36 @@ masked writes and idle cycles. The read-side bench runs ``dsb_read_side`` at
 of the specification, checks at the macro pins that every read's sums reach
 the hold entry on the cycle that a 4-cycle pipeline gives, and holds random
 release delays against lost or overwritten results. Each bench has a
-bad-model case in ``tests/cases`` that must fail. Assertions in the RTL are
+bad-model case in ``tests/cases`` that must fail.
+
+The equalizer bench runs ``dsb_equalizer`` and ``dsb_chip_writer`` together,
+with every chip-buffer write granted at once and every slot released as soon
+as its interval is taken. It looks inside the design for the queue of each
+channel and for the start of each chip and update. Its parts are:
+
+- full rate on all four channels, one chip in 20 ``clk_fe`` cycles, with a
+  crossing jitter of up to two cycles drawn per chip and the 128th chips of
+  the channels within 4, 8 or 20 ``clk_fe`` cycles of each other. No chip may
+  be dropped, every interval must update the taps and be queued, and the
+  longest queue wait and the end of each update are held to the bounds of the
+  interface (45, 44 and 56 cycles);
+- a pending update of the last of four bunched channels, met by ``CTRL``
+  bit 1 cleared before and after the update is decided, by ``TAP`` writes
+  before, with and after the update's own write of the tap, and by a
+  front-end reset. Each is compared with a replay of the same chips without
+  it;
+- outside the front-end rules, two one-chip intervals and a third
+  ``fe_first`` that finds both in the equalizer, followed by a whole
+  interval;
+- take-over on a channel whose intervals are never read, until both spare
+  entries are busy.
+
+Its cases are a front end faster than the interface allows
+(``equalizer.fast_chips``), a queue that takes chips again straight after a
+drop (``equalizer.keep_after_drop``), a model of take-over without the
+spare-entry limit (``equalizer.take_over_unlimited``), and a binding that
+cancels a decided update (``equalizer.update_cancelled``), which must fail on
+the assertion ``a_update_kept``. Assertions in the RTL are
 evaluated in every unit bench, and a bench whose assertion fails exits
 non-zero and fails.
 

@@ -183,5 +183,7 @@ the slow corner unless a column says otherwise.
      - 15,400 cells, 10.04 mm2 die
 
 The word widths of the equalizer were studied by simulation alone, outside
-the flow, in :doc:`equalizer_precision`.
+the flow, in :doc:`equalizer_precision`. The open rows of the shared
+equalizer's review were settled by its unit bench and the testbench, also
+without a layout, in :doc:`equalizer_review`.
      -
