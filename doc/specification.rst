@@ -61,28 +61,85 @@ taps (w[0] = 16384, the others 0) give y = 16 x.
 While the channel is aligned, enabled and adapting (``CTRL`` bits 0 and 1),
 the equalizer correlates over the chips n = 0 to 127 of each interval,
 counted from its ``fe_first``. With c[n] the ±1 chips of the physical
-reference code (``REF_CODE`` through the interval's hop):
+reference code (``REF_CODE`` through the interval's hop), each part of every
+chip and every filter output loses its 4 low bits before it enters a sum:
 
 .. code-block:: none
 
-   z    = sum over n of c[n] * y[n]                  (despread output)
-   r[k] = sum over n of c[n] * x[n-k], k = 0..7      (tap correlation)
+   xr[m] = (x[m] + 8) >>> 4, each part               (rounded chip)
+   yr[n] = (y[n] + 8) >>> 4, each part               (rounded output)
+   z     = sum over n of c[n] * yr[n]                (despread output)
+   r[k]  = sum over n of c[n] * xr[n-k], k = 0..7    (tap correlation)
+
+This rounds to nearest, and a tie (a remainder of exactly 8) goes toward plus
+infinity, so 8 gives 1, -8 gives 0 and -24 gives -1. The rounding applies to
+each word as it is added, not to the finished sum. The delay line keeps the
+full 12-bit chips for the filter, and a chip before the alignment load counts
+as 0 in the correlation as well.
 
 Once the 128th chip of the interval has been filtered, the equalizer takes
 the decision d, the error e and the new taps:
 
 .. code-block:: none
 
-   d    = PILOT * 128                           if CTRL bit 2 (pilot)
-   d    = (±EQ_AMP ± j EQ_AMP) * 128            else, signs of re(z) and im(z), + for 0
+   d    = PILOT * 8                             if CTRL bit 2 (pilot)
+   d    = (±EQ_AMP ± j EQ_AMP) * 8              else, signs of re(z) and im(z), + for 0
    e    = d - z
-   w[k] = sat16(w[k] + ((e * conj(r[k])) >>> EQ_STEP)), each part
+   u[k] = e * conj(r[k])
+   s    = EQ_STEP - 8, or 0 if EQ_STEP is below 8
+   w[k] = sat16(w[k] + (u[k] >>> s)), each part
 
-The shift applies to the real and imaginary part of the product separately.
+Both parts of u[k] are exact, each the sum of its two products, and the shift
+applies to each part separately. Because r[k] and z are each close to 1/16
+of the sums of unrounded words, u[k] is close to 1/256 of their product. The
+shift is therefore 8 less than ``EQ_STEP``, which keeps the nominal step of
+each ``EQ_STEP`` value, and a value below 8 acts as 8. The decision, at 8
+times ``PILOT`` or ``EQ_AMP``, is exactly 1/16 of the one that unrounded
+sums would take. The words hold the ranges below for any input and any
+setting, so none of them saturates. The range of e is that narrow because the
+slicer takes its signs from z.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - range, each part
+     - bits
+   * - rounded chip xr
+     - -128 to 128
+     - 9
+   * - rounded output yr
+     - -2,048 to 2,048
+     - 13
+   * - tap correlation r[k]
+     - -16,384 to 16,384
+     - 16
+   * - despread output z
+     - -262,144 to 262,144
+     - 20
+   * - error e
+     - -524,288 to 524,280
+     - 20
+   * - update product u[k]
+     - -2^34 to 2^34
+     - 36
+
 The new taps filter the chip that follows the 128th chip. An interval with
 fewer than 128 chips before the next ``fe_first`` changes no tap, and chips
 after the 128th are filtered but take no part in any update. A chip-level error is not used, because a chip is the sum of 128 codes,
 close to Gaussian, and carries almost no information about the channel.
+
+The roundings are an area measure, and their widths come from the run record
+Word widths of the equalizer (sections Method and Results). It measured the
+error power ``|d - z|^2`` of the reference code, with z summed from unrounded
+outputs, over the last 300 of 600 intervals on 10 channel scenarios at three
+steps each, against the same arithmetic on unrounded words. With 4 bits
+dropped from both words the worst loss was 0.047 dB and convergence at most
+2.3% slower, within the margin of 0.1 dB and 10%. One more bit from either
+word took the loss to 0.098 dB or beyond, and truncation in place of
+rounding missed the margin. The words r[k], z and e are each 4 bits narrower
+than unrounded sums would need, so each channel keeps 72 fewer flops (64 in
+its tap correlations and 8 in its despread sum).
 
 The four channels of a partition share one filter datapath, and only their
 state is kept per channel (taps, delay line, tap correlations, despread sum and

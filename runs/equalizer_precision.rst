@@ -41,7 +41,7 @@ and 100 intervals each (819,000 values). The same comparison with one chip bit
 dropped from the correlation (``r_round1``) was run as the bad case, and it
 reported 370,800 of 819,000 values different and failed, as it must.
 
-The measure is the reference error power |d - z|^2, with z the exact despread
+The measure is the reference error power ``|d - z|^2``, with z the exact despread
 sum of the equalizer's own outputs, so a narrow word is judged by what it does
 to the equalized chips and not by its own rounding. Every variant sees the
 same chips as the run at the specification's widths.
@@ -499,6 +499,29 @@ the shared multiplier pipeline also narrow with e (4 bits each), which is not
 counted here. The storage does not halve: at the weakest reference studied,
 r[k] needs 16 of its 20 bits.
 
+Applied
+-------
+
+The proposal is applied in the specification (section Equalizer) as an area
+measure. It states the program's arithmetic at the default knobs
+(``proposal_r`` and ``proposal_z`` at 4, no product or filter drop). Every
+chip and filter output is rounded by ``(v + 8) >>> 4`` before its sum, the
+decision is 8 times ``PILOT`` or ``EQ_AMP``, and the update shift is
+``EQ_STEP`` - 8, or 0 for a value below 8. A repeat of ``make precision`` at those knobs
+passed all four checks in 5.5 minutes and gave the same figure:
+
+.. code-block:: none
+
+   SUMMARY proposal widths 16 21 38 32 loss 0.047 dB at bench_pilot/16 convergence x1.023 at bench_pilot/18 within
+
+The specification gives e 20 bits, one fewer than the table above, because
+the slicer takes its signs from z and e therefore stays within -524,288 to
+524,280. The sum of the two products of an update part then stays within
+2^34 in magnitude, which still takes 36 bits. The flop count above charges
+the shared accumulator to every channel. Since the four channels of a
+partition share it, a partition saves 4 x 72 + 10 = 298 flops by that count,
+not 328.
+
 Not covered
 -----------
 
@@ -514,4 +537,5 @@ Not covered
   intervals of an aligned channel.
 - Echoes beyond 5 chips, and channels that change during a run.
 - The RTL and the model at the proposed widths. Both still follow the
-  specification's current equations.
+  unrounded equations, and so do the program's ``spec`` variant and its
+  comparison with the model.
