@@ -1,7 +1,7 @@
 module dsb_eq_channel #(
   parameter int DEPTH      = 3,
-  parameter int CORR_WIDTH = 20,
-  parameter int SUM_WIDTH  = 25
+  parameter int CORR_WIDTH = 16,
+  parameter int SUM_WIDTH  = 20
 ) (
   input  logic                               clk,
   input  logic                               rst_n,

@@ -33,10 +33,10 @@ module dsb_equalizer (
 );
 
   // word widths
-  localparam int CORR_WIDTH = 20;
-  localparam int SUM_WIDTH  = 25;
+  localparam int CORR_WIDTH = 16;
+  localparam int SUM_WIDTH  = 20;
   localparam int ACC_WIDTH  = 32;
-  localparam int TERM_WIDTH = 46;
+  localparam int TERM_WIDTH = 36;
   localparam int COEF_WIDTH = (CORR_WIDTH > 16) ? CORR_WIDTH : 16;
   localparam int DATA_WIDTH = 13;
   localparam int PAIR_WIDTH = COEF_WIDTH + DATA_WIDTH + 1;
@@ -51,6 +51,19 @@ module dsb_equalizer (
       return 16'h8000;
     end
     return value[15:0];
+  endfunction
+
+  // rounding by 4 bits, ties toward plus infinity
+  function automatic logic signed [8:0] round_chip(input logic signed [11:0] value);
+    logic signed [12:0] biased;
+    biased = 13'(value) + 13'sd8;
+    return biased[12:4];
+  endfunction
+
+  function automatic logic signed [12:0] round_output(input logic signed [15:0] value);
+    logic signed [16:0] biased;
+    biased = 17'(value) + 17'sd8;
+    return biased[16:4];
   endfunction
 
   // clamping the shifted term to 18 bits leaves sat16 of the tap sum unchanged
@@ -423,15 +436,15 @@ module dsb_equalizer (
     end
   end
 
-  // tap correlations r[k] += c[n] * x[n - k]; an update turns the ring unchanged
+  // tap correlations r[k] += c[n] * xr[n - k]; an update turns the ring unchanged
   logic signed [CORR_WIDTH-1:0] corr_base [4];
   logic signed [CORR_WIDTH-1:0] corr_term [4];
-  logic signed [11:0]           corr_x [4];
+  logic signed [8:0]            corr_x [4];
 
-  assign corr_x[0] = xo_re;
-  assign corr_x[1] = xo_im;
-  assign corr_x[2] = xe_re;
-  assign corr_x[3] = xe_im;
+  assign corr_x[0] = round_chip(xo_re);
+  assign corr_x[1] = round_chip(xo_im);
+  assign corr_x[2] = round_chip(xe_re);
+  assign corr_x[3] = round_chip(xe_im);
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -510,7 +523,7 @@ module dsb_equalizer (
     end
   end
 
-  // despread sum z of the leaving chip
+  // despread sum z += c[n] * yr[n] of the leaving chip
   logic [2*SUM_WIDTH-1:0]      out_sum;
   logic signed [SUM_WIDTH-1:0] out_sum_re;
   logic signed [SUM_WIDTH-1:0] out_sum_im;
@@ -520,8 +533,8 @@ module dsb_equalizer (
   assign out_sum    = sum[out_chan];
   assign out_sum_re = out_first ? '0 : signed'(out_sum[2*SUM_WIDTH-1:SUM_WIDTH]);
   assign out_sum_im = out_first ? '0 : signed'(out_sum[SUM_WIDTH-1:0]);
-  assign y_re       = SUM_WIDTH'(signed'(y[31:16]));
-  assign y_im       = SUM_WIDTH'(signed'(y[15:0]));
+  assign y_re       = SUM_WIDTH'(round_output(y[31:16]));
+  assign y_im       = SUM_WIDTH'(round_output(y[15:0]));
   assign sum_in     = {out_sum_re + (out_code ? y_re : -y_re), out_sum_im + (out_code ? y_im : -y_im)};
 
   always_comb begin
@@ -543,13 +556,13 @@ module dsb_equalizer (
   assign job_sum    = sum[job_chan];
   assign z_re       = job_sum[2*SUM_WIDTH-1:SUM_WIDTH];
   assign z_im       = job_sum[SUM_WIDTH-1:0];
-  assign amp_scaled = SUM_WIDTH'({amp[job_chan], 7'd0});
+  assign amp_scaled = SUM_WIDTH'({amp[job_chan], 3'd0});
   assign job_pilot  = pilot[job_chan];
 
   always_comb begin
     if (pilot_mode[job_chan]) begin
-      decision_re = SUM_WIDTH'(signed'(job_pilot[31:16])) <<< 7;
-      decision_im = SUM_WIDTH'(signed'(job_pilot[15:0])) <<< 7;
+      decision_re = SUM_WIDTH'(signed'(job_pilot[31:16])) <<< 3;
+      decision_im = SUM_WIDTH'(signed'(job_pilot[15:0])) <<< 3;
     end else begin
       decision_re = z_re[SUM_WIDTH-1] ? -amp_scaled : amp_scaled;
       decision_im = z_im[SUM_WIDTH-1] ? -amp_scaled : amp_scaled;
@@ -573,7 +586,7 @@ module dsb_equalizer (
     end
   end
 
-  // tap update w[k] = sat16(w[k] + (e * conj(r[k]) >>> step)), both parts of one tap a cycle
+  // tap update w[k] = sat16(w[k] + (e * conj(r[k]) >>> (step - 8))), both parts of one tap a cycle
   logic [3:0]  write_index;
   logic [31:0] tap_old;
   logic [5:0]  job_shift;
@@ -584,7 +597,7 @@ module dsb_equalizer (
 
   assign write_index = 4'd9 - job_step;
   assign tap_old     = write_index[0] ? tap_odd : tap_even;
-  assign job_shift   = step[job_chan];
+  assign job_shift   = (step[job_chan] < 6'd8) ? 6'd0 : step[job_chan] - 6'd8;
   assign term_re     = TERM_WIDTH'(term_low_re) + (TERM_WIDTH'(term_high_re) <<< PIECE);
   assign term_im     = TERM_WIDTH'(term_low_im) + (TERM_WIDTH'(term_high_im) <<< PIECE);
   assign shifted_re  = sat18(term_re >>> job_shift);
