@@ -235,3 +235,102 @@ The rework leaves the partition 1.6 times its share of a 7 mm2 die (see the
 floorplan chapter of the documents, section Area budget). The outline was
 shortened by 189 um to keep the starting utilization, which gives a die of
 10.04 mm2; the miss stays listed under the top's goal.
+
+Narrower equalizer words
+------------------------
+
+Commit ``3032233`` brings the equalizer to the rounded arithmetic of the
+specification (section Equalizer). Each part of a chip is rounded by 4 bits
+as it enters the tap correlation, and each part of a filter output as it
+enters the despread sum. The tap correlations narrow from 20 to 16 bits and
+the despread sum and the error from 25 to 20 bits. The decision is scaled
+by 8 in place of 128, and the update shift is ``EQ_STEP`` - 8, held at 0
+below 8. In the shared datapath the coefficient operand of the multipliers
+follows r[k] from 20 to 16 bits, so the registered pair sums narrow from 34
+to 30 bits and the update product from 46 to 36. The filter accumulator
+keeps its 32 bits.
+
+The partition was synthesized with the hierarchy kept, once on the parent
+commit and once on ``3032233``, and summed by ``tools/breakdown.py``. The run
+on the parent commit gave the figures of the rework exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flip-flops before
+     - after
+     - with scan before (um2)
+     - after (um2)
+   * - equalizer datapath
+     - 285
+     - 259
+     - 214,324
+     - 162,690
+   * - equalizer channel states (4)
+     - 3,816
+     - 3,520
+     - 282,946
+     - 263,809
+   * - read side
+     - 1,612
+     - 1,612
+     - 158,609
+     - 156,663
+   * - tracker
+     - 531
+     - 531
+     - 105,918
+     - 102,293
+   * - writer
+     - 932
+     - 932
+     - 81,681
+     - 81,716
+   * - configuration
+     - 707
+     - 707
+     - 71,416
+     - 71,444
+   * - front-end input
+     - 351
+     - 351
+     - 36,316
+     - 36,349
+   * - rest
+     - 4
+     - 4
+     - 1,212
+     - 1,096
+   * - partition
+     - 8,238
+     - 7,916
+     - 952,422
+     - 876,060
+
+Each channel keeps 880 flip-flops in place of 954. The tap correlations
+lose 64 and the despread sum 10, since the sum was held at the 25 bits of
+the error before and now takes the 20 of the specification's table. The
+datapath loses 26 (16 in the pair sums, 10 in the error). The datapath's
+logic shrinks with it, since the eight multipliers take a 16-bit coefficient
+in place of 20 bits and the update product is 10 bits narrower. Cells at synthesis fell from
+52,080 to 46,391.
+
+The read side and the tracker, whose RTL did not change, came out 1% and 3%
+smaller with the same flip-flops, so only the equalizer's rows should be read
+as the effect of the change. The layout estimate of synthesis still meets the
+7.81 ns clock, with 0.006 ns to spare where it had 0.07 ns before. Its latest
+path runs from the tap pair select (``u_eq/pair``) into a registered pair
+sum (``u_eq/term_high_im``), as before, and not through the new roundings.
+
+The unit benches (``make unit``) passed, but none of them holds the
+equalizer. A directed simulation of the equalizer against the arithmetic of
+the word-width study at its default knobs (4 and 4), on four channels for
+300 intervals with full-scale chips, saturated taps, steps below 8 and the
+largest update product, matched every output, despread sum, error and tap
+(331,200 values). That bench is not kept in the repository. It reported
+differences for the RTL of the parent commit, for ties rounded toward minus
+infinity in either word, for an unclamped shift, and for r[k], z or the
+update product one bit narrower. The main testbench was not run, because its
+reference model still follows the unrounded equations, and the flow past
+synthesis was not run on this commit.
