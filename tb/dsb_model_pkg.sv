@@ -768,6 +768,7 @@ package dsb_model_pkg;
     // code-domain LMS on the reference code
     function void adapt(dsb_channel ch, dsb_interval r);
       int p;
+      int shift;
       longint z_re;
       longint z_im;
       longint d_re;
@@ -777,21 +778,63 @@ package dsb_model_pkg;
       longint c_re[TAPS];
       longint c_im[TAPS];
       p = (ch.ref_code + ch.interval_hop) % CODES;
-      z_re = r.despread_re[ch.ref_code];
-      z_im = r.despread_im[ch.ref_code];
+
+      // despread sum and tap correlations of rounded words
+      z_re = 0;
+      z_im = 0;
       for (int k = 0; k < TAPS; k++) begin
         c_re[k] = 0;
         c_im[k] = 0;
-        for (int n = 0; n < CODES; n++) begin
-          if (code_sign(p, n) > 0) begin
-            c_re[k] += delayed_chip_re(ch, n - k);
-            c_im[k] += delayed_chip_im(ch, n - k);
-          end else begin
-            c_re[k] -= delayed_chip_re(ch, n - k);
-            c_im[k] -= delayed_chip_im(ch, n - k);
-          end
+      end
+      for (int n = 0; n < CODES; n++) begin
+        int sign;
+        sign = code_sign(p, n);
+        z_re += sign * rounded(ch.eq_re[n]);
+        z_im += sign * rounded(ch.eq_im[n]);
+        for (int k = 0; k < TAPS; k++) begin
+          c_re[k] += sign * rounded(delayed_chip_re(ch, n - k));
+          c_im[k] += sign * rounded(delayed_chip_im(ch, n - k));
         end
       end
+
+      // decision and error
+      if (ch.ctrl[2]) begin
+        d_re = ch.pilot_re * 8;
+        d_im = ch.pilot_im * 8;
+      end else begin
+        d_re = ((z_re >= 0) ? ch.eq_amp : -ch.eq_amp) * 8;
+        d_im = ((z_im >= 0) ? ch.eq_amp : -ch.eq_amp) * 8;
+      end
+      e_re = d_re - z_re;
+      e_im = d_im - z_im;
+      record_error_power(ch, r);
+
+      // tap update
+      shift = (ch.eq_step > 8) ? ch.eq_step - 8 : 0;
+      for (int k = 0; k < TAPS; k++) begin
+        longint u_re;
+        longint u_im;
+        u_re = e_re * c_re[k] + e_im * c_im[k];
+        u_im = e_im * c_re[k] - e_re * c_im[k];
+        ch.equalizer.tap_re[k] = saturate(ch.equalizer.tap_re[k] + (u_re >>> shift), 16);
+        ch.equalizer.tap_im[k] = saturate(ch.equalizer.tap_im[k] + (u_im >>> shift), 16);
+      end
+    endfunction
+
+    // each part of a chip or filter output loses 4 bits before it enters a sum, a tie going up
+    function longint rounded(longint value);
+      return (value + 8) >>> 4;
+    endfunction
+
+    // The error power is taken from the unrounded despread output and a decision 128 times PILOT or EQ_AMP,
+    // so that it measures the equalized chips and not the rounding inside the update.
+    function void record_error_power(dsb_channel ch, dsb_interval r);
+      longint z_re;
+      longint z_im;
+      longint d_re;
+      longint d_im;
+      z_re = r.despread_re[ch.ref_code];
+      z_im = r.despread_im[ch.ref_code];
       if (ch.ctrl[2]) begin
         d_re = ch.pilot_re * 128;
         d_im = ch.pilot_im * 128;
@@ -799,17 +842,7 @@ package dsb_model_pkg;
         d_re = ((z_re >= 0) ? ch.eq_amp : -ch.eq_amp) * 128;
         d_im = ((z_im >= 0) ? ch.eq_amp : -ch.eq_amp) * 128;
       end
-      e_re = d_re - z_re;
-      e_im = d_im - z_im;
-      ch.error_power.push_back(real'(e_re) * real'(e_re) + real'(e_im) * real'(e_im));
-      for (int k = 0; k < TAPS; k++) begin
-        longint u_re;
-        longint u_im;
-        u_re = e_re * c_re[k] + e_im * c_im[k];
-        u_im = e_im * c_re[k] - e_re * c_im[k];
-        ch.equalizer.tap_re[k] = saturate(ch.equalizer.tap_re[k] + (u_re >>> ch.eq_step), 16);
-        ch.equalizer.tap_im[k] = saturate(ch.equalizer.tap_im[k] + (u_im >>> ch.eq_step), 16);
-      end
+      ch.error_power.push_back(real'(d_re - z_re) * real'(d_re - z_re) + real'(d_im - z_im) * real'(d_im - z_im));
     endfunction
 
     // tracker, run once the outcome of every earlier interval of the channel is known

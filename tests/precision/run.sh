@@ -28,9 +28,9 @@ else
   failed=$((failed + 1))
 fi
 
-# one chip bit dropped from the tap correlation must be seen as a difference
+# one more chip bit dropped from the tap correlation must be seen as a difference
 status=0
-simulate "$build/check_bad.log" +mode=check +intervals=100 +seeds=3 +variant=r_round1 || status=$?
+simulate "$build/check_bad.log" +mode=check +intervals=100 +seeds=3 +variant=proposal +proposal_r=5 || status=$?
 if [ "$status" -ne 0 ] && grep -q 'differs from the model' "$build/check_bad.log"; then
   echo "pass  check_bad (fails as it must): $(grep -o 'variant .* values' "$build/check_bad.log")"
   passed=$((passed + 1))
@@ -40,7 +40,7 @@ else
 fi
 
 # sweep of every width, with the proposal held to its margin
-variants=spec
+variants=unrounded
 for bits in 1 2 3 4 5 6 7 8; do variants+=,r_round$bits; done
 variants+=,r_trunc2,r_trunc4,r_trunc6,r_end4,r_end8
 for bits in 1 2 3 4 5 6 7; do variants+=,z_round$bits; done
@@ -60,7 +60,7 @@ fi
 
 # a proposal two bits narrower in the correlation must miss the margin
 status=0
-simulate "$build/sweep_bad.log" +mode=sweep +intervals="$intervals" +seeds="$seeds" +variants=spec,proposal \
+simulate "$build/sweep_bad.log" +mode=sweep +intervals="$intervals" +seeds="$seeds" +variants=unrounded,proposal \
   +proposal_r="${PRECISION_BAD_R:-6}" || status=$?
 if [ "$status" -ne 0 ] && grep -q '^SUMMARY proposal .* OUTSIDE$' "$build/sweep_bad.log"; then
   echo "pass  sweep_bad (fails as it must): $(grep '^SUMMARY proposal' "$build/sweep_bad.log")"

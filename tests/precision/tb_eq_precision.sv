@@ -309,7 +309,11 @@ module tb_eq_precision;
     int value;
     eq_arith v;
     v = new(name);
-    if (name == "spec") begin
+    if (name == "unrounded") begin
+    end else if (name == "spec") begin
+      // chips and outputs rounded by 4 bits
+      v.r_drop = 4;
+      v.z_drop = 4;
     end else if ($sscanf(name, "r_round%d", value) == 1) begin
       v.r_drop = value;
     end else if ($sscanf(name, "r_trunc%d", value) == 1) begin
@@ -460,13 +464,13 @@ module tb_eq_precision;
     for (int s = first; s <= last && s < scenario_name.size(); s++) begin
       foreach (step_offsets[o]) begin
         string point;
-        real spec_first;
-        real spec_steady;
+        real reference_first;
+        real reference_steady;
         int step;
         step = scenario_step[s] + step_offsets[o];
         point = $sformatf("%s/%0d", scenario_name[s], step);
-        spec_first = 0.0;
-        spec_steady = 0.0;
+        reference_first = 0.0;
+        reference_steady = 0.0;
         for (int seed = 1; seed <= seeds; seed++) begin
           chip_source source;
           eq_arith runs[$];
@@ -497,8 +501,8 @@ module tb_eq_precision;
 
           // levels and convergence
           wide_level = steady(runs[0], intervals);
-          spec_first += (runs[0].error_power[0] + runs[0].error_power[1] + runs[0].error_power[2]) / 3.0;
-          spec_steady += wide_level;
+          reference_first += (runs[0].error_power[0] + runs[0].error_power[1] + runs[0].error_power[2]) / 3.0;
+          reference_steady += wide_level;
           foreach (runs[j]) begin
             string name;
             name = runs[j].name;
@@ -512,10 +516,10 @@ module tb_eq_precision;
                                      runs[j].product_width(), runs[j].filter_width());
           end
         end
-        judged[point] = (spec_steady * 3.0 < spec_first);
+        judged[point] = (reference_steady * 3.0 < reference_first);
         $display("POINT %s step %0d first %0.3e steady %0.3e gain %0.2f dB converged after %0.1f intervals%s",
-                 scenario_name[s], step, spec_first / seeds, spec_steady / seeds,
-                 10.0 * $log10(spec_first / spec_steady), real'(total_converged["spec"][point]) / seeds,
+                 scenario_name[s], step, reference_first / seeds, reference_steady / seeds,
+                 10.0 * $log10(reference_first / reference_steady), real'(total_converged["unrounded"][point]) / seeds,
                  judged[point] ? "" : ", not judged");
       end
     end
@@ -538,8 +542,8 @@ module tb_eq_precision;
         real slow;
         if (!judged[point])
           continue;
-        loss = 10.0 * $log10(total_steady[name][point] / total_steady["spec"][point]);
-        slow = real'(total_converged[name][point]) / real'(total_converged["spec"][point]);
+        loss = 10.0 * $log10(total_steady[name][point] / total_steady["unrounded"][point]);
+        slow = real'(total_converged[name][point]) / real'(total_converged["unrounded"][point]);
         if (loss > worst_loss) begin
           worst_loss = loss;
           loss_point = point;
@@ -585,7 +589,7 @@ module tb_eq_precision;
       check_against_model(intervals, seeds, variant);
     end else begin
       if (!$value$plusargs("variants=%s", list))
-        list = "spec";
+        list = "unrounded";
       while (list.len() > 0) begin
         int position;
         position = 0;
@@ -594,8 +598,8 @@ module tb_eq_precision;
         variants.push_back(list.substr(0, position - 1));
         list = (position < list.len()) ? list.substr(position + 1, list.len() - 1) : "";
       end
-      if (variants[0] != "spec")
-        $fatal(1, "the first variant must be spec, the measure's reference");
+      if (variants[0] != "unrounded")
+        $fatal(1, "the first variant must be unrounded, the measure's reference");
       step_offsets = '{0, 2, 4};
       if (!$value$plusargs("first=%d", first))
         first = 0;
