@@ -18,6 +18,23 @@ Words of one modem must arrive in order of interval and position, with exact
 values, and every expected word must arrive. The testbench was written from
 the specification, not from the RTL. It does not look inside the design.
 
+The model's equalizer rounds every chip and filter output by 4 bits before
+the tap correlations and the despread sum of the reference code, and takes
+its decision, error and update shift at that scale, as the specification
+gives them (section Equalizer). The despread outputs of all codes, which the
+tracker reads, use the unrounded filter outputs. The reference error power
+that the ``equalizer`` run checks is not the update's own error. It is taken
+from the unrounded despread output of the reference code against 128 times
+``PILOT`` or ``EQ_AMP``, with the slicer's signs from that output, so that it
+measures the equalized chips and does not depend on the rounding.
+
+``make precision`` holds the model's equalizer and adaptation to a separate
+copy of the specification's arithmetic in the word-width study program
+(``tests/precision/tb_eq_precision.sv``, variant ``spec``). Over 10
+scenarios, 3 seeds and 100 intervals each, every filter output, every tap
+after each update and every error power must match exactly. Its bad case
+drops one more chip bit from the correlation and must differ.
+
 .. list-table::
    :header-rows: 1
 

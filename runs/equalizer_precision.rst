@@ -522,6 +522,31 @@ the shared accumulator to every channel. Since the four channels of a
 partition share it, a partition saves 4 x 72 + 10 = 298 flops by that count,
 not 328.
 
+The reference model then took the same arithmetic, and the program's
+``spec`` variant became the rounded one (``r_round`` and ``z_round`` at 4),
+so that its comparison with the model still checks the specification. The
+unrounded arithmetic, which stays the reference of every loss and
+convergence figure, is now the variant ``unrounded``. The model's error power
+is still taken from the unrounded despread output of the reference code,
+which is the measure of this study. The bad case of the comparison is now
+the specification's arithmetic with one more chip bit dropped from the
+correlation (``proposal`` with ``proposal_r`` at 5). ``make precision``
+passed all four checks in 6.5 minutes, and every figure of the section
+Results came out as before:
+
+.. code-block:: none
+
+   pass  check: variant spec matched the model exactly: 819000 values over 10 scenarios, 3 seeds, 100 intervals
+   pass  check_bad (fails as it must): variant proposal differs from the model in 406811 of 819000 values
+   SUMMARY proposal widths 16 21 38 32 loss 0.047 dB at bench_pilot/16 convergence x1.023 at bench_pilot/18 within
+   4 passed, 0 failed
+
+The comparison also failed, as it should, with the model's rounding changed
+by hand to send a tie downward, which left 404,993 values different. With
+the update shift left unclamped it still matched, because no scenario runs
+``EQ_STEP`` below 12, so the shift for ``EQ_STEP`` below 8 is not checked
+here.
+
 Not covered
 -----------
 
@@ -536,6 +561,5 @@ Not covered
   the study does not model. The bit-exact comparison covers only whole
   intervals of an aligned channel.
 - Echoes beyond 5 chips, and channels that change during a run.
-- The RTL and the model at the proposed widths. Both still follow the
-  unrounded equations, and so do the program's ``spec`` variant and its
-  comparison with the model.
+- The RTL at the proposed widths. The study compares only the model with
+  its own copy of the arithmetic.
