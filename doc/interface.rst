@@ -476,6 +476,13 @@ Writes to ``FRAME_LEN``, ``HOP_STEP``, ``REF_CODE``, ``PILOT``, ``EQ_STEP``,
 ``EQ_AMP`` and the taps take effect at once and should be made while the
 channel is disabled.
 
+The tracker's ``TRK_STEP``, ``TRK_AMP`` and ``OUT_SHIFT`` are read in each
+cycle of a code's work, separately for its real and imaginary parts, and
+``TRK_INIT`` once at the start of a code. They take effect at once and should
+be written while no channel of the partition is enabled, because a word
+computed across such a write can take its two parts from the old and the new
+value.
+
 The taps also change through the equalizer's own update, once an interval
 while ``CTRL`` bit 1 is set (see the section Equalizer of the specification).
 The update is decided when the interval's 128th chip enters the filter, at

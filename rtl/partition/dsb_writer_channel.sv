@@ -254,13 +254,15 @@ module dsb_writer_channel #(
       spare_read  <= 1'b0;
       spare_owed  <= 1'b0;
     end else begin
-      if (spare_set) begin
-        spare_busy[spare_write] <= 1'b1;
-        spare_write             <= ~spare_write;
-      end
+      // with both entries busy the pointers meet, and a marker written as the older one
+      // leaves must keep its entry busy, so the set comes last
       if (spare_popped) begin
         spare_busy[spare_read] <= 1'b0;
         spare_read             <= ~spare_read;
+      end
+      if (spare_set) begin
+        spare_busy[spare_write] <= 1'b1;
+        spare_write             <= ~spare_write;
       end
       spare_owed <= take_spare;
     end

@@ -1,10 +1,8 @@
 +define+FUNCTIONAL
 -v ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 -v ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
--v ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
--v ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
 ../../rtl/common/dsb_pkg.sv
 -y ../../rtl/common
 -y ../../rtl/partition
 +libext+.sv
-tracker_stalls.sv
+tb_writer_spare_reuse.sv
