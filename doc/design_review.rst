@@ -264,3 +264,56 @@ review yet.
        drop. ``workload`` reads ``DROPS`` as 0 on channels 0, 5, 10 and 15 at
        full rate. The four channels' 128th chips come within 15 ``clk_fe``
        cycles there, so no top-level run reaches the bunched worst case.
+
+Writer and tracker
+------------------
+
+The area changes of the chip writer (one chip pair a channel, three-bit
+queue entries, one write data path for both macro pairs) and of the tracker
+(one multiplier a product, a code every four cycles) were reviewed in the
+same way, with only the requirements, the specification, the interface and
+the change. The reviewer's two directed benches are now unit benches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - Both spare entries of a channel are busy, so their pointers meet. The
+       older spare marker leaves in the same cycle as an ``fe_first`` of the
+       channel that takes a spare entry (take-over or refusal). The pop's
+       clear overrode the set, so the entry read as free while it held the
+       new marker, and a later take-over wrote over it: one marker came out
+       with another interval's number and another came out twice.
+     - moderate
+     - The pop's clear is applied before the set, so the entry stays busy,
+       as it did before the area change.
+     - unit bench ``writer_spare_reuse`` (the cycle-level case, checked
+       against a model of the descriptors); the case
+       ``writer_spare_reuse.set_before_pop`` runs the writer channel as it
+       was and must fail on ``a_spare_popped``. No bench run reaches the
+       case from the partition's ports.
+   * - T1
+     - ``OUT_SHIFT``, ``TRK_STEP`` and ``TRK_AMP`` are read in each cycle of
+       a code, separately for the real and imaginary parts, and ``TRK_INIT``
+       at the code's start. A write while codes are in flight can give a
+       word whose two parts use different settings. The interface did not
+       say when these registers take effect.
+     - minor
+     - The interface (section Configuration map of a partition) now says that they
+       take effect at once and should be written while no channel of the
+       partition is enabled.
+     - unit bench ``tracker_stalls`` (configuration accesses in every beat
+       of a busy pipeline and ``res_ready`` back-pressure, every word and
+       coefficient against a model of the arithmetic); the case
+       ``tracker_stalls.step_ignored`` must fail.
+
+The reviewer also asked whether the writer learns of a chip dropped at the
+equalizer input (row E5). Since the equalizer now drops every chip after a
+dropped ``fe_first`` until the next one is taken, no chip of a dropped
+interval reaches the writer. No run has reached such a drop from the ports.
