@@ -7,10 +7,12 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*}
 # floorplan
 # the core holds the synthesized cells grown by the scan swap (1.148 on the present
 # netlist) at the starting utilization, beside the five macros with their halos. Its
-# width is a whole number of TopMetal1 strap pitches less the channel between partitions
+# width is a whole number of TopMetal1 strap pitches less the channel between partitions.
+# At 0.62 and 0.60 global routing overflowed by 300 and 150 tracks beside the lower macros
+# and the routed utilization passed 70%; twelve pitches leave the lower pair room to stagger
 set scan_area_factor 1.15
-set utilization_target 0.62
-set aspect 1.9
+set utilization_target 0.57
+set aspect 1.7
 set core_margins {4.8 3.78}
 set channel_max 40
 set tracks {
