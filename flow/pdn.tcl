@@ -65,7 +65,9 @@ dict with topmetal1_straps {
   add_pdn_stripe -grid core -layer TopMetal1 -width $width -spacing $spacing -pitch $pitch -offset $offset \
     -extend_to_boundary
 }
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# a rail's via stack to each strap is kept a few cuts wide, since stacks as wide as the strap
+# at every row take the vertical tracks of a column where wires pass the lower macros
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # the memories' supply pins run upright on Metal4, under the Metal5 straps

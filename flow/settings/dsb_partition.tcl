@@ -64,6 +64,7 @@ set pin_groups {
 # the TopMetal1 straps are the supply pins, at a pitch that repeats across the top's
 # partition row, so the top's straps land on them
 set rail_width 0.44
+set rail_via_columns 1
 set metal5_straps {width 1.8 spacing 17.1 pitch 37.8 offset 9.45}
 set topmetal1_straps {width 4.0 spacing 43.52 pitch 95.04 offset 20.0}
 set supply_pin_layer TopMetal1

@@ -86,6 +86,7 @@ set pin_groups {
 # the TopMetal1 straps repeat every 95.04 um, a whole fraction of the partitions' spacing,
 # and their offset is taken from the partitions' own straps in the power grid stage
 set rail_width 0.44
+set rail_via_columns 1
 set metal5_straps {width 1.8 spacing 17.1 pitch 37.8 offset 9.45}
 set topmetal1_straps {width 4.0 spacing 43.52 pitch 95.04}
 set supply_pin_layer TopMetal1
