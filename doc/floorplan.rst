@@ -1,16 +1,13 @@
 Floorplan
 =========
 
-The die is a rectangle of 4,540.8 x 2,211.3 um (10.04 mm2, 2.05:1), with the
+The die is a rectangle of 4,541.28 x 2,124.36 um (9.65 mm2, 2.14:1), with the
 long edge to the south. The four partitions stand in one row, ``u_part3`` to
 ``u_part0`` from west to east, above a strip of top logic along the south
-edge. The plan's outline of about 3,780 x 1,760 um was sized for 0.52 mm2 of
-cells a partition. Trial synthesis gave 0.998 mm2 at 12 lanes, and 1.145 mm2
-with scan, so the outline was sized from that measured area (see the runs'
-records). The area rework of the partition (one shared equalizer datapath,
-smaller writer and tracker) brought it to 0.952 mm2 with scan, and the
-partition to 189 um less height. The die is still larger than the 7 mm2 that
-the requirements allow, which is an open item (see Area budget below).
+edge. The floorplan stage derives the outline from the synthesized netlist
+and the macro masters, so it follows the cell area as the RTL changes. The
+die is larger than the 7 mm2 that the requirements allow, which is an open
+item (see Area budget below).
 
 Sizes
 -----
@@ -26,10 +23,10 @@ The partition's core area is
 
 where S is the cell area of the synthesized netlist, f the scan swap factor
 (``scan_area_factor``, 1.15) and u the starting utilization
-(``utilization_target``, 0.62). The width W is a whole number n of TopMetal1
+(``utilization_target``, 0.57). The width W is a whole number n of TopMetal1
 strap pitches (95.04 um) less the channel c between partitions, the largest
 multiple of the site within 40 um (39.84 um). n is sqrt(A / a) + c over the
-pitch, rounded, with the aspect a (``aspect``, height over width) at 1.9, and
+pitch, rounded, with the aspect a (``aspect``, height over width) at 1.7, and
 at least enough for the north pair and its halos inside the core margins. The
 core height is A over the core width, rounded up to whole 3.78 um rows. The
 core margins are 4.8 um across and one row along.
@@ -50,30 +47,25 @@ to rows high, and the floorplan stops if it is outside 1.8:1 to 2.2:1.
 
    * - figure
      - present netlist
-     - cell area halved
    * - S
-     - 1,009,605 um2
-     - 504,803 um2
+     - 755,418 um2
    * - A
-     - 2,334,051 um2
-     - 1,397,726 um2
+     - 1,985,487 um2 (868,731 um2 of cells with scan)
    * - partition
-     - 1,100.64 x 2,147.04 um, 12 pitches, 566 rows
-     - 910.56 x 1,561.14 um, 10 pitches (north pair), 411 rows
+     - 1,100.64 x 1,829.52 um, 12 pitches, 482 rows
    * - channel
      - 39.84 um
-     - 39.84 um
    * - strip
-     - 283.5 um (171.0 by area, 283.46 by the memory row)
-     - 283.5 um
+     - 283.5 um (171.1 by area, 283.46 by the memory row)
    * - die
-     - 4,541.28 x 2,441.88 um, 11.09 mm2, 1.86:1
-     - 3,780.96 x 1,855.98 um, 7.02 mm2, 2.04:1
+     - 4,541.28 x 2,124.36 um, 9.65 mm2, 2.14:1
 
-At the reworked partition's expected 0.55 mm2 of cells with scan, the
-partition is 910.56 x 1,504.44 um and the die 3,780.96 x 1,799.28 um
-(6.80 mm2). The earlier outline of 1,100.64 x 2,105.46 um was sized from
-1.145 mm2 of cells, so the derived one is two percent taller.
+The plan asked for 62% at the first placement. At 62% and 60% the partition
+left hundreds of tracks of global-route overflow beside the lower macros, a
+setup miss at global route and a routed utilization over 70% (see the runs'
+record Derived floorplan), so the target is 57%. An aspect of 1.7 gives
+twelve strap pitches, the width at which the staggered lower pair leaves the
+wires from the pins room to pass.
 
 .. list-table::
    :header-rows: 1
@@ -82,10 +74,10 @@ partition is 910.56 x 1,504.44 um and the die 3,780.96 x 1,799.28 um
      - size
      - content
    * - die
-     - 4,540.8 x 2,211.3 um
+     - 4,541.28 x 2,124.36 um
      - four partitions, the strip
    * - partition
-     - 1,100.64 x 1,916.46 um (2.109 mm2)
+     - 1,100.64 x 1,829.52 um (2.014 mm2)
      - five macros, lanes, equalizer, tracker, crossings
    * - channel between partitions
      - 39.84 um
@@ -94,16 +86,10 @@ partition is 910.56 x 1,504.44 um and the die 3,780.96 x 1,799.28 um
      - 4,541.28 x 283.5 um below the partitions
      - top logic, ``cs0`` and ``cs1``
 
-A partition holds 0.952 mm2 of cells with scan at synthesis, and about 5%
-more after repair and the clock tree. At the starting utilization of 62% that
-needs about 1.6 mm2 of placeable area, and with the five macros and their
-halos (0.461 mm2) 2.1 mm2. The height is a whole number of Metal5 strap
-pitches (37.8 um) less than the first outline's, so the macros keep their
-places relative to the straps. The width of 1,100.64 um makes the partitions
-repeat every 1,140.48 um, twelve pitches of the TopMetal1 straps, so the top's
-straps land on the partitions' supply pins, and leaves channels of 39.84 um,
-within the 40 um that the requirements allow. The height follows from the
-area.
+The width of 1,100.64 um makes the partitions repeat every 1,140.48 um,
+twelve pitches of the TopMetal1 straps, so the top's straps land on the
+partitions' supply pins, and leaves channels of 39.84 um, within the 40 um
+that the requirements allow.
 
 Area budget
 -----------
@@ -141,13 +127,14 @@ first placement, and 0.54 mm2 at the top. Repair and the clock tree add some
 5% between synthesis and the routed database.
 
 The top, at 0.278 mm2 with scan, is within its share. The partition held
-1.174 mm2 with scan at synthesis before the area rework and 0.952 mm2 after
-it, still 1.6 times its share. The equalizer's per-channel registers (954 a
-channel, most of them taps, delay line, tap correlations and despread sum)
-alone take 0.24 mm2 with scan, and the registers of the configuration,
-writer and read side another 0.21 mm2, most of them specified registers,
-interval information and lane accumulators. The runs' records give what
-limits each unit.
+1.174 mm2 with scan at synthesis before the area rework, 0.952 mm2 after it
+and 0.876 mm2 with the narrower equalizer words, still 1.5 times its share.
+The equalizer's per-channel registers (880 a channel, most of them taps,
+delay line, tap correlations and despread sum) alone take 0.26 mm2 with scan,
+and the registers of the configuration, writer and read side another 0.21
+mm2, most of them specified registers, interval information and lane
+accumulators. The runs' records Area by unit and Attempts at the 7 mm2 die
+give what limits each unit.
 
 Partition
 ---------
@@ -155,7 +142,7 @@ Partition
 The pair ``cb0``, ``cb1`` lies along the north edge in R0 with its pins
 facing south. The pair ``cb2``, ``cb3`` is mirrored (MX), so that its pins
 face north, and is split: ``cb2`` stands against the west edge and ``cb3``
-against the east edge, 329 um lower. The macros block Metal1 to Metal4, so
+against the east edge, 287 um lower. The macros block Metal1 to Metal4, so
 every vertical wire between the pins on the south edge and the upper half of
 the partition passes the lower pair. Side by side at the centre, with a 40 um
 gap, they left 3,324 tracks of overflow at global route; split and staggered,
@@ -178,15 +165,15 @@ snapped to the sites and rows:
      - orientation
    * - ``cb0``, ``cb1``
      - centred pair, 40.32 um apart, a halo below the core's north edge
-     - 113.28 and 570.24, 1,939.14
+     - 113.28 and 570.24, 1,621.62
      - R0
    * - ``cb2``
      - against the west core edge, foot at 0.5856 of the core height
-     - 4.8, 1,254.96
+     - 4.8, 1,069.74
      - MX
    * - ``cb3``
      - against the east core edge, foot at 0.4288 of the core height
-     - 679.2, 918.54
+     - 679.2, 782.46
      - MX
    * - ``trk``
      - under ``cb1``, 56.7 um above the core's foot
@@ -233,7 +220,10 @@ Partition signals use Metal1 to Metal5. The partition's grid has Metal1
 rails, Metal5 horizontal straps that also cross the macros' Metal4 supply
 pins, and TopMetal1 vertical straps, which are the partition's supply pins.
 The top's TopMetal1 straps lie on the partitions' straps, and top signals may
-use TopMetal1. TopMetal2 is left to the chip.
+use TopMetal1. TopMetal2 is left to the chip. Each rail joins each TopMetal1
+strap through a via stack one cut wide, since stacks as wide as the strap at
+every row took the vertical tracks of the columns where wires pass the lower
+macros.
 
 The static drop limit of 3% per rail is shared as 1.5% to the top and 1.5%
 to each partition, since the drops of the two levels add.
