@@ -50,7 +50,11 @@ puts "macro clock pins taken off the tree: [llength $macro_clocks]"
 # clock trees
 # the kit's fanout limit of 8 binds the clock nets too
 set_cts_config -sink_clustering_size $cts_cluster_size
-clock_tree_synthesis -max_skew $cts_max_skew
+set skew_options [list -max_skew $cts_max_skew]
+if {[info exists cts_useful_skew]} {
+  lappend skew_options -useful_skew $cts_useful_skew
+}
+clock_tree_synthesis {*}$skew_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -108,9 +108,9 @@ output_ns = [0.0, 3.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# the outline of 1,100.64 x 1,916.46 um that the partition's starting utilization sets
-# after the area rework (runs, Area by unit); the block stays over the 7 mm2 of the
+# the outline of 1,100.64 x 1,829.52 um that the floorplan derives at 57% starting
+# utilization (runs, Derived floorplan); the block stays over the 7 mm2 of the
 # requirements, which signoff/pending lists under the top's goal
 [[goal]]
 figure = "die_area_um2"
-max = 2109300
+max = 2013700

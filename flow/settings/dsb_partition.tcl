@@ -103,7 +103,10 @@ set utilization_tolerance 0.05
 # macro clock pins are tapped about half a nanosecond ahead of the registers within the
 # radius, from a tree net no further away than the reach
 set cts_cluster_size 8
-set cts_max_skew 0.15
+# the tree is built to 0.10 ns with no skew on purpose, since routing added up to 0.12 ns
+# to a tree built to 0.15 and the registers' spread must stay within 0.15
+set cts_max_skew 0.10
+set cts_useful_skew 0
 set macro_clock_pin A_CLK
 set macro_clock_lead 0.5
 set macro_clock_radius 150

@@ -157,9 +157,9 @@ set groute_setup_margin 0.2
 set repair_slew_margin 20
 set repair_cap_margin 20
 set clock_layers Metal3-Metal5
-# as in the partition; 0.45 left 34 tracks over the adjusted capacity after repair,
-# below the partitions' pins
-set layer_adjustments {Metal2 0.4 Metal3 0.4 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+# as in the partition, but Metal3 keeps less for pin access, since the strip's cells stand
+# at half density; at 0.4 the strip's buses overflowed Metal3 by 23 tracks beside the straps
+set layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
 set block_antenna_cell sg13g2_antennanp
 
 # detailed route
