@@ -54,13 +54,47 @@ on a first try and then ranks the nets by the arrival that the pin needs.
      -
      - +0.601 ns, +0.074 ns
 
-What is left
+Reworked RTL
 ------------
 
-The routed spread still misses 0.15 ns. On the extracted layout the middle
-98% of registers lie within 0.128 ns (1.590 to 1.718 ns). The late end
-(1.778 ns) is ``u_eq1.g_entry`` registers behind clock gates, spread from
-x = 170 to 910 um and driven by leaf inverters down to ``sg13g2_inv_1``; the
-early end (1.578 ns) is ``u_writer`` registers at the east edge. Bounding the
-leaf clusters' span (``set_cts_config -sink_clustering_max_diameter``) is
-the next step and was not tried here. The item stays listed with 0.199 ns.
+On the reworked RTL with the derived outline the spread came back: 0.365 ns
+slow and 0.294 ns fast at 62% utilization, 0.266 and 0.195 ns at 57% once
+the rail via stacks were narrowed. The register arrivals of that last layout
+were read from the extracted database and grouped by driving net. The early
+end was the gated tap-correlation registers of ``u_eq`` channel 1 in the
+south-west corner (1.558 ns), the late end the writer and read sequencer
+registers just below ``cb3``'s foot (1.824 ns), each group under one branch.
+The tree builder had built the tree to 127.6 ps and warned that routing may
+add 116.6 ps:
+
+::
+
+   [WARNING CTS-0912] The tree of clk_core has a skew of 127.6 ps, and routing may add 116.6 ps. That passes -max_skew.
+
+The tree's own skew took nearly all of the 0.15 ns, so what routing added
+went over it. A run with ``-useful_skew 0`` alone gave the same tree. With
+the tree built to 0.10 ns and no skew on purpose the tree came out at
+88.3 ps, and the routed spread at 0.144 ns slow and 0.108 ns fast, setup
++0.183 ns and hold +0.073 ns after routed repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tree to 0.15 ns
+     - tree to 0.10 ns, no skew on purpose
+   * - tree builder's skew
+     - 127.6 ps
+     - 88.3 ps
+   * - register spread, routed, slow
+     - 0.266 ns
+     - 0.144 ns
+   * - register spread, routed, fast
+     - 0.195 ns
+     - 0.108 ns
+   * - routed setup, hold
+     - +0.263, +0.037 ns
+     - +0.183, +0.073 ns
+
+The pending item for the slow-corner spread is removed. The closure build's
+figures are in its own record.
