@@ -140,7 +140,10 @@ set region_members_min 0.90
 # clock tree
 # the partitions' clock pins are sinks whose insertion delay comes from their timing views
 set cts_cluster_size 8
-set cts_max_skew 0.15
+# built to 0.10 ns with no skew on purpose, as in the partition, since routing added to a
+# tree built to 0.15 ns and the registers' spread must stay within 0.15
+set cts_max_skew 0.10
+set cts_useful_skew 0
 set macro_clock_pin A_CLK
 set macro_clock_lead 0.5
 set macro_clock_radius 150
