@@ -50,6 +50,9 @@ puts "macro clock pins taken off the tree: [llength $macro_clocks]"
 # clock trees
 # the kit's fanout limit of 8 binds the clock nets too
 set_cts_config -sink_clustering_size $cts_cluster_size
+if {[info exists cts_cluster_diameter]} {
+  set_cts_config -sink_clustering_max_diameter $cts_cluster_diameter
+}
 set skew_options [list -max_skew $cts_max_skew]
 if {[info exists cts_useful_skew]} {
   lappend skew_options -useful_skew $cts_useful_skew

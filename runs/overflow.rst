@@ -2,50 +2,62 @@ Global-route overflow
 =====================
 
 Global routing must leave no overflow against the adjusted capacity before
-detailed routing. Both levels routed in detail without a violation, so none
-of the overflow below is over the raw capacity.
+detailed routing. Both levels routed in detail without a violation in every
+run below, and the router reported free raw tracks on every overflowing
+gcell edge, so none of the overflow is over the raw capacity.
 
-Partition
----------
+Cause
+-----
 
-With the derived outline the partition ended global routing with 6 tracks
-over, 5 of them on Metal2 and 1 on Metal4, every one vertical and at a corner
-of the lower pair: ``cb3``'s south-west corner (633 to 677, 907 to 921 um),
-its east corners at the core edge (1,087 um, at 914 and 1,101 um) and
-``cb2``'s north-east corner (446, 1,432 to 1,447 um).
+In both levels the overflow gathered in the columns of the TopMetal1 supply
+straps. Each Metal1 rail joined each strap through a via stack as wide as
+the strap (4 um) at every row, so the landings on Metal2 to Metal5 took
+about 4 um of tracks in each strap's column. In the partition these columns
+lie in the passage west of ``cb3``, where the wires from the pins to the
+upper half pass the lower pair (vertical congestion at x = 590 and 640 um).
+At the top they cross the strip's east-west buses between 2,200 and 2,900 um
+(horizontal, on Metal3):
 
 ::
 
-   Metal2          303348        101347           33.41%             0 /  1 /  5
-   Metal4          440144        169779           38.57%             0 /  1 /  1
-   GRT-9011 Tightest area (604.8, 979.2) (633.6, 1008.0) um: 116% ...
+   violation type: Vertical congestion
+        comment: capacity:15 usage:18 congestion:3
+        bbox = (640.8000, 842.4000) - (648.0000, 849.6000) on Layer -
 
-The vertical wires that pass the lower pair turn round its corners, where
-cells stand packed against the halos. A trial with partial placement
-blockages (40% density) over 80 um squares at every memory corner made it
-worse, 13 tracks (Metal2 9, Metal3 2, Metal4 2), and was taken back. The
-item stays open.
-
-Top
+Fix
 ---
 
-The top ended with 32 tracks over (29 before the outline was derived), 25 of
-them on Metal3, horizontal. Nearly every overflowing gcell lies within one
-gcell of a TopMetal1 strap, in the strip between 2,200 and 2,800 um and up
-to the partitions' halos (y 240 to 281 um). The rails join the TopMetal1
-straps through via stacks at every row, and their landings take Metal3
-tracks in the strap's column, where the strip's east-west buses and the
-partitions' pin wires cross. No fix was tried.
+Each rail's via stack is now one cut wide (``add_pdn_connect -max_columns``,
+``rail_via_columns``). The top's Metal3 keeps 0.3 of its tracks for pin
+access in place of 0.4, since the strip's cells stand at half density. A
+trial that thinned the partition's placement to 40% beside the lower pair's
+inner edges made it worse (93 tracks after repair) and was taken back, as was
+an earlier trial with blockages at every memory corner.
 
 .. list-table::
    :header-rows: 1
 
-   * - level
-     - before
-     - after
-   * - partition
-     - 2 tracks (Metal2)
-     - 6 tracks (Metal2 5, Metal4 1), not fixed
-   * - top
-     - 29 tracks
-     - 32 tracks (Metal3 25, Metal5 3, Metal2 4), not fixed
+   * - level, layout
+     - overflow after global routing and repair
+   * - partition, stacks as wide as the strap
+     - 37 tracks
+   * - partition, stacks one cut wide
+     - 6 tracks
+   * - partition, stacks one cut wide, tree built to 0.10 ns (closure build)
+     - 21 tracks on 19 gcell edges, beside ``cb3``'s west edge and corners
+   * - top, stacks as wide as the strap
+     - 85 tracks
+   * - top, stacks one cut wide
+     - 23 tracks
+   * - top, Metal3 at 0.3 (closure build)
+     - 8 tracks
+
+What is left
+------------
+
+The overflow is not zero. In the partition it moves with the clock tree: the
+same netlist and floorplan left 6 tracks with the tree built to 0.15 ns and
+21 with the tree built to 0.10 ns, most of them one track over, at
+``cb3``'s west edge and corners, where the wires to its pins turn. At the top
+the 8 tracks stand beside the straps in the strip's centre. The item stays
+open with these figures.

@@ -140,6 +140,8 @@ set region_members_min 0.90
 # clock tree
 # the partitions' clock pins are sinks whose insertion delay comes from their timing views
 set cts_cluster_size 8
+# the code table's gated list heads stood 380 um apart on one leaf and came 0.1 ns late
+set cts_cluster_diameter 100
 # built to 0.10 ns with no skew on purpose, as in the partition, since routing added to a
 # tree built to 0.15 ns and the registers' spread must stay within 0.15
 set cts_max_skew 0.10
