@@ -263,7 +263,7 @@ partition is built with.
 
 ``LANES`` is the value of 12 to 43 that brings the block nearest to about
 133,000 cells as placed, since more lanes only add cells. At 12 lanes the
-block holds about 270,000 cells as routed (63,800 a partition and 15,400 at
+block holds about 244,000 cells as routed (56,700 a partition and 16,800 at
 the top, fill aside), so the planned 29,000 cells a partition and 17,000 at
 the top do not hold for this design, and 12 is the value.
 

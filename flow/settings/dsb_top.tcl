@@ -149,7 +149,7 @@ set cts_useful_skew 0
 set macro_clock_pin A_CLK
 set macro_clock_lead 0.5
 set macro_clock_radius 150
-set macro_clock_reach 600
+set macro_clock_reach 1200
 set macro_clock_tries 8
 set macro_clock_buffer sg13g2_buf_4
 set setup_margin 0.3
