@@ -14,9 +14,13 @@ set hold_before [worst_slack -min]
 puts [format "routed: setup %.3f ns, hold %.3f ns" $setup_before $hold_before]
 
 # the last violations are repaired on the routed design, which is routed and extracted
-# again after each round; a clean design is left as it is
-if {$setup_before < 0 || $hold_before < 0} {
-  repair_routed_timing -extract_args [list -ext_model_file $rc_rules] -hold_margin $eco_hold_margin
+# again after each round; a design that meets the margins is left as it is
+if {![info exists eco_setup_margin]} {
+  set eco_setup_margin 0
+}
+if {$setup_before < $eco_setup_margin || $hold_before < 0} {
+  repair_routed_timing -extract_args [list -ext_model_file $rc_rules] -hold_margin $eco_hold_margin \
+    -setup_margin $eco_setup_margin
 }
 
 check_antennas -report_file $out/final_antenna.rpt

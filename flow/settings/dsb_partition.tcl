@@ -136,6 +136,9 @@ set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # routed repair
 set eco_hold_margin 0.03
+# the partition's timing views and the top's sign-off time it with the slow corner's max RC,
+# 12% over the nominal extraction, which cost the equalizer's worst path 0.18 ns
+set eco_setup_margin 0.25
 
 # picture
 set image_width 500
