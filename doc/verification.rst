@@ -25,9 +25,11 @@ the specification, not from the RTL. It does not look inside the design.
      - what it does
    * - ``workload``
      - full load on all 16 channels, one modem holding each channel and an
-       echo on every channel; prints ``FIGURE interval_cycles N``, the most
-       cycles from the first to the last word of one partition's interval,
-       and gives the activity for power
+       echo on every channel, with the equalizer's reference on physical
+       code 0 in the third interval of each channel; prints
+       ``FIGURE interval_cycles N``, the most cycles from the first to the
+       last word of one partition's interval, and gives the activity for
+       power
    * - ``small_grants``
      - 512 small grants spread over the channels, with modems moved between
        channels, and a cut interval whose slot must be free for the fourth
@@ -51,14 +53,23 @@ the specification, not from the RTL. It does not look inside the design.
      - overruns and short intervals: an interval is complete and exact or
        absent, and the counters agree; the first channel of each group is
        last in phase, so that other channels release each slot number first.
-       Each counter is then cleared alone and must read 0 while the same
-       counter of every other channel keeps its value
+       Interval 3 of every channel is cut during the stall, so interval 4
+       takes over its slot and interval 5 is refused while the cut
+       interval's marker still waits, and both spare entries are in use. On
+       half the channels the cut interval ends a frame and on the others the
+       refused one does, so the grants two frames later wait for that
+       marker, and ``HOLD_TIMEOUTS`` must still be 0 once it has left. Each
+       counter is then cleared alone and must read 0 while the same counter
+       of every other channel keeps its value
    * - ``resets``
      - each reset alone in mid-traffic, then an access in the first cycle
        after it ends
    * - ``reset_all``
      - all three resets together at the minimum length, from a random start
-       and in each cycle of a crossing transfer
+       and in each cycle of a crossing transfer; then ``rst_core_n`` alone
+       while ``dm_ready`` holds every partition's results a few codes before
+       the end of an interval, after which no ``INTERVALS`` counter may
+       count
 
 Unit benches
 ------------

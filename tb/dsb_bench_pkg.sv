@@ -104,8 +104,7 @@ package dsb_bench_pkg;
     int plan_quiet_count [CHANNELS];
     int plan_pilot_re [CHANNELS];
     int plan_pilot_im [CHANNELS];
-    int plan_short_at [CHANNELS];
-    int plan_short_chips [CHANNELS];
+    int plan_short [CHANNELS][int];
     int plan_stop_at [CHANNELS];
     int plan_stop_chip [CHANNELS];
     int plan_frame_len [CHANNELS];
@@ -403,8 +402,7 @@ package dsb_bench_pkg;
         plan_quiet_count[c] = 0;
         plan_pilot_re[c] = 0;
         plan_pilot_im[c] = 0;
-        plan_short_at[c] = -1;
-        plan_short_chips[c] = 0;
+        plan_short[c].delete();
         plan_stop_at[c] = -1;
         plan_stop_chip[c] = 0;
         plan_frame_len[c] = 2;
@@ -1046,8 +1044,8 @@ package dsb_bench_pkg;
           #(8.0 * fe_period);
         chips = CODES;
         stop = 0;
-        if (ordinal == plan_short_at[channel])
-          chips = plan_short_chips[channel];
+        if (plan_short[channel].exists(ordinal))
+          chips = plan_short[channel][ordinal];
         if (ordinal == plan_stop_at[channel]) begin
           chips = plan_stop_chip[channel];
           stop = 1;
@@ -1498,11 +1496,12 @@ package dsb_bench_pkg;
     task automatic test_workload();
       deadline = 1.0e6;
       full_load_plan(4, 2);
+      // the reference code is physical code 0, whose chips are all +1, in the third interval of every channel
       for (int c = 0; c < CHANNELS; c++) begin
         plan_ctrl[c] = 3;
         plan_eq_amp[c] = 16 * plan_amp[c];
         plan_eq_step[c] = 30;
-        plan_ref_code[c] = rng.range(0, CODES - 1);
+        plan_ref_code[c] = (CODES - (air_hop[c] + 2 * plan_hop_step[c]) % CODES) % CODES;
         plan_noise[c] = 16;
         if (c % 3 == 0) begin
           plan_echo_re[c] = 160;
@@ -1574,8 +1573,7 @@ package dsb_bench_pkg;
       invalid_percent = 4;
       // a cut interval of channel 14 that must free its slot, which the fourth interval after it takes
       plan_intervals[14] = 6;
-      plan_short_at[14] = 1;
-      plan_short_chips[14] = 60;
+      plan_short[14][1] = 60;
       send_bad_packets();
       check_register(TOP_BAD_PACKETS, "BAD_PACKETS after the bad headers");
       check_register(TOP_HOLD_TIMEOUT, "HOLD_TIMEOUT after the bad headers");
@@ -1621,8 +1619,7 @@ package dsb_bench_pkg;
       // one channel stays idle, aligned and enabled
       plan_active[6] = 0;
       plan_intervals[0] = 4;
-      plan_short_at[0] = 1;
-      plan_short_chips[0] = 100;
+      plan_short[0][1] = 100;
       plan_intervals[5] = 4;
       plan_stop_at[5] = 2;
       plan_stop_chip[5] = 50;
@@ -1950,31 +1947,43 @@ package dsb_bench_pkg;
     // a stall that loses slots, short intervals each followed by one that must be despread, and a
     // front-end reset in the middle of an interval
     task automatic test_overrun();
+      int id;
       deadline = 2.5e6;
       full_load_plan(9, 4);
       // the first channel of each group starts last, so that after the stall the other channels release
       // each slot number before it
       for (int c = 0; c < CHANNELS; c++)
         plan_start_ns[c] = real'((c + 3) % 4) * fe_period * 5.0;
+
+      // interval 3 is cut in the stall, so interval 4 takes over its slot and interval 5 finds none, and both
+      // markers wait in the spare entries at once. The cut interval ends a frame of 4 and the refused one a
+      // frame of 3, so the grants two frames later are held until that marker leaves
+      for (int c = 0; c < CHANNELS; c++) begin
+        plan_short[c][3] = 100;
+        if ((c % 4 + c / 4) % 2 == 1) begin
+          plan_frame_len[c] = 3;
+          plan_intervals[c] = 10;
+        end
+      end
       grant_mode = "narrow";
       grant_early = 1;
-      plan_short_at[9] = 6;
-      plan_short_chips[9] = 1;
-      plan_short_at[2] = 6;
-      plan_short_chips[2] = 70;
-      plan_short_at[13] = 7;
-      plan_short_chips[13] = 1;
+      plan_short[9][6] = 1;
+      plan_short[2][6] = 70;
+      plan_short[13][7] = 1;
+      // holds in this run last up to about 22,000 cycles, so a list that no marker releases shows as a time-out
+      mac_write(TOP_HOLD_TIMEOUT, 32'd50000);
       start_traffic();
 
       while (pushed[0] < 1)
         wait_core(32);
       model.overrun_from = $realtime;
       dm_force_low = 1;
-      wait_core(4 * 3200 + 1600);
+      wait_core(5 * 3200);
       dm_force_low = 0;
       model.overrun_to = $realtime + 2.0 * 3200.0 * core_period;
       while (pushed[0] < 9)
         wait_core(32);
+      issue_read(TOP_HOLD_TIMEOUTS, 1, "HOLD_TIMEOUTS once the spare markers have left", id);
       wait_mid_interval();
       pulse_resets(0, 1, 0, 200.0);
       finish_traffic(2500);
@@ -2093,6 +2102,15 @@ package dsb_bench_pkg;
       end
     endtask
 
+    task automatic new_phase();
+      plan_defaults();
+      for (int c = 0; c < CHANNELS; c++) begin
+        producer_done[c] = 0;
+        pushed[c] = 0;
+        last_accept[c] = -1000;
+      end
+    endtask
+
     task automatic check_reset_values();
       int id;
       check_register(TOP_ID, "ID after reset");
@@ -2187,13 +2205,29 @@ package dsb_bench_pkg;
       if (model.words_received != words_before)
         model.error($sformatf("%0d symbol words came out with no channel aligned", model.words_received - words_before));
 
-      // and a clean phase behind it
-      plan_defaults();
-      for (int c = 0; c < CHANNELS; c++) begin
-        producer_done[c] = 0;
-        pushed[c] = 0;
-        last_accept[c] = -1000;
+      // rst_core_n alone while the demodulator holds every partition's results a few codes before the end
+      // of an interval, by a different number of codes in each partition, and no interval may count after it
+      new_phase();
+      for (int p = 0; p < 4; p++) begin
+        plan_active[4 * p + 2] = 1;
+        plan_configured[4 * p + 2] = 1;
+        plan_intervals[4 * p + 2] = 1;
+        air_frame[4 * p + 2] = 60;
+        send_grant(200 + p, 4 * p + 2, 60, (p == 2) ? 121 : 123, CODES - 1);
       end
+      grant_mode = "none";
+      dm_force_low = 1;
+      start_traffic();
+      wait_producers();
+      wait_core(3000);
+      pulse_resets(1, 0, 0, 200.0);
+      dm_force_low = 0;
+      wait_core(200);
+      for (int p = 0; p < 4; p++)
+        check_register(channel_address(4 * p + 2, REG_INTERVALS), "INTERVALS after rst_core_n with results held");
+
+      // and a clean phase behind it
+      new_phase();
       for (int c = 1; c < CHANNELS; c += 4) begin
         plan_active[c] = 1;
         plan_configured[c] = 1;
