@@ -215,6 +215,16 @@ signoff-early-partition signoff-early-top: signoff-early-%: place-%
 unit:
 	bash scripts/unit.sh
 
+# faults bound into the RTL, each of which one run of the testbench must catch
+bench-cases:
+	bash scripts/bench_cases.sh
+
+# the mutant checks of sign-off at one level, outside CI (about 15 to 20 minutes a level at 4 threads)
+SIGNOFF_MUTANTS := bench,coverage,mutants
+
+mutants-partition mutants-top: mutants-%:
+	signoff run signoff/$($*_DESIGN).toml -D build=$(BUILD) --only $(SIGNOFF_MUTANTS) -j $(THREADS) --out $(BUILD)/signoff/$($*_DESIGN).mutants
+
 # word widths of the equalizer against the reference model, a few minutes on one core
 precision:
 	bash tests/precision/run.sh
@@ -324,7 +334,7 @@ ci-function: kit
 	$(MAKE) signoff-function-partition
 	$(MAKE) signoff-function-top
 
-ci-unit: unit
+ci-unit: unit bench-cases
 
 ci-flow: gds-partition abstract-partition gds-top
 
@@ -346,7 +356,7 @@ ci-equiv: ci-flow
 	$(MAKE) equiv
 	$(MAKE) equiv-case
 
-.PHONY: check-withdrawn unit precision ci ci-function ci-unit ci-flow ci-layout ci-netlist ci-floorplan ci-withdrawn ci-gds ci-equiv ci-checks signoff-function-partition signoff-function-top signoff-early-partition signoff-early-top
+.PHONY: check-withdrawn unit bench-cases mutants-partition mutants-top precision ci ci-function ci-unit ci-flow ci-layout ci-netlist ci-floorplan ci-withdrawn ci-gds ci-equiv ci-checks signoff-function-partition signoff-function-top signoff-early-partition signoff-early-top
 
 # equivalence of each level's last netlist with its RTL, and the check's own bad cases, which
 # must fail: a gate swapped in the top's synthesized netlist and one in the partition's last

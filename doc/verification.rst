@@ -71,6 +71,34 @@ the specification, not from the RTL. It does not look inside the design.
        the end of an interval, after which no ``INTERVALS`` counter may
        count
 
+Faults that the testbench must catch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make bench-cases`` (``scripts/bench_cases.sh``) runs the testbench in the
+simulator with a fault bound into the RTL from ``tests/cases/bench.RUN.NAME.sv``.
+A case passes only if run ``RUN`` fails with the report that the file's
+``expect`` line names. The RTL itself is not changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - fault
+     - report that must appear
+   * - ``bench.overrun.spare_entry``
+     - the first spare entry of channel 3 never takes a marker
+     - ``HOLD_TIMEOUTS once the spare markers have left``
+   * - ``bench.reset_all.marker_kept``
+     - a marker that waits behind the last code of an interval outlives
+       ``rst_core_n``
+     - ``INTERVALS after rst_core_n with results held``
+   * - ``bench.workload.code_zero``
+     - the equalizer takes the code-0 flag of the other interval slot
+     - a symbol word of the wrong value
+   * - ``bench.workload.pair_taken``
+     - channel 3 takes the grant of every chip-pair write as its own
+     - an unexpected symbol word
+
 Unit benches
 ------------
 
