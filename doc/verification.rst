@@ -88,6 +88,10 @@ A case passes only if run ``RUN`` fails with the report that the file's
    * - ``bench.overrun.spare_entry``
      - the first spare entry of channel 3 never takes a marker
      - ``HOLD_TIMEOUTS once the spare markers have left``
+   * - ``bench.overrun.release_other``
+     - channel 0 frees a slot whenever another channel releases that slot
+       number
+     - a symbol word of the wrong value
    * - ``bench.reset_all.marker_kept``
      - a marker that waits behind the last code of an interval outlives
        ``rst_core_n``

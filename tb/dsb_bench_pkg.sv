@@ -1075,8 +1075,11 @@ package dsb_bench_pkg;
       else if (grant_mode == "half")
         half_grants(channel, frame);
       else if (grant_mode == "narrow")
-        // a modem of its own for each frame, because whole intervals may be missing and words carry no frame
-        send_grant(channel + 16 * ((frame - first_frame[channel]) % 8), channel, frame, 16 * (channel % 8), 16 * (channel % 8) + 15);
+        // a modem of its own for each frame, because whole intervals may be missing and words carry no frame.
+        // The first channel of each group holds every code, so that a chip pair overwritten before its last
+        // pass shows in a word
+        send_grant(channel + 16 * ((frame - first_frame[channel]) % 8), channel, frame,
+                   (channel % 4 == 0) ? 0 : 16 * (channel % 8), (channel % 4 == 0) ? CODES - 1 : 16 * (channel % 8) + 15);
       else if (grant_mode == "small")
         small_grants(channel, frame);
       else if (grant_mode == "window")
@@ -2219,7 +2222,7 @@ package dsb_bench_pkg;
       dm_force_low = 1;
       start_traffic();
       wait_producers();
-      wait_core(3000);
+      wait_core(1500);
       pulse_resets(1, 0, 0, 200.0);
       dm_force_low = 0;
       wait_core(200);
