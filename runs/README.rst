@@ -141,8 +141,14 @@ the slow corner unless a column says otherwise.
      - ``c000d03``
      - partition
      - synthesis, hierarchy kept
+     -
+     -
+     -
+     -
+     -
+     - 1.174 mm2 of cells with scan
    * - :doc:`bench_mutants`
-     - ``0cd35cf``
+     - ``bb3e07d``
      - both
      - RTL testbench and mutants
      -
@@ -150,7 +156,7 @@ the slow corner unless a column says otherwise.
      -
      -
      -
-     - 1.174 mm2 of cells with scan
+     - 0.952 mm2 of cells with scan (partition)
    * - :doc:`area_by_unit`, after the rework
      - ``634ff40``
      - partition
@@ -184,4 +190,3 @@ the slow corner unless a column says otherwise.
 
 The word widths of the equalizer were studied by simulation alone, outside
 the flow, in :doc:`equalizer_precision`.
-     -

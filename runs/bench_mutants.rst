@@ -1,21 +1,20 @@
 Testbench against the mutant survivors
 ======================================
 
-The last whole sign-off runs of both levels left seven survivors at the
-partition and eight at the top. Each was worked through against the
-specification. Where a behaviour that the specification states is broken, a
-check or stimulus was added to one of the nine runs. Where none is, the reason
-is given below. Afterwards the mutants were run again on both levels, on the
-RTL before the area rework (the rework's RTL has other mutants, and its
-mutant runs are still to do); the added checks pass the nine runs on the
-reworked RTL too:
+The mutant checks of the sign-off command were run at both levels on the
+RTL after the area rework, first with the testbench as it stood and then
+with the tests below. Each run builds the testbench, runs the nine runs,
+measures coverage and draws the 30 and 20 mutants with the default seed:
 
 .. code-block:: none
 
-   signoff run signoff/dsb_partition.toml -D build=build --only bench,coverage,mutants -j 3
-   signoff run signoff/dsb_top.toml -D build=build --only bench,coverage,mutants -j 3
+   make mutants-partition
+   make mutants-top
 
-Both ran on commit ``0cd35cf`` with the draw's default seed.
+These run ``signoff run signoff/NAME.toml -D build=build --only
+bench,coverage,mutants -j 4`` into ``build/signoff/NAME.mutants``. The draw
+follows the RTL's text, so the same mutants were drawn before and after the
+testbench changes. Bench and coverage passed in every run.
 
 Figures
 -------
@@ -24,30 +23,243 @@ Figures
    :header-rows: 1
 
    * - level
-     - all mutants, before
-     - all mutants, after
-     - control mutants, before
-     - control mutants, after
+     - mutants
+     - ``0cd35cf``, RTL before the rework
+     - ``899fb7f``, reworked RTL, earlier testbench
+     - ``bb3e07d``, reworked RTL, this testbench
    * - partition
-     - 86.7% (26 of 30)
+     - all
      - 93.3% (28 of 30)
-     - 85.0% (17 of 20)
+     - 96.7% (29 of 30)
+     - 96.7% (29 of 30)
+   * - partition
+     - control
+     - 100% (20 of 20)
+     - 90.0% (18 of 20)
      - 100% (20 of 20)
    * - top
-     - 90.0% (27 of 30)
+     - all
      - 93.3% (28 of 30)
-     - 75.0% (15 of 20)
+     - 90.0% (27 of 30)
+     - 90.0% (27 of 30)
+   * - top
+     - control
      - 85.0% (17 of 20)
+     - 90.0% (18 of 20)
+     - 95.0% (19 of 20)
 
-The bars are 85% of all and 70% of the control mutants. Coverage passed on
-both levels in the same runs. The nine runs pass on the RTL and take 40 s in
-all (44 s before), because the overrun run got shorter with its new phases.
-The top's mutant of ``advanced_frame`` is counted as hung, not failed, since
-the grants of the wrongly numbered frame wait for the hold time-out until the
-watchdog ends the equalizer run.
+The bars are 85% of all and 70% of the control mutants. At the partition,
+12 mutants were set aside by rule and redrawn, because each changes only a
+macro's idle pins, unused reads or scan mode, and the report counts one more
+as proved equivalent and one as set aside. At the top, one mutant of each
+draw was proved equivalent. The figures of ``0cd35cf`` come from the first
+round below, on other mutants.
 
-Added checks
-------------
+At ``54391c5``, the first commit of these tests, the partition's mutant of
+``release_chan == c`` (channel 0) survived. The interval cut at interval 3
+had moved the overwrite that kills it into codes that channel 0 did not
+grant, so in ``bb3e07d`` the first channel of each group is granted every
+code in ``overrun``. That run gave the partition 93.3% of all and 100% of the
+control mutants, and the top the figures of ``bb3e07d``.
+
+Tests added
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor at ``899fb7f``
+     - behaviour that it breaks
+     - check or stimulus
+     - at ``bb3e07d``
+   * - partition: ``spare_write`` stuck at 1 in the load enable of spare
+       entry 0 (channel 3)
+     - the marker of an interval that waits in a spare entry carries that
+       interval's frame, interval and last-interval bit
+     - ``overrun``: interval 3 of every channel is cut in a stall of five
+       intervals, so interval 4 takes over its slot and interval 5 is
+       refused while the cut interval's marker still waits. Both spare
+       entries then hold markers. The cut interval ends a frame of 4 on half
+       the channels and the refused one a frame of 3 on the others, so the
+       grants two frames later wait for that marker. ``HOLD_TIMEOUT`` is
+       50,000 cycles (the longest hold of the run is about 22,000) and
+       ``HOLD_TIMEOUTS`` is read as 0 once the markers have left
+     - caught
+   * - partition: ``marker_pending`` never reset
+     - ``rst_core_n`` clears the result pipeline, so no interval counts
+       after it
+     - ``reset_all``: ``dm_ready`` is held low while one channel of each
+       partition despreads an interval granted from code 123 (code 121 in
+       partition 2), so each result pipeline stops a few codes before the
+       interval's marker. ``rst_core_n`` then falls alone, and
+       ``INTERVALS`` must read 0
+     - caught
+   * - top: ``start_chip && head_first`` stuck at 1 in the load of
+       ``code_zero`` (partition 3, channel 0)
+     - the equalizer correlates with the physical reference code of the
+       interval that it filters, also when that code is 0
+     - ``workload``: the reference code of each channel lands on physical
+       code 0 in its third interval
+     - caught
+
+Before these changes the reference codes were drawn at random or, in
+``equalizer``, kept clear of physical code 0, and ``overrun`` cut no
+interval during its stall. Each new check was seen to fail on a fault bound into the
+RTL (``make bench-cases``, ``tests/cases/bench.*.sv``), where all five
+cases passed in 4 min 53 s, 260 s of it the spare entry case, which must wait
+for two time-outs. The first report of
+``bench.overrun.spare_entry`` is the new read:
+
+.. code-block:: none
+
+   mismatch at 978958.600 ns: read of 4012 (HOLD_TIMEOUTS once the spare markers have left) gave 00000002, expected 00000000 under mask ffffffff
+
+and ``bench.reset_all.marker_kept`` gives one report for each partition:
+
+.. code-block:: none
+
+   mismatch at 179519.600 ns: read of 002a (INTERVALS after rst_core_n with results held) gave 00000001, expected 00000000 under mask ffffffff
+
+The behaviour behind each mutant was first tried in a copy of the RTL with
+the change made by hand, outside the project, with the testbench built
+without assertions as the mutant runs build it.
+
+The earlier survivors
+---------------------
+
+``owed_spare`` (partition) and ``chosen[3]`` in ``pending_taken`` (top)
+were survivors of the RTL before the rework, and neither name is in the
+reworked writer.
+
+The reworked writer channel writes a refused interval's marker into the
+next spare entry and pushes it one cycle after the refusal
+(``spare_owed``). The behaviour that ``owed_spare`` stood for, a marker
+taken from the wrong spare entry, is what the ``overrun`` stimulus above
+reaches, and its mutant at ``899fb7f`` is the spare entry 0 survivor, now
+caught.
+
+In the reworked writer ``wr_grant`` equals ``wr_request`` in the same cycle,
+because the read side yields to a waiting write, so each channel's chip pair
+is valid for exactly one cycle. The shared equalizer gives at most one chip
+every four cycles to the whole partition, so two pairs never wait together
+and the order among channels decides nothing. The loss of channel 3's pair
+behind a lower channel therefore cannot happen, and that mutant has no
+counterpart. A counter bound into a copy built outside the project found no
+cycle with two pairs waiting in any of the nine runs in any partition, and
+the closest writes of two channels were four cycles apart. A trial with the
+four channels of each group sending in adjacent ``clk_fe`` cycles in
+``equalizer`` brought them no closer and was not kept. The fault that
+``chosen[3]`` stuck at 1 stands for now, channel 3 taking another channel's
+write grant as its own, makes channel 3 queue a finished interval again and
+is caught by ``workload`` (case ``bench.workload.pair_taken``).
+
+Survivors left
+--------------
+
+``u_read.g_group[0].u_group.diff_q_3`` never reset (partition)
+   Equivalent. The register loads on every edge once the reset is released,
+   and the lanes take it only on an accumulate edge, which needs a read's
+   valid bit to pass the three reset registers before it. The reset value
+   therefore never reaches a lane. The proof of the sign-off command did not
+   finish on this depth.
+
+``code_zero`` never reset (top, partition 3, channel 1)
+   Equivalent. The flag is loaded at every chip with ``fe_first`` when it
+   starts in the filter, and read only for the chips that follow such a chip.
+   Chips that reach the filter after a reset and before the first
+   ``fe_first`` belong to no live interval, and their correlations are never
+   used, because an update needs ``interval_live``, which the reset clears.
+   The proof did not finish.
+
+The reset bypass's ``test_mode`` inverted (top, ``u_mac.u_mac_reset``)
+   Unchanged from the earlier record. In functional mode the change releases
+   the MAC link's ``clk_mac`` logic straight from ``rst_mac_n``, without the
+   two-stage synchronizer, but every register that it releases also waits
+   for the link crossing's own reset, so no port sees it (``mac_in_ready``
+   rose at the fifth ``clk_mac`` edge after each release of ``rst_mac_n`` in
+   ``mac_cuts``, with and without the change). The other direction is a
+   scan behaviour, which the testbench does not exercise.
+
+``~write`` stuck at 1 on ``A_REN`` of ``u_part2.u_read.u_cb2``
+   Equivalent at the outputs, as in the earlier record, and the read side's
+   data path behind the macros is unchanged by the rework. With both enables
+   high the kit's model writes through, and the word that a write puts on
+   the macro's output reaches the read data registers one edge after the
+   only edge at which stage 3 takes them.
+
+``pipe_run & (beat == 2'd1)`` stuck at 1 in ``init_load`` (top, partition 2)
+   No port check follows from the specification. The change loads
+   ``TRK_INIT`` into the coefficient register in every cycle in which the
+   tracker holds a code of an interval 0, instead of once in beat 1. The
+   register then holds ``TRK_INIT`` either way, so the outcome differs only
+   when ``TRK_INIT`` is written while the tracker works on such a code. The
+   specification gives no time at which a ``TRK_INIT`` write takes effect
+   for an interval in flight.
+
+Run times
+---------
+
+The nine runs as the partition's bench check ran them, in seconds of wall
+time on the shared machine. A run that did not change varied by up to a
+third between the runs of one session, with the machine's load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``899fb7f``
+     - ``bb3e07d``
+     - simulated time at ``bb3e07d``
+   * - ``workload``
+     - 3.8
+     - 3.8
+     - 146 us
+   * - ``small_grants``
+     - 5.3
+     - 4.6
+     - 215 us
+   * - ``phases``
+     - 3.9
+     - 3.5
+     - 166 us
+   * - ``equalizer``
+     - 7.3
+     - 5.8
+     - 258 us
+   * - ``grant_window``
+     - 4.4
+     - 4.2
+     - 186 us
+   * - ``mac_cuts``
+     - 2.5
+     - 2.1
+     - 100 us
+   * - ``overrun``
+     - 6.6
+     - 8.4
+     - 359 us (301 before)
+   * - ``resets``
+     - 7.3
+     - 5.1
+     - 248 us
+   * - ``reset_all``
+     - 4.1
+     - 4.3
+     - 221 us (170 before)
+   * - all
+     - 45
+     - 42
+     - 1,899 us (1,790 before)
+
+The sign-off command reported 42 s in all for the partition's runs and 49 s
+for the top's, against its aim of 40 s, so the runs were already over it
+before these tests. The simulated time grew by 6%.
+
+First round
+-----------
+
+These checks were added against the survivors of the last whole sign-off
+runs, before the area rework, and still pass on the reworked RTL.
 
 .. list-table::
    :header-rows: 1
@@ -111,76 +323,6 @@ The mutants were first tried by forcing the mutated net in a copy of the
 bench built outside the project, without assertions as the mutant runs have
 them, and then by the sign-off runs above.
 
-Survivors left
---------------
-
-``u_read.g_group[0].u_group.diff_q_3`` never reset (partition)
-   Equivalent. The register loads on every edge once the reset is released,
-   and the lanes take it only on an accumulate edge, which needs a read's
-   valid bit to pass the three reset registers before it. The reset value
-   therefore never reaches a lane. The proof of the sign-off command did not
-   finish on this depth.
-
-``owed_spare`` stuck at 1 (partition, channel 0)
-   Not reached. The marker of the first interval that the channel refuses
-   is pushed from the second spare entry, with that entry's old frame and
-   interval, and the first spare entry is never freed. At the ports this
-   shows only when that refused interval is the last of its frame, whose
-   list then waits for the hold time-out, or when the channel needs both
-   spare entries at once. In ``overrun`` the first interval that channel 0
-   refuses is not the last of its frame. A stall that ends with such a
-   refusal is the test still missing.
-
-The reset bypass's ``test_mode`` inverted (top, ``u_mac.u_mac_reset``)
-   In functional mode the change releases the MAC link's ``clk_mac`` logic
-   straight from ``rst_mac_n``, without the two-stage synchronizer. Every
-   register that it releases also waits for the link crossing's own reset,
-   which passes a synchronizer in each FIFO side and another before the
-   receive and transmit logic. In ``mac_cuts``, ``mac_in_ready`` rose at the
-   fifth ``clk_mac`` edge after each of the 15 releases of ``rst_mac_n``,
-   with and without the change, so no port sees it. The other direction,
-   a synchronized reset where ``test_mode`` should bypass it, is a scan
-   behaviour. The testbench ties ``test_mode`` low, and the scan shift
-   simulation runs on the netlists, which the mutants do not change. No
-   gate-level case for it was added.
-
-``~write`` stuck at 1 on ``A_REN`` of ``u_part2.u_read.u_cb2``
-   Equivalent at the outputs. With both enables high the kit's model writes
-   through, so the macro's output shows the written word after a write. The
-   read data registers load on every edge, but the valid bit lets stage 3
-   take them only in the cycle after they captured a read's output. A write
-   to that pair is sampled at that capture edge at the earliest, so its word
-   reaches the registers one edge later and is never despread.
-
-``spare_available`` stuck at 1 (top, partition 0, channel 3)
-   Not reached by a check that the specification supports. The change lets
-   an interval take over the slot of the interval that it cuts, or lets a
-   refused interval take a spare entry, while both spare entries still hold
-   markers. The first is what the Chip buffer section of the specification
-   states, without a limit on spare entries. The second overwrites the
-   fields of a waiting marker, which belongs to an interval that found no
-   slot twice in a row, and the Interface chapter (Front-end streams) lets
-   such markers be lost.
-
-``pair_done`` inverted in the load of ``pending_final`` (top, partition 3, channel 1)
-   No port check follows from the specification. ``pending_final`` stays 0,
-   so the descriptor of a complete interval no longer waits for its last
-   chip pair to be written. The read side yields every cycle to a waiting
-   write, so that pair is in the macros at most four cycles after the
-   interval completes, while a pass reads pair 63 at least 63 cycles after
-   its first read. Only the start of the despread moves, by a few cycles,
-   and the specification gives no cycle for it.
-
-``chosen[3]`` stuck at 1 in ``pending_taken`` (top, partition 3, channel 3)
-   Not reached. Channel 3's waiting chip pair is taken as written whenever
-   pair 0 is written, so it is lost only if another channel of the partition
-   writes pair 0 in the cycle in which channel 3 finishes a pair. The
-   crossing hands a partition at most one chip a cycle and every channel's
-   equalizer has the same latency, so two channels finish pairs in one
-   cycle only when a tap update delays one of them. A trial in ``phases``
-   with the last group adapting at its mixed rates did not reach it and was
-   not kept.
-
 The read side's assertion
 -------------------------
 
@@ -209,7 +351,9 @@ mutant.
 Not run
 -------
 
-Gate-level simulation of the new runs, the netlist scan and reset-state
-scripts, and a whole sign-off run were not run. The mutants were drawn with
-the default seed only. The partition's owed_spare and the top's
-``chosen[3]`` survivors have no test yet.
+Mutants were drawn with the default seed only. The nine runs were not run
+on netlists, and the netlist scan and reset-state scripts and a whole
+sign-off run were not run. The fault cases were run in the simulator
+(``make bench-cases``) and the nine runs by the sign-off command only. CI runs the bench and coverage checks
+but not the mutant check, which takes about 12 minutes at the partition and
+19 at the top with 4 threads.
