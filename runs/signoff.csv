@@ -1,18 +1,18 @@
 name,figure,value
 dsb_partition,bench_interval_cycles,2777
-dsb_partition,cell_area_um2,971588
+dsb_partition,cell_area_um2,972137
 dsb_partition,core_area_um2,1.98783e+06
 dsb_partition,die_area_um2,2.01364e+06
 dsb_partition,excepted_endpoints,2027
 dsb_partition,exceptions,14
-dsb_partition,hold_slack_ns,0.073506
+dsb_partition,hold_slack_ns,0.073503
 dsb_partition,max_delays_ns,7.8125
 dsb_partition,period_ns,7.8125
-dsb_partition,power_mw,36.5743
-dsb_partition,setup_slack_ns,0.415424
+dsb_partition,power_mw,36.5794
+dsb_partition,setup_slack_ns,0.43739
 dsb_partition,synth_cells,45528
 dsb_partition,timed_endpoints,39896
-dsb_partition,wire_length_um,3.17179e+06
+dsb_partition,wire_length_um,3.17294e+06
 dsb_top,bench_interval_cycles,2777
 dsb_top,cell_area_um2,320826
 dsb_top,core_area_um2,9.59266e+06
