@@ -125,6 +125,9 @@ $(foreach level,partition top,$(eval $(call final_rules,$(level))))
 KIT_LEFS := $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 KIT_GDS := $(KIT)/gds/sg13g2_stdcell.gds $(KIT)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
 partition_GDS := $(KIT_GDS)
+
+# the kit's views come with its manifest, so a parallel build waits for it
+$(KIT_LEFS) $(KIT_GDS): $(KIT)/manifest ;
 top_GDS := $(KIT_GDS) $(BUILD)/dsb_partition/final.gds
 
 define gds_rules

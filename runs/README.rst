@@ -187,8 +187,52 @@ the slow corner unless a column says otherwise.
      - 42 tracks over adjusted capacity
      - 0
      - 15,400 cells, 10.04 mm2 die
+   * - :doc:`area_by_unit`, narrower equalizer words
+     - ``3032233``
+     - partition
+     - synthesis, hierarchy kept
+     -
+     -
+     -
+     -
+     -
+     - 0.876 mm2 of cells with scan
+   * - :doc:`derived_floorplan`, 62%
+     - ``4363f68``
+     - partition
+     - GDS
+     - +0.009 ns
+     - 0
+     - +0.077 ns
+     - 297 tracks (first pass)
+     - 0
+     - 1.984 mm2 outline, routed utilization 70.1%
+   * - :doc:`closure_build`
+     - ``68d3dfa``
+     - partition
+     - GDS
+     - +0.279 ns
+     - 0
+     - +0.076 ns
+     - 21 tracks over adjusted capacity
+     - 0
+     - 56,788 cells, 2.014 mm2 outline
+   * - :doc:`closure_build`
+     - ``68d3dfa``
+     - top
+     - GDS
+     - +0.813 ns
+     - 0
+     - +0.087 ns
+     - 11 tracks over adjusted capacity
+     - 0
+     - 16,882 cells, 9.65 mm2 die
 
 The word widths of the equalizer were studied by simulation alone, outside
 the flow, in :doc:`equalizer_precision`. The open rows of the shared
 equalizer's review were settled by its unit bench and the testbench, also
 without a layout, in :doc:`equalizer_review`.
+
+The three attempts at the 7 mm2 die are summed up in :doc:`area_attempts`,
+and the global-route overflow and the clock spread in :doc:`overflow` and
+:doc:`partition_skew`.
