@@ -3,10 +3,11 @@ Integration notes
 
 The block is placed at the chip as one hard macro, ``dsb_top``, which holds
 the four ``dsb_partition`` instances and 22 RM_IHPSG13_1P_512x32_c2_bm_bist
-macros. The figures below come from the final build of both levels (top of
-commit ``78d1a54``, partitions of ``be1fa49``) and from the views that
-``make handoff`` wrote from its databases. Each figure names the report or
-script that gives it, so that it can be refreshed from a later run.
+macros. The figures below come from the closure build (commit ``99391c5``)
+of both levels and from the views that ``make handoff`` wrote from its
+databases. The hand-off manifest names commit ``63bb555``, because the
+closure commit changed only the committed pin order. Each figure names the
+report or script that gives it, so that it can be refreshed from a later run.
 
 Views
 -----
@@ -66,13 +67,21 @@ Outline and pins
      - area (mm2)
      - source
    * - ``dsb_top``
-     - 4,540.8 x 2,400.3
-     - 10.90
+     - 4,541.28 x 2,124.36
+     - 9.65
      - ``SIZE`` of ``dsb_top.lef``
    * - ``dsb_partition``
-     - 1,100.64 x 2,105.46
-     - 2.32
+     - 1,100.64 x 1,829.52
+     - 2.014
      - ``SIZE`` of ``dsb_partition.lef``
+
+The four partitions stand in one row along the north edge, 39.84 um apart,
+above a strip of the top's own cells. As routed, the top holds 16,995 cells
+of its own and a partition 56,720, fill and macros aside (``placed_cells`` of
+each level's sign-off report). Of the top's cells, 1,071 are antenna diodes
+(``sg13g2_antennanp``), placed beside every partition input and every top
+gate that a partition drives, since the partition's abstract gives the
+router no gate area on its pins.
 
 The south edge is the long edge. The front end's four groups run from group 3
 in the west to group 0 (Metal4, 40 um to 2,230 um from the west corner), and
@@ -90,34 +99,49 @@ Power
 
 The block has one supply pair, VDD and VSS. Their pins are the block's
 TopMetal1 straps, 4.0 um wide at a pitch of 95.04 um (``topmetal1_straps``
-in ``flow/settings/dsb_top.tcl``), 196 shapes per net in the LEF. The chip
-joins them from TopMetal2 straps that cross them, with TopVia2 at each
-crossing. The block's own grid carries the current down from there, through
-Metal5 straps to the rails and the macros' Metal4 pins.
+in ``flow/settings/dsb_top.tcl``). In ``dsb_top.lef`` VDD has 99 pin shapes
+and VSS 103. Every strap is a pin across the south strip, up to 280.22 um
+from the south edge, and three straps of each net run on through the
+channels between the partitions to the north edge. Elsewhere TopMetal1 is an
+obstruction. The chip joins the pins from TopMetal2 straps that cross them,
+with TopVia2 at each crossing.
+
+The block's own grid carries the current down from there. Over each
+partition the top's straps lie on the partition's own TopMetal1 pins. Each
+Metal1 rail joins each TopMetal1 strap through a via stack one cut wide
+(``rail_via_columns``), and the Metal5 straps join the TopMetal1 straps as
+well. The macros' Metal4 supply pins join the Metal5 straps.
 
 The specification allows 3% static drop per rail for the block as a whole. It
 is shared out as 1.5% to each level (``ir_drop_pct`` in each level's limits),
-since the drops of the partition and the top add. Sign-off, fed at the
-TopMetal1 pins, measured the sum below.
+since the drops of the partition and the top add. Sign-off feeds each level
+at its TopMetal1 pins with an ideal supply and reports the worst static drop
+of each rail.
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - partition and top added
+     - partition
+     - top
+     - added
      - share of the 3%
-     - source
    * - VDD
-     - 1.123 mV (0.09%)
-     - 3%
-     - ``make ir-sum``, sign-off of the final build
+     - 4.015 mV (0.33%)
+     - 3.364 mV (0.28%)
+     - 7.379 mV (0.61%)
+     - 20%
    * - VSS
-     - 1.894 mV (0.16%)
-     - 5%
-     - ``make ir-sum``, sign-off of the final build
+     - 3.450 mV (0.29%)
+     - 3.676 mV (0.31%)
+     - 7.126 mV (0.59%)
+     - 20%
 
-The chip's grid down to the TopMetal1 pins may therefore take 2.8% of the
-supply, as long as the block's own figure holds.
+The levels' figures are the rail voltages of each level's sign-off in the
+closure build, read as ``scripts/ir_sum.py`` reads them, and added by hand.
+``make ir-sum`` itself was not run on this build. The chip's grid down to
+the TopMetal1 pins may therefore take up to 28.6 mV (2.38% of the supply), as
+long as the block's own figure holds.
 
 Clocks
 ------
@@ -142,7 +166,12 @@ Clocks
      - 40 ns
      - asynchronous
 
-In shift mode all three clock ports are driven in phase at 25 MHz. The
+In shift mode all three clock ports are driven in phase at 25 MHz.
+
+Both levels build their trees to 0.10 ns of skew with no useful skew. As
+routed, the ``clk_core`` registers spread over 0.144 ns (slow) and 0.108 ns
+(fast) in the partition and over 0.102 ns and 0.069 ns at the top, against
+0.15 ns (``make layout-figures-partition`` and ``layout-figures-top``). The
 insertion delays from each clock port to the registers are those of the
 timing models' clock tree arcs, for a rising edge with a zero slew at the
 port (``scripts/clock_insertion.py build/handoff``).
@@ -155,21 +184,43 @@ port (``scripts/clock_insertion.py build/handoff``).
      - typical (ns)
      - fast (ns)
    * - ``clk_core``
-     - 1.957 to 2.949
-     - 1.297 to 1.945
-     - 0.918 to 1.359
+     - 1.727 to 2.625
+     - 1.149 to 1.759
+     - 0.797 to 1.257
    * - ``clk_fe``
-     - 1.445 to 1.606
-     - 0.919 to 1.055
-     - 0.626 to 0.743
+     - 1.567 to 1.700
+     - 1.026 to 1.142
+     - 0.715 to 0.819
    * - ``clk_mac``
-     - 0.908 to 0.949
-     - 0.593 to 0.624
-     - 0.413 to 0.439
+     - 0.810 to 0.858
+     - 0.533 to 0.572
+     - 0.372 to 0.408
 
 The wide range on ``clk_core`` comes from the macros, whose clock pins are
-tapped about 0.5 ns ahead of the registers. The models hold these delays, so a
-chip tree that balances against the models needs no other figure.
+tapped about 0.5 ns ahead of the registers (0.45 to 0.59 ns as routed). The
+models hold these delays, so a chip tree that balances against the models
+needs no other figure. The mean arrival at the registers, as the top's
+sign-off measured it, is given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+   * - ``clk_core``
+     - 2.591
+     - 1.657
+     - 1.125
+   * - ``clk_fe``
+     - 1.680
+     - 1.091
+     - 0.753
+   * - ``clk_mac``
+     - 0.893
+     - 0.584
+     - 0.406
 
 Resets and test
 ---------------
@@ -209,7 +260,8 @@ section Resets.
 The block has 20 scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to
 15 run through the partitions, four each, and chains 16 to 19 through the
 top's own flops. The lengths come from ``scan_chains.txt`` in each level's
-build folder.
+build folder, and add up to the registers that sign-off counts (7,920 in a
+partition and 3,107 at the top).
 
 .. list-table::
    :header-rows: 1
@@ -218,7 +270,7 @@ build folder.
      - flops per chain
      - lockup latches
    * - 0 to 15, in the partitions
-     - 2,566 or 2,567
+     - 1,980
      - one in the first chain of each partition
    * - 16 to 19, at the top
      - 776 or 777
@@ -228,8 +280,9 @@ Port budgets
 ------------
 
 The views assume the budgets of the functional SDC. Each delay counts from
-the mean clock arrival at the block's registers. Every output is timed into
-the load below, and the views were written without a driving cell.
+the mean clock arrival at the block's registers (see Clocks). Every output
+is timed into the load below, and the views were written without a driving
+cell.
 
 .. list-table::
    :header-rows: 1
@@ -269,9 +322,10 @@ The models' check arcs (setup and hold at inputs) hold the specification's
 5% on-chip variation derates. Their delay arcs (clock tree and clock to
 output) do not, and the chip must derate them as it derates any cell
 (``set_timing_derate -early 0.95`` and ``-late 1.05``). With that setting the
-top's model matched the routed top within 3.4 ps on every arc of the fe, dm_
-and mac_ ports at all three corners (``make top-liberty``, recorded in
-``runs/top_liberty.rst``, tolerance 10 ps).
+top's model matched the routed top within 3.0 ps on every arc of the ``fe``,
+``dm_`` and ``mac_`` ports at all three corners (``make top-liberty``, recorded in
+``runs/top_liberty.rst``, tolerance 10 ps). The worst arc is the early
+output of ``dm_data[12]`` at the slow corner.
 
 The models leave out path exceptions with ``-through`` or ``-to``. The only
 such exceptions bound the crossings between clocks, which no port path
@@ -287,7 +341,7 @@ Checks
      - result
      - source
    * - withdrawn macro in every hand-off netlist, LEF, GDS, Liberty, SPEF and SDC, and both DEFs
-     - none found
+     - none found in 26 files
      - ``make check-withdrawn-handoff``
    * - pin order against the hand-off LEF and GDS
      - 176 ports (partition) and 282 (top) in place and labelled
@@ -295,14 +349,35 @@ Checks
    * - top model against the routed top, three corners
      - 1,404 arcs within 10 ps
      - ``make top-liberty``
-   * - timing, DRC, LVS, drop, antennas at each level
-     - passed, but for the items in ``signoff/pending``
-     - sign-off of the final build (runs, Sign-off of both levels)
+   * - flat timing across the hierarchy, both modes, three corners
+     - setup +0.178 ns (slow), hold +0.011 ns (fast)
+     - ``make flat-timing-top``
+   * - sign-off of the partition
+     - SIGNOFF PASS, setup +0.415 ns (slow), hold +0.074 ns (fast)
+     - sign-off command, ``report.json`` of the level
+   * - sign-off of the top
+     - SIGNOFF FAIL on one timing item, with the die area open as ``signoff/pending`` lists it
+     - sign-off command, ``report.json`` of the level
+
+The failing item at the top is the minimum period of the partition's
+``clk_core`` pin in its slow timing model, which misses the clock by 1.5 ps
+(``min_period/func/slow_1p08V_125C`` at ``u_part0/clk_core``, 4 of 4
+endpoints). It is not listed in ``signoff/pending``. Every other timing
+check of the top passed, with setup +0.874 ns (slow) and hold +0.123 ns
+(fast), and flat timing shows the partition's own paths meeting the clock
+inside the top.
 
 Not checked:
 
 - DRC and the density rules on the filled GDS. Sign-off ran DRC on the GDS
-  before fill. Activ, GatPoly and TopMetal fill are left to the chip.
+  before fill, without the kit's extra rules, which it leaves out for
+  designs of over 10,000 cells. Activ, GatPoly and TopMetal fill are left to
+  the chip.
+- The inside of the partitions and macros in the top's DRC and LVS, which
+  take them as black boxes. Each partition passed both at its own level.
+- The scan outputs in equivalence, which compares both levels with
+  ``scan_en`` at 0 only.
+- ``make ir-sum`` on the closure build (see Power).
 - LVS of ``NAME_power.v`` against the hand-off GDS at the chip.
 - The partition's model against the routed partition. Flat timing across the
   hierarchy (``make flat-timing-top``) covers the partition's paths at the

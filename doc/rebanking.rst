@@ -33,10 +33,12 @@ model cycle for cycle (``make unit``).
 Count and area
 --------------
 
-The macro areas are the ``SIZE`` of each macro's LEF (0.1501 mm2 for the
-512x64 and 0.0797 mm2 for the 512x32). The block's figures are from the final
-build of both levels (runs, Both levels to GDS, final build), and will be
-refreshed from the next one.
+The macro areas are the ``SIZE`` of each macro's LEF in the PDK (784.48 x
+191.34 um, or 0.1501 mm2, for the 512x64 and 416.64 x 191.34 um, or 0.0797
+mm2, for the 512x32). The block's figures are those of the closure build
+(commit ``99391c5``). The cells are those of each level's routed database,
+fill aside (``cell_area_um2`` and ``placed_cells`` of the level's sign-off
+report), and the die is the ``SIZE`` of ``dsb_top.lef``.
 
 .. list-table::
    :header-rows: 1
@@ -51,27 +53,34 @@ refreshed from the next one.
      - 1.670 mm2
      - 1.754 mm2 (+5%)
    * - macro area with 10 um halos
-     - 1.900 mm2
+     - 1.899 mm2
      - 2.030 mm2 (+7%)
    * - standard cells
-     - about 2.4 mm2 (29,000 per partition, 17,000 at the top)
-     - 5.275 mm2 (4 x 1.241 mm2 in 72,559 cells, and 0.311 mm2 in 15,310 cells at the top)
+     - about 2.4 mm2 in about 133,000 cells (29,000 per partition, 17,000 at the top)
+     - 4.207 mm2 in 243,875 cells (4 x 0.972 mm2 in 56,720 cells, and 0.321 mm2 in 16,995 cells at the top)
    * - die
      - within 7 mm2
-     - 10.90 mm2 (4,540.8 x 2,400.3 um)
+     - 9.65 mm2 (4,541.28 x 2,124.36 um)
 
 The macros grow by 5% in area but from 13 to 22 in count, so each partition
 has five macro strips that block Metal1 to Metal4 instead of three. The
 floorplan keeps the chip-buffer read path between the two pairs, with each
-pair's read data registered at its pins, and the 4-cycle bound from a read
-address to the lane accumulators holds in the unit benches at 12, 32 and 43
-lanes.
+pair's read data registered at its pins. The unit benches hold the 4-cycle
+bound from a read address to the lane accumulators at 12, 32 and 43 lanes.
+``make unit`` was not run on the closure commit. Its last run in the closure
+build's folder, made before the writer's last RTL commit (``146234d``),
+passed the array latency bench and the read-side benches at all three lane
+counts, and failed one negative case of the tracker bench
+(``tracker_stalls.step_ignored``), which is not a latency check.
 
 The die is over the 7 mm2 of the requirements because the standard cells take
-twice the area that the plan estimated, not because of the rebanking, which
-adds 0.13 mm2 with halos. The item stands in ``signoff/pending``.
+1.75 times the area that the plan estimated, not because of the rebanking,
+which adds 0.13 mm2 with halos. The item stands in ``signoff/pending``.
 
 The kit set-up of the build copies the kit's views without any view of the
 withdrawn macro, so no step can read it. ``scripts/check_withdrawn.py``
 shows that no netlist, DEF or GDS of either level, and no hand-off file,
-names it (``make check-withdrawn`` and ``make check-withdrawn-handoff``).
+names it (``make check-withdrawn`` and ``make check-withdrawn-handoff``). In
+the closure build ``make check-withdrawn-handoff`` passed on all 24 hand-off
+files and both levels' routed DEFs. No run of ``make check-withdrawn`` on
+that build is recorded.
