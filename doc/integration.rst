@@ -3,7 +3,7 @@ Integration notes
 
 The block is placed at the chip as one hard macro, ``dsb_top``, which holds
 the four ``dsb_partition`` instances and 22 RM_IHPSG13_1P_512x32_c2_bm_bist
-macros. The figures below come from the closure build (commit ``99391c5``)
+macros. The figures below come from the closure build (layout of commit ``68d3dfa``)
 of both levels and from the views that ``make handoff`` wrote from its
 databases. The hand-off manifest names commit ``63bb555``, because the
 closure commit changed only the committed pin order. Each figure names the
@@ -76,9 +76,9 @@ Outline and pins
      - ``SIZE`` of ``dsb_partition.lef``
 
 The four partitions stand in one row along the north edge, 39.84 um apart,
-above a strip of the top's own cells. As routed, the top holds 16,995 cells
-of its own and a partition 56,720, fill and macros aside (``placed_cells`` of
-each level's sign-off report). Of the top's cells, 1,071 are antenna diodes
+above a strip of the top's own cells. As routed, the top holds 16,876 cells
+of its own and a partition 56,783, fill and macros aside (``placed_cells`` of
+each level's sign-off report). Of the top's cells, 1,072 are antenna diodes
 (``sg13g2_antennanp``), placed beside every partition input and every top
 gate that a partition drives, since the partition's abstract gives the
 router no gate area on its pins.
@@ -127,21 +127,20 @@ of each rail.
      - added
      - share of the 3%
    * - VDD
-     - 4.015 mV (0.33%)
-     - 3.364 mV (0.28%)
-     - 7.379 mV (0.61%)
-     - 20%
+     - 4.020 mV (0.34%)
+     - 2.622 mV (0.22%)
+     - 6.642 mV (0.55%)
+     - 18%
    * - VSS
-     - 3.450 mV (0.29%)
-     - 3.676 mV (0.31%)
-     - 7.126 mV (0.59%)
-     - 20%
+     - 3.485 mV (0.29%)
+     - 3.950 mV (0.33%)
+     - 7.435 mV (0.62%)
+     - 21%
 
-The levels' figures are the rail voltages of each level's sign-off in the
-closure build, read as ``scripts/ir_sum.py`` reads them, and added by hand.
-``make ir-sum`` itself was not run on this build. The chip's grid down to
-the TopMetal1 pins may therefore take up to 28.6 mV (2.38% of the supply), as
-long as the block's own figure holds.
+The levels' figures are the rail drops of each level's sign-off in the
+closure build, added per rail by ``make ir-sum``. The chip's grid down to
+the TopMetal1 pins may therefore take up to 28.6 mV (2.38% of the 1.2 V
+supply) on the worse rail, as long as the block's own figure holds.
 
 Clocks
 ------
@@ -184,17 +183,17 @@ port (``scripts/clock_insertion.py build/handoff``).
      - typical (ns)
      - fast (ns)
    * - ``clk_core``
-     - 1.727 to 2.625
-     - 1.149 to 1.759
-     - 0.797 to 1.257
+     - 1.658 to 2.565
+     - 1.102 to 1.752
+     - 0.770 to 1.268
    * - ``clk_fe``
-     - 1.567 to 1.700
-     - 1.026 to 1.142
-     - 0.715 to 0.819
+     - 1.559 to 1.734
+     - 1.021 to 1.150
+     - 0.707 to 0.823
    * - ``clk_mac``
-     - 0.810 to 0.858
-     - 0.533 to 0.572
-     - 0.372 to 0.408
+     - 0.969 to 1.018
+     - 0.640 to 0.679
+     - 0.447 to 0.482
 
 The wide range on ``clk_core`` comes from the macros, whose clock pins are
 tapped about 0.5 ns ahead of the registers (0.45 to 0.59 ns as routed). The
@@ -210,17 +209,17 @@ sign-off measured it, is given below.
      - typical (ns)
      - fast (ns)
    * - ``clk_core``
-     - 2.591
-     - 1.657
-     - 1.125
+     - 2.493
+     - 1.610
+     - 1.107
    * - ``clk_fe``
-     - 1.680
-     - 1.091
-     - 0.753
+     - 1.765
+     - 1.156
+     - 0.805
    * - ``clk_mac``
-     - 0.893
-     - 0.584
-     - 0.406
+     - 1.038
+     - 0.685
+     - 0.478
 
 Resets and test
 ---------------
@@ -350,22 +349,18 @@ Checks
      - 1,404 arcs within 10 ps
      - ``make top-liberty``
    * - flat timing across the hierarchy, both modes, three corners
-     - setup +0.178 ns (slow), hold +0.011 ns (fast)
+     - setup +0.260 ns (slow), hold +0.035 ns (fast)
      - ``make flat-timing-top``
    * - sign-off of the partition
-     - SIGNOFF PASS, setup +0.415 ns (slow), hold +0.074 ns (fast)
+     - SIGNOFF PASS, setup +0.437 ns (slow), hold +0.074 ns (fast)
      - sign-off command, ``report.json`` of the level
    * - sign-off of the top
-     - SIGNOFF FAIL on one timing item, with the die area open as ``signoff/pending`` lists it
+     - SIGNOFF OPEN, with only the die area open as ``signoff/pending`` lists it
      - sign-off command, ``report.json`` of the level
 
-The failing item at the top is the minimum period of the partition's
-``clk_core`` pin in its slow timing model, which misses the clock by 1.5 ps
-(``min_period/func/slow_1p08V_125C`` at ``u_part0/clk_core``, 4 of 4
-endpoints). It is not listed in ``signoff/pending``. Every other timing
-check of the top passed, with setup +0.874 ns (slow) and hold +0.123 ns
-(fast), and flat timing shows the partition's own paths meeting the clock
-inside the top.
+Every timing check of the top passed, with setup +0.820 ns (slow) and hold
++0.128 ns (fast), and flat timing shows the partition's own paths meeting the
+clock inside the top.
 
 Not checked:
 
@@ -377,7 +372,6 @@ Not checked:
   take them as black boxes. Each partition passed both at its own level.
 - The scan outputs in equivalence, which compares both levels with
   ``scan_en`` at 0 only.
-- ``make ir-sum`` on the closure build (see Power).
 - LVS of ``NAME_power.v`` against the hand-off GDS at the chip.
 - The partition's model against the routed partition. Flat timing across the
   hierarchy (``make flat-timing-top``) covers the partition's paths at the

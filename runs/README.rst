@@ -216,7 +216,7 @@ the slow corner unless a column says otherwise.
      - +0.076 ns
      - 21 tracks over adjusted capacity
      - 0
-     - 56,788 cells, 2.014 mm2 outline
+     - 56,783 cells, 2.014 mm2 outline
    * - :doc:`closure_build`
      - ``68d3dfa``
      - top
@@ -226,7 +226,7 @@ the slow corner unless a column says otherwise.
      - +0.087 ns
      - 11 tracks over adjusted capacity
      - 0
-     - 16,882 cells, 9.65 mm2 die
+     - 16,876 cells, 9.65 mm2 die
 
 The word widths of the equalizer were studied by simulation alone, outside
 the flow, in :doc:`equalizer_precision`. The open rows of the shared

@@ -18,8 +18,8 @@ repair aiming at 0.25 ns of setup. The flow took about 10 minutes a level.
      - 45,528
      - 11,586
    * - cells as routed, fill aside
-     - 56,788 (63,774 after the area rework)
-     - 16,882, of them 1,072 antenna diodes
+     - 56,783 (63,774 after the area rework)
+     - 16,876, with 1,072 antenna diodes
    * - die
      - 1,100.64 x 1,829.52 um (2.014 mm2)
      - 4,541.28 x 2,124.36 um (9.65 mm2)
@@ -48,7 +48,8 @@ repair aiming at 0.25 ns of setup. The flow took about 10 minutes a level.
      - 7.696 ns
      -
 
-The block holds 4 x 56,788 + 16,882 = 244,034 cells as routed.
+The block holds 4 x 56,783 + 16,876 = 244,008 cells as routed (the sign-off
+command's ``placed_cells`` at each level).
 
 Flat timing across the hierarchy (``make flat-timing-top``, both modes,
 three corners) passes with setup +0.260 ns at the slow corner and hold

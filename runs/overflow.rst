@@ -49,8 +49,10 @@ an earlier trial with blockages at every memory corner.
      - 85 tracks
    * - top, stacks one cut wide
      - 23 tracks
-   * - top, Metal3 at 0.3 (closure build)
-     - 8 tracks
+   * - top, Metal3 at 0.3
+     - 9 tracks
+   * - top, Metal3 at 0.3, tree built to 0.10 ns with bounded clusters (closure build)
+     - 11 tracks
 
 What is left
 ------------
@@ -59,5 +61,5 @@ The overflow is not zero. In the partition it moves with the clock tree: the
 same netlist and floorplan left 6 tracks with the tree built to 0.15 ns and
 21 with the tree built to 0.10 ns, most of them one track over, at
 ``cb3``'s west edge and corners, where the wires to its pins turn. At the top
-the 8 tracks stand beside the straps in the strip's centre. The item stays
+the 11 tracks stand beside the straps in the strip's centre. The item stays
 open with these figures.

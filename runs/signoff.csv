@@ -8,22 +8,22 @@ dsb_partition,exceptions,14
 dsb_partition,hold_slack_ns,0.073503
 dsb_partition,max_delays_ns,7.8125
 dsb_partition,period_ns,7.8125
-dsb_partition,power_mw,36.5794
+dsb_partition,power_mw,36.5221
 dsb_partition,setup_slack_ns,0.43739
 dsb_partition,synth_cells,45528
 dsb_partition,timed_endpoints,39896
 dsb_partition,wire_length_um,3.17294e+06
 dsb_top,bench_interval_cycles,2777
-dsb_top,cell_area_um2,320826
+dsb_top,cell_area_um2,317879
 dsb_top,core_area_um2,9.59266e+06
 dsb_top,die_area_um2,9.64731e+06
 dsb_top,excepted_endpoints,561
 dsb_top,exceptions,16
-dsb_top,hold_slack_ns,0.123327
+dsb_top,hold_slack_ns,0.128168
 dsb_top,max_delays_ns,7.8125
 dsb_top,period_ns,7.8125
-dsb_top,power_mw,162.242
-dsb_top,setup_slack_ns,0.873563
+dsb_top,power_mw,161.56
+dsb_top,setup_slack_ns,0.819758
 dsb_top,synth_cells,11586
 dsb_top,timed_endpoints,15635
-dsb_top,wire_length_um,2.02094e+06
+dsb_top,wire_length_um,1.98815e+06

@@ -1,13 +1,69 @@
 Sign-off of both levels
 =======================
 
+Closure build
+-------------
+
+Whole runs of the sign-off command on the closure build (see *Closure
+build*), layout of commit ``68d3dfa``, with the testbench of commit
+``04a90fd``, in both modes, with ``--record``, which wrote
+``runs/signoff.csv``:
+
+::
+
+   signoff run signoff/dsb_partition.toml -D build=build -j 8 --record
+   signoff run signoff/dsb_top.toml -D build=build -j 8 --record
+
+The partition's run took 27 minutes and ended SIGNOFF PASS. The top's run
+took about 25 minutes and ended SIGNOFF OPEN, its only open item the die goal that ``signoff/pending`` lists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - partition
+     - top
+   * - design, size, structure, bench (9 runs), coverage, mutants
+     - pass; lines 98.3%, branches 97.0%; mutants 96.7% of all and 100% of
+       the control mutants
+     - pass; mutants 90.0% of all and 95.0% of the control mutants
+   * - gatesim, equiv, rtl, crossings
+     - pass; ``rtl`` rests on 20,000 random cycles for 321 of 24,627 points
+     - pass
+   * - placement, macros, grid, routing, antenna, drc, lvs
+     - pass; the kit's extra DRC rules were not run (``extra_rules = false``)
+       and density was not checked
+     - pass, with the same notes; the partitions and macros are black boxes
+       in the top's LVS
+   * - corners, parasitics, slack, clocks, constrained, exceptions, sdc,
+       electrical
+     - pass; setup +0.437 ns, hold +0.074 ns over both modes and three
+       corners
+     - pass; setup +0.820 ns, hold +0.128 ns
+   * - power, ir
+     - pass; 36.5 mW on the ``workload`` run, 4.02 mV (0.34%) static drop
+     - pass; 161.6 mW, 3.95 mV (0.33%) static drop; both levels added, VDD 6.64 mV (0.55%) and VSS 7.44 mV (0.62%) (``make ir-sum``)
+   * - levels
+     - not applicable
+     - pass: the partition's whole run passed
+   * - goals
+     - pass
+     - open: ``die_area_um2`` 9,647,314 against 7,000,000 (listed)
+
+An earlier top run on the same layout, before the partition's routed repair
+aimed at 0.25 ns, failed ``min_period/func/slow_1p08V_125C`` by 1.5 ps at
+``u_part0/clk_core`` (see *Closure build*).
+
+Previous layout
+---------------
+
 Whole runs of the sign-off command on the final build (``build/b3``, see
 *Both levels to GDS, final build*), in both modes, with ``--record``, which
 wrote ``runs/signoff.csv``. Both runs name the build folder with
 ``-D build=build/b3``.
 
-Partition
----------
+Partition, previous layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run: ``signoff run signoff/dsb_partition.toml -D build=build/b3 -j 8 --record``
 with the constraints of commit ``a693505``, 26 minutes on a loaded machine.
@@ -64,8 +120,8 @@ the SPEF did not match; the third on a shift-mode timing session that did not
 end in 60 minutes, because a hold exception passed every data pin. Each fix
 is in *Both levels to GDS, final build*.
 
-Top
----
+Top, previous layout
+~~~~~~~~~~~~~~~~~~~~
 
 Run: ``signoff run signoff/dsb_top.toml -D build=build/b3 -j 12 --record``
 with the constraints of commit ``a693505`` and the partition's views and GDS
