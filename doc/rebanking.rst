@@ -68,7 +68,7 @@ floorplan keeps the chip-buffer read path between the two pairs, with each
 pair's read data registered at its pins. The unit benches hold the 4-cycle
 bound from a read address to the lane accumulators at 12, 32 and 43 lanes.
 ``make unit`` passed all 20 benches and bad cases in a run of ``make -k -j3 ci`` at commit
-``f8f5250`` from an empty build folder.
+``1032fb5`` from an empty build folder.
 
 The die is over the 7 mm2 of the requirements because the standard cells take
 1.75 times the area that the plan estimated, not because of the rebanking,

@@ -6,7 +6,7 @@ Closure build
 
 Whole runs of the sign-off command on the closure build (see *Closure
 build*), layout of commit ``68d3dfa``, with the testbench of commit
-``04a90fd``, in both modes, with ``--record``, which wrote
+``27a0eee``, in both modes, with ``--record``, which wrote
 ``runs/signoff.csv``:
 
 ::
