@@ -70,3 +70,13 @@ minimum period of 7.814 ns. The equalizer's worst path
 extraction that the routed repair used and missed it by 1 ps with max RC.
 The routed repair now aims at 0.25 ns of setup on the nominal extraction;
 it reached +0.279 ns and the view's minimum period 7.696 ns.
+
+RTL freeze
+----------
+
+Neither this build nor the whole sign-off runs on it called for a change of
+the RTL, so the RTL is frozen again at commit ``146234d``, its last change
+(the writer's spare entries). The outline is the derived one of 1,100.64 x
+1,829.52 um a partition and a die of 4,541.28 x 2,124.36 um (see *Derived
+floorplan*), over the 7 mm2 of the requirements, which stands in
+``signoff/pending`` under the top's goal.
