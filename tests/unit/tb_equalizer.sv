@@ -230,13 +230,13 @@ module tb_equalizer;
   endfunction
 
   // chips in core cycles, for the parts outside the front-end rules
-  function automatic void add_direct(int chan, int interval, int start, int spacing, int length);
+  function automatic void add_direct(int chan, int interval, int start, int spacing, int length, bit taken = 1'b0);
     for (int n = 0; n < length; n++) begin
       chip_t chip;
       chip.cycle = start + spacing * n;
       chip.chan = chan;
       chip.first = (n == 0);
-      chip.taken = 1'b0;
+      chip.taken = taken && n == 0;
       chip.interval = interval;
       chip.index = n;
       plan.push_back(chip);
@@ -275,6 +275,10 @@ module tb_equalizer;
   logic [31:0] taps_at_update [8];
   descriptor_t descriptors [$];
   output_t     output_log [4][$];
+  logic [31:0] output_words [4][$];
+  logic [7:0][31:0] start_taps [4][$];
+  int          start_cycles [4][$];
+  int          first_pushes [4][$];
   int          releases_chan [$];
   int          releases_slot [$];
 
@@ -282,6 +286,10 @@ module tb_equalizer;
     for (int c = 0; c < 4; c++) begin
       pushes[c].delete();
       output_log[c].delete();
+      output_words[c].delete();
+      start_taps[c].delete();
+      start_cycles[c].delete();
+      first_pushes[c].delete();
       chips_in_interval[c] = 0;
       last_chip_push[c] = -1;
       decision_cycle[c] = -1;
@@ -310,12 +318,16 @@ module tb_equalizer;
       for (int c = 0; c < 4; c++) begin
         if (probe_push[c]) begin
           pushes[c].push_back(cycle);
+          if (chip_first)
+            first_pushes[c].push_back(cycle);
           chips_in_interval[c] = chip_first ? 1 : chips_in_interval[c] + 1;
           if (chips_in_interval[c] == 128)
             last_chip_push[c] = cycle;
         end
         if (u_eq.start_chip[c]) begin
           int wait_cycles;
+          start_taps[c].push_back(taps[c]);
+          start_cycles[c].push_back(cycle);
           if (pushes[c].size() == 0) begin
             mismatch($sformatf("channel %0d started a chip that was never pushed", c));
           end else begin
@@ -358,6 +370,7 @@ module tb_equalizer;
           record.first = eq_first[c];
           record.interval = eq_first[c] ? int'(eq_info[c].interval) : -1;
           output_log[c].push_back(record);
+          output_words[c].push_back(eq_chip[c]);
           outputs[c]++;
           last_activity = cycle;
         end
@@ -663,6 +676,166 @@ module tb_equalizer;
              term_re[0], term_im[0], term_re[3], term_im[3], term_re[7], term_im[7]);
   endtask
 
+  function automatic logic [15:0] clamp16(longint value);
+    if (value > 32767)
+      return 16'h7fff;
+    if (value < -32768)
+      return 16'h8000;
+    return 16'(value);
+  endfunction
+
+  // y[n] of the filter, with x[n - k] in history[k]
+  function automatic logic [31:0] filter_model(logic [7:0][31:0] w, logic [23:0] history [8]);
+    longint acc_re = 0;
+    longint acc_im = 0;
+    for (int k = 0; k < 8; k++) begin
+      longint w_re = longint'($signed(w[k][31:16]));
+      longint w_im = longint'($signed(w[k][15:0]));
+      longint x_re = longint'($signed(history[k][23:12]));
+      longint x_im = longint'($signed(history[k][11:0]));
+      acc_re += w_re * x_re - w_im * x_im;
+      acc_im += w_re * x_im + w_im * x_re;
+    end
+    return {clamp16(acc_re >>> 10), clamp16(acc_im >>> 10)};
+  endfunction
+
+  // every output of two intervals against the filter, with the taps that each chip started
+  // with and the delay line cleared at each chip that took a load
+  task automatic check_filter(int chan, bit second_load);
+    logic [23:0] history [8];
+    int          index = 0;
+
+    if (output_words[chan].size() != 256 || start_taps[chan].size() != 256) begin
+      mismatch($sformatf("channel %0d: %0d chips started and %0d left the filter, model 256",
+                         chan, start_taps[chan].size(), output_words[chan].size()));
+      return;
+    end
+    for (int interval = 0; interval < 2; interval++) begin
+      for (int n = 0; n < 128; n++) begin
+        logic [31:0] expected;
+        string       note = "";
+        if (n == 0 && (interval == 0 || second_load))
+          for (int k = 0; k < 8; k++)
+            history[k] = '0;
+        for (int k = 7; k > 0; k--)
+          history[k] = history[k - 1];
+        history[0] = chip_word(chan, interval, n);
+        expected = filter_model(start_taps[chan][index], history);
+        if (interval == 0 && n == 127)
+          note = ", filtered with the chips of its own interval";
+        else if (interval == 1 && n == 0 && second_load)
+          note = ", filtered with the delay line cleared";
+        if (output_words[chan][index] !== expected)
+          mismatch($sformatf("channel %0d, chip %0d of interval %0d is %h, model %h%s",
+                             chan, n, interval, output_words[chan][index], expected, note));
+        index++;
+      end
+    end
+  endtask
+
+  // echo taps, so that every output depends on the delay line
+  function automatic logic [31:0] echo_tap(int k);
+    case (k)
+      0: return {16'd16384, 16'd0};
+      1: return {16'd2400, -16'sd1200};
+      2: return {-16'sd900, 16'd700};
+      3: return {16'd450, 16'd300};
+      4: return {-16'sd200, -16'sd350};
+      5: return {16'd120, -16'sd80};
+      6: return {16'd60, 16'd150};
+      default: return {-16'sd40, 16'd90};
+    endcase
+  endfunction
+
+  // two intervals on every channel at full rate. The 128th chips of channels 0 to 2 come at T
+  // to T+2, and that of channel 3 at T+15, once the datapath has passed it, so it waits behind
+  // the three updates. Interval 1 of channel 3 takes a load, load_delay cycles after full rate.
+  task automatic run_queued_load(int load_delay, output int origin);
+    int start;
+    int offset [4] = '{0, 1, 2, 15};
+
+    data_seed = 11;
+    reset_dut();
+    tap_write = '1;
+    for (int k = 0; k < 8; k++) begin
+      tap_index = 3'(k);
+      tap_wdata = echo_tap(k);
+      @(negedge clk);
+    end
+    tap_write = '0;
+    start = cycle + 8;
+    origin = start + 25 * 127;
+    for (int c = 0; c < 4; c++) begin
+      add_direct(c, 0, start + offset[c], 25, 128, 1'b1);
+      add_direct(c, 1, start + offset[c] + 25 * 128 + (c == 3 ? load_delay : 0), 25, 128, c == 3);
+    end
+    plan.sort() with (item.cycle);
+    wait_idle();
+
+    for (int c = 0; c < 4; c++) begin
+      if (overflows[c] != 0)
+        mismatch($sformatf("channel %0d: %0d overflows at the equalizer input", c, overflows[c]));
+      if (updates[c] != 2)
+        mismatch($sformatf("channel %0d: %0d tap updates, model 2", c, updates[c]));
+      check_filter(c, c == 3);
+    end
+    if (first_pushes[3].size() != 2 || start_cycles[3].size() != 256)
+      mismatch($sformatf("channel 3: %0d first chips taken and %0d chips started, model 2 and 256",
+                         first_pushes[3].size(), start_cycles[3].size()));
+  endtask
+
+  task automatic queued_load_part();
+    int               origin;
+    int               load_push;
+    int               last_start;
+    logic [31:0]      reference_words [4][$];
+    logic [7:0][31:0] reference_between;
+    logic [7:0][31:0] reference_after;
+
+    part = "queued load, undisturbed";
+    run_queued_load(50, origin);
+    if (start_cycles[3].size() != 256 || first_pushes[3].size() != 2)
+      return;
+    if (first_pushes[3][1] <= start_cycles[3][127])
+      mismatch("the load reached channel 3 before its 128th chip had entered the filter");
+    for (int c = 0; c < 4; c++)
+      reference_words[c] = output_words[c];
+    reference_between = start_taps[3][128];
+    reference_after = taps[3];
+
+    part = "queued load behind the 128th chip";
+    run_queued_load(0, origin);
+    if (start_cycles[3].size() != 256 || first_pushes[3].size() != 2)
+      return;
+    load_push = first_pushes[3][1] - origin;
+    last_start = start_cycles[3][127] - origin;
+    if (load_push >= last_start)
+      mismatch($sformatf("the load was taken at T+%0d, after the 128th chip of channel 3 entered the filter at T+%0d",
+                         load_push, last_start));
+    for (int c = 0; c < 4; c++) begin
+      if (output_words[c].size() != 256 || reference_words[c].size() != 256)
+        continue;
+      for (int interval = 0; interval < 2; interval++)
+        for (int n = 0; n < 128; n++) begin
+          int i = 128 * interval + n;
+          if (output_words[c][i] !== reference_words[c][i]) begin
+            mismatch($sformatf("channel %0d, chip %0d of interval %0d is %h, undisturbed %h",
+                               c, n, interval, output_words[c][i], reference_words[c][i]));
+            break;
+          end
+        end
+    end
+    for (int k = 0; k < 8; k++) begin
+      if (start_taps[3][128][k] !== reference_between[k])
+        mismatch($sformatf("tap %0d after interval 0 is %h, undisturbed %h", k, start_taps[3][128][k],
+                           reference_between[k]));
+      if (taps[3][k] !== reference_after[k])
+        mismatch($sformatf("tap %0d after interval 1 is %h, undisturbed %h", k, taps[3][k], reference_after[k]));
+    end
+    $display("queued load: with channel 0's 128th chip at T, channel 3's was taken at T+15 and entered the filter at T+%0d, its load was taken at T+%0d",
+             last_start, load_push);
+  endtask
+
   // outside the front-end rules: one-chip intervals 1 and 2 on channel 3, then interval 3,
   // whose fe_first finds both in the equalizer, then interval 4
   task automatic dropped_first_part();
@@ -767,6 +940,7 @@ module tb_equalizer;
 
     full_rate_part();
     pending_update_part();
+    queued_load_part();
     dropped_first_part();
     take_over_part();
     finish_run();
