@@ -186,7 +186,15 @@ review yet.
      - The load bit travels with each queued chip, and the specification
        now says that the delay line is cleared when the ``fe_first`` chip
        that took the load enters the filter.
-     - open: no bench run aims at this case
+     - unit bench ``equalizer``: channel 3's 128th chip waits from T+15 to
+       T+43 behind the other three channels, and the ``fe_first`` of its
+       next interval takes a load at T+40. Every output of two intervals on
+       the four channels is held to the filter of the specification, and the
+       outputs and taps to a run with the load 50 cycles later. The case
+       ``equalizer.clear_on_accept`` clears the delay line on acceptance and
+       fails on the 128th chip and the taps, and ``equalizer.load_ignored``
+       never clears it and fails on the chips after the load. No top-level
+       run aims at this case.
    * - E2
      - A ``CTRL`` write that disables adaptation, a ``TAP`` write or a
        front-end reset that lands between a channel's 128th chip and its

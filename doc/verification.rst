@@ -150,6 +150,13 @@ channel and for the start of each chip and update. Its parts are:
   before, with and after the update's own write of the tap, and by a
   front-end reset. Each is compared with a replay of the same chips without
   it;
+- a load taken by the ``fe_first`` of channel 3 while its 128th chip still
+  waits behind the updates of the other three channels, with echo taps
+  written before the first chip. Every output of the four channels is held
+  to the filter of the specification, with the taps that the chip started
+  with and the delay line cleared at each chip that took a load. The outputs
+  and taps are also compared with a replay in which the load comes 50 cycles
+  later;
 - outside the front-end rules, two one-chip intervals and a third
   ``fe_first`` that finds both in the equalizer, followed by a whole
   interval;
@@ -159,9 +166,12 @@ channel and for the start of each chip and update. Its parts are:
 Its cases are a front end faster than the interface allows
 (``equalizer.fast_chips``), a queue that takes chips again straight after a
 drop (``equalizer.keep_after_drop``), a model of take-over without the
-spare-entry limit (``equalizer.take_over_unlimited``), and a binding that
-cancels a decided update (``equalizer.update_cancelled``), which must fail on
-the assertion ``a_update_kept``. Assertions in the RTL are
+spare-entry limit (``equalizer.take_over_unlimited``), a delay line cleared
+when the ``fe_first`` that took a load is accepted
+(``equalizer.clear_on_accept``), a load bit that reads as 0 in every queued
+chip (``equalizer.load_ignored``), and a binding that cancels a decided
+update (``equalizer.update_cancelled``), which must fail on the assertion
+``a_update_kept``. Assertions in the RTL are
 evaluated in every unit bench, and a bench whose assertion fails exits
 non-zero and fails.
 

@@ -106,3 +106,56 @@ All nine runs passed at both levels on the changed RTL, in 40 to 53 s in all,
 with ``interval_cycles`` at 2,777. Coverage of the partition passed at 98.3%
 of lines and 97.0% of branches. The line that sets the new register is not
 reached, because no top-level run drops a chip at the equalizer input.
+
+Queued load
+-----------
+
+Row E1 was settled later, on the frozen RTL, with a part added to the same
+bench. Channel 0's 128th chip is accepted at T and those of channels 1 and 2
+follow. Channel 3's comes at T+15, once the datapath has passed channel 3, so
+it waits behind the three updates, and the ``fe_first`` of its next interval
+takes a load at T+40. Only the unit benches were run. The top-level runs,
+Verilator and the sign-off command were not run, since the RTL and the
+top-level testbench are unchanged.
+
+.. code-block:: none
+
+   queued load: with channel 0's 128th chip at T, channel 3's was taken at T+15 and entered the filter at T+43, its load was taken at T+40
+
+Every output of the four channels matched the filter of the specification,
+and the outputs and taps matched a replay with the load 50 cycles later. A
+first version of the part kept the default taps, with which an output does
+not depend on the delay line, and caught the case ``equalizer.clear_on_accept``
+in the taps alone. Echo taps are now written before the first chip. The case
+forces the delay line to zero when a load is accepted and gives:
+
+.. code-block:: none
+
+   MISMATCH cycle 159076, queued load behind the 128th chip: channel 3, chip 127 of interval 0 is d2b008d0, model d2660888, filtered with the chips of its own interval
+   MISMATCH cycle 159076, queued load behind the 128th chip: channel 3, chip 1 of interval 1 is e41fd3dd, undisturbed e42ed3ec
+   MISMATCH cycle 159076, queued load behind the 128th chip: tap 1 after interval 0 is 0a77fa52, undisturbed 0a80fa4d
+
+The case ``equalizer.load_ignored`` reads every load bit as 0 and fails on
+chips 0 to 6 of interval 1 in both runs, first with:
+
+.. code-block:: none
+
+   MISMATCH cycle 152429, queued load, undisturbed: channel 3, chip 0 of interval 1 is 1f557fff, model 20547c71, filtered with the delay line cleared
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - cycles simulated by the equalizer bench
+     - 151,833
+     - 165,150
+   * - time of the equalizer bench in ``make unit``
+     - 6 s
+     - 5 s
+   * - ``make unit``
+     - 20 passed in 59 s
+     - 22 passed in 70 s
+
+The wall times vary by a second or two between runs.
