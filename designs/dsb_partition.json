@@ -77,6 +77,7 @@
       "+test=grant_window +seed=1",
       "+test=mac_cuts +seed=1",
       "+test=overrun +seed=1",
+      "+test=drops +seed=1",
       "+test=resets +seed=1",
       "+test=reset_all +seed=1"
     ],

@@ -78,8 +78,8 @@ package dsb_bench_pkg;
     realtime core_release_at;
     realtime fe_release_at;
 
-    // front end
-    bit [24:0] chip_queue [CHANNELS][$];
+    // front end: each chip is {gap, first, data}, and a gap other than 0 replaces the channel's chip period
+    bit [32:0] chip_queue [CHANNELS][$];
     int chip_period [CHANNELS];
     longint last_accept [CHANNELS];
     longint fe_cycle;
@@ -107,6 +107,8 @@ package dsb_bench_pkg;
     int plan_short [CHANNELS][int];
     int plan_stop_at [CHANNELS];
     int plan_stop_chip [CHANNELS];
+    int plan_first_gap [CHANNELS][int];
+    int plan_last_gap [CHANNELS][int];
     int plan_frame_len [CHANNELS];
     int plan_hop_step [CHANNELS];
     int plan_ctrl [CHANNELS];
@@ -217,6 +219,7 @@ package dsb_bench_pkg;
       test_name = name;
       init_bench();
       model = new();
+      model.core_period = core_period;
       rng = new(seed * 7919 + test_name.len());
       fe_phase = 0.01 * real'(rng.range(1, 90)) * fe_period;
       mac_phase = 0.01 * real'(rng.range(1, 90)) * mac_period;
@@ -261,6 +264,7 @@ package dsb_bench_pkg;
         "grant_window": test_grant_window();
         "mac_cuts": test_mac_cuts();
         "overrun": test_overrun();
+        "drops": test_drops();
         "resets": test_resets();
         "reset_all": test_reset_all();
         default: model.error($sformatf("unknown test %s", test_name));
@@ -405,6 +409,8 @@ package dsb_bench_pkg;
         plan_short[c].delete();
         plan_stop_at[c] = -1;
         plan_stop_chip[c] = 0;
+        plan_first_gap[c].delete();
+        plan_last_gap[c].delete();
         plan_frame_len[c] = 2;
         plan_hop_step[c] = 1;
         plan_ctrl[c] = 1;
@@ -495,6 +501,12 @@ package dsb_bench_pkg;
 
     // front-end groups
 
+    function int head_gap(int channel);
+      int gap;
+      gap = chip_queue[channel][0][32:25];
+      return (gap != 0) ? gap : chip_period[channel];
+    endfunction
+
     function void front_end();
       fe_cycle = fe_cycle + 1;
       for (int g = 0; g < 4; g++) begin
@@ -508,10 +520,17 @@ package dsb_bench_pkg;
         end
         if (!fe_busy[g]) begin
           fe_pick = -1;
+          // a chip that follows its channel's last one early goes first, so that its gap is exact
+          for (int k = 0; k < 4; k++) begin
+            fe_candidate = 4 * g + (fe_turn[g] + k) % 4;
+            if (fe_pick < 0 && chip_queue[fe_candidate].size() > 0 && head_gap(fe_candidate) < chip_period[fe_candidate]
+                && fe_cycle + 1 - last_accept[fe_candidate] >= longint'(head_gap(fe_candidate)))
+              fe_pick = fe_candidate;
+          end
           for (int k = 0; k < 4; k++) begin
             fe_candidate = 4 * g + (fe_turn[g] + k) % 4;
             if (fe_pick < 0 && chip_queue[fe_candidate].size() > 0
-                && fe_cycle + 1 - last_accept[fe_candidate] >= longint'(chip_period[fe_candidate]))
+                && fe_cycle + 1 - last_accept[fe_candidate] >= longint'(head_gap(fe_candidate)))
               fe_pick = fe_candidate;
           end
           if (fe_pick >= 0) begin
@@ -964,7 +983,7 @@ package dsb_bench_pkg;
 
     // chips
 
-    task automatic push_interval(int channel, int chips);
+    task automatic push_interval(int channel, int chips, int first_gap, int last_gap);
       longint clean_re;
       longint clean_im;
       longint x_re;
@@ -1010,7 +1029,7 @@ package dsb_bench_pkg;
         end
         x_re = saturate(x_re, 12);
         x_im = saturate(x_im, 12);
-        chip_queue[channel].push_back({(n == 0), 12'(x_re), 12'(x_im)});
+        chip_queue[channel].push_back({8'((n == 0) ? first_gap : (n == chips - 1) ? last_gap : 0), (n == 0), 12'(x_re), 12'(x_im)});
       end
     endtask
 
@@ -1050,7 +1069,8 @@ package dsb_bench_pkg;
           chips = plan_stop_chip[channel];
           stop = 1;
         end
-        push_interval(channel, chips);
+        push_interval(channel, chips, plan_first_gap[channel].exists(ordinal) ? plan_first_gap[channel][ordinal] : 0,
+                      plan_last_gap[channel].exists(ordinal) ? plan_last_gap[channel][ordinal] : 0);
         started_frame[channel] = air_frame[channel];
         pushed[channel]++;
         advance_air(channel);
@@ -1997,6 +2017,49 @@ package dsb_bench_pkg;
       check_counter_clears();
     endtask
 
+    // The last chip of channel 1's first interval comes late, so that the equalizer holds no chip of the channel
+    // before it. Two one-chip intervals and the fe_first of a third then follow it one clk_fe cycle apart, while
+    // that interval's update keeps the first of them waiting, so the third fe_first finds two intervals in the
+    // equalizer.
+    task automatic test_drops();
+      deadline = 1.0e6;
+      for (int c = 0; c < 4; c++) begin
+        plan_active[c] = 1;
+        plan_configured[c] = 1;
+        plan_intervals[c] = 4;
+        plan_frame_len[c] = 6;
+        air_frame[c] = 3 * c + 1;
+        air_hop[c] = rng.range(0, CODES - 1);
+        plan_hop_step[c] = rng.range(0, CODES - 1);
+        plan_start_ns[c] = real'(c) * fe_period * 5.0;
+        plan_ctrl[c] = 3;
+        plan_eq_amp[c] = 16 * plan_amp[c];
+        plan_eq_step[c] = 30;
+        plan_noise[c] = 16;
+      end
+
+      // an echo and a second tap on channel 1, so that the outputs after the drop show which chips the delay line holds
+      plan_echo_re[1] = 160;
+      plan_echo_im[1] = -90;
+      plan_taps[1][1] = 32'h0C00F400;
+      plan_intervals[1] = 6;
+      plan_last_gap[1][0] = 60;
+      plan_short[1][1] = 1;
+      plan_short[1][2] = 1;
+      for (int ordinal = 1; ordinal <= 3; ordinal++)
+        plan_first_gap[1][ordinal] = 1;
+      grant_mode = "whole";
+      grant_early = 1;
+      start_traffic();
+      finish_traffic(4000);
+      if (model.channels[1].input_drops != CODES)
+        model.error($sformatf("the model dropped %0d chips of channel 1 at the equalizer input, where the sequence aims at %0d",
+                              model.channels[1].input_drops, CODES));
+      check_counters();
+      for (int c = 0; c < 4; c++)
+        check_taps(c);
+    endtask
+
     task automatic stop_grants();
       grant_enable = 0;
       wait_mac(4);
@@ -2191,7 +2254,7 @@ package dsb_bench_pkg;
       for (int offset = 0; offset < 24; offset++) begin
         mid_mac_cycle();
         issue_read(partition_address(offset % 4, 'h0C0), 0, "read cut by the resets", id);
-        chip_queue[4 * (offset % 4)].push_back({1'b1, 24'h123456});
+        chip_queue[4 * (offset % 4)].push_back({8'd0, 1'b1, 24'h123456});
         while (packet_sent_words[packet_count - 1] == 0)
           @(mac_edge);
         wait_core(offset);

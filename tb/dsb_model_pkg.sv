@@ -16,6 +16,14 @@ package dsb_model_pkg;
   // a record completed less than this before a front-end reset may still have been in flight
   localparam realtime SETTLE_NS = 1000.0;
 
+  // equalizer input, in core cycles
+  localparam int INPUT_DEPTH = 3;
+  localparam int FILTER_CYCLES = 4;
+  localparam int UPDATE_CYCLES = 10;
+  localparam int CROSSING_JITTER = 2;
+  localparam int LONGEST_WAIT = 45;
+  localparam int LEAST_CHIP_GAP = 25;
+
   // arithmetic
 
   function automatic longint saturate(longint value, int bits);
@@ -200,6 +208,13 @@ package dsb_model_pkg;
     endfunction
   endclass
 
+  // a chip taken into the equalizer, with the earliest and latest times at which it can leave the filter
+  class dsb_queued_chip;
+    bit first;
+    realtime earliest;
+    realtime latest;
+  endclass
+
   // grants of one channel and frame, in code order
 
   class dsb_grant_list;
@@ -232,6 +247,14 @@ package dsb_model_pkg;
     int index;
 
     dsb_equalizer equalizer;
+    dsb_queued_chip queued[$];
+    bit discarding;
+    bit update_follows;
+    realtime last_chip_at;
+    realtime last_earliest;
+    realtime last_latest;
+    realtime outside_rules_until;
+    int input_drops;
     bit in_interval;
     int count;
     int interval_hop;
@@ -287,6 +310,13 @@ package dsb_model_pkg;
       load_pending = 0;
       in_interval = 0;
       count = 0;
+      queued.delete();
+      discarding = 0;
+      update_follows = 0;
+      last_chip_at = -1.0e9;
+      last_earliest = -1.0e9;
+      last_latest = -1.0e9;
+      outside_rules_until = -1.0e9;
       equalizer.reset_taps();
       equalizer.clear_line();
       clear_counters();
@@ -300,6 +330,7 @@ package dsb_model_pkg;
       ungranted = 0;
       skips_slack = 0;
       drops_slack = 0;
+      input_drops = 0;
     endfunction
   endclass
 
@@ -332,6 +363,7 @@ package dsb_model_pkg;
     int report_limit;
     int words_received;
     int words_checked;
+    realtime core_period;
     bit tracking;
     realtime overrun_from;
     realtime overrun_to;
@@ -346,6 +378,7 @@ package dsb_model_pkg;
       words_checked = 0;
       overrun_from = -1.0;
       overrun_to = -1.0;
+      core_period = 7.8125;
       tracking = 1;
       reset_core();
     endfunction
@@ -493,10 +526,12 @@ package dsb_model_pkg;
       end
     endfunction
 
-    // drop counts rest on the records of the overrun window only
+    // drop counts rest on the records of the overrun window and on the equalizer input
     function void clear_channel_counter(dsb_channel ch, int which);
-      if (which == 8)
+      if (which == 8) begin
         ch.overrun_absent = 0;
+        ch.input_drops = 0;
+      end
       else if (which == 9) begin
         ch.cut_intervals = 0;
         ch.absent_intervals = 0;
@@ -558,7 +593,7 @@ package dsb_model_pkg;
             value = {ch.aligned, ch.load_pending, 7'd0, 7'(ch.hop), 8'(ch.frame), 2'd0, 6'(ch.index)};
             known = 0;
           end
-          8: value = 32'(counter16(128 * ch.overrun_absent));
+          8: value = 32'(counter16(128 * ch.overrun_absent + ch.input_drops));
           9: value = 32'(counter16(ch.cut_intervals + ch.absent_intervals));
           10: value = 32'(counter16(ch.present_intervals));
           default: value = 0;
@@ -625,6 +660,15 @@ package dsb_model_pkg;
       ch = channels[channel];
       x_re = sign_extend(data[23:12], 12);
       x_im = sign_extend(data[11:0], 12);
+
+      // a dropped fe_first still moves the numbering on and takes a pending load, but it neither cuts the
+      // interval before it nor starts one, and the delay line keeps the chips taken before it
+      if (!enter_equalizer(ch, first, now)) begin
+        if (first)
+          next_interval(ch, 0);
+        return;
+      end
+
       if (first) begin
         if (ch.in_interval) begin
           ch.cut_intervals++;
@@ -633,21 +677,7 @@ package dsb_model_pkg;
             ch.drops_slack += ch.count;
         end
         ch.in_interval = 0;
-        if (ch.load_pending) begin
-          ch.aligned = 1;
-          ch.load_pending = 0;
-          ch.hop = ch.load_hop;
-          ch.frame = ch.load_frame;
-          ch.index = ch.load_index;
-          ch.equalizer.clear_line();
-        end else if (ch.aligned) begin
-          ch.index++;
-          if (ch.index >= ch.frame_len) begin
-            ch.index = 0;
-            ch.frame = (ch.frame + 1) % 256;
-          end
-          ch.hop = (ch.hop + ch.hop_step) % 128;
-        end
+        next_interval(ch, 1);
         if (ch.aligned && ch.ctrl[0]) begin
           ch.in_interval = 1;
           ch.count = 0;
@@ -672,10 +702,107 @@ package dsb_model_pkg;
         ch.eq_im[ch.count] = y_im;
         ch.count++;
         if (ch.count == CODES) begin
+          ch.update_follows = ch.ctrl[1];
           complete_interval(ch, now);
           ch.in_interval = 0;
         end
       end
+    endfunction
+
+    function void next_interval(dsb_channel ch, bit clear_line);
+      if (ch.load_pending) begin
+        ch.aligned = 1;
+        ch.load_pending = 0;
+        ch.hop = ch.load_hop;
+        ch.frame = ch.load_frame;
+        ch.index = ch.load_index;
+        if (clear_line)
+          ch.equalizer.clear_line();
+      end else if (ch.aligned) begin
+        ch.index++;
+        if (ch.index >= ch.frame_len) begin
+          ch.index = 0;
+          ch.frame = (ch.frame + 1) % 256;
+        end
+        ch.hop = (ch.hop + ch.hop_step) % 128;
+      end
+    endfunction
+
+    // The model has no cycle timing, so it bounds when each chip taken leaves the filter: no earlier than 4
+    // cycles after its arrival and after the chip before it (10 more behind an update), and no later than 49
+    // cycles after arrival within the front-end rules, or else 44 cycles after the later of its arrival and the
+    // chip before it. A chip is dropped only if the input is full under every timing within those bounds, and
+    // one whose fate the bounds leave open is reported.
+    function bit enter_equalizer(dsb_channel ch, bit first, realtime now);
+      realtime latest_arrival;
+      realtime free_at;
+      int certain_chips;
+      int certain_intervals;
+      int possible_chips;
+      int possible_intervals;
+      bit within_rules;
+      bit certainly_full;
+      bit possibly_full;
+      dsb_queued_chip chip;
+
+      latest_arrival = now + CROSSING_JITTER * core_period;
+      within_rules = (now - ch.last_chip_at >= (LEAST_CHIP_GAP - 0.5) * core_period) && now >= ch.outside_rules_until;
+      ch.last_chip_at = now;
+      while (ch.queued.size() > 0 && ch.queued[0].latest <= now)
+        void'(ch.queued.pop_front());
+
+      // after a drop every chip up to a taken fe_first is dropped
+      if (ch.discarding && !first) begin
+        ch.input_drops++;
+        return 0;
+      end
+
+      certain_chips = 0;
+      certain_intervals = 0;
+      possible_chips = 0;
+      possible_intervals = 0;
+      foreach (ch.queued[i]) begin
+        if (ch.queued[i].earliest > latest_arrival) begin
+          certain_chips++;
+          certain_intervals += ch.queued[i].first;
+        end
+        if (ch.queued[i].latest > now) begin
+          possible_chips++;
+          possible_intervals += ch.queued[i].first;
+        end
+      end
+      certainly_full = certain_chips >= INPUT_DEPTH || (first && certain_intervals >= 2);
+      possibly_full = possible_chips >= INPUT_DEPTH || (first && possible_intervals >= 2);
+      if (certainly_full) begin
+        ch.input_drops++;
+        ch.discarding = 1;
+        return 0;
+      end
+      if (possibly_full)
+        error($sformatf("chip of channel %0d%s at %0.3f ns finds %0d chips and %0d intervals that may still be in the equalizer, so whether it is dropped is left to timing",
+                        ch.number, first ? " with fe_first" : "", now, possible_chips, possible_intervals));
+
+      chip = new();
+      chip.first = first;
+      free_at = ch.last_earliest;
+      if (ch.update_follows)
+        free_at += UPDATE_CYCLES * core_period;
+      chip.earliest = ((now > free_at) ? now : free_at) + FILTER_CYCLES * core_period;
+      if (within_rules) begin
+        chip.latest = latest_arrival + (LONGEST_WAIT + FILTER_CYCLES) * core_period;
+      end else begin
+        chip.latest = ((latest_arrival > ch.last_latest) ? latest_arrival : ch.last_latest)
+                      + (4 * UPDATE_CYCLES + FILTER_CYCLES) * core_period;
+        if (chip.latest > ch.outside_rules_until)
+          ch.outside_rules_until = chip.latest;
+      end
+      ch.queued.push_back(chip);
+      ch.last_earliest = chip.earliest;
+      ch.last_latest = chip.latest;
+      ch.update_follows = 0;
+      if (first)
+        ch.discarding = 0;
+      return 1;
     endfunction
 
     function longint delayed_chip_re(dsb_channel ch, int n);
