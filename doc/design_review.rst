@@ -226,8 +226,11 @@ review yet.
      - Defined: from the acceptance of an interval's ``fe_first`` chip until
        that chip leaves the filter, and a pending update counts for nothing.
      - unit bench ``equalizer``, which drops an ``fe_first`` that finds two
-       intervals in the equalizer (see E5); no case with a pending update
-       and no top-level run reaches the rule
+       intervals in the equalizer (see E5); run ``drops``, in which the
+       second of two one-chip intervals is taken and the ``fe_first`` after
+       them dropped while the interval before them waits for its update.
+       Not covered: a case in which a pending update alone would decide
+       whether an ``fe_first`` is dropped
    * - E5
      - After four queued updates, two one-chip intervals and crossing jitter
        can make a third ``fe_first`` find two intervals in the equalizer. The
@@ -245,9 +248,16 @@ review yet.
      - unit bench ``equalizer`` (one-chip intervals 1 and 2, then the
        ``fe_first`` of 3: 128 drops, 1 and 2 skipped, 4 despread); the case
        ``equalizer.keep_after_drop`` restores the old queue and fails. The
-       nine bench runs pass on the changed RTL. Not covered: no top-level run
-       drops a chip at the equalizer input, and the delay line that a dropped
-       load leaves uncleared is not checked. The layout is not rebuilt yet.
+       nine bench runs pass on the changed RTL. Run ``drops`` makes the same
+       drop from the ports on channel 1 and holds it to the model's overflow
+       rule: ``DROPS`` reads 128, both one-chip intervals are skipped, the
+       dropped interval counts in neither ``SKIPS`` nor ``INTERVALS``,
+       ``ALIGN`` has moved past it, and the next two intervals and the taps
+       are exact through a second tap. Its cases
+       ``bench.drops.keep_after_drop`` and ``bench.drops.drop_uncounted``
+       fail. Not covered: a dropped ``fe_first`` that takes a pending load,
+       with the delay line that it leaves uncleared, and the absence of its
+       marker. The layout is not rebuilt yet.
    * - E6
      - The new overflow rule stands only in the specification, and nothing
        states that traffic within the interface never fills the equalizer

@@ -28,6 +28,21 @@ from the unrounded despread output of the reference code against 128 times
 ``PILOT`` or ``EQ_AMP``, with the slicer's signs from that output, so that it
 measures the equalized chips and does not depend on the rounding.
 
+The model also applies the overflow rule of the equalizer input
+(specification, section Equalizer). Having no cycle timing, it bounds the
+time at which each chip that a channel's queue took leaves the filter. The
+chip leaves no earlier than 4 core cycles after its arrival and after the
+chip before it, and 10 cycles later still behind an update. It leaves no
+later than 49 cycles after its arrival within the front-end rules (the wait
+of 45 that the interface derives, section Front-end streams), and otherwise
+no later than 44 cycles after the later of its arrival and the chip before
+it. Arrivals may be up to 2 cycles late. A chip is dropped only where the
+input is full under every timing within these bounds, and the model reports
+any chip whose fate the bounds leave open, so a run reaches the rule only
+where the specification decides it. A dropped ``fe_first`` moves the
+interval and hop offset on and takes a pending load, does not cut the
+interval before it, and leaves the delay line as it was.
+
 ``make precision`` holds the model's equalizer and adaptation to a separate
 copy of the specification's arithmetic in the word-width study program
 (``tests/precision/tb_eq_precision.sv``, variant ``spec``). Over 10
@@ -78,6 +93,20 @@ drops one more chip bit from the correlation and must differ.
        marker, and ``HOLD_TIMEOUTS`` must still be 0 once it has left. Each
        counter is then cleared alone and must read 0 while the same counter
        of every other channel keeps its value
+   * - ``drops``
+     - partition 0 with its four channels adapting. Channel 1 ends its first
+       interval on a chip that comes 60 ``clk_fe`` cycles late, and then
+       sends two one-chip intervals and the ``fe_first`` of a whole interval
+       one ``clk_fe`` cycle apart. The first interval's update holds the
+       one-chip intervals in the equalizer, so that ``fe_first`` is dropped
+       together with the 127 chips that follow. ``DROPS`` must read 128,
+       ``SKIPS`` must count the two one-chip intervals and not the dropped
+       one, ``ALIGN`` must have moved past it, and the two intervals after
+       it must give every word exactly, through an echo and a second tap,
+       with exact taps at the end. A dropped ``fe_first`` that takes a
+       pending ``ALIGN`` load, a drop of a chip without ``fe_first`` and
+       the absence of the dropped interval's marker (no port shows a marker
+       unless it ends a frame) are not checked
    * - ``resets``
      - each reset alone in mid-traffic, then an access in the first cycle
        after it ends
@@ -94,7 +123,9 @@ Faults that the testbench must catch
 ``make bench-cases`` (``scripts/bench_cases.sh``) runs the testbench in the
 simulator with a fault bound into the RTL from ``tests/cases/bench.RUN.NAME.sv``.
 A case passes only if run ``RUN`` fails with the report that the file's
-``expect`` line names. The RTL itself is not changed.
+``expect`` line names. The RTL itself is not changed. The case
+``bench.drops.open_fate`` binds into the testbench instead and changes its
+sequence, to show that the model reports a chip whose fate is left open.
 
 .. list-table::
    :header-rows: 1
@@ -102,6 +133,16 @@ A case passes only if run ``RUN`` fails with the report that the file's
    * - case
      - fault
      - report that must appear
+   * - ``bench.drops.keep_after_drop``
+     - the equalizer input takes the chips that follow a drop
+     - a word of the one-chip interval 2 of channel 1, which those chips
+       complete
+   * - ``bench.drops.drop_uncounted``
+     - a chip dropped at the equalizer input is not counted
+     - ``DROPS of channel 1``
+   * - ``bench.drops.open_fate``
+     - channel 1's late chip comes at the usual chip period
+     - a chip whose drop ``is left to timing``
    * - ``bench.overrun.spare_entry``
      - the first spare entry of channel 3 never takes a marker
      - ``HOLD_TIMEOUTS once the spare markers have left``
