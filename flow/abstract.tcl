@@ -15,7 +15,9 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $out/${des
 # the LEF abstract and the netlist with supply pins, once
 if {$corner eq "slow"} {
   write_verilog -include_pwr_gnd $out/final_power.v
-  write_abstract_lef $out/$design.lef
+  # each signal layer is closed beyond 20 um of the edge, since the level above had threaded
+  # its wires through the gaps between the level's own shapes deep inside it
+  write_abstract_lef -edge_detail 20 $out/$design.lef
 
   # above the level's top signal layer it holds only its supply straps, which the LEF has as
   # pins, so the obstruction drawn across them is dropped and the straps above may lie on

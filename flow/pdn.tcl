@@ -54,12 +54,19 @@ if {[info exists partition_master]} {
   puts "TopMetal1 straps from [dict get $topmetal1_straps offset] um past the core edge, every $pitch um"
 }
 
-# rails, Metal5 straps across the rows and TopMetal1 straps as the supply pins; the
-# rails and the Metal5 straps both run along the rows, so each joins the TopMetal1 straps
+# rails, Metal5 straps and TopMetal1 straps as the supply pins; the rails and the Metal5
+# straps both run along the rows, so each joins the TopMetal1 straps. The Metal5 straps join
+# nothing but the memories' pins to the TopMetal1 straps, so where metal5_straps_over is
+# memories they lie over the memories alone and leave Metal5 to the wires elsewhere
+if {![info exists metal5_straps_over]} {
+  set metal5_straps_over core
+}
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-dict with metal5_straps {
-  add_pdn_stripe -grid core -layer Metal5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+if {$metal5_straps_over eq "core"} {
+  dict with metal5_straps {
+    add_pdn_stripe -grid core -layer Metal5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+  }
 }
 dict with topmetal1_straps {
   add_pdn_stripe -grid core -layer TopMetal1 -width $width -spacing $spacing -pitch $pitch -offset $offset \
@@ -68,11 +75,19 @@ dict with topmetal1_straps {
 # a rail's via stack to each strap is kept a few cuts wide, since stacks as wide as the strap
 # at every row take the vertical tracks of a column where wires pass the lower macros
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+if {$metal5_straps_over eq "core"} {
+  add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+}
 
 # the memories' supply pins run upright on Metal4, under the Metal5 straps
 define_pdn_grid -macro -name memories -cells $memory_master -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+if {$metal5_straps_over eq "memories"} {
+  dict with metal5_straps {
+    add_pdn_stripe -grid memories -layer Metal5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+  }
+  add_pdn_connect -grid memories -layers {Metal5 TopMetal1}
+}
 add_pdn_connect -grid memories -layers [list $memory_supply_layer Metal5]
 
 pdngen

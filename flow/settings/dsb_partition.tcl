@@ -66,6 +66,10 @@ set pin_groups {
 set rail_width 0.44
 set rail_via_columns 1
 set metal5_straps {width 1.8 spacing 17.1 pitch 37.8 offset 9.45}
+# over the memories alone the straps left 4 tracks of overflow in place of 21, but the clock
+# tree built on that placement spread by 0.19 ns and tapped cb0 only 0.27 ns ahead, so they
+# stay across the rows until the tree is set up for it
+set metal5_straps_over core
 set topmetal1_straps {width 4.0 spacing 43.52 pitch 95.04 offset 20.0}
 set supply_pin_layer TopMetal1
 set memory_supply_layer Metal4

@@ -88,6 +88,9 @@ set pin_groups {
 set rail_width 0.44
 set rail_via_columns 1
 set metal5_straps {width 1.8 spacing 17.1 pitch 37.8 offset 9.45}
+# across the strip the straps joined nothing but the two memories, and took Metal5 from
+# the strip's east-west buses
+set metal5_straps_over memories
 set topmetal1_straps {width 4.0 spacing 43.52 pitch 95.04}
 set supply_pin_layer TopMetal1
 set memory_supply_layer Metal4
