@@ -219,11 +219,13 @@ Layers and grid
 Partition signals use Metal1 to Metal5. The partition's grid has Metal1
 rails, Metal5 horizontal straps that also cross the macros' Metal4 supply
 pins, and TopMetal1 vertical straps, which are the partition's supply pins.
-The top's TopMetal1 straps lie on the partitions' straps, and top signals may
-use TopMetal1. TopMetal2 is left to the chip. Each rail joins each TopMetal1
+At the top the Metal5 straps lie over the two memories alone. The top's
+TopMetal1 straps lie on the partitions' straps, and top signals may use
+TopMetal1. TopMetal2 is left to the chip. Each rail joins each TopMetal1
 strap through a via stack one cut wide, since stacks as wide as the strap at
 every row took the vertical tracks of the columns where wires pass the lower
-macros.
+macros. The partition's abstract closes each signal layer beyond 20 um of
+its edge, so the top routes only to the partition's pins.
 
 The static drop limit of 3% per rail is shared as 1.5% to the top and 1.5%
 to each partition, since the drops of the two levels add.

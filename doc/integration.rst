@@ -110,7 +110,8 @@ The block's own grid carries the current down from there. Over each
 partition the top's straps lie on the partition's own TopMetal1 pins. Each
 Metal1 rail joins each TopMetal1 strap through a via stack one cut wide
 (``rail_via_columns``), and the Metal5 straps join the TopMetal1 straps as
-well. The macros' Metal4 supply pins join the Metal5 straps.
+well. The macros' Metal4 supply pins join the Metal5 straps, which cross the
+partitions' rows and, at the top, lie over the two memories alone.
 
 The specification allows 3% static drop per rail for the block as a whole. It
 is shared out as 1.5% to each level (``ir_drop_pct`` in each level's limits),

@@ -54,12 +54,96 @@ an earlier trial with blockages at every memory corner.
    * - top, Metal3 at 0.3, tree built to 0.10 ns with bounded clusters (closure build)
      - 11 tracks
 
+Metal5 straps over the memories only
+------------------------------------
+
+The closure build's partition overflowed at ``cb3``'s north-west corner, above
+its pins, in Metal3 and Metal5 alike. The Metal5 straps ran across every row
+at a pitch of 37.8 um, yet they joined nothing but the memories' Metal4 pins
+to the TopMetal1 straps, since the cells' rails reach TopMetal1 through their
+own stacks. A trial placed them in the memories' grid over the memories
+alone (``metal5_straps_over``). That gave the partition's global router 13%
+more Metal5 (548,107 against 485,633 gcell tracks), and the overflow fell to
+10 tracks on the first route and to 4 on 3 gcell edges after repair, none of
+them on Metal5:
+
+::
+
+   Metal3          300211        114702           38.21%             1 /  0 /  4
+   Metal5          548107        111219           20.29%             0 /  0 /  0
+   [INFO GRT-9010] 3 gcell edges exceed the adjusted capacity by 4 tracks; all have free tracks.
+
+The partition routed clean with setup +0.301 ns and hold +0.093 ns after the
+routed repair, but the clock tree built on the new placement failed the
+layout figures: the ``clk_core`` registers spread by 0.193 ns at the slow
+corner (bound 0.15), between configuration registers on the root nets of
+their clock gates (1.618 ns) and others on gated leaves 300 um long
+(1.811 ns), and ``cb0``'s clock pin led the registers around it by only
+0.267 ns (bound 0.4 to 0.6). Bounding the leaf clusters to 100 um, as at the
+top, made the tree later as a whole and left the spread at 0.182 ns, with
+three memories outside their lead. The partition therefore keeps its Metal5
+straps across the rows in this release, and the change waits for a tree set
+up for that placement.
+
+At the top the straps across the strip also joined nothing but the two
+memories, and they now lie over those alone.
+
+Partition abstract
+------------------
+
+The top, rebuilt on the trial partition, first overflowed by 9 tracks over
+the partitions themselves, where gcells had a capacity of 2. The
+partition's abstract had drawn each signal layer as its own shapes grown a
+little, and the top's router had threaded about 1,000 wire segments on
+Metal2 to Metal5 through the gaps, each reaching more than 20 um inside a
+partition (the closure build held about 640 such segments). The abstract
+now closes every signal layer beyond 20 um of the partition's edge, so that
+the top routes to the pins and not across a partition. A trial that closed
+the layers over the whole partition overflowed the channels between the
+partitions by 66 tracks and was not kept.
+
+Other trials
+------------
+
+Two more trials were judged at global route on the partition and not kept:
+
+- Each rail joined every second strap of its net, which halved the stacks in
+  each strap column. The partition overflowed by 2 tracks after repair (4
+  without), within the spread between runs, and its setup at global route
+  fell to -0.158 ns. At the top the same rule cut the straps in the channels
+  between the partitions off the grid, since those reach it only through
+  the strip's rails.
+- The clock trees' non-default rule (double spacing) on the root net alone,
+  in place of the upper half of the levels, since seven clock nets crossed
+  the first overflowing edge. The partition overflowed by 5 tracks after
+  repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, layout
+     - overflow after global routing and repair
+   * - partition, Metal5 straps over the memories only (trial)
+     - 4 tracks on 3 gcell edges, at ``cb3``'s north-west corner and in
+       the 4.8 um margin east of it
+   * - top, on that partition, abstract of grown shapes (trial)
+     - 9 tracks, over the partitions
+   * - top, on that partition, abstract closed beyond 20 um of the edge
+       (trial)
+     - 8 tracks on 8 gcell edges, in the strip's strap columns
+   * - top, on the closure partition, Metal5 over its memories, abstract
+       closed beyond 20 um (release)
+     - 10 tracks on 10 gcell edges
+
 What is left
 ------------
 
-The overflow is not zero. In the partition it moves with the clock tree: the
-same netlist and floorplan left 6 tracks with the tree built to 0.15 ns and
-21 with the tree built to 0.10 ns, most of them one track over, at
-``cb3``'s west edge and corners, where the wires to its pins turn. At the top
-the 11 tracks stand beside the straps in the strip's centre. The item stays
-open with these figures.
+The overflow is not zero. In the partition of this release it stands as in
+the closure build, 21 tracks beside ``cb3``'s west edge and corners. With
+Metal5 left to the wires it falls to 4, at ``cb3``'s north-west corner, where
+wires from the corridor turn into the macro's pin edge, and in the 4.8 um
+margin between ``cb3`` and the die edge, whose gcells hold 13 tracks; the
+clock tree must then be set up again. At the top the tracks lie in the
+strip's strap columns, where the east-west buses cross the rails' stacks.
+Detailed routing is clean at both levels. The item stays open with these
+figures.
