@@ -265,7 +265,7 @@ review yet.
        ``bench.drops.keep_after_drop`` and ``bench.drops.drop_uncounted``
        fail. Not covered: a dropped ``fe_first`` that takes a pending load,
        with the delay line that it leaves uncleared, and the absence of its
-       marker. The layout is not rebuilt yet.
+       marker. The closure build's layout carries the fix.
    * - E6
      - The new overflow rule stands only in the specification, and nothing
        states that traffic within the interface never fills the equalizer

@@ -14,16 +14,16 @@ dsb_partition,synth_cells,45528
 dsb_partition,timed_endpoints,39896
 dsb_partition,wire_length_um,3.17294e+06
 dsb_top,bench_interval_cycles,2777
-dsb_top,cell_area_um2,317879
+dsb_top,cell_area_um2,321299
 dsb_top,core_area_um2,9.59266e+06
 dsb_top,die_area_um2,9.64731e+06
 dsb_top,excepted_endpoints,561
 dsb_top,exceptions,16
-dsb_top,hold_slack_ns,0.128168
+dsb_top,hold_slack_ns,0.120193
 dsb_top,max_delays_ns,7.8125
 dsb_top,period_ns,7.8125
-dsb_top,power_mw,161.56
-dsb_top,setup_slack_ns,0.819758
+dsb_top,power_mw,161.919
+dsb_top,setup_slack_ns,0.930654
 dsb_top,synth_cells,11586
 dsb_top,timed_endpoints,15635
-dsb_top,wire_length_um,1.98815e+06
+dsb_top,wire_length_um,2.00108e+06
