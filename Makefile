@@ -474,9 +474,9 @@ layout-checks-cases: flat-timing-case layout-figures-case ir-sum-case
 .PHONY: flat-timing-partition flat-timing-top flat-timing-case layout-figures-partition layout-figures-top \
   layout-figures-case ir-sum ir-sum-case layout-checks layout-checks-cases
 
-# every level rebuilt to GDS, the project's own checks, then sign-off level by level
+# every level rebuilt to GDS, the project's own checks, then sign-off level by level; the
+# top's run starts with the partition's, whose report it reads
 signoff: netlist-checks-partition netlist-checks-top check-withdrawn layout-checks
-	$(MAKE) signoff-partition
 	$(MAKE) signoff-top
 	$(MAKE) ir-sum
 
