@@ -3,11 +3,11 @@ Integration notes
 
 The block is placed at the chip as one hard macro, ``dsb_top``, which holds
 the four ``dsb_partition`` instances and 22 RM_IHPSG13_1P_512x32_c2_bm_bist
-macros. The figures below come from the closure build (layout of commit ``68d3dfa``)
-of both levels and from the views that ``make handoff`` wrote from its
-databases. The hand-off manifest names commit ``63bb555``, because the
-closure commit changed only the committed pin order. Each figure names the
-report or script that gives it, so that it can be refreshed from a later run.
+macros. The figures below come from the release 1.0 build of both levels,
+one ``make signoff`` from a clean clone of commit ``c9f0660``, and from the
+views that ``make handoff`` wrote from its databases, whose manifest names
+the same commit. Each figure names the report or script that gives it, so
+that it can be refreshed from a later run.
 
 Views
 -----
@@ -76,9 +76,9 @@ Outline and pins
      - ``SIZE`` of ``dsb_partition.lef``
 
 The four partitions stand in one row along the north edge, 39.84 um apart,
-above a strip of the top's own cells. As routed, the top holds 16,876 cells
+above a strip of the top's own cells. As routed, the top holds 17,147 cells
 of its own and a partition 56,783, fill and macros aside (``placed_cells`` of
-each level's sign-off report). Of the top's cells, 1,072 are antenna diodes
+each level's sign-off report). Of the top's cells, 1,070 are antenna diodes
 (``sg13g2_antennanp``), placed beside every partition input and every top
 gate that a partition drives, since the partition's abstract gives the
 router no gate area on its pins.
@@ -100,7 +100,7 @@ Power
 The block has one supply pair, VDD and VSS. Their pins are the block's
 TopMetal1 straps, 4.0 um wide at a pitch of 95.04 um (``topmetal1_straps``
 in ``flow/settings/dsb_top.tcl``). In ``dsb_top.lef`` VDD has 99 pin shapes
-and VSS 103. Every strap is a pin across the south strip, up to 280.22 um
+and VSS 97. Every strap is a pin across the south strip, up to 280.22 um
 from the south edge, and three straps of each net run on through the
 channels between the partitions to the north edge. Elsewhere TopMetal1 is an
 obstruction. The chip joins the pins from TopMetal2 straps that cross them,
@@ -129,18 +129,18 @@ of each rail.
      - share of the 3%
    * - VDD
      - 4.020 mV (0.34%)
-     - 2.622 mV (0.22%)
-     - 6.642 mV (0.55%)
-     - 18%
+     - 2.992 mV (0.25%)
+     - 7.012 mV (0.58%)
+     - 19%
    * - VSS
      - 3.485 mV (0.29%)
-     - 3.950 mV (0.33%)
-     - 7.435 mV (0.62%)
+     - 3.997 mV (0.33%)
+     - 7.482 mV (0.62%)
      - 21%
 
 The levels' figures are the rail drops of each level's sign-off in the
-closure build, added per rail by ``make ir-sum``. The chip's grid down to
-the TopMetal1 pins may therefore take up to 28.6 mV (2.38% of the 1.2 V
+release 1.0 build, added per rail by ``make ir-sum``. The chip's grid down to
+the TopMetal1 pins may therefore take up to 28.5 mV (2.38% of the 1.2 V
 supply) on the worse rail, as long as the block's own figure holds.
 
 Clocks
@@ -170,7 +170,7 @@ In shift mode all three clock ports are driven in phase at 25 MHz.
 
 Both levels build their trees to 0.10 ns of skew with no useful skew. As
 routed, the ``clk_core`` registers spread over 0.144 ns (slow) and 0.108 ns
-(fast) in the partition and over 0.102 ns and 0.069 ns at the top, against
+(fast) in the partition and over 0.089 ns and 0.084 ns at the top, against
 0.15 ns (``make layout-figures-partition`` and ``layout-figures-top``). The
 insertion delays from each clock port to the registers are those of the
 timing models' clock tree arcs, for a rising edge with a zero slew at the
@@ -184,20 +184,21 @@ port (``scripts/clock_insertion.py build/handoff``).
      - typical (ns)
      - fast (ns)
    * - ``clk_core``
-     - 1.658 to 2.565
-     - 1.102 to 1.752
-     - 0.770 to 1.268
+     - 1.736 to 2.617
+     - 1.124 to 1.756
+     - 0.771 to 1.257
    * - ``clk_fe``
-     - 1.559 to 1.734
-     - 1.021 to 1.150
-     - 0.707 to 0.823
+     - 1.350 to 1.506
+     - 0.878 to 1.021
+     - 0.612 to 0.743
    * - ``clk_mac``
-     - 0.969 to 1.018
-     - 0.640 to 0.679
-     - 0.447 to 0.482
+     - 0.967 to 1.000
+     - 0.632 to 0.659
+     - 0.439 to 0.466
 
 The wide range on ``clk_core`` comes from the macros, whose clock pins are
-tapped about 0.5 ns ahead of the registers (0.45 to 0.59 ns as routed). The
+tapped about 0.5 ns ahead of the registers (0.45 to 0.59 ns as routed in
+the partition, 0.51 and 0.55 ns at the top). The
 models hold these delays, so a chip tree that balances against the models
 needs no other figure. The mean arrival at the registers, as the top's
 sign-off measured it, is given below.
@@ -210,17 +211,17 @@ sign-off measured it, is given below.
      - typical (ns)
      - fast (ns)
    * - ``clk_core``
-     - 2.493
-     - 1.610
-     - 1.107
+     - 2.594
+     - 1.678
+     - 1.155
    * - ``clk_fe``
-     - 1.765
-     - 1.156
-     - 0.805
+     - 1.462
+     - 0.952
+     - 0.665
    * - ``clk_mac``
-     - 1.038
-     - 0.685
-     - 0.478
+     - 1.025
+     - 0.669
+     - 0.467
 
 Resets and test
 ---------------
@@ -322,10 +323,10 @@ The models' check arcs (setup and hold at inputs) hold the specification's
 5% on-chip variation derates. Their delay arcs (clock tree and clock to
 output) do not, and the chip must derate them as it derates any cell
 (``set_timing_derate -early 0.95`` and ``-late 1.05``). With that setting the
-top's model matched the routed top within 3.0 ps on every arc of the ``fe``,
+top's model matched the routed top within 3.3 ps on every arc of the ``fe``,
 ``dm_`` and ``mac_`` ports at all three corners (``make top-liberty``, recorded in
 ``runs/top_liberty.rst``, tolerance 10 ps). The worst arc is the early
-output of ``dm_data[12]`` at the slow corner.
+output of ``mac_out_data[27]`` at the slow corner.
 
 The models leave out path exceptions with ``-through`` or ``-to``. The only
 such exceptions bound the crossings between clocks, which no port path
@@ -350,7 +351,7 @@ Checks
      - 1,404 arcs within 10 ps
      - ``make top-liberty``
    * - flat timing across the hierarchy, both modes, three corners
-     - setup +0.260 ns (slow), hold +0.035 ns (fast)
+     - setup +0.260 ns (slow), hold +0.051 ns (fast)
      - ``make flat-timing-top``
    * - sign-off of the partition
      - SIGNOFF PASS, setup +0.437 ns (slow), hold +0.074 ns (fast)
@@ -359,8 +360,8 @@ Checks
      - SIGNOFF OPEN, with only the die area open as ``signoff/pending`` lists it
      - sign-off command, ``report.json`` of the level
 
-Every timing check of the top passed, with setup +0.820 ns (slow) and hold
-+0.128 ns (fast), and flat timing shows the partition's own paths meeting the
+Every timing check of the top passed, with setup +0.931 ns (slow) and hold
++0.120 ns (fast), and flat timing shows the partition's own paths meeting the
 clock inside the top.
 
 Not checked:

@@ -227,6 +227,36 @@ the slow corner unless a column says otherwise.
      - 11 tracks over adjusted capacity
      - 0
      - 16,876 cells, 9.65 mm2 die
+   * - :doc:`overflow`, Metal5 over the memories (trial)
+     - trial on ``45e0cc9``
+     - partition
+     - GDS
+     - +0.301 ns
+     - 0
+     - +0.093 ns
+     - 4 tracks over adjusted capacity
+     - 0
+     - clock spread 0.193 ns, not kept
+   * - :doc:`release_1_0`
+     - ``c9f0660``
+     - partition
+     - GDS, whole sign-off
+     - +0.279 ns
+     - 0
+     - +0.076 ns
+     - 21 tracks over adjusted capacity
+     - 0
+     - 56,783 cells, 2.014 mm2 outline
+   * - :doc:`release_1_0`
+     - ``c9f0660``
+     - top
+     - GDS, whole sign-off
+     - +0.920 ns
+     - 0
+     - +0.092 ns
+     - 10 tracks over adjusted capacity
+     - 0
+     - 17,147 cells, 9.65 mm2 die
 
 The word widths of the equalizer were studied by simulation alone, outside
 the flow, in :doc:`equalizer_precision`. The open rows of the shared
@@ -235,4 +265,5 @@ without a layout, in :doc:`equalizer_review`.
 
 The three attempts at the 7 mm2 die are summed up in :doc:`area_attempts`,
 and the global-route overflow and the clock spread in :doc:`overflow` and
-:doc:`partition_skew`.
+:doc:`partition_skew`. Release 1.0 and its ``make signoff`` run are recorded
+in :doc:`release_1_0`.

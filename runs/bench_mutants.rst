@@ -62,6 +62,12 @@ grant, so in ``bb3e07d`` the first channel of each group is granted every
 code in ``overrun``. That run gave the partition 93.3% of all and 100% of the
 control mutants, and the top the figures of ``bb3e07d``.
 
+At release 1.0 (``c9f0660``), with the tenth run ``drops`` and the
+equalizer bench's queued-load part, the whole sign-off of each level gave
+the same figures: the partition 96.7% of all (29 of 30) and 100% of the
+control mutants (20 of 20), the top 90.0% (27 of 30) and 95.0% (19 of 20).
+The survivors are those listed below (see *Release 1.0*).
+
 Tests added
 -----------
 

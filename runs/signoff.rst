@@ -1,6 +1,57 @@
 Sign-off of both levels
 =======================
 
+Release 1.0
+-----------
+
+Whole runs of the sign-off command at both levels, made by one
+``make -j3 signoff`` from a clean clone of commit ``c9f0660`` (see *Release
+1.0*), in both modes, without ``--record``; the top's figures in
+``runs/signoff.csv`` had been renewed on the same top layout before that
+commit, and the ``record`` check passed at both levels.
+
+The partition's run ended SIGNOFF PASS, 29 checks passed. The top's run ended
+SIGNOFF OPEN, 29 checks passed and its only open item the die goal that
+``signoff/pending`` lists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - partition
+     - top
+   * - design, size, structure, bench (10 runs), coverage, mutants
+     - pass; lines 98.5%, branches 97.2%; mutants 96.7% of all and 100% of
+       the control mutants
+     - pass; lines 98.0%, branches 96.9%; mutants 90.0% of all and 95.0% of
+       the control mutants
+   * - gatesim, equiv, rtl, crossings
+     - pass; ``rtl`` rests on 20,000 random cycles for 321 of 24,627 points
+     - pass
+   * - placement, macros, grid, routing, antenna, drc, lvs
+     - pass; the kit's extra DRC rules were not run (``extra_rules = false``)
+       and density was not checked
+     - pass, with the same notes; the partitions and macros are black boxes
+       in the top's DRC and LVS
+   * - corners, parasitics, slack, clocks, constrained, exceptions, sdc,
+       electrical
+     - pass; setup +0.437 ns, hold +0.074 ns over both modes and three
+       corners
+     - pass; setup +0.931 ns, hold +0.120 ns
+   * - power, ir
+     - pass; 36.5 mW on the ``workload`` run, 4.02 mV (0.34%) static drop
+     - pass; 161.9 mW, 4.00 mV (0.33%) static drop; both levels added, VDD
+       7.01 mV (0.58%) and VSS 7.48 mV (0.62%) (``make ir-sum``)
+   * - levels
+     - not applicable
+     - pass: the partition's whole run passed
+   * - lock
+     - not applicable in the clone; ``signoff lock`` passed beside the lock
+     - as the partition
+   * - goals
+     - pass
+     - open: ``die_area_um2`` 9,647,314 against 7,000,000 (listed)
+
 Closure build
 -------------
 
