@@ -81,7 +81,14 @@ their clock gates (1.618 ns) and others on gated leaves 300 um long
 (1.811 ns), and ``cb0``'s clock pin led the registers around it by only
 0.267 ns (bound 0.4 to 0.6). Bounding the leaf clusters to 100 um, as at the
 top, made the tree later as a whole and left the spread at 0.182 ns, with
-three memories outside their lead. The partition therefore keeps its Metal5
+three memories outside their lead. A third tree, unbounded but with the
+memories' taps sought up to 1,200 um away as at the top, brought four of the
+five leads within bounds (``cb0`` at 0.380 ns) and left the overflow at 4
+tracks, but the spread stayed at 0.182 ns. Its ends are the configuration
+registers, each field behind a clock gate of its own with three to six
+registers: ``ctrl_q`` hung straight on the gates' root nets (1.624 ns) and
+``eq_step_q`` and ``trk_step`` on leaves up to 300 um long (1.805 ns), while
+the other 7,650 registers lay between 1.64 and 1.77 ns. The partition therefore keeps its Metal5
 straps across the rows in this release, and the change waits for a tree set
 up for that placement.
 
