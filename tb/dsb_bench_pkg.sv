@@ -1993,6 +1993,15 @@ package dsb_bench_pkg;
       plan_short[9][6] = 1;
       plan_short[2][6] = 70;
       plan_short[13][7] = 1;
+
+      // Channel 2 cuts interval 8 after 39 chips so that the fe_first of interval 9 takes over its slot in the
+      // cycle where the read side takes the older spare marker, with both spare entries busy. The gap and the
+      // later phase of channel 0, which would otherwise hold the equalizer in that cycle, were found by
+      // simulation and hold only for this seed.
+      plan_first_gap[0][7] = 28;
+      plan_intervals[2] = 10;
+      plan_short[2][8] = 39;
+      plan_first_gap[2][9] = 32;
       // holds in this run last up to about 22,000 cycles, so a list that no marker releases shows as a time-out
       mac_write(TOP_HOLD_TIMEOUT, 32'd50000);
       start_traffic();
