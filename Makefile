@@ -377,6 +377,9 @@ unit:
 bench-cases:
 	bash scripts/bench_cases.sh
 
+bench-covers:
+	bash scripts/bench_covers.sh
+
 # the mutant checks of sign-off at one level, outside CI (about 15 to 20 minutes a level at 4 threads)
 SIGNOFF_MUTANTS := bench,coverage,mutants
 
@@ -492,7 +495,7 @@ ci-function: kit
 	$(MAKE) signoff-function-partition
 	$(MAKE) signoff-function-top
 
-ci-unit: unit bench-cases
+ci-unit: unit bench-cases bench-covers
 
 ci-flow: gds-partition abstract-partition gds-top
 
@@ -519,7 +522,7 @@ ci-equiv: ci-flow
 	$(MAKE) equiv
 	$(MAKE) equiv-case
 
-.PHONY: check-withdrawn unit bench-cases mutants-partition mutants-top precision ci ci-handoff ci-function ci-unit ci-flow ci-layout ci-netlist ci-floorplan ci-withdrawn ci-gds ci-equiv ci-checks signoff-function-partition signoff-function-top signoff-early-partition signoff-early-top
+.PHONY: check-withdrawn unit bench-cases bench-covers mutants-partition mutants-top precision ci ci-handoff ci-function ci-unit ci-flow ci-layout ci-netlist ci-floorplan ci-withdrawn ci-gds ci-equiv ci-checks signoff-function-partition signoff-function-top signoff-early-partition signoff-early-top
 
 # equivalence of each level's last netlist with its RTL, and the check's own bad cases, which
 # must fail: a gate swapped in the top's synthesized netlist and one in the partition's last
