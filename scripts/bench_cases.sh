@@ -26,6 +26,22 @@ run_case() {
     +test="$run" +seed="$seed" +period_ns=7.8125 >"$log" 2>&1 || status=$?
   local named
   named=$(grep -c -F -- "${expect:-BENCH FAIL}" "$log")
+
+  # a case that names an RTL assertion passes on a run that stops on it, whatever the model said
+  local assertion
+  assertion=$(sed -n 's,^// assertion ,,p' "$file")
+  if [ -n "$assertion" ]; then
+    named=$(grep -c -F -- ".$assertion" "$log")
+    if [ "$status" -ne 0 ] && [ "$named" -gt 0 ]; then
+      echo "pass  $name (fails as it must: $named reports of $assertion, model $(grep -c '^BENCH FAIL' "$log" | sed 's/^0$/silent/;s/^[1-9].*/failed too/'), $((SECONDS - start)) s)"
+      passed=$((passed + 1))
+    else
+      echo "FAIL  $name: the fault was not caught (exit $status, $named reports of $assertion), log $log"
+      failed=$((failed + 1))
+    fi
+    return
+  fi
+
   if [ -z "$expect" ]; then
     echo "FAIL  $name: the case names no report"
     failed=$((failed + 1))
