@@ -314,8 +314,12 @@ the change. The reviewer's two directed benches are now unit benches.
      - unit bench ``writer_spare_reuse`` (the cycle-level case, checked
        against a model of the descriptors); the case
        ``writer_spare_reuse.set_before_pop`` runs the writer channel as it
-       was and must fail on ``a_spare_popped``. No bench run reaches the
-       case from the partition's ports.
+       was and must fail on ``a_spare_popped``. The bench run ``overrun``
+       reaches the case from the block's ports on channel 2 (cover
+       ``overrun.spare_reuse``), and the case
+       ``bench.overrun.set_before_pop`` must stop that run on
+       ``a_spare_popped``. The model's checks do not see the old writer
+       there.
    * - T1
      - ``OUT_SHIFT``, ``TRK_STEP`` and ``TRK_AMP`` are read in each cycle of
        a code, separately for the real and imaginary parts, and ``TRK_INIT``

@@ -90,7 +90,11 @@ drops one more chip bit from the correlation and must differ.
        interval's marker still waits, and both spare entries are in use. On
        half the channels the cut interval ends a frame and on the others the
        refused one does, so the grants two frames later wait for that
-       marker, and ``HOLD_TIMEOUTS`` must still be 0 once it has left. Each
+       marker, and ``HOLD_TIMEOUTS`` must still be 0 once it has left.
+       Channel 2 cuts interval 8 after 39 chips, so that the ``fe_first``
+       of interval 9 takes over its slot in the cycle where the read side
+       takes the older spare marker while both entries are busy (review row
+       W1). Each
        counter is then cleared alone and must read 0 while the same counter
        of every other channel keeps its value
    * - ``drops``
@@ -123,7 +127,8 @@ Faults that the testbench must catch
 ``make bench-cases`` (``scripts/bench_cases.sh``) runs the testbench in the
 simulator with a fault bound into the RTL from ``tests/cases/bench.RUN.NAME.sv``.
 A case passes only if run ``RUN`` fails with the report that the file's
-``expect`` line names. The RTL itself is not changed. The case
+``expect`` line names, or, for a case with an ``assertion`` line, only if
+the run stops on that RTL assertion. The RTL itself is not changed. The case
 ``bench.drops.open_fate`` binds into the testbench instead and changes its
 sequence, to show that the model reports a chip whose fate is left open.
 
@@ -146,6 +151,11 @@ sequence, to show that the model reports a chip whose fate is left open.
    * - ``bench.overrun.spare_entry``
      - the first spare entry of channel 3 never takes a marker
      - ``HOLD_TIMEOUTS once the spare markers have left``
+   * - ``bench.overrun.set_before_pop``
+     - the spare entries clear on a pop that meets a set, as before the
+       fix of review row W1
+     - the assertion ``a_spare_popped`` when the marker of the cut
+       interval 8 of channel 2 leaves
    * - ``bench.overrun.release_other``
      - channel 0 frees a slot whenever another channel releases that slot
        number
@@ -160,6 +170,43 @@ sequence, to show that the model reports a chip whose fate is left open.
    * - ``bench.workload.pair_taken``
      - channel 3 takes the grant of every chip-pair write as its own
      - an unexpected symbol word
+
+With the writer as it was before the fix of row W1, the model's checks
+of the ``overrun`` run all pass. The marker written in the W1 cycle keeps its
+value, and the entry is not written again before the marker leaves, so every
+port shows the same words and only ``a_spare_popped`` fails. A port-visible
+error would need two more spare-taking ``fe_first`` of channel 2 before that
+marker leaves, which no run gives.
+
+Covers
+~~~~~~
+
+``make bench-covers`` (``scripts/bench_covers.sh``) binds each cover in
+``tests/cover/RUN.NAME.sv`` into the RTL for run ``RUN`` and passes when the
+run passes and prints at least one ``COVER NAME`` line. A case
+``tests/cases/cover.RUN.NAME.args`` names a cover and a run that must not
+reach it, and passes only if the check reports it unreached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cover
+     - condition
+     - result
+   * - ``overrun.spare_reuse``
+     - a writer channel with both spare entries busy takes a spare entry in
+       the cycle that the older marker leaves
+     - reached once, channel 2 (partition 0), by a take-over
+   * - ``cover.drops.spare_reuse`` (case)
+     - the same cover on the ``drops`` run
+     - must report it unreached
+
+The step that reaches W1 rests on cycle timing. With a gap one ``clk_fe``
+cycle shorter or longer, the ``fe_first`` of interval 9 of channel 2 reached
+the writer 2 cycles early or 1 cycle late, and
+channel 0 is moved 8 ``clk_fe`` cycles later from interval 7 because its
+equalizer jobs held that cycle. A change of seed or of the RTL's timing can
+therefore lose the cover, and ``make bench-covers`` then fails.
 
 Unit benches
 ------------
