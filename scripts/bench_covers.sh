@@ -46,9 +46,9 @@ for file in tests/cover/*.sv; do
 done
 
 # a case puts a cover on a run that must not reach it, and passes only if the check reports it unreached
-for file in tests/cases/cover.*.args; do
+for file in tests/cases/cover.*.cover; do
   [ -e "$file" ] || continue
-  case_name=$(basename "$file" .args)
+  case_name=$(basename "$file" .cover)
   run=${case_name#cover.}
   run=${run%%.*}
   cover=$(grep -v '^#' "$file" | head -1)
