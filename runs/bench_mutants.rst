@@ -66,7 +66,11 @@ At release 1.0 (``c9f0660``), with the tenth run ``drops`` and the
 equalizer bench's queued-load part, the whole sign-off of each level gave
 the same figures: the partition 96.7% of all (29 of 30) and 100% of the
 control mutants (20 of 20), the top 90.0% (27 of 30) and 95.0% (19 of 20).
-The survivors are those listed below (see *Release 1.0*).
+The survivors are those listed below (see *Release 1.0*). After the
+release the ``overrun`` run was changed to reach review row W1 from the
+ports. ``make mutants-partition`` and ``make mutants-top`` at ``d307d17``, on
+a clean clone after CI, gave the same figures and the same survivors, with
+the ten runs taking 46 s in all at the partition and 53 s at the top.
 
 Tests added
 -----------
