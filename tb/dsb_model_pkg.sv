@@ -211,8 +211,10 @@ package dsb_model_pkg;
   // a chip taken into the equalizer, with the earliest and latest times at which it can leave the filter
   class dsb_queued_chip;
     bit first;
+    bit alone;
     realtime earliest;
     realtime latest;
+    realtime latest_shared;
   endclass
 
   // grants of one channel and frame, in code order
@@ -253,8 +255,12 @@ package dsb_model_pkg;
     realtime last_chip_at;
     realtime last_earliest;
     realtime last_latest;
+    realtime last_shared;
+    bit active;
     realtime outside_rules_until;
     int input_drops;
+    int late_drops;
+    bit after_last;
     bit in_interval;
     int count;
     int interval_hop;
@@ -316,7 +322,10 @@ package dsb_model_pkg;
       last_chip_at = -1.0e9;
       last_earliest = -1.0e9;
       last_latest = -1.0e9;
+      last_shared = -1.0e9;
+      active = 0;
       outside_rules_until = -1.0e9;
+      after_last = 0;
       equalizer.reset_taps();
       equalizer.clear_line();
       clear_counters();
@@ -331,6 +340,7 @@ package dsb_model_pkg;
       skips_slack = 0;
       drops_slack = 0;
       input_drops = 0;
+      late_drops = 0;
     endfunction
   endclass
 
@@ -441,6 +451,7 @@ package dsb_model_pkg;
         if (ch.in_interval)
           ch.cut_intervals++;
         ch.in_interval = 0;
+        ch.after_last = 0;
         ch.aligned = 0;
         ch.load_pending = 0;
         foreach (ch.records[i])
@@ -531,6 +542,7 @@ package dsb_model_pkg;
       if (which == 8) begin
         ch.overrun_absent = 0;
         ch.input_drops = 0;
+        ch.late_drops = 0;
       end
       else if (which == 9) begin
         ch.cut_intervals = 0;
@@ -593,7 +605,7 @@ package dsb_model_pkg;
             value = {ch.aligned, ch.load_pending, 7'd0, 7'(ch.hop), 8'(ch.frame), 2'd0, 6'(ch.index)};
             known = 0;
           end
-          8: value = 32'(counter16(128 * ch.overrun_absent + ch.input_drops));
+          8: value = 32'(counter16(128 * ch.overrun_absent + ch.input_drops + ch.late_drops));
           9: value = 32'(counter16(ch.cut_intervals + ch.absent_intervals));
           10: value = 32'(counter16(ch.present_intervals));
           default: value = 0;
@@ -664,10 +676,18 @@ package dsb_model_pkg;
       // a dropped fe_first still moves the numbering on and takes a pending load, but it neither cuts the
       // interval before it nor starts one, and the delay line keeps the chips taken before it
       if (!enter_equalizer(ch, first, now)) begin
-        if (first)
+        if (first) begin
+          ch.after_last = 0;
           next_interval(ch, 0);
+        end
         return;
       end
+
+      // chips after the 128th and before the next fe_first are filtered, then dropped and counted
+      if (first)
+        ch.after_last = 0;
+      else if (ch.after_last)
+        ch.late_drops++;
 
       if (first) begin
         if (ch.in_interval) begin
@@ -705,6 +725,7 @@ package dsb_model_pkg;
           ch.update_follows = ch.ctrl[1];
           complete_interval(ch, now);
           ch.in_interval = 0;
+          ch.after_last = 1;
         end
       end
     endfunction
@@ -733,9 +754,14 @@ package dsb_model_pkg;
     // cycles after arrival within the front-end rules, or else 44 cycles after the later of its arrival and the
     // chip before it. A chip is dropped only if the input is full under every timing within those bounds, and
     // one whose fate the bounds leave open is reported.
+    // While no other channel of the partition has taken a chip since the core reset, a chip waits only for its
+    // own channel, so it leaves no later than 4 cycles after the later of its arrival and the chip before it
+    // (10 more behind an update). The first chip that another channel takes puts every chip that may still
+    // wait back on the shared bound.
     function bit enter_equalizer(dsb_channel ch, bit first, realtime now);
       realtime latest_arrival;
       realtime free_at;
+      realtime own_latest;
       int certain_chips;
       int certain_intervals;
       int possible_chips;
@@ -789,20 +815,57 @@ package dsb_model_pkg;
         free_at += UPDATE_CYCLES * core_period;
       chip.earliest = ((now > free_at) ? now : free_at) + FILTER_CYCLES * core_period;
       if (within_rules) begin
-        chip.latest = latest_arrival + (LONGEST_WAIT + FILTER_CYCLES) * core_period;
+        chip.latest_shared = latest_arrival + (LONGEST_WAIT + FILTER_CYCLES) * core_period;
       end else begin
-        chip.latest = ((latest_arrival > ch.last_latest) ? latest_arrival : ch.last_latest)
-                      + (4 * UPDATE_CYCLES + FILTER_CYCLES) * core_period;
-        if (chip.latest > ch.outside_rules_until)
-          ch.outside_rules_until = chip.latest;
+        chip.latest_shared = ((latest_arrival > ch.last_shared) ? latest_arrival : ch.last_shared)
+                             + (4 * UPDATE_CYCLES + FILTER_CYCLES) * core_period;
+        if (chip.latest_shared > ch.outside_rules_until)
+          ch.outside_rules_until = chip.latest_shared;
+      end
+      chip.latest = chip.latest_shared;
+      chip.alone = partition_alone(ch);
+      if (chip.alone) begin
+        free_at = ch.last_latest;
+        if (ch.update_follows)
+          free_at += UPDATE_CYCLES * core_period;
+        own_latest = ((latest_arrival > free_at) ? latest_arrival : free_at) + FILTER_CYCLES * core_period;
+        if (own_latest < chip.latest)
+          chip.latest = own_latest;
       end
       ch.queued.push_back(chip);
       ch.last_earliest = chip.earliest;
       ch.last_latest = chip.latest;
+      ch.last_shared = chip.latest_shared;
+      ch.active = 1;
       ch.update_follows = 0;
       if (first)
         ch.discarding = 0;
+      share_datapath(ch, now);
       return 1;
+    endfunction
+
+    function bit partition_alone(dsb_channel ch);
+      for (int c = 4 * (ch.number / 4); c < 4 * (ch.number / 4) + 4; c++)
+        if (c != ch.number && channels[c].active)
+          return 0;
+      return 1;
+    endfunction
+
+    // the chip just taken may go ahead of any chip of another channel that is still waiting
+    function void share_datapath(dsb_channel ch, realtime now);
+      for (int c = 4 * (ch.number / 4); c < 4 * (ch.number / 4) + 4; c++) begin
+        dsb_channel other;
+        other = channels[c];
+        if (c == ch.number)
+          continue;
+        foreach (other.queued[i]) begin
+          if (other.queued[i].alone && other.queued[i].latest > now) begin
+            other.queued[i].alone = 0;
+            other.queued[i].latest = other.queued[i].latest_shared;
+          end
+        end
+        other.last_latest = other.last_shared;
+      end
     endfunction
 
     function longint delayed_chip_re(dsb_channel ch, int n);
