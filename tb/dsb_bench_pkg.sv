@@ -109,6 +109,8 @@ package dsb_bench_pkg;
     int plan_stop_chip [CHANNELS];
     int plan_first_gap [CHANNELS][int];
     int plan_last_gap [CHANNELS][int];
+    // keyed by 256 times the ordinal plus the chip
+    int plan_chip_gap [CHANNELS][int];
     int plan_frame_len [CHANNELS];
     int plan_hop_step [CHANNELS];
     int plan_ctrl [CHANNELS];
@@ -411,6 +413,7 @@ package dsb_bench_pkg;
         plan_stop_chip[c] = 0;
         plan_first_gap[c].delete();
         plan_last_gap[c].delete();
+        plan_chip_gap[c].delete();
         plan_frame_len[c] = 2;
         plan_hop_step[c] = 1;
         plan_ctrl[c] = 1;
@@ -983,7 +986,8 @@ package dsb_bench_pkg;
 
     // chips
 
-    task automatic push_interval(int channel, int chips, int first_gap, int last_gap);
+    task automatic push_interval(int channel, int ordinal, int chips, int first_gap, int last_gap);
+      int gap;
       longint clean_re;
       longint clean_im;
       longint x_re;
@@ -1029,7 +1033,14 @@ package dsb_bench_pkg;
         end
         x_re = saturate(x_re, 12);
         x_im = saturate(x_im, 12);
-        chip_queue[channel].push_back({8'((n == 0) ? first_gap : (n == chips - 1) ? last_gap : 0), (n == 0), 12'(x_re), 12'(x_im)});
+        gap = 0;
+        if (n == 0)
+          gap = first_gap;
+        else if (plan_chip_gap[channel].exists(256 * ordinal + n))
+          gap = plan_chip_gap[channel][256 * ordinal + n];
+        else if (n == chips - 1)
+          gap = last_gap;
+        chip_queue[channel].push_back({8'(gap), (n == 0), 12'(x_re), 12'(x_im)});
       end
     endtask
 
@@ -1069,7 +1080,7 @@ package dsb_bench_pkg;
           chips = plan_stop_chip[channel];
           stop = 1;
         end
-        push_interval(channel, chips, plan_first_gap[channel].exists(ordinal) ? plan_first_gap[channel][ordinal] : 0,
+        push_interval(channel, ordinal, chips, plan_first_gap[channel].exists(ordinal) ? plan_first_gap[channel][ordinal] : 0,
                       plan_last_gap[channel].exists(ordinal) ? plan_last_gap[channel][ordinal] : 0);
         started_frame[channel] = air_frame[channel];
         pushed[channel]++;
@@ -2030,7 +2041,11 @@ package dsb_bench_pkg;
     // before it. Two one-chip intervals and the fe_first of a third then follow it one clk_fe cycle apart, while
     // that interval's update keeps the first of them waiting, so the third fe_first finds two intervals in the
     // equalizer.
+    // Channel 5 is alone in partition 1, so its chips wait for nothing but its own. Its second interval runs on
+    // for three chips past the 128th, which wait behind the update, and the next fe_first finds the queue full
+    // while an ALIGN load written during that interval is pending.
     task automatic test_drops();
+      bit [31:0] realigned;
       deadline = 1.0e6;
       for (int c = 0; c < 4; c++) begin
         plan_active[c] = 1;
@@ -2057,16 +2072,68 @@ package dsb_bench_pkg;
       plan_short[1][2] = 1;
       for (int ordinal = 1; ordinal <= 3; ordinal++)
         plan_first_gap[1][ordinal] = 1;
+
+      // channel 5
+      plan_active[5] = 1;
+      plan_configured[5] = 1;
+      plan_intervals[5] = 5;
+      plan_frame_len[5] = 6;
+      air_frame[5] = 20;
+      air_hop[5] = rng.range(0, CODES - 1);
+      plan_hop_step[5] = rng.range(1, CODES - 1);
+      plan_start_ns[5] = fe_period * 7.0;
+      plan_ctrl[5] = 3;
+      plan_eq_amp[5] = 16 * plan_amp[5];
+      plan_eq_step[5] = 30;
+      plan_noise[5] = 16;
+      plan_echo_re[5] = -120;
+      plan_echo_im[5] = 70;
+      plan_taps[5][1] = 32'hF4000A00;
+      plan_short[5][1] = CODES + 3;
+      plan_chip_gap[5][256 + CODES] = 1;
+      plan_chip_gap[5][256 + CODES + 1] = 1;
+      plan_chip_gap[5][256 + CODES + 2] = 5;
+      plan_first_gap[5][2] = 1;
+      // the first chip of the dropped interval comes late, so that its drop cannot fall in the cycle in which the
+      // writer drops the last chip past the 128th, where the two would count as one
+      plan_chip_gap[5][512 + 1] = 40;
+
       grant_mode = "whole";
       grant_early = 1;
       start_traffic();
+
+      // realign channel 5 while its second interval is on the air: a new hop offset, and one interval index skipped
+      while (pushed[5] < 2 || chips_accepted[5] < CODES + 4)
+        wait_core(16);
+      air_hop[5] = (air_hop[5] + 37) % CODES;
+      air_index[5]++;
+      realigned = align_value(5);
+      align_channel(5);
+      issue_read_expect(channel_address(5, REG_ALIGN), 32'hC0000000, 32'hC0000000, "ALIGN of channel 5 with its realignment pending");
+      wait_reads();
+      if (pushed[5] > 2)
+        model.error("the realignment of channel 5 was read back after its next interval had been sent");
+
+      // the dropped fe_first has taken the load
+      while (model.channels[5].input_drops == 0)
+        wait_core(16);
+      issue_read_expect(channel_address(5, REG_ALIGN), {2'b10, 7'd0, realigned[30:24], realigned[15:0]}, 32'hFFFFFFFF,
+                        "ALIGN of channel 5 after its dropped fe_first");
+      wait_reads();
+      if (!model.channels[5].discarding)
+        model.error("ALIGN of channel 5 was read back after the fe_first that follows the dropped one");
+
       finish_traffic(4000);
       if (model.channels[1].input_drops != CODES)
         model.error($sformatf("the model dropped %0d chips of channel 1 at the equalizer input, where the sequence aims at %0d",
                               model.channels[1].input_drops, CODES));
+      if (model.channels[5].input_drops != CODES || model.channels[5].late_drops != 3)
+        model.error($sformatf("the model dropped %0d chips of channel 5 at the equalizer input and %0d past the 128th, where the sequence aims at %0d and 3",
+                              model.channels[5].input_drops, model.channels[5].late_drops, CODES));
       check_counters();
       for (int c = 0; c < 4; c++)
         check_taps(c);
+      check_taps(5);
     endtask
 
     task automatic stop_grants();
