@@ -36,12 +36,19 @@ chip before it, and 10 cycles later still behind an update. It leaves no
 later than 49 cycles after its arrival within the front-end rules (the wait
 of 45 that the interface derives, section Front-end streams), and otherwise
 no later than 44 cycles after the later of its arrival and the chip before
-it. Arrivals may be up to 2 cycles late. A chip is dropped only where the
-input is full under every timing within these bounds, and the model reports
-any chip whose fate the bounds leave open, so a run reaches the rule only
-where the specification decides it. A dropped ``fe_first`` moves the
-interval and hop offset on and takes a pending load, does not cut the
-interval before it, and leaves the delay line as it was.
+it. While no other channel of the partition has taken a chip since the core
+reset, the datapath serves the channel alone, and a chip leaves no later than
+4 cycles after the later of its arrival and the chip before it, or 10 cycles
+more behind an update. The first chip that another channel takes puts every
+chip that may still wait back on the shared bounds. Arrivals may be up to 2
+cycles late. A chip is dropped only where the input is full under every
+timing within these bounds, and the model reports any chip whose fate the
+bounds leave open, so a run reaches the rule only where the specification
+decides it. A dropped ``fe_first`` moves the interval and hop offset on and
+takes a pending load, does not cut the interval before it, and leaves the
+delay line as it was. Chips that follow the 128th of an interval before the
+next ``fe_first`` are filtered and counted in ``DROPS`` (interface, section
+Front-end streams).
 
 ``make precision`` holds the model's equalizer and adaptation to a separate
 copy of the specification's arithmetic in the word-width study program
@@ -107,10 +114,23 @@ drops one more chip bit from the correlation and must differ.
        ``SKIPS`` must count the two one-chip intervals and not the dropped
        one, ``ALIGN`` must have moved past it, and the two intervals after
        it must give every word exactly, through an echo and a second tap,
-       with exact taps at the end. A dropped ``fe_first`` that takes a
-       pending ``ALIGN`` load, a drop of a chip without ``fe_first`` and
-       the absence of the dropped interval's marker (no port shows a marker
-       unless it ends a frame) are not checked
+       with exact taps at the end. Channel 5 is alone in partition 1, so
+       its chips wait only for its own. Its second interval has 131 chips,
+       and the three after the 128th follow it 1, 1 and 5 ``clk_fe``
+       cycles apart and wait behind the update. While that interval is
+       sent, an ``ALIGN`` load with a new hop offset is written, one
+       interval index past the one that would follow, and must read back
+       pending. The next ``fe_first`` comes one cycle after the last of
+       those chips, finds the queue full and is dropped with its interval.
+       It must take the load, so ``ALIGN`` must read back aligned with the
+       loaded numbering and no load pending before the next ``fe_first``,
+       and the two intervals after it must give every word exactly under
+       the new hop offset and interval, filtered with the chips taken
+       before the load. ``DROPS`` of channel 5 must read 131, ``SKIPS`` 0
+       and ``INTERVALS`` 4, and its taps must be exact at the end. A drop
+       of a chip without ``fe_first`` and the absence of the dropped
+       interval's marker (no port shows a marker unless it ends a frame)
+       are not checked
    * - ``resets``
      - each reset alone in mid-traffic, then an access in the first cycle
        after it ends
@@ -148,6 +168,15 @@ sequence, to show that the model reports a chip whose fate is left open.
    * - ``bench.drops.open_fate``
      - channel 1's late chip comes at the usual chip period
      - a chip whose drop ``is left to timing``
+   * - ``bench.drops.drop_ignores_load``
+     - an ``fe_first`` dropped at the equalizer input leaves a pending
+       ``ALIGN`` load to the next ``fe_first`` that is taken
+     - ``ALIGN of channel 5 after its dropped fe_first``
+   * - ``bench.drops.clear_after_drop``
+     - the ``fe_first`` taken after a dropped one that took a load clears
+       the delay line
+     - a word of interval 4 of channel 5, the first interval after the
+       drop
    * - ``bench.overrun.spare_entry``
      - the first spare entry of channel 3 never takes a marker
      - ``HOLD_TIMEOUTS once the spare markers have left``
