@@ -263,9 +263,13 @@ review yet.
        ``ALIGN`` has moved past it, and the next two intervals and the taps
        are exact through a second tap. Its cases
        ``bench.drops.keep_after_drop`` and ``bench.drops.drop_uncounted``
-       fail. Not covered: a dropped ``fe_first`` that takes a pending load,
-       with the delay line that it leaves uncleared, and the absence of its
-       marker. The closure build's layout carries the fix.
+       fail. Channel 5 of the same run drops an ``fe_first`` at a full
+       queue while an ``ALIGN`` load is pending, and holds the load, the
+       numbering after it and the delay line that it leaves uncleared to
+       the model. Its cases ``bench.drops.drop_ignores_load`` and
+       ``bench.drops.clear_after_drop`` fail. Not covered: the absence of
+       the dropped interval's marker. The closure build's layout carries
+       the fix.
    * - E6
      - The new overflow rule stands only in the specification, and nothing
        states that traffic within the interface never fills the equalizer
