@@ -8,10 +8,10 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*}
 # the core holds the synthesized cells grown by the scan swap (1.148 on the present
 # netlist) at the starting utilization, beside the five macros with their halos. Its
 # width is a whole number of TopMetal1 strap pitches less the channel between partitions.
-# At 0.62 and 0.60 global routing overflowed by 300 and 150 tracks beside the lower macros
-# and the routed utilization passed 70%; twelve pitches leave the lower pair room to stagger
+# The utilization is the 62% that the requirements ask for, which with the lower pair
+# stacked at the west edge routes without overflow in eleven pitches
 set scan_area_factor 1.15
-set utilization_target 0.57
+set utilization_target 0.62
 set aspect 1.7
 set core_margins {4.8 3.78}
 set channel_max 40
@@ -29,16 +29,19 @@ set top_signal_layer Metal5
 
 # macros
 # pair 0 along the north edge with its pins facing south, pair 1 mirrored below the
-# lanes with its pins facing north, and trk by the tracker above the pin band; pair 1
-# stands against the side edges, staggered, since every vertical wire between the pins
-# and the upper half passes it. A lower macro's foot is given as a share of the core height
+# lanes with its pins facing north, and trk by the tracker above the pin band. Every
+# vertical wire between the pins and the upper half passes pair 1, so both its macros stand
+# against the west edge, one above the other, and leave the wires one corridor east of
+# them. Split to both side edges they left a corridor of 258 um and two 4.8 um slots at
+# the die edges, which overflowed global routing. A lower macro's foot is given as a
+# share of the core height
 set macro_halo 10
 set pair_gap 40
 set macros {
   cb0 {pattern *u_cb0* x {pair west} y north orientation R0}
   cb1 {pattern *u_cb1* x {pair east} y north orientation R0}
   cb2 {pattern *u_cb2* x west y {share 0.5856} orientation MX}
-  cb3 {pattern *u_cb3* x east y {share 0.4288} orientation MX}
+  cb3 {pattern *u_cb3* x west y {share 0.4288} orientation MX}
   trk {pattern *u_trk* x {under cb1} y {above 56.7} orientation MX}
 }
 set macro_orientations {R0 MX}
@@ -66,10 +69,9 @@ set pin_groups {
 set rail_width 0.44
 set rail_via_columns 1
 set metal5_straps {width 1.8 spacing 17.1 pitch 37.8 offset 9.45}
-# over the memories alone the straps left 4 tracks of overflow in place of 21, but the clock
-# tree built on that placement spread by 0.19 ns and tapped cb0 only 0.27 ns ahead, so they
-# stay across the rows until the tree is set up for it
-set metal5_straps_over core
+# the straps join nothing but the memories' pins to the TopMetal1 straps, so they lie over
+# the memories alone and leave Metal5 to the wires
+set metal5_straps_over memories
 set topmetal1_straps {width 4.0 spacing 43.52 pitch 95.04 offset 20.0}
 set supply_pin_layer TopMetal1
 set memory_supply_layer Metal4
@@ -114,9 +116,11 @@ set cts_useful_skew 0
 set macro_clock_pin A_CLK
 set macro_clock_lead 0.5
 set macro_clock_radius 150
-set macro_clock_reach 600
+set macro_clock_reach 1200
 set macro_clock_tries 8
-set macro_clock_buffer sg13g2_buf_4
+# each tap is tried with both buffers, since at a reach of 600 um and with one size cb0
+# was tapped only 0.38 ns ahead
+set macro_clock_buffers {sg13g2_buf_4 sg13g2_buf_8}
 
 # setup reads about 0.6 ns worse on global routes than on the placement, and the macros'
 # inputs need hold margin beyond the library's own
