@@ -57,6 +57,9 @@ set skew_options [list -max_skew $cts_max_skew]
 if {[info exists cts_useful_skew]} {
   lappend skew_options -useful_skew $cts_useful_skew
 }
+if {[info exists cts_apply_ndr]} {
+  lappend skew_options -apply_ndr $cts_apply_ndr
+}
 clock_tree_synthesis {*}$skew_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -121,7 +124,10 @@ proc mean_arrival {pins scene} {
 # phase and with a free load, that brings the pin closest to its aim at the slow corner.
 # The buffer stands beside the net's driver and takes the long wire to the macro, which
 # on the tree net itself slowed every register below it by up to 0.1 ns
-set tap_master [[ord::get_db] findMaster $macro_clock_buffer]
+# a tap is tried with each of the buffers listed, since the wire from the tree net to the
+# macro can be long and a stronger buffer brings the pin earlier
+set tap_masters [lmap master $macro_clock_buffers {[ord::get_db] findMaster $master}]
+set tap_master [lindex $tap_masters 0]
 set tap_index 0
 foreach entry $macro_clocks {
   lassign $entry iterm root
@@ -174,30 +180,34 @@ foreach entry $macro_clocks {
       lassign [$driver_inst getLocation] dx dy
       $buffer setLocation $dx $dy
       [$buffer findITerm A] connect $net
-      estimate_parasitics -placement
-      set arrival [clock_arrival [get_pins $name] slow]
-      set miss [expr {abs($arrival - $aim)}]
-      puts [format "%s tried on %s: %.3f ns from its aim" $name $net_name $miss]
-      if {!$round} {
-        foreach term [$driver_inst getITerms] {
-          if {[$term getIoType] eq "OUTPUT"} {
-            set driver_pin [get_pins [$driver_inst getName]/[[$term getMTerm] getName]]
+      foreach master [expr {$round ? $tap_masters : [list $tap_master]}] {
+        $buffer swapMaster $master
+        estimate_parasitics -placement
+        set arrival [clock_arrival [get_pins $name] slow]
+        set miss [expr {abs($arrival - $aim)}]
+        puts [format "%s tried on %s with %s: %.3f ns from its aim" $name $net_name [$master getName] $miss]
+        if {!$round} {
+          foreach term [$driver_inst getITerms] {
+            if {[$term getIoType] eq "OUTPUT"} {
+              set driver_pin [get_pins [$driver_inst getName]/[[$term getMTerm] getName]]
+            }
           }
+          set stage [expr {$arrival - [clock_arrival $driver_pin slow]}]
         }
-        set stage [expr {$arrival - [clock_arrival $driver_pin slow]}]
-      }
-      if {![llength $best] || $miss < [lindex $best 0]} {
-        set best [list $miss $net $driver_inst]
+        if {![llength $best] || $miss < [lindex $best 0]} {
+          set best [list $miss $net $driver_inst $master]
+        }
       }
       [$buffer findITerm A] disconnect
     }
   }
-  lassign $best miss net driver_inst
+  lassign $best miss net driver_inst master
   lassign [$driver_inst getLocation] dx dy
   $buffer setLocation $dx $dy
+  $buffer swapMaster $master
   [$buffer findITerm A] connect $net
-  puts [format "%s on %s through %s, stage %.3f ns, %d registers within %d um" $name [$net getName] \
-    [$buffer getName] $stage [llength $neighbours] $macro_clock_radius]
+  puts [format "%s on %s through %s (%s), stage %.3f ns, %d registers within %d um" $name [$net getName] \
+    [$buffer getName] [$master getName] $stage [llength $neighbours] $macro_clock_radius]
 }
 estimate_parasitics -placement
 

@@ -122,6 +122,104 @@ if {[info exists partition_master]} {
   }
 }
 
+# across the strip each rail joins only every few straps of its net, staggered from strap
+# to strap, since a stack at every rail took three of the 26 tracks of each gcell edge at
+# a strap column, where the east-west buses to the partitions' pins overflowed. The straps
+# in the channels and beyond the outer partitions keep all their stacks, since they reach
+# the grid only through the rails, and every rail keeps at least one stack
+if {[info exists strip_rail_stride] && [info exists partition_master]} {
+  set halo [ord::microns_to_dbu $macro_halo]
+  set parts {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition_master} {
+      set box [$inst getBBox]
+      lappend parts [list [$box xMin] [$box xMax] [$box yMin]]
+    }
+  }
+  set parts [lsort -integer -index 0 $parts]
+  set strip_top [expr {[tcl::mathfunc::min {*}[lmap part $parts {lindex $part 2}]] - $halo}]
+  set open {}
+  for {set index 1} {$index < [llength $parts]} {incr index} {
+    lappend open [list [lindex $parts [expr {$index - 1}] 1] [lindex $parts $index 0]]
+  }
+  lappend open [list -1 [lindex $parts 0 0]] [list [lindex $parts end 1] [[$block getDieArea] xMax]]
+  set removed 0
+  set kept 0
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    set stacks [dict create]
+    set patches [dict create]
+    set rails {}
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        if {![$box isVia]} {
+          if {[$box yMax] >= $strip_top} {
+            continue
+          }
+          if {[[$box getTechLayer] getName] eq "Metal1"} {
+            lappend rails [list [$box xMin] [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]]
+          } elseif {[$box getWireShapeType] eq "DRCFILL"} {
+            # the patches that pdngen adds to a stack's landings for their minimum area
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            dict lappend patches [list $x $y] $box
+          }
+          continue
+        }
+        set via [$box getBlockVia]
+        if {$via eq "NULL" || ![string match *_440_* [$via getName]] || [$box yMax] >= $strip_top} {
+          continue
+        }
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        dict lappend stacks [list $x $y] $box
+      }
+    }
+    set columns [lsort -integer -unique [lmap key [dict keys $stacks] {lindex $key 0}]]
+    set rows [lsort -integer -unique [lmap key [dict keys $stacks] {lindex $key 1}]]
+    set keep [dict create]
+    foreach key [dict keys $stacks] {
+      lassign $key x y
+      set free 0
+      foreach span $open {
+        if {$x > [lindex $span 0] && $x < [lindex $span 1]} {
+          set free 1
+        }
+      }
+      set column [lsearch -exact -integer $columns $x]
+      set row [lsearch -exact -integer $rows $y]
+      dict set keep $key [expr {$free || ($column + $row) % $strip_rail_stride == 0}]
+    }
+    foreach rail $rails {
+      lassign $rail x1 x2 y
+      set on {}
+      foreach key [dict keys $stacks] {
+        lassign $key x sy
+        if {$sy == $y && $x >= $x1 && $x <= $x2} {
+          lappend on $key
+        }
+      }
+      if {[llength $on] && ![llength [lmap key $on {expr {[dict get $keep $key] ? 1 : [continue]}}]]} {
+        dict set keep [lindex [lsort -integer -index 0 $on] [expr {[llength $on] / 2}]] 1
+      }
+    }
+    dict for {key boxes} $stacks {
+      if {[dict get $keep $key]} {
+        incr kept
+        continue
+      }
+      if {[dict exists $patches $key]} {
+        lappend boxes {*}[dict get $patches $key]
+      }
+      foreach box $boxes {
+        odb::dbSBox_destroy $box
+      }
+      incr removed
+    }
+  }
+  puts "strip rail stacks: $kept kept, $removed removed"
+}
+
 foreach net {VDD VSS} {
   if {![check_power_grid -net $net]} {
     error "power grid: $net is cut apart"

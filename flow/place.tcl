@@ -78,7 +78,23 @@ foreach bterm [$block getBTerms] {
 }
 puts "port buffers: $added added beside those of buffer_ports"
 
-global_placement -density $place_density -timing_driven -routability_driven
+if {[info exists place_padding]} {
+  dict with place_padding {
+    set names [lmap inst [$block getInsts] {$inst getName}]
+    set padded {}
+    foreach pattern $patterns {
+      lappend padded {*}[lsearch -all -inline -glob $names $pattern]
+    }
+    set_placement_padding -instances [get_cells $padded] -left $sites -right $sites
+    puts "placement padding of $sites sites on [llength $padded] cells of $patterns"
+  }
+}
+
+set routability_options {}
+if {[info exists place_routability_target]} {
+  lappend routability_options -routability_target_rc_metric $place_routability_target
+}
+global_placement -density $place_density -timing_driven -routability_driven {*}$routability_options
 detailed_placement
 check_placement
 

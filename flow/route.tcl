@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_route_capacity
-global_route
+read_guides $out/groute.guide
 
 # fillers go in before the wires, so that the router sees them
 filler_placement $filler_cells

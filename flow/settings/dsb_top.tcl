@@ -12,7 +12,9 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*}
 set scan_area_factor 1.15
 set core_margins {4.8 3.78}
 set channel_max 40
-set strip_band 67
+# the band above the memory row is 90 um, since at 67 um the buses from part0's and part1's
+# pins to the reassembler and the code table filled its upper gcells and overflowed
+set strip_band 90
 set die_aspect_range {1.8 2.2}
 set tracks {
   Metal1    {0.0 0.48 0.0 0.42}
@@ -87,6 +89,10 @@ set pin_groups {
 # and their offset is taken from the partitions' own straps in the power grid stage
 set rail_width 0.44
 set rail_via_columns 1
+# across the strip a rail joins every fourth strap of its net, staggered from strap to
+# strap, since a stack at every rail took 3 of the 26 tracks of a gcell edge at each strap
+# column, where the buses to the partitions' pins overflowed
+set strip_rail_stride 4
 set metal5_straps {width 1.8 spacing 17.1 pitch 37.8 offset 9.45}
 # across the strip the straps joined nothing but the two memories, and took Metal5 from
 # the strip's east-west buses
@@ -124,6 +130,13 @@ set port_buffer_cell sg13g2_buf_2
 # the strip is a third full, and at a density of 0.70 the code table, parser and mac link
 # packed beside the macros left 37 tracks of overflow there
 set place_density 0.50
+# the placer swells cells where its routes pass 90% of the capacity, in place of 100%, to
+# leave room for the tree and the repairs that come after it: at 100% the code table's
+# 32 gated lists packed beside part1's result pins overflowed by 10 tracks
+set place_routability_target 0.9
+# the code table's lists and the reassembler's cursors keep two free sites at each side,
+# since packed among part1's result buses they left one gcell edge over at a strap column
+set place_padding {patterns {u_code_table.* u_reassembler.g_cursor*} sites 2}
 
 # regions of the strip by area: front-end slices behind their pins in the west, the
 # memories with the reassembler's inputs and the configuration master at the centre, the
@@ -149,12 +162,15 @@ set cts_cluster_diameter 100
 # tree built to 0.15 ns and the registers' spread must stay within 0.15
 set cts_max_skew 0.10
 set cts_useful_skew 0
+# the double-spaced rule on the root nets alone, since the code table's 32 small gated trees
+# took two tracks a net among its lists, where global routing overflowed
+set cts_apply_ndr root_only
 set macro_clock_pin A_CLK
 set macro_clock_lead 0.5
 set macro_clock_radius 150
 set macro_clock_reach 1200
 set macro_clock_tries 8
-set macro_clock_buffer sg13g2_buf_4
+set macro_clock_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set setup_margin 0.3
 set hold_margin 0.1
 
