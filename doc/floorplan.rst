@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The die is a rectangle of 4,541.28 x 2,124.36 um (9.65 mm2, 2.14:1), with the
+The die is a rectangle of 4,161.12 x 2,199.96 um (9.15 mm2, 1.89:1), with the
 long edge to the south. The four partitions stand in one row, ``u_part3`` to
 ``u_part0`` from west to east, above a strip of top logic along the south
 edge. The floorplan stage derives the outline from the synthesized netlist
@@ -23,7 +23,7 @@ The partition's core area is
 
 where S is the cell area of the synthesized netlist, f the scan swap factor
 (``scan_area_factor``, 1.15) and u the starting utilization
-(``utilization_target``, 0.57). The width W is a whole number n of TopMetal1
+(``utilization_target``, 0.62). The width W is a whole number n of TopMetal1
 strap pitches (95.04 um) less the channel c between partitions, the largest
 multiple of the site within 40 um (39.84 um). n is sqrt(A / a) + c over the
 pitch, rounded, with the aspect a (``aspect``, height over width) at 1.7, and
@@ -38,7 +38,7 @@ plus twice 9.6 um wide. The strip under the partitions is the higher of two
 heights, rounded up to rows: the top's cell area with scan at the placement
 density of 0.5, plus ``cs0`` and ``cs1`` with halos, over the core width; or
 the memory row (one row of margin, a halo rounded up to rows, the macro and
-its halo) with a 67 um band above it (``strip_band``) that ``u_part0``'s
+its halo) with a 90 um band above it (``strip_band``) that ``u_part0``'s
 buses pass through. The die is the strip, the partition and a halo rounded up
 to rows high, and the floorplan stops if it is outside 1.8:1 to 2.2:1.
 
@@ -50,22 +50,23 @@ to rows high, and the floorplan stops if it is outside 1.8:1 to 2.2:1.
    * - S
      - 755,418 um2
    * - A
-     - 1,985,487 um2 (868,731 um2 of cells with scan)
+     - 1,862,576 um2 (868,731 um2 of cells with scan)
    * - partition
-     - 1,100.64 x 1,829.52 um, 12 pitches, 482 rows
+     - 1,005.6 x 1,878.66 um, 11 pitches, 495 rows
    * - channel
      - 39.84 um
    * - strip
-     - 283.5 um (171.1 by area, 283.46 by the memory row)
+     - 309.96 um (185.46 by area, 306.46 by the memory row)
    * - die
-     - 4,541.28 x 2,124.36 um, 9.65 mm2, 2.14:1
+     - 4,161.12 x 2,199.96 um, 9.15 mm2, 1.89:1
 
-The plan asked for 62% at the first placement. At 62% and 60% the partition
-left hundreds of tracks of global-route overflow beside the lower macros, a
-setup miss at global route and a routed utilization over 70% (see the runs'
-record Derived floorplan), so the target is 57%. An aspect of 1.7 gives
-twelve strap pitches, the width at which the staggered lower pair leaves the
-wires from the pins room to pass.
+The partitions start at the 62% that the requirements ask for. With the
+lower pair split to the side edges, 62% and 60% left hundreds of tracks of
+global-route overflow beside the lower macros (see the runs' record Derived
+floorplan), and the release 1.0 outline was derived at 57%. With the lower
+pair stacked at the west edge, 62% routes without overflow and reaches 69.5%
+as routed, within the 70% bound. An aspect of 1.7 gives eleven strap
+pitches.
 
 .. list-table::
    :header-rows: 1
@@ -74,20 +75,20 @@ wires from the pins room to pass.
      - size
      - content
    * - die
-     - 4,541.28 x 2,124.36 um
+     - 4,161.12 x 2,199.96 um
      - four partitions, the strip
    * - partition
-     - 1,100.64 x 1,829.52 um (2.014 mm2)
+     - 1,005.6 x 1,878.66 um (1.889 mm2)
      - five macros, lanes, equalizer, tracker, crossings
    * - channel between partitions
      - 39.84 um
      - plain, no cells
    * - strip
-     - 4,541.28 x 283.5 um below the partitions
+     - 4,161.12 x 309.96 um below the partitions
      - top logic, ``cs0`` and ``cs1``
 
-The width of 1,100.64 um makes the partitions repeat every 1,140.48 um,
-twelve pitches of the TopMetal1 straps, so the top's straps land on the
+The width of 1,005.6 um makes the partitions repeat every 1,045.44 um,
+eleven pitches of the TopMetal1 straps, so the top's straps land on the
 partitions' supply pins, and leaves channels of 39.84 um, within the 40 um
 that the requirements allow.
 
@@ -100,8 +101,8 @@ of today's die, 9.36 um at the east and west edges and 11.34 um between the
 partitions and the strip, and channels of 39.84 um. A partition can then be
 (3,741.7 - 2 x 9.36 - 3 x 39.84) / 4 = 900.9 um wide, which still takes a
 chip-buffer pair side by side (893.3 um). The strip keeps its height of
-283.5 um, which ``cs0`` and ``cs1`` with their halos need, so a partition is
-1,870.8 - 283.5 - 11.34 = 1,576.0 um tall.
+309.96 um, which ``cs0`` and ``cs1`` with their halos and the band above them
+need, so a partition is 1,870.8 - 309.96 - 11.34 = 1,549.5 um tall.
 
 .. list-table::
    :header-rows: 1
@@ -112,18 +113,18 @@ chip-buffer pair side by side (893.3 um). The strip keeps its height of
      - placeable
      - cells at 62%, with scan
    * - partition
-     - 900.9 x 1,576.0 um (1.420 mm2)
+     - 900.9 x 1,549.5 um (1.396 mm2)
      - 5 x 0.0923 = 0.461 mm2
-     - 0.958 mm2
-     - 0.594 mm2
+     - 0.935 mm2
+     - 0.580 mm2
    * - top strip
-     - 3,741.7 x 283.5 um (1.061 mm2)
+     - 3,741.7 x 309.96 um (1.160 mm2)
      - 2 x 0.0923 = 0.185 mm2
-     - 0.876 mm2
-     - 0.543 mm2
+     - 0.975 mm2
+     - 0.604 mm2
 
-The budget is therefore about 0.59 mm2 of cells with scan a partition at the
-first placement, and 0.54 mm2 at the top. Repair and the clock tree add some
+The budget is therefore about 0.58 mm2 of cells with scan a partition at the
+first placement, and 0.60 mm2 at the top. Repair and the clock tree add some
 5% between synthesis and the routed database.
 
 The top, at 0.278 mm2 with scan, is within its share. The partition held
@@ -141,17 +142,19 @@ Partition
 
 The pair ``cb0``, ``cb1`` lies along the north edge in R0 with its pins
 facing south. The pair ``cb2``, ``cb3`` is mirrored (MX), so that its pins
-face north, and is split: ``cb2`` stands against the west edge and ``cb3``
-against the east edge, 287 um lower. The macros block Metal1 to Metal4, so
-every vertical wire between the pins on the south edge and the upper half of
-the partition passes the lower pair. Side by side at the centre, with a 40 um
-gap, they left 3,324 tracks of overflow at global route; split and staggered,
-each leaves a 673 um wide column of free vertical tracks beside it (see the
-runs' records). The lanes, the code-hop ring and the distribution registers
-lie between the two pairs, so the read path stays on one side of every
-macro. The equalizer, the front-end crossing, the configuration registers
-and the tracker with ``trk`` lie south of the lower pair, beside the
-partition's pins on its south edge.
+face north, and both macros stand against the west edge, ``cb3`` 291 um
+below ``cb2``. The macros block Metal1 to Metal4, so every vertical wire
+between the pins on the south edge and the upper half of the partition
+passes the lower pair. Side by side at the centre, with a 40 um gap, they
+left 3,324 tracks of overflow at global route. Split to the side edges and
+staggered, they left a corridor of 258 um and a 4.8 um slot at each die edge,
+and global routing overflowed by 21 tracks at ``cb3``'s corners and in the
+slot beside it. Stacked at the west edge, they leave one corridor of 569 um
+east of them, and global routing ends without overflow (see the runs' record
+Global-route overflow). The lanes, the code-hop ring and the distribution
+registers lie between the two pairs. The equalizer, the front-end crossing,
+the configuration registers and the tracker with ``trk`` lie south of the
+lower pair, beside the partition's pins on its south edge.
 
 Each macro is placed by a rule relative to the core, and its origin is
 snapped to the sites and rows:
@@ -165,19 +168,19 @@ snapped to the sites and rows:
      - orientation
    * - ``cb0``, ``cb1``
      - centred pair, 40.32 um apart, a halo below the core's north edge
-     - 113.28 and 570.24, 1,621.62
+     - 65.76 and 522.72, 1,670.76
      - R0
    * - ``cb2``
      - against the west core edge, foot at 0.5856 of the core height
-     - 4.8, 1,069.74
+     - 4.8, 1,096.2
      - MX
    * - ``cb3``
-     - against the east core edge, foot at 0.4288 of the core height
-     - 679.2, 782.46
+     - against the west core edge, foot at 0.4288 of the core height
+     - 4.8, 805.14
      - MX
    * - ``trk``
      - under ``cb1``, 56.7 um above the core's foot
-     - 570.24, 60.48
+     - 522.72, 60.48
      - MX
 
 Top strip
@@ -194,21 +197,27 @@ pins facing north, ``cs1`` against the east core edge and ``cs0`` 19.68 um
 west of it, so their halos overlap. At the centre they split the
 reassembler from the code table, and the 640 nets that cross the centre of
 the strip overflowed the bands beside them by 9,680 tracks. At the east end
-only ``u_part0``'s buses pass them, over Metal5 and through the 67 um band
+only ``u_part0``'s buses pass them, over Metal5 and through the 90 um band
 above them. The demodulator and MAC pins therefore end west of the macros.
 The regions are given as shares of the strip's width and height. Only the
 front-end slices are fenced, because synthesis leaves most gates
 unnamed and a fence would shut them out. The placer puts the other logic by
 its connections, at a density of 0.5, since the strip is about a third full.
+The buses from the partitions' pins to the reassembler and the code table
+meet in the upper band of the strip between ``u_part2`` and ``u_part1``. To
+leave room for them, the band above the memory row is 90 um high in place of
+67, the named cells of the code table and of the reassembler's cursors keep
+two free sites at each side, and the placer swells cells where its routes
+pass 90% of the capacity.
 
 Pins
 ----
 
 All three interfaces sit on the south edge in the neighbours' order. From west
 to east it carries front-end groups 3, 2, 1 and 0, from 40 um past the west
-end to 40 um short of the centre (2,230.64 um). The demodulator's bits and
+end to 40 um short of the centre (2,040.56 um). The demodulator's bits and
 the MAC link follow, from 40 um past the centre to 73 um short of ``cs0``'s
-halo (3,600.52 um). Clocks, resets, ``test_mode`` and scan are on the west
+halo (3,220.36 um). Clocks, resets, ``test_mode`` and scan are on the west
 edge, from 20 um above the foot to 13.5 um below ``u_part3``'s halo. The
 partition's pins span its south edge less 20 um at each end. The flow writes the order it placed to ``doc/dsb_top_pins.txt`` and
 ``doc/dsb_partition_pins.txt`` (``make pin-order``).
@@ -217,14 +226,20 @@ Layers and grid
 ---------------
 
 Partition signals use Metal1 to Metal5. The partition's grid has Metal1
-rails, Metal5 horizontal straps that also cross the macros' Metal4 supply
-pins, and TopMetal1 vertical straps, which are the partition's supply pins.
-At the top the Metal5 straps lie over the two memories alone. The top's
+rails, Metal5 horizontal straps over the macros that cross their Metal4
+supply pins, and TopMetal1 vertical straps, which are the partition's supply
+pins. At both levels the Metal5 straps lie over the memories alone, since
+elsewhere they joined nothing and took Metal5 from the wires. The top's
 TopMetal1 straps lie on the partitions' straps, and top signals may use
 TopMetal1. TopMetal2 is left to the chip. Each rail joins each TopMetal1
 strap through a via stack one cut wide, since stacks as wide as the strap at
 every row took the vertical tracks of the columns where wires pass the lower
-macros. The partition's abstract closes each signal layer beyond 20 um of
+macros. Across the top's strip a rail joins only every fourth strap of its
+net, staggered from strap to strap, since a stack at every rail took 3 of the
+26 tracks of each gcell edge at a strap column where the east-west buses pass.
+The straps in the channels and beyond the outer partitions keep a stack at
+every rail, since they reach the grid only through the rails, and every rail
+segment keeps at least one stack. The partition's abstract closes each signal layer beyond 20 um of
 its edge, so the top routes only to the partition's pins.
 
 The static drop limit of 3% per rail is shared as 1.5% to the top and 1.5%

@@ -142,15 +142,155 @@ Two more trials were judged at global route on the partition and not kept:
        closed beyond 20 um (release)
      - 10 tracks on 10 gcell edges
 
-What is left
-------------
+Release 1.0 left 21 tracks in the partition and 10 at the top. The runs
+below were made on the release's RTL, each stage run alone from the
+release's databases at the same thread count, and judged at global route
+and, for the partition, by the routed layout figures.
 
-The overflow is not zero. In the partition of this release it stands as in
-the closure build, 21 tracks beside ``cb3``'s west edge and corners. With
-Metal5 left to the wires it falls to 4, at ``cb3``'s north-west corner, where
-wires from the corridor turn into the macro's pin edge, and in the 4.8 um
-margin between ``cb3`` and the die edge, whose gcells hold 13 tracks; the
-clock tree must then be set up again. At the top the tracks lie in the
-strip's strap columns, where the east-west buses cross the rails' stacks.
-Detailed routing is clean at both levels. The item stays open with these
-figures.
+Partition
+---------
+
+With the Metal5 straps over the memories alone and the taps reaching
+1,200 um, the tree came out at 0.104 ns, but ``cb0`` was tapped only
+0.384 ns ahead. Each tap is now tried with ``sg13g2_buf_4`` and ``buf_8``,
+which brought all five leads to 0.49 to 0.50 ns. Routed, that layout spread
+by 0.186 ns (1.623 to 1.809 ns). The late registers were the configuration
+fields ``eq_step_q`` and ``trk_step`` and the tracker's coefficient
+registers, all gated and all around ``cb3``'s north-west corner, where the
+corridor's wires turn into the macro's pin edge and the clock nets were led
+round the congestion. Global routing estimates of the same tree gave
+0.155 ns with the same ends, while placement estimates gave 0.098 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial (on Metal5 over the memories, two tap buffers)
+     - overflow after repair
+     - routed ``clk_core`` spread, slow
+   * - as it stands
+     - 8 tracks, 6 of them in the 4.8 um slot east of ``cb3``
+     - 0.186 ns
+   * - slot east of ``cb3`` widened to 14.4 um
+     - 9 tracks, the slot filled to 43 of 41
+     - not routed
+   * - both slots closed to Metal2 to Metal4
+     - 14 tracks, in the corridor west of ``cb3``
+     - not routed
+   * - tree built to 0.06 ns
+     - the same tree as at 0.10 ns
+     - 0.186 ns
+   * - leaf clusters within 100 um
+     - 4 tracks
+     - 0.175 ns
+   * - clock nets on Metal4 and Metal5
+     - 5 tracks
+     - 0.177 ns
+   * - both of the last two
+     - 7 tracks
+     - 0.162 ns
+   * - sharper clock edges (70 ps at the registers)
+     - 5 tracks
+     - 0.240 ns
+   * - lower pair stacked at the west edge
+     - none
+     - 0.103 ns
+
+Four more tries changed nothing or made it worse and were not kept: the
+tree builder's own evening-out of the tree (``repair_clock_tree``), which
+judged its rounds by a skew that counts the macro taps and undid them,
+copies of clock gates (no copy was made), TopMetal1 for signals (36,655
+gcell tracks, most under the straps, which overflowed themselves), and
+moving late gated branches to earlier tree nets on global-route estimates,
+which made the spread wider (1.598 to 1.796 ns).
+
+The vertical wires past the lower pair were the cause of both the overflow
+and the late branches. Split to the side edges, the pair left a corridor of
+258 um and two slots of 4.8 um at the die edges; a slot held 13 tracks a
+gcell and the router filled it, and widened or closed it moved the overflow
+into the slot or the corridor. Stacked at the west edge, ``cb3`` 291 um
+below ``cb2``, the pair leaves one corridor of 569 um. At the 57% outline
+that layout routed without overflow, with a spread of 0.103 ns, and at the
+62% that the requirements ask for, in eleven strap pitches in place of
+twelve, it also routed without overflow:
+
+::
+
+   [INFO GRT-9038] Overflow: 2 tracks on 2 gcell edges, 0 edges short of tracks.
+   (after the repair on global routes no gcell edge exceeds the adjusted capacity)
+
+Top
+---
+
+The release's report put the top's overflow in the strip's strap columns.
+A global route of the release's tree with every rail stack in the strip
+removed still overflowed by 9 tracks, at the same gcells (2,736 um, 216 um,
+108% of what detailed routing can fill), so most of it was local demand:
+the code table's 32 gated lists and the reassembler's cursors packed among
+``u_part1``'s result buses, below the partitions' pins. Removing the
+double-spaced rule from all 357 clock nets gave 6 tracks. Global routing
+with more rounds, without timing weights, and with other layer adjustments
+gave 1 to 20 tracks and was not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top trial
+     - views of the partition
+     - overflow after repair
+   * - release 1.0
+     - release 1.0
+     - 10 tracks on 10 gcell edges
+   * - double-spaced rule on the root nets alone
+     - release 1.0
+     - 9 tracks
+   * - and the placer's routability aim at 0.9
+     - release 1.0
+     - 3 tracks
+   * - the same
+     - stacked lower pair, 57%
+     - 2 tracks
+   * - and two free sites beside the code table's cells
+     - stacked lower pair, 57%
+     - 1 track
+   * - and beside the cursors' cells
+     - stacked lower pair, 57%
+     - none
+   * - the same, rebuilt
+     - that partition routed again on its own guides
+     - 3 tracks, at strap columns
+   * - and rails joining every fourth strap in the strip
+     - the same
+     - 2 tracks, at a plain column and the partitions' pin row
+   * - and a 90 um band above the memory row
+     - the same
+     - 1 track, none after a full route of the repaired netlist
+   * - all of it, the build below
+     - stacked lower pair, 62%
+     - none
+
+The runs showed that the top stood within a track or two of its capacity, so
+every fix stays in: the stacks cost 3 of the 26 tracks of each gcell edge at
+a strap column, the band adds rows where the buses meet the pins, and the
+groute stage tries a full route where the incremental update leaves
+overflow. The route stage now reads the guides that the groute stage wrote,
+in place of routing again, since that second route had left 2 tracks where
+the judged one left none.
+
+Result
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - release 1.0
+     - this build
+   * - partition
+     - 21 tracks on 19 gcell edges
+     - none
+   * - top
+     - 10 tracks on 10 gcell edges
+     - none
+
+The figures of this build are in :doc:`signoff` (build of the stacked lower
+pair). Detailed routing is clean at both levels.
