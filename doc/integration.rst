@@ -9,6 +9,13 @@ views that ``make handoff`` wrote from its databases, whose manifest names
 the same commit. Each figure names the report or script that gives it, so
 that it can be refreshed from a later run.
 
+The layout has changed since release 1.0 and its views have not been handed
+off again. The partitions start at 62% with the lower chip-buffer pair
+stacked at their west edge, so a partition is 1,005.6 x 1,878.66 um and the
+die 4,161.12 x 2,199.96 um (9.15 mm2), and the pin positions, the supply pin
+shapes and the timing models differ from the figures below. The sign-off
+figures of that layout are in the runs' record Sign-off of both levels.
+
 Views
 -----
 

@@ -257,6 +257,27 @@ the slow corner unless a column says otherwise.
      - 10 tracks over adjusted capacity
      - 0
      - 17,147 cells, 9.65 mm2 die
+   * - :doc:`overflow`, lower pair split, Metal5 over the memories, two tap
+       buffers (trial)
+     - trial on ``5ee71e9``
+     - partition
+     - GDS
+     - +0.296 ns
+     - 0
+     - +0.069 ns
+     - 8 tracks over adjusted capacity
+     - 0
+     - clock spread 0.186 ns, not kept
+   * - :doc:`overflow`, lower pair stacked at the west edge, 57% (trial)
+     - trial on ``5ee71e9``
+     - partition
+     - GDS
+     - +0.266 ns
+     - 0
+     - +0.060 ns
+     - none
+     - 0
+     - clock spread 0.103 ns, 2.014 mm2 outline
 
 The word widths of the equalizer were studied by simulation alone, outside
 the flow, in :doc:`equalizer_precision`. The open rows of the shared
