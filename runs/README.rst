@@ -278,6 +278,26 @@ the slow corner unless a column says otherwise.
      - none
      - 0
      - clock spread 0.103 ns, 2.014 mm2 outline
+   * - :doc:`signoff`, stacked lower pair
+     - ``f5aa027``
+     - partition
+     - GDS, whole sign-off
+     - +0.338 ns
+     - 0
+     - +0.098 ns
+     - none
+     - 0
+     - 56,786 cells, 1.889 mm2 outline
+   * - :doc:`signoff`, stacked lower pair
+     - ``f5aa027``
+     - top
+     - GDS, whole sign-off
+     - +0.929 ns
+     - 0
+     - +0.114 ns
+     - none
+     - 0
+     - 17,030 cells, 9.15 mm2 die
 
 The word widths of the equalizer were studied by simulation alone, outside
 the flow, in :doc:`equalizer_precision`. The open rows of the shared
@@ -287,4 +307,5 @@ without a layout, in :doc:`equalizer_review`.
 The three attempts at the 7 mm2 die are summed up in :doc:`area_attempts`,
 and the global-route overflow and the clock spread in :doc:`overflow` and
 :doc:`partition_skew`. Release 1.0 and its ``make signoff`` run are recorded
-in :doc:`release_1_0`.
+in :doc:`release_1_0`, and the whole sign-off of the layout after it in
+:doc:`signoff`.

@@ -1,6 +1,89 @@
 Sign-off of both levels
 =======================
 
+Stacked lower pair
+------------------
+
+Whole runs of the sign-off command at both levels, made by one
+``make -j3 signoff`` from a clean clone of commit ``f5aa027`` into an empty
+build folder, in both modes, without ``--record``; the figures in
+``runs/signoff.csv`` had been renewed on the same layouts before that
+commit (``--only placement,routing`` and ``size`` with ``--record``). The
+layout has the partitions' lower chip-buffer pair stacked at their west
+edge, the partitions at 62% and the top strip's routing fixes
+(:doc:`overflow`), and the testbench's ``drops`` run drops an ``fe_first``
+that takes a pending load. The clone lay beside the lock, so ``lock`` ran.
+The whole command took 42 minutes, rebuilding both levels to GDS.
+
+The partition's run ended SIGNOFF PASS, 30 checks passed. The top's run
+ended SIGNOFF OPEN, 30 checks passed and its only open item the die goal
+that ``signoff/pending`` lists:
+
+::
+
+   SIGNOFF PASS dsb_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF OPEN dsb_top (not signed off): 30 passed; open: goals; not applicable: frozen, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - partition
+     - top
+   * - lock
+     - pass
+     - pass
+   * - design, size, structure, bench (10 runs), coverage, mutants
+     - pass; lines 98.5%, branches 97.5%; mutants 96.7% of all and 100% of
+       the control mutants
+     - pass; lines 98.0%, branches 97.1%; mutants 90.0% of all and 95.0% of
+       the control mutants
+   * - gatesim, equiv, rtl, crossings
+     - pass
+     - pass
+   * - placement, macros, grid, routing, antenna, drc, lvs
+     - pass; 0 router and 0 DRC violations; the kit's extra DRC rules were
+       not run (``extra_rules = false``) and density was not checked
+     - pass, with the same notes; the partitions and macros are black boxes
+       in the top's DRC and LVS
+   * - corners, parasitics, slack, clocks, constrained, exceptions, sdc,
+       electrical
+     - pass; setup +0.338 ns, hold +0.098 ns over both modes and three
+       corners; clock skew 0.150 ns by the command's own measure
+     - pass; setup +0.929 ns, hold +0.114 ns
+   * - power, ir
+     - pass; 37.0 mW on the ``workload`` run, 3.11 mV (0.26%) static drop
+     - pass; 163.3 mW, 13.61 mV (1.13%) static drop, against 1.5%; both
+       levels added, VDD 16.44 mV (1.37%) and VSS 16.00 mV (1.33%)
+       (``make ir-sum``)
+   * - levels
+     - not applicable
+     - pass: the partition's whole run passed
+   * - goals
+     - pass
+     - open: ``die_area_um2`` 9,154,298 against 7,000,000 (listed)
+   * - record
+     - pass
+     - pass
+
+The top's static drop rose from 4.00 mV in release 1.0 to 13.61 mV, since
+across the strip a rail now joins only every fourth strap of its net. It
+stays within the top's share of 1.5% (18 mV).
+
+The project's own checks in the same command passed: scan shift of all 20
+chains, the four-state reset state, the withdrawn macro, flat timing across
+the hierarchy in both modes at three corners (setup +0.279 ns, hold
++0.047 ns), and the layout figures (``clk_core`` register spread 0.123 ns in
+the partition and 0.096 ns at the top at the slow corner, macro leads 0.46 to
+0.55 ns, routed partition utilization 69.5%), each bad case failing as it
+must. Global routing ended without overflow at both levels, after repair
+and in the guides that detailed routing followed.
+
+The layout called for no change of the RTL, which stays frozen at commit
+``146234d``. The outline of this run is 1,005.6 x 1,878.66 um a partition
+and a die of 4,161.12 x 2,199.96 um, over the 7 mm2 of the requirements,
+which stands in ``signoff/pending`` under the top's goal.
+
 Release 1.0
 -----------
 
