@@ -31,33 +31,8 @@ repair_timing -setup -setup_margin $groute_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
-file delete -force $out/groute_congestion.rpt $out/groute_congestion_full.rpt
+file delete -force $out/groute_congestion.rpt
 global_route -end_incremental -congestion_report_file $out/groute_congestion.rpt
-
-# the incremental update routes again only the nets that the repair touched, so where it
-# leaves overflow one full route of the repaired netlist is tried, and kept if it leaves less
-proc congested_edges {file} {
-  if {![file exists $file]} {
-    return 0
-  }
-  set channel [open $file]
-  set count [regexp -all {violation type} [read $channel]]
-  close $channel
-  return $count
-}
-set left [congested_edges $out/groute_congestion.rpt]
-if {$left > 0} {
-  begin_trial
-  global_route -congestion_report_file $out/groute_congestion_full.rpt
-  set full [congested_edges $out/groute_congestion_full.rpt]
-  puts "full route after the repair: $full congested gcell edges against $left"
-  if {$full < $left} {
-    end_trial -keep
-    file rename -force $out/groute_congestion_full.rpt $out/groute_congestion.rpt
-  } else {
-    end_trial -undo
-  }
-}
 
 # the route stage takes these guides, so that detailed routing follows the routes judged here
 write_guides $out/groute.guide

@@ -270,9 +270,12 @@ gave 1 to 20 tracks and was not kept.
 
 The runs showed that the top stood within a track or two of its capacity, so
 every fix stays in: the stacks cost 3 of the 26 tracks of each gcell edge at
-a strap column, the band adds rows where the buses meet the pins, and the
-groute stage tries a full route where the incremental update leaves
-overflow. The route stage now reads the guides that the groute stage wrote,
+a strap column, and the band adds rows where the buses meet the pins. A
+full route of the repaired netlist, tried where the incremental update left
+overflow, stood in the groute stage of the signed-off commit ``f5aa027``; its
+case never arose there, and it was taken out after that run, since it rested
+on the router's own trial commands. The groute stage without it gave
+byte-identical databases and guides at both levels. The route stage now reads the guides that the groute stage wrote,
 in place of routing again, since that second route had left 2 tracks where
 the judged one left none.
 
