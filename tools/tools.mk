@@ -9,6 +9,7 @@ PNR_THREADS = $(THREADS)
 PNR_RUN = $(PNR) -no_init -no_splash -threads $(PNR_THREADS) -exit
 PNR_WIDE_THREADS = 8
 PNR_RUN_WIDE = $(PNR) -no_init -no_splash -threads $(PNR_WIDE_THREADS) -exit
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 # simulation
 SIM := poppy

@@ -1,0 +1,11 @@
+# the tree builder's own skew options: a bound on all skew, and no skew spent on purpose
+proc clock_tree_skew_options {max_skew useful_skew} {
+  list -max_skew $max_skew -useful_skew $useful_skew
+}
+
+# opens, dead ends and rings in the routed metal, counted by the router's own check
+proc check_routed_wiring {} {
+  set faults [check_wiring]
+  puts "routed wiring faults: $faults"
+  return $faults
+}
