@@ -8,9 +8,12 @@ set corner slow
 if {[info exists ::env(CORNER)]} {
   set corner $::env(CORNER)
 }
-# extraction rules of the kit, as the installed flow scripts keep them; the estimates of
-# placement and repair are taken from the same rules, so that they foretell extraction
+# extraction rules of the kit, as the installed flow scripts keep them. The estimates of
+# placement and repair take per-layer values fitted to this extraction (flow/layer_rc.tcl)
 set rc_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+
+# steps that need the layout tool's own commands
+source $::env(LAYOUT_HOOKS)
 
 # the rules are nominal only; the slow corner times max RC and the fast one min RC, each
 # with the capacitance 12% off nominal, as sign-off takes them
@@ -71,6 +74,14 @@ proc port_buffer {block bterm input output} {
   [$buffer findITerm X] connect $output
   $buffer setDoNotTouch 1
   return $buffer
+}
+
+# the timer takes the extraction through a SPEF file
+proc extract_for_timing {spef} {
+  global rc_rules
+  extract_parasitics -ext_model_file $rc_rules
+  write_spef $spef
+  read_spef $spef
 }
 
 proc save_stage {stage} {

@@ -6,7 +6,7 @@ read_corners
 read_constraints
 set block [ord::get_db_block]
 
-set_extraction_rules_file $rc_rules
+source flow/layer_rc.tcl
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 
@@ -53,14 +53,13 @@ set_cts_config -sink_clustering_size $cts_cluster_size
 if {[info exists cts_cluster_diameter]} {
   set_cts_config -sink_clustering_max_diameter $cts_cluster_diameter
 }
-set skew_options [list -max_skew $cts_max_skew]
-if {[info exists cts_useful_skew]} {
-  lappend skew_options -useful_skew $cts_useful_skew
-}
+set tree_options {}
 if {[info exists cts_apply_ndr]} {
-  lappend skew_options -apply_ndr $cts_apply_ndr
+  lappend tree_options -apply_ndr $cts_apply_ndr
 }
-clock_tree_synthesis {*}$skew_options
+
+# the skew bound is passed by the tool's hook, since OpenROAD's tree builder takes none
+clock_tree_synthesis {*}$tree_options {*}[clock_tree_skew_options $cts_max_skew $cts_useful_skew]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

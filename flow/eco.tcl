@@ -7,32 +7,127 @@ read_constraints
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
+source flow/layer_rc.tcl
+set_route_capacity
 
-extract_parasitics -for_timing -ext_model_file $rc_rules
+extract_for_timing $out/eco_0.spef
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 puts [format "routed: setup %.3f ns, hold %.3f ns" $setup_before $hold_before]
 
-# the last violations are repaired on the routed design, which is routed and extracted
-# again after each round; a design that meets the margins is left as it is
+# placement and connections of every cell, to find what a repair round changed
+proc cell_states {block} {
+  set states {}
+  foreach inst [$block getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets \
+      [$inst getPlacementStatus]]
+  }
+  return $states
+}
+
+proc changed_nets {block before} {
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set moved 1
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] master location orient nets
+      set moved [expr {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation] \
+        || $orient ne [$inst getOrient]}]
+    }
+    set index 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        if {$moved || [lindex $nets $index] ne [$net getName]} {
+          dict set changed [$net getName] $net
+        }
+      }
+      incr index
+    }
+  }
+  dict values $changed
+}
+
+# unchanged cells stay where they are while the new and resized ones are legalized
+proc hold_cells {block before} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+}
+
+proc release_cells {block before} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      $inst setPlacementStatus [lindex [dict get $before $name] 4]
+    }
+  }
+}
+
+# the last violations are repaired on the routed design in a few rounds, each of which
+# routes the changed nets again and extracts anew; a design that meets the margins is left
+# as it is
 if {![info exists eco_setup_margin]} {
   set eco_setup_margin 0
 }
-if {$setup_before < $eco_setup_margin || $hold_before < 0} {
-  repair_routed_timing -extract_args [list -ext_model_file $rc_rules] -hold_margin $eco_hold_margin \
-    -setup_margin $eco_setup_margin
+set eco_rounds 3
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  if {$setup >= $eco_setup_margin && $hold >= 0} {
+    break
+  }
+  set before [cell_states $block]
+
+  remove_fillers
+  global_route -start_incremental
+  if {$setup < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin
+  }
+  if {$hold < $eco_hold_margin} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }
+
+  hold_cells $block $before
+  detailed_placement
+  release_cells $block $before
+  filler_placement $filler_cells
+  check_placement
+  global_connect
+
+  set nets [changed_nets $block $before]
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $out/eco_drc_$round.rpt -verbose 1
+
+  extract_for_timing $out/eco_$round.spef
+  puts [format "eco round %d: %d nets routed again, setup %.3f ns, hold %.3f ns" $round \
+    [llength $nets] [worst_slack -max] [worst_slack -min]]
 }
+puts "eco rounds: [expr {$round - 1}]"
 
 check_antennas -report_file $out/final_antenna.rpt
-check_wiring
-detailed_route -check_only -output_drc $out/final_drc.rpt
+check_routed_wiring
+drt::check_drc -output_file $out/final_drc.rpt
 
 # the database is saved ahead of the last extraction, which drops the router's patches
 save_stage final
 
-extract_parasitics -ext_model_file $rc_rules
-write_spef $out/final.spef
-extract_parasitics -for_timing -ext_model_file $rc_rules
+extract_for_timing $out/final.spef
 write_sdc $out/final.sdc
 foreach scene {slow fast} {
   puts "setup at $scene"

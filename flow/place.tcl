@@ -6,7 +6,7 @@ read_libraries
 read_sdc $::env(SDC)
 set block [ord::get_db_block]
 
-set_extraction_rules_file $rc_rules
+source flow/layer_rc.tcl
 set_routing_layers -signal $signal_layers
 
 # fenced regions hold their named cells, and the placer closes them to all others

@@ -18,12 +18,12 @@ global_connect
 
 detailed_route -output_drc $out/route_drc.rpt -verbose 1
 check_antennas -report_file $out/route_antenna.rpt
-check_wiring
+check_routed_wiring
 
 # the database is saved ahead of extraction, which drops the router's patches
 save_stage route
 
-extract_parasitics -for_timing -ext_model_file $rc_rules
+extract_for_timing $out/route.spef
 foreach scene {slow fast} {
   puts "setup at $scene"
   report_check_types -scenes $scene -max_delay -digits 3

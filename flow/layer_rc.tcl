@@ -1,0 +1,13 @@
+# written by scripts/fit_layer_rc.py from the routed partition and top of commit f5aa027; not edited by hand
+# 70919 signal nets, capacitance residual 5.56 fF rms
+# resistance in kohm and capacitance in pF per micron, as the libraries' units
+set_layer_rc -layer Metal2 -resistance 4.3758e-04 -capacitance 1.4683e-04
+set_layer_rc -layer Metal3 -resistance 4.3968e-04 -capacitance 1.8879e-04
+set_layer_rc -layer Metal4 -resistance 4.3975e-04 -capacitance 1.2631e-04
+set_layer_rc -layer Metal5 -resistance 4.3632e-04 -capacitance 1.4545e-04
+set_layer_rc -via Via1 -resistance 1.9976e-02
+set_layer_rc -via Via2 -resistance 1.9976e-02
+set_layer_rc -via Via3 -resistance 1.9976e-02
+set_layer_rc -via Via4 -resistance 1.9976e-02
+set_wire_rc -signal -layers {Metal2 Metal3}
+set_wire_rc -clock -layers {Metal3 Metal4}
