@@ -112,8 +112,9 @@ unit bench or the layout run that shows the fix.
    * - R12
      - A pair with its gap and halos was wider than the planned partition.
      - minor
-     - Partitions widened. They are now 1,100.64 um wide, sized from the
-       measured area.
+     - Partitions widened and sized from the measured area (1,100.64 um wide
+       when the fault was fixed). The width has changed since with the
+       outline, and the document *Floorplan* gives the present one.
      - floorplan check of macro spacing and outline
    * - S1
      - A skipped interval or a stopped channel never delivered the last result
