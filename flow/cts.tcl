@@ -58,9 +58,13 @@ if {[info exists cts_apply_ndr]} {
   lappend tree_options -apply_ndr $cts_apply_ndr
 }
 
-# the skew bound is passed by the tool's hook, since OpenROAD's tree builder takes none
+# the tree is sized on the clock nets' own wire values, which see less coupling than the
+# signal wires on the same layers; the repairs after it take the signal values again. The
+# skew bound is passed by the tool's hook, since OpenROAD's tree builder takes none
+source flow/layer_rc_clock.tcl
 clock_tree_synthesis {*}$tree_options {*}[clock_tree_skew_options $cts_max_skew $cts_useful_skew]
 set_propagated_clock [all_clocks]
+source flow/layer_rc.tcl
 estimate_parasitics -placement
 
 # nets of the ungated tree, with their polarity and driver

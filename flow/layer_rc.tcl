@@ -1,5 +1,5 @@
-# written by scripts/fit_layer_rc.py from the routed partition and top of commit f5aa027; not edited by hand
-# 70919 signal nets, capacitance residual 5.56 fF rms
+# written by scripts/fit_layer_rc.py from the signal nets of the routed partition and top of commit f5aa027; not edited by hand
+# 70919 nets, capacitance residual 5.56 fF rms
 # resistance in kohm and capacitance in pF per micron, as the libraries' units
 set_layer_rc -layer Metal2 -resistance 4.3758e-04 -capacitance 1.4683e-04
 set_layer_rc -layer Metal3 -resistance 4.3968e-04 -capacitance 1.8879e-04

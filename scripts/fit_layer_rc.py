@@ -1,13 +1,13 @@
 #!/usr/bin/env python3
 """Fit per-layer wire resistance and capacitance to a routed layout's extraction.
 
-Usage: fit_layer_rc.py OUTPUT.tcl LABEL DEF SPEF [DEF SPEF ...]
+Usage: fit_layer_rc.py SIGNAL.tcl CLOCK.tcl LABEL DEF SPEF [DEF SPEF ...]
 
-Each signal net's routed length per layer (from the DEF) and via count are set
+Each net's routed length per layer (from the DEF) and via count are set
 against its total capacitance and resistance in the SPEF, and the per-micron
-values are found by least squares. The result is a Tcl file of set_layer_rc
-and set_wire_rc lines for the estimates of placement, clock tree and global
-routing.
+values are found by least squares, for signal and clock nets apart. The
+results are Tcl files of set_layer_rc and set_wire_rc lines for the estimates
+of placement, clock tree and global routing.
 """
 import re
 import sys
@@ -92,18 +92,7 @@ def spef_nets(path):
     return capacitance, resistance
 
 
-def main():
-    output, label = sys.argv[1:3]
-    rows = []
-    for def_path, spef_path in zip(sys.argv[3::2], sys.argv[4::2]):
-        nets = def_nets(def_path)
-        capacitance, resistance = spef_nets(spef_path)
-        for name, (clock, lengths, vias) in nets.items():
-            if clock or name not in capacitance or sum(lengths.values()) <= 0:
-                continue
-            rows.append([lengths[layer] for layer in FITTED] + [vias, capacitance[name], resistance[name]])
-    if len(rows) < 1000:
-        sys.exit(f"fit_layer_rc: only {len(rows)} routed signal nets found")
+def fit(rows, label):
     data = np.array(rows)
     lengths = data[:, :len(FITTED)]
     vias = data[:, len(FITTED):len(FITTED) + 1]
@@ -114,23 +103,45 @@ def main():
     if min(cap_fit) <= 0 or min(res_fit) <= 0:
         sys.exit(f"fit_layer_rc: a fitted value is not positive: {cap_fit} {res_fit}")
     cap_error = lengths @ cap_fit - data[:, -2]
-
     lines = [
         f"# written by scripts/fit_layer_rc.py from {label}; not edited by hand",
-        f"# {len(rows)} signal nets, capacitance residual {np.sqrt(np.mean(cap_error ** 2)) * 1000:.2f} fF rms",
+        f"# {len(rows)} nets, capacitance residual {np.sqrt(np.mean(cap_error ** 2)) * 1000:.2f} fF rms",
         "# resistance in kohm and capacitance in pF per micron, as the libraries' units",
     ]
     for index, layer in enumerate(FITTED):
         lines.append(f"set_layer_rc -layer {layer} -resistance {res_fit[index] / 1000:.4e} "
                      f"-capacitance {cap_fit[index]:.4e}")
+    return lines, res_fit[-1]
+
+
+def main():
+    signal_output, clock_output, label = sys.argv[1:4]
+    rows = {False: [], True: []}
+    for def_path, spef_path in zip(sys.argv[4::2], sys.argv[5::2]):
+        nets = def_nets(def_path)
+        capacitance, resistance = spef_nets(spef_path)
+        for name, (clock, lengths, vias) in nets.items():
+            if name not in capacitance or sum(lengths.values()) <= 0:
+                continue
+            rows[clock].append([lengths[layer] for layer in FITTED] + [vias, capacitance[name], resistance[name]])
+    if len(rows[False]) < 1000 or len(rows[True]) < 100:
+        sys.exit(f"fit_layer_rc: only {len(rows[False])} signal and {len(rows[True])} clock nets found")
+
+    lines, via_resistance = fit(rows[False], f"the signal nets of {label}")
     for layer in VIA_LAYERS:
-        lines.append(f"set_layer_rc -via {layer} -resistance {res_fit[-1] / 1000:.4e}")
+        lines.append(f"set_layer_rc -via {layer} -resistance {via_resistance / 1000:.4e}")
     lines.append(f"set_wire_rc -signal -layers {{{' '.join(SIGNAL_WIRES)}}}")
     lines.append(f"set_wire_rc -clock -layers {{{' '.join(CLOCK_WIRES)}}}")
-    with open(output, "w") as handle:
+    with open(signal_output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    for line in lines:
-        print(line)
+    print("\n".join(lines))
+
+    # clock wires keep wider spacing on the upper levels of the tree, so they see less
+    # coupling than signal wires on the same layer
+    lines, _ = fit(rows[True], f"the clock nets of {label}")
+    with open(clock_output, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
 
 
 main()
