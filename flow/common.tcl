@@ -9,7 +9,7 @@ if {[info exists ::env(CORNER)]} {
   set corner $::env(CORNER)
 }
 # extraction rules of the kit, as the installed flow scripts keep them. The estimates of
-# placement and repair take per-layer values fitted to this extraction (flow/layer_rc.tcl)
+# placement and repair take per-layer values fitted to this extraction of the level (flow/rc)
 set rc_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 
 # steps that need the layout tool's own commands

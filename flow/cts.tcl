@@ -6,7 +6,7 @@ read_corners
 read_constraints
 set block [ord::get_db_block]
 
-source flow/layer_rc.tcl
+source flow/rc/$design.tcl
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 
@@ -61,10 +61,10 @@ if {[info exists cts_apply_ndr]} {
 # the tree is sized on the clock nets' own wire values, which see less coupling than the
 # signal wires on the same layers; the repairs after it take the signal values again. The
 # skew bound is passed by the tool's hook, since OpenROAD's tree builder takes none
-source flow/layer_rc_clock.tcl
+source flow/rc/${design}_clock.tcl
 clock_tree_synthesis {*}$tree_options {*}[clock_tree_skew_options $cts_max_skew $cts_useful_skew]
 set_propagated_clock [all_clocks]
-source flow/layer_rc.tcl
+source flow/rc/$design.tcl
 estimate_parasitics -placement
 
 # nets of the ungated tree, with their polarity and driver

@@ -7,7 +7,7 @@ read_constraints
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-source flow/layer_rc.tcl
+source flow/rc/$design.tcl
 set_route_capacity
 
 extract_for_timing $out/eco_0.spef

@@ -7,7 +7,7 @@ read_constraints
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-source flow/layer_rc.tcl
+source flow/rc/$design.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # the abstract of a hardened block states no gate area on its pins, so the router's antenna

@@ -6,7 +6,7 @@ read_libraries
 read_sdc $::env(SDC)
 set block [ord::get_db_block]
 
-source flow/layer_rc.tcl
+source flow/rc/$design.tcl
 set_routing_layers -signal $signal_layers
 
 # fenced regions hold their named cells, and the placer closes them to all others

@@ -185,7 +185,7 @@ close $report
 global_connect
 
 # the enable and the long chain wires get buffers, and new cells go to legal sites
-source flow/layer_rc.tcl
+source flow/rc/$design.tcl
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 repair_design

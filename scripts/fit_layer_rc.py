@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Fit per-layer wire resistance and capacitance to a routed layout's extraction.
 
-Usage: fit_layer_rc.py SIGNAL.tcl CLOCK.tcl LABEL DEF SPEF [DEF SPEF ...]
+Usage: fit_layer_rc.py SIGNAL.tcl CLOCK.tcl LABEL DEF SPEF
 
 Each net's routed length per layer (from the DEF) and via count are set
 against its total capacitance and resistance in the SPEF, and the per-micron
@@ -117,13 +117,13 @@ def fit(rows, label):
 def main():
     signal_output, clock_output, label = sys.argv[1:4]
     rows = {False: [], True: []}
-    for def_path, spef_path in zip(sys.argv[4::2], sys.argv[5::2]):
-        nets = def_nets(def_path)
-        capacitance, resistance = spef_nets(spef_path)
-        for name, (clock, lengths, vias) in nets.items():
-            if name not in capacitance or sum(lengths.values()) <= 0:
-                continue
-            rows[clock].append([lengths[layer] for layer in FITTED] + [vias, capacitance[name], resistance[name]])
+    def_path, spef_path = sys.argv[4:6]
+    nets = def_nets(def_path)
+    capacitance, resistance = spef_nets(spef_path)
+    for name, (clock, lengths, vias) in nets.items():
+        if name not in capacitance or sum(lengths.values()) <= 0:
+            continue
+        rows[clock].append([lengths[layer] for layer in FITTED] + [vias, capacitance[name], resistance[name]])
     if len(rows[False]) < 1000 or len(rows[True]) < 100:
         sys.exit(f"fit_layer_rc: only {len(rows[False])} signal and {len(rows[True])} clock nets found")
 
