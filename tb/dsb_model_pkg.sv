@@ -350,6 +350,9 @@ package dsb_model_pkg;
     dsb_channel channels[CHANNELS];
     dsb_grant_list lists[int];
 
+    // frames whose last interval gives a marker, by channel * 256 + frame
+    bit frame_marker[int];
+
     // partition tracker settings
     int trk_step[4];
     longint trk_init_re[4];
@@ -417,6 +420,7 @@ package dsb_model_pkg;
         out_shift[p] = 8;
       end
       lists.delete();
+      frame_marker.delete();
       hold_timeout = HOLD_TIMEOUT_RESET;
       grants = 0;
       grant_errors = 0;
@@ -449,7 +453,7 @@ package dsb_model_pkg;
       for (int c = 0; c < CHANNELS; c++) begin
         dsb_channel ch = channels[c];
         if (ch.in_interval)
-          ch.cut_intervals++;
+          cut_interval(ch);
         ch.in_interval = 0;
         ch.after_last = 0;
         ch.aligned = 0;
@@ -691,7 +695,7 @@ package dsb_model_pkg;
 
       if (first) begin
         if (ch.in_interval) begin
-          ch.cut_intervals++;
+          cut_interval(ch);
           // a cut interval that began while slots were short may have had its chips dropped as well
           if (overrun_from >= 0.0 && now >= overrun_from && (overrun_to < 0.0 || now <= overrun_to))
             ch.drops_slack += ch.count;
@@ -711,7 +715,7 @@ package dsb_model_pkg;
         end
       end
       if (ch.in_interval && !ch.ctrl[0]) begin
-        ch.cut_intervals++;
+        cut_interval(ch);
         ch.in_interval = 0;
       end
       ch.equalizer.filter(x_re, x_im, y_re, y_im);
@@ -728,6 +732,13 @@ package dsb_model_pkg;
           ch.after_last = 1;
         end
       end
+    endfunction
+
+    // a cut interval is skipped and still gives its marker
+    function void cut_interval(dsb_channel ch);
+      ch.cut_intervals++;
+      if (ch.interval_index == ch.frame_len - 1)
+        frame_marker[ch.number * 256 + ch.interval_frame] = 1;
     endfunction
 
     function void next_interval(dsb_channel ch, bit clear_line);
@@ -892,6 +903,8 @@ package dsb_model_pkg;
       r.index = ch.interval_index;
       r.hop = ch.interval_hop;
       r.last_of_frame = (ch.interval_index == ch.frame_len - 1);
+      if (r.last_of_frame)
+        frame_marker[ch.number * 256 + r.frame] = 1;
       r.completed_at = now;
       r.counted = 1;
       r.may_absent = 0;
