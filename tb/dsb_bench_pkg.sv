@@ -2037,13 +2037,34 @@ package dsb_bench_pkg;
       check_counter_clears();
     endtask
 
+    // A grant two frames on waits for its list until the marker of the frame's last interval has left the
+    // reassembler, or else until the hold time-out, so HOLD_TIMEOUTS read around it tells whether that marker came.
+    task automatic probe_frame_end(int channel, int frame);
+      bit [31:0] timeouts_before;
+      bit [31:0] timeouts_after;
+      bit answered_before;
+      bit answered_after;
+      int expected;
+      expected = model.frame_marker.exists(channel * 256 + frame % 256) ? 0 : 1;
+      model.hold_timeouts += expected;
+      mac_read(TOP_HOLD_TIMEOUTS, timeouts_before, answered_before);
+      send_grant(channel, channel, frame + 2, 0, CODES - 1);
+      mac_read(TOP_HOLD_TIMEOUTS, timeouts_after, answered_after);
+      if (!answered_before || !answered_after || timeouts_after - timeouts_before != expected)
+        model.error($sformatf("HOLD_TIMEOUTS rose by %0d behind the grant of channel %0d frame %0d, expected %0d, since the last interval of frame %0d gives %s",
+                              timeouts_after - timeouts_before, channel, frame + 2, expected, frame, (expected == 0) ? "a marker" : "no marker"));
+    endtask
+
     // The last chip of channel 1's first interval comes late, so that the equalizer holds no chip of the channel
     // before it. Two one-chip intervals and the fe_first of a third then follow it one clk_fe cycle apart, while
     // that interval's update keeps the first of them waiting, so the third fe_first finds two intervals in the
-    // equalizer.
+    // equalizer. The dropped interval ends frame 4.
     // Channel 5 is alone in partition 1, so its chips wait for nothing but its own. Its second interval runs on
     // for three chips past the 128th, which wait behind the update, and the next fe_first finds the queue full
     // while an ALIGN load written during that interval is pending.
+    // Channel 10 is alone in partition 2. Its second interval starts one clk_fe cycle after the 128th chip of the
+    // first, and its chips 1 to 3 come 1, 4 and 1 cycles apart, so chip 3 finds the fe_first and chips 1 and 2
+    // queued behind the update and is dropped, with every later chip of the interval.
     task automatic test_drops();
       bit [31:0] realigned;
       deadline = 1.0e6;
@@ -2067,6 +2088,7 @@ package dsb_bench_pkg;
       plan_echo_im[1] = -90;
       plan_taps[1][1] = 32'h0C00F400;
       plan_intervals[1] = 6;
+      plan_frame_len[1] = 4;
       plan_last_gap[1][0] = 60;
       plan_short[1][1] = 1;
       plan_short[1][2] = 1;
@@ -2097,6 +2119,28 @@ package dsb_bench_pkg;
       // the first chip of the dropped interval comes late, so that its drop cannot fall in the cycle in which the
       // writer drops the last chip past the 128th, where the two would count as one
       plan_chip_gap[5][512 + 1] = 40;
+
+      // channel 10
+      plan_active[10] = 1;
+      plan_configured[10] = 1;
+      plan_intervals[10] = 4;
+      plan_frame_len[10] = 2;
+      air_frame[10] = 40;
+      air_hop[10] = rng.range(0, CODES - 1);
+      plan_hop_step[10] = rng.range(1, CODES - 1);
+      plan_start_ns[10] = fe_period * 9.0;
+      plan_ctrl[10] = 3;
+      plan_eq_amp[10] = 16 * plan_amp[10];
+      plan_eq_step[10] = 30;
+      plan_noise[10] = 16;
+      plan_echo_re[10] = 140;
+      plan_echo_im[10] = 60;
+      plan_taps[10][1] = 32'h0A00F600;
+      plan_taps[10][3] = 32'hFA000600;
+      plan_first_gap[10][1] = 1;
+      plan_chip_gap[10][256 + 1] = 1;
+      plan_chip_gap[10][256 + 2] = 4;
+      plan_chip_gap[10][256 + 3] = 1;
 
       grant_mode = "whole";
       grant_early = 1;
@@ -2130,10 +2174,24 @@ package dsb_bench_pkg;
       if (model.channels[5].input_drops != CODES || model.channels[5].late_drops != 3)
         model.error($sformatf("the model dropped %0d chips of channel 5 at the equalizer input and %0d past the 128th, where the sequence aims at %0d and 3",
                               model.channels[5].input_drops, model.channels[5].late_drops, CODES));
+      if (model.channels[10].input_drops != CODES - 3)
+        model.error($sformatf("the model dropped %0d chips of channel 10 at the equalizer input, where the sequence aims at %0d",
+                              model.channels[10].input_drops, CODES - 3));
+      if (model.frame_marker.exists(256 + 4))
+        model.error("the model gives a marker to frame 4 of channel 1, whose last interval was dropped");
+
+      // frame 4 of channel 1 ends on the dropped interval, frame 40 of channel 10 on the one that lost a chip,
+      // and the others on a despread interval
+      mac_write(TOP_HOLD_TIMEOUT, 32'd1000);
+      probe_frame_end(1, 4);
+      probe_frame_end(5, 20);
+      probe_frame_end(10, 40);
+      probe_frame_end(10, 41);
       check_counters();
       for (int c = 0; c < 4; c++)
         check_taps(c);
       check_taps(5);
+      check_taps(10);
     endtask
 
     task automatic stop_grants();
