@@ -76,8 +76,10 @@ chip and every filter output loses its 4 low bits before it enters a sum:
 This rounds to nearest, and a tie (a remainder of exactly 8) goes toward plus
 infinity, so 8 gives 1, -8 gives 0 and -24 gives -1. The rounding applies to
 each word as it is added, not to the finished sum. The delay line keeps the
-full 12-bit chips for the filter, and a chip before the alignment load counts
-as 0 in the correlation as well.
+full 12-bit chips for the filter, and the correlation takes x[n-k] from the
+same delay line. A chip before the alignment load therefore counts as 0 in
+the correlation where the load cleared the delay line, and with its own value
+where the ``fe_first`` that took the load was dropped.
 
 Once the 128th chip of the interval has been filtered, the equalizer takes
 the decision d, the error e and the new taps:
