@@ -267,9 +267,11 @@ review yet.
        queue while an ``ALIGN`` load is pending, and holds the load, the
        numbering after it and the delay line that it leaves uncleared to
        the model. Its cases ``bench.drops.drop_ignores_load`` and
-       ``bench.drops.clear_after_drop`` fail. Not covered: the absence of
-       the dropped interval's marker. The closure build's layout carries
-       the fix.
+       ``bench.drops.clear_after_drop`` fail. Channel 1's dropped interval
+       ends its frame, and the grant two frames on must wait for the hold
+       time-out, since no marker releases the list. The case
+       ``bench.drops.marker_for_drop`` gives that interval a marker and
+       fails. The closure build's layout carries the fix.
    * - E6
      - The new overflow rule stands only in the specification, and nothing
        states that traffic within the interface never fills the equalizer
@@ -342,4 +344,8 @@ the change. The reviewer's two directed benches are now unit benches.
 The reviewer also asked whether the writer learns of a chip dropped at the
 equalizer input (row E5). Since the equalizer now drops every chip after a
 dropped ``fe_first`` until the next one is taken, no chip of a dropped
-interval reaches the writer. No run has reached such a drop from the ports.
+interval reaches the writer. For a chip dropped in mid-interval, the writer
+learns of the drop only when the next ``fe_first`` that is taken cuts the
+interval. Run ``drops`` reaches this from the ports on channel 10: the
+interval is skipped, its marker releases its list, and the next interval is
+exact. The case ``bench.drops.keep_after_chip_drop`` fails.

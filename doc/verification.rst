@@ -46,9 +46,11 @@ timing within these bounds, and the model reports any chip whose fate the
 bounds leave open, so a run reaches the rule only where the specification
 decides it. A dropped ``fe_first`` moves the interval and hop offset on and
 takes a pending load, does not cut the interval before it, and leaves the
-delay line as it was. Chips that follow the 128th of an interval before the
-next ``fe_first`` are filtered and counted in ``DROPS`` (interface, section
-Front-end streams).
+delay line as it was. It starts no interval, so it gives no marker, while an
+interval that is despread or cut gives one. The model notes each frame whose
+last interval gives a marker, since that marker releases the frame's list.
+Chips that follow the 128th of an interval before the next ``fe_first`` are
+filtered and counted in ``DROPS`` (interface, section Front-end streams).
 
 ``make precision`` holds the model's equalizer and adaptation to a separate
 copy of the specification's arithmetic in the word-width study program
@@ -114,23 +116,34 @@ drops one more chip bit from the correlation and must differ.
        ``SKIPS`` must count the two one-chip intervals and not the dropped
        one, ``ALIGN`` must have moved past it, and the two intervals after
        it must give every word exactly, through an echo and a second tap,
-       with exact taps at the end. Channel 5 is alone in partition 1, so
-       its chips wait only for its own. Its second interval has 131 chips,
-       and the three after the 128th follow it 1, 1 and 5 ``clk_fe``
-       cycles apart and wait behind the update. While that interval is
-       sent, an ``ALIGN`` load with a new hop offset is written, one
-       interval index past the one that would follow, and must read back
-       pending. The next ``fe_first`` comes one cycle after the last of
-       those chips, finds the queue full and is dropped with its interval.
-       It must take the load, so ``ALIGN`` must read back aligned with the
-       loaded numbering and no load pending before the next ``fe_first``,
-       and the two intervals after it must give every word exactly under
-       the new hop offset and interval, filtered with the chips taken
-       before the load. ``DROPS`` of channel 5 must read 131, ``SKIPS`` 0
-       and ``INTERVALS`` 4, and its taps must be exact at the end. A drop
-       of a chip without ``fe_first`` and the absence of the dropped
-       interval's marker (no port shows a marker unless it ends a frame)
-       are not checked
+       with exact taps at the end. The dropped interval is the last of
+       frame 4 (``FRAME_LEN`` 4), so it must leave that frame's list in use.
+       Channel 5 is alone in partition 1, so its chips wait only for its
+       own. Its second interval has 131 chips, and the three after the
+       128th follow it 1, 1 and 5 ``clk_fe`` cycles apart and wait behind
+       the update. While that interval is sent, an ``ALIGN`` load with a new
+       hop offset is written, one interval index past the one that would
+       follow, and must read back pending. The next ``fe_first`` comes one
+       cycle after the last of those chips, finds the queue full and is
+       dropped with its interval. It must take the load, so ``ALIGN`` must
+       read back aligned with the loaded numbering and no load pending
+       before the next ``fe_first``, and the two intervals after it must
+       give every word exactly under the new hop offset and interval,
+       filtered with the chips taken before the load. ``DROPS`` of channel 5
+       must read 131, ``SKIPS`` 0 and ``INTERVALS`` 4, and its taps must be
+       exact at the end. Channel 10 is alone in partition 2 with frames of
+       two intervals. Its second interval starts one ``clk_fe`` cycle after
+       the 128th chip of the first, and chips 1 to 3 follow 1, 4 and 1
+       cycles apart, so chip 3 finds three chips queued behind the update
+       and is dropped without ``fe_first``, with the 124 chips after it.
+       ``DROPS`` must read 125, ``SKIPS`` 1 and ``INTERVALS`` 3, that
+       interval must give no word, and the next one must be exact, filtered
+       with the three chips taken before the drop. At the end
+       ``HOLD_TIMEOUT`` is set to 1,000 cycles and a grant two frames on is
+       sent for frame 4 of channel 1, frame 20 of channel 5 and frames 40
+       and 41 of channel 10. ``HOLD_TIMEOUTS`` read around each must rise
+       by 1 only where the model gives the frame's last interval no marker,
+       which is frame 4 of channel 1 alone
    * - ``resets``
      - each reset alone in mid-traffic, then an access in the first cycle
        after it ends
@@ -177,6 +190,21 @@ sequence, to show that the model reports a chip whose fate is left open.
        the delay line
      - a word of interval 4 of channel 5, the first interval after the
        drop
+   * - ``bench.drops.marker_for_drop``
+     - an ``fe_first`` dropped at the equalizer input is refused at the
+       writer as well, so its interval gives a skipped marker from a spare
+       entry
+     - no time-out behind the grant of channel 1 frame 6
+   * - ``bench.drops.skipped_not_last``
+     - the marker of a skipped interval leaves without its last-interval
+       bit
+     - a time-out behind the grant of channel 10 frame 42, since frame 40
+       ends on the interval that lost a chip
+   * - ``bench.drops.keep_after_chip_drop``
+     - only a dropped ``fe_first`` makes the equalizer input drop the chips
+       after it, so a chip dropped in mid-interval is lost alone
+     - a word of interval 0 of frame 41 of channel 10, the first interval
+       after the drop (``DROPS`` of channel 10 reads 1 further on)
    * - ``bench.overrun.spare_entry``
      - the first spare entry of channel 3 never takes a marker
      - ``HOLD_TIMEOUTS once the spare markers have left``
@@ -206,6 +234,14 @@ value, and the entry is not written again before the marker leaves, so every
 port shows the same words and only ``a_spare_popped`` fails. A port-visible
 error would need two more spare-taking ``fe_first`` of channel 2 before that
 marker leaves, which no run gives.
+
+Markers travel on each partition's result stream inside ``dsb_top``, and the
+testbench sees them only through the lists that they release. The ``drops``
+run therefore checks the marker of the last interval of a frame, present or
+absent, and no other. The skipped bit of a marker, and the markers of the
+intervals that do not end a frame, such as the one-chip intervals of
+channel 1 and the interval that the ``fe_first`` after its drop cuts, are
+not checked.
 
 Covers
 ~~~~~~
