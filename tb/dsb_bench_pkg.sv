@@ -2061,7 +2061,8 @@ package dsb_bench_pkg;
     // equalizer. The dropped interval ends frame 4.
     // Channel 5 is alone in partition 1, so its chips wait for nothing but its own. Its second interval runs on
     // for three chips past the 128th, which wait behind the update, and the next fe_first finds the queue full
-    // while an ALIGN load written during that interval is pending.
+    // while an ALIGN load written during that interval is pending. The load makes the dropped interval the last
+    // and only one of frame 21.
     // Channel 10 is alone in partition 2. Its second interval starts one clk_fe cycle after the 128th chip of the
     // first, and its chips 1 to 3 come 1, 4 and 1 cycles apart, so chip 3 finds the fe_first and chips 1 and 2
     // queued behind the update and is dropped, with every later chip of the interval.
@@ -2099,7 +2100,7 @@ package dsb_bench_pkg;
       plan_active[5] = 1;
       plan_configured[5] = 1;
       plan_intervals[5] = 5;
-      plan_frame_len[5] = 6;
+      plan_frame_len[5] = 2;
       air_frame[5] = 20;
       air_hop[5] = rng.range(0, CODES - 1);
       plan_hop_step[5] = rng.range(1, CODES - 1);
@@ -2142,8 +2143,11 @@ package dsb_bench_pkg;
       plan_chip_gap[10][256 + 2] = 4;
       plan_chip_gap[10][256 + 3] = 1;
 
+      // The grant of channel 5 frame 22 waits about 900 cycles for the marker that ends frame 20, and no other grant
+      // of this run waits, so a frame-ending marker that never comes shows as a time-out.
+      mac_write(TOP_HOLD_TIMEOUT, 32'd3000);
       grant_mode = "whole";
-      grant_early = 1;
+      grant_early = 0;
       start_traffic();
 
       // realign channel 5 while its second interval is on the air: a new hop offset, and one interval index skipped
@@ -2177,14 +2181,16 @@ package dsb_bench_pkg;
       if (model.channels[10].input_drops != CODES - 3)
         model.error($sformatf("the model dropped %0d chips of channel 10 at the equalizer input, where the sequence aims at %0d",
                               model.channels[10].input_drops, CODES - 3));
-      if (model.frame_marker.exists(256 + 4))
-        model.error("the model gives a marker to frame 4 of channel 1, whose last interval was dropped");
+      if (model.frame_marker.exists(256 + 4) || model.frame_marker.exists(5 * 256 + 21))
+        model.error("the model gives a marker to frame 4 of channel 1 or frame 21 of channel 5, which end on a dropped interval");
+      check_register(TOP_HOLD_TIMEOUTS, "HOLD_TIMEOUTS once the traffic has ended");
 
-      // frame 4 of channel 1 ends on the dropped interval, frame 40 of channel 10 on the one that lost a chip,
-      // and the others on a despread interval
-      mac_write(TOP_HOLD_TIMEOUT, 32'd1000);
+      // frame 4 of channel 1 and frame 21 of channel 5 end on a dropped interval, frame 40 of channel 10 on the one
+      // that lost a chip, and the others on a despread interval
+      mac_write(TOP_HOLD_TIMEOUT, 32'd200);
       probe_frame_end(1, 4);
-      probe_frame_end(5, 20);
+      probe_frame_end(5, 21);
+      probe_frame_end(5, 22);
       probe_frame_end(10, 40);
       probe_frame_end(10, 41);
       check_counters();

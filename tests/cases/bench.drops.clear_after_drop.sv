@@ -1,4 +1,4 @@
-// expect modem 5 channel 5 frame 20 interval 4 code
+// expect modem 5 channel 5 frame 22 interval 0 code
 module clear_after_drop_fault;
 
   // the fe_first taken after a dropped one that took a load clears the delay line, as if it had taken the load
