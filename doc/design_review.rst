@@ -267,10 +267,10 @@ review yet.
        queue while an ``ALIGN`` load is pending, and holds the load, the
        numbering after it and the delay line that it leaves uncleared to
        the model. Its cases ``bench.drops.drop_ignores_load`` and
-       ``bench.drops.clear_after_drop`` fail. Channel 1's dropped interval
-       ends its frame, and the grant two frames on must wait for the hold
-       time-out, since no marker releases the list. The case
-       ``bench.drops.marker_for_drop`` gives that interval a marker and
+       ``bench.drops.clear_after_drop`` fail. The dropped intervals of both
+       channels end their frames, and the grant two frames on must wait for
+       the hold time-out, since no marker releases the list. The case
+       ``bench.drops.marker_for_drop`` gives those intervals a marker and
        fails. The closure build's layout carries the fix.
    * - E6
      - The new overflow rule stands only in the specification, and nothing

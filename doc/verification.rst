@@ -119,13 +119,15 @@ drops one more chip bit from the correlation and must differ.
        with exact taps at the end. The dropped interval is the last of
        frame 4 (``FRAME_LEN`` 4), so it must leave that frame's list in use.
        Channel 5 is alone in partition 1, so its chips wait only for its
-       own. Its second interval has 131 chips, and the three after the
+       own, and its frames have two intervals. Its second interval has 131
+       chips, and the three after the
        128th follow it 1, 1 and 5 ``clk_fe`` cycles apart and wait behind
        the update. While that interval is sent, an ``ALIGN`` load with a new
        hop offset is written, one interval index past the one that would
        follow, and must read back pending. The next ``fe_first`` comes one
        cycle after the last of those chips, finds the queue full and is
-       dropped with its interval. It must take the load, so ``ALIGN`` must
+       dropped with its interval, which the load makes the only interval of
+       frame 21. It must take the load, so ``ALIGN`` must
        read back aligned with the loaded numbering and no load pending
        before the next ``fe_first``, and the two intervals after it must
        give every word exactly under the new hop offset and interval,
@@ -138,12 +140,15 @@ drops one more chip bit from the correlation and must differ.
        and is dropped without ``fe_first``, with the 124 chips after it.
        ``DROPS`` must read 125, ``SKIPS`` 1 and ``INTERVALS`` 3, that
        interval must give no word, and the next one must be exact, filtered
-       with the three chips taken before the drop. At the end
-       ``HOLD_TIMEOUT`` is set to 1,000 cycles and a grant two frames on is
-       sent for frame 4 of channel 1, frame 20 of channel 5 and frames 40
-       and 41 of channel 10. ``HOLD_TIMEOUTS`` read around each must rise
-       by 1 only where the model gives the frame's last interval no marker,
-       which is frame 4 of channel 1 alone
+       with the three chips taken before the drop. ``HOLD_TIMEOUT`` is 3,000
+       cycles, against the 850 for which the grant of channel 5 frame 22
+       waits for the marker that ends frame 20, and ``HOLD_TIMEOUTS`` must
+       read 0 once the traffic has ended. It is then set to 200 cycles, and
+       a grant two frames on is sent for frame 4 of channel 1, frames 21 and
+       22 of channel 5 and frames 40 and 41 of channel 10. ``HOLD_TIMEOUTS``
+       read around each must rise by 1 only where the model gives the
+       frame's last interval no marker, which is the two frames that end on
+       a dropped interval
    * - ``resets``
      - each reset alone in mid-traffic, then an access in the first cycle
        after it ends
@@ -188,13 +193,14 @@ sequence, to show that the model reports a chip whose fate is left open.
    * - ``bench.drops.clear_after_drop``
      - the ``fe_first`` taken after a dropped one that took a load clears
        the delay line
-     - a word of interval 4 of channel 5, the first interval after the
-       drop
+     - a word of interval 0 of frame 22 of channel 5, the first interval
+       after the drop
    * - ``bench.drops.marker_for_drop``
      - an ``fe_first`` dropped at the equalizer input is refused at the
        writer as well, so its interval gives a skipped marker from a spare
        entry
-     - no time-out behind the grant of channel 1 frame 6
+     - no time-out behind the grant of channel 1 frame 6 (and of channel 5
+       frame 23)
    * - ``bench.drops.skipped_not_last``
      - the marker of a skipped interval leaves without its last-interval
        bit
