@@ -120,16 +120,15 @@ drops one more chip bit from the correlation and must differ.
        frame 4 (``FRAME_LEN`` 4), so it must leave that frame's list in use.
        Channel 5 is alone in partition 1, so its chips wait only for its
        own, and its frames have two intervals. Its second interval has 131
-       chips, and the three after the
-       128th follow it 1, 1 and 5 ``clk_fe`` cycles apart and wait behind
-       the update. While that interval is sent, an ``ALIGN`` load with a new
+       chips, and the three after the 128th follow it 1, 1 and 5 ``clk_fe``
+       cycles apart and wait behind the update. While that interval is sent, an ``ALIGN`` load with a new
        hop offset is written, one interval index past the one that would
        follow, and must read back pending. The next ``fe_first`` comes one
        cycle after the last of those chips, finds the queue full and is
        dropped with its interval, which the load makes the only interval of
-       frame 21. It must take the load, so ``ALIGN`` must
-       read back aligned with the loaded numbering and no load pending
-       before the next ``fe_first``, and the two intervals after it must
+       frame 21. It must take the load, so ``ALIGN`` must read back aligned
+       with the loaded numbering and no load pending before the next
+       ``fe_first``, and the two intervals after it must
        give every word exactly under the new hop offset and interval,
        filtered with the chips taken before the load. ``DROPS`` of channel 5
        must read 131, ``SKIPS`` 0 and ``INTERVALS`` 4, and its taps must be
