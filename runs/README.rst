@@ -298,6 +298,26 @@ the slow corner unless a column says otherwise.
      - none
      - 0
      - 17,030 cells, 9.15 mm2 die
+   * - :doc:`layout_commands`, OpenROAD's commands
+     - ``48acb48``
+     - partition
+     - GDS
+     - +0.399 ns
+     - 0
+     - +0.083 ns
+     - none
+     - 0
+     - 56,173 cells
+   * - :doc:`layout_commands`, OpenROAD's commands
+     - ``48acb48``
+     - top
+     - GDS
+     - +0.888 ns
+     - 0
+     - +0.095 ns
+     - none
+     - 0
+     - 17,805 cells
 
 The word widths of the equalizer were studied by simulation alone, outside
 the flow, in :doc:`equalizer_precision`. The open rows of the shared
@@ -308,4 +328,5 @@ The three attempts at the 7 mm2 die are summed up in :doc:`area_attempts`,
 and the global-route overflow and the clock spread in :doc:`overflow` and
 :doc:`partition_skew`. Release 1.0 and its ``make signoff`` run are recorded
 in :doc:`release_1_0`, and the whole sign-off of the layout after it in
-:doc:`signoff`.
+:doc:`signoff`. The move of the layout scripts to OpenROAD's own commands,
+with the builds that measured its effect, is in :doc:`layout_commands`.
