@@ -61,6 +61,7 @@ level_env = DESIGN=$($(1)_DESIGN) OUTPUT_DIR=$(BUILD)/$($(1)_DESIGN) \
 define level_rules
 $(1)_DIR := $(BUILD)/$($(1)_DESIGN)
 $(1)_COMMON := flow/common.tcl flow/settings/$($(1)_DESIGN).tcl constraints/$($(1)_DESIGN).func.sdc $(KIT)/manifest
+$(1)_RC := flow/rc/$($(1)_DESIGN).tcl flow/rc/$($(1)_DESIGN)_clock.tcl
 
 $$($(1)_DIR)/synth.sum: tools/synth.tcl $$($(1)_COMMON) $($(1)_FILES) $$(call listed,$($(1)_FILES)) \
   $(foreach view,$($(1)_VIEWS),$(view).lef $(view)_slow.lib) FORCE
@@ -76,7 +77,7 @@ endef
 
 # $(1) level, $(2) stage, $(3) what the stage reads
 define stage_rules
-$$($(1)_DIR)/$(2).sum: flow/$(2).tcl $$($(1)_COMMON) $(3) FORCE
+$$($(1)_DIR)/$(2).sum: flow/$(2).tcl $$($(1)_COMMON) $(LAYOUT_HOOKS) $(3) FORCE
 	$$(stamp)
 
 $$($(1)_DIR)/$(2).odb: $$($(1)_DIR)/$(2).sum
@@ -95,18 +96,18 @@ $(foreach level,partition top,$(eval $(call stage_rules,$(level),macros,flow/out
 $(foreach level,partition top,$(eval $(call stage_rules,$(level),pins,flow/outline.tcl $$($(level)_DIR)/macros.odb)))
 $(foreach level,partition top,$(eval $(call stage_rules,$(level),pdn,$$($(level)_DIR)/pins.odb)))
 $(foreach level,partition top,$(eval $(call stage_rules,$(level),scan,$$($(level)_DIR)/pdn.odb)))
-$(foreach level,partition top,$(eval $(call stage_rules,$(level),place,flow/outline.tcl $$($(level)_DIR)/scan.odb)))
+$(foreach level,partition top,$(eval $(call stage_rules,$(level),place,flow/outline.tcl $$($(level)_RC) $$($(level)_DIR)/scan.odb)))
 
-$(foreach level,partition top,$(eval $(call stage_rules,$(level),stitch,$$($(level)_DIR)/place.odb)))
-$(foreach level,partition top,$(eval $(call stage_rules,$(level),cts,$$($(level)_DIR)/stitch.odb)))
-$(foreach level,partition top,$(eval $(call stage_rules,$(level),groute,$$($(level)_DIR)/cts.odb)))
+$(foreach level,partition top,$(eval $(call stage_rules,$(level),stitch,$$($(level)_RC) $$($(level)_DIR)/place.odb)))
+$(foreach level,partition top,$(eval $(call stage_rules,$(level),cts,$$($(level)_RC) $$($(level)_DIR)/stitch.odb)))
+$(foreach level,partition top,$(eval $(call stage_rules,$(level),groute,$$($(level)_RC) $$($(level)_DIR)/cts.odb)))
 $(foreach level,partition top,$(eval $(call stage_rules,$(level),route,$$($(level)_DIR)/groute.odb)))
 
 # detailed routing takes most of the run, so it gets more threads (PNR_RUN_WIDE)
 
 # the routed repair writes the final database, netlist, parasitics and constraints
 define final_rules
-$$($(1)_DIR)/eco.sum: flow/eco.tcl $$($(1)_COMMON) $$($(1)_DIR)/route.odb FORCE
+$$($(1)_DIR)/eco.sum: flow/eco.tcl $$($(1)_COMMON) $(LAYOUT_HOOKS) $$($(1)_RC) $$($(1)_DIR)/route.odb FORCE
 	$$(stamp)
 
 $$($(1)_DIR)/final.odb: $$($(1)_DIR)/eco.sum
