@@ -33,6 +33,11 @@ package dsb_bench_pkg;
   localparam bit [15:0] TOP_SYMBOLS = 16'h4014;
   localparam bit [15:0] TOP_UNGRANTED = 16'h4015;
 
+  // 16384 turned by 30 degree steps
+  localparam int ROTATION [12][2] = '{
+    '{16384, 0}, '{14189, 8192}, '{8192, 14189}, '{0, 16384}, '{-8192, 14189}, '{-14189, 8192},
+    '{-16384, 0}, '{-14189, -8192}, '{-8192, -14189}, '{0, -16384}, '{8192, -14189}, '{14189, -8192}};
+
   class dsb_bench;
 
     real core_period;
@@ -172,6 +177,7 @@ package dsb_bench_pkg;
     // link from the block
     int read_count;
     bit [15:0] read_address [int];
+    realtime read_issued [int];
     bit read_done [int];
     bit read_lost [int];
     bit [31:0] read_data [int];
@@ -838,6 +844,8 @@ package dsb_bench_pkg;
         if (read_check[id] && (read_data[id] & read_mask[id]) != (read_expect[id] & read_mask[id]))
           model.error($sformatf("read of %h (%s) gave %h, expected %h under mask %h", read_address[id], read_what[id],
                                 read_data[id], read_expect[id], read_mask[id]));
+        if (read_address[id][15:12] < 4)
+          model.partition_answered(read_address[id][15:12], read_issued[id]);
       end
       read_done[id] = 1;
     endfunction
@@ -857,6 +865,7 @@ package dsb_bench_pkg;
       id = read_count;
       read_count++;
       read_address[id] = address;
+      read_issued[id] = $realtime;
       read_done[id] = 0;
       read_lost[id] = 0;
       read_optional[id] = 0;
@@ -1551,12 +1560,41 @@ package dsb_bench_pkg;
       figure_enable = 1;
       counter_stride = 5;
       start_traffic();
+      for (int p = 0; p < 4; p++) begin
+        automatic int part = p;
+        fork
+          init_writes(part);
+        join_none
+      end
       finish_traffic(4000);
       report_figure();
       check_counters();
       for (int c = 0; c < CHANNELS; c += 5)
         check_taps(c);
       check_coefficients(6, 16);
+    endtask
+
+    // TRK_INIT turned to a new multiple of 30 degrees and read back while the tracker works on the
+    // partition's first intervals 0. A gap of three 64-cycle passes and 5 cycles moves each write 5 cycles
+    // further into a pass, so that the writes meet every beat of a code.
+    task automatic init_writes(int part);
+      int id;
+      int angle;
+      bit started;
+      started = 0;
+      while (!started) begin
+        wait_core(16);
+        for (int c = 4 * part; c < 4 * part + 4; c++)
+          foreach (model.channels[c].records[i])
+            if (model.channels[c].records[i].index == 0 && model.channels[c].records[i].words_seen > 0)
+              started = 1;
+      end
+      for (int i = 0; i < 11; i++) begin
+        wait_core(197);
+        angle = 1 + (2 + 5 * i) % 11;
+        mac_write(partition_address(part, 'h0C1), {16'(ROTATION[angle][0]), 16'(ROTATION[angle][1])});
+        issue_read(partition_address(part, 'h0C1), 1, "TRK_INIT", id);
+      end
     endtask
 
     task automatic report_figure();

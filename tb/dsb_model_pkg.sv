@@ -24,6 +24,8 @@ package dsb_model_pkg;
   localparam int LONGEST_WAIT = 45;
   localparam int LEAST_CHIP_GAP = 25;
 
+  typedef int index_list[$];
+
   // arithmetic
 
   function automatic longint saturate(longint value, int bits);
@@ -181,13 +183,14 @@ package dsb_model_pkg;
     int seen_by_modem[int];
 
     int trk_step;
-    longint trk_init_re;
-    longint trk_init_im;
     longint trk_amp;
     int out_shift;
 
     bit [25:0] symbol[CODES];
     bit symbol_known[CODES];
+
+    // in interval 0, the TRK_INIT write that each code was seen to take, -1 while its word leaves that open
+    int init_choice[CODES];
 
     dsb_entry entries[$];
   endclass
@@ -293,11 +296,16 @@ package dsb_model_pkg;
     longint coef_im[CODES];
     bit coef_known[CODES];
 
+    // the interval 0 whose g' the coefficient is, until its word decides which TRK_INIT it rests on
+    dsb_interval coef_from[CODES];
+
     function new(int number_value);
       number = number_value;
       equalizer = new();
-      for (int q = 0; q < CODES; q++)
+      for (int q = 0; q < CODES; q++) begin
         coef_known[q] = 0;
+        coef_from[q] = null;
+      end
       reset_config();
       records.delete();
       next_resolve = 0;
@@ -352,10 +360,15 @@ package dsb_model_pkg;
 
     // partition tracker settings
     int trk_step[4];
-    longint trk_init_re[4];
-    longint trk_init_im[4];
     longint trk_amp[4];
     int out_shift[4];
+
+    // TRK_INIT of each partition, every value in the order it was sent, with the time at which a later
+    // read of the same partition answered, by which the write had taken effect (-1 until then)
+    longint init_re[4][$];
+    longint init_im[4][$];
+    realtime init_sent[4][$];
+    realtime init_confirmed[4][$];
 
     // top registers and counters
     bit [31:0] hold_timeout;
@@ -406,15 +419,19 @@ package dsb_model_pkg;
     function void reset_core();
       for (int c = 0; c < CHANNELS; c++) begin
         channels[c].reset_config();
-        for (int q = 0; q < CODES; q++)
+        for (int q = 0; q < CODES; q++) begin
           channels[c].coef_known[q] = 0;
+          channels[c].coef_from[q] = null;
+        end
       end
       for (int p = 0; p < 4; p++) begin
         trk_step[p] = 20;
-        trk_init_re[p] = 16384;
-        trk_init_im[p] = 0;
         trk_amp[p] = 0;
         out_shift[p] = 8;
+        add_init(p, 16384, 0);
+        for (int k = 0; k < init_confirmed[p].size(); k++)
+          if (init_confirmed[p][k] < 0.0)
+            init_confirmed[p][k] = $realtime;
       end
       lists.delete();
       hold_timeout = HOLD_TIMEOUT_RESET;
@@ -521,8 +538,7 @@ package dsb_model_pkg;
       end else if (offset == 'h0C0) begin
         trk_step[part] = data[5:0];
       end else if (offset == 'h0C1) begin
-        trk_init_re[part] = sign_extend(data[31:16], 16);
-        trk_init_im[part] = sign_extend(data[15:0], 16);
+        add_init(part, sign_extend(data[31:16], 16), sign_extend(data[15:0], 16));
       end else if (offset == 'h0C2) begin
         trk_amp[part] = data[22:0];
       end else if (offset == 'h0C3) begin
@@ -534,7 +550,43 @@ package dsb_model_pkg;
         ch.coef_re[q] = sign_extend(data[31:16], 16);
         ch.coef_im[q] = sign_extend(data[15:0], 16);
         ch.coef_known[q] = 1;
+        ch.coef_from[q] = null;
       end
+    endfunction
+
+    function bit [31:0] init_value(int part, int k);
+      return {16'(init_re[part][k]), 16'(init_im[part][k])};
+    endfunction
+
+    function void add_init(int part, longint value_re, longint value_im);
+      init_re[part].push_back(value_re);
+      init_im[part].push_back(value_im);
+      init_sent[part].push_back($realtime);
+      init_confirmed[part].push_back(-1.0);
+    endfunction
+
+    // a read of the partition waits for every write to it that was sent before
+    function void partition_answered(int part, realtime issued);
+      for (int k = 0; k < init_sent[part].size(); k++)
+        if (init_confirmed[part][k] < 0.0 && init_sent[part][k] <= issued)
+          init_confirmed[part][k] = $realtime;
+    endfunction
+
+    // the TRK_INIT values that a code of interval 0 can have taken, once the interval's 128th chip was in
+    // and before the time given, at the latest when its word was seen
+    function index_list init_candidates(dsb_interval r, realtime latest);
+      index_list list;
+      int part;
+      part = r.channel / 4;
+      for (int k = 0; k < init_sent[part].size(); k++) begin
+        if (init_sent[part][k] > latest)
+          break;
+        if (k + 1 < init_sent[part].size() && init_confirmed[part][k + 1] >= 0.0
+            && init_confirmed[part][k + 1] < r.completed_at)
+          continue;
+        list.push_back(k);
+      end
+      return list;
     endfunction
 
     // drop counts rest on the records of the overrun window and on the equalizer input
@@ -616,7 +668,7 @@ package dsb_model_pkg;
       end else if (offset == 'h0C0) begin
         value = 32'(trk_step[part]);
       end else if (offset == 'h0C1) begin
-        value = {16'(trk_init_re[part]), 16'(trk_init_im[part])};
+        value = init_value(part, init_re[part].size() - 1);
       end else if (offset == 'h0C2) begin
         value = 32'(trk_amp[part]);
       end else if (offset == 'h0C3) begin
@@ -924,8 +976,6 @@ package dsb_model_pkg;
         adapt(ch, r);
 
       r.trk_step = trk_step[part];
-      r.trk_init_re = trk_init_re[part];
-      r.trk_init_im = trk_init_im[part];
       r.trk_amp = trk_amp[part];
       r.out_shift = out_shift[part];
 
@@ -1035,48 +1085,62 @@ package dsb_model_pkg;
       ch.error_power.push_back(real'(d_re - z_re) * real'(d_re - z_re) + real'(d_im - z_im) * real'(d_im - z_im));
     endfunction
 
-    // tracker, run once the outcome of every earlier interval of the channel is known
+    // tracker, run once the outcome of every earlier interval of the channel is known. In interval 0 the
+    // latest TRK_INIT stands in until the code's word shows which value it took.
 
     function void track(dsb_channel ch, dsb_interval r);
       for (int q = 0; q < CODES; q++) begin
         longint g_re;
         longint g_im;
-        longint x_re;
-        longint x_im;
-        longint v_re;
-        longint v_im;
-        longint d_re;
-        longint d_im;
-        longint e_re;
-        longint e_im;
-        longint u_re;
-        longint u_im;
         bit known;
         if (r.index == 0) begin
-          g_re = r.trk_init_re;
-          g_im = r.trk_init_im;
+          index_list list;
+          int part;
+          part = r.channel / 4;
+          list = init_candidates(r, $realtime);
+          g_re = init_re[part][list[list.size() - 1]];
+          g_im = init_im[part][list[list.size() - 1]];
           known = 1;
+          r.init_choice[q] = -1;
         end else begin
           g_re = ch.coef_re[q];
           g_im = ch.coef_im[q];
           known = ch.coef_known[q];
+          if (ch.coef_from[q] != null && init_candidates(ch.coef_from[q], $realtime).size() > 1)
+            known = 0;
         end
-        x_re = r.despread_re[q];
-        x_im = r.despread_im[q];
-        v_re = saturate((x_re * g_re - x_im * g_im) >>> 14, 24);
-        v_im = saturate((x_re * g_im + x_im * g_re) >>> 14, 24);
-        r.symbol[q] = {13'(saturate(v_re >>> r.out_shift, 13)), 13'(saturate(v_im >>> r.out_shift, 13))};
+        track_code(r, q, g_re, g_im, r.symbol[q], ch.coef_re[q], ch.coef_im[q]);
         r.symbol_known[q] = known;
-        d_re = (v_re >= 0) ? r.trk_amp : -r.trk_amp;
-        d_im = (v_im >= 0) ? r.trk_amp : -r.trk_amp;
-        e_re = d_re - v_re;
-        e_im = d_im - v_im;
-        u_re = e_re * x_re + e_im * x_im;
-        u_im = e_im * x_re - e_re * x_im;
-        ch.coef_re[q] = saturate(g_re + (u_re >>> r.trk_step), 16);
-        ch.coef_im[q] = saturate(g_im + (u_im >>> r.trk_step), 16);
         ch.coef_known[q] = known;
+        ch.coef_from[q] = (r.index == 0) ? r : null;
       end
+    endfunction
+
+    function void track_code(dsb_interval r, int q, longint g_re, longint g_im,
+                             output bit [25:0] symbol, output longint next_re, output longint next_im);
+      longint x_re;
+      longint x_im;
+      longint v_re;
+      longint v_im;
+      longint d_re;
+      longint d_im;
+      longint e_re;
+      longint e_im;
+      longint u_re;
+      longint u_im;
+      x_re = r.despread_re[q];
+      x_im = r.despread_im[q];
+      v_re = saturate((x_re * g_re - x_im * g_im) >>> 14, 24);
+      v_im = saturate((x_re * g_im + x_im * g_re) >>> 14, 24);
+      symbol = {13'(saturate(v_re >>> r.out_shift, 13)), 13'(saturate(v_im >>> r.out_shift, 13))};
+      d_re = (v_re >= 0) ? r.trk_amp : -r.trk_amp;
+      d_im = (v_im >= 0) ? r.trk_amp : -r.trk_amp;
+      e_re = d_re - v_re;
+      e_im = d_im - v_im;
+      u_re = e_re * x_re + e_im * x_im;
+      u_im = e_im * x_re - e_re * x_im;
+      next_re = saturate(g_re + (u_re >>> r.trk_step), 16);
+      next_im = saturate(g_im + (u_im >>> r.trk_step), 16);
     endfunction
 
     function void resolve(int channel, bit final_pass);
@@ -1136,6 +1200,10 @@ package dsb_model_pkg;
 
     function void check_value(dsb_entry e);
       bit [47:0] expected;
+      if (e.source.index == 0) begin
+        check_init_word(e);
+        return;
+      end
       if (!e.source.symbol_known[e.code]) begin
         error($sformatf("word %h of %s arrived at %0.3f ns, but the tracker state it rests on is unknown",
                         e.word, describe(e), e.arrived));
@@ -1149,6 +1217,116 @@ package dsb_model_pkg;
                         sign_extend(e.word[25:13], 13), sign_extend(e.word[12:0], 13),
                         sign_extend(expected[25:13], 13), sign_extend(expected[12:0], 13),
                         (reported < report_limit) ? source_of(e.word[25:0]) : ""));
+    endfunction
+
+    // a word of interval 0 must be the symbol of one TRK_INIT value that the code can have taken, in both
+    // parts, and no code may have taken an older value than a code before it in the interval
+    function void check_init_word(dsb_entry e);
+      dsb_interval r;
+      dsb_channel ch;
+      index_list list;
+      index_list fits;
+      int part;
+      int q;
+      int low;
+      int high;
+      int low_code;
+      int high_code;
+      int late;
+      string offered;
+      bit [25:0] symbol[$];
+      longint next_re[$];
+      longint next_im[$];
+      r = e.source;
+      ch = channels[r.channel];
+      part = r.channel / 4;
+      q = e.code;
+      words_checked++;
+
+      // the values that the codes before and after it took
+      low = 0;
+      high = init_sent[part].size();
+      low_code = -1;
+      high_code = -1;
+      late = -1;
+      for (int c = 0; c < CODES; c++) begin
+        if (r.init_choice[c] < 0)
+          continue;
+        if (c < q && r.init_choice[c] >= low) begin
+          low = r.init_choice[c];
+          low_code = c;
+        end else if (c > q && r.init_choice[c] < high) begin
+          high = r.init_choice[c];
+          high_code = c;
+        end
+      end
+
+      list = init_candidates(r, e.arrived);
+      offered = "";
+      foreach (list[i]) begin
+        bit [25:0] candidate;
+        longint candidate_re;
+        longint candidate_im;
+        track_code(r, q, init_re[part][list[i]], init_im[part][list[i]], candidate, candidate_re, candidate_im);
+        offered = {offered, $sformatf("%s%h gives I %0d Q %0d", (i == 0) ? "" : ", ", init_value(part, list[i]),
+                                      sign_extend(candidate[25:13], 13), sign_extend(candidate[12:0], 13))};
+        if ({9'(e.modem), 6'(r.index), 7'(e.position), candidate} != e.word)
+          continue;
+        if (list[i] >= low && list[i] <= high) begin
+          fits.push_back(list[i]);
+          symbol.push_back(candidate);
+          next_re.push_back(candidate_re);
+          next_im.push_back(candidate_im);
+        end else begin
+          late = list[i];
+        end
+      end
+      if (fits.size() == 0) begin
+        if (late >= 0)
+          error($sformatf("%s arrived at %0.3f ns as %h, the symbol of TRK_INIT %h, which was written %s the value %h that code %0d took",
+                          describe(e), e.arrived, e.word, init_value(part, late), (late < low) ? "before" : "after",
+                          init_value(part, (late < low) ? low : high), (late < low) ? low_code : high_code));
+        else
+          error($sformatf("%s arrived at %0.3f ns as %h (I %0d Q %0d), the symbol of no TRK_INIT value that it can have taken: %s",
+                          describe(e), e.arrived, e.word, sign_extend(e.word[25:13], 13), sign_extend(e.word[12:0], 13), offered));
+        if (ch.coef_from[q] == r) begin
+          ch.coef_known[q] = 0;
+          ch.coef_from[q] = null;
+        end
+        return;
+      end
+
+      // a word that two values give leaves the order open, and its g' too if those differ
+      if (fits.size() == 1) begin
+        r.init_choice[q] = fits[0];
+        r.symbol[q] = symbol[0];
+      end
+      if (ch.coef_from[q] == r) begin
+        ch.coef_re[q] = next_re[0];
+        ch.coef_im[q] = next_im[0];
+        ch.coef_known[q] = 1;
+        foreach (fits[i])
+          if (next_re[i] != next_re[0] || next_im[i] != next_im[0])
+            ch.coef_known[q] = 0;
+        ch.coef_from[q] = null;
+      end
+    endfunction
+
+    // whether a word can be that of an entry of interval 0, with the values sent so far
+    function bit init_word_allowed(dsb_entry e, bit [47:0] word);
+      index_list list;
+      int part;
+      part = e.source.channel / 4;
+      list = init_candidates(e.source, $realtime);
+      foreach (list[i]) begin
+        bit [25:0] candidate;
+        longint candidate_re;
+        longint candidate_im;
+        track_code(e.source, e.code, init_re[part][list[i]], init_im[part][list[i]], candidate, candidate_re, candidate_im);
+        if ({9'(e.modem), 6'(e.source.index), 7'(e.position), candidate} == word)
+          return 1;
+      end
+      return 0;
     endfunction
 
     // where a wrong symbol may have come from: the first despread code that gave it
@@ -1264,6 +1442,8 @@ package dsb_model_pkg;
     function int candidate_rank(dsb_entry e, bit [47:0] word);
       if (!e.source.resolved || !e.source.symbol_known[e.code])
         return 1;
+      if (e.source.index == 0)
+        return init_word_allowed(e, word) ? 2 : 0;
       return (e.expected_word() == word) ? 2 : 0;
     endfunction
 
