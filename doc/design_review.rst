@@ -333,11 +333,16 @@ the change. The reviewer's two directed benches are now unit benches.
      - minor
      - The interface (section Configuration map of a partition) now says that they
        take effect at once and should be written while no channel of the
-       partition is enabled.
+       partition is enabled. ``TRK_INIT`` is read once for each code, and
+       the interface (section Where requests meet) gives the outcome of a
+       write that meets the codes of an interval 0.
      - unit bench ``tracker_stalls`` (configuration accesses in every beat
        of a busy pipeline and ``res_ready`` back-pressure, every word and
        coefficient against a model of the arithmetic); the case
-       ``tracker_stalls.step_ignored`` must fail.
+       ``tracker_stalls.step_ignored`` must fail. Bench run ``workload``
+       writes ``TRK_INIT`` while intervals 0 are tracked, and its cases
+       ``bench.workload.init_every_cycle`` and
+       ``bench.workload.init_order`` must fail.
 
 The reviewer also asked whether the writer learns of a chip dropped at the
 equalizer input (row E5). Since the equalizer now drops every chip after a

@@ -477,11 +477,13 @@ Writes to ``FRAME_LEN``, ``HOP_STEP``, ``REF_CODE``, ``PILOT``, ``EQ_STEP``,
 channel is disabled.
 
 The tracker's ``TRK_STEP``, ``TRK_AMP`` and ``OUT_SHIFT`` are read in each
-cycle of a code's work, separately for its real and imaginary parts, and
-``TRK_INIT`` once at the start of a code. They take effect at once and should
-be written while no channel of the partition is enabled, because a word
-computed across such a write can take its two parts from the old and the new
-value.
+cycle of a code's work, separately for its real and imaginary parts. They
+take effect at once and should be written while no channel of the partition
+is enabled, because a word computed across such a write can take its two
+parts from the old and the new value. ``TRK_INIT`` is read once for each code
+of an interval 0, and that one value gives both parts of the code's symbol
+and its new coefficient, so it may be written while channels are enabled (see
+Where requests meet).
 
 The taps also change through the equalizer's own update, once an interval
 while ``CTRL`` bit 1 is set (see the section Equalizer of the specification).
@@ -622,6 +624,9 @@ Where requests meet
    * - ``trk``
      - a configuration access and a tracker access in one cycle
      - the configuration access takes the port and the tracker waits one cycle. A configuration write to the coefficient of a code that the tracker is updating is kept or overwritten by the update, in an order that is free. Write coefficients while the channel is disabled.
+   * - ``TRK_INIT``
+     - a write and the codes of an interval 0 in the tracker
+     - a code whose result was offered on ``res_`` before the write was accepted uses the old value, and a code of an interval whose 128th chip is accepted after the write's response uses the new one. Every code between them uses either value entirely, in both parts of its symbol and in its new coefficient. Within one interval the codes take the values in code order, so no code uses an older value than a code before it.
    * - ``cs0``, ``cs1``
      - a reassembly read and a parser read or write in one cycle
      - the reassembly read takes the port and the parser waits one cycle. A grant for a list that is in use only appends to it, so an access that meets a read of the same slot gives either the old or the new link, in an order that is free.

@@ -328,7 +328,9 @@ per cycle, so each multiplier serves one code at a time. The coefficient is
 read in the first cycle of a code and g' is written back in the twelfth, so
 ``trk`` is busy in two cycles of every four. The despread value of a code is
 taken from the hold registers in its second cycle, and the hold registers are
-released in the cycle after that of the last code of the pass.
+released in the cycle after that of the last code of the pass. In interval 0 a
+code takes ``TRK_INIT`` in its second cycle, in place of the coefficient read,
+and that one value gives both parts of its symbol and its g'.
 
 A pass of ``LANES`` codes is released about 4 x ``LANES`` + 2 cycles after
 its hold entry appears, while the read side needs the hold registers again 60

@@ -50,6 +50,23 @@ delay line as it was. Chips that follow the 128th of an interval before the
 next ``fe_first`` are filtered and counted in ``DROPS`` (interface, section
 Front-end streams).
 
+The model cannot tell in which cycle a code of an interval 0 took
+``TRK_INIT``, so it keeps every value written to each partition with the time
+at which the write was sent and the time at which a later read of the same
+partition was answered, by which the write had taken effect. A code can have
+taken each value that was sent before its word was seen on ``dm_`` and that
+no later write had replaced, as far as the answered reads show, before the
+interval's 128th chip was accepted. The word must be the symbol of one of
+these values in both parts, and the code's g' is that of the value that the
+word shows. No code may show a value older than one that a code before it
+in the same interval showed. These bounds are wider than those of the
+interface (section Where requests meet), which are given at the partition's
+configuration bus and ``res_``, and the testbench sees only the MAC link and
+``dm_``. The order of codes from different intervals is not checked, since
+their words belong to different modems and leave in an order that is free.
+A word that two values give leaves its place in the order open, and the
+g' of its code is unknown if the two values' g' differ.
+
 ``make precision`` holds the model's equalizer and adaptation to a separate
 copy of the specification's arithmetic in the word-width study program
 (``tests/precision/tb_eq_precision.sv``, variant ``spec``). Over 10
@@ -68,7 +85,11 @@ drops one more chip bit from the correlation and must differ.
        code 0 in the third interval of each channel; prints
        ``FIGURE interval_cycles N``, the most cycles from the first to the
        last word of one partition's interval, and gives the activity for
-       power
+       power. While the tracker works on the first intervals 0, each
+       partition's ``TRK_INIT`` is written 11 times, 197 cycles apart (three
+       passes and 5 cycles, so that the writes meet every beat of a code),
+       with values turned by multiples of 30 degrees, and read back after
+       each write
    * - ``small_grants``
      - 512 small grants spread over the channels, with modems moved between
        channels, and a cut interval whose slot must be free for the fourth
@@ -199,6 +220,16 @@ sequence, to show that the model reports a chip whose fate is left open.
    * - ``bench.workload.pair_taken``
      - channel 3 takes the grant of every chip-pair write as its own
      - an unexpected symbol word
+   * - ``bench.workload.init_every_cycle``
+     - the tracker loads ``TRK_INIT`` in every cycle in which it holds a
+       code of an interval 0, not once in the code's second cycle
+     - a word that is ``the symbol of no TRK_INIT value`` that its code
+       can have taken
+   * - ``bench.workload.init_order``
+     - the odd codes of an interval 0 take the value that ``TRK_INIT`` held
+       before its last write
+     - a word of a value ``which was written before the value`` that a
+       code before it took
 
 With the writer as it was before the fix of row W1, the model's checks
 of the ``overrun`` run all pass. The marker written in the W1 cycle keeps its
