@@ -1237,6 +1237,8 @@ package dsb_model_pkg;
       bit [25:0] symbol[$];
       longint next_re[$];
       longint next_im[$];
+      longint single_re;
+      longint single_im;
       r = e.source;
       ch = channels[r.channel];
       part = r.channel / 4;
@@ -1282,15 +1284,31 @@ package dsb_model_pkg;
         end
       end
       if (fits.size() == 0) begin
-        if (late >= 0)
+        if (late >= 0) begin
           error($sformatf("%s arrived at %0.3f ns as %h, the symbol of TRK_INIT %h, which was written %s the value %h that code %0d took",
                           describe(e), e.arrived, e.word, init_value(part, late), (late < low) ? "before" : "after",
                           init_value(part, (late < low) ? low : high), (late < low) ? low_code : high_code));
-        else
+        end else if (list.size() == 1) begin
+          bit [47:0] expected;
+          track_code(r, q, init_re[part][list[0]], init_im[part][list[0]], r.symbol[q], single_re, single_im);
+          expected = e.expected_word();
+          error($sformatf("%s arrived at %0.3f ns as %h, expected %h (I %0d Q %0d, expected I %0d Q %0d)%s",
+                          describe(e), e.arrived, e.word, expected,
+                          sign_extend(e.word[25:13], 13), sign_extend(e.word[12:0], 13),
+                          sign_extend(expected[25:13], 13), sign_extend(expected[12:0], 13),
+                          (reported < report_limit) ? source_of(e.word[25:0]) : ""));
+        end else begin
           error($sformatf("%s arrived at %0.3f ns as %h (I %0d Q %0d), the symbol of no TRK_INIT value that it can have taken: %s",
                           describe(e), e.arrived, e.word, sign_extend(e.word[25:13], 13), sign_extend(e.word[12:0], 13), offered));
+        end
+
+        // with one value to take, later intervals go on from its g' as for any other word
         if (ch.coef_from[q] == r) begin
-          ch.coef_known[q] = 0;
+          if (list.size() == 1) begin
+            ch.coef_re[q] = single_re;
+            ch.coef_im[q] = single_im;
+          end
+          ch.coef_known[q] = (list.size() == 1);
           ch.coef_from[q] = null;
         end
         return;
