@@ -163,6 +163,64 @@ four channels of each group sending in adjacent ``clk_fe`` cycles in
 write grant as its own, makes channel 3 queue a finished interval again and
 is caught by ``workload`` (case ``bench.workload.pair_taken``).
 
+The ``TRK_INIT`` survivor
+-------------------------
+
+The top's control mutant ``pipe_run & (beat == 2'd1)`` stuck at 1 in
+``init_load`` (partition 2) survived release 1.0. It loads ``TRK_INIT`` into
+the coefficient register in every cycle in which the tracker holds a code of
+an interval 0, instead of once in beat 1. The register holds ``TRK_INIT``
+either way, so the words differ only when ``TRK_INIT`` is written while the
+tracker works on such a code, and the specification then gave no time at
+which such a write takes effect.
+
+In the RTL the coefficient register takes ``TRK_INIT`` once, in the code's
+second cycle, and the real and imaginary products, the copy for the second
+half of the code and the update all read that register or its copy. The
+specification (section Code tracker) and the interface (section Where
+requests meet) now say so: every code of an interval 0 that a write meets
+uses the old or the new value entirely, and the codes of one interval take
+the values in code order. Under the mutant, a write that lands on the edge
+that ends beat 1 or beat 2 of a code gives a real part that uses the old
+real part of g, and an imaginary part and g' that use the new value.
+
+The ``workload`` run now writes ``TRK_INIT`` 11 times in each partition
+while the first intervals 0 are tracked, and the model accepts only the
+outcomes above. The case ``bench.workload.init_every_cycle`` forces the
+mutant's ``init_load`` and must fail. It gave 15 such reports in the four
+partitions, at least three in each, and the first is:
+
+.. code-block:: none
+
+   mismatch at 33731.201 ns: modem 0 channel 0 frame 0 interval 0 code 43 position 43 arrived at 33731.201 ns as 0000aff9bf3e (I -51 Q -194), the symbol of no TRK_INIT value that it can have taken: 40000000 gives I -194 Q -144, 00004000 gives I 143 Q -194
+
+The other 15 reports of that run are words of interval 1 whose g' the model
+then counts as unknown. With seeds 2 to 5 the same case failed with 3 to 5
+such reports in every partition. The case ``bench.workload.init_order``
+makes the odd codes of an interval 0 take the value before the last write,
+and it fails on the order check.
+
+``make mutants-top`` at ``23b97d2`` caught the mutant (number 95 of the
+control draw) in ``workload``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - release 1.0
+     - ``23b97d2``
+   * - all
+     - 90.0% (27 of 30)
+     - 90.0% (27 of 30)
+   * - control
+     - 95.0% (19 of 20)
+     - 100% (20 of 20)
+
+One mutant of each draw was proved equivalent, and the survivors of the
+whole draw are the three top survivors below. The mutant check took
+1,072 s at 4 threads, and the ten bench runs 56 s. ``make mutants-partition``
+was not run again.
+
 Survivors left
 --------------
 
@@ -197,14 +255,6 @@ The reset bypass's ``test_mode`` inverted (top, ``u_mac.u_mac_reset``)
    the macro's output reaches the read data registers one edge after the
    only edge at which stage 3 takes them.
 
-``pipe_run & (beat == 2'd1)`` stuck at 1 in ``init_load`` (top, partition 2)
-   No port check follows from the specification. The change loads
-   ``TRK_INIT`` into the coefficient register in every cycle in which the
-   tracker holds a code of an interval 0, instead of once in beat 1. The
-   register then holds ``TRK_INIT`` either way, so the outcome differs only
-   when ``TRK_INIT`` is written while the tracker works on such a code. The
-   specification gives no time at which a ``TRK_INIT`` write takes effect
-   for an interval in flight.
 
 Run times
 ---------
