@@ -3,18 +3,11 @@ Integration notes
 
 The block is placed at the chip as one hard macro, ``dsb_top``, which holds
 the four ``dsb_partition`` instances and 22 RM_IHPSG13_1P_512x32_c2_bm_bist
-macros. The figures below come from the release 1.0 build of both levels,
-one ``make signoff`` from a clean clone of commit ``c9f0660``, and from the
+macros. The figures below come from the release 1.1 build of both levels,
+one ``make signoff`` from a clean clone of commit ``932da70``, and from the
 views that ``make handoff`` wrote from its databases, whose manifest names
-the same commit. Each figure names the report or script that gives it, so
-that it can be refreshed from a later run.
-
-The layout has changed since release 1.0 and its views have not been handed
-off again. The partitions start at 62% with the lower chip-buffer pair
-stacked at their west edge, so a partition is 1,005.6 x 1,878.66 um and the
-die 4,161.12 x 2,199.96 um (9.15 mm2), and the pin positions, the supply pin
-shapes and the timing models differ from the figures below. The sign-off
-figures of that layout are in the runs' record Sign-off of both levels.
+the same commit (runs record *Release 1.1*). Each figure names the report or
+script that gives it, so that it can be refreshed from a later run.
 
 Views
 -----
@@ -74,27 +67,29 @@ Outline and pins
      - area (mm2)
      - source
    * - ``dsb_top``
-     - 4,541.28 x 2,124.36
-     - 9.65
+     - 4,161.12 x 2,199.96
+     - 9.154
      - ``SIZE`` of ``dsb_top.lef``
    * - ``dsb_partition``
-     - 1,100.64 x 1,829.52
-     - 2.014
+     - 1,005.6 x 1,878.66
+     - 1.889
      - ``SIZE`` of ``dsb_partition.lef``
 
 The four partitions stand in one row along the north edge, 39.84 um apart,
-above a strip of the top's own cells. As routed, the top holds 17,147 cells
-of its own and a partition 56,783, fill and macros aside (``placed_cells`` of
-each level's sign-off report). Of the top's cells, 1,070 are antenna diodes
+above a strip of the top's own cells. As routed, the top holds 17,798 cells
+of its own and a partition 56,162, fill and macros aside (``placed_cells`` of
+each level's sign-off report). A partition's cells fill 69.1% of its core
+and the top's 28.3% of its own (``make layout-figures-partition`` and
+``-top``). Of the top's cells, 1,069 are antenna diodes
 (``sg13g2_antennanp``), placed beside every partition input and every top
 gate that a partition drives, since the partition's abstract gives the
 router no gate area on its pins.
 
 The south edge is the long edge. The front end's four groups run from group 3
-in the west to group 0 (Metal4, 40 um to 2,230 um from the west corner), and
+in the west to group 0 (Metal4, 40 um to 2,040 um from the west corner), and
 the demodulator's port and then the MAC link follow east of them (Metal4,
-2,310 um to 3,600 um). Clocks, resets, ``test_mode``, ``scan_en`` and the 20
-scan chains' ports are on the west edge on Metal3, 20 um to 260 um from the
+2,121 um to 3,220 um). Clocks, resets, ``test_mode``, ``scan_en`` and the 20
+scan chains' ports are on the west edge on Metal3, 20 um to 286 um from the
 south corner. ``doc/dsb_top_pins.txt`` gives every port's edge, layer and
 centre. ``make check-pins`` holds that order against the hand-off LEF and GDS.
 
@@ -106,10 +101,10 @@ Power
 
 The block has one supply pair, VDD and VSS. Their pins are the block's
 TopMetal1 straps, 4.0 um wide at a pitch of 95.04 um (``topmetal1_straps``
-in ``flow/settings/dsb_top.tcl``). In ``dsb_top.lef`` VDD has 99 pin shapes
-and VSS 97. Every strap is a pin across the south strip, up to 280.22 um
-from the south edge, and three straps of each net run on through the
-channels between the partitions to the north edge. Elsewhere TopMetal1 is an
+in ``flow/settings/dsb_top.tcl``). In ``dsb_top.lef`` VDD has 91 pin shapes
+and VSS 89. Every strap is a pin across the south strip, up to 306.68 um
+from the south edge, and straps of each net run on through the channels
+between the partitions to the north edge. Elsewhere TopMetal1 is an
 obstruction. The chip joins the pins from TopMetal2 straps that cross them,
 with TopVia2 at each crossing.
 
@@ -135,19 +130,22 @@ of each rail.
      - added
      - share of the 3%
    * - VDD
-     - 4.020 mV (0.34%)
-     - 2.992 mV (0.25%)
-     - 7.012 mV (0.58%)
-     - 19%
+     - 2.659 mV (0.22%)
+     - 13.866 mV (1.16%)
+     - 16.525 mV (1.38%)
+     - 46%
    * - VSS
-     - 3.485 mV (0.29%)
-     - 3.997 mV (0.33%)
-     - 7.482 mV (0.62%)
-     - 21%
+     - 3.274 mV (0.27%)
+     - 13.450 mV (1.12%)
+     - 16.724 mV (1.39%)
+     - 46%
 
-The levels' figures are the rail drops of each level's sign-off in the
-release 1.0 build, added per rail by ``make ir-sum``. The chip's grid down to
-the TopMetal1 pins may therefore take up to 28.5 mV (2.38% of the 1.2 V
+The levels' figures are the rail drops of each level's sign-off in the release
+1.1 build, added per rail by ``make ir-sum``. The top's share rose from about
+4 mV in release 1.0, since across the strip each rail now joins only every
+fourth TopMetal1 strap of its net, which leaves tracks for the buses to the
+partitions' pins (runs record *Sign-off of both levels*). The chip's grid down
+to the TopMetal1 pins may therefore take up to 19.3 mV (1.61% of the 1.2 V
 supply) on the worse rail, as long as the block's own figure holds.
 
 Clocks
@@ -176,8 +174,8 @@ Clocks
 In shift mode all three clock ports are driven in phase at 25 MHz.
 
 Both levels build their trees to 0.10 ns of skew with no useful skew. As
-routed, the ``clk_core`` registers spread over 0.144 ns (slow) and 0.108 ns
-(fast) in the partition and over 0.089 ns and 0.084 ns at the top, against
+routed, the ``clk_core`` registers spread over 0.136 ns (slow) and 0.080 ns
+(fast) in the partition and over 0.095 ns and 0.082 ns at the top, against
 0.15 ns (``make layout-figures-partition`` and ``layout-figures-top``). The
 insertion delays from each clock port to the registers are those of the
 timing models' clock tree arcs, for a rising edge with a zero slew at the
@@ -191,21 +189,21 @@ port (``scripts/clock_insertion.py build/handoff``).
      - typical (ns)
      - fast (ns)
    * - ``clk_core``
-     - 1.736 to 2.617
-     - 1.124 to 1.756
-     - 0.771 to 1.257
+     - 1.812 to 2.792
+     - 1.162 to 1.781
+     - 0.793 to 1.214
    * - ``clk_fe``
-     - 1.350 to 1.506
-     - 0.878 to 1.021
-     - 0.612 to 0.743
+     - 1.225 to 1.362
+     - 0.807 to 0.912
+     - 0.550 to 0.653
    * - ``clk_mac``
-     - 0.967 to 1.000
-     - 0.632 to 0.659
-     - 0.439 to 0.466
+     - 0.539 to 0.609
+     - 0.362 to 0.425
+     - 0.259 to 0.318
 
 The wide range on ``clk_core`` comes from the macros, whose clock pins are
-tapped about 0.5 ns ahead of the registers (0.45 to 0.59 ns as routed in
-the partition, 0.51 and 0.55 ns at the top). The
+tapped about 0.5 ns ahead of the registers (0.51 to 0.57 ns as routed in
+the partition, 0.50 and 0.52 ns at the top). The
 models hold these delays, so a chip tree that balances against the models
 needs no other figure. The mean arrival at the registers, as the top's
 sign-off measured it, is given below.
@@ -218,17 +216,17 @@ sign-off measured it, is given below.
      - typical (ns)
      - fast (ns)
    * - ``clk_core``
-     - 2.594
-     - 1.678
-     - 1.155
+     - 2.737
+     - 1.726
+     - 1.160
    * - ``clk_fe``
-     - 1.462
-     - 0.952
-     - 0.665
+     - 1.422
+     - 0.936
+     - 0.652
    * - ``clk_mac``
-     - 1.025
-     - 0.669
-     - 0.467
+     - 0.651
+     - 0.438
+     - 0.314
 
 Resets and test
 ---------------
@@ -330,10 +328,10 @@ The models' check arcs (setup and hold at inputs) hold the specification's
 5% on-chip variation derates. Their delay arcs (clock tree and clock to
 output) do not, and the chip must derate them as it derates any cell
 (``set_timing_derate -early 0.95`` and ``-late 1.05``). With that setting the
-top's model matched the routed top within 3.3 ps on every arc of the ``fe``,
+top's model matched the routed top within 3.2 ps on every arc of the ``fe``,
 ``dm_`` and ``mac_`` ports at all three corners (``make top-liberty``, recorded in
 ``runs/top_liberty.rst``, tolerance 10 ps). The worst arc is the early
-output of ``mac_out_data[27]`` at the slow corner.
+output of ``mac_out_data[7]`` at the slow corner.
 
 The models leave out path exceptions with ``-through`` or ``-to``. The only
 such exceptions bound the crossings between clocks, which no port path
@@ -358,17 +356,17 @@ Checks
      - 1,404 arcs within 10 ps
      - ``make top-liberty``
    * - flat timing across the hierarchy, both modes, three corners
-     - setup +0.260 ns (slow), hold +0.051 ns (fast)
+     - setup +0.399 ns (slow), hold +0.068 ns (fast)
      - ``make flat-timing-top``
    * - sign-off of the partition
-     - SIGNOFF PASS, setup +0.437 ns (slow), hold +0.074 ns (fast)
+     - SIGNOFF PASS, setup +0.367 ns (slow), hold +0.109 ns (fast)
      - sign-off command, ``report.json`` of the level
    * - sign-off of the top
      - SIGNOFF OPEN, with only the die area open as ``signoff/pending`` lists it
      - sign-off command, ``report.json`` of the level
 
-Every timing check of the top passed, with setup +0.931 ns (slow) and hold
-+0.120 ns (fast), and flat timing shows the partition's own paths meeting the
+Every timing check of the top passed, with setup +0.899 ns (slow) and hold
++0.121 ns (fast), and flat timing shows the partition's own paths meeting the
 clock inside the top.
 
 Not checked:

@@ -318,15 +318,37 @@ the slow corner unless a column says otherwise.
      - none
      - 0
      - 17,805 cells
+   * - :doc:`release_1_1`
+     - ``932da70``
+     - partition
+     - GDS, whole sign-off, hand-off
+     - +0.367 ns
+     - 0
+     - +0.109 ns
+     - none
+     - 0
+     - 56,162 cells, 1.889 mm2 outline
+   * - :doc:`release_1_1`
+     - ``932da70``
+     - top
+     - GDS, whole sign-off, hand-off
+     - +0.899 ns
+     - 0
+     - +0.121 ns
+     - none
+     - 0
+     - 17,798 cells, 9.15 mm2 die
 
 The word widths of the equalizer were studied by simulation alone, outside
 the flow, in :doc:`equalizer_precision`. The open rows of the shared
 equalizer's review were settled by its unit bench and the testbench, also
 without a layout, in :doc:`equalizer_review`.
 
-The three attempts at the 7 mm2 die are summed up in :doc:`area_attempts`,
-and the global-route overflow and the clock spread in :doc:`overflow` and
+The three attempts at the 7 mm2 die are summed up in :doc:`area_attempts`, and
+the global-route overflow and the clock spread in :doc:`overflow` and
 :doc:`partition_skew`. Release 1.0 and its ``make signoff`` run are recorded
 in :doc:`release_1_0`, and the whole sign-off of the layout after it in
 :doc:`signoff`. The move of the layout scripts to OpenROAD's own commands,
 with the builds that measured its effect, is in :doc:`layout_commands`.
+Release 1.1, the first ``make signoff`` and hand-off on those scripts, is
+recorded in :doc:`release_1_1`.

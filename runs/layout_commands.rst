@@ -229,5 +229,4 @@ The partition abstract's closed interior was not compared shape for shape
 with the router's own option. Its pins are the same, and it has 2,333
 obstruction rectangles against 2,069, since shapes that reach into the
 interior are kept whole. Sign-off was not run on these builds; the whole
-sign-off of release 1.1 is the first one on this
-flow.
+sign-off of release 1.1 (:doc:`release_1_1`) is the first one on this flow.
