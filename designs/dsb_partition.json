@@ -53,6 +53,7 @@
       "rtl/top/dsb_mac_tx.sv",
       "rtl/top/dsb_mac_link.sv",
       "rtl/top/dsb_event_counter.sv",
+      "rtl/top/dsb_revision.sv",
       "rtl/top/dsb_top_regs.sv",
       "rtl/top/dsb_parser.sv",
       "rtl/top/dsb_round_robin.sv",

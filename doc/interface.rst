@@ -317,6 +317,10 @@ Configuration map of the top
 Addresses are target 4. Counters are 16 bits, saturate, and clear when
 written with any value.
 
+The revision field of ``ID`` tells one layout revision from the next. Release
+1.2 reads 2. Each bit comes from a tie cell that the wiring alone selects, so
+a metal-only change advances the field with the change that it makes.
+
 .. list-table::
    :header-rows: 1
 
@@ -328,8 +332,8 @@ written with any value.
    * - 0x000
      - ``ID``
      - RO
-     - 0x0D5B0100
-     - block identifier
+     - 0x0D5B0102
+     - bits 31:4, the block's code 0x0D5B010; bits 3:0, the revision, set in metal
    * - 0x001
      - ``HOLD_TIMEOUT``
      - RW

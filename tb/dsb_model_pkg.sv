@@ -10,7 +10,7 @@ package dsb_model_pkg;
   localparam int MODEMS = 512;
   localparam int TAPS = 8;
 
-  localparam bit [31:0] ID_VALUE = 32'h0D5B0100;
+  localparam bit [31:0] ID_VALUE = 32'h0D5B0102;
   localparam bit [31:0] HOLD_TIMEOUT_RESET = 32'h00020000;
 
   // a record completed less than this before a front-end reset may still have been in flight

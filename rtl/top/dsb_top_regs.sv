@@ -18,7 +18,9 @@ module dsb_top_regs (
   input  logic        ungranted_event
 );
 
-  localparam logic [31:0] BLOCK_ID           = 32'h0D5B_0100;
+  // ID: the block's code in bits 31:4 and the revision field, set in metal, in bits 3:0
+  localparam logic [27:0] BLOCK_CODE         = 28'h0D5_B010;
+  localparam logic [3:0]  REVISION           = 4'h2;
   localparam logic [23:0] HOLD_TIMEOUT_RESET = 24'h02_0000;
   localparam logic [11:0] ADDR_ID            = 12'h000;
   localparam logic [11:0] ADDR_HOLD_TIMEOUT  = 12'h001;
@@ -31,6 +33,11 @@ module dsb_top_regs (
   logic [COUNTERS-1:0]       counter_event;
   logic [COUNTERS-1:0]       counter_clear;
   logic [COUNTERS-1:0][15:0] counter_value;
+  logic [3:0]                revision;
+
+  dsb_revision #(.VALUE(REVISION)) u_revision (
+    .value (revision)
+  );
 
   // hold time-out, its gate open in reset as in the counters
   assign hold_timeout_write = write && addr == ADDR_HOLD_TIMEOUT;
@@ -71,7 +78,7 @@ module dsb_top_regs (
   always_comb begin
     rdata = '0;
     case (addr)
-      ADDR_ID:                rdata = BLOCK_ID;
+      ADDR_ID:                rdata = {BLOCK_CODE, revision};
       ADDR_HOLD_TIMEOUT:      rdata = {8'd0, hold_timeout};
       ADDR_COUNTERS + 12'd0:  rdata = {16'd0, counter_value[0]};
       ADDR_COUNTERS + 12'd1:  rdata = {16'd0, counter_value[1]};
