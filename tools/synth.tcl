@@ -60,6 +60,13 @@ if {[llength $gates] > 0} {
   set_dont_touch $gates
 }
 
+# tie cells that the RTL instantiates (the revision field) stay, each with its own net,
+# so that a change of wiring alone can set the bit
+set ties [get_cells -hierarchical -filter "ref_name =~ sg13g2_tie*"]
+if {[llength $ties] > 0} {
+  set_dont_touch $ties
+}
+
 # the inner stages guide the equivalence check and leave the netlist as it is
 synthesize -stages $::env(OUTPUT_DIR)/synth_stages
 report_results
