@@ -9,3 +9,11 @@ proc check_routed_wiring {} {
   puts "routed wiring faults: $faults"
   return $faults
 }
+
+# the placer's own random seed, from PLACE_SEED, for runs that measure the layout's spread
+proc placement_seed_options {} {
+  if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
+    return [list -random_seed $::env(PLACE_SEED)]
+  }
+  return {}
+}
