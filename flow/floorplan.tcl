@@ -41,6 +41,9 @@ if {[info exists ::env(CELL_AREA)] && $::env(CELL_AREA) ne ""} {
   puts [format "outline: cell area taken as %.0f um2 (CELL_AREA)" $cell_area]
 }
 set scan_area [expr {$cell_area * $scan_area_factor}]
+set spare_area [expr {$scan_area * $spare_share}]
+puts [format "outline: %.0f um2 of spare cells counted beside the cells" $spare_area]
+set scan_area [expr {$scan_area + $spare_area}]
 
 lassign [site_size] site_width row_height
 lassign $core_margins margin_x margin_y

@@ -24,7 +24,7 @@ foreach clock $scan_clocks {
 }
 set flop_count 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} {
+  if {[$inst findITerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} {
     incr flop_count
   }
 }

@@ -11,6 +11,8 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*}
 # The utilization is the 62% that the requirements ask for, which with the lower pair
 # stacked at the west edge routes without overflow in eleven pitches
 set scan_area_factor 1.15
+# the spare cells' share of the cell area, counted in the outline beside the scan swap
+set spare_share 0.0135
 set utilization_target 0.62
 set aspect 1.7
 set core_margins {4.8 3.78}
@@ -104,6 +106,22 @@ set port_buffer_cell sg13g2_buf_2
 # placement
 set place_density 0.70
 set utilization_tolerance 0.05
+
+# spares
+# a group stands at the centre of each cell of a 150 um grid over the free core, about 60
+# groups clear of the macros' halos and the channel between the upper pair
+set spare_cells {
+  inverter sg13g2_inv_1  buffer sg13g2_buf_1  delay sg13g2_dlygate4sd3_1
+  nand2 sg13g2_nand2_1  nor2 sg13g2_nor2_1  and2 sg13g2_and2_1  or2 sg13g2_or2_1
+  aoi21 sg13g2_a21oi_1  oai21 sg13g2_o21ai_1  xor2 sg13g2_xor2_1  mux2 sg13g2_mux2_1
+  flop sg13g2_sdfrbpq_1
+}
+set spare_tie_cell sg13g2_tielo
+set spare_tie_fanout 7
+set spare_pitch {150 150}
+set spare_clearance 10
+set spare_share_max 0.02
+set revision_tie_pattern *u_revision.gen_bit*
 
 # clock tree
 # macro clock pins are tapped about half a nanosecond ahead of the registers within the

@@ -10,6 +10,8 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*}
 # holds the top's cells at the placement density, or the memories' row and the band above
 # it where part0's buses pass them, whichever is higher
 set scan_area_factor 1.15
+# the spare cells' share of the cell area, counted in the outline beside the scan swap
+set spare_share 0.0155
 set core_margins {4.8 3.78}
 set channel_max 40
 # the band above the memory row is 90 um, since at 67 um the buses from part0's and part1's
@@ -152,6 +154,22 @@ set regions {
 }
 set region_utilization_max 0.70
 set region_members_min 0.90
+
+# spares
+# one row of groups 160 um apart along the strip, clear of the memories and the front-end
+# fence; a second row would take 3.5% of the strip's cell area against the 2% allowed
+set spare_cells {
+  inverter sg13g2_inv_1  buffer sg13g2_buf_1  delay sg13g2_dlygate4sd3_1
+  nand2 sg13g2_nand2_1  nor2 sg13g2_nor2_1  and2 sg13g2_and2_1  or2 sg13g2_or2_1
+  aoi21 sg13g2_a21oi_1  oai21 sg13g2_o21ai_1  xor2 sg13g2_xor2_1  mux2 sg13g2_mux2_1
+  flop sg13g2_sdfrbpq_1
+}
+set spare_tie_cell sg13g2_tielo
+set spare_tie_fanout 7
+set spare_pitch {160 320}
+set spare_clearance 10
+set spare_share_max 0.02
+set revision_tie_pattern *u_revision.gen_bit*
 
 # clock tree
 # the partitions' clock pins are sinks whose insertion delay comes from their timing views
