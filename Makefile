@@ -59,7 +59,7 @@ level_env = DESIGN=$($(1)_DESIGN) OUTPUT_DIR=$(BUILD)/$($(1)_DESIGN) \
   FILE_LIST=$($(1)_FILES) BLOCK_VIEWS="$($(1)_VIEWS)"
 
 define level_rules
-$(1)_DIR := $(BUILD)/$($(1)_DESIGN)
+$(1)_DIR := $(or $($(1)_FOLDER),$(BUILD)/$($(1)_DESIGN))
 $(1)_COMMON := flow/common.tcl flow/settings/$($(1)_DESIGN).tcl constraints/$($(1)_DESIGN).func.sdc $(KIT)/manifest
 $(1)_RC := flow/rc/$($(1)_DESIGN).tcl flow/rc/$($(1)_DESIGN)_clock.tcl
 
@@ -88,7 +88,19 @@ $$($(1)_DIR)/$(2).odb: $$($(1)_DIR)/$(2).sum
 $(2)-$(1): $$($(1)_DIR)/$(2).odb
 endef
 
-$(foreach level,partition top,$(eval $(call level_rules,$(level))))
+# the rehearsal of a metal-only ECO: the patched RTL's netlists and the changed layouts of
+# both levels, each level in a folder of its own under the release build
+REHEARSAL := $(BUILD)/rehearsal
+partition_eco_DESIGN := dsb_partition
+partition_eco_FILES := $(REHEARSAL)/partition.f
+partition_eco_VIEWS :=
+partition_eco_FOLDER := $(REHEARSAL)/dsb_partition
+top_eco_DESIGN := dsb_top
+top_eco_FILES := $(REHEARSAL)/top.f
+top_eco_VIEWS := $(REHEARSAL)/dsb_partition/dsb_partition
+top_eco_FOLDER := $(REHEARSAL)/dsb_top
+
+$(foreach level,partition top partition_eco top_eco,$(eval $(call level_rules,$(level))))
 
 $(foreach level,partition top,$(eval $(call stage_rules,$(level),floorplan,flow/outline.tcl $$($(level)_DIR)/synth.v \
   $(foreach view,$($(level)_VIEWS),$(view).lef $(view)_slow.lib))))
@@ -130,6 +142,8 @@ partition_GDS := $(KIT_GDS)
 # the kit's views come with its manifest, so a parallel build waits for it
 $(KIT_LEFS) $(KIT_GDS): $(KIT)/manifest ;
 top_GDS := $(KIT_GDS) $(BUILD)/dsb_partition/final.gds
+partition_eco_GDS := $(KIT_GDS)
+top_eco_GDS := $(KIT_GDS) $(REHEARSAL)/dsb_partition/final.gds
 
 define gds_rules
 $$($(1)_DIR)/gds.sum: flow/gds.py $$($(1)_DIR)/final.odb $(KIT)/manifest \
@@ -147,7 +161,7 @@ $$($(1)_DIR)/final.gds: $$($(1)_DIR)/gds.sum
 gds-$(1): $$($(1)_DIR)/final.gds
 endef
 
-$(foreach level,partition top,$(eval $(call gds_rules,$(level))))
+$(foreach level,partition top partition_eco top_eco,$(eval $(call gds_rules,$(level))))
 
 # the GDS stage's own bad case: the SRAM's layout is left out, and the stage must name it
 check-gds-case: $(KIT)/manifest
@@ -170,7 +184,7 @@ $$($(1)_DIR)/final_min.spef: scripts/spef_corner.py $$($(1)_DIR)/final.odb
 	$(PYTHON_EXE) scripts/spef_corner.py $$($(1)_DIR)/final.spef $$@ --factor 0.88 --corner "min RC"
 endef
 
-$(foreach level,partition top,$(eval $(call parasitics_rules,$(level))))
+$(foreach level,partition top partition_eco top_eco,$(eval $(call parasitics_rules,$(level))))
 
 # each level's views for the level above: a LEF abstract and one Liberty model a corner,
 # each written in a session of its own from constraints without drivers and with the
@@ -194,7 +208,7 @@ $(foreach corner,slow typ fast,$$($(1)_DIR)/$($(1)_DESIGN)_$(corner).lib) $$($(1
 abstract-$(1): $$($(1)_DIR)/$($(1)_DESIGN).lef
 endef
 
-$(foreach level,partition top,$(eval $(call abstract_rules,$(level))))
+$(foreach level,partition top partition_eco top_eco,$(eval $(call abstract_rules,$(level))))
 
 .PHONY: abstract-top
 
@@ -217,6 +231,11 @@ pin-order: $(partition_DIR)/pins.odb $(top_DIR)/pins.odb
 	cp $(partition_DIR)/pin_order.txt doc/dsb_partition_pins.txt
 	cp $(top_DIR)/pin_order.txt doc/dsb_top_pins.txt
 
+# the committed copy of the spare map
+spare-map: $(partition_DIR)/place.odb $(top_DIR)/place.odb
+	cp $(partition_DIR)/spare_map.csv doc/dsb_partition_spares.csv
+	cp $(top_DIR)/spare_map.csv doc/dsb_top_spares.csv
+
 # hand-off views of both levels in one folder, with a manifest, held against the withdrawn
 # macro; the GDS gets metal fill, which stays out of the macros and partitions
 HANDOFF := $(BUILD)/handoff
@@ -225,12 +244,17 @@ partition_KEEP_OUT := $(MEMORY)
 top_KEEP_OUT := $(MEMORY) dsb_partition
 partition_FILLED :=
 top_FILLED := $(partition_DIR)/final_fill.gds
+partition_eco_KEEP_OUT := $(partition_KEEP_OUT)
+top_eco_KEEP_OUT := $(top_KEEP_OUT)
+partition_eco_FILLED :=
+top_eco_FILLED := $(partition_eco_DIR)/final_fill.gds
 
 # hand-off name, then the level's build file
 handoff_views = $(1).gds:final_fill.gds $(1).lef:$(1).lef $(1)_slow.lib:$(1)_slow.lib \
   $(1)_typ.lib:$(1)_typ.lib $(1)_fast.lib:$(1)_fast.lib $(1).v:final.v $(1)_power.v:final_power.v \
   $(1)_max.spef:final_max.spef $(1)_nom.spef:final.spef $(1)_min.spef:final_min.spef \
-  $(1).func.sdc:final_func.sdc $(1).shift.sdc:final_shift.sdc $(1)_pins.txt:pin_order.txt
+  $(1).func.sdc:final_func.sdc $(1).shift.sdc:final_shift.sdc $(1)_pins.txt:pin_order.txt \
+  $(1)_spares.csv:spare_map.csv
 
 define handoff_rules
 $(1)_HANDOFF := $(call handoff_views,$($(1)_DESIGN))
@@ -258,7 +282,7 @@ $$($(1)_DIR)/final_func.sdc: $$($(1)_DIR)/mode_sdc.sum
 $$($(1)_DIR)/final_shift.sdc: $$($(1)_DIR)/final_func.sdc
 endef
 
-$(foreach level,partition top,$(eval $(call handoff_rules,$(level))))
+$(foreach level,partition top partition_eco top_eco,$(eval $(call handoff_rules,$(level))))
 
 $(HANDOFF)/MANIFEST: scripts/handoff_manifest.py $(partition_HANDOFF_SOURCES) $(top_HANDOFF_SOURCES)
 	rm -rf $(HANDOFF)
@@ -548,3 +572,50 @@ equiv-case:
 	  test $$? -eq 1 && grep 'against partition_$(EQUIV_STAGE).v: differs' $(EQUIV_DIR)/case_partition.log
 
 .PHONY: equiv equiv-partition equiv-top equiv-case
+
+# rehearsal of a metal-only ECO on the release build: the RTL and testbench patches of
+# eco/rehearsal applied to a copy, the patched RTL synthesized for reference, then the change
+# of each level wired onto its spare cells and revision ties
+REHEARSAL_PATCHES := eco/rehearsal/rtl.patch eco/rehearsal/tb.patch
+
+$(REHEARSAL)/src.sum: scripts/rehearsal_tree.sh $(REHEARSAL_PATCHES) $(shell find rtl tb designs -type f) FORCE
+	$(stamp)
+
+$(REHEARSAL)/partition.f $(REHEARSAL)/top.f: $(REHEARSAL)/src.sum
+	rm -rf $(REHEARSAL)/src
+	bash scripts/rehearsal_tree.sh $(REHEARSAL)/src both
+	sed 's,^rtl/,$(REHEARSAL)/src/rtl/,' rtl/partition.f > $(REHEARSAL)/partition.f
+	sed 's,^rtl/,$(REHEARSAL)/src/rtl/,' rtl/top.f > $(REHEARSAL)/top.f
+
+$(partition_eco_DIR)/synth.sum: $(REHEARSAL)/partition.f
+$(top_eco_DIR)/synth.sum: $(REHEARSAL)/top.f
+
+define metal_eco_rules
+$(1)_CHANGE := eco/rehearsal/$($(1)_DESIGN).tcl
+
+$$($(1)_eco_DIR)/metal_eco.sum: flow/metal_eco.tcl $$($(1)_COMMON) $(LAYOUT_HOOKS) $$($(1)_RC) $$($(1)_CHANGE) \
+  $$($(1)_DIR)/final.odb $(foreach view,$($(1)_eco_VIEWS),$(foreach corner,slow fast,$(view)_$(corner).lib)) FORCE
+	$$(stamp)
+
+$$($(1)_eco_DIR)/final.odb: $$($(1)_eco_DIR)/metal_eco.sum
+	@mkdir -p $$(@D)/logs
+	$$(call level_env,$(1)_eco) START=$$($(1)_DIR) CHANGE=$$($(1)_CHANGE) $$(PNR_RUN_WIDE) flow/metal_eco.tcl \
+	  > $$(@D)/logs/metal_eco.log 2>&1 || (tail -30 $$(@D)/logs/metal_eco.log; exit 1)
+	@grep "^metal eco:" $$(@D)/logs/metal_eco.log
+	@$$(call record_commit,$$(@D)/logs/metal_eco.commit)
+
+metal-eco-$(1): $$($(1)_eco_DIR)/final.odb
+endef
+
+$(foreach level,partition top,$(eval $(call metal_eco_rules,$(level))))
+
+# each level's changed layout and the views that the level above and sign-off read
+rehearsal-layout: synth-partition_eco gds-partition_eco abstract-partition_eco $(partition_eco_DIR)/final_fill.gds \
+  synth-top_eco gds-top_eco $(top_eco_DIR)/final_fill.gds
+
+# both levels' sign-off of the change, against the release's routed databases
+rehearsal: rehearsal-layout
+	signoff run signoff/dsb_partition_rehearsal.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(REHEARSAL)/signoff/dsb_partition
+	signoff run signoff/dsb_top_rehearsal.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(REHEARSAL)/signoff/dsb_top
+
+.PHONY: rehearsal rehearsal-layout metal-eco-partition metal-eco-top

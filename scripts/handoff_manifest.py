@@ -20,6 +20,7 @@ KINDS = [
     (".func.sdc", "constraints", "mode func", "sdc", "handoff"),
     (".shift.sdc", "constraints", "mode shift", "sdc", "handoff"),
     ("_pins.txt", "pin order", "-", "pins", "pins-{level}"),
+    ("_spares.csv", "spare cell map", "-", "place", "place-{level}"),
 ]
 
 

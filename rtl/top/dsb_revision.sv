@@ -1,8 +1,7 @@
-// The revision field of the ID register, set in metal. Each bit has its own pair of tie
-// cells, one high and one low, and only the one that VALUE chooses is connected, so that
+// the revision field of ID, set in metal: each bit has its own pair of tie cells, one
+// high and one low, and only the one that VALUE chooses is connected, so that
 // a change of wiring alone sets any bit either way. The layout keeps both cells of each
-// pair, places them side by side near the read mux and holds them (doc/floorplan.rst,
-// Revision ties).
+// pair, places them side by side near the read mux and holds them (Floorplan, Spare cells).
 module dsb_revision #(
   parameter logic [3:0] VALUE = 4'h0
 ) (

@@ -1,0 +1,22 @@
+include = ["signoff/dsb_partition.limits.toml", "signoff/dsb_partition.common.toml"]
+design = "designs/dsb_partition_rehearsal.json"
+
+# the build folder of the release, which a run may name with -D build=FOLDER
+[vars]
+build = "build"
+
+# the patched RTL's netlist is the reference for the changed layout
+[files]
+synth = "$build/rehearsal/dsb_partition/synth.v"
+def = "$build/rehearsal/dsb_partition/final.def"
+gds = "$build/rehearsal/dsb_partition/final.gds"
+
+# a metal-only change of the release's routed partition
+[frozen]
+start = "$build/dsb_partition/final.def"
+keep = ["placement", "base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+
+# the release's outline, which a metal-only change keeps
+[[goal]]
+figure = "die_area_um2"
+max = 1908300
