@@ -207,6 +207,38 @@ dict for {kind names} $found {
     dict unset found $kind
   }
 }
+
+# a spare flop's clock pin is tied low on purpose, so a spare's pin counts only where a tie
+# cell drives it
+set tied 0
+dict for {kind names} $found {
+  if {![string match "*unclocked*" $kind]} {
+    continue
+  }
+  set open {}
+  foreach name $names {
+    set spare 0
+    if {[string match spare_* $name] || [string match */spare_* $name]} {
+      foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $name]] \
+        -filter "direction == output"] {
+        if {[string match $spare_tie_cell [get_property [get_cells -of_objects $driver] ref_name]]} {
+          set spare 1
+        }
+      }
+    }
+    if {$spare} {
+      incr tied
+    } else {
+      lappend open $name
+    }
+  }
+  if {[llength $open]} {
+    dict set found $kind $open
+  } else {
+    dict unset found $kind
+  }
+}
+puts "note  $tied register clock pins tied low by a spare group's tie cell"
 judge [expr {![dict size $found]}] "constrained: mode $mode"
 dict for {kind names} $found {
   puts "      [llength $names] $kind[first_names $names]"
