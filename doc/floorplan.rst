@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The die is a rectangle of 4,161.12 x 2,199.96 um (9.15 mm2, 1.89:1), with the
+The die is a rectangle of 4,161.12 x 2,218.86 um (9.23 mm2, 1.88:1), with the
 long edge to the south. The four partitions stand in one row, ``u_part3`` to
 ``u_part0`` from west to east, above a strip of top logic along the south
 edge. The floorplan stage derives the outline from the synthesized netlist
@@ -19,10 +19,11 @@ rounded up to the 0.48 um site.
 
 The partition's core area is
 
-   A = S x f / u + 5 x 436.64 x 211.34 um2
+   A = S x f x (1 + p) / u + 5 x 436.64 x 211.34 um2
 
 where S is the cell area of the synthesized netlist, f the scan swap factor
-(``scan_area_factor``, 1.15) and u the starting utilization
+(``scan_area_factor``, 1.15), p the spare cells' share (``spare_share``,
+0.0135, see Spare cells below) and u the starting utilization
 (``utilization_target``, 0.62). The width W is a whole number n of TopMetal1
 strap pitches (95.04 um) less the channel c between partitions, the largest
 multiple of the site within 40 um (39.84 um). n is sqrt(A / a) + c over the
@@ -35,7 +36,8 @@ The top's partitions stand W + c apart, which is the smallest multiple of the
 strap pitch not below W, so the top's straps land on the partitions' supply
 pins. The floorplan stops if c comes out above 40 um. The die is 4 (W + c) - c
 plus twice 9.6 um wide. The strip under the partitions is the higher of two
-heights, rounded up to rows: the top's cell area with scan at the placement
+heights, rounded up to rows: the top's cell area with scan and spares (a
+share of 0.0155) at the placement
 density of 0.5, plus ``cs0`` and ``cs1`` with halos, over the core width; or
 the memory row (one row of margin, a halo rounded up to rows, the macro and
 its halo) with a 90 um band above it (``strip_band``) that ``u_part0``'s
@@ -50,15 +52,19 @@ to rows high, and the floorplan stops if it is outside 1.8:1 to 2.2:1.
    * - S
      - 755,418 um2
    * - A
-     - 1,862,576 um2 (868,731 um2 of cells with scan)
+     - 1,881,492 um2 (868,731 um2 of cells with scan and 11,728 um2 of spares)
    * - partition
-     - 1,005.6 x 1,878.66 um, 11 pitches, 495 rows
+     - 1,005.6 x 1,897.56 um, 11 pitches, 500 rows
    * - channel
      - 39.84 um
    * - strip
-     - 309.96 um (185.46 by area, 306.46 by the memory row)
+     - 309.96 um (187.95 by area, 306.46 by the memory row)
    * - die
-     - 4,161.12 x 2,199.96 um, 9.15 mm2, 1.89:1
+     - 4,161.12 x 2,218.86 um, 9.23 mm2, 1.88:1
+
+The spare cells took the partition from 495 to 500 rows, 18.9 um taller
+(1.0%), and the die from 9.154 to 9.233 mm2 (0.9%). The strip's height is set
+by the memory row, so the top's own spares cost no area.
 
 The partitions start at the 62% that the requirements ask for. With the
 lower pair split to the side edges, 62% and 60% left hundreds of tracks of
@@ -168,15 +174,15 @@ snapped to the sites and rows:
      - orientation
    * - ``cb0``, ``cb1``
      - centred pair, 40.32 um apart, a halo below the core's north edge
-     - 65.76 and 522.72, 1,670.76
+     - 65.76 and 522.72, 1,689.66
      - R0
    * - ``cb2``
      - against the west core edge, foot at 0.5856 of the core height
-     - 4.8, 1,096.2
+     - 4.8, 1,107.54
      - MX
    * - ``cb3``
      - against the west core edge, foot at 0.4288 of the core height
-     - 4.8, 805.14
+     - 4.8, 812.70
      - MX
    * - ``trk``
      - under ``cb1``, 56.7 um above the core's foot
@@ -209,6 +215,69 @@ leave room for them, the band above the memory row is 90 um high in place of
 67, the named cells of the code table and of the reassembler's cursors keep
 two free sites at each side, and the placer swells cells where its routes
 pass 90% of the capacity.
+
+Spare cells
+-----------
+
+Both levels hold groups of spare cells, so that a fault found after tape-out
+can be fixed in the metal masks alone. A group is one row of 16 cells, 54.24
+um long and 205 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - kind
+   * - ``sg13g2_inv_1``, ``sg13g2_buf_1``, ``sg13g2_dlygate4sd3_1``
+     - inverter, buffer, delay
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - two-input gates
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1``
+     - complex gates
+   * - ``sg13g2_sdfrbpq_1``
+     - scan flop
+   * - 4 x ``sg13g2_tielo``
+     - ties, seven inputs each
+
+Every input is tied low and every output is left open. The flop's clock,
+reset and scan inputs are tied too, so it stands in no scan chain and no
+clock tree and holds 0. The cells are named ``spare_G_KIND`` (for example
+``spare_38_flop``), are dont_touch, and are held where detailed placement
+legalized them, so no later repair moves them.
+
+The placement stage puts a group at the centre of each cell of a grid over
+the free core, after global placement and before detailed placement. A
+group is left out where it would come within 10 um of a macro's halo or of a
+fence. The outline counts the spares as a share of the cell area with scan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - grid
+     - groups
+     - area
+   * - partition
+     - 7 x 13 over the core, 142.3 x 145.4 um apart
+     - 57
+     - 11,687 um2, 1.29% of the placed cell area
+   * - top
+     - one row of 26 across the strip, 159.7 um apart
+     - 20
+     - 4,101 um2, 1.26% of the placed cell area
+
+At the top a second row would take about 2.5% of the strip's cell area, over the
+2% that spares may take, so the top has one row at the strip's mid-height.
+The memories and the front-end fence leave six of its 26 places out.
+
+The four bits of the revision field of ``ID`` come from pairs of tie cells in
+``u_parser.u_regs.u_revision``. Each pair is placed side by side at the
+loads of its connected cell, next to the read mux, and held there.
+
+The placement stage writes the map of spares and revision ties (level,
+group, cell, master and place) to ``spare_map.csv`` of the level's build
+folder. ``make spare-map`` copies it to ``doc/dsb_partition_spares.csv`` and
+``doc/dsb_top_spares.csv``, and the hand-off carries it as ``NAME_spares.csv``.
 
 Pins
 ----

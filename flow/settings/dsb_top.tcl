@@ -157,7 +157,7 @@ set region_members_min 0.90
 
 # spares
 # one row of groups 160 um apart along the strip, clear of the memories and the front-end
-# fence; a second row would take 3.5% of the strip's cell area against the 2% allowed
+# fence; a second row would take about 2.5% of the strip's cell area against the 2% allowed
 set spare_cells {
   inverter sg13g2_inv_1  buffer sg13g2_buf_1  delay sg13g2_dlygate4sd3_1
   nand2 sg13g2_nand2_1  nor2 sg13g2_nor2_1  and2 sg13g2_and2_1  or2 sg13g2_or2_1
