@@ -440,3 +440,82 @@ Depth, addressing and read latency of every array are those of the earlier
 plan's 512x64 arrays. From a chip-buffer read address to its chips in every
 lane's accumulator takes exactly 4 cycles, and the lane accumulate is a
 one-cycle loop.
+
+Appendix: ECO rehearsal changes
+-------------------------------
+
+Release 1.2 must show that a fault found after tape-out can be fixed by a
+metal-only ECO, which rewires spare cells and adds, removes or moves no cell.
+The three changes below stand only for that rehearsal. They are not part of
+the released function, and nothing else in this specification or in
+:doc:`interface` changes with them. The patched design is the release with
+all three applied together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - level
+     - register whose next state changes
+     - spare cells
+   * - revision
+     - top
+     - none (tie-cell wiring of ``ID``)
+     - none
+   * - skipped frame end
+     - partition
+     - ``u_tracker.s1_skipped`` in each partition
+     - gates and one flip-flop
+   * - time-out as grant error
+     - top
+     - ``u_code_table.grant_error_event``
+     - gates
+
+Revision
+~~~~~~~~
+
+The revision field of ``ID`` advances from 2 to 3, so ``ID`` reads
+0x0D5B0103. Only the wiring of the revision tie cells changes.
+
+Skipped frame end
+~~~~~~~~~~~~~~~~~
+
+In the release, ``INTERVALS`` counts only the intervals that were despread,
+and a skipped interval counts in ``SKIPS`` alone. When the last interval of a
+frame is skipped, its marker still closes the frame and releases the list at
+the top, but the channel's ``INTERVALS`` shows no end for that frame. A
+scheduler that counts frames from ``INTERVALS`` therefore loses one frame for
+every frame whose last interval is skipped.
+
+After the change, the marker of a skipped interval whose last-interval bit
+is set (it ends a frame) is sent on ``res_`` with the skipped bit (bit 49)
+at 0, and it advances ``INTERVALS`` of its channel by one, in the cycle in
+which the marker of a despread interval would advance it. Its count in
+``SKIPS`` is unchanged. The marker of a skipped interval that does not end a
+frame keeps the skipped bit and does not count in ``INTERVALS``. An interval
+that gives no marker (its ``fe_first`` dropped at the equalizer input, or a
+refused interval whose marker is lost) counts nowhere, as before. Results,
+list releases and every other counter are unchanged.
+
+The tracker's second-stage skipped bit, ``u_tracker.s1_skipped``, takes the
+new next state. A new flip-flop, ``u_tracker.eco_frame_end``, holds the
+last-interval bit of the item in the tracker's first stage.
+
+Time-out as grant error
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In the release, a hold time-out advances ``HOLD_TIMEOUTS`` only. The grant
+that the time-out lets through was held past the start of its frame, so it
+takes effect from an interval that is not specified, yet ``GRANT_ERRORS``,
+which the scheduler reads to find grants that were not taken as sent, does
+not show it.
+
+After the change, every hold time-out also advances ``GRANT_ERRORS`` by one,
+one core cycle after it advances ``HOLD_TIMEOUTS``. A time-out never falls in
+the cycle in which a grant is dropped for its code range, so each of them
+adds exactly one. ``GRANT_ERRORS`` therefore counts the grants dropped for
+their code range plus the hold time-outs. The clear rule of the counters is
+unchanged.
+
+The event register of ``GRANT_ERRORS``, ``u_code_table.grant_error_event``,
+takes the new next state.
