@@ -381,6 +381,19 @@ bench-cases:
 bench-covers:
 	bash scripts/bench_covers.sh
 
+# the ECO rehearsal's copy tree, which its design files name, and its testbench on the release
+# RTL, where each change's own run must fail, and on the patched RTL, where every run must pass
+REHEARSAL_SRC := build/rehearsal/src
+
+rehearsal-src:
+	bash scripts/rehearsal_tree.sh $(REHEARSAL_SRC) both
+
+rehearsal-designs: rehearsal-src
+	$(PYTHON_EXE) scripts/rehearsal_designs.py
+
+rehearsal-cases:
+	BUILD=$(BUILD) bash scripts/rehearsal_cases.sh
+
 # the mutant checks of sign-off at one level, outside CI (about 15 to 20 minutes a level at 4 threads)
 SIGNOFF_MUTANTS := bench,coverage,mutants
 
@@ -523,7 +536,7 @@ ci-equiv: ci-flow
 	$(MAKE) equiv
 	$(MAKE) equiv-case
 
-.PHONY: check-withdrawn unit bench-cases bench-covers mutants-partition mutants-top precision ci ci-handoff ci-function ci-unit ci-flow ci-layout ci-netlist ci-floorplan ci-withdrawn ci-gds ci-equiv ci-checks signoff-function-partition signoff-function-top signoff-early-partition signoff-early-top
+.PHONY: check-withdrawn unit bench-cases bench-covers rehearsal-src rehearsal-designs rehearsal-cases mutants-partition mutants-top precision ci ci-handoff ci-function ci-unit ci-flow ci-layout ci-netlist ci-floorplan ci-withdrawn ci-gds ci-equiv ci-checks signoff-function-partition signoff-function-top signoff-early-partition signoff-early-top
 
 # equivalence of each level's last netlist with its RTL, and the check's own bad cases, which
 # must fail: a gate swapped in the top's synthesized netlist and one in the partition's last
