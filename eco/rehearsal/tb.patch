@@ -3,7 +3,7 @@ The model expects ID revision 3, a skipped frame end counted in INTERVALS and ev
 time-out counted in GRANT_ERRORS as well, and one run for each change names it in its reports.
 
 diff --git a/tb/dsb_bench_pkg.sv b/tb/dsb_bench_pkg.sv
-index d7cf215..3e529df 100644
+index d7cf215..119e23a 100644
 --- a/tb/dsb_bench_pkg.sv
 +++ b/tb/dsb_bench_pkg.sv
 @@ -275,6 +275,9 @@ package dsb_bench_pkg;
@@ -34,7 +34,7 @@ index d7cf215..3e529df 100644
        mac_read(TOP_HOLD_TIMEOUTS, timeouts_before, answered_before);
        send_grant(channel, channel, frame + 2, 0, CODES - 1);
        mac_read(TOP_HOLD_TIMEOUTS, timeouts_after, answered_after);
-@@ -2486,6 +2489,140 @@ package dsb_bench_pkg;
+@@ -2486,6 +2489,137 @@ package dsb_bench_pkg;
        check_counters();
      endtask
  
@@ -88,30 +88,29 @@ index d7cf215..3e529df 100644
 +    // INTERVALS, and both count in SKIPS.
 +    task automatic test_rehearsal_partition();
 +      int used [5];
-+      int frame;
 +      deadline = 1.0e6;
 +      used = '{0, 2, 5, 10, 15};
 +      foreach (used[i]) begin
 +        automatic int c = used[i];
 +        plan_active[c] = 1;
 +        plan_configured[c] = 1;
-+        plan_intervals[c] = 6;
++        plan_intervals[c] = 4;
 +        air_frame[c] = 20 + 4 * i;
 +        air_hop[c] = rng.range(0, CODES - 1);
 +        plan_hop_step[c] = rng.range(0, CODES - 1);
 +        plan_start_ns[c] = real'(rng.range(0, 400)) * core_period;
 +      end
-+      // frames of two: interval 2 is cut at chip 100 and interval 3, which ends its frame, at chip 60
++      // frames of two: interval 1 ends its frame and is cut at chip 60, interval 2 is cut at chip 100
 +      foreach (used[i]) begin
 +        if (used[i] == 2)
 +          continue;
++        plan_short[used[i]][1] = 60;
 +        plan_short[used[i]][2] = 100;
-+        plan_short[used[i]][3] = 60;
 +      end
-+      // channel 2 has frames of three: interval 2 ends its frame on its fe_first alone, interval 4 is cut at chip 90
++      // channel 2 has frames of three: interval 1 is cut at chip 90, interval 2 ends its frame on its fe_first alone
 +      plan_frame_len[2] = 3;
++      plan_short[2][1] = 90;
 +      plan_short[2][2] = 1;
-+      plan_short[2][4] = 90;
 +      grant_mode = "whole";
 +      start_traffic();
 +      finish_traffic(2500);
@@ -129,10 +128,8 @@ index d7cf215..3e529df 100644
 +
 +      // the skipped frame end still releases its list, so the grant two frames on is not held
 +      mac_write(TOP_HOLD_TIMEOUT, 32'd8000);
-+      foreach (used[i]) begin
-+        frame = 20 + 4 * i + ((used[i] == 2) ? 0 : 1);
-+        probe_frame_end(used[i], frame);
-+      end
++      foreach (used[i])
++        probe_frame_end(used[i], 20 + 4 * i);
 +      check_register(TOP_GRANTS, "GRANTS");
 +      check_register(TOP_GRANT_ERRORS, "GRANT_ERRORS");
 +      check_register(TOP_UNGRANTED, "UNGRANTED");
@@ -264,7 +261,7 @@ index 15011da..77e570e 100644
              ch.overrun_absent++;
          end
 diff --git a/tb/runs.txt b/tb/runs.txt
-index f04633b..73cecbc 100644
+index f04633b..336e45b 100644
 --- a/tb/runs.txt
 +++ b/tb/runs.txt
 @@ -8,3 +8,6 @@
@@ -272,5 +269,5 @@ index f04633b..73cecbc 100644
  +test=resets +seed=1	each reset alone in mid-traffic with an access in the first cycle after it, rst_fe_n just after an fe_first with realignment and tracking carried across, rst_core_n followed by the whole set-up, no hold time-out after the front-end reset	R8 S2 S6
  +test=reset_all +seed=1	all three resets together at 200 ns from a random state, every reset value, the resets at each of 24 core cycles of a read and a chip crossing, rst_core_n alone while the demodulator holds every partition's results a few codes before the end of an interval and INTERVALS read as 0 after it, then a clean interval	S2
 ++test=rehearsal_revision +seed=1	ID read after power-up, after a write and in the first cycle after rst_core_n and after rst_mac_n, each 0x0D5B0103 with revision 3
-++test=rehearsal_partition +seed=1	one channel in each partition and a second in partition 0, each with one cut interval that ends a frame and one that does not between despread intervals, INTERVALS counting the cut frame end alone and SKIPS both, the grants two frames on not held, every word exact
+++test=rehearsal_partition +seed=1	one channel in each partition and a second in partition 0, each with one cut interval that ends a frame and one that does not between two despread intervals, INTERVALS counting the cut frame end alone and SKIPS both, the grants two frames on not held, every word exact
 ++test=rehearsal_top +seed=1	two hold time-outs on channels without traffic, a grant with reversed codes dropped right behind the first held grant and a grant dropped for its overlap, HOLD_TIMEOUTS and GRANT_ERRORS each cleared alone, GRANT_ERRORS counting every drop and every time-out
