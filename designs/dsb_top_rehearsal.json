@@ -1,0 +1,119 @@
+{
+  "_generated": "written by scripts/rehearsal_designs.py from designs/dsb_top.json and build/rehearsal/src/tb/runs.txt, less +test=rehearsal_revision +seed=1, since sign-off takes at most 12 runs and mac_cuts and reset_all read ID as well",
+  "top": "dsb_top",
+  "files": [
+    "build/rehearsal/src/rtl/common/dsb_pkg.sv",
+    "build/rehearsal/src/rtl/common/dsb_async_fifo.sv",
+    "build/rehearsal/src/rtl/common/dsb_clock_gate.sv",
+    "build/rehearsal/src/rtl/common/dsb_reset_sync.sv",
+    "build/rehearsal/src/rtl/common/dsb_sram_512x32.sv",
+    "build/rehearsal/src/rtl/common/dsb_sync.sv",
+    "build/rehearsal/src/rtl/partition/dsb_fe_input.sv",
+    "build/rehearsal/src/rtl/partition/dsb_eq_channel.sv",
+    "build/rehearsal/src/rtl/partition/dsb_equalizer.sv",
+    "build/rehearsal/src/rtl/partition/dsb_part_config.sv",
+    "build/rehearsal/src/rtl/partition/dsb_writer_channel.sv",
+    "build/rehearsal/src/rtl/partition/dsb_descriptor_queue.sv",
+    "build/rehearsal/src/rtl/partition/dsb_chip_writer.sv",
+    "build/rehearsal/src/rtl/partition/dsb_read_sequencer.sv",
+    "build/rehearsal/src/rtl/partition/dsb_code_window.sv",
+    "build/rehearsal/src/rtl/partition/dsb_lane.sv",
+    "build/rehearsal/src/rtl/partition/dsb_lane_group.sv",
+    "build/rehearsal/src/rtl/partition/dsb_read_side.sv",
+    "build/rehearsal/src/rtl/partition/dsb_tracker.sv",
+    "build/rehearsal/src/rtl/partition/dsb_partition.sv",
+    "build/rehearsal/src/rtl/top/dsb_mac_rx.sv",
+    "build/rehearsal/src/rtl/top/dsb_mac_tx.sv",
+    "build/rehearsal/src/rtl/top/dsb_mac_link.sv",
+    "build/rehearsal/src/rtl/top/dsb_event_counter.sv",
+    "build/rehearsal/src/rtl/top/dsb_revision.sv",
+    "build/rehearsal/src/rtl/top/dsb_top_regs.sv",
+    "build/rehearsal/src/rtl/top/dsb_parser.sv",
+    "build/rehearsal/src/rtl/top/dsb_round_robin.sv",
+    "build/rehearsal/src/rtl/top/dsb_skid_buffer.sv",
+    "build/rehearsal/src/rtl/top/dsb_fe_slice.sv",
+    "build/rehearsal/src/rtl/top/dsb_code_table.sv",
+    "build/rehearsal/src/rtl/top/dsb_list_cursor.sv",
+    "build/rehearsal/src/rtl/top/dsb_reassembler.sv",
+    "build/rehearsal/src/rtl/top/dsb_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 7.8125,
+      "target_ns": 7.8125
+    },
+    {
+      "port": "clk_fe",
+      "period_ns": 9.765625,
+      "target_ns": 9.765625
+    },
+    {
+      "port": "clk_mac",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_fe_n",
+      "active": "low"
+    },
+    {
+      "port": "rst_mac_n",
+      "active": "low"
+    }
+  ],
+  "bench": {
+    "top": "dsb_tb",
+    "files": [
+      "build/rehearsal/src/tb/dsb_model_pkg.sv",
+      "build/rehearsal/src/tb/dsb_bench_pkg.sv",
+      "build/rehearsal/src/tb/dsb_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=small_grants +seed=1",
+      "+test=phases +seed=1",
+      "+test=equalizer +seed=1",
+      "+test=grant_window +seed=1",
+      "+test=mac_cuts +seed=1",
+      "+test=overrun +seed=1",
+      "+test=drops +seed=1",
+      "+test=resets +seed=1",
+      "+test=reset_all +seed=1",
+      "+test=rehearsal_partition +seed=1",
+      "+test=rehearsal_top +seed=1"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/rehearsal/src/tb/dsb_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "dsb_partition"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/settings/dsb_top.tcl",
+    "sdc": [
+      "constraints/dsb_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_interval_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
