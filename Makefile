@@ -54,7 +54,7 @@ $(KIT)/manifest: build/kit.sum
 	cd $(KIT) && sha256sum */* > manifest
 
 # synthesis and layout of one level
-level_env = DESIGN=$($(1)_DESIGN) OUTPUT_DIR=$(BUILD)/$($(1)_DESIGN) \
+level_env = DESIGN=$($(1)_DESIGN) OUTPUT_DIR=$($(1)_DIR) \
   SETTINGS=flow/settings/$($(1)_DESIGN).tcl SDC=constraints/$($(1)_DESIGN).func.sdc \
   FILE_LIST=$($(1)_FILES) BLOCK_VIEWS="$($(1)_VIEWS)"
 
@@ -594,11 +594,13 @@ REHEARSAL_PATCHES := eco/rehearsal/rtl.patch eco/rehearsal/tb.patch
 $(REHEARSAL)/src.sum: scripts/rehearsal_tree.sh $(REHEARSAL_PATCHES) $(shell find rtl tb designs -type f) FORCE
 	$(stamp)
 
-$(REHEARSAL)/partition.f $(REHEARSAL)/top.f: $(REHEARSAL)/src.sum
+$(REHEARSAL)/partition.f: $(REHEARSAL)/src.sum
 	rm -rf $(REHEARSAL)/src
 	bash scripts/rehearsal_tree.sh $(REHEARSAL)/src both
 	sed 's,^rtl/,$(REHEARSAL)/src/rtl/,' rtl/partition.f > $(REHEARSAL)/partition.f
 	sed 's,^rtl/,$(REHEARSAL)/src/rtl/,' rtl/top.f > $(REHEARSAL)/top.f
+
+$(REHEARSAL)/top.f: $(REHEARSAL)/partition.f ;
 
 $(partition_eco_DIR)/synth.sum: $(REHEARSAL)/partition.f
 $(top_eco_DIR)/synth.sum: $(REHEARSAL)/top.f
