@@ -15,6 +15,8 @@ gds = "$build/rehearsal/dsb_partition/final.gds"
 [frozen]
 start = "$build/dsb_partition/final.def"
 keep = ["placement", "base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["spare_38_flop"]
+reason = "the change clocks spare flop spare_38_flop from a leaf of the core clock's tree, which a metal-only change must, and the tree's own cells and places stay"
 
 # the release's outline, which a metal-only change keeps
 [[goal]]
