@@ -405,12 +405,10 @@ bench-cases:
 bench-covers:
 	bash scripts/bench_covers.sh
 
-# the ECO rehearsal's copy tree, which its design files name, and its testbench on the release
-# RTL, where each change's own run must fail, and on the patched RTL, where every run must pass
-REHEARSAL_SRC := build/rehearsal/src
-
-rehearsal-src:
-	bash scripts/rehearsal_tree.sh $(REHEARSAL_SRC) both
+# the ECO rehearsal's copy tree, which its design files name as build/rehearsal/src, so the
+# rehearsal runs in the default build folder; and its testbench on the release RTL, where each
+# change's own run must fail, and on the patched RTL, where every run must pass
+rehearsal-src: $(REHEARSAL)/partition.f
 
 rehearsal-designs: rehearsal-src
 	$(PYTHON_EXE) scripts/rehearsal_designs.py
@@ -527,7 +525,8 @@ signoff: netlist-checks-partition netlist-checks-top check-withdrawn layout-chec
 # what CI runs on every landing; .ci/run calls it with -k, so one failure does not hide another.
 # The flow runs at full size through detailed routing and GDS at both levels, and the layout
 # checks of sign-off judge it against signoff/pending
-ci: ci-function ci-unit ci-flow ci-layout ci-netlist ci-floorplan ci-withdrawn ci-gds ci-equiv ci-checks ci-handoff
+ci: ci-function ci-unit ci-flow ci-layout ci-netlist ci-floorplan ci-withdrawn ci-gds ci-equiv ci-checks ci-handoff \
+  ci-rehearsal
 
 ci-function: kit
 	$(MAKE) signoff-function-partition
@@ -556,11 +555,22 @@ ci-handoff: ci-flow
 	$(MAKE) handoff top-liberty
 	$(MAKE) check-withdrawn-handoff-case check-pins-case top-liberty-case
 
+# the rehearsal's layouts and testbench cases, and the checks of sign-off that hold the change
+# to the metal layers and to the patched RTL; its whole sign-off runs outside CI
+ci-rehearsal: ci-flow
+	$(MAKE) rehearsal-layout rehearsal-cases
+	signoff run signoff/dsb_partition_rehearsal.toml -D build=$(BUILD) --only $(REHEARSAL_CI) -j $(SIGNOFF_CORES) \
+	  --out $(REHEARSAL)/signoff/dsb_partition.ci
+	signoff run signoff/dsb_top_rehearsal.toml -D build=$(BUILD) --only $(REHEARSAL_CI) -j $(SIGNOFF_CORES) \
+	  --out $(REHEARSAL)/signoff/dsb_top.ci
+
+REHEARSAL_CI := lock,design,frozen,equiv
+
 ci-equiv: ci-flow
 	$(MAKE) equiv
 	$(MAKE) equiv-case
 
-.PHONY: check-withdrawn unit bench-cases bench-covers rehearsal-src rehearsal-designs rehearsal-cases mutants-partition mutants-top precision ci ci-handoff ci-function ci-unit ci-flow ci-layout ci-netlist ci-floorplan ci-withdrawn ci-gds ci-equiv ci-checks signoff-function-partition signoff-function-top signoff-early-partition signoff-early-top
+.PHONY: check-withdrawn unit bench-cases bench-covers rehearsal-src rehearsal-designs rehearsal-cases mutants-partition mutants-top precision ci ci-handoff ci-function ci-unit ci-flow ci-layout ci-netlist ci-floorplan ci-withdrawn ci-gds ci-equiv ci-checks ci-rehearsal signoff-function-partition signoff-function-top signoff-early-partition signoff-early-top
 
 # equivalence of each level's last netlist with its RTL, and the check's own bad cases, which
 # must fail: a gate swapped in the top's synthesized netlist and one in the partition's last
