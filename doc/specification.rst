@@ -460,8 +460,8 @@ all three applied together.
      - spare cells
    * - revision
      - top
-     - none (tie-cell wiring of ``ID``)
-     - none
+     - ``u_parser.read_data[0]``, when ``ID`` is read
+     - the revision tie cells
    * - skipped frame end
      - partition
      - ``u_tracker.s1_skipped`` in each partition
@@ -475,7 +475,8 @@ Revision
 ~~~~~~~~
 
 The revision field of ``ID`` advances from 2 to 3, so ``ID`` reads
-0x0D5B0103. Only the wiring of the revision tie cells changes.
+0x0D5B0103. Only the wiring of the revision tie cells changes, and the
+parser's read-data register takes bit 0 at 1 when ``ID`` is read.
 
 Skipped frame end
 ~~~~~~~~~~~~~~~~~
