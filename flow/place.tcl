@@ -38,7 +38,12 @@ if {[info exists regions]} {
 }
 
 # every port meets a buffer of its own, which the placer puts beside the pin
-buffer_ports
+if {[info exists output_port_buffer_cell]} {
+  buffer_ports -inputs
+  buffer_ports -outputs -buffer_cell $output_port_buffer_cell
+} else {
+  buffer_ports
+}
 
 # buffer_ports leaves out inputs under case analysis, such as the top's scan inputs into
 # the partitions, which switch in the shift mode; these get their buffer here. Every port

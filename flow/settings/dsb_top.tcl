@@ -129,6 +129,9 @@ set tie_high_cell sg13g2_tiehi
 set port_buffer_cell sg13g2_buf_2
 
 # placement
+# the placer takes the mac link to the centre of the strip, up to 2.1 mm west of its pins, and
+# a 1x output buffer broke its 300 fF limit on 16 of those wires
+set output_port_buffer_cell sg13g2_buf_4
 # the strip is a third full, and at a density of 0.70 the code table, parser and mac link
 # packed beside the macros left 37 tracks of overflow there
 set place_density 0.50
