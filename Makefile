@@ -236,6 +236,13 @@ spare-map: $(partition_DIR)/place.odb $(top_DIR)/place.odb
 	cp $(partition_DIR)/spare_map.csv doc/dsb_partition_spares.csv
 	cp $(top_DIR)/spare_map.csv doc/dsb_top_spares.csv
 
+# pictures of the spare grid over each routed level, for the documents
+spare-pictures: $(partition_DIR)/final.odb $(top_DIR)/final.odb $(partition_DIR)/dsb_partition.lef
+	$(PYTHON_EXE) scripts/spare_picture.py --def $(partition_DIR)/final.def --lef $(KIT)/lef/sg13g2_stdcell.lef \
+	  $(KIT)/lef/$(MEMORY).lef --width 400 --output doc/images/dsb_partition_spares.svg
+	$(PYTHON_EXE) scripts/spare_picture.py --def $(top_DIR)/final.def --lef $(KIT)/lef/sg13g2_stdcell.lef \
+	  $(KIT)/lef/$(MEMORY).lef $(partition_DIR)/dsb_partition.lef --width 1000 --output doc/images/dsb_top_spares.svg
+
 # hand-off views of both levels in one folder, with a manifest, held against the withdrawn
 # macro; the GDS gets metal fill, which stays out of the macros and partitions
 HANDOFF := $(BUILD)/handoff
