@@ -337,6 +337,75 @@ The models leave out path exceptions with ``-through`` or ``-to``. The only
 such exceptions bound the crossings between clocks, which no port path
 passes.
 
+ECOs
+----
+
+Both levels are ready for a metal-only ECO: a fault found after tape-out can
+be fixed by changing wires and vias alone, with every cell where it stands.
+
+Spare cells
+   Groups of 16 spare cells stand on a grid over the free core of each level,
+   142 to 145 um apart in the partition and 160 um apart along one row across
+   the top's strip (Floorplan, Spare cells). A group holds an
+   inverter, a buffer, a delay cell, NAND2, NOR2, AND2, OR2, AOI21, OAI21,
+   XOR2, MUX2 and a scan flop, with every input tied low by the group's own
+   tie cells. The map of every spare cell, with its group, master and place,
+   is in the hand-off as ``NAME_spares.csv``. The partition holds 57 groups and
+   the top 20.
+
+Revision field
+   Bits 3:0 of ``ID`` are the layout revision, 2 in release 1.2, so ``ID``
+   reads 0x0D5B0102. Each bit has a pair of tie cells,
+   ``u_parser.u_regs.u_revision.gen_bit[i].u_high`` and ``u_low``, placed side
+   by side beside the read mux, of which only one is connected. A metal-only
+   ECO connects the bit's loads to the other cell of the pair and so advances
+   the field.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - release 1.2
+     - connected cell
+   * - 0
+     - 0
+     - ``u_low``
+   * - 1
+     - 1
+     - ``u_high``
+   * - 2
+     - 0
+     - ``u_low``
+   * - 3
+     - 0
+     - ``u_low``
+
+Running a metal-only ECO
+   An ECO lives in a folder of ``eco/``. The RTL change and the testbench
+   change are patches (``rtl.patch``, ``tb.patch``) that make applies to a
+   copy of the sources, so that the release's RTL and scripts stay as they
+   are. The change of each level is a short Tcl file
+   (``eco/NAME/dsb_partition.tcl``, ``eco/NAME/dsb_top.tcl``) that names the
+   spare cells and revision ties to use. Three commands are given to it:
+   ``net_of PIN`` gives the net on a pin (an open output gets a net of its own),
+   ``eco_loads NET`` the inputs on a net, and ``eco_connect PIN NET`` moves an
+   input or output onto a net. No tool derives the cell-level change from the
+   RTL patch. It is written by hand against the release's netlist, and the
+   equivalence checks of sign-off hold it to the patched RTL.
+
+   The ECO stage (``flow/metal_eco.tcl``) starts from a level's routed
+   database of the release build, makes the edits, routes every net that they
+   touched again and leaves the other wiring as the router allows. A hold miss
+   that remains takes the nearest free spare delay cell ahead of its endpoint.
+   The stage stops if any cell was added, removed, moved or resized, and writes
+   the database, DEF, netlist, parasitics and constraints. GDS, metal fill and
+   the partition's views follow as in the release, and the top's ECO reads the
+   changed partition's views. ``make rehearsal`` runs all of this for the
+   rehearsal and then both levels' sign-off configurations of the change
+   (``signoff/dsb_partition_rehearsal.toml``, ``signoff/dsb_top_rehearsal.toml``),
+   whose frozen tables start from the release's routed DEF. A new ECO copies
+   that folder and those two configurations.
+
 Checks
 ------
 
