@@ -6,7 +6,7 @@ import sys
 from pathlib import Path
 
 WITHDRAWN = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-TEXT_KINDS = {".v", ".sv", ".def", ".lef", ".lib", ".spef", ".sdc", ".cdl", ".sp", ".spice"}
+TEXT_KINDS = {".v", ".sv", ".def", ".lef", ".lib", ".spef", ".sdc", ".cdl", ".sp", ".spice", ".csv"}
 
 
 # GDS record types
