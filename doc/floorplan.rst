@@ -264,7 +264,7 @@ fence. The outline counts the spares as a share of the cell area with scan.
    * - top
      - one row of 26 across the strip, 159.7 um apart
      - 20
-     - 4,101 um2, 1.26% of the placed cell area
+     - 4,101 um2, 1.27% of the placed cell area
 
 At the top a second row would take about 2.5% of the strip's cell area, over the
 2% that spares may take, so the top has one row at the strip's mid-height.

@@ -13,6 +13,20 @@ dsb_partition,setup_slack_ns,0.350285
 dsb_partition,synth_cells,45528
 dsb_partition,timed_endpoints,39896
 dsb_partition,wire_length_um,3.06238e+06
+dsb_partition_rehearsal,bench_interval_cycles,2777
+dsb_partition_rehearsal,cell_area_um2,996389
+dsb_partition_rehearsal,core_area_um2,1.88244e+06
+dsb_partition_rehearsal,die_area_um2,1.90819e+06
+dsb_partition_rehearsal,excepted_endpoints,2027
+dsb_partition_rehearsal,exceptions,14
+dsb_partition_rehearsal,hold_slack_ns,0.075579
+dsb_partition_rehearsal,max_delays_ns,7.8125
+dsb_partition_rehearsal,period_ns,7.8125
+dsb_partition_rehearsal,power_mw,38.3114
+dsb_partition_rehearsal,setup_slack_ns,0.350285
+dsb_partition_rehearsal,synth_cells,45541
+dsb_partition_rehearsal,timed_endpoints,39898
+dsb_partition_rehearsal,wire_length_um,3.06266e+06
 dsb_top,bench_interval_cycles,2777
 dsb_top,cell_area_um2,333093
 dsb_top,core_area_um2,9.18026e+06
@@ -27,3 +41,17 @@ dsb_top,setup_slack_ns,0.800096
 dsb_top,synth_cells,11643
 dsb_top,timed_endpoints,15635
 dsb_top,wire_length_um,2.01477e+06
+dsb_top_rehearsal,bench_interval_cycles,2777
+dsb_top_rehearsal,cell_area_um2,333093
+dsb_top_rehearsal,core_area_um2,9.18026e+06
+dsb_top_rehearsal,die_area_um2,9.23294e+06
+dsb_top_rehearsal,excepted_endpoints,561
+dsb_top_rehearsal,exceptions,16
+dsb_top_rehearsal,hold_slack_ns,0.119461
+dsb_top_rehearsal,max_delays_ns,7.8125
+dsb_top_rehearsal,period_ns,7.8125
+dsb_top_rehearsal,power_mw,168.851
+dsb_top_rehearsal,setup_slack_ns,0.800095
+dsb_top_rehearsal,synth_cells,11636
+dsb_top_rehearsal,timed_endpoints,15635
+dsb_top_rehearsal,wire_length_um,2.01497e+06

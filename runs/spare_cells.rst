@@ -22,7 +22,7 @@ The placement stage reported:
 .. code-block:: none
 
    spares: 57 groups of 16 cells on a 7 x 13 grid (142.3 x 145.4 um), 11687 um2, 1.29% of 907049 um2 of cells
-   spares: 20 groups of 16 cells on a 26 x 1 grid (159.7 x 296.2 um), 4101 um2, 1.26% of 324373 um2 of cells
+   spares: 20 groups of 16 cells on a 26 x 1 grid (159.7 x 296.2 um), 4101 um2, 1.27% of 323308 um2 of cells
    revision ties: 4 pairs beside their loads
 
 Figures
