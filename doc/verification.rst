@@ -456,3 +456,29 @@ final netlist, with the partition's final netlist under each instance at the
 top. A listed miss of the layout figures is a row named
 ``layout_figures.LEVEL.FIGURE.SCOPE`` in ``signoff/pending``. It leaves the run
 open, and a listed row under which nothing fails is a fault.
+Flat timing takes a register clock pin without a clock as intended only where
+the cell is named ``spare_*`` and a tie cell of its spare group drives the
+pin. Its bad case still fails on an unconstrained endpoint of an ordinary
+register. No case holds a spare-named flop with an open clock pin, so that
+branch of the check has not been seen to fail.
+
+ECO rehearsal
+-------------
+
+The rehearsal's testbench is a patch (``eco/rehearsal/tb.patch``) that make
+applies, with the RTL patch, to a copy of the sources in
+``build/rehearsal/src``, so that the release testbench stays as it is. With
+it the model expects the three changes of the specification's appendix
+everywhere, and three runs drive one change each: ``rehearsal_revision``
+reads ``ID`` after power-up, a write and two resets, ``rehearsal_partition``
+cuts a frame-ending interval and a plain one between despread intervals on a
+channel of each partition, and ``rehearsal_top`` causes two hold time-outs
+around a drop for the code range. ``make rehearsal-cases`` runs each of them
+with the patched testbench on the release RTL, where it must fail with
+reports that name its change, and every run of the patched testbench on the
+patched RTL, where each must pass.
+
+The top-level testbench cannot see the partitions' ``res_`` ports, so the
+skipped bit of a frame-ending marker is checked only through ``INTERVALS``,
+and the cycle in which a counter advances is not checked. Saturation of
+``INTERVALS`` and ``GRANT_ERRORS`` under the change is not tested.
