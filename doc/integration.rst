@@ -3,10 +3,10 @@ Integration notes
 
 The block is placed at the chip as one hard macro, ``dsb_top``, which holds
 the four ``dsb_partition`` instances and 22 RM_IHPSG13_1P_512x32_c2_bm_bist
-macros. The figures below come from the release 1.1 build of both levels,
-one ``make signoff`` from a clean clone of commit ``932da70``, and from the
+macros. The figures below come from the release 1.2 build of both levels,
+one ``make signoff`` from a clean clone of commit ``9f1efc4``, and from the
 views that ``make handoff`` wrote from its databases, whose manifest names
-the same commit (runs record *Release 1.1*). Each figure names the report or
+the same commit (runs record *Release 1.2*). Each figure names the report or
 script that gives it, so that it can be refreshed from a later run.
 
 Views
@@ -44,6 +44,9 @@ build folder was built from this commit's sources.
    * - pin order
      - ``NAME_pins.txt``, also committed as ``doc/NAME_pins.txt``
      - ``flow/pins.tcl``
+   * - spare map
+     - ``NAME_spares.csv``, also committed as ``doc/NAME_spares.csv``
+     - ``flow/spares.tcl``, ``flow/place.tcl``
 
 The kit's extraction rules are nominal only. The slow corner is timed with
 max RC and the fast corner with min RC, each with every capacitance 12% off
@@ -67,20 +70,21 @@ Outline and pins
      - area (mm2)
      - source
    * - ``dsb_top``
-     - 4,161.12 x 2,199.96
-     - 9.154
+     - 4,161.12 x 2,218.86
+     - 9.233
      - ``SIZE`` of ``dsb_top.lef``
    * - ``dsb_partition``
-     - 1,005.6 x 1,878.66
-     - 1.889
+     - 1,005.6 x 1,897.56
+     - 1.908
      - ``SIZE`` of ``dsb_partition.lef``
 
 The four partitions stand in one row along the north edge, 39.84 um apart,
-above a strip of the top's own cells. As routed, the top holds 17,798 cells
-of its own and a partition 56,162, fill and macros aside (``placed_cells`` of
-each level's sign-off report). A partition's cells fill 69.1% of its core
-and the top's 28.3% of its own (``make layout-figures-partition`` and
-``-top``). Of the top's cells, 1,069 are antenna diodes
+above a strip of the top's own cells. As routed, the top holds 17,697 cells
+of its own and a partition 57,594, fill and macros aside (``placed_cells`` of
+each level's sign-off report), of which 328 and 912 are spare cells and
+revision ties. A partition's cells fill 69.9% of its core
+and the top's 28.7% of its own (``make layout-figures-partition`` and
+``-top``). Of the top's cells, 1,067 are antenna diodes
 (``sg13g2_antennanp``), placed beside every partition input and every top
 gate that a partition drives, since the partition's abstract gives the
 router no gate area on its pins.
@@ -130,22 +134,24 @@ of each rail.
      - added
      - share of the 3%
    * - VDD
-     - 2.659 mV (0.22%)
-     - 13.866 mV (1.16%)
-     - 16.525 mV (1.38%)
-     - 46%
+     - 2.943 mV (0.25%)
+     - 11.958 mV (1.00%)
+     - 14.901 mV (1.24%)
+     - 41%
    * - VSS
-     - 3.274 mV (0.27%)
-     - 13.450 mV (1.12%)
-     - 16.724 mV (1.39%)
-     - 46%
+     - 3.022 mV (0.25%)
+     - 15.399 mV (1.28%)
+     - 18.421 mV (1.54%)
+     - 51%
 
 The levels' figures are the rail drops of each level's sign-off in the release
-1.1 build, added per rail by ``make ir-sum``. The top's share rose from about
+1.2 build, added per rail by ``make ir-sum``. The top's VSS drop rose from
+13.45 mV in release 1.1, with its worst point now at a front-end input buffer
+in the west of the strip. The top's share rose from about
 4 mV in release 1.0, since across the strip each rail now joins only every
 fourth TopMetal1 strap of its net, which leaves tracks for the buses to the
 partitions' pins (runs record *Sign-off of both levels*). The chip's grid down
-to the TopMetal1 pins may therefore take up to 19.3 mV (1.61% of the 1.2 V
+to the TopMetal1 pins may therefore take up to 17.5 mV (1.46% of the 1.2 V
 supply) on the worse rail, as long as the block's own figure holds.
 
 Clocks
@@ -174,8 +180,8 @@ Clocks
 In shift mode all three clock ports are driven in phase at 25 MHz.
 
 Both levels build their trees to 0.10 ns of skew with no useful skew. As
-routed, the ``clk_core`` registers spread over 0.136 ns (slow) and 0.080 ns
-(fast) in the partition and over 0.095 ns and 0.082 ns at the top, against
+routed, the ``clk_core`` registers spread over 0.122 ns (slow) and 0.083 ns
+(fast) in the partition and over 0.076 ns and 0.049 ns at the top, against
 0.15 ns (``make layout-figures-partition`` and ``layout-figures-top``). The
 insertion delays from each clock port to the registers are those of the
 timing models' clock tree arcs, for a rising edge with a zero slew at the
@@ -189,21 +195,21 @@ port (``scripts/clock_insertion.py build/handoff``).
      - typical (ns)
      - fast (ns)
    * - ``clk_core``
-     - 1.812 to 2.792
-     - 1.162 to 1.781
-     - 0.793 to 1.214
+     - 2.010 to 2.959
+     - 1.308 to 1.886
+     - 0.905 to 1.290
    * - ``clk_fe``
-     - 1.225 to 1.362
-     - 0.807 to 0.912
-     - 0.550 to 0.653
+     - 1.515 to 1.631
+     - 0.976 to 1.052
+     - 0.673 to 0.735
    * - ``clk_mac``
-     - 0.539 to 0.609
-     - 0.362 to 0.425
-     - 0.259 to 0.318
+     - 0.579 to 0.647
+     - 0.395 to 0.453
+     - 0.285 to 0.341
 
 The wide range on ``clk_core`` comes from the macros, whose clock pins are
-tapped about 0.5 ns ahead of the registers (0.51 to 0.57 ns as routed in
-the partition, 0.50 and 0.52 ns at the top). The
+tapped about 0.5 ns ahead of the registers (0.51 to 0.54 ns as routed in
+the partition, 0.51 and 0.54 ns at the top). The
 models hold these delays, so a chip tree that balances against the models
 needs no other figure. The mean arrival at the registers, as the top's
 sign-off measured it, is given below.
@@ -216,17 +222,17 @@ sign-off measured it, is given below.
      - typical (ns)
      - fast (ns)
    * - ``clk_core``
-     - 2.737
-     - 1.726
-     - 1.160
+     - 2.933
+     - 1.858
+     - 1.254
    * - ``clk_fe``
-     - 1.422
-     - 0.936
-     - 0.652
+     - 1.681
+     - 1.079
+     - 0.740
    * - ``clk_mac``
-     - 0.651
-     - 0.438
-     - 0.314
+     - 0.718
+     - 0.482
+     - 0.345
 
 Resets and test
 ---------------
@@ -328,10 +334,10 @@ The models' check arcs (setup and hold at inputs) hold the specification's
 5% on-chip variation derates. Their delay arcs (clock tree and clock to
 output) do not, and the chip must derate them as it derates any cell
 (``set_timing_derate -early 0.95`` and ``-late 1.05``). With that setting the
-top's model matched the routed top within 3.2 ps on every arc of the ``fe``,
+top's model matched the routed top within 3.5 ps on every arc of the ``fe``,
 ``dm_`` and ``mac_`` ports at all three corners (``make top-liberty``, recorded in
-``runs/top_liberty.rst``, tolerance 10 ps). The worst arc is the early
-output of ``mac_out_data[7]`` at the slow corner.
+``runs/top_liberty.rst``, tolerance 10 ps). The worst arc is the late
+output of ``dm_data[1]`` at the slow corner.
 
 The models leave out path exceptions with ``-through`` or ``-to``. The only
 such exceptions bound the crossings between clocks, which no port path
@@ -406,6 +412,20 @@ Running a metal-only ECO
    whose frozen tables start from the release's routed DEF. A new ECO copies
    that folder and those two configurations.
 
+The rehearsal
+   The rehearsal of release 1.2 made three changes on the release's own
+   routed databases: the revision field from 2 to 3, a skipped interval that
+   ends a frame counted in ``INTERVALS`` (partition: spare group 38's flop,
+   inverter and AND2), and every hold time-out counted in ``GRANT_ERRORS``
+   (top: spare group 9's OR2). The specification's appendix gives their
+   function, which is not part of the release. No cell was added, moved or
+   resized at either level, and 11 nets (partition) and 7 (top) were routed
+   again. Setup and hold stayed at +0.350 and +0.076 ns in the partition and
+   +0.800 and +0.119 ns at the top. The partition's sign-off of the change
+   ended SIGNOFF PASS and the top's SIGNOFF OPEN on the die goal alone, with
+   ``frozen`` passing at both levels. The ECO stage took 16 s on the partition
+   and 9 s on the top (runs record *ECO rehearsal*).
+
 Checks
 ------
 
@@ -416,7 +436,7 @@ Checks
      - result
      - source
    * - withdrawn macro in every hand-off netlist, LEF, GDS, Liberty, SPEF and SDC, and both DEFs
-     - none found in 26 files
+     - none found in 28 files
      - ``make check-withdrawn-handoff``
    * - pin order against the hand-off LEF and GDS
      - 176 ports (partition) and 282 (top) in place and labelled
@@ -425,17 +445,17 @@ Checks
      - 1,404 arcs within 10 ps
      - ``make top-liberty``
    * - flat timing across the hierarchy, both modes, three corners
-     - setup +0.399 ns (slow), hold +0.068 ns (fast)
+     - setup +0.302 ns (slow), hold +0.075 ns (fast)
      - ``make flat-timing-top``
    * - sign-off of the partition
-     - SIGNOFF PASS, setup +0.367 ns (slow), hold +0.109 ns (fast)
+     - SIGNOFF PASS, setup +0.350 ns (slow), hold +0.076 ns (fast)
      - sign-off command, ``report.json`` of the level
    * - sign-off of the top
      - SIGNOFF OPEN, with only the die area open as ``signoff/pending`` lists it
      - sign-off command, ``report.json`` of the level
 
-Every timing check of the top passed, with setup +0.899 ns (slow) and hold
-+0.121 ns (fast), and flat timing shows the partition's own paths meeting the
+Every timing check of the top passed, with setup +0.800 ns (slow) and hold
++0.119 ns (fast), and flat timing shows the partition's own paths meeting the
 clock inside the top.
 
 Not checked:

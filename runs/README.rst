@@ -338,6 +338,96 @@ the slow corner unless a column says otherwise.
      - none
      - 0
      - 17,798 cells, 9.15 mm2 die
+   * - :doc:`spare_cells`, seed 2
+     - ``5eda1a6``
+     - partition
+     - GDS
+     - +0.293 ns
+     - 0
+     - +0.079 ns
+     - none
+     - 0
+     - 57,343 cells
+   * - :doc:`spare_cells`, seed 3
+     - ``5eda1a6``
+     - partition
+     - GDS
+     - +0.331 ns
+     - 0
+     - +0.082 ns
+     - none
+     - 0
+     - 56,480 cells
+   * - :doc:`spare_cells`, 148 um top row (trial settings)
+     - ``5eda1a6``
+     - top
+     - GDS
+     - +0.897 ns
+     - 0
+     - +0.105 ns
+     - 3 tracks
+     - 0
+     - 18,134 cells
+   * - :doc:`spare_cells`, seed 2, 4x outputs
+     - ``5038ec4``
+     - top
+     - GDS
+     - +0.799 ns
+     - 0
+     - +0.089 ns
+     - none
+     - 0
+     - 17,774 cells
+   * - :doc:`spare_cells`, seed 3, 4x outputs
+     - ``5038ec4``
+     - top
+     - GDS
+     - +0.893 ns
+     - 0
+     - +0.097 ns
+     - none
+     - 0
+     - 17,756 cells
+   * - :doc:`release_1_2`
+     - ``9f1efc4``
+     - partition
+     - GDS, whole sign-off, hand-off
+     - +0.350 ns
+     - 0
+     - +0.076 ns
+     - none
+     - 0
+     - 57,594 cells, 1.908 mm2 outline
+   * - :doc:`release_1_2`
+     - ``9f1efc4``
+     - top
+     - GDS, whole sign-off, hand-off
+     - +0.800 ns
+     - 0
+     - +0.119 ns
+     - none
+     - 0
+     - 17,697 cells, 9.23 mm2 die
+   * - :doc:`eco_rehearsal`
+     - ``9f1efc4``
+     - partition
+     - metal-only ECO, whole sign-off
+     - +0.350 ns
+     - 0
+     - +0.076 ns
+     - none
+     - 0
+     - 57,594 cells, none added or moved
+   * - :doc:`eco_rehearsal`
+     - ``9f1efc4``
+     - top
+     - metal-only ECO, whole sign-off
+     - +0.800 ns
+     - 0
+     - +0.119 ns
+     - none
+     - 0
+     - 17,697 cells, none added or moved
 
 The word widths of the equalizer were studied by simulation alone, outside
 the flow, in :doc:`equalizer_precision`. The open rows of the shared
@@ -351,4 +441,7 @@ in :doc:`release_1_0`, and the whole sign-off of the layout after it in
 :doc:`signoff`. The move of the layout scripts to OpenROAD's own commands,
 with the builds that measured its effect, is in :doc:`layout_commands`.
 Release 1.1, the first ``make signoff`` and hand-off on those scripts, is
-recorded in :doc:`release_1_1`.
+recorded in :doc:`release_1_1`. The spare cells of release 1.2 and the
+routing over three placement seeds with them are in :doc:`spare_cells`,
+release 1.2 in :doc:`release_1_2`, and the rehearsal of a metal-only ECO on
+its layout in :doc:`eco_rehearsal`.
