@@ -485,6 +485,7 @@ flat-timing-case: $(KIT)/manifest
 	  $(PNR_RUN) scripts/flat_timing.tcl > $(CHECKS)/flat_timing_case.log 2>&1; test $$? -eq 1
 	grep "FAIL  setup func at slow" $(CHECKS)/flat_timing_case.log
 	grep -A1 "FAIL  constrained" $(CHECKS)/flat_timing_case.log
+	grep "unclocked register/latch pins: u_blk0/spare_0_flop/CLK" $(CHECKS)/flat_timing_case.log
 
 layout-figures-partition: $(partition_DIR)/final.odb
 layout-figures-top: $(top_DIR)/final.odb

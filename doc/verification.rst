@@ -458,9 +458,8 @@ top. A listed miss of the layout figures is a row named
 open, and a listed row under which nothing fails is a fault.
 Flat timing takes a register clock pin without a clock as intended only where
 the cell is named ``spare_*`` and a tie cell of its spare group drives the
-pin. Its bad case still fails on an unconstrained endpoint of an ordinary
-register. No case holds a spare-named flop with an open clock pin, so that
-branch of the check has not been seen to fail.
+pin. Its bad case holds a flop named ``spare_0_flop`` whose clock pin no tie
+cell drives, and the check must name that pin as unclocked.
 
 ECO rehearsal
 -------------

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # two copies of a small block under a clock too fast for its three inverters, with output
-# q1 left without an output delay; flat timing must fail on both
+# q1 left without an output delay and a spare flop whose clock pin no tie cell drives; flat
+# timing must fail on all three
 import sys
 from pathlib import Path
 
@@ -19,6 +20,7 @@ BLOCK = """module case_block (clk, rst_n, d, q);
   sg13g2_inv_1 step1 (.A(n1), .Y(n2));
   sg13g2_inv_1 step2 (.A(n2), .Y(n3));
   sg13g2_dfrbpq_1 capture (.CLK(clk), .D(n3), .RESET_B(rst_n), .Q(q));
+  sg13g2_dfrbpq_1 spare_0_flop (.CLK(), .D(), .RESET_B(), .Q());
 endmodule
 """
 
