@@ -424,7 +424,7 @@ The rehearsal
    +0.800 and +0.119 ns at the top. The partition's sign-off of the change
    ended SIGNOFF PASS and the top's SIGNOFF OPEN on the die goal alone, with
    ``frozen`` passing at both levels. The ECO stage took 16 s on the partition
-   and 9 s on the top (runs record *ECO rehearsal*).
+   and 8 s on the top (runs record *ECO rehearsal*).
 
 Checks
 ------

@@ -72,8 +72,8 @@ corners, and the layers and the stage's time come from the ECO stage's log
      - partition
      - top
    * - verdict
-     - SIGNOFF PASS, 30 checks
-     - SIGNOFF OPEN, 30 passed, the die goal alone open
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF OPEN, 31 passed, the die goal alone open
    * - ``frozen``
      - pass, 8 of 8 items (the spare flop's clock excepted)
      - pass, 7 of 7 items
@@ -109,7 +109,7 @@ corners, and the layers and the stage's time come from the ECO stage's log
      - 2,014,767 um, 2,014,968 um
    * - ECO stage's time
      - 16 s
-     - 9 s
+     - 8 s
    * - equiv and rtl against the patched RTL
      - pass, pass
      - pass, pass
@@ -121,7 +121,7 @@ The release's sign-off figures of the same build are +0.350 and +0.800 ns
 setup and +0.076 and +0.119 ns hold, so the change moved no worst path. The
 whole ``make rehearsal-layout`` (copy tree, both synthesis runs, both ECO
 stages, the partition's GDS, fill and views, the top's GDS and fill) took
-about five minutes.
+7 minutes, of which 2.5 went to the partition's metal fill.
 
 ``nets_rerouted`` counts one net more than the stage routed at each level.
 At the top the extra one is the revision bit's old net, which the stage
