@@ -152,6 +152,7 @@ CI
 ``.ci/run`` (``make -k ci``), with HOME unset, passed on a clean clone of
 ``399fbea`` (the release's design and scripts before the record and the
 spare figures of the top's documents) in 51 minutes, while whole sign-offs
-ran beside it. It now builds the rehearsal's layouts, runs its testbench cases
-and its sign-off's lock, design, frozen and equiv checks, but not its whole
-sign-off.
+ran beside it, and again on a clean clone of ``6f9609f``, the record of this
+release, in 46 minutes on an otherwise idle machine. It now builds the
+rehearsal's layouts, runs its testbench cases and its sign-off's lock,
+design, frozen and equiv checks, but not its whole sign-off.
