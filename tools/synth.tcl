@@ -45,6 +45,14 @@ if {[info exists ::env(KEEP_HIERARCHY)] && $::env(KEEP_HIERARCHY)} {
   set_keep_hierarchy -all
 }
 
+# modules that the floorplan places by region stay as hierarchy through synthesis, and the
+# netlist is written flat with each gate named from its module's path
+set flat_options {}
+if {[info exists region_modules] && !([info exists ::env(KEEP_HIERARCHY)] && $::env(KEEP_HIERARCHY))} {
+  set_keep_hierarchy {*}$region_modules
+  set flat_options {-flat -paths}
+}
+
 # hardened partitions are cells of their own timing views
 foreach view $::env(BLOCK_VIEWS) {
   read_rtl -blackbox [file tail $view]
@@ -71,4 +79,4 @@ if {[llength $ties] > 0} {
 synthesize -stages $::env(OUTPUT_DIR)/synth_stages
 report_results
 report_cell_usage > $::env(OUTPUT_DIR)/synth_cells.rpt
-write_netlist $::env(OUTPUT_DIR)/synth.v
+write_netlist {*}$flat_options $::env(OUTPUT_DIR)/synth.v
