@@ -21,7 +21,7 @@ top_VIEWS := $(BUILD)/dsb_partition/dsb_partition
 
 .PHONY: all kit partition top abstract-partition pin-order images check-floorplan check-floorplan-case \
   $(foreach level,partition top,synth-$(level) $(foreach stage,$(STAGES),$(stage)-$(level)) \
-  image-$(level) check-floorplan-$(level))
+  image-$(level) check-floorplan-$(level)) check-floorplan-region-case
 
 all: gds-partition abstract-partition gds-top
 
@@ -381,6 +381,16 @@ check-floorplan-case: $(KIT)/manifest
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_case.log 2>&1; \
 	  test $$? -eq 1 && grep FAIL $(BUILD)/check_floorplan_case.log
 
+# the top's regions held to release 1.2's placement, in which the interfaces stood outside
+# their east region: the named cells of the present placement go back to their release 1.2
+# places, and the check must fail on the region members
+check-floorplan-region-case: $(top_DIR)/place.odb
+	$(PYTHON_EXE) tests/cases/floorplan_release_1_2.py apply $(top_DIR)/place.def \
+	  tests/cases/floorplan_release_1_2.csv $(BUILD)/floorplan_release_1_2.def
+	$(call level_env,top) DEF=$(BUILD)/floorplan_release_1_2.def LIMITS=signoff/dsb_top.limits.toml \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_region_case.log 2>&1; \
+	  test $$? -eq 1 && grep 'FAIL  region east members' $(BUILD)/check_floorplan_region_case.log
+
 # netlists and layouts of every level, held against the withdrawn macro, and the check's
 # own bad case, which must fail
 check-withdrawn: gds-partition gds-top
@@ -550,7 +560,7 @@ ci-layout: ci-flow
 
 ci-netlist: netlist-checks-partition netlist-checks-top
 
-ci-floorplan: check-floorplan check-floorplan-case
+ci-floorplan: check-floorplan check-floorplan-case check-floorplan-region-case
 
 ci-withdrawn: check-withdrawn
 

@@ -152,3 +152,81 @@ proc block_edge_diodes {block cell} {
   }
   puts "block edge diodes: $count"
 }
+
+# cells that came in after the fences were drawn (tree, repair, scan and antenna cells) join
+# the fenced region that they were put in, so that legalization keeps them beside their
+# loads; the others stay outside every fence
+proc join_regions {block} {
+  set boxes {}
+  foreach region [$block getRegions] {
+    set groups [$region getGroups]
+    if {![llength $groups]} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex $groups 0]]
+    }
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+      continue
+    }
+    if {![$inst isPlaced]} {
+      continue
+    }
+    set bounds [$inst getBBox]
+    set x [expr {([$bounds xMin] + [$bounds xMax]) / 2}]
+    set y [expr {([$bounds yMin] + [$bounds yMax]) / 2}]
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2 group
+      if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "regions: $joined new cells joined the fence that they stand in"
+}
+
+# the tree builder and the repairs put their new cells only where no fence closes the rows,
+# which took the clock buffers of fenced registers out of their regions and tripled the
+# tree's skew; the fences are lifted while cells come in and drawn again before legalization
+proc lift_fences {block} {
+  set saved {}
+  foreach region [$block getRegions] {
+    set boxes [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+    set members {}
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        lappend members [$inst getName]
+      }
+      odb::dbGroup_destroy $group
+    }
+    lappend saved [list [$region getName] $boxes $members]
+    odb::dbRegion_destroy $region
+  }
+  if {[llength $saved]} {
+    puts "regions: [llength $saved] fences lifted"
+  }
+  return $saved
+}
+
+proc restore_fences {block saved} {
+  foreach entry $saved {
+    lassign $entry name boxes members
+    set region [odb::dbRegion_create $block $name]
+    foreach box $boxes {
+      odb::dbBox_create $region {*}$box
+    }
+    set group [odb::dbGroup_create $region $name]
+    foreach member $members {
+      set inst [$block findInst $member]
+      if {$inst ne "NULL"} {
+        $group addInst $inst
+      }
+    }
+  }
+  join_regions $block
+}

@@ -5,6 +5,7 @@ read_db $out/stitch.odb
 read_corners
 read_constraints
 set block [ord::get_db_block]
+set fences [lift_fences $block]
 
 source flow/rc/$design.tcl
 set_routing_layers -signal $signal_layers
@@ -222,6 +223,7 @@ set_propagated_clock [all_clocks]
 # repair at both corners
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+restore_fences $block $fences
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -89,6 +89,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set before [cell_states $block]
 
   remove_fillers
+  set fences [lift_fences $block]
   global_route -start_incremental
   if {$setup < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin
@@ -97,6 +98,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     repair_timing -hold -hold_margin $eco_hold_margin
   }
 
+  restore_fences $block $fences
   hold_cells $block $before
   detailed_placement
   release_cells $block $before

@@ -15,6 +15,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # beside every block input and every top gate that a block drives
 if {[info exists block_antenna_cell]} {
   block_edge_diodes $block $block_antenna_cell
+  join_regions $block
   detailed_placement
   check_placement
   global_connect
@@ -26,9 +27,11 @@ global_route -congestion_report_file $out/groute_congestion_first.rpt -verbose
 # repair on the routed estimates; cells that move or come in are routed again
 estimate_parasitics -global_routing
 global_route -start_incremental
+set fences [lift_fences $block]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $groute_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+restore_fences $block $fences
 detailed_placement
 check_placement
 file delete -force $out/groute_congestion.rpt

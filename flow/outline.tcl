@@ -112,3 +112,22 @@ proc region_box {block spec} {
   list [expr {$x1 + $left * ($x2 - $x1)}] [expr {$y1 + $bottom * ($y2 - $y1)}] \
     [expr {$x1 + $right * ($x2 - $x1)}] [expr {$y1 + $top * ($y2 - $y1)}]
 }
+
+# a cell belongs to a region by its name: one of the region's patterns and none of its exceptions
+proc region_member {spec name} {
+  set excepted {}
+  if {[dict exists $spec except]} {
+    set excepted [dict get $spec except]
+  }
+  foreach pattern $excepted {
+    if {[string match $pattern $name]} {
+      return 0
+    }
+  }
+  foreach pattern [dict get $spec patterns] {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}

@@ -9,34 +9,6 @@ set block [ord::get_db_block]
 source flow/rc/$design.tcl
 set_routing_layers -signal $signal_layers
 
-# fenced regions hold their named cells, and the placer closes them to all others
-if {[info exists regions]} {
-  foreach {name spec} $regions {
-    if {![dict get $spec fence]} {
-      continue
-    }
-    set region [odb::dbRegion_create $block $name]
-    set box [region_box $block $spec]
-    lassign [lmap value $box {ord::microns_to_dbu $value}] x1 y1 x2 y2
-    odb::dbBox_create $region $x1 $y1 $x2 $y2
-    set group [odb::dbGroup_create $region $name]
-    set members 0
-    foreach inst [$block getInsts] {
-      foreach pattern [dict get $spec patterns] {
-        if {[string match $pattern [$inst getName]]} {
-          $group addInst $inst
-          incr members
-          break
-        }
-      }
-    }
-    if {$members == 0} {
-      error "region $name: no cell matches [dict get $spec patterns]"
-    }
-    puts [format "region %s: %d cells fenced in %.2f %.2f %.2f %.2f" $name $members {*}$box]
-  }
-}
-
 # every port meets a buffer of its own, which the placer puts beside the pin
 if {[info exists output_port_buffer_cell]} {
   buffer_ports -inputs
@@ -83,6 +55,52 @@ foreach bterm [$block getBTerms] {
 }
 puts "port buffers: $added added beside those of buffer_ports"
 
+# fenced regions hold their named cells and the buffers of their ports, and the placer
+# closes them to all others
+if {[info exists regions]} {
+  foreach {name spec} $regions {
+    if {![dict get $spec fence]} {
+      continue
+    }
+    set region [odb::dbRegion_create $block $name]
+    set box [region_box $block $spec]
+    lassign [lmap value $box {ord::microns_to_dbu $value}] x1 y1 x2 y2
+    odb::dbBox_create $region $x1 $y1 $x2 $y2
+    set group [odb::dbGroup_create $region $name]
+    set members 0
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock] && [region_member $spec [$inst getName]]} {
+        $group addInst $inst
+        incr members
+      }
+    }
+    if {$members == 0} {
+      error "region $name: no cell matches [dict get $spec patterns]"
+    }
+    set buffers 0
+    if {[dict exists $spec ports]} {
+      foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+          continue
+        }
+        foreach pattern [dict get $spec ports] {
+          if {[string match $pattern [$bterm getName]]} {
+            set inst [[lindex [$net getITerms] 0] getInst]
+            if {[$inst getGroup] eq "NULL"} {
+              $group addInst $inst
+              incr buffers
+            }
+            break
+          }
+        }
+      }
+    }
+    puts [format "region %s: %d cells and %d port buffers fenced in %.2f %.2f %.2f %.2f" \
+      $name $members $buffers {*}$box]
+  }
+}
+
 if {[info exists place_padding]} {
   dict with place_padding {
     set names [lmap inst [$block getInsts] {$inst getName}]
@@ -102,6 +120,7 @@ if {[info exists place_routability_target]} {
 global_placement -density $place_density -timing_driven -routability_driven {*}$routability_options \
   {*}[placement_seed_options]
 source flow/spares.tcl
+join_regions $block
 detailed_placement
 check_placement
 

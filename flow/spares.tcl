@@ -26,7 +26,7 @@ set db [ord::get_db]
 lassign [site_size] site_width row_height
 lassign [box_um [$block getCoreArea]] core_x1 core_y1 core_x2 core_y2
 
-# free core: below the partitions at the top, and away from every macro and fence
+# free core: below the partitions at the top, and away from every macro
 set keep_out {}
 set area_y2 $core_y2
 foreach inst [$block getInsts] {
@@ -40,9 +40,13 @@ foreach inst [$block getInsts] {
     set area_y2 [expr {min($area_y2, $y1 - $macro_halo)}]
   }
 }
+
+# a group inside a fence joins its region, and none straddles a fence's edge
+set fences {}
 foreach region [$block getRegions] {
+  set region_groups [$region getGroups]
   foreach box [$region getBoundaries] {
-    lappend keep_out [box_um $box]
+    lappend fences [list [box_um $box] [lindex $region_groups 0]]
   }
 }
 
@@ -92,6 +96,21 @@ for {set row 0} {$row < $rows} {incr row} {
     if {$x < $core_x1 || $x + $width > $core_x2 || ![spare_boxes_clear $box $keep_out]} {
       continue
     }
+    set fence_group NULL
+    set straddles 0
+    foreach fence $fences {
+      lassign $fence fence_box group
+      lassign $fence_box a1 b1 a2 b2
+      lassign $box x1 y1 x2 y2
+      if {$x1 >= $a1 && $x2 <= $a2 && $y1 >= $b1 && $y2 <= $b2} {
+        set fence_group $group
+      } elseif {![spare_boxes_clear $box [list $fence_box]]} {
+        set straddles 1
+      }
+    }
+    if {$straddles} {
+      continue
+    }
 
     # cells side by side along one row, every input tied low
     set group {}
@@ -120,6 +139,9 @@ for {set row 0} {$row < $rows} {incr row} {
       $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
       $inst setPlacementStatus PLACED
       $inst setDoNotTouch 1
+      if {$fence_group ne "NULL"} {
+        $fence_group addInst $inst
+      }
       set cell_width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
       set x [expr {$x + $cell_width}]
       set spare_area [expr {$spare_area + $cell_width * $row_height}]

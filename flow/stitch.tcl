@@ -188,7 +188,9 @@ global_connect
 source flow/rc/$design.tcl
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
+set fences [lift_fences $block]
 repair_design
+restore_fences $block $fences
 detailed_placement
 check_placement
 

@@ -170,30 +170,23 @@ if {[info exists regions]} {
     dict for {cell bounds} $cell_boxes {
       set bounds [lindex $bounds 0]
       set used [expr {$used + [overlap $bounds $box]}]
-      foreach pattern [dict get $spec patterns] {
-        if {[string match $pattern $cell]} {
-          incr members
-          lassign $bounds cx1 cy1 cx2 cy2
-          set cx [expr {($cx1 + $cx2) / 2}]
-          set cy [expr {($cy1 + $cy2) / 2}]
-          if {$cx >= $x1 && $cx <= $x2 && $cy >= $y1 && $cy <= $y2} {
-            incr inside
-          }
-          break
+      if {[region_member $spec $cell]} {
+        incr members
+        lassign $bounds cx1 cy1 cx2 cy2
+        set cx [expr {($cx1 + $cx2) / 2}]
+        set cy [expr {($cy1 + $cy2) / 2}]
+        if {$cx >= $x1 && $cx <= $x2 && $cy >= $y1 && $cy <= $y2} {
+          incr inside
         }
       }
     }
     set utilization [expr {$room > 0 ? $used / $room : 1e9}]
     report "region $name" [expr {$utilization <= $region_utilization_max}] \
       [format "%.3f of %.3f mm2, at most %.2f" $utilization [expr {$room / 1e12}] $region_utilization_max]
-    # only a fence holds its cells, so an open region's members are reported, not judged
+    # every region's named cells are held to it, fenced or not
     set share [expr {$members ? double($inside) / $members : 0.0}]
-    if {[dict get $spec fence]} {
-      report "region $name members" [expr {$share >= $region_members_min}] \
-        [format "%d of %d cells of {%s} inside, at least %.2f" $inside $members [dict get $spec patterns] $region_members_min]
-    } else {
-      puts [format "note  region %s members: %d of %d named cells of {%s} inside, not fenced" $name $inside $members [dict get $spec patterns]]
-    }
+    report "region $name members" [expr {$members > 0 && $share >= $region_members_min}] \
+      [format "%d of %d cells of {%s} inside, at least %.2f" $inside $members [dict get $spec patterns] $region_members_min]
   }
 }
 

@@ -5,6 +5,12 @@ set partition_master dsb_partition
 set clock_gate_cell sg13g2_slgcp_1
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*}
 
+# modules kept through synthesis, so that every gate carries its module's path in its name
+# and the regions below can fence it: the front-end slices, the mac link, the parser with
+# the configuration master, the code table, the reassembler and its skid buffers (the dm_
+# output registers among them)
+set region_modules {dsb_fe_slice dsb_mac_link dsb_parser dsb_code_table dsb_reassembler dsb_skid_buffer}
+
 # floorplan
 # the partitions stand in a row a whole number of strap pitches apart, above a strip that
 # holds the top's cells at the placement density, or the memories' row and the band above
@@ -129,9 +135,11 @@ set tie_high_cell sg13g2_tiehi
 set port_buffer_cell sg13g2_buf_2
 
 # placement
-# the placer takes the mac link to the centre of the strip, up to 2.1 mm west of its pins, and
-# a 1x output buffer broke its 300 fF limit on 16 of those wires
-set output_port_buffer_cell sg13g2_buf_4
+# output port buffers: in release 1.2 the placer took the mac link up to 2.1 mm west of its
+# pins, and a 1x buffer broke its 300 fF limit on 16 of those wires, so they were 4x. The
+# interfaces are now fenced behind their pins, and an output buffer drives its port's
+# 10 to 25 fF and a short wire: 2x, with 600 fF allowed
+set output_port_buffer_cell sg13g2_buf_2
 # the strip is a third full, and at a density of 0.70 the code table, parser and mac link
 # packed beside the macros left 37 tracks of overflow there
 set place_density 0.50
@@ -143,24 +151,33 @@ set place_routability_target 0.9
 # since packed among part1's result buses they left one gcell edge over at a strap column
 set place_padding {patterns {u_code_table.* u_reassembler.g_cursor*} sites 2}
 
-# regions of the strip by area: front-end slices behind their pins in the west, the
-# memories with the reassembler's inputs and the configuration master at the centre, the
-# mac link, parser and dm_ registers in the east. The placer closes a fenced region to
-# every cell outside its group, and synthesis leaves most gates unnamed, so only the
-# slices are fenced, in a band behind their pins. The floorplan check holds each region
-# to its share of cells and its named modules to their region. A box is given in shares
-# of the strip's width and height.
+# regions of the strip, each fenced: the front-end slices behind their pins in the west, the
+# mac link, the parser with the configuration master and the dm_ registers in the lower
+# band behind their pins east of the centre, the code table with the reassembler's inputs
+# in the upper band at the centre, where the partitions' result buses come down, and the
+# code table's read registers and memory ties above the memories. Each interface's port
+# buffers join its region. A box is given in shares of the strip's width and height; other
+# cells stay outside the fences, and cells that come in later join the fence that they
+# stand in. The east band stops at the memories' halos. With the centre band reaching over
+# the memories, the read registers stood up to 1.8 mm west of them among the lists, and
+# the memories' read path (6.8 ns of the 7.8 at the slow corner) kept 0.29 ns
 set regions {
-  west   {box {0 0 0.491 0.208} fence 1 patterns {u_fe_slice*}}
-  centre {box {0.3741 0 0.6389 1} fence 0 patterns {u_code_table.* u_reassembler.g_cursor*}}
-  east   {box {0.6389 0 1 1} fence 0 patterns {u_mac.* u_parser.* u_reassembler.u_dm_out.*}}
+  west     {box {0 0 0.491 0.208} fence 1 patterns {u_fe_slice*} ports {fe*}}
+  centre   {box {0.30 0.45 0.79 0.95} fence 1 patterns {u_code_table.* u_reassembler.*}
+            except {u_code_table.u_cs* u_code_table.read_slot* u_reassembler.u_dm_out.*}}
+  memories {box {0.79 0.45 1 0.95} fence 1 patterns {u_code_table.u_cs* u_code_table.read_slot*}}
+  east     {box {0.505 0 0.79 0.45} fence 1 patterns {u_mac.* u_parser.* u_reassembler.u_dm_out.*}
+            ports {dm_* mac_*}}
 }
 set region_utilization_max 0.70
 set region_members_min 0.90
 
 # spares
-# one row of groups 160 um apart along the strip, clear of the memories and the front-end
-# fence; a second row would take about 2.5% of the strip's cell area against the 2% allowed
+# three rows of groups 320 um apart, at a sixth, a half and five sixths of the strip's
+# height: the lowest among the interfaces in the east band, the others among the code table
+# and the reassembler and in the free strip; groups inside a fence join it, and none
+# straddles a fence's edge. One row at mid-height on a 160 um pitch left the east band
+# without spares once the interfaces were fenced there
 set spare_cells {
   inverter sg13g2_inv_1  buffer sg13g2_buf_1  delay sg13g2_dlygate4sd3_1
   nand2 sg13g2_nand2_1  nor2 sg13g2_nor2_1  and2 sg13g2_and2_1  or2 sg13g2_or2_1
@@ -169,7 +186,7 @@ set spare_cells {
 }
 set spare_tie_cell sg13g2_tielo
 set spare_tie_fanout 7
-set spare_pitch {160 320}
+set spare_pitch {320 100}
 set spare_clearance 10
 set spare_share_max 0.02
 set revision_tie_pattern *u_revision.gen_bit*
