@@ -452,10 +452,10 @@ netlist-checks-partition netlist-checks-top: netlist-checks-%: $(BUILD)/$$(%_DES
 netlist-checks-top: $(partition_DIR)/final.odb
 
 # whole sign-off of each level; the top reads the partition's report from its folder
-signoff-partition: gds-partition abstract-partition
+signoff-partition: gds-partition abstract-partition $(partition_DIR)/final_fill.gds
 	signoff run signoff/dsb_partition.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/dsb_partition
 
-signoff-top: gds-top signoff-partition
+signoff-top: gds-top $(top_DIR)/final_fill.gds signoff-partition
 	signoff run signoff/dsb_top.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/dsb_top
 
 # the layout checks of sign-off alone, for CI

@@ -8,7 +8,7 @@ build = "build"
 [files]
 synth = "$build/dsb_partition/synth.v"
 def = "$build/dsb_partition/final.def"
-gds = "$build/dsb_partition/final.gds"
+gds = "$build/dsb_partition/final_fill.gds"
 
 # the outline of 1,005.60 x 1,897.56 um that the floorplan derives at the 62% starting
 # utilization with the spare cells counted (Floorplan, Sizes); the block stays over

@@ -9,7 +9,7 @@ build = "build"
 [files]
 synth = "$build/rehearsal/dsb_partition/synth.v"
 def = "$build/rehearsal/dsb_partition/final.def"
-gds = "$build/rehearsal/dsb_partition/final.gds"
+gds = "$build/rehearsal/dsb_partition/final_fill.gds"
 
 # a metal-only change of the release's routed partition
 [frozen]

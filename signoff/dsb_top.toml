@@ -8,12 +8,12 @@ build = "build"
 [files]
 synth = "$build/dsb_top/synth.v"
 def = "$build/dsb_top/final.def"
-gds = "$build/dsb_top/final.gds"
+gds = "$build/dsb_top/final_fill.gds"
 
 [[macro]]
 name = "dsb_partition"
 lef = "$build/dsb_partition/dsb_partition.lef"
-gds = "$build/dsb_partition/final.gds"
+gds = "$build/dsb_partition/final_fill.gds"
 lib = { slow = "$build/dsb_partition/dsb_partition_slow.lib", typical = "$build/dsb_partition/dsb_partition_typ.lib", fast = "$build/dsb_partition/dsb_partition_fast.lib" }
 report = "$build/signoff/dsb_partition/report.json"
 

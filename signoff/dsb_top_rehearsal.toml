@@ -9,13 +9,13 @@ build = "build"
 [files]
 synth = "$build/rehearsal/dsb_top/synth.v"
 def = "$build/rehearsal/dsb_top/final.def"
-gds = "$build/rehearsal/dsb_top/final.gds"
+gds = "$build/rehearsal/dsb_top/final_fill.gds"
 
 # the partitions are the changed partition's views and layout
 [[macro]]
 name = "dsb_partition"
 lef = "$build/rehearsal/dsb_partition/dsb_partition.lef"
-gds = "$build/rehearsal/dsb_partition/final.gds"
+gds = "$build/rehearsal/dsb_partition/final_fill.gds"
 lib = { slow = "$build/rehearsal/dsb_partition/dsb_partition_slow.lib", typical = "$build/rehearsal/dsb_partition/dsb_partition_typ.lib", fast = "$build/rehearsal/dsb_partition/dsb_partition_fast.lib" }
 report = "$build/rehearsal/signoff/dsb_partition/report.json"
 
