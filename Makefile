@@ -506,6 +506,25 @@ layout-figures-case: $(KIT)/manifest
 	grep "FAIL  macro_gap_um" $(CHECKS)/layout_figures_case.log
 	grep "FAIL  skew_ns" $(CHECKS)/layout_figures_case.log
 
+# interface figures of the top's routed build. The target only reads the build and never
+# rebuilds it, and its figures may go outside it (FIGURES_DIR)
+FIGURES_DIR ?= $(CHECKS)
+figures_env = $(call level_env,top) OUTPUT_DIR=$(1) DATABASE=$(top_DIR)/$(2) SPEF=$(top_DIR)/final_max.spef \
+  SDC=$(top_DIR)/final.sdc GUIDES=$(top_DIR)/groute.guide SIGNOFF_REPORT=$(BUILD)/signoff/dsb_top/report.json
+
+interface-figures: $(KIT)/manifest
+	@mkdir -p $(FIGURES_DIR)
+	$(call figures_env,$(FIGURES_DIR),final.odb) $(PNR_RUN) scripts/interface_figures.tcl \
+	  > $(FIGURES_DIR)/interface_figures.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|interface) |^[a-z_]+ +[A-Za-z0-9/]+ ' $(FIGURES_DIR)/interface_figures.log; exit $$status
+
+# the global-route database of the same build has no routed wire
+interface-figures-case: $(KIT)/manifest
+	@mkdir -p $(FIGURES_DIR)
+	$(call figures_env,$(FIGURES_DIR)/interface_figures_case,groute.odb) $(PNR_RUN) scripts/interface_figures.tcl \
+	  > $(FIGURES_DIR)/interface_figures_case.log 2>&1; test $$? -eq 1
+	grep "^FAIL  .* nets of two or more pins have no routed wire" $(FIGURES_DIR)/interface_figures_case.log
+
 ir-sum:
 	$(PYTHON_EXE) scripts/ir_sum.py $(BUILD)/signoff/dsb_partition $(BUILD)/signoff/dsb_top
 
@@ -519,7 +538,7 @@ layout-checks: flat-timing-partition flat-timing-top layout-figures-partition la
 layout-checks-cases: flat-timing-case layout-figures-case ir-sum-case
 
 .PHONY: flat-timing-partition flat-timing-top flat-timing-case layout-figures-partition layout-figures-top \
-  layout-figures-case ir-sum ir-sum-case layout-checks layout-checks-cases
+  layout-figures-case ir-sum ir-sum-case layout-checks layout-checks-cases interface-figures interface-figures-case
 
 # every level rebuilt to GDS, the project's own checks, then sign-off level by level; the
 # top's run starts with the partition's, whose report it reads
