@@ -428,6 +428,16 @@ the slow corner unless a column says otherwise.
      - none
      - 0
      - 17,697 cells, none added or moved
+   * - :doc:`top_interfaces`, before
+     - ``9f1efc4``
+     - top
+     - interface figures of the release 1.2 build
+     - +0.800 ns
+     - 0
+     - +0.119 ns
+     - none
+     - 0
+     - 17,697 cells, 9.23 mm2 die
 
 The word widths of the equalizer were studied by simulation alone, outside
 the flow, in :doc:`equalizer_precision`. The open rows of the shared
@@ -444,4 +454,6 @@ Release 1.1, the first ``make signoff`` and hand-off on those scripts, is
 recorded in :doc:`release_1_1`. The spare cells of release 1.2 and the
 routing over three placement seeds with them are in :doc:`spare_cells`,
 release 1.2 in :doc:`release_1_2`, and the rehearsal of a metal-only ECO on
-its layout in :doc:`eco_rehearsal`.
+its layout in :doc:`eco_rehearsal`. The top's interface figures on the
+release 1.2 build, the before of a later change to the strip or the pins,
+are in :doc:`top_interfaces`.
