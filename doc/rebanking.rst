@@ -35,10 +35,11 @@ Count and area
 
 The macro areas are the ``SIZE`` of each macro's LEF in the PDK (784.48 x
 191.34 um, or 0.1501 mm2, for the 512x64 and 416.64 x 191.34 um, or 0.0797
-mm2, for the 512x32). The block's figures are those of the release 1.1
-build (commit ``932da70``). The cells are those of each level's routed database,
-fill aside (``cell_area_um2`` and ``placed_cells`` of the level's sign-off
-report), and the die is the ``SIZE`` of ``dsb_top.lef``.
+mm2, for the 512x32). The block's figures are those of the release 1.2
+build (commit ``9f1efc4``, see the runs' record Release 1.2). The cells are
+those of each level's routed database, fill aside (``cell_area_um2`` and
+``placed_cells`` of the level's whole sign-off report of that build), and
+the die is the ``SIZE`` of ``dsb_top.lef``.
 
 .. list-table::
    :header-rows: 1
@@ -57,28 +58,28 @@ report), and the die is the ``SIZE`` of ``dsb_top.lef``.
      - 2.030 mm2 (+7%)
    * - standard cells
      - about 2.4 mm2 in about 133,000 cells (29,000 per partition, 17,000 at the top)
-     - 4.213 mm2 in 242,446 cells (4 x 0.971 mm2 in 56,162 cells, and 0.328 mm2 in 17,798 cells at the top)
+     - 4.319 mm2 in 248,073 cells (4 x 0.996 mm2 in 57,594 cells, and 0.333 mm2 in 17,697 cells at the top), 3,976 of them spare cells and revision ties
    * - die
      - within 7 mm2
-     - 9.15 mm2 (4,161.12 x 2,199.96 um)
+     - 9.23 mm2 (4,161.12 x 2,218.86 um)
 
 The macros grow by 5% in area but from 13 to 22 in count, so each partition
 has five macro strips that block Metal1 to Metal4 instead of three. The
 floorplan keeps the chip-buffer read path between the two pairs, with each
 pair's read data registered at its pins. The unit benches hold the 4-cycle
 bound from a read address to the lane accumulators at 12, 32 and 43 lanes.
-``make unit`` passed all 22 benches and bad cases in a run of ``make -k -j2 ci`` at commit
-``c9f0660`` from an empty build folder, and ``make unit`` has not changed since.
+``make unit`` passed all 22 benches and bad cases in the run of ``make -k ci``
+on a clean clone of the release 1.2 record (``6f9609f``).
 
 The die is over the 7 mm2 of the requirements because the standard cells take
-1.75 times the area that the plan estimated, not because of the rebanking,
+1.80 times the area that the plan estimated, not because of the rebanking,
 which adds 0.13 mm2 with halos. The item stands in ``signoff/pending``.
 
 The kit set-up of the build copies the kit's views without any view of the
 withdrawn macro, so no step can read it. ``scripts/check_withdrawn.py``
 shows that no netlist, DEF or GDS of either level, and no hand-off file,
 names it (``make check-withdrawn`` and ``make check-withdrawn-handoff``). In
-the release 1.0 build ``make check-withdrawn`` passed on both levels'
+the release 1.2 build ``make check-withdrawn`` passed on both levels'
 synthesized and routed netlists, DEFs and GDS (8 files), and
-``make check-withdrawn-handoff`` on all 26 hand-off files. The release 1.1
-build passed both again.
+``make check-withdrawn-handoff`` on all 26 hand-off files and both levels'
+DEFs.

@@ -136,7 +136,8 @@ Liberty model agreed with the routed top within 3.5 ps on all 1,404 arcs,
 against 10 ps (``runs/top_liberty.rst``). The layout pictures in
 ``doc/images`` come from this build, and the spare pictures it wrote were
 the same as the committed ones. ``doc/integration.rst`` carries its figures.
-``doc/rebanking.rst`` keeps the figures of release 1.1.
+``doc/rebanking.rst`` kept the figures of release 1.1 at the release and
+carries this build's since.
 
 Rehearsal
 ---------
