@@ -17,3 +17,9 @@ proc placement_seed_options {} {
   }
   return {}
 }
+
+# detailed routing without the router's own antenna cure, which can add repeaters, so that a
+# metal-only change repairs antennas with bridges alone
+proc route_without_cells_options {} {
+  list -skip_antennas
+}
