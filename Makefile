@@ -563,10 +563,11 @@ ci-handoff: ci-flow
 	$(MAKE) handoff top-liberty
 	$(MAKE) check-withdrawn-handoff-case check-pins-case top-liberty-case
 
-# the rehearsal's layouts and testbench cases, and the checks of sign-off that hold the change
-# to the metal layers and to the patched RTL; its whole sign-off runs outside CI
+# the rehearsal's layouts and testbench cases, the ECO stage's cell guard, and the checks of
+# sign-off that hold the change to the metal layers and to the patched RTL; its whole sign-off
+# runs outside CI
 ci-rehearsal: ci-flow
-	$(MAKE) rehearsal-layout rehearsal-cases
+	$(MAKE) rehearsal-layout rehearsal-cases metal-eco-cases
 	signoff run signoff/dsb_partition_rehearsal.toml -D build=$(BUILD) --only $(REHEARSAL_CI) -j $(SIGNOFF_CORES) \
 	  --out $(REHEARSAL)/signoff/dsb_partition.ci
 	signoff run signoff/dsb_top_rehearsal.toml -D build=$(BUILD) --only $(REHEARSAL_CI) -j $(SIGNOFF_CORES) \
@@ -652,3 +653,44 @@ rehearsal: rehearsal-layout
 	signoff run signoff/dsb_top_rehearsal.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(REHEARSAL)/signoff/dsb_top
 
 .PHONY: rehearsal rehearsal-layout metal-eco-partition metal-eco-top
+
+# the ECO stage's own cases on the routed levels of a release build, this build's unless
+# ECO_CASE_BUILD names another: bad changes on which the stage must stop, and test changes
+# that its antenna and hold repairs must clear. The cell guard's cases run on the top, which
+# the stage loads in half the partition's time
+ECO_CASE_BUILD ?= $(BUILD)
+ECO_CASES := $(BUILD)/metal_eco_cases
+
+# $(1) level, $(2) case
+eco_case = mkdir -p $(ECO_CASES)/$(2); $(call level_env,$(1)) OUTPUT_DIR=$(ECO_CASES)/$(2) \
+  BLOCK_VIEWS="$(patsubst $(BUILD)/%,$(ECO_CASE_BUILD)/%,$($(1)_VIEWS))" START=$(ECO_CASE_BUILD)/$($(1)_DESIGN) \
+  CHANGE=tests/cases/metal_eco_$(2).tcl $(PNR_RUN) flow/metal_eco.tcl > $(ECO_CASES)/$(2).log 2>&1
+
+metal-eco-cases: $(ECO_CASE_BUILD)/dsb_top/final.odb $(ECO_CASE_BUILD)/dsb_partition/dsb_partition_slow.lib \
+  $(ECO_CASE_BUILD)/dsb_partition/dsb_partition_fast.lib $(KIT)/manifest
+	$(call eco_case,top,resize); test $$? -eq 1
+	grep "after the change file, cells added 0, removed 0, moved 0, resized 1$$" $(ECO_CASES)/resize.log
+	grep "metal eco: the change touched cells, not only wires" $(ECO_CASES)/resize.log
+	$(call eco_case,top,move); test $$? -eq 1
+	grep "after the change file, cells added 0, removed 0, moved 1, resized 0$$" $(ECO_CASES)/move.log
+	grep "metal eco: the change touched cells, not only wires" $(ECO_CASES)/move.log
+
+metal-eco-marker-cases: $(ECO_CASE_BUILD)/dsb_partition/final.odb $(KIT)/manifest
+	$(call eco_case,partition,antenna)
+	grep -E "metal_eco, [1-9][0-9]* antenna violations after routing" $(ECO_CASES)/antenna.log
+	grep "metal_eco, 0 antenna violations after bridging" $(ECO_CASES)/antenna.log
+	grep "after routing, cells added 0, removed 0, moved 0, resized 0$$" $(ECO_CASES)/antenna.log
+	grep "metal eco: 0 antenna violations and 0 DRC markers at the end" $(ECO_CASES)/antenna.log
+	$(call eco_case,partition,undriven); test $$? -eq 1
+	grep -E "metal_eco, [1-9][0-9]* antenna violations after bridging" $(ECO_CASES)/undriven.log
+	grep -E "metal eco: [1-9][0-9]* antenna violations and 0 DRC markers left" $(ECO_CASES)/undriven.log
+	$(call eco_case,partition,blocked_pin); test $$? -eq 1
+	grep -E "metal eco: 0 antenna violations and [1-9][0-9]* DRC markers left" $(ECO_CASES)/blocked_pin.log
+
+metal-eco-hold-case: $(ECO_CASE_BUILD)/dsb_partition/final.odb $(KIT)/manifest
+	$(call eco_case,partition,hold)
+	grep -E "metal eco: hold at spare_[0-9]+_flop/D, hold -" $(ECO_CASES)/hold.log
+	grep -E "after the hold repair spare_[0-9]+_flop/D has hold [0-9]" $(ECO_CASES)/hold.log
+	grep -E "metal eco: [0-9]+ nets routed again, [12] hold rounds" $(ECO_CASES)/hold.log
+
+.PHONY: metal-eco-cases metal-eco-marker-cases metal-eco-hold-case

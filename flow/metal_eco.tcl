@@ -27,6 +27,48 @@ proc cell_places {block} {
   return $places
 }
 
+# markers of a router DRC report, each a type line with its sources and box below
+proc drc_markers {report} {
+  set handle [open $report]
+  set lines [split [string trim [read $handle]] \n]
+  close $handle
+  set markers 0
+  foreach line $lines {
+    if {[regexp {^violation type: } $line]} {
+      incr markers
+    } elseif {![regexp {^\s+(srcs:|bbox =)} $line]} {
+      error "metal eco: $report has a line that is not read: $line"
+    }
+  }
+  return $markers
+}
+
+# no cell came, went, moved or changed size
+proc check_cells {when} {
+  global block before
+  set after [cell_places $block]
+  set added [llength [lmap name [dict keys $after] {if {[dict exists $before $name]} continue; set name}]]
+  set removed [llength [lmap name [dict keys $before] {if {[dict exists $after $name]} continue; set name}]]
+  set moved 0
+  set resized 0
+  dict for {name place} $before {
+    if {[dict exists $after $name]} {
+      lassign $place master location orient
+      lassign [dict get $after $name] new_master new_location new_orient
+      if {$master ne $new_master} {
+        incr resized
+      }
+      if {$location ne $new_location || $orient ne $new_orient} {
+        incr moved
+      }
+    }
+  }
+  puts "metal eco: $when, cells added $added, removed $removed, moved $moved, resized $resized"
+  if {$added + $removed + $moved + $resized > 0} {
+    error "metal eco: the change touched cells, not only wires"
+  }
+}
+
 proc wire_layers {nets} {
   set layers {}
   foreach net $nets {
@@ -44,6 +86,22 @@ proc wire_layers {nets} {
     }
   }
   return $layers
+}
+
+# the touched nets routed again. The router's own antenna cure is left out, since it may add
+# cells, and a violation that remains is bridged in metal alone
+proc route_touched {name} {
+  global out
+  global_route -end_incremental
+  detailed_route -output_drc $out/${name}_drc.rpt -verbose 1 {*}[route_without_cells_options]
+  set antennas [check_antennas -report_file $out/${name}_antenna.rpt]
+  puts "metal eco: $name, $antennas antenna violations after routing"
+  if {$antennas > 0} {
+    repair_antennas -jumper_only
+    detailed_route -output_drc $out/${name}_bridged_drc.rpt -verbose 1 {*}[route_without_cells_options]
+    set antennas [check_antennas -report_file $out/${name}_bridged_antenna.rpt]
+    puts "metal eco: $name, $antennas antenna violations after bridging"
+  }
 }
 
 # edits of the change file; every net that an edit touches is routed again
@@ -118,9 +176,42 @@ proc eco_loads {net_name args} {
   return $loads
 }
 
+# a spare is free while every input stays on its group's tie cells
+proc spare_free {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && ($net eq "NULL" || ![string match spare_*_low* [$net getName]])} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# the free spare of a kind nearest to a point
+proc free_spare {block kind x y} {
+  set best NULL
+  set best_distance 0
+  foreach inst [$block getInsts] {
+    if {![string match spare_*_$kind [$inst getName]] || ![spare_free $inst]} {
+      continue
+    }
+    lassign [$inst getLocation] spare_x spare_y
+    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "metal eco: no free spare $kind"
+  }
+  return $best
+}
+
 set before [cell_places $block]
 global_route -start_incremental
 source $::env(CHANGE)
+check_cells "after the change file"
 
 # nets that lost their last load go, and the rest are routed again
 set layers_before [wire_layers [lmap name [dict keys $touched] {$block findNet $name}]]
@@ -158,44 +249,29 @@ foreach net $nets {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental
-detailed_route -output_drc $out/metal_eco_drc.rpt -verbose 1
+route_touched metal_eco
 
 # a hold miss takes the nearest free spare delay cell ahead of its endpoint
-proc free_spare {block kind x y} {
-  set best NULL
-  set best_distance 0
-  foreach inst [$block getInsts] {
-    if {![string match spare_*_$kind [$inst getName]]} {
-      continue
-    }
-    set free 1
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && ![string match spare_*_low* [[$iterm getNet] getName]]} {
-        set free 0
-      }
-    }
-    lassign [$inst getLocation] spare_x spare_y
-    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-    if {$free && ($best eq "NULL" || $distance < $best_distance)} {
-      set best $inst
-      set best_distance $distance
-    }
-  }
-  if {$best eq "NULL"} {
-    error "metal eco: no free spare $kind"
-  }
-  return $best
-}
-
 set hold_rounds 0
+set hold_pins {}
 extract_for_timing $out/metal_eco_route.spef
 while {[worst_slack -min] < 0 && $hold_rounds < 2} {
   incr hold_rounds
   set touched {}
   global_route -start_incremental
+
+  # endpoints and slacks are read before any edit, and each path search before the next,
+  # because a new search or an edit leaves the paths of the last one stale
+  set misses {}
   foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
-    set pin [get_full_name [get_property $path endpoint]]
+    lappend misses [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  set setups {}
+  foreach {pin hold} $misses {
+    dict set setups $pin [get_property [lindex [find_timing_paths -path_delay max -to [get_pins $pin]] 0] slack]
+  }
+  foreach {pin hold} $misses {
+    set setup [dict get $setups $pin]
     set iterm [pin_of $pin]
     lassign [[$iterm getInst] getLocation] x y
     set delay [free_spare $block delay $x $y]
@@ -203,7 +279,9 @@ while {[worst_slack -min] < 0 && $hold_rounds < 2} {
     connect_pin [$delay findITerm A] [$iterm getNet]
     connect_pin [$delay findITerm X] $net
     connect_pin $iterm $net
-    puts "metal eco: hold at $pin, [$delay getName] ahead of it"
+    puts [format "metal eco: hold at %s, hold %.3f ns and setup %.3f ns, %s ahead of it" \
+      $pin $hold $setup [$delay getName]]
+    lappend hold_pins $pin
   }
   set nets [lmap name [dict keys $touched] {$block findNet $name}]
   lappend rerouted {*}[dict keys $touched]
@@ -213,37 +291,26 @@ while {[worst_slack -min] < 0 && $hold_rounds < 2} {
       odb::dbWire_destroy $wire
     }
   }
-  global_route -end_incremental
-  detailed_route -output_drc $out/metal_eco_drc_hold$hold_rounds.rpt -verbose 1
+  route_touched metal_eco_hold$hold_rounds
   extract_for_timing $out/metal_eco_route.spef
 }
-
-# no cell came, went, moved or changed size
-set after [cell_places $block]
-set added [llength [lmap name [dict keys $after] {if {[dict exists $before $name]} continue; set name}]]
-set removed [llength [lmap name [dict keys $before] {if {[dict exists $after $name]} continue; set name}]]
-set moved 0
-set resized 0
-dict for {name place} $before {
-  if {[dict exists $after $name]} {
-    lassign $place master location orient
-    lassign [dict get $after $name] new_master new_location new_orient
-    if {$master ne $new_master} {
-      incr resized
-    }
-    if {$location ne $new_location || $orient ne $new_orient} {
-      incr moved
-    }
-  }
-}
-puts "metal eco: cells added $added, removed $removed, moved $moved, resized $resized"
-if {$added + $removed + $moved + $resized > 0} {
-  error "metal eco: the change touched cells, not only wires"
+foreach pin [lsort -unique $hold_pins] {
+  set hold [get_property [lindex [find_timing_paths -path_delay min -to [get_pins $pin]] 0] slack]
+  set setup [get_property [lindex [find_timing_paths -path_delay max -to [get_pins $pin]] 0] slack]
+  puts [format "metal eco: after the hold repair %s has hold %.3f ns and setup %.3f ns" $pin $hold $setup]
 }
 
+check_cells "after routing"
+
+# an antenna violation or a DRC marker left after routing stops the stage
 set antennas [check_antennas -report_file $out/final_antenna.rpt]
 check_routed_wiring
 drt::check_drc -output_file $out/final_drc.rpt
+set markers [drc_markers $out/final_drc.rpt]
+puts "metal eco: $antennas antenna violations and $markers DRC markers at the end"
+if {$antennas > 0 || $markers > 0} {
+  error "metal eco: $antennas antenna violations and $markers DRC markers left, see final_antenna.rpt and final_drc.rpt"
+}
 
 set rerouted [lsort -unique $rerouted]
 set layers_after [wire_layers [lmap name $rerouted {$block findNet $name}]]
