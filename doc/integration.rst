@@ -403,14 +403,38 @@ Running a metal-only ECO
    database of the release build, makes the edits, routes every net that they
    touched again and leaves the other wiring as the router allows. A hold miss
    that remains takes the nearest free spare delay cell ahead of its endpoint.
-   The stage stops if any cell was added, removed, moved or resized, and writes
-   the database, DEF, netlist, parasitics and constraints. GDS, metal fill and
-   the partition's views follow as in the release, and the top's ECO reads the
-   changed partition's views. ``make rehearsal`` runs all of this for the
+   The stage writes the database, DEF, netlist, parasitics and constraints.
+   GDS, metal fill and the partition's views follow as in the release, and
+   the top's ECO reads the changed partition's views. ``make rehearsal`` runs all of this for the
    rehearsal and then both levels' sign-off configurations of the change
    (``signoff/dsb_partition_rehearsal.toml``, ``signoff/dsb_top_rehearsal.toml``),
    whose frozen tables start from the release's routed DEF. A new ECO copies
    that folder and those two configurations.
+
+Safeguards of the ECO stage
+   The stage stops, with a message that starts ``metal eco:``, when any cell
+   was added, removed, moved or resized, checked once after the change file
+   and once after all routing. The touched nets are routed without the
+   router's own antenna cure, which may add cells. An antenna violation that
+   routing leaves is bridged in metal alone (``repair_antennas
+   -jumper_only``), and the stage stops if the final antenna check or the
+   router's DRC check of the level leaves anything. A net that nothing
+   drives cannot be bridged clear, because the ratio at its top layer counts
+   the whole net. The hold repair prints each endpoint's hold and setup
+   before and after, and the stage stops if hold is still missed after two
+   rounds. It does not check setup, which sign-off does.
+
+   Test changes in ``tests/cases`` (``metal_eco_*.tcl``) exercise each
+   safeguard on the routed levels of a release build, by default the one in
+   the same build folder (``ECO_CASE_BUILD``). ``make metal-eco-cases`` must
+   see the stage stop on a resized and on a moved spare cell at the top, and
+   runs in CI. ``make metal-eco-marker-cases`` must see one antenna violation
+   bridged clear, and the stage stop on an undriven net and on a blocked pin.
+   ``make metal-eco-hold-case`` must see a hold miss at a spare flop mended by
+   a spare delay cell. The cases find their cells by rule from two named
+   registers, and the antenna and hold cases depend on the route, so a new
+   placement can leave them without a violation or a miss (runs record *ECO
+   safeguards*).
 
 The rehearsal
    The rehearsal of release 1.2 made three changes on the release's own
@@ -420,8 +444,9 @@ The rehearsal
    (top: spare group 9's OR2). The specification's appendix gives their
    function, which is not part of the release. No cell was added, moved or
    resized at either level, and 11 nets (partition) and 7 (top) were routed
-   again. Setup and hold stayed at +0.350 and +0.076 ns in the partition and
-   +0.800 and +0.119 ns at the top. The partition's sign-off of the change
+   again. Each level's change left one antenna violation after routing,
+   which a metal bridge cleared. Setup and hold stayed at +0.350 and
+   +0.076 ns in the partition and +0.800 and +0.119 ns at the top. The partition's sign-off of the change
    ended SIGNOFF PASS and the top's SIGNOFF OPEN on the die goal alone, with
    ``frozen`` passing at both levels. The ECO stage took 16 s on the partition
    and 8 s on the top (runs record *ECO rehearsal*).

@@ -428,6 +428,78 @@ the slow corner unless a column says otherwise.
      - none
      - 0
      - 17,697 cells, none added or moved
+   * - :doc:`eco_safeguards`, a resized and a moved spare cell (bad
+       changes)
+     - ``aa59e88`` on the ``9f1efc4`` build
+     - top
+     - ECO stage, stopped after the change file as it must
+     - +0.905 ns (release)
+     -
+     - +0.100 ns (release)
+     -
+     -
+     - 1 cell resized, then 1 moved
+   * - :doc:`eco_safeguards`, long wires to twelve spare delay cells (test
+       change)
+     - ``aa59e88`` on the ``9f1efc4`` build
+     - partition
+     - metal-only ECO, one antenna violation bridged
+     - -0.025 ns
+     -
+     - +0.075 ns
+     -
+     - 0
+     - none added or moved
+   * - :doc:`eco_safeguards`, an undriven net (bad change)
+     - ``aa59e88`` on the ``9f1efc4`` build
+     - partition
+     - ECO stage, stopped on one antenna violation left
+     - +0.312 ns (release)
+     -
+     - +0.075 ns (release)
+     -
+     - 0
+     - none added or moved
+   * - :doc:`eco_safeguards`, a blocked pin (bad change)
+     - ``aa59e88`` on the ``9f1efc4`` build
+     - partition
+     - ECO stage, stopped on DRC markers
+     - +0.312 ns (release)
+     -
+     - +0.075 ns (release)
+     -
+     - 3
+     - none added or moved
+   * - :doc:`eco_safeguards`, a hold miss at a spare flop (test change)
+     - ``aa59e88`` on the ``9f1efc4`` build
+     - partition
+     - metal-only ECO, one hold round
+     - +0.309 ns
+     -
+     - +0.075 ns
+     -
+     - 0
+     - none added or moved, one spare delay cell taken
+   * - :doc:`eco_safeguards`, the rehearsal's changes on the revised stage
+     - ``aa59e88`` on the ``9f1efc4`` build
+     - partition
+     - metal-only ECO, one antenna violation bridged
+     - +0.312 ns
+     -
+     - +0.075 ns
+     -
+     - 0
+     - none added or moved
+   * - :doc:`eco_safeguards`, the rehearsal's changes on the revised stage
+     - ``aa59e88`` on the ``9f1efc4`` build
+     - top
+     - metal-only ECO, one antenna violation bridged
+     - +0.905 ns
+     -
+     - +0.100 ns
+     -
+     - 0
+     - none added or moved
 
 The word widths of the equalizer were studied by simulation alone, outside
 the flow, in :doc:`equalizer_precision`. The open rows of the shared
@@ -444,4 +516,6 @@ Release 1.1, the first ``make signoff`` and hand-off on those scripts, is
 recorded in :doc:`release_1_1`. The spare cells of release 1.2 and the
 routing over three placement seeds with them are in :doc:`spare_cells`,
 release 1.2 in :doc:`release_1_2`, and the rehearsal of a metal-only ECO on
-its layout in :doc:`eco_rehearsal`.
+its layout in :doc:`eco_rehearsal`. The ECO stage's safeguards, each run on
+a test change against that layout, are in :doc:`eco_safeguards`, whose
+slacks are the stage's own and not sign-off's.

@@ -154,11 +154,17 @@ Not run or not checked
 ----------------------
 
 - The ECO stage's hold repair with spare delay cells did not run, since
-  neither level missed hold after the change. Its code was read, not
-  exercised.
-- No antenna repair was needed: the router's antenna check found no
-  violation on either level after the change, so the stage's wiring-only
-  repair was not exercised either.
+  neither level missed hold after the change. It was exercised later on a
+  test change of its own (:doc:`eco_safeguards`).
+- Each level's change left one antenna violation after routing, which the
+  router's own antenna cure cleared with one metal bridge inside detailed
+  routing, and the final antenna check then found none. The changes run
+  again on the revised stage show the violation on
+  ``u_tracker.s1_frame_last``'s D in the partition and on ``spare_9_or2``'s A
+  at the top. The cell count after routing showed that the cure had added
+  no cell, but the stage would not have stopped on a violation left over.
+  It now routes without that cure, bridges the violations itself and stops
+  on any that remain (:doc:`eco_safeguards`).
 - The rehearsal ran on the default placement seed only.
 - The partition's new flop is functionally a registered copy of
   ``s0_frame_last`` at the take edges that load the target (the
