@@ -160,13 +160,16 @@ set place_padding {patterns {u_code_table.* u_reassembler.g_cursor*} sites 2}
 # cells stay outside the fences, and cells that come in later join the fence that they
 # stand in. The east band stops at the memories' halos. With the centre band reaching over
 # the memories, the read registers stood up to 1.8 mm west of them among the lists, and
-# the memories' read path (6.8 ns of the 7.8 at the slow corner) kept 0.29 ns
+# the memories' read path (6.8 ns of the 7.8 at the slow corner) kept 0.29 ns. The bands
+# meet at 0.40 of the strip's height, since at 0.45 the centre's cells packed the upper
+# band and global routing overflowed there by 4 tracks; the centre stops 15 um short of the
+# partitions' halos, which leaves their pins a row of free sites
 set regions {
   west     {box {0 0 0.491 0.208} fence 1 patterns {u_fe_slice*} ports {fe*}}
-  centre   {box {0.30 0.45 0.79 0.95} fence 1 patterns {u_code_table.* u_reassembler.*}
+  centre   {box {0.30 0.40 0.79 0.95} fence 1 patterns {u_code_table.* u_reassembler.*}
             except {u_code_table.u_cs* u_code_table.read_slot* u_reassembler.u_dm_out.*}}
-  memories {box {0.79 0.45 1 0.95} fence 1 patterns {u_code_table.u_cs* u_code_table.read_slot*}}
-  east     {box {0.505 0 0.79 0.45} fence 1 patterns {u_mac.* u_parser.* u_reassembler.u_dm_out.*}
+  memories {box {0.79 0.40 1 0.95} fence 1 patterns {u_code_table.u_cs* u_code_table.read_slot*}}
+  east     {box {0.505 0 0.79 0.40} fence 1 patterns {u_mac.* u_parser.* u_reassembler.u_dm_out.*}
             ports {dm_* mac_*}}
 }
 set region_utilization_max 0.70
