@@ -1,6 +1,6 @@
 # a bad change, on which the ECO stage must stop: the free spare inverter nearest to the
 # top's grant_error_event register moves one site east
-set register [[pin_of {u_code_table.grant_error_event$_DFF_PP0_/Q}] getInst]
+set register [[pin_of {u_code_table.grant_error_event$_DFF_PN0_/Q}] getInst]
 set inverter [free_spare $block inverter {*}[$register getLocation]]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 lassign [$inverter getLocation] x y
