@@ -458,6 +458,14 @@ signoff-partition: gds-partition abstract-partition $(partition_DIR)/final_fill.
 signoff-top: gds-top $(top_DIR)/final_fill.gds signoff-partition
 	signoff run signoff/dsb_top.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/dsb_top
 
+# the kit's density rules on each level's filled GDS, once a release, with drc alone; the top
+# reads the partition's whole sign-off report for its macro
+density: $(partition_DIR)/final_fill.gds $(top_DIR)/final_fill.gds
+	signoff run signoff/dsb_partition_density.toml -D build=$(BUILD) --only drc -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/dsb_partition.density
+	signoff run signoff/dsb_top_density.toml -D build=$(BUILD) --only drc -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/dsb_top.density
+
+.PHONY: density
+
 # the layout checks of sign-off alone, for CI
 SIGNOFF_LAYOUT := lock,placement,macros,grid,routing,antenna,slack,electrical,constrained,exceptions
 

@@ -13,7 +13,9 @@ name = "shift"
 sdc = ["constraints/dsb_partition.shift.sdc"]
 
 # the kit's extra rules run on one core for over half an hour at this size; a release
-# of a block over 10,000 cells leaves them out as well
+# of a block over 10,000 cells leaves them out as well. The density rules stay off: the
+# block can't meet the global minimum on TopMetal1, which the top fills over the partitions, and TopMetal2, which the chip fills;
+# signoff/dsb_partition_density.toml runs them once a release on the filled GDS (make density)
 [decks]
 extra_rules = false
 
