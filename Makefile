@@ -243,6 +243,17 @@ spare-pictures: $(partition_DIR)/final.odb $(top_DIR)/final.odb $(partition_DIR)
 	$(PYTHON_EXE) scripts/spare_picture.py --def $(top_DIR)/final.def --lef $(KIT)/lef/sg13g2_stdcell.lef \
 	  $(KIT)/lef/$(MEMORY).lef $(partition_DIR)/dsb_partition.lef --width 1000 --output doc/images/dsb_top_spares.svg
 
+# picture of the top's strip, each tile coloured by the unit that holds most of its cell area,
+# in the order of the regions' settings (the memories' registers before the centre's)
+region-picture: $(top_DIR)/final.odb $(partition_DIR)/dsb_partition.lef
+	$(PYTHON_EXE) scripts/region_picture.py --def $(top_DIR)/final.def --lef $(KIT)/lef/sg13g2_stdcell.lef \
+	  $(KIT)/lef/$(MEMORY).lef $(partition_DIR)/dsb_partition.lef --height 310 --output doc/images/dsb_top_regions.svg \
+	  --class "memories=#8c564b:u_code_table.read_slot*,u_code_table.u_cs*" \
+	  --class "east=#d62728:u_mac.*,u_parser.*,u_reassembler.u_dm_out.*" --class "west=#2ca02c:u_fe_slice*" \
+	  --class "centre=#1f77b4:u_code_table.*,u_reassembler.*" --class "spares=#ff7f0e:spare_*"
+
+.PHONY: region-picture
+
 # hand-off views of both levels in one folder, with a manifest, held against the withdrawn
 # macro; the GDS gets metal fill, which stays out of the macros and partitions
 HANDOFF := $(BUILD)/handoff

@@ -205,16 +205,57 @@ reassembler from the code table, and the 640 nets that cross the centre of
 the strip overflowed the bands beside them by 9,680 tracks. At the east end
 only ``u_part0``'s buses pass them, over Metal5 and through the 90 um band
 above them. The demodulator and MAC pins therefore end west of the macros.
-The regions are given as shares of the strip's width and height. Only the
-front-end slices are fenced, because synthesis leaves most gates
-unnamed and a fence would shut them out. The placer puts the other logic by
-its connections, at a density of 0.5, since the strip is about a third full.
-The buses from the partitions' pins to the reassembler and the code table
-meet in the upper band of the strip between ``u_part2`` and ``u_part1``. To
-leave room for them, the band above the memory row is 90 um high in place of
-67, the named cells of the code table and of the reassembler's cursors keep
-two free sites at each side, and the placer swells cells where its routes
-pass 90% of the capacity.
+Synthesis keeps the front-end slices, the MAC link, the parser (with the
+configuration master), the code table, the reassembler and its skid buffers as
+modules and writes the netlist flat, each gate named from its module's path
+(``u_mac._123_``), so every cell of these units can be held to a region. The
+placement stage fences four regions of the strip, given as shares of its width
+and height:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - box (shares of the strip)
+     - members
+   * - west
+     - 0 to 0.491 across, 0 to 0.208 up
+     - ``u_fe_slice*`` and the buffers of the ``fe`` ports
+   * - east
+     - 0.505 to 0.79 across, 0 to 0.40 up
+     - ``u_mac.*``, ``u_parser.*``, ``u_reassembler.u_dm_out.*`` and the
+       buffers of the ``dm_`` and ``mac_`` ports
+   * - centre
+     - 0.30 to 0.79 across, 0.40 to 0.95 up
+     - ``u_code_table.*`` and ``u_reassembler.*``, but for the two below
+   * - memories
+     - 0.79 to 1 across, 0.40 to 0.95 up
+     - ``u_code_table.read_slot*`` and the ties of ``cs0`` and ``cs1``
+
+The east band lies behind the demodulator and MAC pins, from 40 um east of the
+die's centre to the memories' halos, and the centre band above it, under the
+result pins of ``u_part2`` and ``u_part1``. The code table's read registers sit
+over the memories, since the memories' read path takes 6.8 ns of the 7.8 at
+the slow corner: with the centre band reaching over the memories, the read
+registers stood up to 1.8 mm west of them and the path kept 0.29 ns at global
+route. The bands meet at 0.40 of the strip's height, and the centre stops 15
+um short of the partitions' halos, since with the bands at 0.45 and the centre
+up to the halos global routing overflowed by 4 tracks in the upper band. Other
+cells stay outside the fences. The tree builder and the repairs put new cells
+only where no fence closes the rows, so the stages lift the fences while cells
+come in and draw them again before legalization, and each new cell joins the
+fence that it stands in. The placer puts cells inside each region by their
+connections, at a density of 0.5. The named cells of the code table and of the
+reassembler's cursors keep two free sites at each side, and the placer swells
+cells where its routes pass 90% of the capacity.
+
+``make check-floorplan`` holds every region's named cells to it on the placed
+design, at least 90% inside, and its cell area to at most 70% of the room that
+the macros leave. Release 1.2's placement is its bad case
+(``make check-floorplan-region-case``): with the named cells of the present
+placement moved back to their release 1.2 places, 75% of the east region's
+cells and 85% of the centre's are inside, and the check fails. The release's
+figures and picture are in the runs' record Release 1.3.
 
 Spare cells
 -----------
@@ -247,7 +288,8 @@ legalized them, so no later repair moves them.
 
 The placement stage puts a group at the centre of each cell of a grid over
 the free core, after global placement and before detailed placement. A
-group is left out where it would come within 10 um of a macro's halo or of a
+group is left out where it would come within 10 um of a macro's halo or
+where it would straddle a fence's edge; a group inside a fence joins that
 fence. The outline counts the spares as a share of the cell area with scan.
 
 .. list-table::
@@ -262,13 +304,16 @@ fence. The outline counts the spares as a share of the cell area with scan.
      - 57
      - 11,687 um2, 1.29% of the placed cell area
    * - top
-     - one row of 26 across the strip, 159.7 um apart
-     - 20
-     - 4,101 um2, 1.27% of the placed cell area
+     - three rows of 13 across the strip, 319.3 x 98.7 um apart
+     - 26
+     - 5,331 um2, 1.65% of the placed cell area
 
-At the top a second row would take about 2.5% of the strip's cell area, over the
-2% that spares may take, so the top has one row at the strip's mid-height.
-The memories and the front-end fence leave six of its 26 places out.
+At the top the rows stand at a sixth, a half and five sixths of the strip's
+height: the lowest among the interfaces in the east band, the others among
+the code table and the reassembler and in the free strip. Release 1.2 had
+one row at mid-height on a 159.7 um pitch (20 groups, 1.27%), which left the
+east band without spares once the interfaces were fenced there. The
+memories and the fences' edges leave 13 of the 39 places out.
 
 The four bits of the revision field of ``ID`` come from pairs of tie cells in
 ``u_parser.u_regs.u_revision``. Each pair is placed side by side at the
