@@ -244,15 +244,20 @@ spare-pictures: $(partition_DIR)/final.odb $(top_DIR)/final.odb $(partition_DIR)
 	  $(KIT)/lef/$(MEMORY).lef $(partition_DIR)/dsb_partition.lef --width 1000 --output doc/images/dsb_top_spares.svg
 
 # hand-off views of both levels in one folder, with a manifest, held against the withdrawn
-# macro; the GDS gets metal fill, which stays out of the macros and partitions
+# macro; the GDS gets metal fill, which on Metal1 to Metal5 stays out of the macros and
+# partitions, and the top fills TopMetal1 over the whole die
 HANDOFF := $(BUILD)/handoff
 MEMORY := RM_IHPSG13_1P_512x32_c2_bm_bist
 partition_KEEP_OUT := $(MEMORY)
 top_KEEP_OUT := $(MEMORY) dsb_partition
+partition_FILL_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5
+top_FILL_LAYERS := $(partition_FILL_LAYERS) TopMetal1
 partition_FILLED :=
 top_FILLED := $(partition_DIR)/final_fill.gds
 partition_eco_KEEP_OUT := $(partition_KEEP_OUT)
 top_eco_KEEP_OUT := $(top_KEEP_OUT)
+partition_eco_FILL_LAYERS := $(partition_FILL_LAYERS)
+top_eco_FILL_LAYERS := $(top_FILL_LAYERS)
 partition_eco_FILLED :=
 top_eco_FILLED := $(partition_eco_DIR)/final_fill.gds
 
@@ -269,7 +274,8 @@ $(1)_HANDOFF_SOURCES := $$(foreach view,$$($(1)_HANDOFF),$$($(1)_DIR)/$$(lastwor
 
 $$($(1)_DIR)/final_fill.gds: flow/fill.py $$($(1)_DIR)/final.gds $$($(1)_FILLED)
 	klayout -zz -r flow/fill.py -rd design=$($(1)_DESIGN) -rd input=$$($(1)_DIR)/final.gds -rd output=$$@ \
-	  -rd "keep_out=$$($(1)_KEEP_OUT)" -rd "replace=$$($(1)_FILLED)" > $$(@D)/logs/fill.log 2>&1 \
+	  -rd "keep_out=$$($(1)_KEEP_OUT)" -rd "layers=$$($(1)_FILL_LAYERS)" -rd "replace=$$($(1)_FILLED)" \
+	  > $$(@D)/logs/fill.log 2>&1 \
 	  || (tail -30 $$(@D)/logs/fill.log; exit 1)
 	@cat $$(@D)/logs/fill.log
 	@$$(call record_commit,$$(@D)/logs/fill.commit)
