@@ -38,9 +38,9 @@ dsb_top,max_delays_ns,7.8125
 dsb_top,period_ns,7.8125
 dsb_top,power_mw,168.831
 dsb_top,setup_slack_ns,0.800096
-dsb_top,synth_cells,11643
+dsb_top,synth_cells,11925
 dsb_top,timed_endpoints,15635
-dsb_top,wire_length_um,2.01477e+06
+dsb_top,wire_length_um,2.06538e+06
 dsb_top_rehearsal,bench_interval_cycles,2777
 dsb_top_rehearsal,cell_area_um2,333093
 dsb_top_rehearsal,core_area_um2,9.18026e+06
@@ -52,6 +52,6 @@ dsb_top_rehearsal,max_delays_ns,7.8125
 dsb_top_rehearsal,period_ns,7.8125
 dsb_top_rehearsal,power_mw,168.851
 dsb_top_rehearsal,setup_slack_ns,0.800095
-dsb_top_rehearsal,synth_cells,11636
+dsb_top_rehearsal,synth_cells,11942
 dsb_top_rehearsal,timed_endpoints,15635
-dsb_top_rehearsal,wire_length_um,2.01497e+06
+dsb_top_rehearsal,wire_length_um,2.06579e+06
