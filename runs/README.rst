@@ -510,6 +510,46 @@ the slow corner unless a column says otherwise.
      -
      - 0
      - none added or moved
+   * - :doc:`top_regions`, runs 1 to 3, A and C (trial settings)
+     - ``80b2933`` and after
+     - top
+     - global route (run 1: clock tree)
+     - +0.287 to +0.783 ns
+     -
+     -
+     - 4 to 43
+     -
+     - 11,931 synthesized cells
+   * - :doc:`top_regions`, settings B, default seed
+     - ``d951341``
+     - top
+     - GDS
+     - +0.903 ns
+     - 0
+     - +0.095 ns
+     - 2
+     - 0
+     - 18,004 cells
+   * - :doc:`top_regions`, settings B, seed 2
+     - ``d951341``
+     - both
+     - global route
+     - +0.575 ns (top)
+     -
+     - +0.099 ns (top)
+     - 0
+     -
+     -
+   * - :doc:`top_regions`, settings B, seed 3
+     - ``d951341``
+     - both
+     - global route
+     - +0.674 ns (top)
+     -
+     - +0.100 ns (top)
+     - 0
+     -
+     -
 
 The word widths of the equalizer were studied by simulation alone, outside
 the flow, in :doc:`equalizer_precision`. The open rows of the shared
@@ -530,4 +570,6 @@ its layout in :doc:`eco_rehearsal`. The top's interface figures on the
 release 1.2 build, the before of a later change to the strip or the pins,
 are in :doc:`top_interfaces`. The ECO stage's safeguards, each run on
 a test change against that layout, are in :doc:`eco_safeguards`, whose
-slacks are the stage's own and not sign-off's.
+slacks are the stage's own and not sign-off's. The fenced regions of the
+top's strip, with the trials that set them and three placement seeds, are in
+:doc:`top_regions`.
