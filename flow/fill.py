@@ -208,7 +208,20 @@ for name in filled:
     squares = opened(cut(room, pitch, gap_units, True, True), half)
     pieces.insert(squares)
     add_bars(opened(room - squares.sized(gap_units), half))
-    pieces.merged_semantics = False
+
+    # The opening grows each remaining part back on its own, so parts of one cut can overlap
+    # and join by a neck or at a corner. Such a piece is cut apart where it breaks the width
+    # or space rules and opened again, and what still breaks them is dropped.
+    pieces.merge()
+    for attempt in range(3):
+        markers = pieces.width_check(units(smallest)) + pieces.space_check(gap_units)
+        if markers.is_empty():
+            break
+        faulty = pieces.interacting(markers.edges())
+        pieces -= faulty
+        if attempt < 2:
+            pieces += opened(faulty - markers.polygons().sized(gap_units), half).merged()
+    pieces = pieces.with_bbox_max(0, units(largest) + 1, False)
 
     # Where a tile has room to spare, its square and oblong pieces shrink alike by whole grid
     # steps, never below the smallest side, until metal and fill together just reach the
