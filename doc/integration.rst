@@ -24,7 +24,7 @@ build folder was built from this commit's sources.
      - files, for each level
      - written by
    * - layout
-     - ``NAME.gds``, with metal fill on Metal1 to Metal5
+     - ``NAME.gds``, with the metal fill of the section below
      - ``flow/gds.py``, then ``flow/fill.py``
    * - abstract
      - ``NAME.lef``
@@ -99,6 +99,76 @@ centre. ``make check-pins`` holds that order against the hand-off LEF and GDS.
 
 Signals inside the block use Metal1 to TopMetal1. TopMetal2 is free for the
 chip over the whole outline.
+
+Metal fill
+----------
+
+``flow/fill.py`` adds the fill to each level's GDS as plain shapes on the
+fill datatype (22) in the level's top cell, on the kit's 5 nm grid. The
+partition fills Metal1 to Metal5 outside its memories. The top fills Metal1
+to Metal5 outside the partitions and memories and TopMetal1 over the whole
+die, the partitions included. Each level's abstract leaves its outer 20 um
+open to the wires of the level above, so each level's fill stays out of that
+band and the top fills the partitions' bands along with its own wires. Fill
+shapes are 1 to 4.8 um wide and at least 0.42 um from metal and from each
+other on Metal1 to Metal5, and 5 to 9.8 um wide and at least 3 um apart on
+TopMetal1. In each tile of about 100 um the fill brings metal and fill
+together to 50% where the room allows.
+
+The chip must fill Activ, GatPoly and TopMetal2, which the block leaves
+unfilled, and Metal1 to TopMetal1 within 20 um of the block's edge, which the
+block's abstract leaves open to the chip's wires. The top's Activ is under
+the kit's minimum, so the chip's Activ fill must reach over the block. The
+figures below are the kit's density deck on the filled GDS of the release
+1.2 layouts (runs record *Metal fill*). The partition's Metal2 and Metal3
+stay under 40% because its wires leave no more room for fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - kit's global limits
+     - partition
+     - top
+   * - Activ
+     - 35% to 55%
+     - 35.96%
+     - 34.41%
+   * - GatPoly
+     - at least 15%
+     - 19.84%
+     - 20.43%
+   * - Metal1
+     - 35% to 60%
+     - 45.07%
+     - 46.56%
+   * - Metal2
+     - 35% to 60%
+     - 38.48%
+     - 41.59%
+   * - Metal3
+     - 35% to 60%
+     - 37.43%
+     - 40.05%
+   * - Metal4
+     - 35% to 60%
+     - 40.83%
+     - 43.48%
+   * - Metal5
+     - 35% to 60%
+     - 39.52%
+     - 40.77%
+   * - TopMetal1
+     - 25% to 70%
+     - 8.54%, filled by the top
+     - 47.58%
+   * - TopMetal2
+     - 25% to 70%
+     - 0%
+     - 0%
+
+No 800 um window of Metal1 to Metal5 is outside the kit's 25% to 75% at
+either level. The windows range from 33.19% to 49.62%.
 
 Power
 -----
@@ -460,10 +530,11 @@ clock inside the top.
 
 Not checked:
 
-- DRC and the density rules on the filled GDS. Sign-off ran DRC on the GDS
-  before fill, without the kit's extra rules, which it leaves out for
-  designs of over 10,000 cells. Activ, GatPoly and TopMetal fill are left to
-  the chip.
+- The kit's extra rules. Sign-off leaves them out for designs of over
+  10,000 cells, and its DRC of the release ran on the GDS before fill. DRC
+  and LVS passed on the filled GDS of both levels of the release 1.2 layouts
+  in runs of their own (runs record *Metal fill*).
+- Timing with the fill. The parasitics are extracted before fill.
 - The inside of the partitions and macros in the top's DRC and LVS, which
   take them as black boxes. Each partition passed both at its own level.
 - The scan outputs in equivalence, which compares both levels with

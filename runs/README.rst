@@ -428,6 +428,26 @@ the slow corner unless a column says otherwise.
      - none
      - 0
      - 17,697 cells, none added or moved
+   * - :doc:`metal_fill`
+     - ``b15387d`` on the layout of ``9f1efc4``
+     - partition
+     - metal fill, density rules
+     -
+     -
+     -
+     -
+     - density: TM1.c and TM2.c only, both left to the levels above
+     - 57,594 cells, 1.908 mm2 outline
+   * - :doc:`metal_fill`
+     - ``b15387d`` on the layout of ``9f1efc4``
+     - top
+     - metal fill, density rules
+     -
+     -
+     -
+     -
+     - density: AFil.g and TM2.c only, both left to the chip
+     - 17,697 cells, 9.23 mm2 die
 
 The word widths of the equalizer were studied by simulation alone, outside
 the flow, in :doc:`equalizer_precision`. The open rows of the shared
@@ -444,4 +464,5 @@ Release 1.1, the first ``make signoff`` and hand-off on those scripts, is
 recorded in :doc:`release_1_1`. The spare cells of release 1.2 and the
 routing over three placement seeds with them are in :doc:`spare_cells`,
 release 1.2 in :doc:`release_1_2`, and the rehearsal of a metal-only ECO on
-its layout in :doc:`eco_rehearsal`.
+its layout in :doc:`eco_rehearsal`. The metal fill that replaced the fill of
+release 1.2, measured on that release's layouts, is in :doc:`metal_fill`.
