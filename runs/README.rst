@@ -550,6 +550,26 @@ the slow corner unless a column says otherwise.
      - 0
      -
      -
+   * - :doc:`metal_fill`
+     - ``b15387d`` on the layout of ``9f1efc4``
+     - partition
+     - metal fill, density rules
+     -
+     -
+     -
+     -
+     - density: TM1.c and TM2.c only, both left to the levels above
+     - 57,594 cells, 1.908 mm2 outline
+   * - :doc:`metal_fill`
+     - ``b15387d`` on the layout of ``9f1efc4``
+     - top
+     - metal fill, density rules
+     -
+     -
+     -
+     -
+     - density: AFil.g and TM2.c only, both left to the chip
+     - 17,697 cells, 9.23 mm2 die
 
 The word widths of the equalizer were studied by simulation alone, outside
 the flow, in :doc:`equalizer_precision`. The open rows of the shared
@@ -572,4 +592,5 @@ are in :doc:`top_interfaces`. The ECO stage's safeguards, each run on
 a test change against that layout, are in :doc:`eco_safeguards`, whose
 slacks are the stage's own and not sign-off's. The fenced regions of the
 top's strip, with the trials that set them and three placement seeds, are in
-:doc:`top_regions`.
+:doc:`top_regions`. The metal fill that replaced the fill of release 1.2,
+measured on that release's layouts, is in :doc:`metal_fill`.
