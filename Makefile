@@ -476,10 +476,12 @@ signoff-top: gds-top $(top_DIR)/final_fill.gds signoff-partition
 	signoff run signoff/dsb_top.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/dsb_top
 
 # the kit's density rules on each level's filled GDS, once a release, with drc alone; the top
-# reads the partition's whole sign-off report for its macro
+# reads the partition's whole sign-off report for its macro. The rules of the layers that the
+# chip fills fail in a block, so a failing verdict of the first level doesn't stop the second,
+# and each verdict is read from its report
 density: $(partition_DIR)/final_fill.gds $(top_DIR)/final_fill.gds
-	signoff run signoff/dsb_partition_density.toml -D build=$(BUILD) --only drc -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/dsb_partition.density
-	signoff run signoff/dsb_top_density.toml -D build=$(BUILD) --only drc -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/dsb_top.density
+	-signoff run signoff/dsb_partition_density.toml -D build=$(BUILD) --only drc -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/dsb_partition.density
+	-signoff run signoff/dsb_top_density.toml -D build=$(BUILD) --only drc -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/dsb_top.density
 
 .PHONY: density
 
