@@ -254,8 +254,19 @@ design, at least 90% inside, and its cell area to at most 70% of the room that
 the macros leave. Release 1.2's placement is its bad case
 (``make check-floorplan-region-case``): with the named cells of the present
 placement moved back to their release 1.2 places, 75% of the east region's
-cells and 85% of the centre's are inside, and the check fails. The release's
-figures and picture are in the runs' record Release 1.3.
+cells and 85% of the centre's are inside, and the check fails. The picture below is the strip of the release 1.3 build (commit
+``8583184``, ``make region-picture``): each 20 um tile takes the colour of the
+unit that holds most of its cell area, shaded by how full it is, with the
+memories grey. The partitions stand above it, and the release's figures are
+in the runs' record Release 1.3.
+
+.. image:: images/dsb_top_regions.svg
+   :width: 100%
+
+The whole routed top of the same build is ``images/dsb_top_final.png``.
+
+.. image:: images/dsb_top_final.png
+   :width: 640
 
 Spare cells
 -----------

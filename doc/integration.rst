@@ -3,10 +3,11 @@ Integration notes
 
 The block is placed at the chip as one hard macro, ``dsb_top``, which holds
 the four ``dsb_partition`` instances and 22 RM_IHPSG13_1P_512x32_c2_bm_bist
-macros. The figures below come from the release 1.2 build of both levels,
-one ``make signoff`` from a clean clone of commit ``9f1efc4``, and from the
+macros. The figures below come from the release 1.3 build of both levels,
+one ``make signoff`` from a clean clone of commit ``8583184``, and from the
 views that ``make handoff`` wrote from its databases, whose manifest names
-the same commit (runs record *Release 1.2*). Each figure names the report or
+the same commit (runs record *Release 1.3*), unless a figure names release
+1.2; the partition's routed layout is the same in both releases. Each figure names the report or
 script that gives it, so that it can be refreshed from a later run.
 
 Views
@@ -79,11 +80,11 @@ Outline and pins
      - ``SIZE`` of ``dsb_partition.lef``
 
 The four partitions stand in one row along the north edge, 39.84 um apart,
-above a strip of the top's own cells. As routed, the top holds 17,697 cells
+above a strip of the top's own cells. As routed, the top holds 17,994 cells
 of its own and a partition 57,594, fill and macros aside (``placed_cells`` of
-each level's sign-off report), of which 328 and 912 are spare cells and
+each level's sign-off report), of which 424 and 912 are spare cells and
 revision ties. A partition's cells fill 69.9% of its core
-and the top's 28.7% of its own (``make layout-figures-partition`` and
+and the top's 28.5% of its own (``make layout-figures-partition`` and
 ``-top``). Of the top's cells, 1,067 are antenna diodes
 (``sg13g2_antennanp``), placed beside every partition input and every top
 gate that a partition drives, since the partition's abstract gives the
@@ -120,7 +121,8 @@ unfilled, and Metal1 to TopMetal1 within 20 um of the block's edge, which the
 block's abstract leaves open to the chip's wires. The top's Activ is under
 the kit's minimum, so the chip's Activ fill must reach over the block. The
 figures below are the kit's density deck on the filled GDS of the release
-1.2 layouts (runs record *Metal fill*). The partition's Metal2 and Metal3
+1.3 build (the partition's is the same file as in the runs record *Metal
+fill*, the top's was measured on the release build). The partition's Metal2 and Metal3
 stay under 40% because its wires leave no more room for fill.
 
 .. list-table::
@@ -133,42 +135,46 @@ stay under 40% because its wires leave no more room for fill.
    * - Activ
      - 35% to 55%
      - 35.96%
-     - 34.41%
+     - 34.40%
    * - GatPoly
      - at least 15%
      - 19.84%
-     - 20.43%
+     - 20.44%
    * - Metal1
      - 35% to 60%
      - 45.07%
-     - 46.56%
+     - 46.53%
    * - Metal2
      - 35% to 60%
      - 38.48%
-     - 41.59%
+     - 41.63%
    * - Metal3
      - 35% to 60%
      - 37.43%
-     - 40.05%
+     - 39.73%
    * - Metal4
      - 35% to 60%
      - 40.83%
-     - 43.48%
+     - 43.52%
    * - Metal5
      - 35% to 60%
      - 39.52%
-     - 40.77%
+     - 40.52%
    * - TopMetal1
      - 25% to 70%
      - 8.54%, filled by the top
-     - 47.58%
+     - 47.55%
    * - TopMetal2
      - 25% to 70%
      - 0%
      - 0%
 
 No 800 um window of Metal1 to Metal5 is outside the kit's 25% to 75% at
-either level. The windows range from 33.19% to 49.62%.
+either level: the deck's window rules found none on the release 1.3 build.
+On release 1.2's layouts with the same fill the windows ranged from 33.19% to
+49.62% (runs record *Metal fill*). Sign-off's ``drc`` with the density rules
+on (``make density``) failed on TopMetal1 and TopMetal2 in the partition and
+Activ and TopMetal2 at the top, and on no other rule.
 
 Power
 -----
@@ -205,23 +211,23 @@ of each rail.
      - share of the 3%
    * - VDD
      - 2.943 mV (0.25%)
-     - 11.958 mV (1.00%)
-     - 14.901 mV (1.24%)
-     - 41%
+     - 14.372 mV (1.20%)
+     - 17.315 mV (1.44%)
+     - 48%
    * - VSS
      - 3.022 mV (0.25%)
-     - 15.399 mV (1.28%)
-     - 18.421 mV (1.54%)
-     - 51%
+     - 11.095 mV (0.92%)
+     - 14.117 mV (1.18%)
+     - 39%
 
 The levels' figures are the rail drops of each level's sign-off in the release
-1.2 build, added per rail by ``make ir-sum``. The top's VSS drop rose from
-13.45 mV in release 1.1, with its worst point now at a front-end input buffer
-in the west of the strip. The top's share rose from about
+1.3 build, added per rail by ``make ir-sum``. The top's worse rail is now VDD
+(15.40 mV of VSS in release 1.2), with its worst point at a clock leaf buffer
+in the centre band of the strip. The top's share rose from about
 4 mV in release 1.0, since across the strip each rail now joins only every
 fourth TopMetal1 strap of its net, which leaves tracks for the buses to the
 partitions' pins (runs record *Sign-off of both levels*). The chip's grid down
-to the TopMetal1 pins may therefore take up to 17.5 mV (1.46% of the 1.2 V
+to the TopMetal1 pins may therefore take up to 18.7 mV (1.56% of the 1.2 V
 supply) on the worse rail, as long as the block's own figure holds.
 
 Clocks
@@ -265,24 +271,25 @@ port (``scripts/clock_insertion.py build/handoff``).
      - typical (ns)
      - fast (ns)
    * - ``clk_core``
-     - 2.010 to 2.959
-     - 1.308 to 1.886
-     - 0.905 to 1.290
+     - 1.971 to 2.913
+     - 1.283 to 1.858
+     - 0.880 to 1.272
    * - ``clk_fe``
-     - 1.515 to 1.631
-     - 0.976 to 1.052
-     - 0.673 to 0.735
+     - 1.428 to 1.528
+     - 0.919 to 0.998
+     - 0.634 to 0.702
    * - ``clk_mac``
-     - 0.579 to 0.647
-     - 0.395 to 0.453
-     - 0.285 to 0.341
+     - 0.802 to 0.876
+     - 0.558 to 0.620
+     - 0.411 to 0.466
 
 The wide range on ``clk_core`` comes from the macros, whose clock pins are
 tapped about 0.5 ns ahead of the registers (0.51 to 0.54 ns as routed in
-the partition, 0.51 and 0.54 ns at the top). The
+the partition, 0.49 and 0.56 ns at the top). The
 models hold these delays, so a chip tree that balances against the models
 needs no other figure. The mean arrival at the registers, as the top's
-sign-off measured it, is given below.
+sign-off measured it in release 1.2, is given below; release 1.3's was not
+read out.
 
 .. list-table::
    :header-rows: 1
@@ -404,7 +411,7 @@ The models' check arcs (setup and hold at inputs) hold the specification's
 5% on-chip variation derates. Their delay arcs (clock tree and clock to
 output) do not, and the chip must derate them as it derates any cell
 (``set_timing_derate -early 0.95`` and ``-late 1.05``). With that setting the
-top's model matched the routed top within 3.5 ps on every arc of the ``fe``,
+top's model matched the routed top within 3.0 ps on every arc of the ``fe``,
 ``dm_`` and ``mac_`` ports at all three corners (``make top-liberty``, recorded in
 ``runs/top_liberty.rst``, tolerance 10 ps). The worst arc is the late
 output of ``dm_data[1]`` at the slow corner.
@@ -427,10 +434,11 @@ Spare cells
    XOR2, MUX2 and a scan flop, with every input tied low by the group's own
    tie cells. The map of every spare cell, with its group, master and place,
    is in the hand-off as ``NAME_spares.csv``. The partition holds 57 groups and
-   the top 20.
+   the top 26, in three rows across the strip.
 
 Revision field
-   Bits 3:0 of ``ID`` are the layout revision, 2 in release 1.2, so ``ID``
+   Bits 3:0 of ``ID`` are the layout revision, 2 in releases 1.2 and 1.3
+   (the RTL is unchanged), so ``ID``
    reads 0x0D5B0102. Each bit has a pair of tie cells,
    ``u_parser.u_regs.u_revision.gen_bit[i].u_high`` and ``u_low``, placed side
    by side beside the read mux, of which only one is connected. A metal-only
@@ -501,22 +509,23 @@ Safeguards of the ECO stage
    runs in CI. ``make metal-eco-marker-cases`` must see one antenna violation
    bridged clear, and the stage stop on an undriven net and on a blocked pin.
    ``make metal-eco-hold-case`` must see a hold miss at a spare flop mended by
-   a spare delay cell. The cases find their cells by rule from two named
+   a spare delay cell. These ran on the release 1.2 build. The cases find their cells by rule from two named
    registers, and the antenna and hold cases depend on the route, so a new
    placement can leave them without a violation or a miss (runs record *ECO
    safeguards*).
 
 The rehearsal
-   The rehearsal of release 1.2 made three changes on the release's own
-   routed databases: the revision field from 2 to 3, a skipped interval that
-   ends a frame counted in ``INTERVALS`` (partition: spare group 38's flop,
-   inverter and AND2), and every hold time-out counted in ``GRANT_ERRORS``
-   (top: spare group 9's OR2). The specification's appendix gives their
-   function, which is not part of the release. No cell was added, moved or
-   resized at either level, and 11 nets (partition) and 7 (top) were routed
-   again. Each level's change left one antenna violation after routing,
-   which a metal bridge cleared. Setup and hold stayed at +0.350 and
-   +0.076 ns in the partition and +0.800 and +0.119 ns at the top. The partition's sign-off of the change
+   The rehearsal on the release 1.3 build made three changes on the
+   release's own routed databases: the revision field from 2 to 3, a skipped
+   interval that ends a frame counted in ``INTERVALS`` (partition: spare
+   group 38's flop, inverter and AND2), and every hold time-out counted in
+   ``GRANT_ERRORS`` (top: spare group 10's OR2). The specification's appendix
+   gives their function, which is not part of the release. No cell was
+   added, moved or resized at either level, and 11 nets (partition) and 6
+   (top) were routed again. The partition's change left one antenna
+   violation after routing, which the stage's metal bridge cleared. Setup
+   and hold stayed at +0.350 and +0.076 ns in the partition and +0.917 and
+   +0.115 ns at the top. The partition's sign-off of the change
    ended SIGNOFF PASS and the top's SIGNOFF OPEN on the die goal alone, with
    ``frozen`` passing at both levels. The ECO stage took 16 s on the partition
    and 8 s on the top (runs record *ECO rehearsal*).
@@ -549,16 +558,15 @@ Checks
      - SIGNOFF OPEN, with only the die area open as ``signoff/pending`` lists it
      - sign-off command, ``report.json`` of the level
 
-Every timing check of the top passed, with setup +0.800 ns (slow) and hold
-+0.119 ns (fast), and flat timing shows the partition's own paths meeting the
+Every timing check of the top passed, with setup +0.917 ns (slow) and hold
++0.115 ns (fast), and flat timing shows the partition's own paths meeting the
 clock inside the top.
 
 Not checked:
 
 - The kit's extra rules. Sign-off leaves them out for designs of over
-  10,000 cells, and its DRC of the release ran on the GDS before fill. DRC
-  and LVS passed on the filled GDS of both levels of the release 1.2 layouts
-  in runs of their own (runs record *Metal fill*).
+  10,000 cells. Its DRC and LVS of release 1.3 ran on the filled GDS that the
+  hand-off carries and passed at both levels.
 - Timing with the fill. The parasitics are extracted before fill.
 - The inside of the partitions and macros in the top's DRC and LVS, which
   take them as black boxes. Each partition passed both at its own level.

@@ -387,8 +387,20 @@ Own checks on the layout
      - its bad case
    * - ``make check-floorplan``
      - utilization, halos, macro orientation, pin sides and order, routing
-       layers, strip regions by area
-     - ``tests/cases/floorplan_bad_partition.*``
+       layers, strip regions by area, and at least 90% of each region's named
+       cells inside it on the placed design
+     - ``tests/cases/floorplan_bad_partition.*``; for the regions' members,
+       release 1.2's placement of the top (``make check-floorplan-region-case``,
+       ``tests/cases/floorplan_release_1_2.*``)
+   * - ``make interface-figures``
+     - the top's interface figures of a routed build (``runs/top_interfaces.rst``);
+       a missing input or section stops it
+     - ``make interface-figures-case``, the unrouted global-route database
+   * - the ECO stage (``flow/metal_eco.tcl``)
+     - no cell added, removed, moved or resized; no antenna or router marker
+       left after a bridge-only repair; hold mended by spare delay cells
+     - ``make metal-eco-cases`` (a resized and a moved spare, in CI),
+       ``make metal-eco-marker-cases``, ``make metal-eco-hold-case``
    * - ``make check-withdrawn``
      - no netlist, DEF or GDS of any level names the withdrawn 512x64 macro
      - ``tests/cases/withdrawn/old_chip_buffer.v`` and ``.gds``

@@ -570,6 +570,56 @@ the slow corner unless a column says otherwise.
      -
      - density: AFil.g and TM2.c only, both left to the chip
      - 17,697 cells, 9.23 mm2 die
+   * - :doc:`release_1_3`, ``make signoff``
+     - ``8583184``
+     - partition
+     - GDS, whole sign-off (PASS)
+     - +0.350 ns
+     - 0
+     - +0.076 ns
+     - 0
+     - 0
+     - 57,594 cells, 1.908 mm2 die
+   * - :doc:`release_1_3`, ``make signoff``
+     - ``8583184``
+     - top
+     - GDS, whole sign-off (OPEN, die goal)
+     - +0.917 ns
+     - 0
+     - +0.115 ns
+     - 2
+     - 0
+     - 17,994 cells, 9.23 mm2 die
+   * - :doc:`release_1_3`, ``make density``
+     - ``8583184``
+     - both
+     - drc with density (FAIL on the chip's layers alone)
+     -
+     -
+     -
+     -
+     - 0 outside density
+     -
+   * - :doc:`eco_rehearsal`, on the release 1.3 build
+     - ``8583184``
+     - both
+     - whole sign-off of the change (PASS, OPEN on the die goal)
+     - +0.350 / +0.917 ns
+     - 0
+     - +0.076 / +0.115 ns
+     -
+     - 0
+     - no cell added, moved or resized
+   * - :doc:`top_interfaces`, after
+     - ``8583184``
+     - top
+     - interface figures of the release 1.3 build
+     - +0.917 ns
+     - 0
+     - +0.115 ns
+     - 2
+     - 0
+     - 17,994 cells, 9.23 mm2 die
 
 The word widths of the equalizer were studied by simulation alone, outside
 the flow, in :doc:`equalizer_precision`. The open rows of the shared
@@ -593,4 +643,5 @@ a test change against that layout, are in :doc:`eco_safeguards`, whose
 slacks are the stage's own and not sign-off's. The fenced regions of the
 top's strip, with the trials that set them and three placement seeds, are in
 :doc:`top_regions`. The metal fill that replaced the fill of release 1.2,
-measured on that release's layouts, is in :doc:`metal_fill`.
+measured on that release's layouts, is in :doc:`metal_fill`, and release 1.3
+with its density run in :doc:`release_1_3`.

@@ -3,8 +3,8 @@ ECO rehearsal
 
 The rehearsal shows that a fault found after tape-out can be fixed in the
 metal masks alone. It makes the three changes of the specification's
-appendix (Appendix: ECO rehearsal changes) on the routed databases of the
-release 1.2 build, using only the spare cells and revision ties that the
+appendix (Appendix: ECO rehearsal changes) on the routed databases of a
+release build (release 1.3 since that release, release 1.2 before), using only the spare cells and revision ties that the
 release placed, and signs the result off against the release's layout.
 
 ::
@@ -39,7 +39,7 @@ The changes
        net goes
    * - time-out as grant error
      - top
-     - ``spare_9_or2``
+     - ``spare_10_or2`` (release 1.2: ``spare_9_or2``)
      - ``grant_error_event``'s D takes the OR of its old input and
        ``hold_timeout_event``
    * - skipped frame end
@@ -51,16 +51,22 @@ The changes
        ``s1_skipped``'s D takes its old input AND NOT the flop
 
 Each spare group was chosen as the nearest to the register that the change
-ends on: group 38 stands 82 um from ``u_tracker.s1_skipped``, and group 9
-58 um from ``u_code_table.grant_error_event``. The change files name pins of
+ends on: group 38 stands 82 um from ``u_tracker.s1_skipped``, and at the
+top of release 1.3 group 10 stands 89 um from
+``u_code_table.grant_error_event`` (group 9, 58 um, in release 1.2). The
+partition's placement is the same in both releases, so its group stayed;
+the top's fenced placement moved its spare rows. The top's register names
+carry the kept-module netlist's cell suffix (``$_DFF_PN0_``). The change files name pins of
 registers and spares, so they follow the release's netlist and not names
 that the layout gave its nets.
 
 Figures
 -------
 
-The figures come from ``make rehearsal`` on the release 1.2 build of commit
-``9f1efc4`` (``runs/release_1_2.rst``). The cell and net counts are the frozen
+The figures come from ``make rehearsal`` on the release 1.3 build of commit
+``8583184`` (``runs/release_1_3.rst``), with release 1.2's (build of
+``9f1efc4``) beside the top's where they differ; the partition's are the same
+in both but for the stage's time. The cell and net counts are the frozen
 check's figures, the slacks the sign-off's worst over both modes and three
 corners, and the layers and the stage's time come from the ECO stage's log
 (``logs/metal_eco.log`` in each level's rehearsal folder).
@@ -85,40 +91,46 @@ corners, and the layers and the stage's time come from the ECO stage's log
      - 1 (see below)
    * - ``nets_rerouted``
      - 11
-     - 7
+     - 6 (release 1.2: 7)
    * - nets that the stage routed again
      - 10
      - 5, and one removed
+   * - antenna violations after the stage's routing, after bridging
+     - 1, 0
+     - 0, 0 (release 1.2: 1, cleared by the router's own cure)
    * - setup, release and after
      - +0.350 ns, +0.350 ns
-     - +0.800 ns, +0.800 ns
+     - +0.917 ns, +0.917 ns (release 1.2: +0.800 ns)
    * - hold, release and after
      - +0.076 ns, +0.076 ns
-     - +0.119 ns, +0.119 ns
+     - +0.115 ns, +0.115 ns (release 1.2: +0.119 ns)
    * - layers that changed
      - Metal1 to Metal5
      - Metal1 to Metal5
    * - wire steps of the changed nets, Metal1 to Metal5, before
      - 88, 343, 206, 221, 57
-     - 32, 107, 58, 24, 10
+     - 32, 98, 30, 5, 0
    * - the same, after
      - 94, 324, 300, 178, 34
-     - 34, 118, 96, 49, 30
+     - 34, 111, 79, 26, 11
    * - wire length, release and after
      - 3,062,379 um, 3,062,662 um
-     - 2,014,767 um, 2,014,968 um
+     - 2,065,384 um, 2,065,794 um
    * - ECO stage's time
-     - 16 s
-     - 8 s
+     - 13 s (release 1.2: 16 s)
+     - 6 s (release 1.2: 8 s)
    * - equiv and rtl against the patched RTL
      - pass, pass
      - pass, pass
    * - bench, the patched testbench's runs
-     - 12 of 12 pass
-     - 12 of 12 pass
+     - 12 of 12 pass, 43 s
+     - 12 of 12 pass, 44 s
 
-The release's sign-off figures of the same build are +0.350 and +0.800 ns
-setup and +0.076 and +0.119 ns hold, so the change moved no worst path. The
+The release's sign-off figures of the same build are +0.350 and +0.917 ns
+setup and +0.076 and +0.115 ns hold, so the change moved no worst path.
+``make rehearsal`` took 50 minutes on the release 1.3 build, while the
+release's density run went beside it. Both levels' sign-off of the change
+read the filled GDS. The
 whole ``make rehearsal-layout`` (copy tree, both synthesis runs, both ECO
 stages, the partition's GDS, fill and views, the top's GDS and fill) took
 7 minutes, of which 2.5 went to the partition's metal fill.
@@ -154,8 +166,8 @@ Not run or not checked
 ----------------------
 
 - The ECO stage's hold repair with spare delay cells did not run, since
-  neither level missed hold after the change. It was exercised later on a
-  test change of its own (:doc:`eco_safeguards`).
+  neither level missed hold after the change. It was exercised on a test
+  change of its own (:doc:`eco_safeguards`).
 - Each level's change left one antenna violation after routing, which the
   router's own antenna cure cleared with one metal bridge inside detailed
   routing, and the final antenna check then found none. The changes run
@@ -166,6 +178,8 @@ Not run or not checked
   It now routes without that cure, bridges the violations itself and stops
   on any that remain (:doc:`eco_safeguards`).
 - The rehearsal ran on the default placement seed only.
+- In release 1.3 the top's change left no antenna violation after routing,
+  and the partition's one was bridged by the stage.
 - The partition's new flop is functionally a registered copy of
   ``s0_frame_last`` at the take edges that load the target (the
   specification's appendix gives the function). The flop is needed by the
