@@ -134,10 +134,12 @@ for two intervals or more in a row, the markers of the later skipped intervals
 may be lost, and the hold time-out at the top then releases their lists.
 
 Within the rules of this section the equalizer input is never full, so
-``DROPS`` counts only chips that found no free buffer slot and chips after
-the 128th of an interval. The partition's four channels share one filter that
-takes a chip in 4 core cycles and a tap update in 10, serves the channels in
-turn, and starts a channel's update once its 128th chip has left the filter.
+``DROPS`` counts only chips that found no free buffer slot, chips after the
+128th of an interval, and the chips that come before the channel's next
+``feN_first`` after it was enabled in mid-interval. The partition's four
+channels share one filter that takes a chip in 4 core cycles and a tap update
+in 10, serves the channels in turn, and starts a channel's update once its
+128th chip has left the filter.
 Each channel queues up to three chips in front of the filter. The chips of one
 channel reach its queue at least 23 core cycles apart, and n + 1 chips span at
 least 25n - 2 cycles, because 20 ``clk_fe`` cycles are 25 core cycles and the
@@ -204,9 +206,10 @@ Symbol word
      - quadrature part of the tracked symbol, two's complement
 
 Each despread code that falls in a grant gives exactly one word. Words of one
-modem leave in the order of interval, then position. Words of different
-modems are interleaved in an order that is free. Codes that no grant covers
-give no word.
+modem from one channel's frame leave in the order of interval, then
+position. The words of a modem granted on two channels at once interleave in
+an order that is free. Words of different modems are interleaved in an order
+that is free. Codes that no grant covers give no word.
 
 MAC link
 --------
@@ -238,7 +241,7 @@ follow it.
 Bits of a header or word that the table does not name are zero. A header with
 any other type, or with the wrong length for its type, is discarded together
 with the number of words that its length field gives, and the top counter
-``BAD_PACKETS`` advances.
+``BAD_PACKETS`` advances when the parser takes the header.
 
 .. list-table:: Packets from the block
    :header-rows: 1
@@ -260,7 +263,7 @@ stream rule requires. Each word not yet offered is replaced: the data word by
 0 and the status word by 1 (aborted). A read-back whose words had all been
 offered is therefore complete, with status 0. A
 read-back is answered for every configuration read, in the order of the
-reads.
+reads, except as the section Resets says.
 
 The link has no framing signal. Both ends keep packet boundaries by counting
 words. ``rst_mac_n`` resets the link state of both ends: the block and the
@@ -282,9 +285,12 @@ Grants
 
 A grant gives modem M the logical codes first to last (inclusive) of global
 channel C for frame F. The grants of one channel's frame are sent in
-increasing code order and do not overlap. A grant whose first code is greater
-than its last, or that does not lie above the last grant of the same list,
-is dropped and ``GRANT_ERRORS`` advances.
+increasing code order and do not overlap. A modem has at most one grant in
+each list. A second grant of a modem for the same channel and frame is
+forbidden. A grant whose first code is greater than its last is dropped at
+once and is never held. A grant that does not lie above the last grant of the
+same list is dropped once it is no longer held. Either drop advances
+``GRANT_ERRORS``.
 
 Each modem has one table slot for each frame parity (F mod 2), and each
 (channel, parity) pair has one list of slots in code order. A grant is
@@ -302,8 +308,9 @@ later grant packets may still be accepted on ``mac_in``):
 A list is released when the marker of the last interval of its frame leaves
 the reassembler, or when a grant has been
 held for ``HOLD_TIMEOUT`` core cycles, in which case ``HOLD_TIMEOUTS``
-advances and the list is released without waiting. A released list is empty,
-and the first grant with a new frame number starts it afresh.
+advances and the list that the grant waits for is released without waiting
+(under the second condition alone, the other channel's list). A released list
+is empty, and the first grant with a new frame number starts it afresh.
 
 The MAC may send the grants of frame F+2 on a channel from the start of frame
 F. The last of them must be accepted before the first chip of frame F+2 on
@@ -315,7 +322,8 @@ Configuration map of the top
 ----------------------------
 
 Addresses are target 4. Counters are 16 bits, saturate, and clear when
-written with any value.
+written with any value. An event in the cycle of a clearing write counts
+after the clear.
 
 The revision field of ``ID`` tells one layout revision from the next. Release
 1.2 reads 2. Each bit comes from a tie cell that the wiring alone selects, so
@@ -374,7 +382,10 @@ Configuration map of a partition
 --------------------------------
 
 Addresses are those of one partition (targets 0 to 3). Register ``r`` of local
-channel ``c`` (0 to 3) is at ``0x010 * c + r``.
+channel ``c`` (0 to 3) is at ``0x010 * c + r``. The counters ``DROPS``,
+``SKIPS`` and ``INTERVALS`` are 16 bits, saturate, and clear when written
+with any value. An event in the cycle of a clearing write counts after the
+clear.
 
 .. list-table::
    :header-rows: 1
@@ -472,10 +483,11 @@ channel ``c`` (0 to 3) is at ``0x010 * c + r``.
 
 A channel is aligned once a load written to ``ALIGN`` has taken effect at an
 ``fe_first``. Each later ``fe_first`` of the channel advances the interval
-by one, wrapping at ``FRAME_LEN`` and then advancing the frame (mod 256), and
-adds ``HOP_STEP`` to the hop offset (mod 128). A reset of either domain
-clears the alignment. A channel that is disabled or not aligned writes no
-chips, gives no results and no markers, and its equalizer does not adapt.
+by one. Where that would reach ``FRAME_LEN`` or more, the interval wraps to 0
+and the frame advances (mod 256). The ``fe_first`` also adds ``HOP_STEP`` to
+the hop offset (mod 128). A reset of either domain clears the alignment. A
+channel that is disabled or not aligned writes no chips, gives no results and
+no markers, and its equalizer does not adapt.
 Writes to ``FRAME_LEN``, ``HOP_STEP``, ``REF_CODE``, ``PILOT``, ``EQ_STEP``,
 ``EQ_AMP`` and the taps take effect at once and should be made while the
 channel is disabled.
@@ -570,8 +582,9 @@ The result stream of a partition
 For each interval of an aligned, enabled channel that began with an
 ``fe_first``, the partition sends the results of codes 0 to 127 in code
 order and then a marker, or only a marker with skipped set. Intervals leave
-in the order in which they completed. A partition sends at most one word
-every four cycles.
+in the order in which they completed. While ``res_ready`` stays high, a
+partition sends at most one word every four cycles. After a stall, the next
+word can follow the one before it by two cycles.
 
 Resets
 ------
@@ -609,9 +622,11 @@ each frame, so no stale content is used.
 A reset of ``rst_fe_n`` alone loses the chips in flight. Every channel must
 then be aligned again before it gives results. A reset of ``rst_core_n``
 alone also clears the partitions' configuration, so the MAC must configure
-and align the channels again. A reset of ``rst_mac_n`` alone abandons the
-packet in progress in each direction, and no read-back is sent for a read
-that was accepted before the reset.
+and align the channels again. A reset of ``rst_core_n`` alone sends no
+read-back for a read whose read-back header had not been offered when the
+reset was asserted. A reset of ``rst_mac_n`` alone abandons the packet in
+progress in each direction, including a grant that the parser holds, and no
+read-back is sent for a read that was accepted before the reset.
 
 Where requests meet
 -------------------
