@@ -44,8 +44,10 @@ Equalizer
 ---------
 
 Each channel has an 8-tap complex FIR filter. Its input x[n] is the channel's
-chips in the order that its input queue took them, 12-bit I and Q. Chips
-before the alignment load took effect count as 0. The delay line is cleared in
+chips in the order that its input queue took them, 12-bit I and Q. The
+input queue takes the channel's chips whether or not the channel is enabled
+and aligned. Chips before the alignment load took effect count as 0. The
+delay line is cleared in
 chip order, when the ``fe_first`` chip that took the load enters the filter,
 so chips of the earlier interval that are still queued are filtered with their
 own history. If that chip is dropped at the equalizer input, the delay line is
