@@ -9,6 +9,7 @@ module dsb_chip_writer (
   input  logic [3:0]                    eq_live,
   input  dsb_pkg::interval_info_t [3:0] eq_info,
   input  logic [3:0]                    eq_cut,
+  input  logic [3:0]                    align_taken,
 
   output logic [1:0]                    wr_request,
   input  logic [1:0]                    wr_grant,
@@ -64,6 +65,7 @@ module dsb_chip_writer (
       .chip_live    (eq_live[c]),
       .chip_info    (eq_info[c]),
       .chip_cut     (eq_cut[c]),
+      .align_taken  (align_taken[c]),
       .pair_valid   (pair_valid[c]),
       .pair_bank    (pair_bank[c]),
       .pair_addr    (pair_addr[c]),
@@ -121,9 +123,9 @@ module dsb_chip_writer (
 
   assign pair_taken = chosen & {4{wr_grant[write_bank]}};
 
-  // ready order, with room for the four slots and two spare entries of each channel
+  // ready order, with room for the four slots and five spare entries of each channel
   dsb_descriptor_queue #(
-    .DEPTH (24)
+    .DEPTH (36)
   ) u_queue (
     .clk        (clk),
     .rst_n      (rst_n),

@@ -1,5 +1,5 @@
 module dsb_descriptor_queue #(
-  parameter int DEPTH = 24
+  parameter int DEPTH = 36
 ) (
   input  logic       clk,
   input  logic       rst_n,

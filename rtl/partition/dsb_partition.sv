@@ -251,6 +251,7 @@ module dsb_partition #(parameter int LANES = 12) (
     .eq_live      (eq_live),
     .eq_info      (eq_info),
     .eq_cut       (eq_cut),
+    .align_taken  (align_taken),
     .wr_request   (wr_request),
     .wr_grant     (wr_grant),
     .wr_addr      (wr_addr),

@@ -13,6 +13,7 @@ module dsb_writer_channel #(
   input  logic                    chip_live,
   input  dsb_pkg::interval_info_t chip_info,
   input  logic                    chip_cut,
+  input  logic                    align_taken,
 
   output logic                    pair_valid,
   output logic                    pair_bank,

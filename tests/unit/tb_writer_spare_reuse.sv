@@ -38,6 +38,7 @@ module tb_writer_spare_reuse;
     .eq_live      (eq_live),
     .eq_info      (eq_info),
     .eq_cut       (eq_cut),
+    .align_taken  (4'b0000),
     .wr_request   (wr_request),
     .wr_grant     (wr_grant),
     .wr_addr      (wr_addr),
@@ -141,7 +142,9 @@ module tb_writer_spare_reuse;
     interval_of(1, 128);
     interval_of(2, 128);
 
-    // intervals 3 and 4 are cut in slot 3 while slot 0 is busy, so both spare entries fill
+    // interval 3 is cut in slot 3 while slot 0 is busy and interval 4 takes over its slot.
+    // Interval 4 is cut too while the marker of interval 3 waits, so interval 5 is refused
+    // and its marker is the second one waiting.
     interval_of(3, 10);
     interval_of(4, 10);
     interval_of(5, 10);
@@ -158,8 +161,8 @@ module tb_writer_spare_reuse;
     interval_of(7, 10);
 
     // the read of interval 2 ends in the cycle of the fe_first of interval 8. Slot 2 is
-    // still busy, so interval 8 takes over slot 1 and the marker of interval 7 goes to
-    // the spare entry that the marker of interval 3 leaves in the same cycle.
+    // still busy and markers wait, so interval 7 is pushed as cut and the marker of
+    // interval 8 is written in the cycle where the marker of interval 3 leaves.
     repeat (64) @(negedge clk);
     if (!(desc_valid && desc_skip && desc_info.interval == 6'd3)) begin
       $display("MISMATCH the head is not the spare marker of interval 3");
@@ -173,7 +176,7 @@ module tb_writer_spare_reuse;
     // the marker of interval 4 is taken, then results stall the read side
     pop_one();
 
-    // interval 9 starts in slot 2; intervals 10 and 11 find slot 3 busy
+    // intervals 9 and 10 start in slots 2 and 3, and interval 11 finds slot 0 busy
     interval_of(9, 10);
     interval_of(10, 10);
     interval_of(11, 10);
@@ -181,9 +184,9 @@ module tb_writer_spare_reuse;
     repeat (12) pop_one();
     repeat (4) @(negedge clk);
 
-    // the marker of interval 11 is lost, because neither spare entry is free
-    expect_interval = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10};
-    expect_skip     = '{0, 0, 0, 1, 1, 1, 1, 1, 1, 1, 1};
+    // interval 11 is the first refusal of its run, so its marker is kept
+    expect_interval = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11};
+    expect_skip     = '{0, 0, 0, 1, 1, 1, 1, 1, 1, 1, 1, 1};
 
     if (popped_interval.size() != expect_interval.size()) begin
       $display("MISMATCH %0d descriptors popped, %0d expected", popped_interval.size(), expect_interval.size());
