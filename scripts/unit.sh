@@ -14,9 +14,10 @@ declare -A bench_args=(
   [read_side_43]="-F tests/unit/read_side.f --top tb_read_side -GLANES=43"
   [equalizer]="-F tests/unit/equalizer.f --top tb_equalizer"
   [writer_spare_reuse]="-F tests/unit/writer_spare_reuse.f --top tb_writer_spare_reuse"
+  [writer_markers]="-F tests/unit/writer_markers.f --top tb_writer_markers"
   [tracker_stalls]="-F tests/unit/tracker_stalls.f --top tb_tracker_stalls"
 )
-benches="array_latency read_side_12 read_side_32 read_side_43 equalizer writer_spare_reuse tracker_stalls"
+benches="array_latency read_side_12 read_side_32 read_side_43 equalizer writer_spare_reuse writer_markers tracker_stalls"
 
 passed=0
 failed=0
