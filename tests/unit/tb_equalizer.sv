@@ -87,6 +87,7 @@ module tb_equalizer;
     .eq_live      (eq_live),
     .eq_info      (eq_info),
     .eq_cut       (eq_cut),
+    .align_taken  (align_taken),
     .wr_request   (wr_request),
     .wr_grant     (wr_request),
     .wr_addr      (wr_addr),
@@ -891,8 +892,9 @@ module tb_equalizer;
     end
   endtask
 
-  // take-over on channel 0 with nothing read: intervals 0 to 2 fill three slots, 3 to 6 are
-  // cut after 10 chips each by the next fe_first
+  // take-over on channel 0 with nothing read: intervals 0 to 2 fill three slots and 3 to 6 have
+  // 10 chips each. Interval 4 takes over the slot of 3, but 5 finds the marker of 3 still
+  // waiting, so 4 is queued as cut and 5 and 6 are refused with their chips dropped.
   task automatic take_over_part();
     int start;
 
@@ -915,8 +917,8 @@ module tb_equalizer;
         mismatch($sformatf("writer counted %0d drops and %0d skips, model 0 and 3", drops[0], skips[0]));
     end else begin
       check_descriptors('{0, 1, 2, 3, 4, 5}, '{1'b0, 1'b0, 1'b0, 1'b1, 1'b1, 1'b1});
-      if (drops[0] != 10 || skips[0] != 4)
-        mismatch($sformatf("writer counted %0d drops and %0d skips, model 10 and 4", drops[0], skips[0]));
+      if (drops[0] != 20 || skips[0] != 4)
+        mismatch($sformatf("writer counted %0d drops and %0d skips, model 20 and 4", drops[0], skips[0]));
     end
     $display("take-over: %0d intervals queued, %0d skips, %0d drops", descriptors.size(), skips[0], drops[0]);
   endtask
