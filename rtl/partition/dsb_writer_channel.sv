@@ -61,6 +61,7 @@ module dsb_writer_channel #(
   logic spare_popped;
   logic spare_vacant;
   logic spare_kept;
+  logic spare_available;
   logic take_over;
   logic begin_interval;
   logic [1:0] begin_slot;
@@ -87,17 +88,18 @@ module dsb_writer_channel #(
   // moves to a spare entry. Only the first refusal of a run must keep its
   // marker, and a take-over only into empty spare entries keeps the markers
   // that can wait at once within SPARES.
-  assign take_over      = start & writing & ~slot_free & spare_vacant;
-  assign begin_interval = start & (slot_free | take_over);
-  assign begin_slot     = take_over ? current_slot : next_slot;
-  assign refuse         = start & ~begin_interval;
-  assign run_first      = ~last_refused;
-  assign take_spare     = refuse & (run_first | (spare_vacant & ~abandon_spare));
-  assign store          = begin_interval | (writing & live_chip & ~chip_first);
-  assign store_even     = store & (begin_interval | ~odd_next);
-  assign store_odd      = store & ~begin_interval & odd_next;
-  assign complete       = store_odd & (pair == 6'd63);
-  assign last_written   = pair_taken & (pair == 6'd63);
+  assign take_over       = start & writing & ~slot_free & spare_vacant;
+  assign begin_interval  = start & (slot_free | take_over);
+  assign begin_slot      = take_over ? current_slot : next_slot;
+  assign refuse          = start & ~begin_interval;
+  assign run_first       = ~last_refused;
+  assign spare_available = run_first | (spare_vacant & ~abandon_spare);
+  assign take_spare      = refuse & spare_available;
+  assign store           = begin_interval | (writing & live_chip & ~chip_first);
+  assign store_even      = store & (begin_interval | ~odd_next);
+  assign store_odd       = store & ~begin_interval & odd_next;
+  assign complete        = store_odd & (pair == 6'd63);
+  assign last_written    = pair_taken & (pair == 6'd63);
 
   // interval in progress; current_slot starts at 3 so that the first interval takes slot 0
   always_ff @(posedge clk or negedge rst_n) begin
