@@ -262,10 +262,10 @@ module dsb_writer_channel #(
     end
   end
 
-  // abandoned frame. The crossing takes the load chips ahead of the writer, so
-  // a take waits for the channel's next fe_first here. The last-interval bit
-  // goes to the marker of the cut interval, or of the last interval or refusal
-  // still queued, and only otherwise to a marker of its own.
+  // abandoned frame. The crossing raises align_taken before the load's fe_first
+  // reaches the writer, so a take waits here for the channel's next fe_first.
+  // The last-interval bit goes to the marker of the cut interval, or of the last
+  // interval or refusal still queued, and only otherwise to a marker of its own.
   logic abandon;
   logic abandon_slot;
   logic abandon_marker;
