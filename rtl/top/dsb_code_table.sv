@@ -21,6 +21,7 @@ module dsb_code_table (
   output logic [31:0][7:0]  list_frame,
   output logic [31:0][8:0]  list_head,
   input  logic [31:0]       list_release,
+  input  logic [15:0]       channel_active,
 
   // slot reads of the cursors
   input  logic [3:0]        read_request,
@@ -40,6 +41,11 @@ module dsb_code_table (
     READ,
     WAIT,
     CHECK,
+    DECIDE,
+    WALK,
+    WALK_WAIT,
+    WALK_CHECK,
+    WALK_STEP,
     HOLD,
     WRITE_SLOT,
     WRITE_LINK,
@@ -134,13 +140,74 @@ module dsb_code_table (
     end
   end
 
-  // the grant stays for several cycles, so its list is selected into registers once and
-  // the wide list muxes stay off the decision paths
-  logic [4:0]       list_index;
+  // grant under test, from the parser or from a waiting register
+  logic             from_parser;
+  logic [8:0]       candidate_modem;
+  logic [3:0]       candidate_chan;
+  logic [7:0]       candidate_frame;
+  logic [6:0]       candidate_first;
+  logic [6:0]       candidate_last;
   logic             parity;
-  logic             access_parity;
+  logic             lost;
+  logic             range_bad;
+
+  assign parity    = candidate_frame[0];
+  assign lost      = from_parser & ~grant_valid;
+  assign range_bad = grant_first > grant_last;
+
+  // waiting registers, one per channel
+  logic [15:0]       waiting_valid;
+  logic [15:0]       waiting_retry;
+  logic [15:0]       waiting_ready;
+  logic [15:0]       waiting_load;
+  logic [15:0]       waiting_pick;
+  logic [15:0]       waiting_clear;
+  logic [15:0][30:0] waiting_grant;
+  logic [15:0]       candidate_chan_select;
+  logic              waiting_pending;
+  logic              parser_free;
+  logic [30:0]       picked_grant;
+  logic [3:0]        picked_chan;
+  logic              retry_all;
+
+  assign waiting_ready   = waiting_valid & waiting_retry;
+  assign waiting_pending = |waiting_ready;
+  assign waiting_pick    = {16{state == IDLE}} & waiting_ready & ~(waiting_ready - 16'd1);
+  assign parser_free     = ~|(waiting_valid & (16'd1 << grant_chan));
+
+  always_comb begin
+    picked_grant = '0;
+    picked_chan  = '0;
+    for (int c = 0; c < 16; c++) begin
+      picked_grant = picked_grant | ({31{waiting_pick[c]}} & waiting_grant[c]);
+      picked_chan  = picked_chan | ({4{waiting_pick[c]}} & 4'(c));
+    end
+  end
+
+  for (genvar c = 0; c < 16; c++) begin : g_waiting
+    logic        waiting_clk;
+    logic [30:0] grant_q;
+
+    dsb_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (waiting_load[c]),
+      .scan_en (scan_en),
+      .gclk    (waiting_clk)
+    );
+
+    always_ff @(posedge waiting_clk) begin
+      grant_q <= {candidate_modem, candidate_frame, candidate_first, candidate_last};
+    end
+
+    assign waiting_grant[c] = grant_q;
+
+    aside_empty: assert property (@(posedge clk) disable iff (!rst_n) waiting_load[c] |-> !waiting_valid[c]);
+  end
+
+  // the candidate's own list and the list that its slot names are selected into registers,
+  // which keeps the wide list muxes off the decision paths
+  logic [4:0]       list_index;
   logic [31:0]      list_select;
-  logic             selected_parity;
   logic             selected_in_use;
   logic [7:0]       selected_frame;
   logic [6:0]       selected_last;
@@ -150,55 +217,73 @@ module dsb_code_table (
   logic [31:27]     slot;
   logic             slot_valid_q;
   logic [3:0]       slot_channel_q;
-  logic [2:0]       slot_frame_q;
-  logic             slot_valid;
-  logic [3:0]       slot_channel;
-  logic [2:0]       slot_frame;
-  logic [2:0]       other_frame;
+  logic [4:0]       slot_index;
   logic [4:0]       other_index;
+  logic [31:0]      other_select;
+  logic             other_match;
+  logic [8:0]       other_head;
+  logic [8:0]       other_tail;
+  logic             other_live;
+  logic             other_suspect;
   logic             frame_busy;
-  logic             other_busy;
-  logic             holding;
-  logic             range_bad;
   logic             order_bad;
 
-  assign parity     = grant_frame[0];
-  assign list_index = {grant_chan, parity};
+  assign list_index  = {candidate_chan, parity};
+  assign other_index = {slot_channel_q, parity};
+  assign slot_index  = {slot[30:27], parity};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      list_select     <= '0;
-      selected_parity <= 1'b0;
-      selected_frame  <= '0;
-      selected_last   <= '0;
-      selected_tail   <= '0;
+      list_select    <= '0;
+      selected_frame <= '0;
+      selected_last  <= '0;
+      selected_tail  <= '0;
+      other_select   <= '0;
+      other_match    <= 1'b0;
+      other_head     <= '0;
+      other_tail     <= '0;
     end else begin
-      list_select     <= 32'd1 << list_index;
-      selected_parity <= parity;
-      selected_frame  <= list_frame[list_index];
-      selected_last   <= list_last[list_index];
-      selected_tail   <= list_tail[list_index];
+      list_select    <= 32'd1 << list_index;
+      selected_frame <= list_frame[list_index];
+      selected_last  <= list_last[list_index];
+      selected_tail  <= list_tail[list_index];
+      if (state == CHECK) begin
+        other_select <= 32'd1 << slot_index;
+        other_match  <= list_frame[slot_index][3:1] == read_slot[parity][2:0];
+        other_head   <= list_head[slot_index];
+        other_tail   <= list_tail[slot_index];
+      end
     end
   end
 
   assign selected_in_use = |(list_in_use & list_select);
-  assign access_parity   = (state == IDLE) ? parity : selected_parity;
-
-  assign slot         = read_slot[selected_parity][31:27];
-  assign slot_valid   = (state == CHECK) ? slot[31] : slot_valid_q;
-  assign slot_channel = (state == CHECK) ? slot[30:27] : slot_channel_q;
-  assign slot_frame   = (state == CHECK) ? read_slot[selected_parity][2:0] : slot_frame_q;
-  assign other_index  = {slot_channel, selected_parity};
-  assign other_frame  = list_frame[other_index][3:1];
+  assign other_live      = |(list_in_use & other_select);
+  assign slot            = read_slot[parity][31:27];
 
   // hold conditions and code order
-  assign frame_busy = selected_in_use & (selected_frame != grant_frame);
-  // a slot keeps frame bits 3:1 of its grant, so a modem is held only while it still stands
-  // in the other channel's live list and not once that list has restarted for a later frame
-  assign other_busy = slot_valid & (slot_channel != grant_chan) & list_in_use[other_index] & (slot_frame == other_frame);
-  assign holding    = frame_busy | other_busy;
-  assign range_bad  = grant_first > grant_last;
-  assign order_bad  = selected_in_use & (grant_first <= selected_last);
+  logic walk_clear;
+
+  assign frame_busy    = selected_in_use & (selected_frame != candidate_frame);
+  assign other_suspect = slot_valid_q & (slot_channel_q != candidate_chan) & other_live & other_match & ~walk_clear;
+  assign order_bad     = selected_in_use & (candidate_first <= selected_last);
+
+  // walk of the other channel's list
+  logic [8:0] walk_addr;
+  logic       walk_start;
+  logic [6:0] walk_floor;
+  logic       walk_valid_q;
+  logic [3:0] walk_channel_q;
+  logic [6:0] walk_first_q;
+  logic [6:0] walk_last_q;
+  logic       walk_linked_q;
+  logic [8:0] walk_link_q;
+  logic       walk_member;
+  logic       walk_more;
+  logic       walk_found;
+
+  assign walk_found  = walk_addr == candidate_modem;
+  assign walk_member = walk_valid_q & (walk_channel_q == slot_channel_q) & (walk_start | (walk_first_q > walk_floor));
+  assign walk_more   = walk_member & walk_linked_q & (walk_addr != other_tail);
 
   // table accesses of the grant path
   logic [8:0] sweep_addr;
@@ -206,7 +291,7 @@ module dsb_code_table (
   always_comb begin
     table_request = '0;
     table_write   = 1'b0;
-    table_addr    = grant_modem;
+    table_addr    = candidate_modem;
     table_wdata   = '0;
     table_wmask   = '1;
     case (state)
@@ -217,54 +302,94 @@ module dsb_code_table (
         table_wmask   = VALID_MASK;
       end
       IDLE: begin
-        table_request[access_parity] = grant_valid & ~range_bad;
+        table_request[grant_frame[0]] = grant_valid & ~range_bad & parser_free & ~waiting_pending;
+        table_addr                    = grant_modem;
       end
       READ: begin
-        table_request[access_parity] = grant_valid;
+        table_request[parity] = ~lost;
+      end
+      WALK: begin
+        table_request[parity] = ~lost & other_live & ~walk_found;
+        table_addr            = walk_addr;
       end
       WRITE_SLOT: begin
-        table_request[access_parity] = grant_valid;
-        table_write                  = 1'b1;
-        table_wdata                  = {1'b1, grant_chan, grant_first, grant_last, 1'b0, 9'd0, grant_frame[3:1]};
+        table_request[parity] = ~lost;
+        table_write           = 1'b1;
+        table_wdata           = {1'b1, candidate_chan, candidate_first, candidate_last, 1'b0, 9'd0, candidate_frame[3:1]};
       end
       WRITE_LINK: begin
-        table_request[access_parity] = grant_valid;
-        table_write                  = 1'b1;
-        table_addr                   = selected_tail;
-        table_wdata                  = {19'd0, 1'b1, grant_modem, 3'd0};
-        table_wmask                  = LINK_MASK;
+        table_request[parity] = ~lost;
+        table_write           = 1'b1;
+        table_addr            = selected_tail;
+        table_wdata           = {19'd0, 1'b1, candidate_modem, 3'd0};
+        table_wmask           = LINK_MASK;
       end
       default: begin
       end
     endcase
   end
 
+  // quiet channels, over whole periods of the free-running counter
+  logic [23:0] period_count;
+  logic        period_end;
+  logic [15:0] channel_heard;
+  logic [15:0] channel_quiet;
+  logic        quiet_rise;
+
+  // the period ends on a compare rather than a reload, so a shorter HOLD_TIMEOUT takes effect at once
+  assign period_end = period_count >= hold_timeout;
+  assign quiet_rise = period_end & (|(~(channel_heard | channel_active) & ~channel_quiet));
+
+  // heard starts set so that no channel is quiet before a whole period has passed
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      period_count  <= '0;
+      channel_heard <= '1;
+      channel_quiet <= '0;
+    end else begin
+      if (period_end) begin
+        period_count  <= '0;
+        channel_heard <= '0;
+        channel_quiet <= ~(channel_heard | channel_active);
+      end else begin
+        period_count  <= period_count + 24'd1;
+        channel_heard <= channel_heard | channel_active;
+        channel_quiet <= channel_quiet & ~channel_active;
+      end
+    end
+  end
+
   logic        granted;
   logic        commit;
   logic        commit_start;
-  logic [23:0] hold_count;
-  logic        hold_expired;
+  logic [4:0]  hold_index;
+  logic        hold_quiet;
+  logic        hold_live;
   logic        timed_out;
-  logic        timed_out_q;
   logic [31:0] timeout_release;
   logic [31:0] timeout_release_q;
 
-  assign granted      = table_grant[access_parity];
-  assign commit       = grant_valid & granted & (((state == WRITE_SLOT) & ~selected_in_use) | (state == WRITE_LINK));
+  assign granted      = table_grant[parity];
+  assign commit       = ~lost & granted & (((state == WRITE_SLOT) & ~selected_in_use) | (state == WRITE_LINK));
   assign commit_start = commit & ~selected_in_use;
-  assign grant_ready  = (state == ACK) | (state == DROP);
-  assign hold_expired = hold_count >= hold_timeout;
-  assign timed_out    = (state == HOLD) & grant_valid & holding & hold_expired & ~timed_out_q;
+  assign grant_ready  = from_parser & ((state == ACK) | (state == DROP));
+  assign hold_quiet   = |(channel_quiet & (16'd1 << hold_index[4:1]));
+  assign hold_live    = |(list_in_use & (32'd1 << hold_index));
+  assign timed_out    = (state == HOLD) & ~lost & hold_quiet & hold_live;
 
-  // the time-out release lands a cycle late, so timed_out_q blocks a second time-out in between
   always_comb begin
     timeout_release = '0;
-    if (timed_out && frame_busy) begin
-      timeout_release = list_select;
-    end else if (timed_out) begin
-      timeout_release[other_index] = 1'b1;
+    if (timed_out) begin
+      timeout_release[hold_index] = 1'b1;
     end
   end
+
+  // grants that wait are tried again after every release, and whenever a channel falls quiet
+  // in case the list that holds them is its own
+  assign candidate_chan_select = 16'd1 << candidate_chan;
+  assign retry_all             = (|list_release) | (|timeout_release_q) | quiet_rise;
+  assign waiting_load          = {16{(state == HOLD) & from_parser & grant_valid}} & candidate_chan_select;
+  assign waiting_clear         = {16{~from_parser & ((state == ACK) | (state == DROP))}} & candidate_chan_select;
 
   always_comb begin
     state_next = state;
@@ -275,42 +400,75 @@ module dsb_code_table (
         end
       end
       IDLE: begin
-        if (grant_valid && range_bad) begin
+        if (waiting_pending) begin
+          state_next = READ;
+        end else if (grant_valid && range_bad) begin
           state_next = DROP;
-        end else if (grant_valid && granted) begin
+        end else if (grant_valid && parser_free && table_grant[grant_frame[0]]) begin
           state_next = WAIT;
-        end else if (grant_valid) begin
+        end else if (grant_valid && parser_free) begin
           state_next = READ;
         end
       end
       READ: begin
-        if (!grant_valid) begin
+        if (lost) begin
           state_next = IDLE;
         end else if (granted) begin
           state_next = WAIT;
         end
       end
       WAIT: begin
-        if (!grant_valid) begin
-          state_next = IDLE;
-        end else begin
-          state_next = CHECK;
-        end
+        state_next = lost ? IDLE : CHECK;
       end
-      CHECK,
-      HOLD: begin
-        if (!grant_valid) begin
+      CHECK: begin
+        state_next = lost ? IDLE : DECIDE;
+      end
+      DECIDE: begin
+        if (lost) begin
           state_next = IDLE;
-        end else if (holding) begin
-          state_next = HOLD;
+        end else if (frame_busy || other_suspect) begin
+          state_next = frame_busy ? HOLD : WALK;
         end else if (order_bad) begin
           state_next = DROP;
         end else begin
           state_next = WRITE_SLOT;
         end
       end
+      WALK: begin
+        if (lost) begin
+          state_next = IDLE;
+        end else if (!other_live) begin
+          state_next = DECIDE;
+        end else if (walk_found) begin
+          state_next = HOLD;
+        end else if (granted) begin
+          state_next = WALK_WAIT;
+        end
+      end
+      WALK_WAIT: begin
+        state_next = lost ? IDLE : WALK_CHECK;
+      end
+      WALK_CHECK: begin
+        state_next = lost ? IDLE : WALK_STEP;
+      end
+      WALK_STEP: begin
+        if (lost) begin
+          state_next = IDLE;
+        end else if (walk_more && other_live) begin
+          state_next = WALK;
+        end else begin
+          state_next = DECIDE;
+        end
+      end
+      HOLD: begin
+        if (lost || !from_parser) begin
+          state_next = IDLE;
+        end else begin
+          state_next = ACK;
+        end
+      end
       WRITE_SLOT: begin
-        if (!grant_valid) begin
+        if (lost) begin
           state_next = IDLE;
         end else if (granted && selected_in_use) begin
           state_next = WRITE_LINK;
@@ -319,7 +477,7 @@ module dsb_code_table (
         end
       end
       WRITE_LINK: begin
-        if (!grant_valid) begin
+        if (lost) begin
           state_next = IDLE;
         end else if (granted) begin
           state_next = ACK;
@@ -335,11 +493,27 @@ module dsb_code_table (
     if (!rst_n) begin
       state              <= SWEEP;
       sweep_addr         <= '0;
+      from_parser        <= 1'b0;
+      candidate_modem    <= '0;
+      candidate_chan     <= '0;
+      candidate_frame    <= '0;
+      candidate_first    <= '0;
+      candidate_last     <= '0;
+      waiting_valid      <= '0;
+      waiting_retry      <= '0;
       slot_valid_q       <= 1'b0;
       slot_channel_q     <= '0;
-      slot_frame_q       <= '0;
-      hold_count         <= '0;
-      timed_out_q        <= 1'b0;
+      walk_clear         <= 1'b0;
+      walk_addr          <= '0;
+      walk_start         <= 1'b0;
+      walk_floor         <= '0;
+      walk_valid_q       <= 1'b0;
+      walk_channel_q     <= '0;
+      walk_first_q       <= '0;
+      walk_last_q        <= '0;
+      walk_linked_q      <= 1'b0;
+      walk_link_q        <= '0;
+      hold_index         <= '0;
       timeout_release_q  <= '0;
       grant_event        <= 1'b0;
       grant_error_event  <= 1'b0;
@@ -349,17 +523,68 @@ module dsb_code_table (
       if ((state == SWEEP) && (&table_grant)) begin
         sweep_addr <= sweep_addr + 9'd1;
       end
+
+      // a waiting grant goes ahead of the parser's
+      if (state == IDLE) begin
+        if (waiting_pending) begin
+          from_parser     <= 1'b0;
+          candidate_chan  <= picked_chan;
+          candidate_modem <= picked_grant[30:22];
+          candidate_frame <= picked_grant[21:14];
+          candidate_first <= picked_grant[13:7];
+          candidate_last  <= picked_grant[6:0];
+        end else begin
+          from_parser     <= 1'b1;
+          candidate_chan  <= grant_chan;
+          candidate_modem <= grant_modem;
+          candidate_frame <= grant_frame;
+          candidate_first <= grant_first;
+          candidate_last  <= grant_last;
+        end
+      end
+
+      waiting_valid <= (waiting_valid | waiting_load) & ~waiting_clear;
+      waiting_retry <= (waiting_retry | {16{retry_all}}) & ~waiting_pick;
+
       if (state == CHECK) begin
         slot_valid_q   <= slot[31];
         slot_channel_q <= slot[30:27];
-        slot_frame_q   <= read_slot[selected_parity][2:0];
+        walk_clear     <= 1'b0;
       end
-      if (timed_out_q || (state != HOLD)) begin
-        hold_count <= '0;
-      end else begin
-        hold_count <= hold_count + 24'd1;
+
+      // the walk stops at the tail, at a slot of another channel, or at a link that does not
+      // rise in code, and the last of these bounds it to 128 reads
+      if (state == DECIDE) begin
+        walk_addr  <= other_head;
+        walk_start <= 1'b1;
       end
-      timed_out_q        <= timed_out;
+      if ((state == WALK) && !other_live) begin
+        walk_clear <= 1'b1;
+      end
+      if (state == WALK_CHECK) begin
+        walk_valid_q   <= read_slot[parity][31];
+        walk_channel_q <= read_slot[parity][30:27];
+        walk_first_q   <= read_slot[parity][26:20];
+        walk_last_q    <= read_slot[parity][19:13];
+        walk_linked_q  <= read_slot[parity][12];
+        walk_link_q    <= read_slot[parity][11:3];
+      end
+      if (state == WALK_STEP) begin
+        if (walk_more && other_live) begin
+          walk_addr  <= walk_link_q;
+          walk_floor <= walk_last_q;
+          walk_start <= 1'b0;
+        end else begin
+          walk_clear <= 1'b1;
+        end
+      end
+
+      if ((state == DECIDE) && frame_busy) begin
+        hold_index <= list_index;
+      end else if ((state == WALK) && walk_found) begin
+        hold_index <= other_index;
+      end
+
       timeout_release_q  <= timeout_release;
       grant_event        <= commit;
       grant_error_event  <= state == DROP;
@@ -409,9 +634,9 @@ module dsb_code_table (
         tail_q  <= '0;
         last_q  <= '0;
       end else begin
-        frame_q <= grant_frame;
-        tail_q  <= grant_modem;
-        last_q  <= grant_last;
+        frame_q <= candidate_frame;
+        tail_q  <= candidate_modem;
+        last_q  <= candidate_last;
       end
     end
 
@@ -419,7 +644,7 @@ module dsb_code_table (
       if (!rst_n) begin
         head_q <= '0;
       end else begin
-        head_q <= grant_modem;
+        head_q <= candidate_modem;
       end
     end
 
@@ -431,7 +656,9 @@ module dsb_code_table (
 
   read_latency: assert property (@(posedge clk) disable iff (!rst_n) read_done == $past(read_grant, 2));
   sweep_alone: assert property (@(posedge clk) disable iff (!rst_n) (state == SWEEP) |-> (cursor_any == 2'b00));
-  codes_ordered: assert property (@(posedge clk) disable iff (!rst_n) commit |-> (grant_first <= grant_last));
-  list_ordered: assert property (@(posedge clk) disable iff (!rst_n) commit && selected_in_use |-> (grant_first > selected_last) && (selected_frame == grant_frame));
+  codes_ordered: assert property (@(posedge clk) disable iff (!rst_n) commit |-> (candidate_first <= candidate_last));
+  list_ordered: assert property (@(posedge clk) disable iff (!rst_n) commit && selected_in_use |-> (candidate_first > selected_last) && (selected_frame == candidate_frame));
+  sent_order: assert property (@(posedge clk) disable iff (!rst_n) commit && from_parser |-> !(|(waiting_valid & candidate_chan_select)));
+  walk_rises: assert property (@(posedge clk) disable iff (!rst_n) (state == WALK_STEP) && walk_more |-> walk_start || (walk_last_q > walk_floor));
 
 endmodule

@@ -14,6 +14,7 @@ module dsb_list_cursor #(
   input  logic [7:0][7:0]  list_frame,
   input  logic [7:0][8:0]  list_head,
   output logic [7:0]       list_release,
+  output logic [3:0]       channel_active,
 
   // slot reads
   output logic             read_request,
@@ -159,9 +160,46 @@ module dsb_list_cursor #(
     end
   end
 
+  // a word of a later frame of the channel releases both of its lists, since their frames can
+  // no longer end, and the release is registered to keep the frame subtractions off its path
+  logic [1:0]       later_frame;
+  logic [7:0]       stale_release;
+  logic [1:0][7:0]  frame_ahead;
+
+  for (genvar p = 0; p < 2; p++) begin : g_later
+    assign frame_ahead[p] = frame - list_frame[{local_channel, 1'(p)}];
+    assign later_frame[p] = list_in_use[{local_channel, 1'(p)}] & (frame_ahead[p] != 8'd0) & ~frame_ahead[p][7];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stale_release <= '0;
+    end else begin
+      stale_release                        <= '0;
+      stale_release[{local_channel, 1'b0}] <= in_valid & later_frame[0];
+      stale_release[{local_channel, 1'b1}] <= in_valid & later_frame[1];
+    end
+  end
+
   always_comb begin
-    list_release             = '0;
-    list_release[local_list] = marker_done & frame_end & list_match;
+    list_release             = stale_release;
+    list_release[local_list] = stale_release[local_list] | (marker_done & frame_end & list_match);
+  end
+
+  // activity of each channel for the hold time-out, where a word held back by the merge or the
+  // ungranted count stands for every channel of the partition
+  logic stalled;
+
+  assign stalled = (symbol & ~word_free) | (miss & ~ungranted_room);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      channel_active <= '0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        channel_active[c] <= (in_valid & (local_channel == 2'(c))) | stalled;
+      end
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

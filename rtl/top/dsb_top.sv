@@ -314,6 +314,7 @@ module dsb_top (
   logic [31:0][7:0]  list_frame;
   logic [31:0][8:0]  list_head;
   logic [31:0]       list_release;
+  logic [15:0]       channel_active;
   logic [3:0]        read_request;
   logic [3:0]        read_parity;
   logic [3:0][8:0]   read_modem;
@@ -340,6 +341,7 @@ module dsb_top (
     .list_frame         (list_frame),
     .list_head          (list_head),
     .list_release       (list_release),
+    .channel_active     (channel_active),
     .read_request       (read_request),
     .read_parity        (read_parity),
     .read_modem         (read_modem),
@@ -358,6 +360,7 @@ module dsb_top (
     .list_frame      (list_frame),
     .list_head       (list_head),
     .list_release    (list_release),
+    .channel_active  (channel_active),
     .read_request    (read_request),
     .read_parity     (read_parity),
     .read_modem      (read_modem),
