@@ -15,8 +15,9 @@ declare -A bench_args=(
   [equalizer]="-F tests/unit/equalizer.f --top tb_equalizer"
   [writer_spare_reuse]="-F tests/unit/writer_spare_reuse.f --top tb_writer_spare_reuse"
   [tracker_stalls]="-F tests/unit/tracker_stalls.f --top tb_tracker_stalls"
+  [code_table]="-F tests/unit/code_table.f --top tb_code_table"
 )
-benches="array_latency read_side_12 read_side_32 read_side_43 equalizer writer_spare_reuse tracker_stalls"
+benches="array_latency read_side_12 read_side_32 read_side_43 equalizer writer_spare_reuse tracker_stalls code_table"
 
 passed=0
 failed=0
