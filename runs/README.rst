@@ -620,6 +620,16 @@ the slow corner unless a column says otherwise.
      - 2
      - 0
      - 17,994 cells, 9.23 mm2 die
+   * - :doc:`grant_holds`
+     - ``477b134``
+     - top
+     - synthesis, layout estimate
+     - +0.14 ns
+     - 0
+     -
+     -
+     -
+     - 14,994 cells (11,925 on ``376c7f5``)
 
 The word widths of the equalizer were studied by simulation alone, outside
 the flow, in :doc:`equalizer_precision`. The open rows of the shared
@@ -644,4 +654,6 @@ slacks are the stage's own and not sign-off's. The fenced regions of the
 top's strip, with the trials that set them and three placement seeds, are in
 :doc:`top_regions`. The metal fill that replaced the fill of release 1.2,
 measured on that release's layouts, is in :doc:`metal_fill`, and release 1.3
-with its density run in :doc:`release_1_3`.
+with its density run in :doc:`release_1_3`. The grant holds and list
+releases of the code table, with their testbench runs and synthesis, are in
+:doc:`grant_holds`.
