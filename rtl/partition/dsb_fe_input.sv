@@ -32,6 +32,7 @@ module dsb_fe_input (
 );
 
   // crossing
+  logic        fe_side_rst_n;
   logic        rst_n;
   logic        word_valid;
   logic [26:0] word;
@@ -39,23 +40,37 @@ module dsb_fe_input (
   logic [1:0]  word_chan;
   logic [23:0] word_data;
 
+  // each side's reset, from its own reset and the other side's
+  dsb_reset_sync u_fe_reset (
+    .clk       (clk_fe),
+    .rst_in_n  (rst_fe_n),
+    .far_rst_n (rst_core_n),
+    .test_mode (test_mode),
+    .rst_out_n (fe_side_rst_n)
+  );
+
+  dsb_reset_sync u_core_reset (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .far_rst_n (rst_fe_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_n)
+  );
+
   dsb_async_fifo #(
     .WIDTH      (27),
     .ADDR_WIDTH (3)
   ) u_fifo (
-    .test_mode     (test_mode),
-    .wr_clk        (clk_fe),
-    .wr_rst_n      (rst_fe_n),
-    .wr_valid      (fe_valid),
-    .wr_ready      (fe_ready),
-    .wr_data       ({fe_first, fe_chan, fe_data}),
-    .wr_side_rst_n (),
-    .rd_clk        (clk_core),
-    .rd_rst_n      (rst_core_n),
-    .rd_valid      (word_valid),
-    .rd_ready      (1'b1),
-    .rd_data       (word),
-    .rd_side_rst_n (rst_n)
+    .wr_clk   (clk_fe),
+    .wr_rst_n (fe_side_rst_n),
+    .wr_valid (fe_valid),
+    .wr_ready (fe_ready),
+    .wr_data  ({fe_first, fe_chan, fe_data}),
+    .rd_clk   (clk_core),
+    .rd_rst_n (rst_n),
+    .rd_valid (word_valid),
+    .rd_ready (1'b1),
+    .rd_data  (word)
   );
 
   assign crossing_rst_n = rst_n;

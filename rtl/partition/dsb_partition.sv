@@ -119,6 +119,7 @@ module dsb_partition #(parameter int LANES = 12) (
   dsb_reset_sync u_reset (
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),
+    .far_rst_n (1'b1),
     .test_mode (test_mode),
     .rst_out_n (rst_n)
   );

@@ -16,14 +16,12 @@ module dsb_fe_slice (
 );
 
   // the crossing behind the slice is held by either reset, so the slice is too
-  logic either_rst_n;
   logic slice_rst_n;
-
-  assign either_rst_n = rst_fe_n & rst_core_n;
 
   dsb_reset_sync u_reset (
     .clk       (clk_fe),
-    .rst_in_n  (either_rst_n),
+    .rst_in_n  (rst_fe_n),
+    .far_rst_n (rst_core_n),
     .test_mode (test_mode),
     .rst_out_n (slice_rst_n)
   );

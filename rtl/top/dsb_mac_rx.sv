@@ -16,13 +16,8 @@ module dsb_mac_rx (
   logic       discard;
   logic       accept;
 
-  // crossing state seen from clk_mac
-  dsb_sync u_link_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .in    (link_rst_n),
-    .out   (link_up)
-  );
+  // the crossing's clk_mac side reset changes only at clk's edges, so it is read directly
+  assign link_up = link_rst_n;
 
   // ready follows the crossing while a cut packet is dropped, since the fifo is then empty
   assign mac_in_ready = fifo_ready;

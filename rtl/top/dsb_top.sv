@@ -34,6 +34,7 @@ module dsb_top (
   dsb_reset_sync u_core_reset (
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),
+    .far_rst_n (1'b1),
     .test_mode (test_mode),
     .rst_out_n (core_rst_n)
   );
