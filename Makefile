@@ -418,6 +418,26 @@ check-withdrawn: gds-partition gds-top
 	! $(PYTHON_EXE) scripts/check_withdrawn.py tests/cases/withdrawn/old_chip_buffer.gds > $(BUILD)/check_withdrawn_gds_case.log
 	grep "holds cell RM_IHPSG13_1P_512x64_c2_bm_bist" $(BUILD)/check_withdrawn_gds_case.log
 
+# every asynchronous clear and set of each level's synthesized netlist held to its own clock
+# domain, and the check's own bad case, a clear across domains, which must fail
+RESET_DOMAINS_LIBERTY = $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT)/lib/$(MEMORY)_slow_1p08V_125C.lib
+reset_domains = $(PYTHON_EXE) scripts/check_reset_domains.py $(1) \
+  $(foreach lib,$(RESET_DOMAINS_LIBERTY) $(2),--liberty $(lib)) --allow test_mode --allow scan_en \
+  --domain clk_core=rst_core_n $(3)
+
+check-reset-domains: $(partition_DIR)/synth.v $(top_DIR)/synth.v
+	status=0; \
+	$(call reset_domains,$(partition_DIR)/synth.v,,--domain clk_fe=rst_fe_n) || status=1; \
+	$(call reset_domains,$(top_DIR)/synth.v,$(foreach view,$(top_VIEWS),$(view)_slow.lib),\
+	  --domain clk_fe=rst_fe_n --domain clk_mac=rst_mac_n) || status=1; \
+	exit $$status
+	! $(call reset_domains,tests/cases/reset_domains_bad.v,,--domain clk_mac=rst_mac_n) \
+	  > $(BUILD)/check_reset_domains_case.log
+	grep "FAIL  u_link.stage (2 on clk_mac): clear from rst_core_n (clk_core)" $(BUILD)/check_reset_domains_case.log
+	grep "FAIL  u_ready.held (1 on clk_mac): clear from u_alive.flag (clk_core)" $(BUILD)/check_reset_domains_case.log
+
+.PHONY: check-reset-domains
+
 # sign-off: each partial run has a folder of its own, since a run empties its folder
 PYTHON_EXE ?= python3
 SIGNOFF_CORES := 8
@@ -612,7 +632,7 @@ ci-withdrawn: check-withdrawn
 
 ci-gds: check-gds-case
 
-ci-checks: layout-checks layout-checks-cases
+ci-checks: layout-checks layout-checks-cases check-reset-domains
 
 # the hand-off views and their checks took 7.6 minutes on both levels' final databases
 ci-handoff: ci-flow
