@@ -62,9 +62,10 @@ set_output_delay {*}$outside -min 0.0 $mac_outputs
 
 # resets change with no clock
 set asynchronous [get_ports {rst_core_n rst_fe_n rst_mac_n}]
-# one core period bounds the spread of a reset release across its registers
+# one core period bounds the spread of a reset release across its registers, and the
+# arrival of another domain's reset at the first stage of the synchronizer that samples it
 set_max_delay 7.8125 -ignore_clock_latency -from $asynchronous
-# a reset release keeps no hold relation to any clock edge
+# a reset keeps no hold relation to any clock edge, at a clear or at a synchronizer's input
 set_false_path -hold -from $asynchronous
 
 # the mac link crosses into clk_core and back through the fifos' gray-coded pointers

@@ -91,7 +91,7 @@ reason = "FIFO words, read only at addresses behind the synchronized write point
 scheme = "reset"
 from = ["rst_core_n", "rst_fe_n"]
 modes = ["func"]
-reason = "each reset is synchronized in each domain it clears, and either clears both sides of the FIFO"
+reason = "each reset asserts asynchronously only in its own domain and reaches every other domain that it clears through a two-stage synchronizer"
 
 # in functional operation the chains' outputs show their last flops, on clk_core
 [[timing.port]]

@@ -63,7 +63,7 @@ reason = "raw resets into the partitions, which synchronize them in each of thei
 scheme = "reset"
 from = ["rst_core_n", "rst_fe_n", "rst_mac_n"]
 modes = ["func"]
-reason = "each reset is synchronized in each domain it clears, and either side's reset clears both sides of a FIFO"
+reason = "each reset asserts asynchronously only in its own domain and reaches every other domain that it clears through a two-stage synchronizer"
 
 # in functional operation the chains' outputs show their last flops, on clk_core
 [[timing.port]]
