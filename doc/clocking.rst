@@ -80,7 +80,7 @@ Crossings
    * - reset of each domain into the other side of each FIFO
      - any
      - any
-     - asynchronous assertion, release through a two-stage synchronizer
+     - assertion and release through a two-stage synchronizer in the receiving domain
 
 Every crossing and every asynchronous input is bounded by a maximum delay
 of one core period, 7.8125 ns, measured without clock latency, and has no
@@ -89,12 +89,57 @@ hold check.
 Resets
 ------
 
-Each domain has an active-low reset, asserted asynchronously and released
-through a two-stage synchronizer in each level and each domain that it
-reaches. A partition receives the raw resets and synchronizes them itself.
-In ``test_mode`` the synchronizers are bypassed, so scan controls every
-reset. What each reset clears, and its minimum length of 200 ns, are given
-in :doc:`interface`.
+Each domain has an active-low reset. It is asserted asynchronously only in
+its own domain, and released there through a two-stage synchronizer. Every
+other domain that it clears samples it like data through a two-stage
+synchronizer of its own, so there it is asserted and released only at that
+domain's clock edges, two or three cycles after the pin changes. Each side of
+a crossing therefore has one reset, built in its own domain from its own
+reset and the other side's. The MAC link builds one such reset for each side
+and feeds both FIFOs and the parser from it, so that they enter and leave
+reset together. A partition receives the raw resets and synchronizes them
+itself. In ``test_mode`` each synchronizer is bypassed by its own domain's
+reset, so scan controls every reset and no reset reaches another domain. What
+each reset clears, and its minimum length of 200 ns, are given in
+:doc:`interface`.
+
+A FIFO's write pointer must never change under a running read side, so the
+write side clears it synchronously, and only while it sees the read side in
+reset. The read side's reset clears its pointer and its alive flag, the flag
+reaches the write side through a synchronizer that the write side's reset
+does not clear, and the write side clears its pointer at the next edge. The
+read side keeps ``rd_valid`` low until its alive flag is set, and the write
+side keeps ``wr_ready`` low until both alive flags are set.
+
+The read side must stay in reset until that round trip is over. Take a write
+side reset of length L asserted at time 0, with read and write clock periods
+Tr and Tw. The read side is in reset by 3 Tr, the flag is low at the write side
+by 3 Tr + 3 Tw, and the pointer is cleared by 3 Tr + 4 Tw. The read side
+leaves reset no earlier than L + Tr and first samples the write pointer at
+L + 2 Tr. Hence L must exceed Tr + 4 Tw. A reset of the read side's own domain
+gives the weaker bound L + 2 Tr > 4 Tw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - FIFO
+     - write clock
+     - read clock
+     - Tr + 4 Tw
+   * - MAC receive
+     - ``clk_mac``
+     - ``clk_core``
+     - 87.8 ns
+   * - MAC transmit
+     - ``clk_core``
+     - ``clk_mac``
+     - 51.3 ns
+   * - front end
+     - ``clk_fe``
+     - ``clk_core``
+     - 46.9 ns
+
+The longest, 87.8 ns, is within the 200 ns minimum length of every reset.
 
 Modes and scan
 --------------

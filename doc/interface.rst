@@ -118,7 +118,9 @@ with at most one chip of a channel in any 20 consecutive ``clk_fe`` cycles,
 and a channel may be idle.
 
 ``feN_ready`` is low only while ``rst_fe_n`` or ``rst_core_n`` holds the
-front-end crossing in reset, and for at most a few cycles after. A chip that
+front-end crossing in reset, and for at most a few cycles after. It changes
+only at ``clk_fe`` edges, and ``rst_core_n`` brings it low at the second or
+third ``clk_fe`` edge after its assertion. A chip that
 arrives while its channel has no free buffer slot, or while the channel's
 equalizer input is full (see the section Equalizer of the specification), is
 accepted and dropped, and the channel's drop counter advances. After a drop,
@@ -258,8 +260,9 @@ with the number of words that its length field gives, and the top counter
 The status word is 0 for a complete read-back. A read-back that a reset of
 ``rst_core_n`` cuts after its header has been offered on ``mac_out`` is
 completed by the ``clk_mac`` side of the link. A word that was already offered
-(``mac_out_valid`` high) when the reset was asserted keeps its value, as the
-stream rule requires. Each word not yet offered is replaced: the data word by
+(``mac_out_valid`` high) when the ``clk_mac`` side entered reset, at the second
+or third ``clk_mac`` edge after the assertion, keeps its value, as the stream
+rule requires. Each word not yet offered is replaced: the data word by
 0 and the status word by 1 (aborted). A read-back whose words had all been
 offered is therefore complete, with status 0. A
 read-back is answered for every configuration read, in the order of the
@@ -270,7 +273,11 @@ words. ``rst_mac_n`` resets the link state of both ends: the block and the
 scheduler both abandon any partial packet, and the first word each way after
 ``rst_mac_n`` is released is a header. After ``rst_core_n`` alone, the
 ``clk_mac`` side of the link discards the rest of a packet that the reset cut,
-and takes the next word after it as a header.
+and takes the next word after it as a header. ``mac_in_ready`` changes only at
+``clk_mac`` edges, so the block counts exactly the words that the scheduler
+counts. ``rst_core_n`` brings it low at the second or third ``clk_mac`` edge
+after its assertion. Words taken at the edges before are counted and lost with
+the packet that the reset cut.
 
 Addresses
 ~~~~~~~~~
@@ -605,13 +612,17 @@ Resets
      - 200 ns
      - both MAC link crossings (both sides) and the parser's packet state
 
-Each reset is asserted asynchronously and released through a two-stage
-synchronizer in every clock domain that it reaches. The minimum length covers
+Each reset is asserted asynchronously in its own clock domain only, and
+released there through a two-stage synchronizer. Every other domain that it
+clears takes it through a two-stage synchronizer, at that domain's clock
+edges, two or three cycles after the pin changes. The minimum length covers
 ten cycles of the slowest clock, ``clk_mac``, which is more than any
 synchronizer or crossing handshake needs. A crossing leaves reset only when
 both of its sides have left it, so no port accepts a transfer while the logic
 behind it is in reset, and each ready or valid output of a crossing is low
-until then. Memory contents (the chip buffers, ``trk``, ``cs0`` and ``cs1``)
+until then. A reset of another domain reaches a port's own side of the
+crossing two or three cycles of the port's clock after its assertion, and
+transfers taken until then are lost with the crossing's contents. Memory contents (the chip buffers, ``trk``, ``cs0`` and ``cs1``)
 are not cleared, with one exception: for 512 core cycles after
 ``rst_core_n`` the top clears the valid bit of every slot in ``cs0`` and
 ``cs1``, and grants wait until that is done, because the second hold
