@@ -620,6 +620,46 @@ the slow corner unless a column says otherwise.
      - 2
      - 0
      - 17,994 cells, 9.23 mm2 die
+   * - :doc:`reset_domains`, release 1.3 RTL
+     - ``797a76c``
+     - partition
+     - synthesis, reset domain check (FAIL)
+     - -0.871 ns (estimate)
+     - -373.7 ns
+     -
+     -
+     -
+     - 45,533 cells, 1.154 mm2
+   * - :doc:`reset_domains`, release 1.3 RTL
+     - ``797a76c``
+     - top
+     - synthesis, reset domain check (FAIL)
+     - -1.497 ns (estimate)
+     - -38.2 ns
+     -
+     -
+     -
+     - 11,931 cells
+   * - :doc:`reset_domains`, new reset scheme
+     - ``9fd1bee``
+     - partition
+     - synthesis, reset domain check and crossings (pass)
+     - -0.853 ns (estimate)
+     - -445.3 ns
+     -
+     -
+     -
+     - 46,112 cells, 1.158 mm2
+   * - :doc:`reset_domains`, new reset scheme
+     - ``9fd1bee``
+     - top
+     - synthesis, reset domain check and crossings (pass)
+     - -1.175 ns (estimate)
+     - -29.7 ns
+     -
+     -
+     -
+     - 11,942 cells
 
 The word widths of the equalizer were studied by simulation alone, outside
 the flow, in :doc:`equalizer_precision`. The open rows of the shared
@@ -644,4 +684,6 @@ slacks are the stage's own and not sign-off's. The fenced regions of the
 top's strip, with the trials that set them and three placement seeds, are in
 :doc:`top_regions`. The metal fill that replaced the fill of release 1.2,
 measured on that release's layouts, is in :doc:`metal_fill`, and release 1.3
-with its density run in :doc:`release_1_3`.
+with its density run in :doc:`release_1_3`. The reset scheme in which each
+reset asserts only in its own domain, and the netlist check that stands in for
+its simulation, are in :doc:`reset_domains`.
