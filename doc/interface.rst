@@ -132,8 +132,14 @@ An interval is ready to despread at its 128th chip. Chips that follow it
 before the next ``feN_first`` are dropped and counted, and the interval is
 still despread. A chip that arrives while its channel is disabled cuts the
 interval in progress, which is then skipped. If a channel finds no free slot
-for two intervals or more in a row, the markers of the later skipped intervals
-may be lost, and the hold time-out at the top then releases their lists.
+for two intervals or more in a row, the first of them gives its skipped
+marker, and the markers of the later ones may be lost. A frame whose last
+marker is lost has its list released by the first word of a later frame of
+the channel (see Grants). When an aligned channel loses its alignment to a
+reset of ``rst_fe_n``, or takes a new ``ALIGN`` load, before its frame has
+ended, the partition ends that frame with a marker that carries the
+last-interval bit, behind the intervals of the channel already queued, so
+that the top releases the frame's list.
 
 Within the rules of this section the equalizer input is never full, so
 ``DROPS`` counts only chips that found no free buffer slot, chips after the
@@ -301,29 +307,55 @@ same list is dropped once it is no longer held. Either drop advances
 
 Each modem has one table slot for each frame parity (F mod 2), and each
 (channel, parity) pair has one list of slots in code order. A grant is
-written into parity F mod 2. The parser holds a grant, and with it every
-later packet, while either of these is true (``mac_in_ready`` falls once the
-link's receive FIFO of 8 words behind the held grant is full, so up to four
-later grant packets may still be accepted on ``mac_in``):
+written into parity F mod 2. A grant waits while either of these is true:
 
-- the list of (C, F mod 2) still belongs to another frame number, whose
-  results have not all left the reassembler,
-- modem M's slot of that parity was last written for another channel, whose
-  list of the same parity is still in use for the frame of that slot (frame
-  bits 3:1 kept in the slot are compared).
+- the list of (C, F mod 2) still belongs to another frame number,
+- modem M's slot of that parity was last written for another channel, and
+  that channel's list of the same parity still holds M. The frame bits 3:1
+  kept in the slot are compared with the list's frame first, and where they
+  match the list is walked from its head to find M.
 
-A list is released when the marker of the last interval of its frame leaves
-the reassembler, or when a grant has been
-held for ``HOLD_TIMEOUT`` core cycles, in which case ``HOLD_TIMEOUTS``
-advances and the list that the grant waits for is released without waiting
-(under the second condition alone, the other channel's list). A released list
+A grant that waits stands aside in a register of its channel, one for each
+of the 16 channels, and the parser goes on with the next packet. A later
+grant of a channel whose register is in use stays in the parser, and with it
+every later packet, until the grant that stands aside has been written
+(``mac_in_ready`` falls once the link's receive FIFO of 8 words behind it is
+full, so up to four later grant packets may still be accepted on
+``mac_in``). The grants of one channel are therefore written in the order
+sent. The grants that stand aside are tried again after every list release,
+lowest channel first and ahead of the parser's grant, and ``GRANTS`` counts a
+grant once it is written. A grant that stands aside is kept through a reset
+of ``rst_mac_n``.
+
+A list of frame F is released when one of these happens:
+
+- the marker of the last interval of F leaves the reassembler,
+- a result or marker of the list's channel with a later frame number G
+  leaves the reassembler, where later means that (G - F) mod 256 lies
+  between 1 and 127, since F can then no longer end,
+- a grant waits for the list and the list's channel is quiet (the hold
+  time-out). ``HOLD_TIMEOUTS`` advances for each list released this way.
+
+A channel is quiet once a whole period of ``HOLD_TIMEOUT`` core cycles has
+passed in which no result or marker of it reached the reassembler and the
+reassembler never held back a word of its partition. One free-running counter
+counts the periods, so a silent channel becomes quiet between
+``HOLD_TIMEOUT`` and twice ``HOLD_TIMEOUT`` cycles after its last word. The
+reset value, 131,072 cycles, is longer than an interval at the slowest chip
+rate (102,400 cycles), so a channel that runs is never quiet. A smaller value
+must stay above the longest interval of every channel in use. A released list
 is empty, and the first grant with a new frame number starts it afresh.
 
-The MAC may send the grants of frame F+2 on a channel from the start of frame
-F. The last of them must be accepted before the first chip of frame F+2 on
-that channel enters the block. A grant that joins a list while its frame is
-already being reassembled takes effect from an interval that is not
-specified.
+The MAC sends the grants of frame F+2 on a channel from the first chip of
+frame F+1 on that channel, once F has ended. The last of them must be
+accepted before the first chip of frame F+2 on that channel enters the block.
+Until the results of F have left the reassembler, the first grant of F+2 of
+the channel stands aside and any later one stays in the parser and holds the
+link. A grant of F+2 sent earlier, from the start of F, stands aside in the
+same way, and then the next grant of the channel holds the link until F has
+ended and its results have left, which can make the grants of other channels
+late. A grant that joins a list while its frame is already being reassembled
+takes effect from an interval that is not specified.
 
 Configuration map of the top
 ----------------------------
@@ -353,7 +385,7 @@ a metal-only change advances the field with the change that it makes.
      - ``HOLD_TIMEOUT``
      - RW
      - 0x020000
-     - bits 23:0, longest hold of a grant in core cycles
+     - bits 23:0, the period in core cycles after which a silent channel is quiet (see Grants)
    * - 0x010
      - ``GRANTS``
      - counter
@@ -572,7 +604,7 @@ The result stream of a partition
      - local channel
    * - 46:40
      - code
-     - logical code. In a marker, bit 40 is 1 for the last interval of the frame and bits 46:41 are 0
+     - logical code. In a marker, bit 40 is 1 for the last interval of the frame, or for the marker that ends a frame that the channel abandoned, and bits 46:41 are 0
    * - 39:34
      - interval
      - interval within the frame
@@ -630,14 +662,16 @@ condition reads a slot's channel. The code-state lists are empty after
 ``rst_core_n``, and the tracker takes ``TRK_INIT`` at the first interval of
 each frame, so no stale content is used.
 
-A reset of ``rst_fe_n`` alone loses the chips in flight. Every channel must
-then be aligned again before it gives results. A reset of ``rst_core_n``
+A reset of ``rst_fe_n`` alone loses the chips in flight, and each aligned
+channel ends its open frame with a last-interval marker (see Front-end
+streams). Every channel must then be aligned again before it gives results. A reset of ``rst_core_n``
 alone also clears the partitions' configuration, so the MAC must configure
 and align the channels again. A reset of ``rst_core_n`` alone sends no
 read-back for a read whose read-back header had not been offered when the
 reset was asserted. A reset of ``rst_mac_n`` alone abandons the packet in
-progress in each direction, including a grant that the parser holds, and no
-read-back is sent for a read that was accepted before the reset.
+progress in each direction, including a grant that the parser holds but not
+one that stands aside, and no read-back is sent for a read that was accepted
+before the reset.
 
 Where requests meet
 -------------------

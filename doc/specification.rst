@@ -211,9 +211,9 @@ pair 0 slot 0, pair 1 slot 0, pair 0 slot 1, pair 1 slot 1. At an
 ``fe_first`` the channel starts writing into its next slot if that slot is
 free. If the ``fe_first`` cuts an interval that was still being written and
 the next slot is busy, the new interval takes the cut interval's slot, since
-the cut interval's chips will never be read. This take-over needs a free
-spare entry (see below) for the cut interval's marker. Otherwise the new
-interval's chips are dropped and the interval is skipped. The writer joins an
+the cut interval's chips will never be read. This take-over needs every
+spare entry (see below) to be empty, for the cut interval's marker. Otherwise
+the new interval's chips are dropped and the interval is skipped. The writer joins an
 even and an odd chip and writes both macros of the pair in one cycle. A write
 takes the pair's port in a cycle where the read side does not use it, and the
 read side yields a cycle to a waiting write. Writes take at most one cycle in
@@ -234,16 +234,26 @@ been read. A front-end reset cuts the interval being written once the chips
 accepted before the reset have left the equalizer, so that its marker comes
 without waiting for further chips.
 
-The marker of a skipped interval that holds no slot waits in one of two spare
-entries of its channel. That is an interval cut by a take-over, or one that
-was refused a slot. A spare entry holds the marker's frame, interval and
-last-interval bit, and no hop offset. When both spare entries are busy, an
-``fe_first`` that cuts an interval takes nothing over. The cut interval keeps
-its slot and gives its marker from there, and the new interval is refused and
-its marker is lost. Taking the slot over anyway would need a third entry for
-the cut interval's marker, or would lose that earlier marker instead. The
-interface allows only the later markers of a run of refused intervals to be
-lost, and the hold time-out at the top releases their lists.
+The marker of a skipped interval that holds no slot waits in one of five
+spare entries of its channel: that of an interval refused a slot, of an
+interval cut by a take-over, or the marker that ends an abandoned frame. A
+spare entry holds the marker's frame, interval and last-interval bit, and no
+hop offset. The first refused interval of a run always takes an entry. A
+later refusal of the run, a take-over or an abandoned frame takes one only
+while every entry is empty; otherwise the later refusal's marker is lost, and
+an ``fe_first`` that cuts an interval takes nothing over, so that the cut
+interval gives its marker from its own slot and the new interval is refused.
+Five entries suffice: while the oldest marker waits, the slots taken after it
+cannot be freed, so each of the four slots is taken at most once and at most
+four first refusals join it.
+
+A channel that loses its alignment to a front-end reset, or takes a new
+``ALIGN`` load, while its frame is open ends that frame with the
+last-interval bit on one marker, the first of these that exists: the marker
+of the interval that the event cuts, the marker of its last interval still
+queued, or a skipped marker of its own in a spare entry. Only a cut interval
+counts in ``SKIPS``. A frame is open from an ``fe_first`` of an interval that
+is not its frame's last until the next ``fe_first`` or a front-end reset.
 
 Despreading
 -----------
@@ -362,8 +372,8 @@ parser takes one packet at a time. A configuration write or read goes to its
 partition over the ``cfg_`` bus, with one request outstanding, or to the top
 registers, and a read is answered with a read-back on ``mac_out``.
 
-A grant is checked, held while its list is in use (see :doc:`interface`),
-and written into the code-state table. The table has a 64-bit entry for each
+A grant is checked, stands aside while its list or its modem's slot is in
+use (see :doc:`interface`), and is written into the code-state table. The table has a 64-bit entry for each
 of 512 modems, bits 31:0 in ``cs0`` (the slot of parity 0) and bits 63:32 in
 ``cs1`` (parity 1), at the modem's address. A slot holds:
 
