@@ -33,6 +33,9 @@ package dsb_bench_pkg;
   localparam bit [15:0] TOP_SYMBOLS = 16'h4014;
   localparam bit [15:0] TOP_UNGRANTED = 16'h4015;
 
+  // a reset reaches the ports of another clock domain through that domain's two-stage synchronizer
+  localparam int FAR_RESET_EDGES = 3;
+
   // 16384 turned by 30 degree steps
   localparam int ROTATION [12][2] = '{
     '{16384, 0}, '{14189, 8192}, '{8192, 14189}, '{0, 16384}, '{-8192, 14189}, '{-14189, 8192},
@@ -58,6 +61,9 @@ package dsb_bench_pkg;
     logic pin_dm_valid;
     logic [47:0] pin_dm_data;
     logic pin_mac_in_ready;
+    logic edge_mac_in_ready;
+    logic early_mac_in_ready;
+    real mac_sample_lead;
     logic pin_mac_out_valid;
     logic [31:0] pin_mac_out_data;
     logic [3:0] drive_fe_valid;
@@ -82,6 +88,19 @@ package dsb_bench_pkg;
     realtime mac_reset_at;
     realtime core_release_at;
     realtime fe_release_at;
+    longint core_reset_mac_cycle;
+    longint core_reset_fe_cycle;
+
+    // partition result streams inside the top, and a hold of their ready for each partition
+    bit [3:0] hold_results;
+    bit [3:0] hold_after_marker;
+    bit [3:0] results_forced;
+    int marker_frame [CHANNELS][$];
+    int marker_index [CHANNELS][$];
+    bit marker_skipped [CHANNELS][$];
+    bit marker_last [CHANNELS][$];
+    longint marker_cycle [CHANNELS][$];
+    int results_seen [CHANNELS];
 
     // front end: each chip is {gap, first, data}, and a gap other than 0 replaces the channel's chip period
     bit [32:0] chip_queue [CHANNELS][$];
@@ -134,6 +153,7 @@ package dsb_bench_pkg;
     int air_index [CHANNELS];
     int air_hop [CHANNELS];
     int started_frame [CHANNELS];
+    int start_chip [CHANNELS];
     int pushed [CHANNELS];
     bit hold_request [CHANNELS];
     bit hold_at_frame [CHANNELS];
@@ -275,6 +295,12 @@ package dsb_bench_pkg;
         "drops": test_drops();
         "resets": test_resets();
         "reset_all": test_reset_all();
+        "link_frame": test_link_frame();
+        "lone_refusal": test_lone_refusal();
+        "long_frame": test_long_frame();
+        "held_other": test_held_other();
+        "cut_frames": test_cut_frames();
+        "slot_alias": test_slot_alias();
         default: model.error($sformatf("unknown test %s", test_name));
       endcase
       conclude();
@@ -306,6 +332,9 @@ package dsb_bench_pkg;
       pin_dm_valid = 1'b0;
       pin_dm_data = '0;
       pin_mac_in_ready = 1'b0;
+      edge_mac_in_ready = 1'b0;
+      early_mac_in_ready = 1'b0;
+      mac_sample_lead = 0.0;
       pin_mac_out_valid = 1'b0;
       pin_mac_out_data = '0;
       drive_fe_valid = '0;
@@ -326,6 +355,11 @@ package dsb_bench_pkg;
       mac_reset_at = 0.0;
       core_release_at = 0.0;
       fe_release_at = 0.0;
+      core_reset_mac_cycle = 0;
+      core_reset_fe_cycle = 0;
+      hold_results = '0;
+      hold_after_marker = '0;
+      results_forced = '0;
       fe_cycle = 0;
       for (int g = 0; g < 4; g++) begin
         fe_busy[g] = 0;
@@ -335,6 +369,12 @@ package dsb_bench_pkg;
       fe_pick = 0;
       fe_candidate = 0;
       for (int c = 0; c < CHANNELS; c++) begin
+        marker_frame[c].delete();
+        marker_index[c].delete();
+        marker_skipped[c].delete();
+        marker_last[c].delete();
+        marker_cycle[c].delete();
+        results_seen[c] = 0;
         chip_queue[c].delete();
         chip_period[c] = 20;
         last_accept[c] = -1000;
@@ -350,6 +390,7 @@ package dsb_bench_pkg;
         grant_next[c] = 0;
         grant_queued_upto[c] = -1;
         started_frame[c] = -10;
+        start_chip[c] = 0;
       end
       for (int q = 0; q < CODES; q++) begin
         symbol_re[q] = 0;
@@ -560,7 +601,8 @@ package dsb_bench_pkg;
     function void fe_reset_check();
       if (armed) begin
         for (int g = 0; g < 4; g++) begin
-          if ((rst_fe_value === 1'b0 && $realtime > fe_reset_at + 0.1) || (rst_core_value === 1'b0 && $realtime > core_reset_at + 0.1)) begin
+          if ((rst_fe_value === 1'b0 && $realtime > fe_reset_at + 0.1)
+              || (rst_core_value === 1'b0 && fe_cycle - core_reset_fe_cycle > FAR_RESET_EDGES)) begin
             if (pin_fe_ready[g] !== 1'b0)
               model.error($sformatf("fe%0d_ready is %b while the front-end crossing is in reset", g, pin_fe_ready[g]));
           end else if ($isunknown(pin_fe_ready[g])) begin
@@ -576,10 +618,11 @@ package dsb_bench_pkg;
     function void mac_reset_check();
       mac_cycle = mac_cycle + 1;
       if (armed) begin
-        if ((rst_mac_value === 1'b0 && $realtime > mac_reset_at + 0.1) || (rst_core_value === 1'b0 && $realtime > core_reset_at + 0.1)) begin
-          if (pin_mac_in_ready !== 1'b0)
-            model.error($sformatf("mac_in_ready is %b while the link is in reset", pin_mac_in_ready));
-        end else if ($isunknown(pin_mac_in_ready)) begin
+        if ((rst_mac_value === 1'b0 && $realtime > mac_reset_at + 0.1)
+            || (rst_core_value === 1'b0 && mac_cycle - core_reset_mac_cycle > FAR_RESET_EDGES)) begin
+          if (edge_mac_in_ready !== 1'b0)
+            model.error($sformatf("mac_in_ready is %b while the link is in reset", edge_mac_in_ready));
+        end else if ($isunknown(edge_mac_in_ready)) begin
           model.error("mac_in_ready is unknown after reset");
         end
         if (rst_mac_value === 1'b0 && $realtime > mac_reset_at + 0.1) begin
@@ -604,6 +647,46 @@ package dsb_bench_pkg;
           model.error("dm_data is unknown while dm_valid is high");
         end
       end
+    endfunction
+
+    // partition result streams
+
+    function void result_word(int part, bit [50:0] data);
+      int channel;
+      if (!armed || rst_core_value !== 1'b1)
+        return;
+      channel = 4 * part + int'(data[48:47]);
+      if (!data[50]) begin
+        results_seen[channel]++;
+        return;
+      end
+      marker_frame[channel].push_back(int'(data[33:26]));
+      marker_index[channel].push_back(int'(data[39:34]));
+      marker_skipped[channel].push_back(data[49]);
+      marker_last[channel].push_back(data[40]);
+      marker_cycle[channel].push_back(core_cycle);
+      if (hold_after_marker[part])
+        hold_results[part] = 1;
+    endfunction
+
+    // markers of one interval, or with index -1 the markers of a frame that carry the last bit
+    function automatic int markers_of(int channel, int frame, int index, bit skipped);
+      int count;
+      count = 0;
+      foreach (marker_frame[channel][i])
+        if (marker_frame[channel][i] == frame % 256 && marker_skipped[channel][i] == skipped
+            && ((index < 0) ? marker_last[channel][i] : (marker_index[channel][i] == index)))
+          count++;
+      return count;
+    endfunction
+
+    function automatic int last_markers_of(int channel, int frame);
+      int count;
+      count = 0;
+      foreach (marker_frame[channel][i])
+        if (marker_frame[channel][i] == frame % 256 && marker_last[channel][i])
+          count++;
+      return count;
     endfunction
 
     // burst demodulator
@@ -725,6 +808,8 @@ package dsb_bench_pkg;
     function void link_core_reset();
       if (armed) begin
         core_reset_at = $realtime;
+        core_reset_mac_cycle = mac_cycle;
+        core_reset_fe_cycle = fe_cycle;
         if (rx_stage != 0) begin
           rx_abort = 1;
           rx_abort_stage = rx_stage + (rx_hold_valid ? 1 : 0);
@@ -1089,6 +1174,7 @@ package dsb_bench_pkg;
           chips = plan_stop_chip[channel];
           stop = 1;
         end
+        start_chip[channel] = chips_accepted[channel] + chip_queue[channel].size();
         push_interval(channel, ordinal, chips, plan_first_gap[channel].exists(ordinal) ? plan_first_gap[channel][ordinal] : 0,
                       plan_last_gap[channel].exists(ordinal) ? plan_last_gap[channel][ordinal] : 0);
         started_frame[channel] = air_frame[channel];
@@ -1210,13 +1296,22 @@ package dsb_bench_pkg;
       return air_frame[channel] + (air_index[channel] + plan_intervals[channel] - 1) / plan_frame_len[channel];
     endfunction
 
+    // The grants of F+2 go out once the first chip of F+1 has been taken, or with grant_early from the
+    // start of F, where a single grant of each channel waits aside until F's list is released.
+    function automatic bit grant_due(int channel, int frame);
+      if (grant_early)
+        return started_frame[channel] >= frame - 2;
+      return started_frame[channel] > frame - 1
+             || (started_frame[channel] == frame - 1 && chips_accepted[channel] > start_chip[channel]);
+    endfunction
+
     task automatic grant_thread(int channel, int last_frame);
       int frame;
       while (!run_done) begin
         frame = grant_next[channel];
         if (frame > last_frame)
           break;
-        while (!run_done && !(grant_enable && started_frame[channel] >= frame - (grant_early ? 2 : 1)))
+        while (!run_done && !(grant_enable && grant_due(channel, frame)))
           #(16.0 * mac_period);
         if (run_done)
           break;
@@ -1481,9 +1576,12 @@ package dsb_bench_pkg;
         presented = fe_busy[c / 4] && drive_fe_chan[c / 4] == 2'(c % 4) && chip_queue[c].size() > 0;
         while (chip_queue[c].size() > (presented ? 1 : 0))
           void'(chip_queue[c].pop_back());
-        if (to_frame)
+        // a frame left for the next one counts as started, so that the grants two frames on it are due
+        if (to_frame) begin
           while (air_index[c] != 0)
             advance_air(c);
+          start_chip[c] = -1;
+        end
       end
     endtask
 
@@ -1641,7 +1739,7 @@ package dsb_bench_pkg;
       for (int c = 0; c < CHANNELS; c++)
         air_frame[c] = 6 * c;
       grant_mode = "small";
-      grant_early = 1;
+      grant_early = 0;
       invalid_percent = 4;
       // a cut interval of channel 14 that must free its slot, which the fourth interval after it takes
       plan_intervals[14] = 6;
@@ -1695,7 +1793,8 @@ package dsb_bench_pkg;
       plan_intervals[5] = 4;
       plan_stop_at[5] = 2;
       plan_stop_chip[5] = 50;
-      mac_write(TOP_HOLD_TIMEOUT, 32'd6000);
+      // a running channel must never look quiet, so the time-out exceeds an interval at 40 clk_fe cycles a chip (6,400 core cycles)
+      mac_write(TOP_HOLD_TIMEOUT, 32'd8000);
       grant_mode = "half";
       grant_early = 0;
       start_traffic();
@@ -1708,8 +1807,9 @@ package dsb_bench_pkg;
       model.hold_timeouts++;
       grant_frame(5, frame + 2);
       mac_write(channel_address(5, REG_CTRL), 32'h0);
-      check_register(channel_address(5, REG_CTRL), "CTRL of channel 5 behind the held grant");
-      check_register(TOP_HOLD_TIMEOUTS, "HOLD_TIMEOUTS after the hold");
+      check_register(channel_address(5, REG_CTRL), "CTRL of channel 5 behind the waiting grant");
+      wait_core(2 * 8000 + 400);
+      check_register(TOP_HOLD_TIMEOUTS, "HOLD_TIMEOUTS after the time-out of the stopped channel");
       finish_traffic(2500);
       check_counters();
     endtask
@@ -1778,7 +1878,7 @@ package dsb_bench_pkg;
       end
     endtask
 
-    // grants of F+2 sent at the start of F while F drains under back-pressure, a modem moved between
+    // grants of F+2 sent at the start of F+1 while F drains under back-pressure, a modem moved between
     // channels, and reads of settled registers that share the tracker's port
     task automatic test_grant_window();
       int id;
@@ -1789,7 +1889,7 @@ package dsb_bench_pkg;
       air_frame[5] = 30;
       plan_active[15] = 0;
       grant_mode = "window";
-      grant_early = 1;
+      grant_early = 0;
       dm_ready_percent = 55;
       dm_burst_percent = 10;
       dm_burst_length = 200;
@@ -2068,6 +2168,7 @@ package dsb_bench_pkg;
       wait_mid_interval();
       pulse_resets(0, 1, 0, 200.0);
       finish_traffic(2500);
+      check_overrun_markers();
       skip_alignment_check = 1;
       check_counters();
       check_coefficients(1, 64);
@@ -2075,22 +2176,51 @@ package dsb_bench_pkg;
       check_counter_clears();
     endtask
 
-    // A grant two frames on waits for its list until the marker of the frame's last interval has left the
-    // reassembler, or else until the hold time-out, so HOLD_TIMEOUTS read around it tells whether that marker came.
+    // A later frame's words release a list whose last marker is lost, so HOLD_TIMEOUTS no longer shows such a
+    // loss: the skipped markers of the cut interval 3 and of the refused interval 5 are read on the result streams.
+    task automatic check_overrun_markers();
+      for (int c = 0; c < CHANNELS; c++) begin
+        for (int k = 0; k < 2; k++) begin
+          int ordinal;
+          int frame;
+          int index;
+          ordinal = (k == 0) ? 3 : 5;
+          frame = 3 * c + ordinal / plan_frame_len[c];
+          index = ordinal % plan_frame_len[c];
+          if (markers_of(c, frame, index, 1) == 0)
+            model.error($sformatf("BENCH: partition %0d sent no skipped marker for interval %0d of channel %0d (frame %0d interval %0d)%s",
+                                  c / 4, ordinal, c, frame, index, (index == plan_frame_len[c] - 1) ? ", which ends its frame" : ""));
+        end
+      end
+    endtask
+
+    // Once the traffic has ended, a grant two frames on waits for its list until the time-out unless the
+    // frame's last marker, an abandon marker or a word of a later frame has released it. The time-out of a
+    // quiet channel comes within twice HOLD_TIMEOUT, and the read after it waits that long, because a grant
+    // that waits aside no longer holds the reads behind it. The partition's own markers are checked as well.
     task automatic probe_frame_end(int channel, int frame);
       bit [31:0] timeouts_before;
       bit [31:0] timeouts_after;
       bit answered_before;
       bit answered_after;
+      bit marker;
       int expected;
-      expected = model.frame_marker.exists(channel * 256 + frame % 256) ? 0 : 1;
+      marker = model.frame_marker.exists(channel * 256 + frame % 256);
+      expected = model.list_released(channel, frame) ? 0 : 1;
       model.hold_timeouts += expected;
+      if (marker && last_markers_of(channel, frame) == 0)
+        model.error($sformatf("BENCH: partition %0d sent no last marker for channel %0d frame %0d", channel / 4, channel, frame));
+      if (!marker && last_markers_of(channel, frame) != 0)
+        model.error($sformatf("BENCH: partition %0d sent a last marker for channel %0d frame %0d, whose last interval was dropped",
+                              channel / 4, channel, frame));
       mac_read(TOP_HOLD_TIMEOUTS, timeouts_before, answered_before);
       send_grant(channel, channel, frame + 2, 0, CODES - 1);
+      wait_core(2 * int'(model.hold_timeout) + 400);
       mac_read(TOP_HOLD_TIMEOUTS, timeouts_after, answered_after);
       if (!answered_before || !answered_after || timeouts_after - timeouts_before != expected)
-        model.error($sformatf("HOLD_TIMEOUTS rose by %0d behind the grant of channel %0d frame %0d, expected %0d, since the last interval of frame %0d gives %s",
-                              timeouts_after - timeouts_before, channel, frame + 2, expected, frame, (expected == 0) ? "a marker" : "no marker"));
+        model.error($sformatf("HOLD_TIMEOUTS rose by %0d behind the grant of channel %0d frame %0d, expected %0d, since frame %0d %s",
+                              timeouts_after - timeouts_before, channel, frame + 2, expected, frame,
+                              marker ? "gives a last marker" : ((expected == 0) ? "is followed by a later frame" : "gives no marker and no later frame")));
     endtask
 
     // The last chip of channel 1's first interval comes late, so that the equalizer holds no chip of the channel
@@ -2270,9 +2400,9 @@ package dsb_bench_pkg;
       wait_reads();
       grant_enable = 1;
 
-      // the front end alone, just after the fe_first of interval 2, then aligned again for interval 3.
-      // The reset falls at the start of a frame, because an interval whose fe_first is lost never began
-      // and gives no marker, which for the last of a frame would hold the next grants to the time-out
+      // the front end alone, just after the fe_first of interval 2, then aligned again to the next frame.
+      // The partitions abandon the frame that the reset cut with a last marker, which releases its list, so
+      // the scheduler moves every channel on to the next frame
       while (pushed[0] < 3)
         wait_core(32);
       while (!(model.channels[0].in_interval && model.channels[0].count == 1))
@@ -2283,12 +2413,12 @@ package dsb_bench_pkg;
           model.channels[c].skips_slack++;
       hold_all(0);
       pulse_resets(0, 1, 0, 200.0);
-      abandon_queued(0);
+      abandon_queued(1);
       wait_held();
       realign_held();
       release_all();
 
-      // every interval that the reset cut gave its marker, so no list waited for the time-out
+      // every frame that the reset cut gave its last marker, so no list waited for the time-out
       while (pushed[0] < 5)
         wait_core(32);
       check_register(TOP_HOLD_TIMEOUTS, "HOLD_TIMEOUTS after the front-end reset");
@@ -2482,6 +2612,307 @@ package dsb_bench_pkg;
       end
       grant_mode = "quarters";
       start_traffic();
+      finish_traffic(4000);
+      check_counters();
+    endtask
+
+    // link framing across rst_core_n alone
+
+    // waits for every read and packet on the link, at most the given number of clk_mac cycles
+    task automatic wait_reads_within(int cycles, output bit settled);
+      int left;
+      left = cycles;
+      while ((reads_outstanding.size() > 0 || rx_stage != 0 || tx_word.size() > 0) && left > 0) begin
+        @(mac_edge);
+        left--;
+      end
+      settled = (left > 0);
+    endtask
+
+    // the scheduler starts afresh from rst_mac_n when the link is lost
+    task automatic resynchronize_link(string what);
+      bit settled;
+      model.error($sformatf("BENCH: %s, so the block lost a packet or is out of frame", what));
+      pulse_resets(0, 0, 1, 200.0);
+      wait_reads_within(400, settled);
+    endtask
+
+    // rst_core_n falls 2.5 ns before the clk_mac edge at which a word of a write is offered, and the scheduler
+    // counts that word as sent from mac_in_ready sampled 3 ns before the edge
+    task automatic link_cut(int word, real length);
+      int tag;
+      int id;
+      bit settled;
+      mac_write(TOP_HOLD_TIMEOUT, 32'h30004001);
+      tag = packet_count - 1;
+      issue_read(TOP_ID, 1, $sformatf("ID after rst_core_n cut a write in word %0d", word), id);
+      do
+        @(mac_edge);
+      while (!(drive_mac_in_valid === 1'b1 && tx_tag.size() > 0 && tx_tag[0] == tag && packet_sent_words[tag] == word));
+      #(mac_period - 2.5);
+      pulse_resets(1, 0, 0, length);
+      if (packet_sent_words[tag] <= word)
+        model.error($sformatf("BENCH: the scheduler saw mac_in_ready low 3 ns before the edge at word %0d of the cut write", word));
+      wait_reads_within(400, settled);
+      if (!settled || !read_done[id] || read_lost[id]) begin
+        resynchronize_link($sformatf("the read of ID sent after rst_core_n cut word %0d of a write got no read-back", word));
+        return;
+      end
+      if (read_data[id] != ID_VALUE)
+        model.error($sformatf("BENCH: the read of ID after rst_core_n cut word %0d of a write gave %h", word, read_data[id]));
+
+      // later packets stay in frame: two writes and reads of both kinds behind them
+      for (int k = 0; k < 2; k++) begin
+        mac_write(TOP_HOLD_TIMEOUT, 32'h00012340 + 32'(16 * word + k));
+        issue_read(TOP_HOLD_TIMEOUT, 1, "HOLD_TIMEOUT after the cut", id);
+        issue_read(TOP_ID, 1, "ID after the cut", id);
+      end
+      wait_reads_within(400, settled);
+      if (!settled || !read_done[id] || read_lost[id])
+        resynchronize_link($sformatf("the packets after rst_core_n cut word %0d of a write got no read-back", word));
+    endtask
+
+    task automatic test_link_frame();
+      deadline = 2.0e5;
+      mac_sample_lead = 3.0;
+      check_register(TOP_ID, "ID before the cuts");
+      link_cut(0, 230.0);
+      link_cut(1, 280.0);
+      check_counters();
+    endtask
+
+    // the first refusal after a slot was freed keeps its skipped marker
+
+    task automatic test_lone_refusal();
+      int channel;
+      channel = 2;
+      deadline = 1.5e6;
+      plan_active[channel] = 1;
+      plan_configured[channel] = 1;
+      plan_intervals[channel] = 10;
+      plan_frame_len[channel] = 2;
+      air_frame[channel] = 0;
+      air_hop[channel] = rng.range(0, CODES - 1);
+      plan_hop_step[channel] = rng.range(1, CODES - 1);
+      grant_mode = "none";
+      send_grant(20, channel, 0, 0, CODES - 1);
+      send_grant(21, channel, 1, 0, 63);
+
+      // intervals 0 to 7 arrive with the results held: 0 to 3 take the slots and the rest are refused
+      model.overrun_from = $realtime;
+      hold_results[0] = 1;
+      start_traffic();
+      while (pushed[channel] < 8)
+        wait_core(32);
+      hold_request[channel] = 1;
+      wait_held();
+      wait_core(400);
+
+      // interval 0 and its marker leave, then the stream is held again
+      hold_after_marker[0] = 1;
+      hold_results[0] = 0;
+      while (!hold_results[0])
+        wait_core(16);
+      hold_after_marker[0] = 0;
+      if (marker_frame[channel].size() != 1 || results_seen[channel] != CODES)
+        model.error($sformatf("BENCH: %0d results and %0d markers left before the second hold, expected interval 0 alone",
+                              results_seen[channel], marker_frame[channel].size()));
+
+      // interval 8 takes the freed slot and interval 9, which ends frame 4, finds none
+      send_grant(22, channel, 4, 0, CODES - 1);
+      hold_request[channel] = 0;
+      wait_producers();
+      wait_core(400);
+      hold_results[0] = 0;
+      finish_traffic(4000);
+
+      // markers on the partition's result stream
+      for (int ordinal = 0; ordinal < 10; ordinal++) begin
+        bit skipped;
+        skipped = (ordinal >= 4 && ordinal != 8);
+        if ((ordinal < 6 || ordinal > 7) && markers_of(channel, ordinal / 2, ordinal % 2, skipped) != 1)
+          model.error($sformatf("BENCH: interval %0d of channel %0d (frame %0d interval %0d) gave %0d %s markers on the result stream, expected 1%s",
+                                ordinal, channel, ordinal / 2, ordinal % 2, markers_of(channel, ordinal / 2, ordinal % 2, skipped),
+                                skipped ? "skipped" : "plain", (ordinal == 9) ? ", since interval 8 had a slot" : ""));
+      end
+
+      // at the top, the marker of interval 9 releases frame 4's list with no time-out
+      mac_write(TOP_HOLD_TIMEOUT, 32'd2000);
+      probe_frame_end(channel, 4);
+      check_counters();
+    endtask
+
+    // grant holds and list releases
+
+    // Frame 10 lasts 134,400 core cycles. The grant of frame 12 goes out after frame 10's first chip and waits
+    // aside, so the read behind it is answered at once and the list of frame 10 lasts to its end.
+    task automatic test_long_frame();
+      int id;
+      longint sent;
+      deadline = 3.0e6;
+      plan_active[0] = 1;
+      plan_configured[0] = 1;
+      plan_intervals[0] = 42;
+      plan_frame_len[0] = 42;
+      air_frame[0] = 10;
+      air_hop[0] = rng.range(0, CODES - 1);
+      plan_hop_step[0] = rng.range(1, CODES - 1);
+      grant_mode = "none";
+      send_grant(30, 0, 10, 0, CODES - 1);
+      send_grant(31, 0, 11, 0, CODES - 1);
+      check_register(TOP_HOLD_TIMEOUT, "HOLD_TIMEOUT at its reset value");
+      start_traffic();
+      while (chips_accepted[0] == 0)
+        wait_core(4);
+      send_grant(32, 0, 12, 0, CODES - 1);
+      issue_read_expect(TOP_HOLD_TIMEOUTS, 32'd0, 32'hFFFFFFFF, "HOLD_TIMEOUTS behind the grant of frame 12");
+      id = read_count - 1;
+      sent = core_cycle;
+      while (!read_done[id])
+        wait_core(16);
+      $display("FIGURE hold_read_cycles %0d", core_cycle - sent);
+      if (core_cycle - sent > 2000)
+        model.error($sformatf("BENCH: the read behind the grant of frame 12 was answered %0d core cycles after it was sent, so the grant held the link",
+                              core_cycle - sent));
+      finish_traffic(4000);
+      check_counters();
+    endtask
+
+    // Channel 0 (FRAME_LEN 6) and channel 6 (FRAME_LEN 2) each send one grant two frames on at the start of a
+    // frame. Channel 6's grant must not wait for the end of channel 0's frame.
+    task automatic test_held_other();
+      int other;
+      longint accepted_at;
+      longint first_chip_at;
+      other = 6;
+      deadline = 1.0e6;
+      for (int k = 0; k < 2; k++) begin
+        int c;
+        c = (k == 0) ? 0 : other;
+        plan_active[c] = 1;
+        plan_configured[c] = 1;
+        plan_intervals[c] = 6;
+        air_hop[c] = rng.range(0, CODES - 1);
+        plan_hop_step[c] = rng.range(1, CODES - 1);
+      end
+      plan_frame_len[0] = 6;
+      plan_frame_len[other] = 2;
+      air_frame[0] = 20;
+      air_frame[other] = 40;
+      plan_start_ns[other] = 1300.0 * core_period;
+      mac_write(TOP_HOLD_TIMEOUT, 32'hFFFFFF);
+      grant_mode = "none";
+      send_grant(50, 0, 20, 0, CODES - 1);
+      send_grant(60, other, 40, 0, 63);
+      send_grant(61, other, 40, 64, CODES - 1);
+      send_grant(60, other, 41, 0, CODES - 1);
+      start_traffic();
+      while (chips_accepted[0] == 0)
+        wait_core(4);
+      send_grant(50, 0, 22, 0, CODES - 1);
+      while (chips_accepted[other] == 0)
+        wait_core(4);
+      send_grant(62, other, 42, 0, CODES - 1);
+      while (!grants_in(other, 42))
+        wait_core(4);
+      accepted_at = core_cycle;
+      while (pushed[other] < 5 || chips_accepted[other] <= 4 * CODES)
+        wait_core(4);
+      first_chip_at = core_cycle;
+      $display("FIGURE grant_lead_cycles %0d", first_chip_at - accepted_at);
+      finish_traffic(4000);
+      check_counters();
+    endtask
+
+    // rst_fe_n cuts interval 0 of frame 30, and the channel is aligned again to frame 32 with the grants of 32
+    // and 33 in before its first chip
+    task automatic test_cut_frames();
+      int channel;
+      channel = 1;
+      deadline = 4.0e6;
+      plan_active[channel] = 1;
+      plan_configured[channel] = 1;
+      plan_intervals[channel] = 5;
+      plan_frame_len[channel] = 2;
+      air_frame[channel] = 30;
+      air_hop[channel] = rng.range(0, CODES - 1);
+      plan_hop_step[channel] = rng.range(1, CODES - 1);
+      grant_mode = "none";
+      send_grant(70, channel, 30, 0, CODES - 1);
+      send_grant(71, channel, 31, 0, CODES - 1);
+      start_traffic();
+      while (!(model.channels[channel].in_interval && model.channels[channel].count >= 40))
+        wait_core(4);
+      hold_all(0);
+      pulse_resets(0, 1, 0, 250.0);
+      abandon_queued(0);
+      wait_held();
+      air_frame[channel] = 32;
+      air_index[channel] = 0;
+      realign_held();
+      send_grant(70, channel, 32, 0, CODES - 1);
+      send_grant(72, channel, 33, 0, 95);
+      while (!grants_in(channel, 33))
+        wait_core(4);
+      release_all();
+      finish_traffic(4000);
+      check_register(TOP_HOLD_TIMEOUTS, "HOLD_TIMEOUTS after the cut frames");
+      check_counters();
+    endtask
+
+    // Modem 100 stands in channel 4's list of frame 50, which ends. Channel 4 then runs frame 66 with another
+    // modem, and modem 100 is granted on channel 9 for frame 70, of the same parity and frame bits 3:1, about
+    // 2,000 core cycles before that frame's first chip. Channel 4's list does not hold the modem.
+    task automatic test_slot_alias();
+      int first;
+      int second;
+      first = 4;
+      second = 9;
+      deadline = 1.0e6;
+      for (int k = 0; k < 2; k++) begin
+        int c;
+        c = (k == 0) ? first : second;
+        plan_active[c] = 1;
+        plan_configured[c] = 1;
+        plan_frame_len[c] = 2;
+        air_hop[c] = rng.range(0, CODES - 1);
+        plan_hop_step[c] = rng.range(1, CODES - 1);
+      end
+      plan_intervals[first] = 4;
+      plan_intervals[second] = 2;
+      air_frame[first] = 50;
+      air_frame[second] = 70;
+      mac_write(TOP_HOLD_TIMEOUT, 32'hFFFFFF);
+      grant_mode = "none";
+      send_grant(100, first, 50, 0, CODES - 1);
+      hold_request[second] = 1;
+      start_traffic();
+
+      // frame 50 ends and its list is released, then the channel is aligned to frame 66
+      while (pushed[first] < 2)
+        wait_core(32);
+      hold_request[first] = 1;
+      while (last_markers_of(first, 50) == 0 || !held[first])
+        wait_core(32);
+      wait_core(200);
+      air_frame[first] = 66;
+      air_index[first] = 0;
+      send_grant(200, first, 66, 0, CODES - 1);
+      align_channel(first);
+      issue_read_expect(channel_address(first, REG_ALIGN), 32'hC0000000, 32'hC0000000,
+                        $sformatf("ALIGN of channel %0d with its new load pending", first));
+      wait_reads();
+      hold_request[first] = 0;
+
+      // the grant on the second channel once frame 66 runs
+      while (!(model.channels[first].in_interval && model.channels[first].interval_frame == 66))
+        wait_core(8);
+      send_grant(100, second, 70, 0, 63);
+      send_grant(201, second, 70, 64, CODES - 1);
+      while (!grants_in(second, 70))
+        wait_core(4);
+      wait_core(1990);
+      hold_request[second] = 0;
       finish_traffic(4000);
       check_counters();
     endtask

@@ -265,6 +265,9 @@ package dsb_model_pkg;
     int late_drops;
     bit after_last;
     bit in_interval;
+    // frame of the last interval written or cut, while that interval was not the frame's last
+    bit frame_open;
+    int open_frame;
     int count;
     int interval_hop;
     int interval_frame;
@@ -334,6 +337,8 @@ package dsb_model_pkg;
       active = 0;
       outside_rules_until = -1.0e9;
       after_last = 0;
+      frame_open = 0;
+      open_frame = 0;
       equalizer.reset_taps();
       equalizer.clear_line();
       clear_counters();
@@ -358,8 +363,11 @@ package dsb_model_pkg;
     dsb_channel channels[CHANNELS];
     dsb_grant_list lists[int];
 
-    // frames whose last interval gives a marker, by channel * 256 + frame
+    // frames whose last interval gives a marker, or that a partition abandons with one, by channel * 256 + frame
     bit frame_marker[int];
+
+    // frames of which a result or marker reaches the reassembler, by channel * 256 + frame
+    bit frame_seen[int];
 
     // partition tracker settings
     int trk_step[4];
@@ -438,6 +446,7 @@ package dsb_model_pkg;
       end
       lists.delete();
       frame_marker.delete();
+      frame_seen.delete();
       hold_timeout = HOLD_TIMEOUT_RESET;
       grants = 0;
       grant_errors = 0;
@@ -471,6 +480,8 @@ package dsb_model_pkg;
         dsb_channel ch = channels[c];
         if (ch.in_interval)
           cut_interval(ch);
+        if (ch.aligned)
+          abandon_frame(ch);
         ch.in_interval = 0;
         ch.after_last = 0;
         ch.aligned = 0;
@@ -715,6 +726,26 @@ package dsb_model_pkg;
         lists[key].released = 1;
     endfunction
 
+    // A list is released without the time-out by its frame's last marker, by the marker of an abandoned
+    // frame, or by a word of a later frame of the channel (up to 127 frames on).
+    function bit list_released(int channel, int frame);
+      if (frame_marker.exists(channel * 256 + frame % 256))
+        return 1;
+      for (int later = 1; later < 128; later++)
+        if (frame_seen.exists(channel * 256 + (frame + later) % 256))
+          return 1;
+      return 0;
+    endfunction
+
+    // a channel that loses its alignment or takes a new one in mid-frame sends a last marker for that frame
+    function void abandon_frame(dsb_channel ch);
+      if (!ch.frame_open)
+        return;
+      frame_marker[ch.number * 256 + ch.open_frame] = 1;
+      release_list(ch.number, ch.open_frame);
+      ch.frame_open = 0;
+    endfunction
+
     // front-end chips, in the order the ports accepted them
 
     function void accept_chip(int channel, bit [23:0] data, bit first, realtime now);
@@ -789,12 +820,17 @@ package dsb_model_pkg;
     // a cut interval is skipped and still gives its marker
     function void cut_interval(dsb_channel ch);
       ch.cut_intervals++;
-      if (ch.interval_index == ch.frame_len - 1)
+      frame_seen[ch.number * 256 + ch.interval_frame] = 1;
+      ch.open_frame = ch.interval_frame;
+      ch.frame_open = (ch.interval_index != ch.frame_len - 1);
+      if (!ch.frame_open)
         frame_marker[ch.number * 256 + ch.interval_frame] = 1;
     endfunction
 
     function void next_interval(dsb_channel ch, bit clear_line);
       if (ch.load_pending) begin
+        if (ch.aligned)
+          abandon_frame(ch);
         ch.aligned = 1;
         ch.load_pending = 0;
         ch.hop = ch.load_hop;
@@ -957,6 +993,9 @@ package dsb_model_pkg;
       r.last_of_frame = (ch.interval_index == ch.frame_len - 1);
       if (r.last_of_frame)
         frame_marker[ch.number * 256 + r.frame] = 1;
+      frame_seen[ch.number * 256 + r.frame] = 1;
+      ch.open_frame = r.frame;
+      ch.frame_open = !r.last_of_frame;
       r.completed_at = now;
       r.counted = 1;
       r.may_absent = 0;
