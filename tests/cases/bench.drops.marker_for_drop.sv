@@ -1,4 +1,4 @@
-// expect behind the grant of channel 1 frame 6
+// expect sent a last marker for channel 1 frame 4
 module marker_for_drop_fault;
 
   // an fe_first dropped at the equalizer input is refused at the writer as well, so its interval gives a skipped
