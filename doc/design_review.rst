@@ -269,10 +269,9 @@ review yet.
        numbering after it and the delay line that it leaves uncleared to
        the model. Its cases ``bench.drops.drop_ignores_load`` and
        ``bench.drops.clear_after_drop`` fail. The dropped intervals of both
-       channels end their frames, and the grant two frames on must wait for
-       the hold time-out, since no marker releases the list. The case
-       ``bench.drops.marker_for_drop`` gives those intervals a marker and
-       fails. The closure build's layout carries the fix.
+       channels end their frames and give no marker. A later frame of the
+       channel releases their lists, so the ports do not show that marker.
+       The closure build's layout carries the fix.
    * - E6
      - The new overflow rule stands only in the specification, and nothing
        states that traffic within the interface never fills the equalizer

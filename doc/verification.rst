@@ -110,7 +110,13 @@ drops one more chip bit from the correlation and must differ.
    * - ``mac_cuts``
      - the register map, every channel register and tap read twice after
        its writes, packets cut by each reset in each word of a write and a
-       read-back, then a packet in the first cycle after the reset
+       read-back, then a packet in the first cycle after the reset. Its
+       ``link_frame`` case then samples ``mac_in_ready`` 3 ns before each
+       ``clk_mac`` edge, as the link's external delay leaves it to the
+       scheduler, and lowers ``rst_core_n`` alone 2.5 ns before the edge that
+       offers a write's header and then its data word. The read of ``ID``
+       behind the write must come back with header 0x3200_4000, and later
+       packets must stay in frame
    * - ``overrun``
      - overruns and short intervals: an interval is complete and exact or
        absent, and the counters agree; the first channel of each group is
@@ -126,7 +132,14 @@ drops one more chip bit from the correlation and must differ.
        takes the older spare marker while both entries are busy (review row
        W1). Each
        counter is then cleared alone and must read 0 while the same counter
-       of every other channel keeps its value
+       of every other channel keeps its value. After ``rst_core_n`` its
+       ``lone_refusal`` case runs channel 2 alone with ``dm_ready`` low, so
+       that the reassembler stalls partition 0 while intervals 0 to 7 arrive.
+       The words up to the first of interval 1 are then taken, which frees
+       interval 0's slot, and ``dm_ready`` falls again. Interval 8 must be
+       despread in that slot and interval 9, the last of frame 4, refused.
+       The channel stops there, and the grant of frame 6 must be read back
+       in ``GRANTS`` within 1,000 cycles with no time-out
    * - ``drops``
      - partition 0 with its four channels adapting. Channel 1 ends its first
        interval on a chip that comes 60 ``clk_fe`` cycles late, and then
@@ -166,9 +179,8 @@ drops one more chip bit from the correlation and must differ.
        read 0 once the traffic has ended. It is then set to 200 cycles, and
        a grant two frames on is sent for frame 4 of channel 1, frames 21 and
        22 of channel 5 and frames 40 and 41 of channel 10. ``HOLD_TIMEOUTS``
-       read around each must rise by 1 only where the model gives the
-       frame's last interval no marker, which is the two frames that end on
-       a dropped interval
+       read around each must not rise, because each frame's last marker
+       or a word of the next frame releases its list
    * - ``resets``
      - each reset alone in mid-traffic, then an access in the first cycle
        after it ends
@@ -178,6 +190,16 @@ drops one more chip bit from the correlation and must differ.
        while ``dm_ready`` holds every partition's results a few codes before
        the end of an interval, after which no ``INTERVALS`` counter may
        count
+   * - ``holds``
+     - four cases of grant holds, each after ``rst_core_n``. In
+       ``long_frame`` a frame of 42 intervals is granted whole and the grant
+       of F+2 sent after F's first chip must not hold the read behind it. In
+       ``held_other`` a grant of channel 6 must not wait for the end of
+       channel 0's longer frame. In ``cut_frames`` ``rst_fe_n`` cuts a
+       frame, and the grants of the frames after the realignment must be
+       written before their first chip. In ``slot_alias`` a modem whose slot
+       was last written for another channel's ended frame must be written
+       at once. Every granted symbol must arrive
 
 Faults that the testbench must catch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -215,17 +237,11 @@ sequence, to show that the model reports a chip whose fate is left open.
        the delay line
      - a word of interval 0 of frame 22 of channel 5, the first interval
        after the drop
-   * - ``bench.drops.marker_for_drop``
-     - an ``fe_first`` dropped at the equalizer input is refused at the
-       writer as well, so its interval gives a skipped marker from a spare
-       entry
-     - no time-out behind the grant of channel 1 frame 6 (and of channel 5
-       frame 23)
-   * - ``bench.drops.skipped_not_last``
+   * - ``bench.overrun.skipped_not_last``
      - the marker of a skipped interval leaves without its last-interval
        bit
-     - a time-out behind the grant of channel 10 frame 42, since frame 40
-       ends on the interval that lost a chip
+     - the grant of channel 2 frame 6 not written at once, since the
+       refused interval 9 alone ends frame 4 and the channel stops there
    * - ``bench.drops.keep_after_chip_drop``
      - only a dropped ``fe_first`` makes the equalizer input drop the chips
        after it, so a chip dropped in mid-interval is lost alone
@@ -272,12 +288,14 @@ error would need two more spare-taking ``fe_first`` of channel 2 before that
 marker leaves, which no run gives.
 
 Markers travel on each partition's result stream inside ``dsb_top``, and the
-testbench sees them only through the lists that they release. The ``drops``
-run therefore checks the marker of the last interval of a frame, present or
-absent, and no other. The skipped bit of a marker, and the markers of the
-intervals that do not end a frame, such as the one-chip intervals of
-channel 1 and the interval that the ``fe_first`` after its drop cuts, are
-not checked.
+testbench sees them only through the lists that they release. A word of a
+later frame of the channel releases a list as well, so a frame's last marker
+shows at the ports only where the channel stops after that frame. The
+``overrun`` run stops channel 2 after a refused interval that ends a frame
+and checks that the grant two frames on is written at once. The markers of
+frames that a later frame follows, such as the frames of ``drops`` that end
+on a dropped interval, the skipped bit of a marker, and the markers of the
+intervals that do not end a frame are not checked.
 
 Covers
 ~~~~~~

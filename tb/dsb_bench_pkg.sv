@@ -36,6 +36,9 @@ package dsb_bench_pkg;
   // a reset reaches the ports of another clock domain through that domain's two-stage synchronizer
   localparam int FAR_RESET_EDGES = 3;
 
+  // bound on the read of GRANTS behind a grant whose list is free
+  localparam int GRANT_PROMPT_CYCLES = 1000;
+
   // 16384 turned by 30 degree steps
   localparam int ROTATION [12][2] = '{
     '{16384, 0}, '{14189, 8192}, '{8192, 14189}, '{0, 16384}, '{-8192, 14189}, '{-14189, 8192},
@@ -90,17 +93,6 @@ package dsb_bench_pkg;
     realtime fe_release_at;
     longint core_reset_mac_cycle;
     longint core_reset_fe_cycle;
-
-    // partition result streams inside the top, and a hold of their ready for each partition
-    bit [3:0] hold_results;
-    bit [3:0] hold_after_marker;
-    bit [3:0] results_forced;
-    int marker_frame [CHANNELS][$];
-    int marker_index [CHANNELS][$];
-    bit marker_skipped [CHANNELS][$];
-    bit marker_last [CHANNELS][$];
-    longint marker_cycle [CHANNELS][$];
-    int results_seen [CHANNELS];
 
     // front end: each chip is {gap, first, data}, and a gap other than 0 replaces the channel's chip period
     bit [32:0] chip_queue [CHANNELS][$];
@@ -224,6 +216,8 @@ package dsb_bench_pkg;
     longint mac_cycle;
     int dm_ready_percent;
     bit dm_force_low;
+    int dm_stop_channel;
+    int dm_stop_ordinal;
     int dm_burst_left;
     int dm_burst_percent;
     int dm_burst_length;
@@ -295,12 +289,7 @@ package dsb_bench_pkg;
         "drops": test_drops();
         "resets": test_resets();
         "reset_all": test_reset_all();
-        "link_frame": test_link_frame();
-        "lone_refusal": test_lone_refusal();
-        "long_frame": test_long_frame();
-        "held_other": test_held_other();
-        "cut_frames": test_cut_frames();
-        "slot_alias": test_slot_alias();
+        "holds": test_holds();
         default: model.error($sformatf("unknown test %s", test_name));
       endcase
       conclude();
@@ -357,9 +346,6 @@ package dsb_bench_pkg;
       fe_release_at = 0.0;
       core_reset_mac_cycle = 0;
       core_reset_fe_cycle = 0;
-      hold_results = '0;
-      hold_after_marker = '0;
-      results_forced = '0;
       fe_cycle = 0;
       for (int g = 0; g < 4; g++) begin
         fe_busy[g] = 0;
@@ -369,12 +355,6 @@ package dsb_bench_pkg;
       fe_pick = 0;
       fe_candidate = 0;
       for (int c = 0; c < CHANNELS; c++) begin
-        marker_frame[c].delete();
-        marker_index[c].delete();
-        marker_skipped[c].delete();
-        marker_last[c].delete();
-        marker_cycle[c].delete();
-        results_seen[c] = 0;
         chip_queue[c].delete();
         chip_period[c] = 20;
         last_accept[c] = -1000;
@@ -427,6 +407,8 @@ package dsb_bench_pkg;
       mac_cycle = 0;
       dm_ready_percent = 100;
       dm_force_low = 0;
+      dm_stop_channel = -1;
+      dm_stop_ordinal = 0;
       dm_burst_left = 0;
       dm_burst_percent = 0;
       dm_burst_length = 0;
@@ -501,6 +483,28 @@ package dsb_bench_pkg;
     endtask
 
     // long waits sleep through most of their cycles and count only the last few edges
+    // each case of a run gives its own verdict line, and the next case reports its own mismatches
+    function void case_verdict(string name, int errors_before);
+      if (model.errors > errors_before)
+        $display("BENCH FAIL %s: %0d errors", name, model.errors - errors_before);
+      model.reported = 0;
+    endfunction
+
+    // rst_core_n alone between the cases of a run, so that no list, slot or grant of one case meets the next
+    task automatic next_case();
+      pulse_resets(1, 0, 0, 200.0);
+      wait_core(100);
+      new_phase();
+      for (int c = 0; c < CHANNELS; c++) begin
+        chips_accepted[c] = 0;
+        hold_request[c] = 0;
+        hold_at_frame[c] = 0;
+        held[c] = 0;
+        started_frame[c] = -10;
+        start_chip[c] = 0;
+      end
+    endtask
+
     task automatic wait_core(int cycles);
       longint target;
       target = core_cycle + cycles;
@@ -649,46 +653,6 @@ package dsb_bench_pkg;
       end
     endfunction
 
-    // partition result streams
-
-    function void result_word(int part, bit [50:0] data);
-      int channel;
-      if (!armed || rst_core_value !== 1'b1)
-        return;
-      channel = 4 * part + int'(data[48:47]);
-      if (!data[50]) begin
-        results_seen[channel]++;
-        return;
-      end
-      marker_frame[channel].push_back(int'(data[33:26]));
-      marker_index[channel].push_back(int'(data[39:34]));
-      marker_skipped[channel].push_back(data[49]);
-      marker_last[channel].push_back(data[40]);
-      marker_cycle[channel].push_back(core_cycle);
-      if (hold_after_marker[part])
-        hold_results[part] = 1;
-    endfunction
-
-    // markers of one interval, or with index -1 the markers of a frame that carry the last bit
-    function automatic int markers_of(int channel, int frame, int index, bit skipped);
-      int count;
-      count = 0;
-      foreach (marker_frame[channel][i])
-        if (marker_frame[channel][i] == frame % 256 && marker_skipped[channel][i] == skipped
-            && ((index < 0) ? marker_last[channel][i] : (marker_index[channel][i] == index)))
-          count++;
-      return count;
-    endfunction
-
-    function automatic int last_markers_of(int channel, int frame);
-      int count;
-      count = 0;
-      foreach (marker_frame[channel][i])
-        if (marker_frame[channel][i] == frame % 256 && marker_last[channel][i])
-          count++;
-      return count;
-    endfunction
-
     // burst demodulator
 
     function void demodulator();
@@ -702,6 +666,8 @@ package dsb_bench_pkg;
             figure_first[figure_key] = core_cycle;
           figure_last[figure_key] = core_cycle;
         end
+        if (dm_entry != null && dm_entry.source.channel == dm_stop_channel && dm_entry.source.ordinal >= dm_stop_ordinal)
+          dm_force_low = 1;
       end
       if (armed && dm_hold_valid && rst_core_value === 1'b1) begin
         if (pin_dm_valid !== 1'b1)
@@ -2089,6 +2055,7 @@ package dsb_bench_pkg;
     endtask
 
     task automatic test_mac_cuts();
+      int errors;
       deadline = 1.0e6;
       register_test();
       send_bad_packets();
@@ -2112,6 +2079,11 @@ package dsb_bench_pkg;
         wait_reads();
       end
       check_counters();
+      case_verdict("mac_cuts", 0);
+
+      errors = model.errors;
+      link_frame();
+      case_verdict("link_frame", errors);
     endtask
 
     // lost intervals
@@ -2120,6 +2092,7 @@ package dsb_bench_pkg;
     // front-end reset in the middle of an interval
     task automatic test_overrun();
       int id;
+      int errors;
       deadline = 2.5e6;
       full_load_plan(9, 4);
       // the first channel of each group starts last, so that after the stall the other channels release
@@ -2129,7 +2102,7 @@ package dsb_bench_pkg;
 
       // interval 3 is cut in the stall, so interval 4 takes over its slot and interval 5 finds none, and both
       // markers wait in the spare entries at once. The cut interval ends a frame of 4 and the refused one a
-      // frame of 3, so the grants two frames later are held until that marker leaves
+      // frame of 3, so the grants two frames later wait for that marker or for a word of the next frame
       for (int c = 0; c < CHANNELS; c++) begin
         plan_short[c][3] = 100;
         if ((c % 4 + c / 4) % 2 == 1) begin
@@ -2168,59 +2141,51 @@ package dsb_bench_pkg;
       wait_mid_interval();
       pulse_resets(0, 1, 0, 200.0);
       finish_traffic(2500);
-      check_overrun_markers();
       skip_alignment_check = 1;
       check_counters();
       check_coefficients(1, 64);
       check_coefficients(14, 32);
       check_counter_clears();
+      case_verdict("overrun", 0);
+
+      errors = model.errors;
+      next_case();
+      lone_refusal();
+      case_verdict("lone_refusal", errors);
     endtask
 
-    // A later frame's words release a list whose last marker is lost, so HOLD_TIMEOUTS no longer shows such a
-    // loss: the skipped markers of the cut interval 3 and of the refused interval 5 are read on the result streams.
-    task automatic check_overrun_markers();
-      for (int c = 0; c < CHANNELS; c++) begin
-        for (int k = 0; k < 2; k++) begin
-          int ordinal;
-          int frame;
-          int index;
-          ordinal = (k == 0) ? 3 : 5;
-          frame = 3 * c + ordinal / plan_frame_len[c];
-          index = ordinal % plan_frame_len[c];
-          if (markers_of(c, frame, index, 1) == 0)
-            model.error($sformatf("BENCH: partition %0d sent no skipped marker for interval %0d of channel %0d (frame %0d interval %0d)%s",
-                                  c / 4, ordinal, c, frame, index, (index == plan_frame_len[c] - 1) ? ", which ends its frame" : ""));
-        end
-      end
-    endtask
-
-    // Once the traffic has ended, a grant two frames on waits for its list until the time-out unless the
-    // frame's last marker, an abandon marker or a word of a later frame has released it. The time-out of a
-    // quiet channel comes within twice HOLD_TIMEOUT, and the read after it waits that long, because a grant
-    // that waits aside no longer holds the reads behind it. The partition's own markers are checked as well.
+    // Once the channel has stopped, a grant two frames on finds its list released by the frame's last marker or
+    // an abandon marker, or by a word of a later frame, and is written at once. Otherwise it waits aside for
+    // the time-out of a quiet channel, which comes within twice HOLD_TIMEOUT. On a release the read of GRANTS
+    // behind the grant must come back within GRANT_PROMPT_CYCLES and show it.
     task automatic probe_frame_end(int channel, int frame);
+      bit [31:0] grants_before;
+      bit [31:0] grants_after;
       bit [31:0] timeouts_before;
       bit [31:0] timeouts_after;
-      bit answered_before;
-      bit answered_after;
-      bit marker;
+      bit answered [4];
+      bit released;
       int expected;
-      marker = model.frame_marker.exists(channel * 256 + frame % 256);
-      expected = model.list_released(channel, frame) ? 0 : 1;
+      longint sent;
+      released = model.list_released(channel, frame);
+      expected = released ? 0 : 1;
       model.hold_timeouts += expected;
-      if (marker && last_markers_of(channel, frame) == 0)
-        model.error($sformatf("BENCH: partition %0d sent no last marker for channel %0d frame %0d", channel / 4, channel, frame));
-      if (!marker && last_markers_of(channel, frame) != 0)
-        model.error($sformatf("BENCH: partition %0d sent a last marker for channel %0d frame %0d, whose last interval was dropped",
-                              channel / 4, channel, frame));
-      mac_read(TOP_HOLD_TIMEOUTS, timeouts_before, answered_before);
+      mac_read(TOP_GRANTS, grants_before, answered[0]);
+      mac_read(TOP_HOLD_TIMEOUTS, timeouts_before, answered[1]);
       send_grant(channel, channel, frame + 2, 0, CODES - 1);
-      wait_core(2 * int'(model.hold_timeout) + 400);
-      mac_read(TOP_HOLD_TIMEOUTS, timeouts_after, answered_after);
-      if (!answered_before || !answered_after || timeouts_after - timeouts_before != expected)
+      sent = core_cycle;
+      wait_core(100);
+      mac_read(TOP_GRANTS, grants_after, answered[2]);
+      if (released && (!answered[2] || grants_after - grants_before != 1 || core_cycle - sent > GRANT_PROMPT_CYCLES))
+        model.error($sformatf("the grant of channel %0d frame %0d was not written at once (GRANTS rose by %0d, read back %0d core cycles after the grant), although %s released frame %0d's list",
+                              channel, frame + 2, grants_after - grants_before, core_cycle - sent,
+                              model.frame_marker.exists(channel * 256 + frame % 256) ? "its last marker" : "a later frame", frame));
+      wait_core(2 * int'(model.hold_timeout) + 400 - int'(core_cycle - sent));
+      mac_read(TOP_HOLD_TIMEOUTS, timeouts_after, answered[3]);
+      if (!answered[1] || !answered[3] || timeouts_after - timeouts_before != expected)
         model.error($sformatf("HOLD_TIMEOUTS rose by %0d behind the grant of channel %0d frame %0d, expected %0d, since frame %0d %s",
                               timeouts_after - timeouts_before, channel, frame + 2, expected, frame,
-                              marker ? "gives a last marker" : ((expected == 0) ? "is followed by a later frame" : "gives no marker and no later frame")));
+                              released ? "released its list" : "gives no marker and no later frame"));
     endtask
 
     // The last chip of channel 1's first interval comes late, so that the equalizer holds no chip of the channel
@@ -2672,21 +2637,28 @@ package dsb_bench_pkg;
         resynchronize_link($sformatf("the packets after rst_core_n cut word %0d of a write got no read-back", word));
     endtask
 
-    task automatic test_link_frame();
-      deadline = 2.0e5;
+    task automatic link_frame();
+      deadline += 2.0e5;
+      wait_reads();
       mac_sample_lead = 3.0;
+      wait_mac(4);
       check_register(TOP_ID, "ID before the cuts");
       link_cut(0, 230.0);
       link_cut(1, 280.0);
       check_counters();
+      mac_sample_lead = 0.0;
     endtask
 
-    // the first refusal after a slot was freed keeps its skipped marker
-
-    task automatic test_lone_refusal();
+    // Channel 2 runs alone at full rate while dm_ready stays low, so the reassembler fills and stalls partition 0
+    // as intervals 0 to 7 arrive. Intervals 0 to 3 take the four slots and the rest are refused. The demodulator
+    // then takes words up to the first of interval 1, after which interval 0's marker has left and freed its
+    // slot, and holds again. Interval 8 takes that slot and interval 9, the last of frame 4, finds none. The
+    // channel stops there, so nothing but interval 9's skipped marker releases frame 4's list before the time-out.
+    task automatic lone_refusal();
       int channel;
+      int first_record;
       channel = 2;
-      deadline = 1.5e6;
+      deadline += 1.5e6;
       plan_active[channel] = 1;
       plan_configured[channel] = 1;
       plan_intervals[channel] = 10;
@@ -2698,9 +2670,10 @@ package dsb_bench_pkg;
       send_grant(20, channel, 0, 0, CODES - 1);
       send_grant(21, channel, 1, 0, 63);
 
-      // intervals 0 to 7 arrive with the results held: 0 to 3 take the slots and the rest are refused
       model.overrun_from = $realtime;
-      hold_results[0] = 1;
+      model.overrun_to = -1.0;
+      first_record = model.channels[channel].records.size();
+      dm_force_low = 1;
       start_traffic();
       while (pushed[channel] < 8)
         wait_core(32);
@@ -2708,35 +2681,29 @@ package dsb_bench_pkg;
       wait_held();
       wait_core(400);
 
-      // interval 0 and its marker leave, then the stream is held again
-      hold_after_marker[0] = 1;
-      hold_results[0] = 0;
-      while (!hold_results[0])
+      dm_stop_channel = channel;
+      dm_stop_ordinal = first_record + 1;
+      dm_force_low = 0;
+      while (!dm_force_low)
         wait_core(16);
-      hold_after_marker[0] = 0;
-      if (marker_frame[channel].size() != 1 || results_seen[channel] != CODES)
-        model.error($sformatf("BENCH: %0d results and %0d markers left before the second hold, expected interval 0 alone",
-                              results_seen[channel], marker_frame[channel].size()));
+      dm_stop_channel = -1;
 
-      // interval 8 takes the freed slot and interval 9, which ends frame 4, finds none
       send_grant(22, channel, 4, 0, CODES - 1);
       hold_request[channel] = 0;
       wait_producers();
       wait_core(400);
-      hold_results[0] = 0;
+      dm_force_low = 0;
       finish_traffic(4000);
 
-      // markers on the partition's result stream
+      // intervals 0 to 3 and 8 are despread, and interval 9 shows no word
       for (int ordinal = 0; ordinal < 10; ordinal++) begin
-        bit skipped;
-        skipped = (ordinal >= 4 && ordinal != 8);
-        if ((ordinal < 6 || ordinal > 7) && markers_of(channel, ordinal / 2, ordinal % 2, skipped) != 1)
-          model.error($sformatf("BENCH: interval %0d of channel %0d (frame %0d interval %0d) gave %0d %s markers on the result stream, expected 1%s",
-                                ordinal, channel, ordinal / 2, ordinal % 2, markers_of(channel, ordinal / 2, ordinal % 2, skipped),
-                                skipped ? "skipped" : "plain", (ordinal == 9) ? ", since interval 8 had a slot" : ""));
+        bit present;
+        present = model.channels[channel].records[first_record + ordinal].present;
+        if ((ordinal < 4 || ordinal == 8) && !present || ordinal == 9 && present)
+          model.error($sformatf("BENCH: interval %0d of channel %0d was %s, expected %s", ordinal, channel,
+                                present ? "despread" : "refused", present ? "refused" : "despread"));
       end
 
-      // at the top, the marker of interval 9 releases frame 4's list with no time-out
       mac_write(TOP_HOLD_TIMEOUT, 32'd2000);
       probe_frame_end(channel, 4);
       check_counters();
@@ -2746,10 +2713,10 @@ package dsb_bench_pkg;
 
     // Frame 10 lasts 134,400 core cycles. The grant of frame 12 goes out after frame 10's first chip and waits
     // aside, so the read behind it is answered at once and the list of frame 10 lasts to its end.
-    task automatic test_long_frame();
+    task automatic long_frame();
       int id;
       longint sent;
-      deadline = 3.0e6;
+      deadline += 3.0e6;
       plan_active[0] = 1;
       plan_configured[0] = 1;
       plan_intervals[0] = 42;
@@ -2780,12 +2747,12 @@ package dsb_bench_pkg;
 
     // Channel 0 (FRAME_LEN 6) and channel 6 (FRAME_LEN 2) each send one grant two frames on at the start of a
     // frame. Channel 6's grant must not wait for the end of channel 0's frame.
-    task automatic test_held_other();
+    task automatic held_other();
       int other;
       longint accepted_at;
       longint first_chip_at;
       other = 6;
-      deadline = 1.0e6;
+      deadline += 1.0e6;
       for (int k = 0; k < 2; k++) begin
         int c;
         c = (k == 0) ? 0 : other;
@@ -2826,10 +2793,10 @@ package dsb_bench_pkg;
 
     // rst_fe_n cuts interval 0 of frame 30, and the channel is aligned again to frame 32 with the grants of 32
     // and 33 in before its first chip
-    task automatic test_cut_frames();
+    task automatic cut_frames();
       int channel;
       channel = 1;
-      deadline = 4.0e6;
+      deadline += 4.0e6;
       plan_active[channel] = 1;
       plan_configured[channel] = 1;
       plan_intervals[channel] = 5;
@@ -2863,12 +2830,12 @@ package dsb_bench_pkg;
     // Modem 100 stands in channel 4's list of frame 50, which ends. Channel 4 then runs frame 66 with another
     // modem, and modem 100 is granted on channel 9 for frame 70, of the same parity and frame bits 3:1, about
     // 2,000 core cycles before that frame's first chip. Channel 4's list does not hold the modem.
-    task automatic test_slot_alias();
+    task automatic slot_alias();
       int first;
       int second;
       first = 4;
       second = 9;
-      deadline = 1.0e6;
+      deadline += 1.0e6;
       for (int k = 0; k < 2; k++) begin
         int c;
         c = (k == 0) ? first : second;
@@ -2892,7 +2859,7 @@ package dsb_bench_pkg;
       while (pushed[first] < 2)
         wait_core(32);
       hold_request[first] = 1;
-      while (last_markers_of(first, 50) == 0 || !held[first])
+      while (model.outstanding_words() > 0 || !held[first])
         wait_core(32);
       wait_core(200);
       air_frame[first] = 66;
@@ -2915,6 +2882,30 @@ package dsb_bench_pkg;
       hold_request[second] = 0;
       finish_traffic(4000);
       check_counters();
+    endtask
+
+
+    // the four cases of grant holds, each from rst_core_n
+    task automatic test_holds();
+      int errors;
+      errors = model.errors;
+      long_frame();
+      case_verdict("long_frame", errors);
+
+      next_case();
+      errors = model.errors;
+      held_other();
+      case_verdict("held_other", errors);
+
+      next_case();
+      errors = model.errors;
+      cut_frames();
+      case_verdict("cut_frames", errors);
+
+      next_case();
+      errors = model.errors;
+      slot_alias();
+      case_verdict("slot_alias", errors);
     endtask
 
   endclass

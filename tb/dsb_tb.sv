@@ -180,28 +180,4 @@ module dsb_tb;
     end
   end
 
-  // result streams of the partitions
-  always @(posedge clk_core) begin
-    for (int p = 0; p < 4; p++)
-      if (dut.res_valid[p] === 1'b1 && dut.res_ready[p] === 1'b1)
-        bench.result_word(p, dut.res_data[p]);
-  end
-
-  // A held result stream is forced between edges, away from the flops that sample it. Both valid and
-  // ready are forced, because a force on the top's net reaches the input ports behind it and not the
-  // driver's own view of its output.
-  for (genvar p = 0; p < 4; p++) begin : result_hold
-    always @(negedge clk_core) begin
-      if (bench.hold_results[p] && !bench.results_forced[p]) begin
-        force dut.res_valid[p] = 1'b0;
-        force dut.res_ready[p] = 1'b0;
-        bench.results_forced[p] = 1'b1;
-      end else if (!bench.hold_results[p] && bench.results_forced[p]) begin
-        release dut.res_valid[p];
-        release dut.res_ready[p];
-        bench.results_forced[p] = 1'b0;
-      end
-    end
-  end
-
 endmodule

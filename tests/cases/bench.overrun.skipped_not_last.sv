@@ -1,4 +1,4 @@
-// expect behind the grant of channel 10 frame 42
+// expect the grant of channel 2 frame 6 was not written at once
 module skipped_not_last_fault;
 
   // the marker of a skipped interval leaves without its last-interval bit, so it never releases its list
