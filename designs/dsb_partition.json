@@ -80,7 +80,8 @@
       "+test=overrun +seed=1",
       "+test=drops +seed=1",
       "+test=resets +seed=1",
-      "+test=reset_all +seed=1"
+      "+test=reset_all +seed=1",
+      "+test=holds +seed=1"
     ],
     "instance": "dut.u_part0"
   },

@@ -89,7 +89,8 @@
       "+test=overrun +seed=1",
       "+test=drops +seed=1",
       "+test=resets +seed=1",
-      "+test=reset_all +seed=1"
+      "+test=reset_all +seed=1",
+      "+test=holds +seed=1"
     ]
   },
   "spec": "doc/specification.rst",
