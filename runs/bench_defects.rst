@@ -1,11 +1,15 @@
 Testbench runs for the port defects of release 1.4
 ==================================================
 
-Six runs of the testbench cover the port defects of this release. Each drives
-the block at its ports within the interface rules, and fails on the release 1.3
-RTL through the model's own comparison or a testbench check. A check of the
-testbench itself prints ``BENCH:`` in its mismatch line. The runs are rows of
-``tb/runs.txt`` and started as ``tools/simulate.sh`` with ``+test=NAME``. The
+Six cases of the testbench cover the port defects of this release. Each drives
+the block at its ports within the interface rules and observes nothing else, so
+that it also runs on the synthesized and final netlists. Each fails on the
+release 1.3 RTL through the model's own comparison or a testbench check, and
+prints its own ``BENCH FAIL CASE`` line. A check of the testbench itself prints
+``BENCH:`` in its mismatch line. Sign-off takes at most 12 runs, so the cases
+are parts of runs: ``link_frame`` ends ``mac_cuts``, ``lone_refusal`` ends
+``overrun`` after ``rst_core_n``, and ``long_frame``, ``held_other``,
+``cut_frames`` and ``slot_alias`` make up ``holds``, each from ``rst_core_n``. The
 grant-hold runs follow the mended rules of grant holds and list releases (the
 window from the first chip of F+1, grants waiting aside per channel, releases by
 a later frame and by an abandon marker, the time-out of a quiet channel, and the
@@ -18,7 +22,7 @@ Runs
 .. list-table::
    :header-rows: 1
 
-   * - run
+   * - case
      - drives
      - checks
    * - ``link_frame``
@@ -31,15 +35,15 @@ Runs
        within 400 ``clk_mac`` cycles, then two writes and reads of
        ``HOLD_TIMEOUT`` and ``ID`` in frame
    * - ``lone_refusal``
-     - one channel (2) at full rate, FRAME_LEN 2, with partition 0's result
-       stream held while intervals 0 to 7 arrive, released until interval 0's
-       marker has left and held again, so that interval 8 takes the freed slot
-       and interval 9 is refused
-     - on the partition's result stream, one skipped marker for interval 9
-       (frame 4, interval 1) and for intervals 4 and 5, one plain marker for
-       intervals 0 to 3 and 8; at the top, no time-out behind the grant of
-       frame 6 with ``HOLD_TIMEOUT`` at 2,000; every symbol of intervals 0 to 3
-       and 8, and every counter
+     - one channel (2) at full rate, FRAME_LEN 2, with ``dm_ready`` low while
+       intervals 0 to 7 arrive, so that the reassembler stalls partition 0;
+       the words taken up to the first of interval 1, which frees interval 0's
+       slot, and ``dm_ready`` low again; the channel stopped after interval 9,
+       the last of frame 4, and a grant of frame 6 sent
+     - intervals 0 to 3 and 8 despread and interval 9 refused, seen on
+       ``dm_data``; the grant of frame 6 read back in ``GRANTS`` within 1,000
+       core cycles and ``HOLD_TIMEOUTS`` still 0 twice ``HOLD_TIMEOUT``
+       (2,000) later, which only interval 9's skipped marker allows
    * - ``long_frame``
      - FRAME_LEN 42 at full rate, a frame of 134,400 core cycles, granted whole
        with ``HOLD_TIMEOUT`` at its reset value; the grant of F+2 after F's
@@ -67,72 +71,110 @@ Runs
 Results on the release 1.3 RTL
 ------------------------------
 
-Every run was made at seed 1 and one thread, on ``main`` at ``376c7f5``.
+Every run was made at seed 1 and one thread, on the RTL of ``main`` at
+``376c7f5``, as ``tools/simulate.sh`` with ``+test=NAME +seed=1
++period_ns=7.8125``. Wall times include the build from the simulator's cache.
+The ten runs of ``376c7f5``'s own testbench took 12.2 s together on the same
+machine.
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - result
+     - failing cases
      - errors
      - wall time
-   * - ``link_frame``
+   * - ``workload``
+     - pass
+     -
+     - 0
+     - 1.7 s
+   * - ``small_grants``
+     - pass
+     -
+     - 0
+     - 1.3 s
+   * - ``phases``
+     - pass
+     -
+     - 0
+     - 1.3 s
+   * - ``equalizer``
+     - pass
+     -
+     - 0
+     - 2.0 s
+   * - ``grant_window``
+     - pass
+     -
+     - 0
+     - 1.3 s
+   * - ``mac_cuts``
      - fail
+     - ``link_frame``
      - 5
-     - 0.3 s
-   * - ``lone_refusal``
+     - 0.4 s
+   * - ``overrun``
      - fail
-     - 4
-     - 1.4 s
-   * - ``long_frame``
+     - ``lone_refusal``
+     - 3
+     - 2.4 s
+   * - ``drops``
+     - fail (new rules)
+     -
+     - 3
+     - 0.7 s
+   * - ``resets``
+     - fail (new rules)
+     -
+     - 257
+     - 1.6 s
+   * - ``reset_all``
+     - pass
+     -
+     - 0
+     - 0.8 s
+   * - ``holds``
      - fail
-     - 14
-     - 2.7 s
-   * - ``held_other``
-     - fail
-     - 130
-     - 1.2 s
-   * - ``cut_frames``
-     - fail
-     - 23
-     - 4.5 s
-   * - ``slot_alias``
-     - fail
-     - 130
-     - 1.0 s
+     - ``long_frame``, ``held_other``, ``cut_frames``, ``slot_alias``
+     - 297
+     - 4.8 s
+
+The eleven runs took 18.3 s together. ``holds`` is long on this RTL because
+``cut_frames`` waits twice for the hold time-out at its reset value.
 
 In ``link_frame`` the block took the cut write's data word as a header and
 answered a read of ``HOLD_TIMEOUT``::
 
-   mismatch at 1679.000 ns: read-back header 32004001 for the read of 4000, expected 32004000
-   mismatch at 1719.000 ns: BENCH: the read of ID after rst_core_n cut word 0 of a write gave 00020000
-   mismatch at 10459.000 ns: BENCH: the read of ID sent after rst_core_n cut word 1 of a write got no read-back, so the block lost a packet or is out of frame
+   mismatch at 100375.800 ns: read-back header 32004001 for the read of 4000, expected 32004000
+   mismatch at 100415.800 ns: BENCH: the read of ID after rst_core_n cut word 0 of a write gave 00020000
+   mismatch at 109155.800 ns: BENCH: the read of ID sent after rst_core_n cut word 1 of a write got no read-back, so the block lost a packet or is out of frame
+   BENCH FAIL link_frame: 5 errors
 
-In ``lone_refusal`` interval 9 gave no marker, and frame 4's list waited for
-the time-out::
+In ``lone_refusal`` interval 9 gave no marker, so frame 4's list waited for the
+time-out and the grant of frame 6 held the read behind it::
 
-   mismatch at 326946.809 ns: BENCH: interval 9 of channel 2 (frame 4 interval 1) gave 0 skipped markers on the result stream, expected 1, since interval 8 had a slot
-   mismatch at 326946.809 ns: BENCH: partition 0 sent no last marker for channel 2 frame 4
-   mismatch at 361698.200 ns: HOLD_TIMEOUTS rose by 1 behind the grant of channel 2 frame 6, expected 0, since frame 4 gives a last marker
+   mismatch at 701578.600 ns: the grant of channel 2 frame 6 was not written at once (GRANTS rose by 1, read back 2035 core cycles after the grant), although its last marker released frame 4's list
+   mismatch at 720218.600 ns: HOLD_TIMEOUTS rose by 1 behind the grant of channel 2 frame 6, expected 0, since frame 4 released its list
+   BENCH FAIL lone_refusal: 3 errors
 
 In ``long_frame`` the grant of F+2 held the link to the time-out, and the list
 of F was released before its last two intervals::
 
-   mismatch at 1029879.000 ns: read of 4012 (HOLD_TIMEOUTS behind the grant of frame 12) gave 00000001, expected 00000000 under mask ffffffff
-   mismatch at 1029972.125 ns: BENCH: the read behind the grant of frame 12 was answered 131120 core cycles after it was sent, so the grant held the link
-   mismatch at 1093718.045 ns: channel 0 frame 10 interval 40 gave 0 of its 128 words
+   mismatch at 1029995.561 ns: BENCH: the read behind the grant of frame 12 was answered 131120 core cycles after it was sent, so the grant held the link
+   mismatch at 1093741.481 ns: channel 0 frame 10 interval 40 gave 0 of its 128 words
+   BENCH FAIL long_frame: 14 errors
 
 In ``held_other`` and ``slot_alias`` the grant waited in the parser while the
-frame it was for was reassembled::
+frame it was for was reassembled (130 errors each, every word of channel 6
+frame 42 and of channel 9 frame 70 missing). In ``cut_frames`` the list of
+the cut frame 30 held frame 32's grant to the time-out, and frame 31's list
+then held frame 33's::
 
-   mismatch at 166402.397 ns: word of modem 62 channel 6 frame 42 interval 0 code 0 position 0 is missing, word 1f0203e7a0bd came first
-   mismatch at 129615.689 ns: word of modem 100 channel 9 frame 70 interval 0 code 0 position 0 is missing, word 320203e840c3 came first
-
-In ``cut_frames`` the list of the cut frame 30 held frame 32's grant to the
-time-out, and frame 31's list then held frame 33's::
-
-   mismatch at 167378.897 ns: channel 1 frame 32 interval 0 gave 0 of its 128 words
-   mismatch at 167378.897 ns: channel 1 frame 33 interval 0 gave 0 of its 96 words
+   mismatch at 1439680.277 ns: channel 1 frame 32 interval 0 gave 0 of its 128 words
+   mismatch at 1439680.277 ns: channel 1 frame 33 interval 0 gave 0 of its 96 words
+   BENCH FAIL cut_frames: 23 errors
 
 The earlier runs on the new rules
 ---------------------------------
@@ -140,10 +182,11 @@ The earlier runs on the new rules
 The model now releases a list by a frame's abandon marker and by a word of a
 later frame of the channel. ``probe_frame_end`` reads ``HOLD_TIMEOUTS`` twice
 ``HOLD_TIMEOUT`` after its grant, since a grant that waits aside no longer
-holds the read behind it, and it checks the partition's last markers on the
-result stream. Grants of F+2 go out from the first chip of F+1 in
+holds the read behind it. Grants of F+2 go out from the first chip of F+1 in
 ``small_grants`` and ``grant_window``. ``workload`` and ``overrun`` keep a single
-early grant per channel at the start of F, which waits aside.
+early grant per channel at the start of F, which waits aside. After its grant,
+``probe_frame_end`` reads ``GRANTS``, which must show the grant within 1,000
+cycles where the list was released.
 
 .. list-table::
    :header-rows: 1
@@ -157,9 +200,7 @@ early grant per channel at the start of F, which waits aside.
        channel's time-out is read after 16,400 cycles
      - pass
    * - ``overrun``
-     - the skipped markers of intervals 3 and 5 of every channel are read on
-       the result streams, because a later frame now releases a list whose
-       last marker is lost
+     - no change to its own part
      - pass
    * - ``drops``
      - frames 4 of channel 1 and 21 of channel 5 end on a dropped interval, give
@@ -179,7 +220,16 @@ core reset into their domain. The release 1.3 RTL lowers them at once.
 Not checked
 -----------
 
-No run has been made on the new RTL. The outcome of a write whose words the
-link takes in those three edges after ``rst_core_n`` (``mac_cuts``, a cut in
-word 0) is not yet settled against the new reset scheme. The testbench now
-has 16 runs and sign-off takes at most 12.
+No run has been made on the new RTL. A later frame's word now releases a list
+whose last marker is lost, so a frame's last marker shows at the ports only
+where the channel stops after that frame. The check that read the skipped
+markers of intervals 3 and 5 of every channel in ``overrun`` was dropped, and so
+were the checks of the last markers in ``probe_frame_end``. The marker that a
+dropped ``fe_first`` must not give in ``drops`` is therefore unchecked, and its
+fault case ``bench.drops.marker_for_drop`` was removed. The case
+``bench.overrun.skipped_not_last`` (moved from ``drops``) expects the
+``lone_refusal`` line. On the release 1.3 RTL its fault instead slows the
+``overrun`` part past the run's watchdog at 2.5 ms, so ``make bench-cases``
+reports it as not caught there. The outcome of a write whose words the link
+takes in the three edges after ``rst_core_n`` (``mac_cuts``, a cut in word 0)
+is not yet settled against the new reset scheme.
