@@ -159,7 +159,8 @@ module dsb_tb;
   end
 
   always @(posedge clk_mac) begin
-    bench.pin_mac_in_ready = mac_in_ready;
+    bench.pin_mac_in_ready = (bench.mac_sample_lead > 0.0) ? bench.early_mac_in_ready : mac_in_ready;
+    bench.edge_mac_in_ready = mac_in_ready;
     bench.pin_mac_out_valid = mac_out_valid;
     bench.pin_mac_out_data = mac_out_data;
     bench.mac_reset_check();
@@ -169,6 +170,14 @@ module dsb_tb;
     mac_in_data <= bench.drive_mac_in_data;
     mac_out_ready <= bench.drive_mac_out_ready;
     -> bench.mac_edge;
+  end
+
+  // the scheduler's own flop sees mac_in_ready through the link's external delay
+  always @(posedge clk_mac) begin
+    if (bench.mac_sample_lead > 0.0) begin
+      #(bench.mac_period - bench.mac_sample_lead);
+      bench.early_mac_in_ready = mac_in_ready;
+    end
   end
 
 endmodule
