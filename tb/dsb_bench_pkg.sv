@@ -1933,9 +1933,7 @@ package dsb_bench_pkg;
           model.error($sformatf("register after a write in flight at rst_mac_n is %h, expected %h or %h", data, old_value, new_value));
         model.write(address, data);
       end else if (kind == 1) begin
-        if (word == 0 && data != new_value)
-          model.error($sformatf("write waiting across rst_core_n gave %h, expected %h", data, new_value));
-        if (word > 0 && data != reset_value)
+        if (data != reset_value)
           model.error($sformatf("register after a write cut by rst_core_n in word %0d is %h, expected its reset value %h",
                                 word, data, reset_value));
         model.write(address, data);
