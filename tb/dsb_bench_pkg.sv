@@ -192,6 +192,7 @@ package dsb_bench_pkg;
     realtime read_issued [int];
     bit read_done [int];
     bit read_lost [int];
+    bit read_in_core_reset [int];
     bit [31:0] read_data [int];
     bit [31:0] read_status [int];
     bit read_check [int];
@@ -717,8 +718,17 @@ package dsb_bench_pkg;
         tx_entry_last = tx_last.pop_front();
         void'(tx_word.pop_front());
         packet_sent_words[tx_entry_tag]++;
-        if (packet_kind[tx_entry_tag] == KIND_READ && packet_sent_words[tx_entry_tag] == 1)
-          reads_outstanding.push_back(packet_reference[tx_entry_tag]);
+        // a read taken at the clk_mac edges after rst_core_n fell, before the link's clk_mac side is in
+        // reset, is lost with the crossing's contents
+        if (packet_kind[tx_entry_tag] == KIND_READ && packet_sent_words[tx_entry_tag] == 1) begin
+          if (rst_core_value === 1'b0) begin
+            read_lost[packet_reference[tx_entry_tag]] = 1;
+            read_done[packet_reference[tx_entry_tag]] = 1;
+            read_in_core_reset[packet_reference[tx_entry_tag]] = 1;
+          end else begin
+            reads_outstanding.push_back(packet_reference[tx_entry_tag]);
+          end
+        end
         tx_presenting = 0;
         if (tx_entry_last) begin
           packet_finished[tx_entry_tag] = 1;
@@ -919,6 +929,7 @@ package dsb_bench_pkg;
       read_issued[id] = $realtime;
       read_done[id] = 0;
       read_lost[id] = 0;
+      read_in_core_reset[id] = 0;
       read_optional[id] = 0;
       read_required[id] = 0;
       read_data[id] = 0;
@@ -2086,8 +2097,10 @@ package dsb_bench_pkg;
 
     // lost intervals
 
-    // a stall that loses slots, short intervals each followed by one that must be despread, and a
-    // front-end reset in the middle of an interval
+    // a stall that loses slots, short intervals each followed by one that is despread whole or refused, and
+    // a front-end reset in the middle of an interval. A cut interval's slot is taken over only while every
+    // spare entry of its channel is empty, so the window in which an interval may be absent spans the short
+    // intervals too
     task automatic test_overrun();
       int id;
       int errors;
@@ -2132,7 +2145,7 @@ package dsb_bench_pkg;
       dm_force_low = 1;
       wait_core(5 * 3200);
       dm_force_low = 0;
-      model.overrun_to = $realtime + 2.0 * 3200.0 * core_period;
+      model.overrun_to = $realtime + 4.0 * 3200.0 * core_period;
       while (pushed[0] < 9)
         wait_core(32);
       issue_read(TOP_HOLD_TIMEOUTS, 1, "HOLD_TIMEOUTS once the spare markers have left", id);
@@ -2617,11 +2630,12 @@ package dsb_bench_pkg;
       if (packet_sent_words[tag] <= word)
         model.error($sformatf("BENCH: the scheduler saw mac_in_ready low 3 ns before the edge at word %0d of the cut write", word));
       wait_reads_within(400, settled);
-      if (!settled || !read_done[id] || read_lost[id]) begin
+      if (read_in_core_reset[id]) begin
+        // taken before the link's clk_mac side entered reset, so lost with the packet that the reset cut
+      end else if (!settled || !read_done[id] || read_lost[id]) begin
         resynchronize_link($sformatf("the read of ID sent after rst_core_n cut word %0d of a write got no read-back", word));
         return;
-      end
-      if (read_data[id] != ID_VALUE)
+      end else if (read_data[id] != ID_VALUE)
         model.error($sformatf("BENCH: the read of ID after rst_core_n cut word %0d of a write gave %h", word, read_data[id]));
 
       // later packets stay in frame: two writes and reads of both kinds behind them
