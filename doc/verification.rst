@@ -248,8 +248,11 @@ sequence, to show that the model reports a chip whose fate is left open.
      - a word of interval 0 of frame 41 of channel 10, the first interval
        after the drop (``DROPS`` of channel 10 reads 1 further on)
    * - ``bench.overrun.spare_entry``
-     - the first spare entry of channel 3 never takes a marker
-     - ``HOLD_TIMEOUTS once the spare markers have left``
+     - the first spare entry of channel 3 never takes a marker, so its
+       markers carry frame 0
+     - a symbol word of channel 3 frame 205 of the wrong value: the last
+       channel of each group counts frames above 127, where frame 0 is a
+       later frame
    * - ``bench.overrun.set_before_pop``
      - the spare entries clear on a pop that meets a set, as before the
        fix of review row W1
@@ -258,7 +261,8 @@ sequence, to show that the model reports a chip whose fate is left open.
    * - ``bench.overrun.release_other``
      - channel 0 frees a slot whenever another channel releases that slot
        number
-     - a symbol word of the wrong value
+     - the assertion ``a_release_busy``, on the first release of a slot
+       that channel 0 does not hold
    * - ``bench.reset_all.marker_kept``
      - a marker that waits behind the last code of an interval outlives
        ``rst_core_n``

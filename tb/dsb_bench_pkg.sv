@@ -2106,6 +2106,10 @@ package dsb_bench_pkg;
       int errors;
       deadline = 2.5e6;
       full_load_plan(9, 4);
+      // the last channel of each group counts frames above 127, where a marker with the reset fields of a
+      // spare entry (frame 0) would be a later frame and release the channel's lists too early
+      for (int c = 3; c < CHANNELS; c += 4)
+        air_frame[c] = 200 + c;
       // the first channel of each group starts last, so that after the stall the other channels release
       // each slot number before it
       for (int c = 0; c < CHANNELS; c++)

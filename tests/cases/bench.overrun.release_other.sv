@@ -1,4 +1,4 @@
-// expect expected I
+// assertion a_release_busy
 module release_other_fault;
 
   // channel 0 frees its slot whenever any channel of the partition releases that slot number

@@ -1,4 +1,4 @@
-// expect HOLD_TIMEOUTS once the spare markers have left
+// expect modem 35 channel 3 frame 205
 module spare_entry_fault #(
   parameter logic [1:0] CHANNEL = 2'd0
 );
