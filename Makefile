@@ -599,7 +599,7 @@ layout-checks-cases: flat-timing-case layout-figures-case ir-sum-case
 
 # every level rebuilt to GDS, the project's own checks, then sign-off level by level; the
 # top's run starts with the partition's, whose report it reads
-signoff: netlist-checks-partition netlist-checks-top check-withdrawn layout-checks
+signoff: netlist-checks-partition netlist-checks-top check-withdrawn check-reset-domains layout-checks
 	$(MAKE) signoff-top
 	$(MAKE) ir-sum
 
@@ -610,7 +610,7 @@ signoff: netlist-checks-partition netlist-checks-top check-withdrawn layout-chec
 # The flow runs at full size through detailed routing and GDS at both levels, and the layout
 # checks of sign-off judge it against signoff/pending
 ci: ci-function ci-unit ci-flow ci-layout ci-netlist ci-floorplan ci-withdrawn ci-gds ci-equiv ci-checks ci-handoff \
-  ci-rehearsal
+  ci-eco
 
 ci-function: kit
 	$(MAKE) signoff-function-partition
@@ -639,23 +639,17 @@ ci-handoff: ci-flow
 	$(MAKE) handoff top-liberty
 	$(MAKE) check-withdrawn-handoff-case check-pins-case top-liberty-case
 
-# the rehearsal's layouts and testbench cases, the ECO stage's cell guard, and the checks of
-# sign-off that hold the change to the metal layers and to the patched RTL; its whole sign-off
-# runs outside CI
-ci-rehearsal: ci-flow
-	$(MAKE) rehearsal-layout rehearsal-cases metal-eco-cases
-	signoff run signoff/dsb_partition_rehearsal.toml -D build=$(BUILD) --only $(REHEARSAL_CI) -j $(SIGNOFF_CORES) \
-	  --out $(REHEARSAL)/signoff/dsb_partition.ci
-	signoff run signoff/dsb_top_rehearsal.toml -D build=$(BUILD) --only $(REHEARSAL_CI) -j $(SIGNOFF_CORES) \
-	  --out $(REHEARSAL)/signoff/dsb_top.ci
-
-REHEARSAL_CI := lock,design,frozen,equiv
+# the ECO stage's cell guard on this build's routed top. The rehearsal's patches and change files
+# were written against the release 1.3 layout and run from that release's commit (README), so
+# neither CI nor make signoff runs them
+ci-eco: ci-flow
+	$(MAKE) metal-eco-cases
 
 ci-equiv: ci-flow
 	$(MAKE) equiv
 	$(MAKE) equiv-case
 
-.PHONY: check-withdrawn unit bench-cases bench-covers rehearsal-src rehearsal-designs rehearsal-cases mutants-partition mutants-top precision ci ci-handoff ci-function ci-unit ci-flow ci-layout ci-netlist ci-floorplan ci-withdrawn ci-gds ci-equiv ci-checks ci-rehearsal signoff-function-partition signoff-function-top signoff-early-partition signoff-early-top
+.PHONY: check-withdrawn unit bench-cases bench-covers rehearsal-src rehearsal-designs rehearsal-cases mutants-partition mutants-top precision ci ci-handoff ci-function ci-unit ci-flow ci-layout ci-netlist ci-floorplan ci-withdrawn ci-gds ci-equiv ci-checks ci-eco signoff-function-partition signoff-function-top signoff-early-partition signoff-early-top
 
 # equivalence of each level's last netlist with its RTL, and the check's own bad cases, which
 # must fail: a gate swapped in the top's synthesized netlist and one in the partition's last
