@@ -301,8 +301,8 @@ channel C for frame F. The grants of one channel's frame are sent in
 increasing code order and do not overlap. A modem has at most one grant in
 each list. A second grant of a modem for the same channel and frame is
 forbidden. A grant whose first code is greater than its last is dropped at
-once and is never held. A grant that does not lie above the last grant of the
-same list is dropped once it is no longer held. Either drop advances
+once and never waits. A grant that does not lie above the last grant of the
+same list is dropped once it no longer waits. Either drop advances
 ``GRANT_ERRORS``.
 
 Each modem has one table slot for each frame parity (F mod 2), and each
@@ -654,8 +654,8 @@ both of its sides have left it, so no port accepts a transfer while the logic
 behind it is in reset, and each ready or valid output of a crossing is low
 until then. A reset of another domain reaches a port's own side of the
 crossing two or three cycles of the port's clock after its assertion, and
-transfers taken until then are lost with the crossing's contents. Memory contents (the chip buffers, ``trk``, ``cs0`` and ``cs1``)
-are not cleared, with one exception: for 512 core cycles after
+transfers taken until then are lost with the crossing's contents. Memory
+contents (the chip buffers, ``trk``, ``cs0`` and ``cs1``) are not cleared, with one exception: for 512 core cycles after
 ``rst_core_n`` the top clears the valid bit of every slot in ``cs0`` and
 ``cs1``, and grants wait until that is done, because the second hold
 condition reads a slot's channel. The code-state lists are empty after
@@ -664,11 +664,12 @@ each frame, so no stale content is used.
 
 A reset of ``rst_fe_n`` alone loses the chips in flight, and each aligned
 channel ends its open frame with a last-interval marker (see Front-end
-streams). Every channel must then be aligned again before it gives results. A reset of ``rst_core_n``
-alone also clears the partitions' configuration, so the MAC must configure
+streams). Every channel must then be aligned again before it gives results.
+A reset of ``rst_core_n`` alone also clears the partitions' configuration, so the MAC must configure
 and align the channels again. A reset of ``rst_core_n`` alone sends no
 read-back for a read whose read-back header had not been offered when the
-reset was asserted. A reset of ``rst_mac_n`` alone abandons the packet in
+link's ``clk_mac`` side entered reset, two or three ``clk_mac`` edges after
+the assertion, nor for a read taken at those edges. A reset of ``rst_mac_n`` alone abandons the packet in
 progress in each direction, including a grant that the parser holds but not
 one that stands aside, and no read-back is sent for a read that was accepted
 before the reset.
@@ -697,6 +698,6 @@ Where requests meet
    * - the taps of a channel
      - a ``TAP`` write and a pending tap update
      - the write never waits. The update writes taps 7 down to 0, one a cycle, and adds its term to the value that the tap holds in that cycle, so a write that lands before the update reaches its tap keeps the term, and one that lands in the same cycle or later stands. Which of the two happens is free while the update is pending. Clear ``CTRL`` bit 1 and wait 44 core cycles to write exact taps.
-   * - a held grant
-     - a grant for a list still in use
-     - the parser stops until the list is released, every later packet waits behind it, and ``mac_in_ready`` falls once the receive FIFO is full
+   * - a grant that waits
+     - a grant for a list still in use, or for a modem whose slot stands in another channel's live list
+     - the grant stands aside in its channel's register and the parser goes on. A later grant of that channel stops the parser until the one aside is written, every later packet waits behind it, and ``mac_in_ready`` falls once the receive FIFO is full
