@@ -191,7 +191,8 @@ drops one more chip bit from the correlation and must differ.
        the end of an interval, after which no ``INTERVALS`` counter may
        count
    * - ``holds``
-     - four cases of grant holds, each after ``rst_core_n``. In
+     - five cases of grant holds and list releases, each after
+       ``rst_core_n``. In
        ``long_frame`` a frame of 42 intervals is granted whole and the grant
        of F+2 sent after F's first chip must not hold the read behind it. In
        ``held_other`` a grant of channel 6 must not wait for the end of
@@ -199,7 +200,11 @@ drops one more chip bit from the correlation and must differ.
        frame, and the grants of the frames after the realignment must be
        written before their first chip. In ``slot_alias`` a modem whose slot
        was last written for another channel's ended frame must be written
-       at once. Every granted symbol must arrive
+       at once. In ``abandon_silent`` ``rst_fe_n`` finds a frame open with
+       no interval being written, once with every result gone and once with
+       two intervals' results held back, and the channel stays silent, so
+       only the partition's marker that ends the frame can let the grant
+       two frames on be written at once. Every granted symbol must arrive
 
 Faults that the testbench must catch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

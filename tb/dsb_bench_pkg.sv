@@ -2097,10 +2097,10 @@ package dsb_bench_pkg;
 
     // lost intervals
 
-    // a stall that loses slots, short intervals each followed by one that is despread whole or refused, and
-    // a front-end reset in the middle of an interval. A cut interval's slot is taken over only while every
-    // spare entry of its channel is empty, so the window in which an interval may be absent spans the short
-    // intervals too
+    // a stall that loses slots, short intervals each followed by one that must be despread, and a
+    // front-end reset in the middle of an interval. A cut interval's slot is taken over only while every
+    // spare entry of its channel is empty, so each short interval comes once its channel's spare markers
+    // have left
     task automatic test_overrun();
       int id;
       int errors;
@@ -2129,7 +2129,7 @@ package dsb_bench_pkg;
       grant_early = 1;
       plan_short[9][6] = 1;
       plan_short[2][6] = 70;
-      plan_short[13][7] = 1;
+      plan_short[13][6] = 1;
 
       // Channel 2 cuts interval 8 after 39 chips so that the fe_first of interval 9 takes over its slot in the
       // cycle where the read side takes the older spare marker, with both spare entries busy. The gap and the
@@ -2149,7 +2149,7 @@ package dsb_bench_pkg;
       dm_force_low = 1;
       wait_core(5 * 3200);
       dm_force_low = 0;
-      model.overrun_to = $realtime + 4.0 * 3200.0 * core_period;
+      model.overrun_to = $realtime + 2.0 * 3200.0 * core_period;
       while (pushed[0] < 9)
         wait_core(32);
       issue_read(TOP_HOLD_TIMEOUTS, 1, "HOLD_TIMEOUTS once the spare markers have left", id);
@@ -2902,6 +2902,54 @@ package dsb_bench_pkg;
 
 
     // the four cases of grant holds, each from rst_core_n
+    // Channel 6 runs three intervals of frame 40, of four, with the demodulator holding the results back, so
+    // that two of them wait in the partition's queue at once, and stops. A front-end reset then finds the
+    // frame open with no interval being written. In the first part every result has left by then, so the
+    // partition ends the frame with a marker of its own; in the second the results are still held, so the
+    // bit goes on the marker of interval 2, still queued. The channel stays silent, so only that marker
+    // can release frame 40's list before the quiet-channel time-out: the grant of frame 42 must be written at
+    // once.
+    task automatic abandon_silent();
+      int channel;
+      channel = 6;
+      mac_write(TOP_HOLD_TIMEOUT, 32'd8000);
+      for (int part = 0; part < 2; part++) begin
+        if (part == 1)
+          next_case();
+        deadline += 3.0e5;
+        plan_active[channel] = 1;
+        plan_configured[channel] = 1;
+        plan_intervals[channel] = 3;
+        plan_frame_len[channel] = 4;
+        air_frame[channel] = 40;
+        air_index[channel] = 0;
+        air_hop[channel] = rng.range(0, CODES - 1);
+        plan_hop_step[channel] = rng.range(1, CODES - 1);
+        grant_mode = "none";
+        send_grant(60, channel, 40, 0, CODES - 1);
+        dm_force_low = 1;
+        start_traffic();
+        wait_producers();
+        wait_core(3000);
+        if (part == 0) begin
+          dm_force_low = 0;
+          while (model.outstanding_words() > 0)
+            wait_core(32);
+          wait_core(400);
+        end
+        pulse_resets(0, 1, 0, 250.0);
+        wait_core(200);
+        dm_force_low = 0;
+        while (model.outstanding_words() > 0)
+          wait_core(32);
+        wait_core(400);
+        probe_frame_end(channel, 40);
+        finish_traffic(2000);
+        plan_active[channel] = 0;
+        plan_configured[channel] = 0;
+      end
+    endtask
+
     task automatic test_holds();
       int errors;
       errors = model.errors;
@@ -2922,6 +2970,11 @@ package dsb_bench_pkg;
       errors = model.errors;
       slot_alias();
       case_verdict("slot_alias", errors);
+
+      next_case();
+      errors = model.errors;
+      abandon_silent();
+      case_verdict("abandon_silent", errors);
     endtask
 
   endclass
