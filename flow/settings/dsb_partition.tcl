@@ -9,12 +9,14 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*}
 # netlist) at the starting utilization, beside the five macros with their halos. Its
 # width is a whole number of TopMetal1 strap pitches less the channel between partitions.
 # The utilization is the 62% that the requirements ask for, which with the lower pair
-# stacked at the west edge routes without overflow in eleven pitches
+# stacked at the west edge routes without overflow in eleven pitches. The aspect keeps
+# the eleven pitches on the present netlist, since a twelfth would widen the top's die
+# by four pitches where the height grows by about 50 um instead
 set scan_area_factor 1.15
 # the spare cells' share of the cell area, counted in the outline beside the scan swap
 set spare_share 0.0135
 set utilization_target 0.62
-set aspect 1.7
+set aspect 1.9
 set core_margins {4.8 3.78}
 set channel_max 40
 set tracks {
