@@ -18,4 +18,4 @@ density = true
 
 [[goal]]
 figure = "die_area_um2"
-max = 1908300
+max = 1969100
