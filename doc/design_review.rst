@@ -64,9 +64,11 @@ unit bench or the layout run that shows the fix.
      - A grant for frame F+2 overwrote the slots that frame F's remaining
        results still used.
      - serious
-     - A grant carries its frame number and is held, with the link stopped,
-       until the list of the same parity is released.
-     - ``grant_window``
+     - A grant carries its frame number and waits until the list of the
+       same parity is released. It stands aside in a register of its
+       channel while the link goes on, and the MAC sends the grants of F+2
+       from the first chip of F+1 (interface, Grants).
+     - ``grant_window``, ``holds``
    * - R7
      - A reset of one side of the MAC link between a header and its data left
        the parser out of step, and a core reset left a read-back with no
@@ -120,9 +122,13 @@ unit bench or the layout run that shows the fix.
      - A skipped interval or a stopped channel never delivered the last result
        of its frame, so a held grant stopped the MAC link for good.
      - serious
-     - Every interval, skipped or not, gives an in-order marker, and a held
-       grant is released after ``HOLD_TIMEOUT`` cycles.
-     - ``phases`` (a list that stays in use until the time-out), ``overrun``
+     - Every interval, skipped or not, gives an in-order marker, a word of a
+       later frame releases a list whose last marker was lost, a channel
+       that loses or replaces its alignment ends its open frame with a
+       marker, and the time-out releases the list of a channel that has gone
+       quiet (interface, Grants).
+     - ``phases`` (a list that stays in use until the time-out), ``overrun``,
+       ``holds``
    * - S2
      - A front-end reset lost an ``fe_first``, so the interval count and with
        it the hop offset and frame parity stayed one interval off for good.
