@@ -201,10 +201,10 @@ drops one more chip bit from the correlation and must differ.
        written before their first chip. In ``slot_alias`` a modem whose slot
        was last written for another channel's ended frame must be written
        at once. In ``abandon_silent`` ``rst_fe_n`` finds a frame open with
-       no interval being written, once with every result gone and once with
-       two intervals' results held back, and the channel stays silent, so
-       only the partition's marker that ends the frame can let the grant
-       two frames on be written at once. Every granted symbol must arrive
+       no interval being written on each channel of partition 0, once with
+       every result gone and once with two intervals' results held back,
+       and the channels stay silent, so only the partition's markers that
+       end the frames can let the grants two frames on be written at once. Every granted symbol must arrive
 
 Faults that the testbench must catch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -2902,31 +2902,31 @@ package dsb_bench_pkg;
 
 
     // the four cases of grant holds, each from rst_core_n
-    // Channel 6 runs three intervals of frame 40, of four, with the demodulator holding the results back, so
-    // that two of them wait in the partition's queue at once, and stops. A front-end reset then finds the
-    // frame open with no interval being written. In the first part every result has left by then, so the
-    // partition ends the frame with a marker of its own; in the second the results are still held, so the
-    // bit goes on the marker of interval 2, still queued. The channel stays silent, so only that marker
-    // can release frame 40's list before the quiet-channel time-out: the grant of frame 42 must be written at
-    // once.
+    // The four channels of partition 0 run three intervals of frame 40, of four, with the demodulator holding
+    // the results back, so that two of them wait in the partition's queue at once, and stop. A front-end reset
+    // then finds each frame open with no interval being written. In the first part every result has left by
+    // then, so the partition ends each frame with a marker of its own; in the second the results are still
+    // held, so the bit goes on the marker of interval 2, still queued. The channels stay silent, so only those
+    // markers can release the lists of frame 40 before the quiet-channel time-out: each grant of frame 42 must
+    // be written at once.
     task automatic abandon_silent();
-      int channel;
-      channel = 6;
-      mac_write(TOP_HOLD_TIMEOUT, 32'd8000);
+      mac_write(TOP_HOLD_TIMEOUT, 32'd4000);
       for (int part = 0; part < 2; part++) begin
         if (part == 1)
           next_case();
-        deadline += 3.0e5;
-        plan_active[channel] = 1;
-        plan_configured[channel] = 1;
-        plan_intervals[channel] = 3;
-        plan_frame_len[channel] = 4;
-        air_frame[channel] = 40;
-        air_index[channel] = 0;
-        air_hop[channel] = rng.range(0, CODES - 1);
-        plan_hop_step[channel] = rng.range(1, CODES - 1);
+        deadline += 1.5e6;
         grant_mode = "none";
-        send_grant(60, channel, 40, 0, CODES - 1);
+        for (int channel = 0; channel < 4; channel++) begin
+          plan_active[channel] = 1;
+          plan_configured[channel] = 1;
+          plan_intervals[channel] = 3;
+          plan_frame_len[channel] = 4;
+          air_frame[channel] = 40;
+          air_index[channel] = 0;
+          air_hop[channel] = rng.range(0, CODES - 1);
+          plan_hop_step[channel] = rng.range(1, CODES - 1);
+          send_grant(60 + channel, channel, 40, 0, CODES - 1);
+        end
         dm_force_low = 1;
         start_traffic();
         wait_producers();
@@ -2943,10 +2943,13 @@ package dsb_bench_pkg;
         while (model.outstanding_words() > 0)
           wait_core(32);
         wait_core(400);
-        probe_frame_end(channel, 40);
+        for (int channel = 0; channel < 4; channel++)
+          probe_frame_end(channel, 40);
         finish_traffic(2000);
-        plan_active[channel] = 0;
-        plan_configured[channel] = 0;
+        for (int channel = 0; channel < 4; channel++) begin
+          plan_active[channel] = 0;
+          plan_configured[channel] = 0;
+        end
       end
     endtask
 
