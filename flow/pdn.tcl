@@ -137,6 +137,7 @@ if {[info exists strip_rail_stride] && [info exists partition_master]} {
     }
   }
   set parts [lsort -integer -index 0 $parts]
+  set die_width_dbu [[$block getDieArea] xMax]
   set strip_top [expr {[tcl::mathfunc::min {*}[lmap part $parts {lindex $part 2}]] - $halo}]
   set open {}
   for {set index 1} {$index < [llength $parts]} {incr index} {
@@ -188,7 +189,12 @@ if {[info exists strip_rail_stride] && [info exists partition_master]} {
       }
       set column [lsearch -exact -integer $columns $x]
       set row [lsearch -exact -integer $rows $y]
-      dict set keep $key [expr {$free || ($column + $row) % $strip_rail_stride == 0}]
+      set stride $strip_rail_stride
+      if {[info exists strip_rail_dense] && $x > [lindex $strip_rail_dense 0] * $die_width_dbu \
+        && $x < [lindex $strip_rail_dense 1] * $die_width_dbu} {
+        set stride [lindex $strip_rail_dense 2]
+      }
+      dict set keep $key [expr {$free || ($column + $row) % $stride == 0}]
     }
     foreach rail $rails {
       lassign $rail x1 x2 y

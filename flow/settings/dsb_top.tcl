@@ -101,6 +101,10 @@ set rail_via_columns 1
 # strap, since a stack at every rail took 3 of the 26 tracks of a gcell edge at each strap
 # column, where the buses to the partitions' pins overflowed
 set strip_rail_stride 4
+# where the centre band meets the memories, between 0.55 and 0.80 of the die's width, the
+# code table and the reassembler's cursors draw the most current, and a rail there joins
+# every second strap: with every fourth the drop reached 22.8 mV (1.9%) against 1.5%
+set strip_rail_dense {0.55 0.80 2}
 set metal5_straps {width 1.8 spacing 17.1 pitch 37.8 offset 9.45}
 # across the strip the straps joined nothing but the two memories, and took Metal5 from
 # the strip's east-west buses
