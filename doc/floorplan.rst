@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The die is a rectangle of 4,161.12 x 2,218.86 um (9.23 mm2, 1.88:1), with the
+The die is a rectangle of 4,161.12 x 2,279.34 um (9.48 mm2, 1.83:1), with the
 long edge to the south. The four partitions stand in one row, ``u_part3`` to
 ``u_part0`` from west to east, above a strip of top logic along the south
 edge. The floorplan stage derives the outline from the synthesized netlist
@@ -27,7 +27,7 @@ where S is the cell area of the synthesized netlist, f the scan swap factor
 (``utilization_target``, 0.62). The width W is a whole number n of TopMetal1
 strap pitches (95.04 um) less the channel c between partitions, the largest
 multiple of the site within 40 um (39.84 um). n is sqrt(A / a) + c over the
-pitch, rounded, with the aspect a (``aspect``, height over width) at 1.7, and
+pitch, rounded, with the aspect a (``aspect``, height over width) at 1.9, and
 at least enough for the north pair and its halos inside the core margins. The
 core height is A over the core width, rounded up to whole 3.78 um rows. The
 core margins are 4.8 um across and one row along.
@@ -50,19 +50,19 @@ to rows high, and the floorplan stops if it is outside 1.8:1 to 2.2:1.
    * - figure
      - present netlist
    * - S
-     - 755,418 um2
+     - 786,063 um2
    * - A
-     - 1,881,492 um2 (868,731 um2 of cells with scan and 11,728 um2 of spares)
+     - 1,939,102 um2 (903,973 um2 of cells with scan and 12,204 um2 of spares)
    * - partition
-     - 1,005.6 x 1,897.56 um, 11 pitches, 500 rows
+     - 1,005.6 x 1,958.04 um, 11 pitches, 516 rows
    * - channel
      - 39.84 um
    * - strip
-     - 309.96 um (187.95 by area, 306.46 by the memory row)
+     - 309.96 um (221.53 by area, 306.46 by the memory row)
    * - die
-     - 4,161.12 x 2,218.86 um, 9.23 mm2, 1.88:1
+     - 4,161.12 x 2,279.34 um, 9.48 mm2, 1.83:1
 
-The spare cells took the partition from 495 to 500 rows, 18.9 um taller
+In release 1.2 the spare cells took the partition from 495 to 500 rows, 18.9 um taller
 (1.0%), and the die from 9.154 to 9.233 mm2 (0.9%). The strip's height is set
 by the memory row, so the top's own spares cost no area.
 
@@ -71,8 +71,11 @@ lower pair split to the side edges, 62% and 60% left hundreds of tracks of
 global-route overflow beside the lower macros (see the runs' record Derived
 floorplan), and the release 1.0 outline was derived at 57%. With the lower
 pair stacked at the west edge, 62% routes without overflow and reaches 69.5%
-as routed, within the 70% bound. An aspect of 1.7 gives eleven strap
-pitches.
+as routed, within the 70% bound. An aspect of 1.9 gives eleven strap
+pitches on the present netlist. At 1.7, the aspect of releases 1.1 to 1.3,
+the 2.7% more cell area of release 1.4 rounded to twelve pitches, which
+widened the die by four pitches to 9.58 mm2; eleven pitches and 16 more rows
+give 9.48 mm2.
 
 .. list-table::
    :header-rows: 1
@@ -362,6 +365,10 @@ every row took the vertical tracks of the columns where wires pass the lower
 macros. Across the top's strip a rail joins only every fourth strap of its
 net, staggered from strap to strap, since a stack at every rail took 3 of the
 26 tracks of each gcell edge at a strap column where the east-west buses pass.
+Between 0.55 and 0.80 of the die's width, where the code table and the
+reassembler's cursors draw the most current, a rail joins every second strap
+(``strip_rail_dense``); with every fourth the top's VDD drop there reached
+22.8 mV, 1.9% against its 1.5%.
 The straps in the channels and beyond the outer partitions keep a stack at
 every rail, since they reach the grid only through the rails, and every rail
 segment keeps at least one stack. The partition's abstract closes each signal layer beyond 20 um of

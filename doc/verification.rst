@@ -114,8 +114,11 @@ drops one more chip bit from the correlation and must differ.
        ``link_frame`` case then samples ``mac_in_ready`` 3 ns before each
        ``clk_mac`` edge, as the link's external delay leaves it to the
        scheduler, and lowers ``rst_core_n`` alone 2.5 ns before the edge that
-       offers a write's header and then its data word. The read of ``ID``
-       behind the write must come back with header 0x3200_4000, and later
+       offers a write's header and then its data word, with resets of four
+       lengths so that they end on both parities of the cycles in which a
+       second write's header waits on ``mac_in``. The read of ``ID`` behind
+       them must come back with header 0x3200_4000, unless the link took it
+       in the edges before its ``clk_mac`` side entered reset, and later
        packets must stay in frame
    * - ``overrun``
      - overruns and short intervals: an interval is complete and exact or

@@ -2625,6 +2625,8 @@ package dsb_bench_pkg;
       bit settled;
       mac_write(TOP_HOLD_TIMEOUT, 32'h30004001);
       tag = packet_count - 1;
+      // a second write's header, whose length is 1, waits on mac_in while the link is in reset
+      mac_write(TOP_HOLD_TIMEOUT, 32'h00006000 + 32'(word));
       issue_read(TOP_ID, 1, $sformatf("ID after rst_core_n cut a write in word %0d", word), id);
       do
         @(mac_edge);
@@ -2661,6 +2663,10 @@ package dsb_bench_pkg;
       check_register(TOP_ID, "ID before the cuts");
       link_cut(0, 230.0);
       link_cut(1, 280.0);
+      // cuts of other lengths end the link's reset on the other parity of the cycles in which the
+      // scheduler keeps offering the next write's header
+      link_cut(0, 250.0);
+      link_cut(1, 270.0);
       check_counters();
       mac_sample_lead = 0.0;
     endtask
