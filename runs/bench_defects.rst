@@ -233,3 +233,50 @@ fault case ``bench.drops.marker_for_drop`` was removed. The case
 reports it as not caught there. The outcome of a write whose words the link
 takes in the three edges after ``rst_core_n`` (``mac_cuts``, a cut in word 0)
 is not yet settled against the new reset scheme.
+
+On the release 1.4 RTL
+----------------------
+
+The mended RTL of the three changes (reset domains, the writer's markers and
+the grant holds) was merged with this testbench and every run passed at seed 1
+on ``0c1cc72``, the release commit, at one thread: ``workload`` 1.7 s,
+``small_grants`` 2.1 s, ``phases`` 1.6 s, ``equalizer`` 2.5 s,
+``grant_window`` 2.2 s, ``mac_cuts`` 0.6 s, ``overrun`` 3.4 s, ``drops``
+1.3 s, ``resets`` 2.3 s, ``reset_all`` 1.3 s and ``holds`` 12.5 s, 31.5 s
+together. The merge needed these changes of the testbench, each with its
+reason:
+
+- A read whose header the link takes at the ``clk_mac`` edges after
+  ``rst_core_n`` falls, before its ``clk_mac`` side enters reset, is lost with
+  the crossing's contents, as the interface allows, and ``link_frame`` then
+  expects no read-back for it. A write whose header is offered when
+  ``rst_core_n`` falls is taken and lost in the same way, so ``mac_cuts``
+  expects the register's reset value after it.
+- The writer now takes a cut interval's slot over only while every spare
+  entry of its channel is empty. ``overrun``'s one-chip interval on channel 13
+  came while the marker of that channel's refused interval 5 still waited, so
+  the interval after it was refused where the run wanted it despread. The
+  one-chip interval is now interval 6, which comes once the marker has left.
+- Two of the testbench's own faults were no longer caught. The spare entry
+  fault (``bench.overrun.spare_entry``) put markers with frame 0 into a spare
+  entry, whose loss a later frame's word now hides; ``overrun`` now counts
+  frames above 127 on the last channel of each group, where frame 0 is a
+  later frame, and the words of channel 3 frame 205 show the fault. The fault
+  that frees channel 0's slot on another channel's release
+  (``bench.overrun.release_other``) now stops on the writer's assertion
+  ``a_release_busy`` before the words go wrong.
+- Sign-off's mutants of the partition left three survivors in the writer's
+  new logic (the queued-interval count, the test of a waiting slot, and a
+  flag without reset). The case ``abandon_silent`` of ``holds`` ends open
+  frames with no interval being written on each channel of partition 0, once
+  with every result gone and once with two intervals queued behind held
+  results, and the channels then stay silent, so that only the partition's
+  end-of-frame markers can let the grants two frames on be written at once.
+  It catches the first two, as forced faults showed before sign-off ran them.
+- Sign-off's mutant that takes ``fifo_ready`` as always high in the link's
+  word count survived at the top. ``link_frame`` now cuts the link with four
+  reset lengths while a second write's header waits on ``mac_in``, so a count
+  that runs while ready is low ends out of frame on one of them.
+
+The fault cases (``make bench-cases``) all fail as they must, 15 of 15, and
+the cover cases pass.
