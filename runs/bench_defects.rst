@@ -272,7 +272,8 @@ reason:
   with every result gone and once with two intervals queued behind held
   results, and the channels then stay silent, so that only the partition's
   end-of-frame markers can let the grants two frames on be written at once.
-  It catches the first two, as forced faults showed before sign-off ran them.
+  It catches the first two: forced as faults they fail it, and sign-off's
+  next mutant run of the partition left neither.
 - Sign-off's mutant that takes ``fifo_ready`` as always high in the link's
   word count survived at the top. ``link_frame`` now cuts the link with four
   reset lengths while a second write's header waits on ``mac_in``, so a count
