@@ -74,8 +74,9 @@ proc release_cells {block before} {
 }
 
 # the last violations are repaired on the routed design in a few rounds, each of which
-# routes the changed nets again and extracts anew; a design that meets the margins is left
-# as it is
+# routes the changed nets again and extracts anew; a design that meets the margins and the
+# slew and capacitance limits is left as it is. A slew limit can fail only once the wires
+# are routed, as a memory pin's 0.595 ns did behind a repair inverter 460 um away
 if {![info exists eco_setup_margin]} {
   set eco_setup_margin 0
 }
@@ -83,7 +84,8 @@ set eco_rounds 3
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set setup [worst_slack -max]
   set hold [worst_slack -min]
-  if {$setup >= $eco_setup_margin && $hold >= 0} {
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  if {$setup >= $eco_setup_margin && $hold >= 0 && $electrical == 0} {
     break
   }
   set before [cell_states $block]
@@ -91,6 +93,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   remove_fillers
   set fences [lift_fences $block]
   global_route -start_incremental
+  if {$electrical > 0} {
+    repair_design
+  }
   if {$setup < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin
   }
@@ -117,8 +122,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   detailed_route -output_drc $out/eco_drc_$round.rpt -verbose 1
 
   extract_for_timing $out/eco_$round.spef
-  puts [format "eco round %d: %d nets routed again, setup %.3f ns, hold %.3f ns" $round \
-    [llength $nets] [worst_slack -max] [worst_slack -min]]
+  puts [format "eco round %d: %d nets routed again, setup %.3f ns, hold %.3f ns, %d slew and capacitance violations" \
+    $round [llength $nets] [worst_slack -max] [worst_slack -min] \
+    [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
 }
 puts "eco rounds: [expr {$round - 1}]"
 
