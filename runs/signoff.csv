@@ -32,19 +32,19 @@ dsb_partition_rehearsal,wire_length_um,3.06266e+06
 dsb_top,bench_grant_lead_cycles,12796
 dsb_top,bench_hold_read_cycles,48
 dsb_top,bench_interval_cycles,2776
-dsb_top,cell_area_um2,408532
+dsb_top,cell_area_um2,410827
 dsb_top,core_area_um2,9.43134e+06
 dsb_top,die_area_um2,9.48461e+06
 dsb_top,excepted_endpoints,561
 dsb_top,exceptions,16
-dsb_top,hold_slack_ns,0.106423
+dsb_top,hold_slack_ns,0.115004
 dsb_top,max_delays_ns,7.8125
 dsb_top,period_ns,7.8125
-dsb_top,power_mw,173.441
-dsb_top,setup_slack_ns,0.73046
+dsb_top,power_mw,173.988
+dsb_top,setup_slack_ns,0.436963
 dsb_top,synth_cells,14944
 dsb_top,timed_endpoints,18848
-dsb_top,wire_length_um,2.11951e+06
+dsb_top,wire_length_um,2.32948e+06
 dsb_top_rehearsal,bench_interval_cycles,2777
 dsb_top_rehearsal,cell_area_um2,333093
 dsb_top_rehearsal,core_area_um2,9.18026e+06
