@@ -229,7 +229,7 @@ and height:
      - ``u_mac.*``, ``u_parser.*``, ``u_reassembler.u_dm_out.*`` and the
        buffers of the ``dm_`` and ``mac_`` ports
    * - centre
-     - 0.30 to 0.79 across, 0.40 to 0.95 up
+     - 0.20 to 0.79 across, 0.40 to 0.95 up
      - ``u_code_table.*`` and ``u_reassembler.*``, but for the two below
    * - memories
      - 0.79 to 1 across, 0.40 to 0.95 up
@@ -237,7 +237,9 @@ and height:
 
 The east band lies behind the demodulator and MAC pins, from 40 um east of the
 die's centre to the memories' halos, and the centre band above it, under the
-result pins of ``u_part2`` and ``u_part1``. The code table's read registers sit
+result pins of ``u_part2`` and ``u_part1``. The centre band starts at 0.20 of
+the width, since from 0.30 the code table and cursors of release 1.4 filled
+78.5% of its room. The code table's read registers sit
 over the memories, since the memories' read path takes 6.8 ns of the 7.8 at
 the slow corner: with the centre band reaching over the memories, the read
 registers stood up to 1.8 mm west of them and the path kept 0.29 ns at global
@@ -257,11 +259,12 @@ design, at least 90% inside, and its cell area to at most 70% of the room that
 the macros leave. Release 1.2's placement is its bad case
 (``make check-floorplan-region-case``): with the named cells of the present
 placement moved back to their release 1.2 places, 75% of the east region's
-cells and 85% of the centre's are inside, and the check fails. The picture below is the strip of the release 1.3 build (commit
-``8583184``, ``make region-picture``): each 20 um tile takes the colour of the
-unit that holds most of its cell area, shaded by how full it is, with the
-memories grey. The partitions stand above it, and the release's figures are
-in the runs' record Release 1.3.
+cells (2,506 of 3,345) are inside, and the check fails. The picture
+below is the strip of the release 1.4 build (commit ``3ab3531``, ``make
+region-picture``): each 20 um tile takes the colour of the unit that holds
+most of its cell area, shaded by how full it is, with the memories grey. The
+partitions stand above it, and the release's figures are in the runs' record
+Release 1.4.
 
 .. image:: images/dsb_top_regions.svg
    :width: 100%
@@ -314,13 +317,13 @@ fence. The outline counts the spares as a share of the cell area with scan.
      - groups
      - area
    * - partition
-     - 7 x 13 over the core, 142.3 x 145.4 um apart
-     - 57
-     - 11,687 um2, 1.29% of the placed cell area
+     - 7 x 14 over the core, 142.3 x 139.3 um apart
+     - 64
+     - 13,122 um2, 1.38% of the placed cell area
    * - top
      - three rows of 13 across the strip, 319.3 x 98.7 um apart
      - 26
-     - 5,331 um2, 1.65% of the placed cell area
+     - 5,331 um2, 1.34% of the placed cell area
 
 At the top the rows stand at a sixth, a half and five sixths of the strip's
 height: the lowest among the interfaces in the east band, the others among

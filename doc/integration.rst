@@ -3,12 +3,12 @@ Integration notes
 
 The block is placed at the chip as one hard macro, ``dsb_top``, which holds
 the four ``dsb_partition`` instances and 22 RM_IHPSG13_1P_512x32_c2_bm_bist
-macros. The figures below come from the release 1.3 build of both levels,
-one ``make signoff`` from a clean clone of commit ``8583184``, and from the
+macros. The figures below come from the release 1.4 build of both levels,
+one ``make signoff`` from a clean clone of commit ``3ab3531``, and from the
 views that ``make handoff`` wrote from its databases, whose manifest names
-the same commit (runs record *Release 1.3*), unless a figure names release
-1.2; the partition's routed layout is the same in both releases. Each figure names the report or
-script that gives it, so that it can be refreshed from a later run.
+the same commit (runs record *Release 1.4*), unless a figure names an
+earlier release. Each figure names the report or script that gives it, so
+that it can be refreshed from a later run.
 
 Views
 -----
@@ -71,21 +71,21 @@ Outline and pins
      - area (mm2)
      - source
    * - ``dsb_top``
-     - 4,161.12 x 2,218.86
-     - 9.233
+     - 4,161.12 x 2,279.34
+     - 9.485
      - ``SIZE`` of ``dsb_top.lef``
    * - ``dsb_partition``
-     - 1,005.6 x 1,897.56
-     - 1.908
+     - 1,005.6 x 1,958.04
+     - 1.969
      - ``SIZE`` of ``dsb_partition.lef``
 
 The four partitions stand in one row along the north edge, 39.84 um apart,
-above a strip of the top's own cells. As routed, the top holds 17,994 cells
-of its own and a partition 57,594, fill and macros aside (``placed_cells`` of
-each level's sign-off report), of which 424 and 912 are spare cells and
-revision ties. A partition's cells fill 69.9% of its core
-and the top's 28.5% of its own (``make layout-figures-partition`` and
-``-top``). Of the top's cells, 1,067 are antenna diodes
+above a strip of the top's own cells. As routed, the top holds 22,156 cells
+of its own and a partition 59,373, fill and macros aside (``placed_cells`` of
+each level's sign-off report), of which 424 and 1,024 are spare cells and
+revision ties. A partition's cells fill 69.3% of its core
+and the top's 35.3% of its own (``make layout-figures-partition`` and
+``-top``). Of the top's cells, 1,068 are antenna diodes
 (``sg13g2_antennanp``), placed beside every partition input and every top
 gate that a partition drives, since the partition's abstract gives the
 router no gate area on its pins.
@@ -122,7 +122,8 @@ block's abstract leaves open to the chip's wires. The top's Activ is under
 the kit's minimum, so the chip's Activ fill must reach over the block. The
 figures below are the kit's density deck on the filled GDS of the release
 1.3 build (the partition's is the same file as in the runs record *Metal
-fill*, the top's was measured on the release build). The partition's Metal2 and Metal3
+fill*, the top's was measured on the release build); the deck was not run on
+release 1.4. The partition's Metal2 and Metal3
 stay under 40% because its wires leave no more room for fill.
 
 .. list-table::
@@ -210,25 +211,26 @@ of each rail.
      - added
      - share of the 3%
    * - VDD
-     - 2.943 mV (0.25%)
-     - 14.372 mV (1.20%)
-     - 17.315 mV (1.44%)
-     - 48%
+     - 3.076 mV (0.26%)
+     - 11.524 mV (0.96%)
+     - 14.600 mV (1.22%)
+     - 41%
    * - VSS
-     - 3.022 mV (0.25%)
-     - 11.095 mV (0.92%)
-     - 14.117 mV (1.18%)
-     - 39%
+     - 3.876 mV (0.32%)
+     - 11.858 mV (0.99%)
+     - 15.734 mV (1.31%)
+     - 44%
 
 The levels' figures are the rail drops of each level's sign-off in the release
-1.3 build, added per rail by ``make ir-sum``. The top's worse rail is now VDD
-(15.40 mV of VSS in release 1.2), with its worst point at a clock leaf buffer
-in the centre band of the strip. The top's share rose from about
-4 mV in release 1.0, since across the strip each rail now joins only every
-fourth TopMetal1 strap of its net, which leaves tracks for the buses to the
-partitions' pins (runs record *Sign-off of both levels*). The chip's grid down
-to the TopMetal1 pins may therefore take up to 18.7 mV (1.56% of the 1.2 V
-supply) on the worse rail, as long as the block's own figure holds.
+1.4 build, added per rail by ``make ir-sum``. The worse rail is VSS. Across
+the strip each rail joins only every fourth TopMetal1 strap of its net, which
+leaves tracks for the buses to the partitions' pins (runs record *Sign-off of
+both levels*), and every second one between 0.55 and 0.80 of the die's width,
+where the code table and the reassembler's cursors draw the most current
+(22.8 mV of VDD there with every fourth, runs record *Release 1.4*). The
+chip's grid down to the TopMetal1 pins may therefore take up to 20.3 mV
+(1.69% of the 1.2 V supply) on the worse rail, as long as the block's own
+figure holds.
 
 Clocks
 ------
@@ -255,9 +257,10 @@ Clocks
 
 In shift mode all three clock ports are driven in phase at 25 MHz.
 
-Both levels build their trees to 0.10 ns of skew with no useful skew. As
-routed, the ``clk_core`` registers spread over 0.122 ns (slow) and 0.083 ns
-(fast) in the partition and over 0.076 ns and 0.049 ns at the top, against
+The partition builds its tree to 0.08 ns of skew and the top to 0.10 ns, both
+with no useful skew. As
+routed, the ``clk_core`` registers spread over 0.137 ns (slow) and 0.076 ns
+(fast) in the partition and over 0.111 ns and 0.064 ns at the top, against
 0.15 ns (``make layout-figures-partition`` and ``layout-figures-top``). The
 insertion delays from each clock port to the registers are those of the
 timing models' clock tree arcs, for a rising edge with a zero slew at the
@@ -271,25 +274,24 @@ port (``scripts/clock_insertion.py build/handoff``).
      - typical (ns)
      - fast (ns)
    * - ``clk_core``
-     - 1.971 to 2.913
-     - 1.283 to 1.858
-     - 0.880 to 1.272
+     - 2.075 to 3.068
+     - 1.332 to 1.934
+     - 0.908 to 1.311
    * - ``clk_fe``
-     - 1.428 to 1.528
-     - 0.919 to 0.998
-     - 0.634 to 0.702
+     - 1.295 to 1.395
+     - 0.852 to 0.941
+     - 0.595 to 0.674
    * - ``clk_mac``
-     - 0.802 to 0.876
-     - 0.558 to 0.620
-     - 0.411 to 0.466
+     - 1.018 to 1.063
+     - 0.704 to 0.739
+     - 0.519 to 0.550
 
 The wide range on ``clk_core`` comes from the macros, whose clock pins are
-tapped about 0.5 ns ahead of the registers (0.51 to 0.54 ns as routed in
-the partition, 0.49 and 0.56 ns at the top). The
+tapped about 0.5 ns ahead of the registers (0.52 to 0.57 ns as routed in
+the partition, 0.54 and 0.59 ns at the top). The
 models hold these delays, so a chip tree that balances against the models
 needs no other figure. The mean arrival at the registers, as the top's
-sign-off measured it in release 1.2, is given below; release 1.3's was not
-read out.
+sign-off measured it, is given below.
 
 .. list-table::
    :header-rows: 1
@@ -299,17 +301,17 @@ read out.
      - typical (ns)
      - fast (ns)
    * - ``clk_core``
-     - 2.933
-     - 1.858
-     - 1.254
+     - 2.991
+     - 1.881
+     - 1.257
    * - ``clk_fe``
-     - 1.681
-     - 1.079
-     - 0.740
+     - 1.463
+     - 0.947
+     - 0.651
    * - ``clk_mac``
-     - 0.718
-     - 0.482
-     - 0.345
+     - 1.124
+     - 0.770
+     - 0.561
 
 Resets and test
 ---------------
@@ -324,7 +326,7 @@ Resets and test
    * - ``rst_core_n``
      - low
      - 200 ns
-     - asserted asynchronously, released through the block's own synchronizers
+     - asserted asynchronously in its own domain and released there through the block's own synchronizers; every other domain that it clears takes it through a two-stage synchronizer, at that domain's clock edges
    * - ``rst_fe_n``
      - low
      - 200 ns
@@ -342,15 +344,16 @@ Resets and test
      - static while shifting
      - 0 in functional use
 
-The 200 ns covers ten cycles of ``clk_mac``. The chip needs no reset
-sequencing. What each reset clears is given in the interface specification,
+The 200 ns covers ten cycles of ``clk_mac``, more than the 88 ns that the
+longest crossing's reset handshake needs (the clocking notes, section
+Resets). The chip needs no reset sequencing. What each reset clears is given in the interface specification,
 section Resets.
 
 The block has 20 scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to
 15 run through the partitions, four each, and chains 16 to 19 through the
 top's own flops. The lengths come from ``scan_chains.txt`` in each level's
-build folder, and add up to the registers that sign-off counts (7,920 in a
-partition and 3,107 at the top).
+build folder, and add up to the registers that sign-off counts (8,272 in a
+partition and 3,845 at the top).
 
 .. list-table::
    :header-rows: 1
@@ -359,10 +362,10 @@ partition and 3,107 at the top).
      - flops per chain
      - lockup latches
    * - 0 to 15, in the partitions
-     - 1,980
+     - 2,068
      - one in the first chain of each partition
    * - 16 to 19, at the top
-     - 776 or 777
+     - 961 or 962
      - two in chain 16
 
 Port budgets
@@ -411,10 +414,9 @@ The models' check arcs (setup and hold at inputs) hold the specification's
 5% on-chip variation derates. Their delay arcs (clock tree and clock to
 output) do not, and the chip must derate them as it derates any cell
 (``set_timing_derate -early 0.95`` and ``-late 1.05``). With that setting the
-top's model matched the routed top within 3.0 ps on every arc of the ``fe``,
+top's model matched the routed top within 6.6 ps on every arc of the ``fe``,
 ``dm_`` and ``mac_`` ports at all three corners (``make top-liberty``, recorded in
-``runs/top_liberty.rst``, tolerance 10 ps). The worst arc is the late
-output of ``dm_data[1]`` at the slow corner.
+``runs/top_liberty.rst``, tolerance 10 ps).
 
 The models leave out path exceptions with ``-through`` or ``-to``. The only
 such exceptions bound the crossings between clocks, which no port path
@@ -428,16 +430,16 @@ be fixed by changing wires and vias alone, with every cell where it stands.
 
 Spare cells
    Groups of 16 spare cells stand on a grid over the free core of each level,
-   142 to 145 um apart in the partition and 160 um apart along one row across
-   the top's strip (Floorplan, Spare cells). A group holds an
+   142 x 139 um apart in the partition and 319 x 99 um apart in three rows
+   across the top's strip (Floorplan, Spare cells). A group holds an
    inverter, a buffer, a delay cell, NAND2, NOR2, AND2, OR2, AOI21, OAI21,
    XOR2, MUX2 and a scan flop, with every input tied low by the group's own
    tie cells. The map of every spare cell, with its group, master and place,
-   is in the hand-off as ``NAME_spares.csv``. The partition holds 57 groups and
+   is in the hand-off as ``NAME_spares.csv``. The partition holds 64 groups and
    the top 26, in three rows across the strip.
 
 Revision field
-   Bits 3:0 of ``ID`` are the layout revision, 2 in releases 1.2 and 1.3
+   Bits 3:0 of ``ID`` are the layout revision, 2 in releases 1.2 to 1.4
    (the RTL is unchanged), so ``ID``
    reads 0x0D5B0102. Each bit has a pair of tie cells,
    ``u_parser.u_regs.u_revision.gen_bit[i].u_high`` and ``u_low``, placed side

@@ -670,6 +670,76 @@ the slow corner unless a column says otherwise.
      -
      -
      - 11,942 cells
+   * - :doc:`release_1_4`, outline at aspect 1.7
+     - ``06708a4``
+     - partition
+     - GDS, own checks
+     - +0.336 ns
+     - 0
+     - +0.077 ns
+     - 0
+     - 0
+     - twelve pitches, 1.968 mm2; the top's die 9.58 mm2
+   * - :doc:`release_1_4`, aspect 1.9, tree to 0.10 ns
+     - ``06708a4``
+     - partition
+     - GDS, layout figures (FAIL, register spread 0.199 ns)
+     -
+     -
+     -
+     - 0
+     - 0
+     - eleven pitches, 1.969 mm2
+   * - :doc:`release_1_4`, tree to 0.08 ns
+     - ``742ebf5``
+     - both
+     - GDS, partition sign-off (PASS); top ``ir`` FAIL, 22.8 mV
+     - +0.275 ns
+     - 0
+     - +0.094 ns
+     - 7 (top)
+     - 0
+     - 9.48 mm2 die
+   * - :doc:`release_1_4`, rails at every second strap
+     - ``4f75477``
+     - top
+     - GDS, whole sign-off (OPEN, die goal)
+     - +0.730 ns
+     - 0
+     - +0.106 ns
+     - 6
+     - 0
+     - 21,670 cells; floorplan check FAIL, centre region 78.5%
+   * - :doc:`release_1_4`, centre region from 0.20
+     - ``76a1ad7``
+     - top
+     - GDS, sign-off ``electrical`` FAIL (one memory pin's slew)
+     -
+     -
+     -
+     - 2
+     - 0
+     - centre region 65.9%
+   * - :doc:`release_1_4`, ``make signoff``
+     - ``3ab3531``
+     - partition
+     - GDS, whole sign-off (PASS)
+     - +0.275 ns
+     - 0
+     - +0.094 ns
+     - 0
+     - 0
+     - 59,373 cells, 1.969 mm2 die
+   * - :doc:`release_1_4`, ``make signoff``
+     - ``3ab3531``
+     - top
+     - GDS, whole sign-off (OPEN, die goal)
+     - +0.437 ns
+     - 0
+     - +0.115 ns
+     - 2
+     - 0
+     - 22,156 cells, 9.485 mm2 die
 
 The word widths of the equalizer were studied by simulation alone, outside
 the flow, in :doc:`equalizer_precision`. The open rows of the shared
@@ -698,4 +768,8 @@ with its density run in :doc:`release_1_3`. The grant holds and list
 releases of the code table, with their testbench runs and synthesis, are in
 :doc:`grant_holds`. The reset scheme in which each
 reset asserts only in its own domain, and the netlist check that stands in for
-its simulation, are in :doc:`reset_domains`.
+its simulation, are in :doc:`reset_domains`. The writer's skipped markers
+are in :doc:`writer_markers`, the testbench cases of the release's port
+defects in :doc:`bench_defects`, and release 1.4, with the layout trials
+that set its outline, clock tree, strip grid, centre region and routed
+repair, in :doc:`release_1_4`.

@@ -239,7 +239,8 @@ On the release 1.4 RTL
 
 The mended RTL of the three changes (reset domains, the writer's markers and
 the grant holds) was merged with this testbench and every run passed at seed 1
-on ``0c1cc72``, the release commit, at one thread: ``workload`` 1.7 s,
+on ``0c1cc72``, whose RTL and testbench the release commit ``3ab3531``
+keeps, at one thread: ``workload`` 1.7 s,
 ``small_grants`` 2.1 s, ``phases`` 1.6 s, ``equalizer`` 2.5 s,
 ``grant_window`` 2.2 s, ``mac_cuts`` 0.6 s, ``overrun`` 3.4 s, ``drops``
 1.3 s, ``resets`` 2.3 s, ``reset_all`` 1.3 s and ``holds`` 12.5 s, 31.5 s

@@ -417,3 +417,70 @@ sign-off run were not run. The fault cases were run in the simulator
 (``make bench-cases``) and the nine runs by the sign-off command only. CI runs the bench and coverage checks
 but not the mutant check, which takes about 12 minutes at the partition and
 19 at the top with 4 threads.
+
+Release 1.4
+-----------
+
+The mended RTL of release 1.4 drew new mutants at both levels. In the whole
+sign-off of the release (``runs/release_1_4.rst``) the partition caught 27
+of 30 (90.0%) and 18 of 20 control mutants (90.0%), and the top 27 of 30
+(90.0%) and 19 of 20 (95.0%). Before the last testbench changes the
+partition had five survivors of all, two of them in the writer's new
+logic: the count of queued slots with a bit stuck at 0, and the test of a
+waiting slot inverted. ``abandon_silent`` in ``holds`` kills both
+(``runs/bench_defects.rst``). The top's mutant that takes ``fifo_ready`` as
+always high in the link's word count survived until ``link_frame`` cut the
+link with four reset lengths while a write's header waits.
+
+The survivors of the release run, with the reason that no short run kills
+each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutant
+     - reason
+   * - partition
+     - ``u_read.g_group[0].u_group.diff_q_3`` never reset (lane group)
+     - as before: the register is written before it is read in every
+       interval, so its reset value is never seen
+   * - partition
+     - ``rst_in_n`` stuck at 0 in ``test_mode ? rst_in_n : stage2`` of the
+       front-end crossing's core reset
+     - changes only the reset's bypass in test mode, which no functional
+       run reaches; the scan and reset-state scripts run test mode outside
+       the testbench
+   * - partition
+     - ``push_due`` of writer channel 0 never reset
+     - the flag bridges the cycles between an interval's last pair and its
+       push, and the first push after reset clears it; only an abandoned
+       frame before the first interval completes after ``rst_core_n`` would
+       show a wrong start value
+   * - partition, control
+     - ``spare_vacant & ~abandon_spare`` stuck at 0 in ``spare_available``
+       of writer channel 1
+     - stops take-overs and later refusals from taking a spare entry; the
+       cut and refused intervals are then refused or lose their markers,
+       which the interface allows outside its rules and ``overrun`` accepts
+       within its stall window
+   * - partition, control
+     - ``last_refused`` stuck at 1 in ``abandon_marker`` of writer channel 1
+     - puts an abandoned frame's bit on a refusal's marker that does not
+       exist when the last interval took a slot; a later frame's word then
+       releases the list, which the ports show only if the channel stops
+   * - top
+     - ``code_zero`` never reset, partition 3's equalizer channel 1
+     - as before: written before it is read
+   * - top
+     - ``test_mode`` inverted in a partition's reset synchronizer
+     - in functional mode the bypass then passes the raw reset, which in a
+       simulation without delays asserts and releases as the synchronized
+       one does
+   * - top
+     - ``~write`` stuck at 1 at a chip-buffer macro's read enable
+     - the macro model reads on a write cycle without effect on the stored
+       word
+   * - top, control
+     - ``push_due``'s clear stuck at 1 in partition 3's writer channel 1
+     - as the partition's ``push_due`` above
