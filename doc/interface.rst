@@ -364,10 +364,10 @@ Addresses are target 4. Counters are 16 bits, saturate, and clear when
 written with any value. An event in the cycle of a clearing write counts
 after the clear.
 
-The revision field of ``ID`` tells one layout revision from the next.
-Releases 1.2 to 1.4 read 2. Each bit comes from a tie cell that the wiring
-alone selects, so a metal-only change advances the field with the change that
-it makes.
+The revision field of ``ID`` tells the metal-only revisions of one layout
+apart. Releases 1.2 to 1.5 read 2. Each bit comes from a tie cell that the
+wiring alone selects, so a metal-only change advances the field with the
+change that it makes.
 
 .. list-table::
    :header-rows: 1
