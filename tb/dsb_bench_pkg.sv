@@ -2959,6 +2959,183 @@ package dsb_bench_pkg;
       end
     endtask
 
+    // returns at the clk_fe edge that takes the given chip of the channel, counted from 1 since the case began
+    task automatic wait_chip(int channel, int chip);
+      while (chips_accepted[channel] < chip - 8)
+        wait_fe(100);
+      while (chips_accepted[channel] < chip)
+        @(fe_edge);
+    endtask
+
+    // The four channels of partition 0 end frame 10 within four clk_fe cycles, channel 3 last, and channel 5 of
+    // partition 1 begins frame 22 about 195 core cycles after channel 3 begins frame 11. At that first chip the
+    // scheduler sends channel 3's two grants of frame 12, channel 5's grant of frame 22 and a read, while the
+    // demodulator holds every word back for 3,694 cycles, so that frame 10's results leave late. Channel 3's
+    // first grant stands aside until then, and its second must not keep the other two packets in the parser.
+    task automatic second_aside();
+      int channel;
+      int other;
+      int id;
+      longint start;
+      longint accepted_at;
+      longint other_first_at;
+      longint answered_at;
+      channel = 3;
+      other = 5;
+      deadline += 6.0e5;
+      grant_mode = "none";
+      for (int c = 0; c < 4; c++) begin
+        plan_active[c] = 1;
+        plan_configured[c] = 1;
+        plan_intervals[c] = (c == channel) ? 6 : 4;
+        plan_frame_len[c] = 2;
+        air_frame[c] = 10;
+        air_hop[c] = rng.range(0, CODES - 1);
+        plan_hop_step[c] = rng.range(1, CODES - 1);
+        // channel 5 starts at once, so its frame 22 begins 156 clk_fe cycles (195 core cycles) after frame 11 here
+        plan_start_ns[c] = real'(4961 + c) * fe_period;
+        send_grant(80 + 2 * c, c, 10, 0, CODES - 1);
+        send_grant(81 + 2 * c, c, 11, 0, CODES - 1);
+      end
+      plan_active[other] = 1;
+      plan_configured[other] = 1;
+      plan_intervals[other] = 6;
+      plan_frame_len[other] = 2;
+      air_frame[other] = 20;
+      air_hop[other] = rng.range(0, CODES - 1);
+      plan_hop_step[other] = rng.range(1, CODES - 1);
+      send_grant(90, other, 20, 0, CODES - 1);
+      send_grant(91, other, 21, 0, CODES - 1);
+      mac_write(TOP_HOLD_TIMEOUT, 32'hFFFFFF);
+      start_traffic();
+
+      // cycle 0 is channel 3's first chip of frame 11
+      wait_chip(channel, 2 * CODES + 1);
+      start = core_cycle;
+      dm_force_low = 1;
+      send_grant(88, channel, 12, 0, 63);
+      send_grant(89, channel, 12, 64, CODES - 1);
+      send_grant(92, other, 22, 0, CODES - 1);
+      issue_read_expect(TOP_HOLD_TIMEOUTS, 32'd0, 32'hFFFFFFFF, "HOLD_TIMEOUTS behind the grant of channel 5 frame 22");
+      id = read_count - 1;
+      accepted_at = -1;
+      other_first_at = -1;
+      answered_at = -1;
+      while ((core_cycle - start < 3694 || !read_done[id]) && core_cycle - start < 20000) begin
+        wait_core(2);
+        if (core_cycle - start >= 3694)
+          dm_force_low = 0;
+        if (accepted_at < 0 && grants_in(other, 22))
+          accepted_at = core_cycle - start;
+        if (other_first_at < 0 && chips_accepted[other] > 4 * CODES)
+          other_first_at = core_cycle - start;
+        if (answered_at < 0 && read_done[id])
+          answered_at = core_cycle - start;
+      end
+      dm_force_low = 0;
+      $display("FIGURE aside_grant_cycles %0d", accepted_at);
+      $display("FIGURE aside_frame_cycles %0d", other_first_at);
+      $display("FIGURE aside_read_cycles %0d", answered_at);
+      if (accepted_at < 0 || other_first_at < 100 || other_first_at > 300 || accepted_at >= other_first_at)
+        model.error($sformatf("BENCH: channel %0d's grant of frame 22 was accepted at cycle %0d and its frame began at cycle %0d, where the case needs about 16 and 195",
+                              other, accepted_at, other_first_at));
+      if (answered_at < 0 || answered_at > GRANT_PROMPT_CYCLES)
+        model.error($sformatf("BENCH: the read behind channel %0d's grant of frame 22 was answered at cycle %0d, so channel %0d's second grant of frame 12 held the link",
+                              other, answered_at, channel));
+      finish_traffic(4000);
+      check_counters();
+    endtask
+
+    // channel 1 of partition 0 at full rate in frames of two intervals, disabled in the first
+    task automatic start_then_disable(int frame, int modem);
+      int channel;
+      channel = 1;
+      plan_active[channel] = 1;
+      plan_configured[channel] = 1;
+      plan_intervals[channel] = 6;
+      plan_frame_len[channel] = 2;
+      air_frame[channel] = frame;
+      air_hop[channel] = rng.range(0, CODES - 1);
+      plan_hop_step[channel] = rng.range(1, CODES - 1);
+      grant_mode = "none";
+      send_grant(modem, channel, frame, 0, CODES - 1);
+      send_grant(modem + 1, channel, frame + 1, 0, CODES - 1);
+      check_register(TOP_HOLD_TIMEOUT, "HOLD_TIMEOUT at its reset value");
+      start_traffic();
+
+      // the first interval is cut
+      wait_chip(channel, 1);
+      wait_core(1200);
+      mac_write(channel_address(channel, REG_CTRL), 32'h0);
+    endtask
+
+    // Channel 1 is disabled in interval 0 of frame 30 and enabled again 3,400 cycles into frame 31, with no new
+    // alignment, so frame 30 ends on no last marker. The grants of frame 32 follow the enabling write and are
+    // accepted about 2,900 cycles before that frame's first chip, so they must be written in time.
+    task automatic disabled_frame();
+      int channel;
+      longint accepted_at;
+      longint lead;
+      channel = 1;
+      deadline += 4.0e5;
+      start_then_disable(30, 110);
+
+      wait_chip(channel, 2 * CODES + 1);
+      wait_core(3400);
+      mac_write(channel_address(channel, REG_CTRL), 32'h1);
+      issue_read_expect(channel_address(channel, REG_CTRL), 32'h1, 32'hFFFFFFFF, "CTRL of channel 1 enabled again");
+      send_grant(112, channel, 32, 0, 63);
+      send_grant(113, channel, 32, 64, CODES - 1);
+      while (!grants_in(channel, 32))
+        wait_core(4);
+      accepted_at = core_cycle;
+      wait_chip(channel, 4 * CODES + 1);
+      lead = core_cycle - accepted_at;
+      $display("FIGURE disabled_grant_lead_cycles %0d", lead);
+      if (lead < 2200 || lead > 3100)
+        model.error($sformatf("BENCH: the grants of frame 32 were accepted %0d core cycles before its first chip, where the case needs 2,200 to 3,100",
+                              lead));
+      finish_traffic(4000);
+      check_counters();
+    endtask
+
+    // As disabled_frame, but the grants of frame 42 go out at the first chip of frame 41, with the write that
+    // enables the channel again right behind them and a read behind that. The write must take effect within
+    // frame 41, and the read must come back at once.
+    task automatic enable_behind();
+      int channel;
+      int id;
+      longint start;
+      longint answered_at;
+      channel = 1;
+      deadline += 4.0e5;
+      start_then_disable(40, 120);
+
+      wait_chip(channel, 2 * CODES + 1);
+      start = core_cycle;
+      send_grant(122, channel, 42, 0, 63);
+      send_grant(123, channel, 42, 64, CODES - 1);
+      mac_write(channel_address(channel, REG_CTRL), 32'h1);
+      issue_read_expect(channel_address(channel, REG_CTRL), 32'h1, 32'hFFFFFFFF, "CTRL of channel 1 behind the grants of frame 42");
+      id = read_count - 1;
+      while (!read_done[id] && chips_accepted[channel] <= 4 * CODES)
+        wait_core(4);
+      answered_at = read_done[id] ? core_cycle - start : -1;
+      $display("FIGURE enable_read_cycles %0d", answered_at);
+      if (!read_done[id])
+        model.error("BENCH: the write that enables channel 1 behind the grants of frame 42 had no read-back by frame 42's first chip, so it did not take effect in frame 41");
+      else if (answered_at > GRANT_PROMPT_CYCLES)
+        model.error($sformatf("BENCH: the read behind the enabling write was answered %0d core cycles after frame 41 began, so the second grant of frame 42 held the link",
+                              answered_at));
+      finish_traffic(4000);
+
+      // a held link would keep every read of the counters
+      if (read_done[id])
+        check_counters();
+      else
+        $display("enable_behind: the counters are not read, because the link still holds the read of CTRL");
+    endtask
+
     task automatic test_holds();
       int errors;
       errors = model.errors;
@@ -2984,6 +3161,21 @@ package dsb_bench_pkg;
       errors = model.errors;
       abandon_silent();
       case_verdict("abandon_silent", errors);
+
+      next_case();
+      errors = model.errors;
+      second_aside();
+      case_verdict("second_aside", errors);
+
+      next_case();
+      errors = model.errors;
+      disabled_frame();
+      case_verdict("disabled_frame", errors);
+
+      next_case();
+      errors = model.errors;
+      enable_behind();
+      case_verdict("enable_behind", errors);
     endtask
 
   endclass

@@ -264,6 +264,12 @@ package dsb_model_pkg;
     int input_drops;
     int late_drops;
     bit after_last;
+    // an enable in mid-interval drops the chips up to the next fe_first, counted once a later read of the
+    // partition shows that the write had taken effect
+    bit enable_waits;
+    realtime enable_sent;
+    realtime enable_confirmed;
+    int enable_drops;
     bit in_interval;
     // frame of the last interval written or cut, while that interval was not the frame's last
     bit frame_open;
@@ -337,6 +343,9 @@ package dsb_model_pkg;
       active = 0;
       outside_rules_until = -1.0e9;
       after_last = 0;
+      enable_waits = 0;
+      enable_sent = 0.0;
+      enable_confirmed = 0.0;
       frame_open = 0;
       open_frame = 0;
       equalizer.reset_taps();
@@ -354,6 +363,7 @@ package dsb_model_pkg;
       drops_slack = 0;
       input_drops = 0;
       late_drops = 0;
+      enable_drops = 0;
     endfunction
   endclass
 
@@ -527,7 +537,14 @@ package dsb_model_pkg;
       if (offset < 'h040) begin
         dsb_channel ch = channels[4 * part + offset / 16];
         case (offset % 16)
-          0: ch.ctrl = data[2:0];
+          0: begin
+            if (data[0] && !ch.ctrl[0]) begin
+              ch.enable_waits = 1;
+              ch.enable_sent = $realtime;
+              ch.enable_confirmed = -1.0;
+            end
+            ch.ctrl = data[2:0];
+          end
           1: ch.ref_code = data[6:0];
           2: begin
             ch.pilot_re = sign_extend(data[31:16], 16);
@@ -585,6 +602,9 @@ package dsb_model_pkg;
       for (int k = 0; k < init_sent[part].size(); k++)
         if (init_confirmed[part][k] < 0.0 && init_sent[part][k] <= issued)
           init_confirmed[part][k] = $realtime;
+      for (int c = 4 * part; c < 4 * part + 4; c++)
+        if (channels[c].enable_confirmed < 0.0 && channels[c].enable_sent <= issued)
+          channels[c].enable_confirmed = $realtime;
     endfunction
 
     // the TRK_INIT values that a code of interval 0 can have taken, once the interval's 128th chip was in
@@ -610,6 +630,7 @@ package dsb_model_pkg;
         ch.overrun_absent = 0;
         ch.input_drops = 0;
         ch.late_drops = 0;
+        ch.enable_drops = 0;
       end
       else if (which == 9) begin
         ch.cut_intervals = 0;
@@ -672,7 +693,7 @@ package dsb_model_pkg;
             value = {ch.aligned, ch.load_pending, 7'd0, 7'(ch.hop), 8'(ch.frame), 2'd0, 6'(ch.index)};
             known = 0;
           end
-          8: value = 32'(counter16(128 * ch.overrun_absent + ch.input_drops + ch.late_drops));
+          8: value = 32'(counter16(128 * ch.overrun_absent + ch.input_drops + ch.late_drops + ch.enable_drops));
           9: value = 32'(counter16(ch.cut_intervals + ch.absent_intervals));
           10: value = 32'(counter16(ch.present_intervals));
           default: value = 0;
@@ -775,6 +796,16 @@ package dsb_model_pkg;
         ch.after_last = 0;
       else if (ch.after_last)
         ch.late_drops++;
+
+      // chips of an enabled channel that has not seen an fe_first since its enable
+      if (first) begin
+        ch.enable_waits = 0;
+      end else if (ch.enable_waits && ch.aligned && ch.ctrl[0] && !ch.after_last) begin
+        if (ch.enable_confirmed >= 0.0)
+          ch.enable_drops++;
+        else
+          ch.drops_slack++;
+      end
 
       if (first) begin
         if (ch.in_interval) begin
