@@ -3047,7 +3047,7 @@ package dsb_bench_pkg;
     endtask
 
     // channel 1 of partition 0 at full rate in frames of two intervals, disabled in the first
-    task automatic start_then_disable(int frame, int modem);
+    task automatic start_then_disable(int frame, int modem, bit grant_next);
       int channel;
       channel = 1;
       plan_active[channel] = 1;
@@ -3059,7 +3059,8 @@ package dsb_bench_pkg;
       plan_hop_step[channel] = rng.range(1, CODES - 1);
       grant_mode = "none";
       send_grant(modem, channel, frame, 0, CODES - 1);
-      send_grant(modem + 1, channel, frame + 1, 0, CODES - 1);
+      if (grant_next)
+        send_grant(modem + 1, channel, frame + 1, 0, CODES - 1);
       check_register(TOP_HOLD_TIMEOUT, "HOLD_TIMEOUT at its reset value");
       start_traffic();
 
@@ -3076,19 +3077,32 @@ package dsb_bench_pkg;
       int channel;
       longint accepted_at;
       longint lead;
+      bit [31:0] grants_before;
+      bit [31:0] grants_after;
+      bit answered [2];
       channel = 1;
       deadline += 4.0e5;
-      start_then_disable(30, 110);
+      start_then_disable(30, 110, 1);
 
       wait_chip(channel, 2 * CODES + 1);
       wait_core(3400);
       mac_write(channel_address(channel, REG_CTRL), 32'h1);
       issue_read_expect(channel_address(channel, REG_CTRL), 32'h1, 32'hFFFFFFFF, "CTRL of channel 1 enabled again");
+      mac_read(TOP_GRANTS, grants_before, answered[0]);
       send_grant(112, channel, 32, 0, 63);
       send_grant(113, channel, 32, 64, CODES - 1);
       while (!grants_in(channel, 32))
         wait_core(4);
       accepted_at = core_cycle;
+
+      // frame 30 can no longer end once its last interval has passed the disabled channel, so its
+      // list is free and the grants are written at once, long before a word of frame 32 could
+      // release it
+      wait_core(200);
+      mac_read(TOP_GRANTS, grants_after, answered[1]);
+      if (!answered[0] || !answered[1] || grants_after - grants_before != 2)
+        model.error($sformatf("BENCH: GRANTS rose by %0d within 200 core cycles of the grants of frame 32, where the list of frame 30 should be free",
+                              grants_after - grants_before));
       wait_chip(channel, 4 * CODES + 1);
       lead = core_cycle - accepted_at;
       $display("FIGURE disabled_grant_lead_cycles %0d", lead);
@@ -3109,7 +3123,9 @@ package dsb_bench_pkg;
       longint answered_at;
       channel = 1;
       deadline += 4.0e5;
-      start_then_disable(40, 120);
+      // frame 41 is left without a grant, since its last interval is despread on a tracker
+      // state that no interval 0 has set since rst_core_n
+      start_then_disable(40, 120, 0);
 
       wait_chip(channel, 2 * CODES + 1);
       start = core_cycle;
