@@ -135,11 +135,13 @@ interval in progress, which is then skipped. If a channel finds no free slot
 for two intervals or more in a row, the first of them gives its skipped
 marker, and the markers of the later ones may be lost. A frame whose last
 marker is lost has its list released by the first word of a later frame of
-the channel (see Grants). When an aligned channel loses its alignment to a
-reset of ``rst_fe_n``, or takes a new ``ALIGN`` load, before its frame has
-ended, the partition ends that frame with a marker that carries the
-last-interval bit, behind the intervals of the channel already queued, so
-that the top releases the frame's list.
+the channel (see Grants). The partition ends a frame with a marker that
+carries the last-interval bit, behind the intervals of the channel already
+queued, when the frame can no longer end in the usual way: its aligned channel
+loses its alignment to a reset of ``rst_fe_n`` or takes a new ``ALIGN`` load
+before the frame has ended, or the ``fe_first`` of the frame's last interval,
+or of a later frame, arrives while the channel is disabled. The top then
+releases the frame's list.
 
 Within the rules of this section the equalizer input is never full, so
 ``DROPS`` counts only chips that found no free buffer slot, chips after the
@@ -315,17 +317,22 @@ written into parity F mod 2. A grant waits while either of these is true:
   kept in the slot are compared with the list's frame first, and where they
   match the list is walked from its head to find M.
 
-A grant that waits stands aside in a register of its channel, one for each
-of the 16 channels, and the parser goes on with the next packet. A later
-grant of a channel whose register is in use stays in the parser, and with it
-every later packet, until the grant that stands aside has been written
-(``mac_in_ready`` falls once the link's receive FIFO of 8 words behind it is
-full, so up to four later grant packets may still be accepted on
-``mac_in``). The grants of one channel are therefore written in the order
-sent. The grants that stand aside are tried again after every list release,
-lowest channel first and ahead of the parser's grant, and ``GRANTS`` counts a
+A grant that waits stands aside in a store of 32 entries that the 16
+channels share, and the parser goes on with the next packet. A later grant of
+a channel that has grants aside joins them without a test, so the grants of
+one channel are written in the order sent. After every list release, and
+whenever a channel falls quiet, the oldest grant aside of each channel is
+tried again, lowest channel first and ahead of the parser's grant, and once
+one is written the next of its channel is tried at once. ``GRANTS`` counts a
 grant once it is written. A grant that stands aside is kept through a reset
 of ``rst_mac_n``.
+
+While all 32 entries are in use, a grant that would stand aside stays in the
+parser, and with it every later packet, until an entry is free or a list is
+released (``mac_in_ready`` falls once the link's receive FIFO of 8 words
+behind it is full). A grant that can be written at once still passes. The
+store fills only when more than 32 grants wait at once, for example many
+small grants sent early on channels whose results ``dm_ready`` holds back.
 
 A list of frame F is released when one of these happens:
 
@@ -346,16 +353,22 @@ rate (102,400 cycles), so a channel that runs is never quiet. A smaller value
 must stay above the longest interval of every channel in use. A released list
 is empty, and the first grant with a new frame number starts it afresh.
 
+The first result of an interval is looked up in its list only once no list of
+an earlier frame of its channel and parity is in use, and, after a release of
+that list, once every grant that stands aside for the channel has been tried.
+The result waits in the reassembler meanwhile, so a grant that waited for
+that list is in the table before the interval that needs it.
+
 The MAC sends the grants of frame F+2 on a channel from the first chip of
 frame F+1 on that channel, once F has ended. The last of them must be
 accepted before the first chip of frame F+2 on that channel enters the block.
-Until the results of F have left the reassembler, the first grant of F+2 of
-the channel stands aside and any later one stays in the parser and holds the
-link. A grant of F+2 sent earlier, from the start of F, stands aside in the
-same way, and then the next grant of the channel holds the link until F has
-ended and its results have left, which can make the grants of other channels
-late. A grant that joins a list while its frame is already being reassembled
-takes effect from an interval that is not specified.
+Until the results of F have left the reassembler, the grants of F+2 of the
+channel stand aside, and so does a grant of F+2 sent earlier, from the start
+of F. Every grant sent in this window is in the table before the first result
+of its frame is looked up, unless it waits for another channel's list (the
+second condition above) or finds the store full. A grant that joins a list
+while its frame is already being reassembled takes effect from an interval
+that is not specified.
 
 Configuration map of the top
 ----------------------------
@@ -701,4 +714,4 @@ Where requests meet
      - the write never waits. The update writes taps 7 down to 0, one a cycle, and adds its term to the value that the tap holds in that cycle, so a write that lands before the update reaches its tap keeps the term, and one that lands in the same cycle or later stands. Which of the two happens is free while the update is pending. Clear ``CTRL`` bit 1 and wait 44 core cycles to write exact taps.
    * - a grant that waits
      - a grant for a list still in use, or for a modem whose slot stands in another channel's live list
-     - the grant stands aside in its channel's register and the parser goes on. A later grant of that channel stops the parser until the one aside is written, every later packet waits behind it, and ``mac_in_ready`` falls once the receive FIFO is full
+     - the grant stands aside in the shared store of 32 entries and the parser goes on, and a later grant of that channel joins it there. With every entry in use, a grant that must wait stays in the parser, every later packet waits behind it, and ``mac_in_ready`` falls once the receive FIFO is full

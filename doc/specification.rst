@@ -247,11 +247,12 @@ Five entries suffice: while the oldest marker waits, the slots taken after it
 cannot be freed, so each of the four slots is taken at most once and at most
 four first refusals join it.
 
-A channel that loses its alignment to a front-end reset, or takes a new
-``ALIGN`` load, while its frame is open ends that frame with the
-last-interval bit on one marker, the first of these that exists: the marker
-of the interval that the event cuts, the marker of its last interval still
-queued, or a skipped marker of its own in a spare entry. Only a cut interval
+A channel that loses its alignment to a front-end reset, takes a new
+``ALIGN`` load, or is disabled when the ``fe_first`` of its frame's last
+interval or of a later frame arrives, while its frame is open, ends that
+frame with the last-interval bit on one marker, the first of these that
+exists: the marker of the interval that the event cuts, the marker of its
+last interval still queued, or a skipped marker of its own in a spare entry. Only a cut interval
 counts in ``SKIPS``. A frame is open from an ``fe_first`` of an interval that
 is not its frame's last until the next ``fe_first`` or a front-end reset.
 
@@ -403,10 +404,20 @@ and its last code. A grant that starts a list sets the head. A grant that
 joins a list writes its own slot and then sets the link of the tail's slot,
 using the macro's bit mask.
 
+A grant that must wait goes into a store of 32 entries that the channels
+share. Each channel's entries form a queue, kept as a head and a tail entry
+for the channel and a link in each entry, so the grants of one channel keep
+the order sent while other channels pass them. An entry is taken from the
+lowest free one. A grant of the parser whose channel already has entries
+joins its queue without reading the table.
+
 The reassembler takes results from the four partitions. It keeps one list
 cursor for each partition. At the first result of an interval it looks up
 the list of that channel and the parity of the result's frame. The list is
-used only if it is in use for that frame number. The cursor reads the
+used only if it is in use for that frame number. The lookup waits while that
+list still belongs to an earlier frame, which the result itself releases,
+and while the list settles: from its release until each grant aside of the
+channel has been tried, as the table reports for each list. The cursor reads the
 head's slot, and reads the next modem's slot as soon as a result enters a
 modem, so the table read is hidden behind that modem's codes. A result whose
 code lies in the current modem's range gives a symbol word. The

@@ -17,8 +17,9 @@ declare -A bench_args=(
   [writer_markers]="-F tests/unit/writer_markers.f --top tb_writer_markers"
   [tracker_stalls]="-F tests/unit/tracker_stalls.f --top tb_tracker_stalls"
   [code_table]="-F tests/unit/code_table.f --top tb_code_table"
+  [list_cursor]="-F tests/unit/list_cursor.f --top tb_list_cursor"
 )
-benches="array_latency read_side_12 read_side_32 read_side_43 equalizer writer_spare_reuse writer_markers tracker_stalls code_table"
+benches="array_latency read_side_12 read_side_32 read_side_43 equalizer writer_spare_reuse writer_markers tracker_stalls code_table list_cursor"
 
 passed=0
 failed=0

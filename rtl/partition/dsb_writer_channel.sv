@@ -231,6 +231,7 @@ module dsb_writer_channel #(
 
   // frame of the last fe_first, open until its last interval
   logic       frame_open;
+  logic       frame_passed;
   logic [7:0] open_frame;
   logic [5:0] open_interval;
   logic       last_kept;
@@ -251,7 +252,7 @@ module dsb_writer_channel #(
         open_interval <= chip_info.interval;
         last_refused  <= refuse;
         last_kept     <= take_spare;
-      end else if (chip_cut) begin
+      end else if (chip_cut || frame_passed) begin
         frame_open <= 1'b0;
       end
       if (align_taken) begin
@@ -264,6 +265,8 @@ module dsb_writer_channel #(
 
   // abandoned frame. The crossing raises align_taken before the load's fe_first
   // reaches the writer, so a take waits here for the channel's next fe_first.
+  // A frame also ends when the fe_first of its last interval, or of a later frame,
+  // passes while the channel is disabled.
   // The last-interval bit goes to the marker of the cut interval, or of the last
   // interval or refusal still queued, and only otherwise to a marker of its own.
   logic abandon;
@@ -271,7 +274,9 @@ module dsb_writer_channel #(
   logic abandon_marker;
   logic slot_waiting;
 
-  assign abandon        = frame_open & ((start & take_pending) | chip_cut);
+  assign frame_passed   = frame_open & chip_valid & chip_first & ~chip_live &
+                          (chip_info.frame_last | (chip_info.frame != open_frame));
+  assign abandon        = frame_open & ((start & take_pending) | chip_cut | frame_passed);
   assign slot_waiting   = ((queued_slots - 3'(popped_real)) != 3'd0) | push_due;
   assign abandon_slot   = abandon & (cut | (~last_refused & slot_waiting));
   assign abandon_marker = abandon & ~cut & last_refused & last_kept & spare_kept;

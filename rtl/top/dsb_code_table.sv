@@ -21,6 +21,7 @@ module dsb_code_table (
   output logic [31:0][7:0]  list_frame,
   output logic [31:0][8:0]  list_head,
   input  logic [31:0]       list_release,
+  output logic [31:0]       list_settling,
   input  logic [15:0]       channel_active,
 
   // slot reads of the cursors
@@ -47,6 +48,7 @@ module dsb_code_table (
     WALK_CHECK,
     WALK_STEP,
     HOLD,
+    APPEND,
     WRITE_SLOT,
     WRITE_LINK,
     ACK,
@@ -155,53 +157,100 @@ module dsb_code_table (
   assign lost      = from_parser & ~grant_valid;
   assign range_bad = grant_first > grant_last;
 
-  // waiting registers, one per channel
-  logic [15:0]       waiting_valid;
-  logic [15:0]       waiting_retry;
-  logic [15:0]       waiting_ready;
-  logic [15:0]       waiting_load;
-  logic [15:0]       waiting_pick;
-  logic [15:0]       waiting_clear;
-  logic [15:0][30:0] waiting_grant;
-  logic [15:0]       candidate_chan_select;
-  logic              waiting_pending;
-  logic              parser_free;
-  logic [30:0]       picked_grant;
-  logic [3:0]        picked_chan;
-  logic              retry_all;
+  // grants that stand aside, in one store shared by the channels, where each channel's
+  // entries form a queue in the order sent
+  localparam int ASIDE = 32;
+  localparam int ENTRY = $clog2(ASIDE);
+
+  logic [15:0]             waiting_valid;
+  logic [15:0]             waiting_retry;
+  logic [15:0]             waiting_ready;
+  logic [15:0]             waiting_pick;
+  logic [15:0]             waiting_busy;
+  logic [15:0][ENTRY-1:0]  waiting_head;
+  logic [15:0][ENTRY-1:0]  waiting_tail;
+  logic [15:0]             candidate_chan_select;
+  logic                    waiting_pending;
+  logic                    parser_behind;
+  logic                    parser_blocked;
+  logic                    in_flight;
+  logic                    aside_load;
+  logic                    aside_pop;
+  logic                    aside_full;
+  logic [ASIDE-1:0]        aside_used;
+  logic [ASIDE-1:0]        aside_write;
+  logic [ENTRY-1:0]        aside_free;
+  logic [ASIDE-1:0][30:0]  aside_grant;
+  logic [ASIDE-1:0][ENTRY-1:0] aside_next;
+  logic [ENTRY-1:0]        picked_entry;
+  logic [30:0]             picked_grant;
+  logic [3:0]              picked_chan;
+  logic [ENTRY-1:0]        popped_entry;
+  logic                    popped_last;
+  logic                    retry_all;
 
   assign waiting_ready   = waiting_valid & waiting_retry;
   assign waiting_pending = |waiting_ready;
   assign waiting_pick    = {16{state == IDLE}} & waiting_ready & ~(waiting_ready - 16'd1);
-  assign parser_free     = ~|(waiting_valid & (16'd1 << grant_chan));
+  assign aside_full      = &aside_used;
+  assign parser_behind   = |(waiting_valid & (16'd1 << grant_chan));
+
+  // a channel is busy from a release until each of its grants aside has been tried once
+  assign in_flight    = ~from_parser & (state != IDLE) & (state != SWEEP);
+  assign waiting_busy = waiting_ready | ({16{in_flight}} & candidate_chan_select);
 
   always_comb begin
-    picked_grant = '0;
+    aside_free = '0;
+    for (int e = ASIDE - 1; e >= 0; e--) begin
+      if (!aside_used[e]) begin
+        aside_free = ENTRY'(e);
+      end
+    end
+  end
+
+  always_comb begin
+    picked_entry = '0;
     picked_chan  = '0;
     for (int c = 0; c < 16; c++) begin
-      picked_grant = picked_grant | ({31{waiting_pick[c]}} & waiting_grant[c]);
+      picked_entry = picked_entry | ({ENTRY{waiting_pick[c]}} & waiting_head[c]);
       picked_chan  = picked_chan | ({4{waiting_pick[c]}} & 4'(c));
     end
   end
 
-  for (genvar c = 0; c < 16; c++) begin : g_waiting
-    logic        waiting_clk;
+  assign picked_grant = aside_grant[picked_entry];
+  assign popped_entry = waiting_head[candidate_chan];
+  assign popped_last  = popped_entry == waiting_tail[candidate_chan];
+  assign aside_write  = {ASIDE{aside_load}} & (ASIDE'(1) << aside_free);
+
+  for (genvar e = 0; e < ASIDE; e++) begin : g_aside
+    logic        aside_clk;
     logic [30:0] grant_q;
 
     dsb_clock_gate u_gate (
       .clk     (clk),
-      .enable  (waiting_load[c]),
+      .enable  (aside_write[e]),
       .scan_en (scan_en),
-      .gclk    (waiting_clk)
+      .gclk    (aside_clk)
     );
 
-    always_ff @(posedge waiting_clk) begin
+    always_ff @(posedge aside_clk) begin
       grant_q <= {candidate_modem, candidate_frame, candidate_first, candidate_last};
     end
 
-    assign waiting_grant[c] = grant_q;
+    assign aside_grant[e] = grant_q;
+  end
 
-    aside_empty: assert property (@(posedge clk) disable iff (!rst_n) waiting_load[c] |-> !waiting_valid[c]);
+  // queue links, written into the channel's tail entry as an entry joins behind it
+  logic             candidate_waiting;
+  logic [ENTRY-1:0] tail_entry;
+
+  assign candidate_waiting = |(waiting_valid & candidate_chan_select);
+  assign tail_entry        = waiting_tail[candidate_chan];
+
+  always_ff @(posedge clk) begin
+    if (aside_load && candidate_waiting) begin
+      aside_next[tail_entry] <= aside_free;
+    end
   end
 
   // the candidate's own list and the list that its slot names are selected into registers,
@@ -302,7 +351,7 @@ module dsb_code_table (
         table_wmask   = VALID_MASK;
       end
       IDLE: begin
-        table_request[grant_frame[0]] = grant_valid & ~range_bad & parser_free & ~waiting_pending;
+        table_request[grant_frame[0]] = grant_valid & ~range_bad & ~parser_behind & ~parser_blocked & ~waiting_pending;
         table_addr                    = grant_modem;
       end
       READ: begin
@@ -388,8 +437,8 @@ module dsb_code_table (
   // in case the list that holds them is its own
   assign candidate_chan_select = 16'd1 << candidate_chan;
   assign retry_all             = (|list_release) | (|timeout_release_q) | quiet_rise;
-  assign waiting_load          = {16{(state == HOLD) & from_parser & grant_valid}} & candidate_chan_select;
-  assign waiting_clear         = {16{~from_parser & ((state == ACK) | (state == DROP))}} & candidate_chan_select;
+  assign aside_load            = (((state == HOLD) & ~aside_full) | (state == APPEND)) & from_parser & grant_valid;
+  assign aside_pop             = ~from_parser & ((state == ACK) | (state == DROP));
 
   always_comb begin
     state_next = state;
@@ -404,9 +453,11 @@ module dsb_code_table (
           state_next = READ;
         end else if (grant_valid && range_bad) begin
           state_next = DROP;
-        end else if (grant_valid && parser_free && table_grant[grant_frame[0]]) begin
+        end else if (grant_valid && parser_behind && !aside_full) begin
+          state_next = APPEND;
+        end else if (grant_valid && !parser_behind && !parser_blocked && table_grant[grant_frame[0]]) begin
           state_next = WAIT;
-        end else if (grant_valid && parser_free) begin
+        end else if (grant_valid && !parser_behind && !parser_blocked) begin
           state_next = READ;
         end
       end
@@ -461,11 +512,14 @@ module dsb_code_table (
         end
       end
       HOLD: begin
-        if (lost || !from_parser) begin
+        if (lost || !from_parser || aside_full) begin
           state_next = IDLE;
         end else begin
           state_next = ACK;
         end
+      end
+      APPEND: begin
+        state_next = lost ? IDLE : ACK;
       end
       WRITE_SLOT: begin
         if (lost) begin
@@ -501,6 +555,11 @@ module dsb_code_table (
       candidate_last     <= '0;
       waiting_valid      <= '0;
       waiting_retry      <= '0;
+      waiting_head       <= '0;
+      waiting_tail       <= '0;
+      aside_used         <= '0;
+      parser_blocked     <= 1'b0;
+      list_settling      <= '0;
       slot_valid_q       <= 1'b0;
       slot_channel_q     <= '0;
       walk_clear         <= 1'b0;
@@ -543,8 +602,38 @@ module dsb_code_table (
         end
       end
 
-      waiting_valid <= (waiting_valid | waiting_load) & ~waiting_clear;
+      // a grant of the parser that must wait while every entry is in use stays in the parser,
+      // and is tried again once an entry frees or a list is released
+      if ((state == HOLD) && from_parser && grant_valid && aside_full) begin
+        parser_blocked <= 1'b1;
+      end
+      if (aside_pop || retry_all || !grant_valid) begin
+        parser_blocked <= 1'b0;
+      end
+
+      // a written grant lets the next one of its channel be tried at once
       waiting_retry <= (waiting_retry | {16{retry_all}}) & ~waiting_pick;
+      if (aside_load) begin
+        aside_used[aside_free]         <= 1'b1;
+        waiting_valid[candidate_chan] <= 1'b1;
+        waiting_tail[candidate_chan]  <= aside_free;
+        if (!candidate_waiting) begin
+          waiting_head[candidate_chan] <= aside_free;
+        end
+      end
+      if (aside_pop) begin
+        aside_used[popped_entry] <= 1'b0;
+        if (popped_last) begin
+          waiting_valid[candidate_chan] <= 1'b0;
+        end else begin
+          waiting_head[candidate_chan]  <= aside_next[popped_entry];
+          waiting_retry[candidate_chan] <= 1'b1;
+        end
+      end
+
+      for (int i = 0; i < 32; i++) begin
+        list_settling[i] <= (list_release[i] | timeout_release_q[i]) | (list_settling[i] & waiting_busy[i / 2]);
+      end
 
       if (state == CHECK) begin
         slot_valid_q   <= slot[31];
@@ -658,7 +747,9 @@ module dsb_code_table (
   sweep_alone: assert property (@(posedge clk) disable iff (!rst_n) (state == SWEEP) |-> (cursor_any == 2'b00));
   codes_ordered: assert property (@(posedge clk) disable iff (!rst_n) commit |-> (candidate_first <= candidate_last));
   list_ordered: assert property (@(posedge clk) disable iff (!rst_n) commit && selected_in_use |-> (candidate_first > selected_last) && (selected_frame == candidate_frame));
-  sent_order: assert property (@(posedge clk) disable iff (!rst_n) commit && from_parser |-> !(|(waiting_valid & candidate_chan_select)));
+  sent_order: assert property (@(posedge clk) disable iff (!rst_n) commit && from_parser |-> !candidate_waiting);
+  aside_room: assert property (@(posedge clk) disable iff (!rst_n) aside_load |-> !aside_full);
+  aside_popped: assert property (@(posedge clk) disable iff (!rst_n) aside_pop |-> candidate_waiting && aside_used[popped_entry]);
   walk_rises: assert property (@(posedge clk) disable iff (!rst_n) (state == WALK_STEP) && walk_more |-> walk_start || (walk_last_q > walk_floor));
 
 endmodule

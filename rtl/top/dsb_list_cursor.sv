@@ -14,6 +14,7 @@ module dsb_list_cursor #(
   input  logic [7:0][7:0]  list_frame,
   input  logic [7:0][8:0]  list_head,
   output logic [7:0]       list_release,
+  input  logic [7:0]       list_settling,
   output logic [3:0]       channel_active,
 
   // slot reads
@@ -69,6 +70,7 @@ module dsb_list_cursor #(
   logic [7:0]  frame;
   logic [2:0]  local_list;
   logic        list_match;
+  logic        list_waits;
 
   assign marker        = in_data[50];
   assign local_channel = in_data[48:47];
@@ -124,7 +126,7 @@ module dsb_list_cursor #(
   logic start;
 
   assign is_result     = in_valid & ~marker;
-  assign start         = is_result & ~active;
+  assign start         = is_result & ~active & ~list_waits;
   assign walking       = is_result & active & list_used & current_valid;
   assign in_current    = (code >= current_first) & (code <= current_last);
   assign below_current = code < current_first;
@@ -170,6 +172,11 @@ module dsb_list_cursor #(
     assign frame_ahead[p] = frame - list_frame[{local_channel, 1'(p)}];
     assign later_frame[p] = list_in_use[{local_channel, 1'(p)}] & (frame_ahead[p] != 8'd0) & ~frame_ahead[p][7];
   end
+
+  // an interval's first result looks its list up only once a list of an earlier frame has been
+  // released and the grants that stood aside for the channel have been tried, because a grant of
+  // this frame may wait for exactly that release
+  assign list_waits = later_frame[frame[0]] | list_settling[local_list];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

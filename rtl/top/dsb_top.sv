@@ -315,6 +315,7 @@ module dsb_top (
   logic [31:0][7:0]  list_frame;
   logic [31:0][8:0]  list_head;
   logic [31:0]       list_release;
+  logic [31:0]       list_settling;
   logic [15:0]       channel_active;
   logic [3:0]        read_request;
   logic [3:0]        read_parity;
@@ -342,6 +343,7 @@ module dsb_top (
     .list_frame         (list_frame),
     .list_head          (list_head),
     .list_release       (list_release),
+    .list_settling      (list_settling),
     .channel_active     (channel_active),
     .read_request       (read_request),
     .read_parity        (read_parity),
@@ -361,6 +363,7 @@ module dsb_top (
     .list_frame      (list_frame),
     .list_head       (list_head),
     .list_release    (list_release),
+    .list_settling   (list_settling),
     .channel_active  (channel_active),
     .read_request    (read_request),
     .read_parity     (read_parity),

@@ -21,6 +21,7 @@ module tb_code_table;
   logic [31:0][7:0]  list_frame;
   logic [31:0][8:0]  list_head;
   logic [31:0]       list_release;
+  logic [31:0]       list_settling;
   logic [15:0]       channel_active;
   logic [3:0]        read_request;
   logic [3:0]        read_parity;
@@ -48,6 +49,7 @@ module tb_code_table;
     .list_frame         (list_frame),
     .list_head          (list_head),
     .list_release       (list_release),
+    .list_settling      (list_settling),
     .channel_active     (channel_active),
     .read_request       (read_request),
     .read_parity        (read_parity),
@@ -231,25 +233,34 @@ module tb_code_table;
     expect_list(1, 0, 0, 3, "grant of channel 1 behind the waiting one");
     expect_list(0, 0, 0, 1, "list of channel 0 while its grant waits");
 
-    // a second grant of the waiting channel stays with the parser
+    // a second grant of the waiting channel joins it aside, and a grant of another channel
+    // behind it is written at once
     written = grants;
-    offer(4, 0, 2, 10, 19, 200, acked);
-    if (acked) begin
-      mismatch("second grant of channel 0 taken while the first waits");
+    offer(4, 0, 2, 10, 19, ACK_LIMIT, acked);
+    if (!acked) begin
+      mismatch("second grant of channel 0 not set aside behind the first");
+      finish_offer(1 << 20, acked);
     end
+    wait_cycles(3);
     if (grants != written) begin
       mismatch("second grant of channel 0 written while the first waits");
     end
+    grant_now(5, 1, 1, 0, 5);
+    expect_list(1, 1, 1, 5, "grant of channel 1 behind the two that wait");
 
-    // the release of frame 0 writes the waiting grant and then the parser's, in that order
+    // the release of frame 0 writes the two grants in the order sent, and the list stays
+    // settling until both have been tried
+    written = grants;
     release_list(0, 0);
-    finish_offer(ACK_LIMIT, acked);
-    if (!acked) begin
-      mismatch("second grant of channel 0 not taken after the release");
+    if (!list_settling[0]) begin
+      mismatch("list (0, 0) not settling after its release while grants of channel 0 wait");
     end
-    wait_cycles(3);
+    wait_cycles(40);
     if (grants != written + 2) begin
       mismatch($sformatf("%0d grants written after the release of channel 0, expected 2", grants - written));
+    end
+    if (list_settling[0]) begin
+      mismatch("list (0, 0) still settling once the grants of channel 0 are written");
     end
     expect_list(0, 0, 2, 2, "channel 0 after the release");
     expect_link(0, 2, 4, "channel 0 frame 2");
@@ -327,6 +338,63 @@ module tb_code_table;
     end
     expect_list(5, 0, 2, 31, "channel 5 after the time-out");
     channel_active[5] = 1'b1;
+
+    // every entry of the store aside in use: channel 6 fills it behind its list of frame 0, a
+    // grant of channel 7 for a free list is still written at once, and the next grant of
+    // channel 6 and every packet behind it stay in the parser until the store drains
+    grant_now(40, 6, 0, 0, 0);
+    written = grants;
+    for (int n = 0; n < u_dut.ASIDE; n++) begin
+      offer(100 + n, 6, 2, n, n, ACK_LIMIT, acked);
+      if (!acked) begin
+        mismatch($sformatf("grant %0d of channel 6 frame 2 not set aside", n));
+        finish_offer(1 << 20, acked);
+      end
+    end
+    wait_cycles(3);
+    if (grants != written) begin
+      mismatch("grants of channel 6 frame 2 written while the list holds frame 0");
+    end
+    grant_now(50, 7, 0, 0, 3);
+    expect_list(7, 0, 0, 50, "channel 7 beside the full store");
+    written = grants;
+    offer(99, 6, 2, 100, 100, 200, acked);
+    if (acked) begin
+      mismatch("grant of channel 6 taken while every entry aside is in use");
+    end
+    release_list(6, 0);
+    finish_offer(20 * u_dut.ASIDE, acked);
+    if (!acked) begin
+      mismatch("grant of channel 6 not taken once the store drained");
+    end
+    wait_cycles(20);
+    if (grants != written + u_dut.ASIDE + 1) begin
+      mismatch($sformatf("%0d grants written after the release of channel 6, expected %0d", grants - written, u_dut.ASIDE + 1));
+    end
+    expect_list(6, 0, 2, 100, "channel 6 after its store drained");
+    expect_link(0, 100 + u_dut.ASIDE - 1, 99, "channel 6 frame 2, last link");
+
+    // a grant of a channel without grants aside that must wait while the store is full stays
+    // in the parser, and is written once its own list is released
+    grant_now(60, 8, 0, 0, 0);
+    for (int n = 0; n < u_dut.ASIDE; n++) begin
+      offer(200 + n, 6, 4, n, n, ACK_LIMIT, acked);
+    end
+    written = grants;
+    offer(61, 8, 2, 0, 0, 200, acked);
+    if (acked) begin
+      mismatch("grant of channel 8 that must wait taken while every entry aside is in use");
+    end
+    release_list(8, 0);
+    finish_offer(ACK_LIMIT, acked);
+    if (!acked) begin
+      mismatch("grant of channel 8 not taken once its list was released");
+    end
+    wait_cycles(3);
+    if (grants != written + 1) begin
+      mismatch("grant of channel 8 not written once its list was released");
+    end
+    expect_list(8, 0, 2, 61, "channel 8 after the release of its list");
 
     if (errors != 0) begin
       $error("%0d mismatches", errors);
