@@ -50,7 +50,11 @@ delay line as it was. It starts no interval, so it gives no marker, while an
 interval that is despread or cut gives one. The model notes each frame whose
 last interval gives a marker, since that marker releases the frame's list.
 Chips that follow the 128th of an interval before the next ``fe_first`` are
-filtered and counted in ``DROPS`` (interface, section Front-end streams).
+filtered and counted in ``DROPS`` (interface, section Front-end streams). The
+chips that a channel enabled in mid-interval takes before its next
+``fe_first`` count in ``DROPS`` too. The model counts them from the answer to
+a later read of the partition, by which the enabling write had taken effect,
+and allows those before it as slack.
 
 The model cannot tell in which cycle a code of an interval 0 took
 ``TRK_INIT``, so it keeps every value written to each partition with the time
@@ -194,7 +198,7 @@ drops one more chip bit from the correlation and must differ.
        the end of an interval, after which no ``INTERVALS`` counter may
        count
    * - ``holds``
-     - five cases of grant holds and list releases, each after
+     - eight cases of grant holds and list releases, each after
        ``rst_core_n``. In
        ``long_frame`` a frame of 42 intervals is granted whole and the grant
        of F+2 sent after F's first chip must not hold the read behind it. In
@@ -207,7 +211,15 @@ drops one more chip bit from the correlation and must differ.
        no interval being written on each channel of partition 0, once with
        every result gone and once with two intervals' results held back,
        and the channels stay silent, so only the partition's markers that
-       end the frames can let the grants two frames on be written at once. Every granted symbol must arrive
+       end the frames can let the grants two frames on be written at once.
+       In ``second_aside`` two grants of one channel stand aside while
+       ``dm_ready`` holds its frame's results, and a grant of another
+       channel sent behind them just before its frame must be written at
+       once. In ``disabled_frame`` a channel disabled in interval 0 of a
+       frame of two must end that frame, so that the grants two frames on
+       are written at once. In ``enable_behind`` the write that enables the
+       channel again follows those grants and must not wait behind them.
+       Every granted symbol must arrive
 
 Faults that the testbench must catch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
