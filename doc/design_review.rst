@@ -65,9 +65,9 @@ unit bench or the layout run that shows the fix.
        results still used.
      - serious
      - A grant carries its frame number and waits until the list of the
-       same parity is released. It stands aside in a register of its
-       channel while the link goes on, and the MAC sends the grants of F+2
-       from the first chip of F+1 (interface, Grants).
+       same parity is released. It stands aside in a store that the
+       channels share while the link goes on, and the MAC sends the grants
+       of F+2 from the first chip of F+1 (interface, Grants).
      - ``grant_window``, ``holds``
    * - R7
      - A reset of one side of the MAC link between a header and its data left

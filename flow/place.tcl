@@ -108,6 +108,11 @@ if {[info exists place_padding]} {
     foreach pattern $patterns {
       lappend padded {*}[lsearch -all -inline -glob $names $pattern]
     }
+    if {[info exists except]} {
+      foreach pattern $except {
+        set padded [lsearch -all -inline -not -glob $padded $pattern]
+      }
+    }
     set_placement_padding -instances [get_cells $padded] -left $sites -right $sites
     puts "placement padding of $sites sites on [llength $padded] cells of $patterns"
   }

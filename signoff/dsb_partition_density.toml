@@ -18,4 +18,4 @@ density = true
 
 [[goal]]
 figure = "die_area_um2"
-max = 1969100
+max = 1988100

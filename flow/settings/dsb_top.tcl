@@ -152,8 +152,9 @@ set place_density 0.50
 # 32 gated lists packed beside part1's result pins overflowed by 10 tracks
 set place_routability_target 0.9
 # the code table's lists and the reassembler's cursors keep two free sites at each side,
-# since packed among part1's result buses they left one gcell edge over at a strap column
-set place_padding {patterns {u_code_table.* u_reassembler.g_cursor*} sites 2}
+# since packed among part1's result buses they left one gcell edge over at a strap column.
+# The store of grants that stand aside goes without, since it is most of the table's area
+set place_padding {patterns {u_code_table.* u_reassembler.g_cursor*} except {u_code_table.g_aside*} sites 2}
 
 # regions of the strip, each fenced: the front-end slices behind their pins in the west, the
 # mac link, the parser with the configuration master and the dm_ registers in the lower
@@ -167,12 +168,12 @@ set place_padding {patterns {u_code_table.* u_reassembler.g_cursor*} sites 2}
 # the memories' read path (6.8 ns of the 7.8 at the slow corner) kept 0.29 ns. The bands
 # meet at 0.40 of the strip's height, since at 0.45 the centre's cells packed the upper
 # band and global routing overflowed there by 4 tracks; the centre stops 15 um short of the
-# partitions' halos, which leaves their pins a row of free sites. The centre starts at 0.20
-# of the width, since from 0.30 the code table with its waiting registers and walk and the
-# cursors with their release compares filled 78.5% of its room against 0.70
+# partitions' halos, which leaves their pins a row of free sites. The centre starts at 0.05
+# of the width, since the code table's store of grants that stand aside outgrew the room
+# from 0.20 (a store of 64 entries needed 125% of it)
 set regions {
   west     {box {0 0 0.491 0.208} fence 1 patterns {u_fe_slice*} ports {fe*}}
-  centre   {box {0.20 0.40 0.79 0.95} fence 1 patterns {u_code_table.* u_reassembler.*}
+  centre   {box {0.05 0.40 0.79 0.95} fence 1 patterns {u_code_table.* u_reassembler.*}
             except {u_code_table.u_cs* u_code_table.read_slot* u_reassembler.u_dm_out.*}}
   memories {box {0.79 0.40 1 0.95} fence 1 patterns {u_code_table.u_cs* u_code_table.read_slot*}}
   east     {box {0.505 0 0.79 0.40} fence 1 patterns {u_mac.* u_parser.* u_reassembler.u_dm_out.*}
