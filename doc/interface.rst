@@ -322,7 +322,7 @@ channels share, and the parser goes on with the next packet. A later grant of
 a channel that has grants aside joins them without a test, so the grants of
 one channel are written in the order sent. After every list release, and
 whenever a channel falls quiet, the oldest grant aside of each channel is
-tried again, lowest channel first and ahead of the parser's grant, and once
+tried again, the channels taking turns ahead of the parser's grant, and once
 one is written the next of its channel is tried at once. ``GRANTS`` counts a
 grant once it is written. A grant that stands aside is kept through a reset
 of ``rst_mac_n``.
@@ -355,9 +355,10 @@ is empty, and the first grant with a new frame number starts it afresh.
 
 The first result of an interval is looked up in its list only once no list of
 an earlier frame of its channel and parity is in use, and, after a release of
-that list, once every grant that stands aside for the channel has been tried.
-The result waits in the reassembler meanwhile, so a grant that waited for
-that list is in the table before the interval that needs it.
+that list, once the channel's grants aside have been tried in order up to the
+first that must wait again, or until none is left. The result waits in the
+reassembler meanwhile, so a grant that waited for that list is in the table
+before the interval that needs it.
 
 The MAC sends the grants of frame F+2 on a channel from the first chip of
 frame F+1 on that channel, once F has ended. The last of them must be

@@ -416,8 +416,11 @@ cursor for each partition. At the first result of an interval it looks up
 the list of that channel and the parity of the result's frame. The list is
 used only if it is in use for that frame number. The lookup waits while that
 list still belongs to an earlier frame, which the result itself releases,
-and while the list settles: from its release until each grant aside of the
-channel has been tried, as the table reports for each list. The cursor reads the
+and while the list settles. The table reports a list as settling from its
+release until a grant aside of its channel, picked after the release, has
+had to wait again, or until the channel has no grant aside or in flight.
+The channels with grants aside take turns, so the wait lasts at most one
+round of them. The cursor reads the
 head's slot, and reads the next modem's slot as soon as a result enters a
 modem, so the table read is hidden behind that modem's codes. A result whose
 code lies in the current modem's range gives a symbol word. The

@@ -166,7 +166,9 @@ module dsb_code_table (
   logic [15:0]             waiting_retry;
   logic [15:0]             waiting_ready;
   logic [15:0]             waiting_pick;
-  logic [15:0]             waiting_busy;
+  logic [15:0]             waiting_turn;
+  logic [15:0]             waiting_fresh;
+  logic [15:0]             channel_settled;
   logic [15:0][ENTRY-1:0]  waiting_head;
   logic [15:0][ENTRY-1:0]  waiting_tail;
   logic [15:0]             candidate_chan_select;
@@ -191,13 +193,28 @@ module dsb_code_table (
 
   assign waiting_ready   = waiting_valid & waiting_retry;
   assign waiting_pending = |waiting_ready;
-  assign waiting_pick    = {16{state == IDLE}} & waiting_ready & ~(waiting_ready - 16'd1);
+  assign waiting_pick    = {16{state == IDLE}} & waiting_turn;
   assign aside_full      = &aside_used;
   assign parser_behind   = |(waiting_valid & (16'd1 << grant_chan));
 
-  // a channel is busy from a release until each of its grants aside has been tried once
-  assign in_flight    = ~from_parser & (state != IDLE) & (state != SWEEP);
-  assign waiting_busy = waiting_ready | ({16{in_flight}} & candidate_chan_select);
+  // the channels with grants aside take turns, so that each is tried within one round
+  dsb_round_robin #(
+    .N (16)
+  ) u_retry_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (waiting_ready),
+    .advance (state == IDLE),
+    .grant   (waiting_turn)
+  );
+
+  // a list settles from its release until a grant aside of its channel has been tried from a
+  // pick made after the release and has had to wait again, or until the channel has none left
+  // and no grant of it is in flight. A later release does not prolong the settling, so the
+  // cursor that waits for it waits at most one round of the channels
+  assign in_flight       = (state != IDLE) & (state != SWEEP);
+  assign channel_settled = (~waiting_valid & ~({16{in_flight}} & candidate_chan_select)) |
+                           ({16{(state == HOLD) & ~from_parser}} & candidate_chan_select & waiting_fresh);
 
   always_comb begin
     aside_free = '0;
@@ -560,6 +577,7 @@ module dsb_code_table (
       aside_used         <= '0;
       parser_blocked     <= 1'b0;
       list_settling      <= '0;
+      waiting_fresh      <= '0;
       slot_valid_q       <= 1'b0;
       slot_channel_q     <= '0;
       walk_clear         <= 1'b0;
@@ -631,8 +649,16 @@ module dsb_code_table (
         end
       end
 
+      for (int c = 0; c < 16; c++) begin
+        if (list_release[2 * c +: 2] != 2'b00 || timeout_release_q[2 * c +: 2] != 2'b00) begin
+          waiting_fresh[c] <= 1'b0;
+        end
+        if (waiting_pick[c]) begin
+          waiting_fresh[c] <= 1'b1;
+        end
+      end
       for (int i = 0; i < 32; i++) begin
-        list_settling[i] <= (list_release[i] | timeout_release_q[i]) | (list_settling[i] & waiting_busy[i / 2]);
+        list_settling[i] <= (list_release[i] | timeout_release_q[i]) | (list_settling[i] & ~channel_settled[i / 2]);
       end
 
       if (state == CHECK) begin
