@@ -194,6 +194,7 @@ module tb_code_table;
     int          written;
     int          timeouts_before;
     int          quiet_from;
+    int          settle_from;
     logic [31:0] slot;
 
     grant_valid    = 1'b0;
@@ -395,6 +396,44 @@ module tb_code_table;
       mismatch("grant of channel 8 not written once its list was released");
     end
     expect_list(8, 0, 2, 61, "channel 8 after the release of its list");
+
+    // a list settles for one attempt of its channel picked after the release, however often
+    // other lists are released meanwhile: channels 9 to 15 each have a grant aside behind
+    // their list of frame 0, and list (15, 1) is released while another list is released
+    // every fourth cycle
+    release_list(6, 0);
+    wait_cycles(20 * u_dut.ASIDE);
+    for (int c = 9; c < 16; c++) begin
+      grant_now(300 + c, c, 0, 0, 0);
+      offer(320 + c, c, 2, 0, 0, ACK_LIMIT, acked);
+    end
+    wait_cycles(100);
+    fork
+      begin
+        for (int n = 0; n < 100; n++) begin
+          @(negedge clk);
+          list_release[17] = 1'b1;
+          @(negedge clk);
+          list_release[17] = 1'b0;
+          wait_cycles(2);
+        end
+      end
+      begin
+        wait_cycles(20);
+        @(negedge clk);
+        list_release[31] = 1'b1;
+        @(negedge clk);
+        list_release[31] = 1'b0;
+        settle_from = cycle;
+        wait_cycles(1);
+        while (list_settling[31] && cycle - settle_from < 300) begin
+          @(negedge clk);
+        end
+        if (list_settling[31]) begin
+          mismatch("list (15, 1) still settling 300 cycles after its release, while other lists are released every fourth cycle");
+        end
+      end
+    join
 
     if (errors != 0) begin
       $error("%0d mismatches", errors);
