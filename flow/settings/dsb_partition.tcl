@@ -129,10 +129,11 @@ set revision_tie_pattern *u_revision.gen_bit*
 # macro clock pins are tapped about half a nanosecond ahead of the registers within the
 # radius, from a tree net no further away than the reach
 set cts_cluster_size 8
-# the tree is built to 0.08 ns with no skew on purpose, since routing adds up to 0.12 ns
+# the tree is built to 0.07 ns with no skew on purpose, since routing adds up to 0.12 ns
 # to it and the registers' spread must stay within 0.15; in the eleven-pitch outline of
-# 1,958 um a tree built to 0.10 came out at 99 ps and routed to a spread of 0.199 ns
-set cts_max_skew 0.08
+# 1,958 um a tree built to 0.10 came out at 99 ps and routed to a spread of 0.199 ns, and
+# in the outline of 1,977 um one built to 0.08 routed to 0.154 ns
+set cts_max_skew 0.07
 set cts_useful_skew 0
 set macro_clock_pin A_CLK
 set macro_clock_lead 0.5
