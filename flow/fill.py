@@ -212,6 +212,9 @@ for name in filled:
     # The opening grows each remaining part back on its own, so parts of one cut can overlap
     # and join by a neck or at a corner. Such a piece is cut apart where it breaks the width
     # or space rules and opened again, and what still breaks them is dropped.
+    # A marker is cut out by its bounding box, since a corner marker is a slanted quadrangle
+    # whose sized edges left spikes that reached under the space to the metal, and a piece
+    # that is still not rectilinear is dropped.
     pieces.merge()
     for attempt in range(3):
         markers = pieces.width_check(units(smallest)) + pieces.space_check(gap_units)
@@ -220,8 +223,10 @@ for name in filled:
         faulty = pieces.interacting(markers.edges())
         pieces -= faulty
         if attempt < 2:
-            pieces += opened(faulty - markers.polygons().sized(gap_units), half).merged()
+            marked = pya.Region([polygon.bbox() for polygon in markers.polygons().each()])
+            pieces += opened(faulty - marked.sized(gap_units), half).merged()
     pieces = pieces.with_bbox_max(0, units(largest) + 1, False)
+    pieces = pieces.rectilinear()
 
     # Where a tile has room to spare, its square and oblong pieces shrink alike by whole grid
     # steps, never below the smallest side, until metal and fill together just reach the
