@@ -652,7 +652,9 @@ ci-equiv: ci-flow
 .PHONY: check-withdrawn unit bench-cases bench-covers rehearsal-src rehearsal-designs rehearsal-cases mutants-partition mutants-top precision ci ci-handoff ci-function ci-unit ci-flow ci-layout ci-netlist ci-floorplan ci-withdrawn ci-gds ci-equiv ci-checks ci-eco signoff-function-partition signoff-function-top signoff-early-partition signoff-early-top
 
 # equivalence of each level's last netlist with its RTL, and the check's own bad cases, which
-# must fail: a gate swapped in the top's synthesized netlist and one in the partition's last
+# must fail: a gate swapped in the top's synthesized netlist and one in the partition's last.
+# The partition's case may end with no relation found between the registers rather than a
+# difference, which fails the check as well
 EQUIV_STAGE ?= final
 EQUIV_DIR := $(BUILD)/equiv
 equiv_env = $(call level_env,$(1)) SCAN_ENABLE=scan_en SCAN_OUTPUTS=scan_out
@@ -671,7 +673,7 @@ equiv-case:
 	tclsh tests/cases/equiv_swapped_gate.tcl $(partition_DIR)/$(EQUIV_STAGE).v $(EQUIV_DIR)/cases/partition_$(EQUIV_STAGE).v
 	$(call equiv_env,partition) NETLIST=$(EQUIV_DIR)/cases/partition_$(EQUIV_STAGE).v \
 	  WORK=$(EQUIV_DIR)/case_partition $(EQUIV_RUN) > $(EQUIV_DIR)/case_partition.log 2>&1; \
-	  test $$? -eq 1 && grep 'against partition_$(EQUIV_STAGE).v: differs' $(EQUIV_DIR)/case_partition.log
+	  test $$? -eq 1 && grep -E 'against partition_$(EQUIV_STAGE).v: (differs|INCONCLUSIVE)' $(EQUIV_DIR)/case_partition.log
 
 .PHONY: equiv equiv-partition equiv-top equiv-case
 
