@@ -1,20 +1,25 @@
 name,figure,value
+dsb_partition,bench_aside_frame_cycles,196
+dsb_partition,bench_aside_grant_cycles,18
+dsb_partition,bench_aside_read_cycles,52
+dsb_partition,bench_disabled_grant_lead_cycles,2946
+dsb_partition,bench_enable_read_cycles,52
 dsb_partition,bench_grant_lead_cycles,12796
 dsb_partition,bench_hold_read_cycles,48
 dsb_partition,bench_interval_cycles,2776
-dsb_partition,cell_area_um2,1.02924e+06
-dsb_partition,core_area_um2,1.94268e+06
-dsb_partition,die_area_um2,1.96901e+06
+dsb_partition,cell_area_um2,1.05162e+06
+dsb_partition,core_area_um2,1.9615e+06
+dsb_partition,die_area_um2,1.98801e+06
 dsb_partition,excepted_endpoints,2043
 dsb_partition,exceptions,14
-dsb_partition,hold_slack_ns,0.09383
+dsb_partition,hold_slack_ns,0.093471
 dsb_partition,max_delays_ns,7.8125
 dsb_partition,period_ns,7.8125
-dsb_partition,power_mw,39.1204
-dsb_partition,setup_slack_ns,0.274857
-dsb_partition,synth_cells,47474
+dsb_partition,power_mw,40.5292
+dsb_partition,setup_slack_ns,0.348178
+dsb_partition,synth_cells,47934
 dsb_partition,timed_endpoints,41670
-dsb_partition,wire_length_um,3.20391e+06
+dsb_partition,wire_length_um,3.24472e+06
 dsb_partition_rehearsal,bench_interval_cycles,2777
 dsb_partition_rehearsal,cell_area_um2,996389
 dsb_partition_rehearsal,core_area_um2,1.88244e+06
@@ -29,22 +34,27 @@ dsb_partition_rehearsal,setup_slack_ns,0.350285
 dsb_partition_rehearsal,synth_cells,45541
 dsb_partition_rehearsal,timed_endpoints,39898
 dsb_partition_rehearsal,wire_length_um,3.06266e+06
+dsb_top,bench_aside_frame_cycles,196
+dsb_top,bench_aside_grant_cycles,18
+dsb_top,bench_aside_read_cycles,52
+dsb_top,bench_disabled_grant_lead_cycles,2946
+dsb_top,bench_enable_read_cycles,52
 dsb_top,bench_grant_lead_cycles,12796
 dsb_top,bench_hold_read_cycles,48
 dsb_top,bench_interval_cycles,2776
-dsb_top,cell_area_um2,410827
-dsb_top,core_area_um2,9.43134e+06
-dsb_top,die_area_um2,9.48461e+06
+dsb_top,cell_area_um2,516258
+dsb_top,core_area_um2,9.5098e+06
+dsb_top,die_area_um2,9.56325e+06
 dsb_top,excepted_endpoints,561
 dsb_top,exceptions,16
-dsb_top,hold_slack_ns,0.115004
+dsb_top,hold_slack_ns,0.110756
 dsb_top,max_delays_ns,7.8125
 dsb_top,period_ns,7.8125
-dsb_top,power_mw,173.988
-dsb_top,setup_slack_ns,0.436963
-dsb_top,synth_cells,14944
-dsb_top,timed_endpoints,18848
-dsb_top,wire_length_um,2.32948e+06
+dsb_top,power_mw,183.22
+dsb_top,setup_slack_ns,0.880393
+dsb_top,synth_cells,18518
+dsb_top,timed_endpoints,22729
+dsb_top,wire_length_um,2.57518e+06
 dsb_top_rehearsal,bench_interval_cycles,2777
 dsb_top_rehearsal,cell_area_um2,333093
 dsb_top_rehearsal,core_area_um2,9.18026e+06
