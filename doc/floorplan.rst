@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The die is a rectangle of 4,161.12 x 2,279.34 um (9.48 mm2, 1.83:1), with the
+The die is a rectangle of 4,161.12 x 2,298.24 um (9.56 mm2, 1.81:1), with the
 long edge to the south. The four partitions stand in one row, ``u_part3`` to
 ``u_part0`` from west to east, above a strip of top logic along the south
 edge. The floorplan stage derives the outline from the synthesized netlist
@@ -50,17 +50,17 @@ to rows high, and the floorplan stops if it is outside 1.8:1 to 2.2:1.
    * - figure
      - present netlist
    * - S
-     - 786,063 um2
+     - 796,124 um2
    * - A
-     - 1,939,102 um2 (903,973 um2 of cells with scan and 12,204 um2 of spares)
+     - 1,958,015 um2 (915,543 um2 of cells with scan and 12,360 um2 of spares)
    * - partition
-     - 1,005.6 x 1,958.04 um, 11 pitches, 516 rows
+     - 1,005.6 x 1,976.94 um, 11 pitches, 521 rows
    * - channel
      - 39.84 um
    * - strip
-     - 309.96 um (221.53 by area, 306.46 by the memory row)
+     - 309.96 um (259.51 by area, 306.46 by the memory row)
    * - die
-     - 4,161.12 x 2,279.34 um, 9.48 mm2, 1.83:1
+     - 4,161.12 x 2,298.24 um, 9.56 mm2, 1.81:1
 
 In release 1.2 the spare cells took the partition from 495 to 500 rows, 18.9 um taller
 (1.0%), and the die from 9.154 to 9.233 mm2 (0.9%). The strip's height is set
@@ -75,7 +75,7 @@ as routed, within the 70% bound. An aspect of 1.9 gives eleven strap
 pitches on the present netlist. At 1.7, the aspect of releases 1.1 to 1.3,
 the 2.7% more cell area of release 1.4 rounded to twelve pitches, which
 widened the die by four pitches to 9.58 mm2; eleven pitches and 16 more rows
-give 9.48 mm2.
+gave 9.48 mm2. Release 1.5's netlist adds five rows (9.56 mm2).
 
 .. list-table::
    :header-rows: 1
@@ -229,7 +229,7 @@ and height:
      - ``u_mac.*``, ``u_parser.*``, ``u_reassembler.u_dm_out.*`` and the
        buffers of the ``dm_`` and ``mac_`` ports
    * - centre
-     - 0.20 to 0.79 across, 0.40 to 0.95 up
+     - 0.05 to 0.79 across, 0.40 to 0.95 up
      - ``u_code_table.*`` and ``u_reassembler.*``, but for the two below
    * - memories
      - 0.79 to 1 across, 0.40 to 0.95 up
@@ -237,9 +237,10 @@ and height:
 
 The east band lies behind the demodulator and MAC pins, from 40 um east of the
 die's centre to the memories' halos, and the centre band above it, under the
-result pins of ``u_part2`` and ``u_part1``. The centre band starts at 0.20 of
-the width, since from 0.30 the code table and cursors of release 1.4 filled
-78.5% of its room. The code table's read registers sit
+result pins of ``u_part2`` and ``u_part1``. The centre band starts at 0.05 of
+the width, since the code table's store of grants that stand aside outgrew
+it from 0.20, and the store's cells go without the placement padding that
+the rest of the code table keeps. The code table's read registers sit
 over the memories, since the memories' read path takes 6.8 ns of the 7.8 at
 the slow corner: with the centre band reaching over the memories, the read
 registers stood up to 1.8 mm west of them and the path kept 0.29 ns at global
@@ -260,11 +261,11 @@ the macros leave. Release 1.2's placement is its bad case
 (``make check-floorplan-region-case``): with the named cells of the present
 placement moved back to their release 1.2 places, 75% of the east region's
 cells (2,506 of 3,345) are inside, and the check fails. The picture
-below is the strip of the release 1.4 build (commit ``3ab3531``, ``make
+below is the strip of the release 1.5 build (commit ``d028db9``, ``make
 region-picture``): each 20 um tile takes the colour of the unit that holds
 most of its cell area, shaded by how full it is, with the memories grey. The
 partitions stand above it, and the release's figures are in the runs' record
-Release 1.4.
+Release 1.5.
 
 .. image:: images/dsb_top_regions.svg
    :width: 100%
@@ -317,13 +318,13 @@ fence. The outline counts the spares as a share of the cell area with scan.
      - groups
      - area
    * - partition
-     - 7 x 14 over the core, 142.3 x 139.3 um apart
+     - 7 x 14 over the core, 142.3 x 140.7 um apart
      - 64
      - 13,122 um2, 1.38% of the placed cell area
    * - top
      - three rows of 13 across the strip, 319.3 x 98.7 um apart
      - 26
-     - 5,331 um2, 1.34% of the placed cell area
+     - 5,331 um2, 1.09% of the placed cell area
 
 At the top the rows stand at a sixth, a half and five sixths of the strip's
 height: the lowest among the interfaces in the east band, the others among

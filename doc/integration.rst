@@ -3,10 +3,10 @@ Integration notes
 
 The block is placed at the chip as one hard macro, ``dsb_top``, which holds
 the four ``dsb_partition`` instances and 22 RM_IHPSG13_1P_512x32_c2_bm_bist
-macros. The figures below come from the release 1.4 build of both levels,
-one ``make signoff`` from a clean clone of commit ``3ab3531``, and from the
+macros. The figures below come from the release 1.5 build of both levels,
+one ``make signoff`` from a clean clone of commit ``d028db9``, and from the
 views that ``make handoff`` wrote from its databases, whose manifest names
-the same commit (runs record *Release 1.4*), unless a figure names an
+the same commit (runs record *Release 1.5*), unless a figure names an
 earlier release. Each figure names the report or script that gives it, so
 that it can be refreshed from a later run.
 
@@ -71,21 +71,21 @@ Outline and pins
      - area (mm2)
      - source
    * - ``dsb_top``
-     - 4,161.12 x 2,279.34
-     - 9.485
+     - 4,161.12 x 2,298.24
+     - 9.563
      - ``SIZE`` of ``dsb_top.lef``
    * - ``dsb_partition``
-     - 1,005.6 x 1,958.04
-     - 1.969
+     - 1,005.6 x 1,976.94
+     - 1.988
      - ``SIZE`` of ``dsb_partition.lef``
 
 The four partitions stand in one row along the north edge, 39.84 um apart,
-above a strip of the top's own cells. As routed, the top holds 22,156 cells
-of its own and a partition 59,373, fill and macros aside (``placed_cells`` of
+above a strip of the top's own cells. As routed, the top holds 27,006 cells
+of its own and a partition 60,765, fill and macros aside (``placed_cells`` of
 each level's sign-off report), of which 424 and 1,024 are spare cells and
-revision ties. A partition's cells fill 69.3% of its core
-and the top's 35.3% of its own (``make layout-figures-partition`` and
-``-top``). Of the top's cells, 1,068 are antenna diodes
+revision ties. A partition's cells fill 69.9% of its core
+and the top's 44.3% of its own (``make layout-figures-partition`` and
+``-top``). Of the top's cells, 1,073 are antenna diodes
 (``sg13g2_antennanp``), placed beside every partition input and every top
 gate that a partition drives, since the partition's abstract gives the
 router no gate area on its pins.
@@ -121,9 +121,7 @@ unfilled, and Metal1 to TopMetal1 within 20 um of the block's edge, which the
 block's abstract leaves open to the chip's wires. The top's Activ is under
 the kit's minimum, so the chip's Activ fill must reach over the block. The
 figures below are the kit's density deck on the filled GDS of the release
-1.3 build (the partition's is the same file as in the runs record *Metal
-fill*, the top's was measured on the release build); the deck was not run on
-release 1.4. The partition's Metal2 and Metal3
+1.5 build. The partition's Metal2 and Metal3
 stay under 40% because its wires leave no more room for fill.
 
 .. list-table::
@@ -135,35 +133,35 @@ stay under 40% because its wires leave no more room for fill.
      - top
    * - Activ
      - 35% to 55%
-     - 35.96%
-     - 34.40%
+     - 36.08%
+     - 34.82%
    * - GatPoly
      - at least 15%
-     - 19.84%
-     - 20.44%
+     - 19.92%
+     - 20.09%
    * - Metal1
      - 35% to 60%
-     - 45.07%
-     - 46.53%
+     - 45.36%
+     - 46.64%
    * - Metal2
      - 35% to 60%
-     - 38.48%
-     - 41.63%
+     - 38.78%
+     - 41.67%
    * - Metal3
      - 35% to 60%
-     - 37.43%
-     - 39.73%
+     - 37.65%
+     - 39.54%
    * - Metal4
      - 35% to 60%
-     - 40.83%
-     - 43.52%
+     - 40.72%
+     - 43.43%
    * - Metal5
      - 35% to 60%
-     - 39.52%
-     - 40.52%
+     - 39.86%
+     - 40.71%
    * - TopMetal1
      - 25% to 70%
-     - 8.54%, filled by the top
+     - 8.53%, filled by the top
      - 47.55%
    * - TopMetal2
      - 25% to 70%
@@ -171,7 +169,7 @@ stay under 40% because its wires leave no more room for fill.
      - 0%
 
 No 800 um window of Metal1 to Metal5 is outside the kit's 25% to 75% at
-either level: the deck's window rules found none on the release 1.3 build.
+either level: the deck's window rules found none on the release 1.5 build.
 On release 1.2's layouts with the same fill the windows ranged from 33.19% to
 49.62% (runs record *Metal fill*). Sign-off's ``drc`` with the density rules
 on (``make density``) failed on TopMetal1 and TopMetal2 in the partition and
@@ -211,25 +209,25 @@ of each rail.
      - added
      - share of the 3%
    * - VDD
-     - 3.076 mV (0.26%)
-     - 11.524 mV (0.96%)
-     - 14.600 mV (1.22%)
-     - 41%
+     - 3.385 mV (0.28%)
+     - 10.213 mV (0.85%)
+     - 13.598 mV (1.13%)
+     - 38%
    * - VSS
-     - 3.876 mV (0.32%)
-     - 11.858 mV (0.99%)
-     - 15.734 mV (1.31%)
-     - 44%
+     - 3.923 mV (0.33%)
+     - 9.108 mV (0.76%)
+     - 13.031 mV (1.09%)
+     - 36%
 
 The levels' figures are the rail drops of each level's sign-off in the release
-1.4 build, added per rail by ``make ir-sum``. The worse rail is VSS. Across
+1.5 build, added per rail by ``make ir-sum``. The worse rail is VDD. Across
 the strip each rail joins only every fourth TopMetal1 strap of its net, which
 leaves tracks for the buses to the partitions' pins (runs record *Sign-off of
 both levels*), and every second one between 0.55 and 0.80 of the die's width,
 where the code table and the reassembler's cursors draw the most current
 (22.8 mV of VDD there with every fourth, runs record *Release 1.4*). The
-chip's grid down to the TopMetal1 pins may therefore take up to 20.3 mV
-(1.69% of the 1.2 V supply) on the worse rail, as long as the block's own
+chip's grid down to the TopMetal1 pins may therefore take up to 22.4 mV
+(1.87% of the 1.2 V supply) on the worse rail, as long as the block's own
 figure holds.
 
 Clocks
@@ -257,10 +255,10 @@ Clocks
 
 In shift mode all three clock ports are driven in phase at 25 MHz.
 
-The partition builds its tree to 0.08 ns of skew and the top to 0.10 ns, both
+The partition builds its tree to 0.07 ns of skew and the top to 0.10 ns, both
 with no useful skew. As
-routed, the ``clk_core`` registers spread over 0.137 ns (slow) and 0.076 ns
-(fast) in the partition and over 0.111 ns and 0.064 ns at the top, against
+routed, the ``clk_core`` registers spread over 0.134 ns (slow) and 0.074 ns
+(fast) in the partition and over 0.107 ns and 0.078 ns at the top, against
 0.15 ns (``make layout-figures-partition`` and ``layout-figures-top``). The
 insertion delays from each clock port to the registers are those of the
 timing models' clock tree arcs, for a rising edge with a zero slew at the
@@ -274,21 +272,21 @@ port (``scripts/clock_insertion.py build/handoff``).
      - typical (ns)
      - fast (ns)
    * - ``clk_core``
-     - 2.075 to 3.068
-     - 1.332 to 1.934
-     - 0.908 to 1.311
+     - 1.734 to 2.696
+     - 1.134 to 1.743
+     - 0.788 to 1.204
    * - ``clk_fe``
-     - 1.295 to 1.395
-     - 0.852 to 0.941
-     - 0.595 to 0.674
+     - 1.471 to 1.565
+     - 0.968 to 1.027
+     - 0.675 to 0.731
    * - ``clk_mac``
-     - 1.018 to 1.063
-     - 0.704 to 0.739
-     - 0.519 to 0.550
+     - 0.812 to 0.878
+     - 0.558 to 0.617
+     - 0.405 to 0.464
 
 The wide range on ``clk_core`` comes from the macros, whose clock pins are
-tapped about 0.5 ns ahead of the registers (0.52 to 0.57 ns as routed in
-the partition, 0.54 and 0.59 ns at the top). The
+tapped about 0.5 ns ahead of the registers (0.49 to 0.57 ns as routed in
+the partition, 0.44 and 0.55 ns at the top). The
 models hold these delays, so a chip tree that balances against the models
 needs no other figure. The mean arrival at the registers, as the top's
 sign-off measured it, is given below.
@@ -301,17 +299,17 @@ sign-off measured it, is given below.
      - typical (ns)
      - fast (ns)
    * - ``clk_core``
-     - 2.991
-     - 1.881
-     - 1.257
+     - 2.640
+     - 1.697
+     - 1.160
    * - ``clk_fe``
-     - 1.463
-     - 0.947
-     - 0.651
+     - 1.602
+     - 1.043
+     - 0.722
    * - ``clk_mac``
-     - 1.124
-     - 0.770
-     - 0.561
+     - 0.914
+     - 0.627
+     - 0.456
 
 Resets and test
 ---------------
@@ -430,7 +428,7 @@ be fixed by changing wires and vias alone, with every cell where it stands.
 
 Spare cells
    Groups of 16 spare cells stand on a grid over the free core of each level,
-   142 x 139 um apart in the partition and 319 x 99 um apart in three rows
+   142 x 141 um apart in the partition and 319 x 99 um apart in three rows
    across the top's strip (Floorplan, Spare cells). A group holds an
    inverter, a buffer, a delay cell, NAND2, NOR2, AND2, OR2, AOI21, OAI21,
    XOR2, MUX2 and a scan flop, with every input tied low by the group's own

@@ -366,8 +366,9 @@ accepted before the first chip of frame F+2 on that channel enters the block.
 Until the results of F have left the reassembler, the grants of F+2 of the
 channel stand aside, and so does a grant of F+2 sent earlier, from the start
 of F. Every grant sent in this window is in the table before the first result
-of its frame is looked up, unless it waits for another channel's list (the
-second condition above) or finds the store full. A grant that joins a list
+of its frame is looked up, unless it, or an earlier grant of its channel,
+waits for another channel's list (the second condition above), or it finds
+the store full. A grant that joins a list
 while its frame is already being reassembled takes effect from an interval
 that is not specified.
 

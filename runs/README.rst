@@ -740,7 +740,66 @@ the slow corner unless a column says otherwise.
      - 2
      - 0
      - 22,156 cells, 9.485 mm2 die
-
+   * - :doc:`release_1_5`, store of 64 grants aside
+     - before ``0a51187``
+     - top
+     - failed in global placement (centre region 125%)
+     -
+     -
+     -
+     -
+     -
+     - code table 435,500 um2 of cells
+   * - :doc:`release_1_5`, 32 entries, centre from 0.05
+     - ``c733c42``
+     - top
+     - GDS (the flow's own timing)
+     - +0.816 ns
+     - 0
+     - +0.082 ns
+     - 1
+     - 0
+     - centre region 68.7%
+   * - :doc:`release_1_5`, tree to 0.08 ns
+     - ``7948c69``
+     - partition
+     - GDS, ``make layout-figures-partition`` FAIL
+     - +0.298 ns
+     - 0
+     - +0.028 ns
+     -
+     - 0
+     - ``clk_core`` spread 0.154 ns, 1.988 mm2 die
+   * - :doc:`release_1_5`, tree to 0.07 ns
+     - ``8877521``
+     - partition
+     - GDS, whole sign-off ``drc`` FAIL (M2Fil.c, 2)
+     - +0.270 ns
+     - 0
+     - +0.081 ns
+     -
+     - 0
+     - ``clk_core`` spread 0.134 ns
+   * - :doc:`release_1_5`, ``make signoff``
+     - ``d028db9``
+     - partition
+     - GDS, whole sign-off (PASS)
+     - +0.348 ns
+     - 0
+     - +0.093 ns
+     - 0
+     - 0
+     - 60,765 cells, 1.988 mm2 die
+   * - :doc:`release_1_5`, ``make signoff``
+     - ``d028db9``
+     - top
+     - GDS, whole sign-off (OPEN, die goal)
+     - +0.880 ns
+     - 0
+     - +0.111 ns
+     - 1
+     - 0
+     - 27,006 cells, 9.563 mm2 die
 The word widths of the equalizer were studied by simulation alone, outside
 the flow, in :doc:`equalizer_precision`. The open rows of the shared
 equalizer's review were settled by its unit bench and the testbench, also
@@ -772,4 +831,6 @@ its simulation, are in :doc:`reset_domains`. The writer's skipped markers
 are in :doc:`writer_markers`, the testbench cases of the release's port
 defects in :doc:`bench_defects`, and release 1.4, with the layout trials
 that set its outline, clock tree, strip grid, centre region and routed
-repair, in :doc:`release_1_4`.
+repair, in :doc:`release_1_4`. Release 1.5, with the store of grants that
+stand aside, the settling wait of the list cursors, the trials of the store's
+size and the fill repair, is in :doc:`release_1_5`.
