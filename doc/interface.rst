@@ -368,9 +368,8 @@ channel stand aside, and so does a grant of F+2 sent earlier, from the start
 of F. Every grant sent in this window is in the table before the first result
 of its frame is looked up, unless it, or an earlier grant of its channel,
 waits for another channel's list (the second condition above), or it finds
-the store full. A grant that joins a list
-while its frame is already being reassembled takes effect from an interval
-that is not specified.
+the store full. A grant that joins a list while its frame is already being
+reassembled takes effect from an interval that is not specified.
 
 Configuration map of the top
 ----------------------------
