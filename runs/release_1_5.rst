@@ -341,7 +341,8 @@ between the registers (exit 2), where the case expected a difference (exit
 since both fail the check (``91be847``). ``.ci/run`` then passed on a clean
 clone of ``a494222`` in 21 minutes, while the release's whole sign-off ran
 beside it; ``a494222`` and ``d028db9`` differ in the text of the pending
-rows alone.
+rows alone. It passed again on a clean clone of ``b43f370``, with the
+release's documents, in 18 minutes.
 
 Not run
 -------
