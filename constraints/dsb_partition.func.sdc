@@ -31,7 +31,7 @@ set_output_delay {*}$outside -min 0.0 [get_ports fe_ready]
 # configuration and results, from top registers on clk_core
 set outside [at_mean_arrival clk_core]
 set core_inputs [get_ports {cfg_req_valid cfg_req_write cfg_req_addr[*] cfg_req_wdata[*] res_ready}]
-set core_outputs [get_ports {cfg_req_ready cfg_rsp_valid cfg_rsp_rdata[*] res_valid res_data[*]}]
+set core_outputs [get_ports {cfg_req_ready cfg_rsp_valid cfg_rsp_rdata[*] res_valid res_data[*] chip_arrived[*]}]
 set_input_delay {*}$outside -max 3.0 $core_inputs
 set_input_delay {*}$outside -min 0.0 $core_inputs
 set_output_delay {*}$outside -max 3.0 $core_outputs

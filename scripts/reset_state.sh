@@ -20,6 +20,10 @@ else
     cfg_req_ready clk_core
     cfg_rsp_valid clk_core
     res_valid clk_core
+    chip_arrived[0] clk_core
+    chip_arrived[1] clk_core
+    chip_arrived[2] clk_core
+    chip_arrived[3] clk_core
   )
 fi
 

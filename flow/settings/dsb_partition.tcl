@@ -62,7 +62,7 @@ set pin_groups {
       fe_valid fe_ready fe_data[0:23] fe_chan[0:1] fe_first
       cfg_req_valid cfg_req_ready cfg_req_write cfg_req_addr[0:11] cfg_req_wdata[0:31]
       cfg_rsp_valid cfg_rsp_rdata[0:31]
-      res_valid res_ready res_data[0:50]
+      res_valid res_ready res_data[0:50] chip_arrived[0:3]
     }
   }
 }

@@ -24,7 +24,9 @@ module dsb_partition #(parameter int LANES = 12) (
   // results, clk_core
   output logic        res_valid,
   input  logic        res_ready,
-  output logic [50:0] res_data
+  output logic [50:0] res_data,
+  // chips that count for a frame, clk_core
+  output logic [3:0]  chip_arrived
 );
 
   logic                          rst_n;
@@ -154,6 +156,16 @@ module dsb_partition #(parameter int LANES = 12) (
     .align_taken    (align_taken),
     .crossing_rst_n (crossing_rst_n)
   );
+
+  // a chip of an enabled and aligned channel has left the crossing, which tells the top's
+  // hold time-out that the channel's frame is running
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      chip_arrived <= '0;
+    end else begin
+      chip_arrived <= chip_valid & {4{chip_live}};
+    end
+  end
 
   // front-end reset, as data in the core domain
   dsb_sync u_fe_reset_sync (

@@ -23,6 +23,7 @@ module dsb_code_table (
   input  logic [31:0]       list_release,
   output logic [31:0]       list_settling,
   input  logic [15:0]       channel_active,
+  input  logic [15:0]       channel_chips,
 
   // slot reads of the cursors
   input  logic [3:0]        read_request,
@@ -400,11 +401,16 @@ module dsb_code_table (
   logic        period_end;
   logic [15:0] channel_heard;
   logic [15:0] channel_quiet;
+  logic [15:0] channel_running;
   logic        quiet_rise;
+
+  // a chip of a running frame counts as much as a word at the reassembler, so a channel whose
+  // frame has begun is never quiet, however long it was silent before
+  assign channel_running = channel_active | channel_chips;
 
   // the period ends on a compare rather than a reload, so a shorter HOLD_TIMEOUT takes effect at once
   assign period_end = period_count >= hold_timeout;
-  assign quiet_rise = period_end & (|(~(channel_heard | channel_active) & ~channel_quiet));
+  assign quiet_rise = period_end & (|(~(channel_heard | channel_running) & ~channel_quiet));
 
   // heard starts set so that no channel is quiet before a whole period has passed
   always_ff @(posedge clk or negedge rst_n) begin
@@ -416,11 +422,11 @@ module dsb_code_table (
       if (period_end) begin
         period_count  <= '0;
         channel_heard <= '0;
-        channel_quiet <= ~(channel_heard | channel_active);
+        channel_quiet <= ~(channel_heard | channel_running);
       end else begin
         period_count  <= period_count + 24'd1;
-        channel_heard <= channel_heard | channel_active;
-        channel_quiet <= channel_quiet & ~channel_active;
+        channel_heard <= channel_heard | channel_running;
+        channel_quiet <= channel_quiet & ~channel_running;
       end
     end
   end

@@ -126,6 +126,8 @@ module dsb_top (
   logic [3:0]        res_ready;
   logic [3:0][50:0]  res_data;
 
+  logic [15:0] chip_arrived;
+
   dsb_partition u_part0 (
     .clk_core      (clk_core),
     .clk_fe        (clk_fe),
@@ -149,7 +151,8 @@ module dsb_top (
     .cfg_rsp_rdata (cfg_rsp_rdata[0]),
     .res_valid     (res_valid[0]),
     .res_ready     (res_ready[0]),
-    .res_data      (res_data[0])
+    .res_data      (res_data[0]),
+    .chip_arrived  (chip_arrived[4*0 +: 4])
   );
 
   dsb_partition u_part1 (
@@ -175,7 +178,8 @@ module dsb_top (
     .cfg_rsp_rdata (cfg_rsp_rdata[1]),
     .res_valid     (res_valid[1]),
     .res_ready     (res_ready[1]),
-    .res_data      (res_data[1])
+    .res_data      (res_data[1]),
+    .chip_arrived  (chip_arrived[4*1 +: 4])
   );
 
   dsb_partition u_part2 (
@@ -201,7 +205,8 @@ module dsb_top (
     .cfg_rsp_rdata (cfg_rsp_rdata[2]),
     .res_valid     (res_valid[2]),
     .res_ready     (res_ready[2]),
-    .res_data      (res_data[2])
+    .res_data      (res_data[2]),
+    .chip_arrived  (chip_arrived[4*2 +: 4])
   );
 
   dsb_partition u_part3 (
@@ -227,7 +232,8 @@ module dsb_top (
     .cfg_rsp_rdata (cfg_rsp_rdata[3]),
     .res_valid     (res_valid[3]),
     .res_ready     (res_ready[3]),
-    .res_data      (res_data[3])
+    .res_data      (res_data[3]),
+    .chip_arrived  (chip_arrived[4*3 +: 4])
   );
 
   // top chains 16 to 19 are stitched in the layout
@@ -345,6 +351,7 @@ module dsb_top (
     .list_release       (list_release),
     .list_settling      (list_settling),
     .channel_active     (channel_active),
+    .channel_chips      (chip_arrived),
     .read_request       (read_request),
     .read_parity        (read_parity),
     .read_modem         (read_modem),

@@ -67,6 +67,7 @@
   wire         res_valid;
   logic        res_ready = 1'b1;
   wire  [50:0] res_data;
+  wire  [3:0]  chip_arrived;
 
   dsb_partition dut (.*);
 `endif
