@@ -23,6 +23,7 @@ module tb_code_table;
   logic [31:0]       list_release;
   logic [31:0]       list_settling;
   logic [15:0]       channel_active;
+  logic [15:0]       channel_chips;
   logic [3:0]        read_request;
   logic [3:0]        read_parity;
   logic [3:0][8:0]   read_modem;
@@ -51,6 +52,7 @@ module tb_code_table;
     .list_release       (list_release),
     .list_settling      (list_settling),
     .channel_active     (channel_active),
+    .channel_chips      (channel_chips),
     .read_request       (read_request),
     .read_parity        (read_parity),
     .read_modem         (read_modem),
@@ -206,6 +208,7 @@ module tb_code_table;
     hold_timeout   = 24'(PERIOD);
     list_release   = '0;
     channel_active = '1;
+    channel_chips  = '0;
     read_request   = '0;
     read_parity    = '0;
     read_modem     = '0;
@@ -338,6 +341,46 @@ module tb_code_table;
       mismatch("grant of channel 5 frame 2 not written after the time-out");
     end
     expect_list(5, 0, 2, 31, "channel 5 after the time-out");
+    channel_active[5] = 1'b1;
+
+    // a channel that has been quiet for two periods begins a frame: its chips alone keep a
+    // grant that waits for its list from timing out, and once they stop the list times out
+    grant_now(32, 5, 1, 0, 3);
+    channel_active[5] = 1'b0;
+    wait_cycles(2 * PERIOD + 16);
+    timeouts_before = timeouts;
+    written = grants;
+    fork
+      begin
+        for (int n = 0; n < 3 * PERIOD / 25; n++) begin
+          @(negedge clk);
+          channel_chips[5] = 1'b1;
+          @(negedge clk);
+          channel_chips[5] = 1'b0;
+          quiet_from = cycle;
+          wait_cycles(23);
+        end
+      end
+      begin
+        wait_cycles(5);
+        offer(33, 5, 3, 0, 3, ACK_LIMIT, acked);
+        if (!acked) begin
+          mismatch("grant of channel 5 frame 3 not set aside");
+          finish_offer(1 << 20, acked);
+        end
+      end
+    join
+    if (timeouts != timeouts_before || grants != written) begin
+      mismatch("list of channel 5 timed out while chips of its frame were arriving after two quiet periods");
+    end
+    wait_cycles(2 * PERIOD + 16);
+    if (timeouts != timeouts_before + 1) begin
+      mismatch($sformatf("%0d time-outs after the chips of channel 5 stopped, expected 1", timeouts - timeouts_before));
+    end
+    if (grants != written + 1) begin
+      mismatch("grant of channel 5 frame 3 not written after the time-out");
+    end
+    expect_list(5, 1, 3, 33, "channel 5 after its chips stopped");
     channel_active[5] = 1'b1;
 
     // every entry of the store aside in use: channel 6 fills it behind its list of frame 0, a
