@@ -344,14 +344,20 @@ A list of frame F is released when one of these happens:
   time-out). ``HOLD_TIMEOUTS`` advances for each list released this way.
 
 A channel is quiet once a whole period of ``HOLD_TIMEOUT`` core cycles has
-passed in which no result or marker of it reached the reassembler and the
-reassembler never held back a word of its partition. One free-running counter
-counts the periods, so a silent channel becomes quiet between
-``HOLD_TIMEOUT`` and twice ``HOLD_TIMEOUT`` cycles after its last word. The
-reset value, 131,072 cycles, is longer than an interval at the slowest chip
-rate (102,400 cycles), so a channel that runs is never quiet. A smaller value
-must stay above the longest interval of every channel in use. A released list
-is empty, and the first grant with a new frame number starts it afresh.
+passed in which no chip of it arrived, no result or marker of it reached the
+reassembler, and the reassembler never held back a word of its partition. A
+chip counts while its channel is enabled and aligned, from the cycle in which
+it leaves the partition's front-end crossing, a few cycles after it enters the
+block. One free-running counter counts the periods, so a silent channel
+becomes quiet between ``HOLD_TIMEOUT`` and twice ``HOLD_TIMEOUT`` cycles after
+its last chip or word, and it is no longer quiet from its next chip. A channel
+whose frame has begun is therefore never quiet while the chips of that frame
+arrive, however long it was silent before, and the time-out never releases
+the list of such a frame on either hold condition. The reset value, 131,072
+cycles, is longer than an interval at the slowest chip rate (102,400 cycles),
+so a channel that runs is never quiet. A smaller value must stay above the
+longest interval of every channel in use. A released list is empty, and the
+first grant with a new frame number starts it afresh.
 
 The first result of an interval is looked up in its list only once no list of
 an earlier frame of its channel and parity is in use, and, after a release of

@@ -361,7 +361,10 @@ Results
 For each interval, the partition sends the symbols of codes 0 to 127 in
 order and then a marker (see :doc:`interface`). A skipped interval gives only
 its marker. The tracker's results and markers leave through ``res_``, which
-the top may stall.
+the top may stall. The partition also gives the top a one-cycle pulse on
+``chip_arrived`` for each chip of an enabled, aligned channel that leaves its
+front-end crossing, so that the top's hold time-out can tell a channel whose
+frame is running from a quiet one.
 
 Top
 ---
