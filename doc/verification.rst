@@ -198,7 +198,7 @@ drops one more chip bit from the correlation and must differ.
        the end of an interval, after which no ``INTERVALS`` counter may
        count
    * - ``holds``
-     - eight cases of grant holds and list releases, each after
+     - nine cases of grant holds and list releases, each after
        ``rst_core_n``. In
        ``long_frame`` a frame of 42 intervals is granted whole and the grant
        of F+2 sent after F's first chip must not hold the read behind it. In
@@ -219,6 +219,10 @@ drops one more chip bit from the correlation and must differ.
        frame of two must end that frame, so that the grants two frames on
        are written at once. In ``enable_behind`` the write that enables the
        channel again follows those grants and must not wait behind them.
+       In ``quiet_start`` three channels stay silent for more than two
+       periods of ``HOLD_TIMEOUT`` before their frames begin, and a grant
+       that waits for a running frame's list, on either hold condition, must
+       not time out while that frame's chips arrive.
        Every granted symbol must arrive
 
 Faults that the testbench must catch

@@ -3152,6 +3152,101 @@ package dsb_bench_pkg;
         $display("enable_behind: the counters are not read, because the link still holds the read of CTRL");
     endtask
 
+    // Channels 0 and 1 of partition 0 and channel 6 of partition 1 stay silent for more than two periods of
+    // HOLD_TIMEOUT after their first grants, then channels 0 and 1 begin frames 10 and 20 together. Channel 0's
+    // grant of frame 12 waits for the list of frame 10, and modem 44's grant on channel 6 for frame 30 waits while
+    // channel 1's list of frame 20 holds it. The chips of the two running frames must keep both lists from timing
+    // out, so each grant is written only once its list is released.
+    task automatic quiet_start();
+      int first;
+      int second;
+      int third;
+      int id;
+      longint set_up;
+      longint start;
+      longint silence;
+      longint sent [2];
+      longint written [2];
+      bit [31:0] grants;
+      bit answered;
+      first = 0;
+      second = 1;
+      third = 6;
+      deadline += 6.0e5;
+      set_up = core_cycle;
+      grant_mode = "none";
+      for (int k = 0; k < 3; k++) begin
+        int c;
+        c = (k == 0) ? first : (k == 1) ? second : third;
+        plan_active[c] = 1;
+        plan_configured[c] = 1;
+        plan_frame_len[c] = 2;
+        air_hop[c] = rng.range(0, CODES - 1);
+        plan_hop_step[c] = rng.range(1, CODES - 1);
+      end
+      plan_intervals[first] = 6;
+      plan_intervals[second] = 2;
+      plan_intervals[third] = 4;
+      air_frame[first] = 10;
+      air_frame[second] = 20;
+      air_frame[third] = 29;
+
+      // 8,000 cycles stays above the 3,200-cycle interval at full rate and lets the 20,000 silent cycles
+      // before the first chip span more than two periods, where the reset value would need 262,144
+      mac_write(TOP_HOLD_TIMEOUT, 32'd8000);
+      plan_start_ns[first] = 20000.0 * core_period;
+      plan_start_ns[second] = 20000.0 * core_period;
+      plan_start_ns[third] = 22500.0 * core_period;
+      send_grant(40, first, 10, 0, CODES - 1);
+      send_grant(41, first, 11, 0, CODES - 1);
+      send_grant(43, second, 20, 0, 63);
+      send_grant(44, second, 20, 64, CODES - 1);
+      send_grant(45, third, 29, 0, CODES - 1);
+      start_traffic();
+
+      // cycle 0 is channel 0's first chip of frame 10
+      wait_chip(first, 1);
+      start = core_cycle;
+      silence = start - set_up;
+      wait_core(100);
+      send_grant(42, first, 12, 0, CODES - 1);
+      sent[0] = core_cycle - start;
+      wait_chip(third, 1);
+      wait_core(100);
+      send_grant(44, third, 30, 0, CODES - 1);
+      sent[1] = core_cycle - start;
+      issue_read_expect(TOP_HOLD_TIMEOUTS, 32'd0, 32'hFFFFFFFF, "HOLD_TIMEOUTS behind the grant of channel 6 frame 30");
+      id = read_count - 1;
+      issue_read_expect(TOP_GRANTS, 32'd5, 32'hFFFFFFFF, "GRANTS while the lists of frames 10 and 20 are in use");
+      wait_reads();
+      $display("FIGURE quiet_start_silence_cycles %0d", silence);
+      $display("FIGURE quiet_start_grant_cycles %0d %0d", sent[0], sent[1]);
+      $display("FIGURE quiet_start_timeouts %0d", read_data[id]);
+      if (silence <= 2 * 8000)
+        model.error($sformatf("BENCH: the channels were silent for %0d core cycles, not more than two periods of HOLD_TIMEOUT",
+                              silence));
+
+      // GRANTS until both waiting grants are in, which must be before frame 30's first interval is complete
+      written[0] = -1;
+      written[1] = -1;
+      while (written[1] < 0 && chips_accepted[third] < 3 * CODES) begin
+        mac_read(TOP_GRANTS, grants, answered);
+        if (answered && grants > 5 && (chips_accepted[first] < 2 * CODES || chips_accepted[second] < 2 * CODES))
+          model.error($sformatf("BENCH: GRANTS read %0d at cycle %0d, before the last chips of frames 10 and 20, so a waiting grant was written while its list was in use",
+                                grants, core_cycle - start));
+        if (answered && grants >= 6 && written[0] < 0)
+          written[0] = core_cycle - start;
+        if (answered && grants >= 7)
+          written[1] = core_cycle - start;
+        wait_core(200);
+      end
+      $display("FIGURE quiet_start_written_cycles %0d %0d", written[0], written[1]);
+      if (written[1] < 0)
+        model.error("BENCH: the grants of channel 0 frame 12 and channel 6 frame 30 were not both written before frame 30's first interval was complete");
+      finish_traffic(4000);
+      check_counters();
+    endtask
+
     task automatic test_holds();
       int errors;
       errors = model.errors;
@@ -3192,6 +3287,11 @@ package dsb_bench_pkg;
       errors = model.errors;
       enable_behind();
       case_verdict("enable_behind", errors);
+
+      next_case();
+      errors = model.errors;
+      quiet_start();
+      case_verdict("quiet_start", errors);
     endtask
 
   endclass
