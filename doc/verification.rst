@@ -287,6 +287,11 @@ sequence, to show that the model reports a chip whose fate is left open.
        number
      - the assertion ``a_release_busy``, on the first release of a slot
        that channel 0 does not hold
+   * - ``bench.holds.chips_unheard``
+     - the code table's quiet rule counts a channel's words at the
+       reassembler alone, not its chips
+     - ``HOLD_TIMEOUTS behind the grant of channel 6 frame 30`` in
+       ``quiet_start``, where both waiting grants time out at once
    * - ``bench.reset_all.marker_kept``
      - a marker that waits behind the last code of an interval outlives
        ``rst_core_n``
