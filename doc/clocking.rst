@@ -213,7 +213,7 @@ plus the repeated wire across the strip, with margin.
      - front-end slice at the top, then about 1.7 mm of strip wire (1.0 ns)
      - 5.0 ns
      - 9.77 - 5.0 - 0.29 = 4.48 ns
-   * - ``cfg_*``, ``res_*``
+   * - ``cfg_*``, ``res_*``, ``chip_arrived``
      - ``clk_core``
      - top register at the strip's centre, then up to 2.0 mm of wire (1.0 ns)
      - 3.0 ns

@@ -153,7 +153,7 @@ report_items() {
   local item
   for item in "$@"; do
     local line
-    line=$(grep -E "^(PASS|FAIL) $item:" "$run_log" | head -1)
+    line=$(grep -E "^(PASS|FAIL) " "$run_log" | grep -F -- " $item:" | head -1)
     if [ -z "$line" ]; then
       fail "$item: not reported, log $run_log"
     elif [ "${line%% *}" = PASS ]; then

@@ -49,6 +49,13 @@ driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
+name = "chip_arrived*"
+modes = ["func", "shift"]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
 name = "scan_*"
 modes = ["shift"]
 input_pct = [0, 25]

@@ -3220,7 +3220,8 @@ package dsb_bench_pkg;
       issue_read_expect(TOP_GRANTS, 32'd5, 32'hFFFFFFFF, "GRANTS while the lists of frames 10 and 20 are in use");
       wait_reads();
       $display("FIGURE quiet_start_silence_cycles %0d", silence);
-      $display("FIGURE quiet_start_grant_cycles %0d %0d", sent[0], sent[1]);
+      $display("FIGURE quiet_start_aside_sent_cycles %0d", sent[0]);
+      $display("FIGURE quiet_start_moved_sent_cycles %0d", sent[1]);
       $display("FIGURE quiet_start_timeouts %0d", read_data[id]);
       if (silence <= 2 * 8000)
         model.error($sformatf("BENCH: the channels were silent for %0d core cycles, not more than two periods of HOLD_TIMEOUT",
@@ -3240,7 +3241,8 @@ package dsb_bench_pkg;
           written[1] = core_cycle - start;
         wait_core(200);
       end
-      $display("FIGURE quiet_start_written_cycles %0d %0d", written[0], written[1]);
+      $display("FIGURE quiet_start_first_written_cycles %0d", written[0]);
+      $display("FIGURE quiet_start_both_written_cycles %0d", written[1]);
       if (written[1] < 0)
         model.error("BENCH: the grants of channel 0 frame 12 and channel 6 frame 30 were not both written before frame 30's first interval was complete");
       finish_traffic(4000);
