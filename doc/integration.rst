@@ -437,7 +437,7 @@ Spare cells
    the top 26, in three rows across the strip.
 
 Revision field
-   Bits 3:0 of ``ID`` are the layout revision, 2 in releases 1.2 to 1.5,
+   Bits 3:0 of ``ID`` are the layout revision, 2 in releases 1.2 to 1.6,
    so ``ID`` reads 0x0D5B0102. Each bit has a pair of tie cells,
    ``u_parser.u_regs.u_revision.gen_bit[i].u_high`` and ``u_low``, placed side
    by side beside the read mux, of which only one is connected. A metal-only

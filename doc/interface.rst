@@ -385,7 +385,7 @@ written with any value. An event in the cycle of a clearing write counts
 after the clear.
 
 The revision field of ``ID`` tells the metal-only revisions of one layout
-apart. Releases 1.2 to 1.5 read 2. Each bit comes from a tie cell that the
+apart. Releases 1.2 to 1.6 read 2. Each bit comes from a tie cell that the
 wiring alone selects, so a metal-only change advances the field with the
 change that it makes.
 
