@@ -80,11 +80,23 @@ proc release_cells {block before} {
 if {![info exists eco_setup_margin]} {
   set eco_setup_margin 0
 }
+# a load within this share of its limit counts as a violation, for a level whose sign-off
+# reads the wires' capacitance above this extraction
+if {![info exists eco_cap_margin]} {
+  set eco_cap_margin 0
+}
+proc electrical_violations {cap_margin} {
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  if {$count == 0 && [sta::max_capacitance_check_slack_limit] < $cap_margin / 100.0} {
+    set count 1
+  }
+  return $count
+}
 set eco_rounds 3
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set setup [worst_slack -max]
   set hold [worst_slack -min]
-  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set electrical [electrical_violations $eco_cap_margin]
   if {$setup >= $eco_setup_margin && $hold >= 0 && $electrical == 0} {
     break
   }
@@ -94,7 +106,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set fences [lift_fences $block]
   global_route -start_incremental
   if {$electrical > 0} {
-    repair_design
+    repair_design -cap_margin $eco_cap_margin
   }
   if {$setup < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin
@@ -122,9 +134,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   detailed_route -output_drc $out/eco_drc_$round.rpt -verbose 1
 
   extract_for_timing $out/eco_$round.spef
-  puts [format "eco round %d: %d nets routed again, setup %.3f ns, hold %.3f ns, %d slew and capacitance violations" \
+  puts [format "eco round %d: %d nets routed again, setup %.3f ns, hold %.3f ns, %d slew and capacitance violations with the margin" \
     $round [llength $nets] [worst_slack -max] [worst_slack -min] \
-    [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
+    [electrical_violations $eco_cap_margin]]
 }
 puts "eco rounds: [expr {$round - 1}]"
 

@@ -5,16 +5,17 @@ set clock_gate_cell sg13g2_slgcp_1
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*}
 
 # floorplan
-# the core holds the synthesized cells grown by the scan swap (1.148 on the present
-# netlist) at the starting utilization, beside the five macros with their halos. Its
+# the core holds the synthesized cells grown by the scan swap (1.152 on the present
+# netlist, from its flops and the scan flops that replace them) at the starting utilization, beside the five macros with their halos. Its
 # width is a whole number of TopMetal1 strap pitches less the channel between partitions.
 # The utilization is the 62% that the requirements ask for, which with the lower pair
 # stacked at the west edge routes without overflow in eleven pitches. The aspect keeps
 # the eleven pitches on the present netlist, since a twelfth would widen the top's die
 # by four pitches where the height grows by about 50 um instead
-set scan_area_factor 1.15
-# the spare cells' share of the cell area, counted in the outline beside the scan swap
-set spare_share 0.0135
+set scan_area_factor 1.153
+# the spare cells' share of the cell area with scan, counted in the outline beside it: the
+# 64 groups take 13,122 um2, 1.43% of the present netlist's 914,500 um2
+set spare_share 0.0144
 set utilization_target 0.62
 set aspect 1.9
 set core_margins {4.8 3.78}
