@@ -161,7 +161,8 @@ set place_padding {patterns {u_code_table.* u_reassembler.g_cursor*} except {u_c
 # band behind their pins east of the centre, the code table with the reassembler's inputs
 # in the upper band at the centre, where the partitions' result buses come down, and the
 # code table's read registers and memory ties above the memories. Each interface's port
-# buffers join its region. A box is given in shares of the strip's width and height; other
+# buffers join its region, and the scan outputs' join the west one behind their pins on the
+# west edge, since a buffer left beside part0 drove a 3.1 mm wire to its pin. A box is given in shares of the strip's width and height; other
 # cells stay outside the fences, and cells that come in later join the fence that they
 # stand in. The east band stops at the memories' halos. With the centre band reaching over
 # the memories, the read registers stood up to 1.8 mm west of them among the lists, and
@@ -172,7 +173,7 @@ set place_padding {patterns {u_code_table.* u_reassembler.g_cursor*} except {u_c
 # of the width, since the code table's store of grants that stand aside outgrew the room
 # from 0.20 (a store of 64 entries needed 125% of it)
 set regions {
-  west     {box {0 0 0.491 0.208} fence 1 patterns {u_fe_slice*} ports {fe*}}
+  west     {box {0 0 0.491 0.208} fence 1 patterns {u_fe_slice*} ports {fe* scan_out*}}
   centre   {box {0.05 0.40 0.79 0.95} fence 1 patterns {u_code_table.* u_reassembler.*}
             except {u_code_table.u_cs* u_code_table.read_slot* u_reassembler.u_dm_out.*}}
   memories {box {0.79 0.40 1 0.95} fence 1 patterns {u_code_table.u_cs* u_code_table.read_slot*}}
@@ -240,6 +241,9 @@ set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # routed repair
 set eco_hold_margin 0.03
+# sign-off's slow corner reads the wires' capacitance 12% above this extraction, which took
+# the scan_out[2] port buffer's 3.1 mm wire from 0.556 pF to 0.626 pF against its 0.6
+set eco_cap_margin 12
 
 # picture
 set image_width 1000
