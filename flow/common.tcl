@@ -100,8 +100,12 @@ proc read_constraints {} {
   unset_case_analysis [get_ports {scan_in[*]}]
 
   # the scan inputs change with the core clock at the tester, as in the shift mode, so the
-  # first flop of each chain gets its hold repair
-  set_input_delay {*}[at_mean_arrival clk_core] 0.0 [get_ports {scan_in[*]}]
+  # first flop of each chain gets its hold repair. A level whose registers stand later than
+  # the mean of the whole block's keeps that difference in hand (scan_hold_reserve)
+  global scan_hold_reserve
+  set reserve [expr {[info exists scan_hold_reserve] ? $scan_hold_reserve : 0.0}]
+  set_input_delay {*}[at_mean_arrival clk_core] -max 0.0 [get_ports {scan_in[*]}]
+  set_input_delay {*}[at_mean_arrival clk_core] -min [expr {-$reserve}] [get_ports {scan_in[*]}]
 
   # a lockup latch passes scan data to another clock only while shifting, where the shift
   # mode times it at one period for every clock; between functional clocks of other

@@ -222,6 +222,10 @@ set macro_clock_tries 8
 set macro_clock_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set setup_margin 0.3
 set hold_margin 0.1
+# the block's mean clock arrival, against which its scan inputs are timed, takes in the
+# partitions' registers, which on this tree stand about 0.2 ns (fast) to 0.3 ns (slow) ahead
+# of the top's; flat timing found chain 17's first flop 1 ps short of hold with no reserve
+set scan_hold_reserve 0.3
 
 # global route
 # repair on routed estimates keeps a margin for what extraction adds to long nets, and
