@@ -13,19 +13,19 @@ dsb_partition,bench_quiet_start_first_written_cycles,7310
 dsb_partition,bench_quiet_start_moved_sent_cycles,2601
 dsb_partition,bench_quiet_start_silence_cycles,20550
 dsb_partition,bench_quiet_start_timeouts,0
-dsb_partition,cell_area_um2,1.05307e+06
-dsb_partition,core_area_um2,1.95397e+06
-dsb_partition,die_area_um2,1.98041e+06
+dsb_partition,cell_area_um2,1.0393e+06
+dsb_partition,core_area_um2,1.9615e+06
+dsb_partition,die_area_um2,1.98801e+06
 dsb_partition,excepted_endpoints,2055
 dsb_partition,exceptions,14
-dsb_partition,hold_slack_ns,0.083673
+dsb_partition,hold_slack_ns,0.08659
 dsb_partition,max_delays_ns,7.8125
 dsb_partition,period_ns,7.8125
-dsb_partition,power_mw,39.8245
-dsb_partition,setup_slack_ns,0.348574
+dsb_partition,power_mw,38.6295
+dsb_partition,setup_slack_ns,0.394888
 dsb_partition,synth_cells,47860
 dsb_partition,timed_endpoints,41698
-dsb_partition,wire_length_um,3.23016e+06
+dsb_partition,wire_length_um,3.19627e+06
 dsb_partition_rehearsal,bench_interval_cycles,2777
 dsb_partition_rehearsal,cell_area_um2,996389
 dsb_partition_rehearsal,core_area_um2,1.88244e+06
@@ -54,19 +54,19 @@ dsb_top,bench_quiet_start_first_written_cycles,7310
 dsb_top,bench_quiet_start_moved_sent_cycles,2601
 dsb_top,bench_quiet_start_silence_cycles,20550
 dsb_top,bench_quiet_start_timeouts,0
-dsb_top,cell_area_um2,512762
-dsb_top,core_area_um2,9.47842e+06
-dsb_top,die_area_um2,9.53179e+06
+dsb_top,cell_area_um2,510888
+dsb_top,core_area_um2,9.5098e+06
+dsb_top,die_area_um2,9.56325e+06
 dsb_top,excepted_endpoints,561
 dsb_top,exceptions,16
-dsb_top,hold_slack_ns,0.101016
+dsb_top,hold_slack_ns,0.103471
 dsb_top,max_delays_ns,7.8125
 dsb_top,period_ns,7.8125
-dsb_top,power_mw,181.24
-dsb_top,setup_slack_ns,0.613319
-dsb_top,synth_cells,18579
+dsb_top,power_mw,175.153
+dsb_top,setup_slack_ns,0.84905
+dsb_top,synth_cells,18489
 dsb_top,timed_endpoints,22729
-dsb_top,wire_length_um,2.58986e+06
+dsb_top,wire_length_um,2.6394e+06
 dsb_top_rehearsal,bench_interval_cycles,2777
 dsb_top_rehearsal,cell_area_um2,333093
 dsb_top_rehearsal,core_area_um2,9.18026e+06
