@@ -164,6 +164,11 @@ builds a buffer tree.
 
 The flow itself times mode func with ``scan_en`` and ``scan_in`` free, so
 that shift paths get hold repair, and with the lockup latches' paths false.
+At the top the scan inputs' hold is repaired with 0.3 ns in hand
+(``scan_hold_reserve``), since the block's mean clock arrival, from which a
+tester's scan inputs count, takes in the partitions' registers, which stand
+about 0.2 ns ahead of the top's at the fast corner, and the top's own timing
+sees only its own registers.
 
 Port budgets
 ------------

@@ -22,15 +22,17 @@ The partition's core area is
    A = S x f x (1 + p) / u + 5 x 436.64 x 211.34 um2
 
 where S is the cell area of the synthesized netlist, f the scan swap factor
-(``scan_area_factor``, 1.15), p the spare cells' share (``spare_share``,
-0.0135, see Spare cells below) and u the starting utilization
-(``utilization_target``, 0.62). The width W is a whole number n of TopMetal1
-strap pitches (95.04 um) less the channel c between partitions, the largest
-multiple of the site within 40 um (39.84 um). n is sqrt(A / a) + c over the
-pitch, rounded, with the aspect a (``aspect``, height over width) at 1.9, and
-at least enough for the north pair and its halos inside the core margins. The
-core height is A over the core width, rounded up to whole 3.78 um rows. The
-core margins are 4.8 um across and one row along.
+(``scan_area_factor``, 1.153, from the netlist's flops and the scan flops that
+replace them), p the spare cells' share (``spare_share``, 0.0144, the 64
+groups' area over the cells with scan, see Spare cells below) and u the
+starting utilization (``utilization_target``, 0.62). The width W is a whole
+number n of TopMetal1 strap pitches (95.04 um) less the channel c between
+partitions, the largest multiple of the site within 40 um (39.84 um). n is
+sqrt(A / a) + c over the pitch, rounded, with the aspect a (``aspect``,
+height over width) at 1.9, and at least enough for the north pair and its
+halos inside the core margins. The core height is A over the core width,
+rounded up to whole 3.78 um rows. The core margins are 4.8 um across and one
+row along.
 
 The top's partitions stand W + c apart, which is the smallest multiple of the
 strap pitch not below W, so the top's straps land on the partitions' supply
@@ -50,15 +52,15 @@ to rows high, and the floorplan stops if it is outside 1.8:1 to 2.2:1.
    * - figure
      - present netlist
    * - S
-     - 796,124 um2
+     - 793,582 um2
    * - A
-     - 1,958,015 um2 (915,543 um2 of cells with scan and 12,360 um2 of spares)
+     - 1,958,456 um2 (915,000 um2 of cells with scan and 13,176 um2 of spares)
    * - partition
      - 1,005.6 x 1,976.94 um, 11 pitches, 521 rows
    * - channel
      - 39.84 um
    * - strip
-     - 309.96 um (259.51 by area, 306.46 by the memory row)
+     - 309.96 um (259.16 by area, 306.46 by the memory row)
    * - die
      - 4,161.12 x 2,298.24 um, 9.56 mm2, 1.81:1
 
@@ -75,7 +77,11 @@ as routed, within the 70% bound. An aspect of 1.9 gives eleven strap
 pitches on the present netlist. At 1.7, the aspect of releases 1.1 to 1.3,
 the 2.7% more cell area of release 1.4 rounded to twelve pitches, which
 widened the die by four pitches to 9.58 mm2; eleven pitches and 16 more rows
-gave 9.48 mm2. Release 1.5's netlist adds five rows (9.56 mm2).
+gave 9.48 mm2. Release 1.5's netlist adds five rows (9.56 mm2). Release 1.6's
+netlist is 2,542 um2 smaller, and with the earlier estimates of 1.15 and
+0.0135 its outline was two rows shorter, which took the routed partition to
+70.36% against the 70% bound; with the measured 1.153 and 0.0144 it is 521
+rows again and reaches 69.1% as routed.
 
 .. list-table::
    :header-rows: 1
@@ -223,7 +229,7 @@ and height:
      - members
    * - west
      - 0 to 0.491 across, 0 to 0.208 up
-     - ``u_fe_slice*`` and the buffers of the ``fe`` ports
+     - ``u_fe_slice*`` and the buffers of the ``fe`` and ``scan_out`` ports
    * - east
      - 0.505 to 0.79 across, 0 to 0.40 up
      - ``u_mac.*``, ``u_parser.*``, ``u_reassembler.u_dm_out.*`` and the
@@ -250,7 +256,10 @@ up to the halos global routing overflowed by 4 tracks in the upper band. Other
 cells stay outside the fences. The tree builder and the repairs put new cells
 only where no fence closes the rows, so the stages lift the fences while cells
 come in and draw them again before legalization, and each new cell joins the
-fence that it stands in. The placer puts cells inside each region by their
+fence that it stands in. The scan outputs' port buffers join the west region,
+behind their pins on the west edge: left free, the buffer of ``scan_out[2]``
+stood beside ``u_part0`` at the east end and drove 3.1 mm of wire, 0.626 pF at
+the slow corner against its 0.6. The placer puts cells inside each region by their
 connections, at a density of 0.5. The named cells of the code table and of the
 reassembler's cursors keep two free sites at each side, and the placer swells
 cells where its routes pass 90% of the capacity.
@@ -261,11 +270,11 @@ the macros leave. Release 1.2's placement is its bad case
 (``make check-floorplan-region-case``): with the named cells of the present
 placement moved back to their release 1.2 places, 75% of the east region's
 cells (2,506 of 3,345) are inside, and the check fails. The picture
-below is the strip of the release 1.5 build (commit ``d028db9``, ``make
+below is the strip of the release 1.6 build (commit ``d6be179``, ``make
 region-picture``): each 20 um tile takes the colour of the unit that holds
 most of its cell area, shaded by how full it is, with the memories grey. The
 partitions stand above it, and the release's figures are in the runs' record
-Release 1.5.
+Release 1.6.
 
 .. image:: images/dsb_top_regions.svg
    :width: 100%
