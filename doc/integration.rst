@@ -3,10 +3,10 @@ Integration notes
 
 The block is placed at the chip as one hard macro, ``dsb_top``, which holds
 the four ``dsb_partition`` instances and 22 RM_IHPSG13_1P_512x32_c2_bm_bist
-macros. The figures below come from the release 1.5 build of both levels,
-one ``make signoff`` from a clean clone of commit ``d028db9``, and from the
+macros. The figures below come from the release 1.6 build of both levels,
+one ``make signoff`` from a clean clone of commit ``d6be179``, and from the
 views that ``make handoff`` wrote from its databases, whose manifest names
-the same commit (runs record *Release 1.5*), unless a figure names an
+the same commit (runs record *Release 1.6*), unless a figure names an
 earlier release. Each figure names the report or script that gives it, so
 that it can be refreshed from a later run.
 
@@ -80,12 +80,12 @@ Outline and pins
      - ``SIZE`` of ``dsb_partition.lef``
 
 The four partitions stand in one row along the north edge, 39.84 um apart,
-above a strip of the top's own cells. As routed, the top holds 27,006 cells
-of its own and a partition 60,765, fill and macros aside (``placed_cells`` of
+above a strip of the top's own cells. As routed, the top holds 26,747 cells
+of its own and a partition 61,483, fill and macros aside (``placed_cells`` of
 each level's sign-off report), of which 424 and 1,024 are spare cells and
-revision ties. A partition's cells fill 69.9% of its core
-and the top's 44.3% of its own (``make layout-figures-partition`` and
-``-top``). Of the top's cells, 1,073 are antenna diodes
+revision ties. A partition's cells fill 69.1% of its core
+and the top's 43.8% of its own (``make layout-figures-partition`` and
+``-top``). Of the top's cells, 1,088 are antenna diodes
 (``sg13g2_antennanp``), placed beside every partition input and every top
 gate that a partition drives, since the partition's abstract gives the
 router no gate area on its pins.
@@ -121,7 +121,7 @@ unfilled, and Metal1 to TopMetal1 within 20 um of the block's edge, which the
 block's abstract leaves open to the chip's wires. The top's Activ is under
 the kit's minimum, so the chip's Activ fill must reach over the block. The
 figures below are the kit's density deck on the filled GDS of the release
-1.5 build. The partition's Metal2 and Metal3
+1.6 build. The partition's Metal2 and Metal3
 stay under 40% because its wires leave no more room for fill.
 
 .. list-table::
@@ -133,43 +133,43 @@ stay under 40% because its wires leave no more room for fill.
      - top
    * - Activ
      - 35% to 55%
-     - 36.08%
-     - 34.82%
+     - 35.83%
+     - 34.59%
    * - GatPoly
      - at least 15%
      - 19.92%
      - 20.09%
    * - Metal1
      - 35% to 60%
-     - 45.36%
-     - 46.64%
+     - 45.28%
+     - 46.58%
    * - Metal2
      - 35% to 60%
-     - 38.78%
+     - 38.76%
      - 41.67%
    * - Metal3
      - 35% to 60%
-     - 37.65%
-     - 39.54%
+     - 38.17%
+     - 39.96%
    * - Metal4
      - 35% to 60%
-     - 40.72%
-     - 43.43%
+     - 40.95%
+     - 43.56%
    * - Metal5
      - 35% to 60%
      - 39.86%
-     - 40.71%
+     - 40.44%
    * - TopMetal1
      - 25% to 70%
      - 8.53%, filled by the top
-     - 47.55%
+     - 47.53%
    * - TopMetal2
      - 25% to 70%
      - 0%
      - 0%
 
 No 800 um window of Metal1 to Metal5 is outside the kit's 25% to 75% at
-either level: the deck's window rules found none on the release 1.5 build.
+either level: the deck's window rules found none on the release 1.6 build.
 On release 1.2's layouts with the same fill the windows ranged from 33.19% to
 49.62% (runs record *Metal fill*). Sign-off's ``drc`` with the density rules
 on (``make density``) failed on TopMetal1 and TopMetal2 in the partition and
@@ -209,25 +209,25 @@ of each rail.
      - added
      - share of the 3%
    * - VDD
-     - 3.385 mV (0.28%)
-     - 10.213 mV (0.85%)
-     - 13.598 mV (1.13%)
-     - 38%
+     - 2.744 mV (0.23%)
+     - 10.111 mV (0.84%)
+     - 12.855 mV (1.07%)
+     - 36%
    * - VSS
-     - 3.923 mV (0.33%)
-     - 9.108 mV (0.76%)
-     - 13.031 mV (1.09%)
+     - 3.335 mV (0.28%)
+     - 9.700 mV (0.81%)
+     - 13.035 mV (1.09%)
      - 36%
 
 The levels' figures are the rail drops of each level's sign-off in the release
-1.5 build, added per rail by ``make ir-sum``. The worse rail is VDD. Across
+1.6 build, added per rail by ``make ir-sum``. The worse rail is VSS. Across
 the strip each rail joins only every fourth TopMetal1 strap of its net, which
 leaves tracks for the buses to the partitions' pins (runs record *Sign-off of
 both levels*), and every second one between 0.55 and 0.80 of the die's width,
 where the code table and the reassembler's cursors draw the most current
 (22.8 mV of VDD there with every fourth, runs record *Release 1.4*). The
-chip's grid down to the TopMetal1 pins may therefore take up to 22.4 mV
-(1.87% of the 1.2 V supply) on the worse rail, as long as the block's own
+chip's grid down to the TopMetal1 pins may therefore take up to 22.9 mV
+(1.91% of the 1.2 V supply) on the worse rail, as long as the block's own
 figure holds.
 
 Clocks
@@ -257,9 +257,11 @@ In shift mode all three clock ports are driven in phase at 25 MHz.
 
 The partition builds its tree to 0.07 ns of skew and the top to 0.10 ns, both
 with no useful skew. As
-routed, the ``clk_core`` registers spread over 0.134 ns (slow) and 0.074 ns
-(fast) in the partition and over 0.107 ns and 0.078 ns at the top, against
-0.15 ns (``make layout-figures-partition`` and ``layout-figures-top``). The
+routed, the ``clk_core`` registers spread over 0.127 ns (slow) and 0.070 ns
+(fast) in the partition and over 0.172 ns and 0.104 ns at the top, against
+the project's 0.15 ns, which the top misses at the slow corner (listed in
+``signoff/pending``; ``make layout-figures-partition`` and
+``layout-figures-top``). The
 insertion delays from each clock port to the registers are those of the
 timing models' clock tree arcs, for a rising edge with a zero slew at the
 port (``scripts/clock_insertion.py build/handoff``).
@@ -272,21 +274,21 @@ port (``scripts/clock_insertion.py build/handoff``).
      - typical (ns)
      - fast (ns)
    * - ``clk_core``
-     - 1.734 to 2.696
-     - 1.134 to 1.743
-     - 0.788 to 1.204
+     - 2.107 to 3.191
+     - 1.314 to 1.992
+     - 0.872 to 1.322
    * - ``clk_fe``
-     - 1.471 to 1.565
-     - 0.968 to 1.027
-     - 0.675 to 0.731
+     - 1.471 to 1.558
+     - 0.947 to 1.022
+     - 0.648 to 0.725
    * - ``clk_mac``
-     - 0.812 to 0.878
-     - 0.558 to 0.617
-     - 0.405 to 0.464
+     - 1.042 to 1.094
+     - 0.717 to 0.769
+     - 0.526 to 0.575
 
 The wide range on ``clk_core`` comes from the macros, whose clock pins are
-tapped about 0.5 ns ahead of the registers (0.49 to 0.57 ns as routed in
-the partition, 0.44 and 0.55 ns at the top). The
+tapped about 0.5 ns ahead of the registers (0.48 to 0.55 ns as routed in
+the partition, 0.48 and 0.52 ns at the top). The
 models hold these delays, so a chip tree that balances against the models
 needs no other figure. The mean arrival at the registers, as the top's
 sign-off measured it, is given below.
@@ -299,17 +301,17 @@ sign-off measured it, is given below.
      - typical (ns)
      - fast (ns)
    * - ``clk_core``
-     - 2.640
-     - 1.697
-     - 1.160
+     - 3.096
+     - 1.918
+     - 1.260
    * - ``clk_fe``
-     - 1.602
-     - 1.043
-     - 0.722
+     - 1.588
+     - 1.019
+     - 0.695
    * - ``clk_mac``
-     - 0.914
-     - 0.627
-     - 0.456
+     - 1.187
+     - 0.807
+     - 0.583
 
 Resets and test
 ---------------
@@ -350,8 +352,8 @@ section Resets.
 The block has 20 scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to
 15 run through the partitions, four each, and chains 16 to 19 through the
 top's own flops. The lengths come from ``scan_chains.txt`` in each level's
-build folder, and add up to the registers that sign-off counts (8,272 in a
-partition and 3,845 at the top).
+build folder, and add up to the registers that sign-off counts (8,276 in a
+partition and 4,746 at the top).
 
 .. list-table::
    :header-rows: 1
@@ -360,10 +362,10 @@ partition and 3,845 at the top).
      - flops per chain
      - lockup latches
    * - 0 to 15, in the partitions
-     - 2,068
+     - 2,069
      - one in the first chain of each partition
    * - 16 to 19, at the top
-     - 961 or 962
+     - 1,186 or 1,187
      - two in chain 16
 
 Port budgets

@@ -800,6 +800,97 @@ the slow corner unless a column says otherwise.
      - 1
      - 0
      - 27,006 cells, 9.563 mm2 die
+   * - :doc:`release_1_6`, first whole sign-off
+     - ``607e0db``
+     - partition
+     - GDS, whole sign-off FAIL (bench, sdc)
+     - +0.349 ns
+     - 0
+     - +0.084 ns
+     - 0
+     - 0
+     - a figure line with two numbers; no budget for ``chip_arrived``
+   * - :doc:`release_1_6`, record run
+     - ``826eade``
+     - partition
+     - GDS, whole sign-off (PASS)
+     - +0.349 ns
+     - 0
+     - +0.084 ns
+     - 0
+     - 0
+     - 61,546 cells, 1.980 mm2 die
+   * - :doc:`release_1_6`, record run
+     - ``826eade``
+     - top
+     - GDS, whole sign-off (OPEN, die goal)
+     - +0.613 ns
+     - 0
+     - +0.101 ns
+     - 1
+     - 0
+     - 26,897 cells, 9.532 mm2 die
+   * - :doc:`release_1_6`, ``make signoff``
+     - ``09ecd16``
+     - partition
+     - GDS, ``make layout-figures-partition`` FAIL
+     -
+     -
+     -
+     -
+     -
+     - 70.36% routed utilization against 70%
+   * - :doc:`release_1_6`, CTS margin 0.3 ns (not kept)
+     - before ``967f557``
+     - partition
+     - GDS, ``make layout-figures-partition`` FAIL
+     - +0.395 ns (flow)
+     -
+     -
+     -
+     - 0
+     - 69.56% routed, ``clk_core`` spread 0.157 ns
+   * - :doc:`release_1_6`, measured scan and spare shares
+     - ``967f557``
+     - partition
+     - GDS
+     - +0.395 ns
+     - 0
+     - +0.087 ns
+     - 0
+     - 0
+     - 69.09% routed, spread 0.127 ns, 1.988 mm2 die
+   * - :doc:`release_1_6`, on that partition
+     - ``967f557``
+     - top
+     - GDS, electrical FAIL
+     - +0.918 ns
+     - 0
+     - +0.108 ns
+     -
+     - 0
+     - ``scan_out[2]`` buffer 0.626 pF against 0.6
+   * - :doc:`release_1_6`, scan outputs in the west region
+     - ``9efd4c2``
+     - top
+     - GDS, flat timing FAIL (hold)
+     - +0.863 ns
+     - 0
+     - +0.097 ns
+     -
+     - 0
+     - flat hold -0.001 ns at ``scan_in[17]``; spread 0.170 ns
+   * - :doc:`release_1_6`, scan hold reserve
+     - ``e0c1f58``
+     - top
+     - GDS, whole sign-off (OPEN, die goal)
+     - +0.849 ns
+     - 0
+     - +0.103 ns
+     - 0
+     - 0
+     - flat hold +0.019 ns; spread 0.172 ns (listed)
+
 The word widths of the equalizer were studied by simulation alone, outside
 the flow, in :doc:`equalizer_precision`. The open rows of the shared
 equalizer's review were settled by its unit bench and the testbench, also
@@ -833,4 +924,7 @@ defects in :doc:`bench_defects`, and release 1.4, with the layout trials
 that set its outline, clock tree, strip grid, centre region and routed
 repair, in :doc:`release_1_4`. Release 1.5, with the store of grants that
 stand aside, the settling wait of the list cursors, the trials of the store's
-size and the fill repair, is in :doc:`release_1_5`.
+size and the fill repair, is in :doc:`release_1_5`. Release 1.6, with the
+chips that keep a running channel from falling quiet, the partition's outline
+from measured shares, the top's scan ports and the reasons why the store of
+grants aside keeps its size, is in :doc:`release_1_6`.

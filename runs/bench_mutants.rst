@@ -497,3 +497,13 @@ the writer's end of a disabled frame. The control survivor ``last_refused``
 stuck at 1 in ``abandon_marker`` now also leaves the interval after the lost
 marker complete, since the cursor waits for the list that the later frame's
 word releases.
+
+Release 1.6
+-----------
+
+The RTL of release 1.6 drew its own mutants. In the whole sign-off of the
+release (:doc:`release_1_6`) the partition caught 27 of 30 (90.0%) and 18 of
+20 control mutants (90.0%), and the top 27 of 30 (90.0%) and 19 of 20
+(95.0%). The survivors are the nine of release 1.4 above, at the same
+places; none lies in the partition's ``chip_arrived`` register or in the
+code table's quiet rule.
