@@ -353,9 +353,10 @@ CI
 
 ``.ci/run`` with HOME unset passed on a clean clone of ``e0c1f58`` in 19
 minutes, and again on a clean clone of the release commit ``d6be179`` in 19
-minutes, while the release's whole sign-off ran beside it. Earlier runs on
-``607e0db`` and ``09ecd16`` failed, on the faults that the section Layout
-gives.
+minutes, while the release's whole sign-off ran beside it, and on a clean
+clone of ``de2fed7``, with the release's documents, in 18 minutes. Earlier
+runs on ``607e0db`` and ``09ecd16`` failed, on the faults that the section
+Layout gives.
 
 Not run
 -------
